@@ -1,0 +1,41 @@
+# ------------------------------------------------------------------------
+# tlb_bank.limits.toml
+# Bank partition sign-off limits from the specification
+# ------------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 46000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+[timing]
+max_slew_ns = 0.150
+
+# Macro power for IR
+[power]
+macro_mw.fakeram7_128x64     = 2.0
+macro_mw.fakeregfile_128x64  = 2.0
+
+# ------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------
+
+[[timing.clock]]
+name      = "clk"
+modes     = ["func"]
+period_ns = 0.943
+
+[[timing.clock]]
+name      = "*"
+modes     = ["shift"]
+period_ns = 10.0
+
+# Every clock in every mode
+[[timing.clock]]
+uncertainty_ns = [0.005, 0.030]
