@@ -1,0 +1,36 @@
+{
+  "top": "wooler_tlb",
+  "files": [
+    "rtl/tlb_pkg.sv",
+    "rtl/tlb_clock_gate.sv",
+    "rtl/tlb_sync.sv",
+    "rtl/tlb_rf_128x64.sv",
+    "rtl/tlb_ram_128x64.sv",
+    "rtl/tlb_ram_256x32.sv",
+    "rtl/tlb_bank.sv",
+    "rtl/tlb_fill.sv",
+    "rtl/wooler_tlb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "wooler_tlb_tb",
+    "files": ["tb/wooler_tlb_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/wooler_tlb_model.py",
+  "macros": ["tlb_bank", "tlb_fill", "fakeregfile_128x64", "fakeram7_128x64", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/wooler_tlb/config.mk", "sdc": ["constraints/wooler_tlb_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,62 @@
+{
+  "top": "tlb_bank",
+  "files": [
+    "rtl/tlb_pkg.sv",
+    "rtl/tlb_clock_gate.sv",
+    "rtl/tlb_rf_128x64.sv",
+    "rtl/tlb_ram_128x64.sv",
+    "rtl/tlb_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "wooler_tlb_tb",
+    "files": [
+      "rtl/tlb_pkg.sv",
+      "rtl/tlb_sync.sv",
+      "rtl/tlb_ram_256x32.sv",
+      "rtl/tlb_fill.sv",
+      "rtl/wooler_tlb.sv",
+      "tb/wooler_tlb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/wooler_tlb_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tlb_bank/config.mk",
+    "sdc": [
+      "constraints/tlb_bank_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

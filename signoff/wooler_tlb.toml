@@ -1,0 +1,72 @@
+# ------------------------------------------------------------------------
+# wooler_tlb.toml
+# Top-level sign-off configuration
+# ------------------------------------------------------------------------
+
+include = "signoff/wooler_tlb.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/wooler_tlb/netlist.v"
+def   = "build/pnr/wooler_tlb/final.def"
+gds   = "build/pnr/wooler_tlb/final.gds"
+
+# ------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/wooler_tlb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wooler_tlb_shift.sdc"]
+
+# ------------------------------------------------------------------------
+# Hardened partitions and macros
+# ------------------------------------------------------------------------
+
+[[macro]]
+name = "tlb_bank"
+lef  = "build/views/tlb_bank/tlb_bank.lef"
+gds  = "build/pnr/tlb_bank/final.gds"
+lib  = { slow = "build/views/tlb_bank/tlb_bank_slow.lib", typical = "build/views/tlb_bank/tlb_bank_typical.lib", fast = "build/views/tlb_bank/tlb_bank_fast.lib" }
+
+[[macro]]
+name = "tlb_fill"
+lef  = "build/views/tlb_fill/tlb_fill.lef"
+gds  = "build/pnr/tlb_fill/final.gds"
+lib  = { slow = "build/views/tlb_fill/tlb_fill_slow.lib", typical = "build/views/tlb_fill/tlb_fill_typical.lib", fast = "build/views/tlb_fill/tlb_fill_fast.lib" }
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.sv"]
+
+# ------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; the RTL declares the ports and ties the top's own outputs low"
+
+# ------------------------------------------------------------------------
+# Unused inputs
+# ------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot"]
+reason = "AHB-Lite carries them; the slave has no burst or protection behaviour"
