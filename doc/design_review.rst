@@ -1,0 +1,140 @@
+=================
+Design review
+=================
+
+The plan was worked through case by case before design work, with its
+budgets recomputed. Rows R1 to R9 come from the review of the first plan, and
+rows S1 and S2 from a second pass over the pipeline and the fault bit. The
+Wooler-TLB specification carries every fix, and each fault is listed below
+with the testbench run (``+test=NAME``) or the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Row
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R1
+     - Port 0 has eight misses waiting in bank 0 and streams one hit per
+       cycle to banks 1 to 3. Each reply waits for a cycle in which port 0
+       has no hit due, and none comes, so bank 0's entries and any
+       invalidate waiting on them stay blocked. Two replies for one idle
+       port could also claim the same cycle.
+     - High
+     - When the fill holds a reply for port P, the X stage issues nothing
+       from P for one cycle, which frees P's response cycle four cycles
+       later. The fill offers at most one reply per port per cycle, oldest
+       first.
+     - ``+test=starve``, streaming port with pending replies, checking the
+       bound on reply wait
+   * - R2
+     - Eight ports miss one page in bank 0 under eight credits per bank. The
+       merged misses hold every credit of bank 0 for a whole walk, hits to
+       bank 0 wait about a walk latency, and the port queues stall behind
+       them within ten cycles.
+     - High
+     - The 32 queue entries form one pool for all banks, reserved at X and
+       returned by a hit at stage C. Lookups in flight hold at most 12, so
+       hits keep the full rate while 20 misses wait. Answering every miss of
+       a 2 MB region from the first 2 MB PTE was not adopted, and the extra
+       walks are listed as a known limit.
+     - ``+test=starve``, eight merged misses with hits to the same bank,
+       checking hit latency and rate during the walk
+   * - R3
+     - The throughput figure counted responses only over cycles in which
+       every bank received a hitting lookup, so it read 4,000 whatever
+       stalls occurred.
+     - Medium
+     - The measured phase offers a fixed load, eight ports valid in every
+       cycle, two per bank, all hits, and counts responses over a fixed
+       window.
+     - ``+test=workload``, with the goal of at least 4,000 lookups per
+       1,000 cycles
+   * - R4
+     - The fill accepts the PTE of a walk one cycle before invalidate-all is
+       accepted. The walk is no longer outstanding, escapes poisoning, and
+       its refill is written after the clear, so the invalidate completes
+       with a stale entry. Invalidate by context fails the same way behind
+       its sweep.
+     - High
+     - An accepted invalidate poisons every walk whose refill has not been
+       driven, including PTEs in the fill's input buffer, decode and
+       broadcast registers, and completion waits for all of them.
+     - ``+test=inval``, with the PTE returned one to three cycles before the
+       invalidate, and ``+test=random`` (two seeds). The Murphi message
+       model checks the same case.
+   * - R5
+     - A fabric reset clears the held command word while the core captures
+       an allocator write, and the four copies are written with an entry
+       that no master wrote.
+     - High
+     - The held command word has no reset and is loaded only while the
+       handshake is idle.
+     - ``+test=fabric_reset``, with ``hresetn`` at every phase of an
+       allocator write, checking that each copy holds the old or the new
+       entry
+   * - R6
+     - Walk 0 is outstanding when the core alone is reset. The first miss
+       after the reset reuses walk ID 0, and the old PTE answers it and is
+       written under the new page's tag.
+     - High
+     - ``rst_n`` is the MMU's core reset, shared with the walker and the L1
+       TLBs (integration notes, section 3.1). A PTE whose walk ID has no
+       outstanding walk is dropped and counted in DROPPED.
+     - ``+test=core_reset``, core reset alone in mid-traffic and a PTE for
+       a free walk ID
+   * - R7
+     - Software sees the core out of reset and writes allocator entry 200
+       within the first 256 cycles. The zeroing then overwrites it with
+       zero.
+     - Medium
+     - The zeroing has the highest bank priority, and until it ends the
+       command path treats the core as in reset and answers ERROR.
+     - ``+test=alloc``, with a write in the first cycle after the core reset
+       ends and another after the zeroing, and ``+test=ahb`` for the ERROR
+       responses
+   * - R8
+     - At 0.10 um2 per cell, a bank's 2,820 scan flops take 45% of its cell
+       area and leave 0.063 um2 for every other cell, below the smallest
+       usable gate. Realistic areas give 56.9% utilization in the bank and
+       63.7% in the fill, against 52% and 54%.
+     - Medium
+     - Sizes count registers as scan flops of 0.3645 um2 and other cells at
+       0.085 um2, which gives banks of 116 by 83.5 um, a fill of 40 by 179
+       um and a die of 316 by 199 um. Trial synthesis replaces them.
+     - The floorplan check of starting utilization on every placed level
+   * - R9
+     - About 920 crossbar signals cross the spine from east to west,
+       against about 885 tracks in the reserved third of M6 over the fill.
+     - Low
+     - The buses also use M4 and M6 in the north and south strips, 1,613
+       tracks in all with 57% used. The floorplan script reports demand
+       against supply for each band and strip.
+     - The floorplan track report and the global-route overflow of the top
+   * - S1
+     - A lookup enters stage B just before a refill of its 64 KB granule is
+       written and misses after it. Its miss opens a second walk, whose
+       refill puts the same page into a second way of the set, and a later
+       hit selects both ways and mixes two translations.
+     - High
+     - A walk stays open for merging until every lookup that entered stage
+       B before its refill slot has reached the queue, two cycles after the
+       slot. The late miss waits on that walk, so no second walk is sent
+       while a refill of the granule is in flight.
+     - ``+test=late_miss``, with the page table changed between walks,
+       checking that no second walk is sent and no response mixes two
+       translations. The Murphi pipeline model checks the same case.
+   * - S2
+     - A read and a write wait on one walk of a read-only page. With a
+       fault bit fixed by the access type of the first requester, both get
+       the same fault, so either the write passes or the read faults, and
+       later hits repeat the error.
+     - High
+     - The PTE's fault bit does not depend on the access type. Every
+       response, hit or walk reply, computes pte_fault | ((access & ~perm)
+       != 0) from its own request.
+     - ``+test=fault``, with two waiters of different access types and
+       later hits, and ``+test=random`` (two seeds) with faulting PTEs
