@@ -26,8 +26,8 @@ or generated inside the block for a port.
 ======== ============ ========== ================================================
 Clock    Functional   Shift      Ports timed to it
 ======== ============ ========== ================================================
-clk      1.06 GHz     100 MHz    cli*, wlk_*, scan_* in shift mode
-hclk     400 MHz      100 MHz    ahb_*
+clk      1.06 GHz     100 MHz    cli*, wlk_*, scan chains 0 to 23
+hclk     400 MHz      100 MHz    ahb_*, scan chain 24
 ======== ============ ========== ================================================
 
 Both clocks must run while either reset is asserted, because every register
