@@ -47,7 +47,7 @@ SYNTH_SOURCES_$1 := $$(call synth_sources,$1)
 
 $(SYNTH_DIR)/$1/inputs.sha256: synth-force
 	@mkdir -p $$(@D)
-	@{ sha256sum $$(SYNTH_SOURCES_$1) constraints/$1_func.sdc tools/synth.tcl; \
+	@{ sha256sum $$(sort $$(SYNTH_SOURCES_$1) $$(wildcard rtl/*.sv)) constraints/$1_func.sdc tools/synth.tcl; \
 	   gatesyn --version; echo "vts $(SYNTH_VTS)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -83,7 +83,7 @@ eqcheck-$1: $$(if $$(filter $(SYNTH_DIR)/$1/netlist.v,$$(EQCHECK_NETLIST_$1)),sy
 	@mkdir -p $(SYNTH_DIR)/$1/eqcheck/in
 	@echo "equivalence of $1 against its RTL"
 	@gatesyn ref --top $1 $$(addprefix --lib ,$$(SYNTH_LIBS)) \
-	  $$(addprefix --blackbox ,$$(call synth_boxes,$1)) --remove-port scan_out \
+	  $$(addprefix --blackbox ,$$(call synth_boxes,$1)) --remove-port scan_out -y rtl \
 	  --findings $(SYNTH_DIR)/$1/eqcheck/in/ref.findings \
 	  -o $(SYNTH_DIR)/$1/eqcheck/in/ref.v $$(SYNTH_SOURCES_$1) 2> $(SYNTH_DIR)/$1/eqcheck/ref.log
 	@python3 tools/eqcheck/strip_ports.py --top $1 --port scan_out \

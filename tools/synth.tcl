@@ -55,7 +55,8 @@ set blackboxes {}
 if {$level eq "wooler_tlb"} {
   set blackboxes {tlb_bank tlb_fill}
 }
-set read_options [list -top $level]
+# Modules that the design file does not list are found in rtl/ by name
+set read_options [list -top $level -library_dir rtl]
 foreach box $blackboxes {
   lappend read_options -blackbox $box
 }
@@ -67,6 +68,10 @@ read_rtl {*}$read_options $sources
 
 set sdc constraints/${level}_func.sdc
 read_sdc -read_dir /opt/signoff $sdc
+
+# Port budgets count from the mean clock arrival, where the tree's latency
+# cancels, so the estimate takes the clocks as ideal too
+set_clock_latency 0 [all_clocks]
 
 # Instantiated clock gates stay, also those that are always enabled
 set gates [get_cells -quiet -hierarchical *.u_icg]
