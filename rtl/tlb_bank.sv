@@ -320,11 +320,12 @@ module tlb_bank
     .gated_clk (lookup_clk)
   );
 
+  // A large-page hit wins, so it takes every way out of the select
   always_ff @(posedge lookup_clk) begin
     b_port      <= x_port;
     b_req       <= x_req;
     b_set       <= x_set;
-    b_way_valid <= way_valid;
+    b_way_valid <= way_valid & ~{NUM_WAYS{x_lookup & lp_hit}};
     b_lp_hit    <= lp_hit;
     b_lp_ppn    <= lp_ppn;
     b_lp_kind   <= lp_kind;
@@ -356,19 +357,18 @@ module tlb_bank
     assign address_equal[way] = tag[TAG_CTX_LSB-1:0] == b_req[VA_W-1:TAG_VA_LSB];
   end
 
-  // A large-page hit wins, so it removes every way from the select
-  assign way_hit       = b_way_valid & context_equal & address_equal & {NUM_WAYS{~b_lp_hit}};
+  assign way_hit       = b_way_valid & context_equal & address_equal;
   assign set_hit       = |way_hit;
   assign hit_way       = {way_hit[2] | way_hit[3], way_hit[1] | way_hit[3]};
   assign context_clear = {NUM_WAYS{b_inv_context}} & b_way_valid & context_equal;
 
-  // One-hot select
+  // One-hot select; the large-page fields are zero without a large-page hit
   always_comb begin
-    hit_ppn   = b_lp_hit ? {b_lp_ppn, LP_PPN_LSB'(0)} : '0;
-    hit_kind  = b_lp_hit ? b_lp_kind : '0;
-    hit_perm  = b_lp_hit ? b_lp_perm : '0;
-    hit_fault = b_lp_hit & b_lp_fault;
-    hit_ofs   = b_lp_hit ? b_lp_ofs : '0;
+    hit_ppn   = {b_lp_ppn, LP_PPN_LSB'(0)};
+    hit_kind  = b_lp_kind;
+    hit_perm  = b_lp_perm;
+    hit_fault = b_lp_fault;
+    hit_ofs   = b_lp_ofs;
     for (int way = 0; way < NUM_WAYS; way++) begin
       if (way_hit[way]) begin
         hit_ppn   = hit_ppn | data_read[way][PPN_W-1:0];
