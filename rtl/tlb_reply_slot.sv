@@ -1,0 +1,53 @@
+// ---------------------------------------------------------------------------
+// tlb_reply_slot.sv
+// Response slot reservation for miss replies
+// ---------------------------------------------------------------------------
+
+module tlb_reply_slot
+  import tlb_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // Replies held by the fill
+  input  logic [NUM_PORTS-1:0] reply_valid,
+
+  // Ports held back at X, and replies taken at R
+  output logic [NUM_PORTS-1:0] reserve,
+  output logic [NUM_PORTS-1:0] reply_take,
+
+  // Replies taken in the next cycle, for the credit count
+  output logic [NUM_PORTS-1:0] take_next
+);
+
+  logic [NUM_PORTS-1:0] slot_x1;
+  logic [NUM_PORTS-1:0] slot_x2;
+  logic [NUM_PORTS-1:0] slot_x3;
+  logic [NUM_PORTS-1:0] after_take;
+  logic [NUM_PORTS-1:0] pending;
+
+  // A held reply stays valid until it is taken and for one cycle after,
+  // so no new reservation is made while one is pending.
+  assign reserve   = reply_valid & ~pending;
+  assign take_next = slot_x3;
+
+  // Reserved slot reaches R four cycles later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_x1    <= '0;
+      slot_x2    <= '0;
+      slot_x3    <= '0;
+      reply_take <= '0;
+      after_take <= '0;
+      pending    <= '0;
+    end else begin
+      slot_x1    <= reserve;
+      slot_x2    <= slot_x1;
+      slot_x3    <= slot_x2;
+      reply_take <= slot_x3;
+      after_take <= reply_take;
+      pending    <= reserve | slot_x1 | slot_x2 | slot_x3 | reply_take;
+    end
+  end
+
+endmodule
