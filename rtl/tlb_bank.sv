@@ -119,8 +119,8 @@ module tlb_bank
   always_comb begin
     request_word = lk_req;
     if (inv_valid) begin
-      request_word[REQ_CTX_LSB +: CTX_W]         = inv_ctx;
-      request_word[VA_W-1:LP_VA_LSB]             = inv_va[VA_W-1:LP_VA_LSB];
+      request_word[REQ_CTX_LSB +: CTX_W] = inv_ctx;
+      request_word[VA_W-1:LP_VA_LSB]     = inv_va[VA_W-1:LP_VA_LSB];
     end
   end
 
@@ -137,14 +137,14 @@ module tlb_bank
   end
 
   // Refill word
-  logic               refill_clk;
-  logic [CTX_W-1:0]   x_rf_ctx;
+  logic                    refill_clk;
+  logic [CTX_W-1:0]        x_rf_ctx;
   logic [VA_W-1:LP_VA_LSB] x_rf_va;
-  logic [PPN_W-1:0]   x_rf_ppn;
-  logic [KIND_W-1:0]  x_rf_kind;
-  logic [PERM_W-1:0]  x_rf_perm;
-  logic               x_rf_fault;
-  logic [OFS_W-1:0]   x_rf_ofs;
+  logic [PPN_W-1:0]        x_rf_ppn;
+  logic [KIND_W-1:0]       x_rf_kind;
+  logic [PERM_W-1:0]       x_rf_perm;
+  logic                    x_rf_fault;
+  logic [OFS_W-1:0]        x_rf_ofs;
 
   tlb_clock_gate u_refill_gate (
     .clk       (clk),
@@ -199,12 +199,12 @@ module tlb_bank
     .touch_way    (c_way)
   );
 
-  logic                 lp_hit;
-  logic [PPN_W-6:0]     lp_ppn;
-  logic [KIND_W-1:0]    lp_kind;
-  logic [PERM_W-1:0]    lp_perm;
-  logic                 lp_fault;
-  logic [OFS_W-1:0]     lp_ofs;
+  logic                      lp_hit;
+  logic [PPN_W-1:LP_PPN_LSB] lp_ppn;
+  logic [KIND_W-1:0]         lp_kind;
+  logic [PERM_W-1:0]         lp_perm;
+  logic                      lp_fault;
+  logic [OFS_W-1:0]          lp_ofs;
 
   tlb_bank_large_pages #(
     .LP_ENTRIES (LP_ENTRIES)
@@ -293,15 +293,15 @@ module tlb_bank
   // Stage B registers
   // ---------------------------------------------------------------------------
 
-  logic                 lookup_clk;
-  logic [PORT_W-1:0]    b_port;
-  logic [NUM_WAYS-1:0]  b_way_valid;
-  logic                 b_lp_hit;
-  logic [PPN_W-6:0]     b_lp_ppn;
-  logic [KIND_W-1:0]    b_lp_kind;
-  logic [PERM_W-1:0]    b_lp_perm;
-  logic                 b_lp_fault;
-  logic [OFS_W-1:0]     b_lp_ofs;
+  logic                      lookup_clk;
+  logic [PORT_W-1:0]         b_port;
+  logic [NUM_WAYS-1:0]       b_way_valid;
+  logic                      b_lp_hit;
+  logic [PPN_W-1:LP_PPN_LSB] b_lp_ppn;
+  logic [KIND_W-1:0]         b_lp_kind;
+  logic [PERM_W-1:0]         b_lp_perm;
+  logic                      b_lp_fault;
+  logic [OFS_W-1:0]          b_lp_ofs;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

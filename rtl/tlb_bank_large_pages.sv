@@ -15,7 +15,7 @@ module tlb_bank_large_pages
   // Lookup or invalidate key, stage B
   input  logic [LPTAG_W-1:0]    key,
   output logic                  hit,
-  output logic [PPN_W-6:0]      hit_ppn,
+  output logic [PPN_W-1:5]      hit_ppn,
   output logic [KIND_W-1:0]     hit_kind,
   output logic [PERM_W-1:0]     hit_perm,
   output logic                  hit_fault,
@@ -29,7 +29,7 @@ module tlb_bank_large_pages
   // Refill, stage B
   input  logic                  write,
   input  logic [LPTAG_W-1:0]    write_tag,
-  input  logic [PPN_W-6:0]      write_ppn,
+  input  logic [PPN_W-1:5]      write_ppn,
   input  logic [KIND_W-1:0]     write_kind,
   input  logic [PERM_W-1:0]     write_perm,
   input  logic                  write_fault,
