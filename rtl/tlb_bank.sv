@@ -176,6 +176,7 @@ module tlb_bank
   logic [NUM_WAYS-1:0] way_valid;
   logic [NUM_WAYS-1:0] fill_way;
   logic                c_touch;
+  logic [SET_W-1:0]    c_set;
   logic [1:0]          c_way;
 
   // A refill that the context step in C names is dropped
@@ -195,7 +196,7 @@ module tlb_bank
     .context_set  (b_set),
     .context_ways (context_clear),
     .touch        (c_touch),
-    .touch_set    (c_req[SET_LSB +: SET_W]),
+    .touch_set    (c_set),
     .touch_way    (c_way)
   );
 
@@ -409,9 +410,11 @@ module tlb_bank
     .gated_clk (result_clk)
   );
 
+  // The set has its own copy, to keep the set decoder off the c_req outputs
   always_ff @(posedge result_clk) begin
     c_port  <= b_port;
     c_req   <= b_req;
+    c_set   <= b_set;
     c_size  <= b_lp_hit;
     c_way   <= hit_way;
     c_ppn   <= hit_ppn;
