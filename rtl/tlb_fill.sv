@@ -71,4 +71,184 @@ module tlb_fill
   output logic [7:0]                     drop_count
 );
 
+  // =========================================================================
+  // Allocator copies
+  // =========================================================================
+
+  logic                          take_next;
+  logic [NUM_BANKS-1:0]          entry_enable;
+  logic [NUM_BANKS*LINE_W-1:0]   entry_base;
+  logic [NUM_BANKS*5-1:0]        c_va_line;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_va_line
+    assign c_va_line[b*5 +: 5] = c_req[b*REQ_W+16 +: 5];
+  end
+
+  tlb_fill_alloc u_alloc (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .ready       (ready),
+    .lk_valid    (lk_valid),
+    .lk_ctx      (lk_ctx),
+    .slot_take   (slot_take),
+    .refill_ctx  (rf_ctx),
+    .c_valid     (c_valid),
+    .c_hit       (c_hit),
+    .c_size      (c_size),
+    .c_compr     (c_compr),
+    .c_ofs       (c_ofs),
+    .c_va_line   (c_va_line),
+    .a_line      (a_line),
+    .entry_enable(entry_enable),
+    .entry_base  (entry_base),
+    .alloc_take  (alloc_take),
+    .take_next   (take_next),
+    .alloc_req   (alloc_req),
+    .alloc_index (alloc_index),
+    .alloc_data  (alloc_data),
+    .alloc_done  (alloc_done)
+  );
+
+  // =========================================================================
+  // Miss intake and merge
+  // =========================================================================
+
+  logic [MQ_ENTRIES-1:0][67:0]           walk_record;
+  logic [MQ_ENTRIES-1:0]                 walk_open;
+  logic [MQ_ENTRIES-1:0]                 walk_answered;
+  logic [MQ_ENTRIES-1:0]                 walk_free_next;
+  logic [MQ_ENTRIES-1:0]                 entry_free_next;
+
+  logic [NUM_BANKS-1:0]                  miss_valid;
+  logic [NUM_BANKS-1:0]                  miss_new;
+  logic [NUM_BANKS-1:0][MQ_ENTRIES-1:0]  miss_walk;
+  logic [NUM_BANKS-1:0][WID_W-1:0]       miss_walk_id;
+  logic [NUM_BANKS-1:0][MQ_ENTRIES-1:0]  miss_entry;
+  logic [NUM_BANKS-1:0][43:0]            miss_key;
+  logic [NUM_BANKS-1:0][15:0]            miss_offset;
+  logic [NUM_BANKS-1:0][CTAG_W-1:0]      miss_tag;
+  logic [NUM_BANKS-1:0][ACC_W-1:0]       miss_access;
+  logic [NUM_BANKS-1:0][PORT_W-1:0]      miss_port;
+
+  tlb_fill_miss u_miss (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .c_valid        (c_valid),
+    .c_hit          (c_hit),
+    .c_port         (c_port),
+    .c_req          (c_req),
+    .walk_record    (walk_record),
+    .walk_open      (walk_open),
+    .walk_free_next (walk_free_next),
+    .entry_free_next(entry_free_next),
+    .miss_valid     (miss_valid),
+    .miss_new       (miss_new),
+    .miss_walk      (miss_walk),
+    .miss_walk_id   (miss_walk_id),
+    .miss_entry     (miss_entry),
+    .miss_key       (miss_key),
+    .miss_offset    (miss_offset),
+    .miss_tag       (miss_tag),
+    .miss_access    (miss_access),
+    .miss_port      (miss_port)
+  );
+
+  // =========================================================================
+  // Walks, PTEs and refills
+  // =========================================================================
+
+  logic             head_valid;
+  logic [64:0]      head_data;
+  logic             head_pop;
+  logic             answer_valid;
+  logic [WID_W-1:0] answer_walk_id;
+  logic             drain_valid;
+  logic [WID_W-1:0] drain_walk_id;
+
+  tlb_fill_pte u_pte (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .pte_valid (pte_valid),
+    .pte_data  (pte_data[64:0]),
+    .pte_credit(pte_credit),
+    .head_valid(head_valid),
+    .head_data (head_data),
+    .head_pop  (head_pop)
+  );
+
+  tlb_fill_walks u_walks (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .miss_valid    (miss_valid),
+    .miss_new      (miss_new),
+    .miss_walk     (miss_walk),
+    .miss_key      (miss_key),
+    .walk_record   (walk_record),
+    .walk_open     (walk_open),
+    .walk_answered (walk_answered),
+    .walk_free_next(walk_free_next),
+    .answer_valid  (answer_valid),
+    .answer_walk_id(answer_walk_id),
+    .drain_valid   (drain_valid),
+    .drain_walk_id (drain_walk_id),
+    .head_valid    (head_valid),
+    .head_data     (head_data),
+    .head_pop      (head_pop),
+    .take_next     (take_next),
+    .entry_enable  (entry_enable),
+    .entry_base    (entry_base),
+    .slot_take     (slot_take),
+    .rf_valid      (rf_valid),
+    .rf_lp_valid   (rf_lp_valid),
+    .rf_ctx        (rf_ctx),
+    .rf_va         (rf_va),
+    .rf_ppn        (rf_ppn),
+    .rf_kind       (rf_kind),
+    .rf_perm       (rf_perm),
+    .rf_fault      (rf_fault),
+    .rf_ofs        (rf_ofs),
+    .wq_valid      (wq_valid),
+    .wq_data       (wq_data),
+    .wq_credit     (wq_credit),
+    .inv_accept    (inv_accept),
+    .poison_busy   (poison_busy),
+    .drop_count    (drop_count)
+  );
+
+  // =========================================================================
+  // Queue entries and replies
+  // =========================================================================
+
+  tlb_fill_queue u_queue (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .miss_valid     (miss_valid),
+    .miss_new       (miss_new),
+    .miss_walk      (miss_walk),
+    .miss_walk_id   (miss_walk_id),
+    .miss_entry     (miss_entry),
+    .miss_offset    (miss_offset),
+    .miss_tag       (miss_tag),
+    .miss_access    (miss_access),
+    .miss_port      (miss_port),
+    .entry_free_next(entry_free_next),
+    .walk_record    (walk_record),
+    .walk_answered  (walk_answered),
+    .answer_valid   (answer_valid),
+    .answer_walk_id (answer_walk_id),
+    .drain_valid    (drain_valid),
+    .drain_walk_id  (drain_walk_id),
+    .reply_valid    (reply_valid),
+    .reply_data     (reply_data),
+    .reply_take     (reply_take)
+  );
+
+  // Scan chains are stitched after synthesis
+  assign scan_out = '0;
+
 endmodule

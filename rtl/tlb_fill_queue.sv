@@ -1,0 +1,368 @@
+// ---------------------------------------------------------------------------
+// tlb_fill_queue.sv
+// Miss queue entries and per-port miss replies
+// ---------------------------------------------------------------------------
+
+module tlb_fill_queue
+  import tlb_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+
+  // Resolved misses
+  input  logic [NUM_BANKS-1:0]                  miss_valid,
+  input  logic [NUM_BANKS-1:0]                  miss_new,
+  input  logic [NUM_BANKS-1:0][MQ_ENTRIES-1:0]  miss_walk,
+  input  logic [NUM_BANKS-1:0][WID_W-1:0]       miss_walk_id,
+  input  logic [NUM_BANKS-1:0][MQ_ENTRIES-1:0]  miss_entry,
+  input  logic [NUM_BANKS-1:0][15:0]            miss_offset,
+  input  logic [NUM_BANKS-1:0][CTAG_W-1:0]      miss_tag,
+  input  logic [NUM_BANKS-1:0][ACC_W-1:0]       miss_access,
+  input  logic [NUM_BANKS-1:0][PORT_W-1:0]      miss_port,
+
+  output logic [MQ_ENTRIES-1:0]                 entry_free_next,
+
+  // Walk table
+  input  logic [MQ_ENTRIES-1:0][67:0]           walk_record,
+  input  logic [MQ_ENTRIES-1:0]                 walk_answered,
+  input  logic                                  answer_valid,
+  input  logic [WID_W-1:0]                      answer_walk_id,
+  output logic                                  drain_valid,
+  output logic [WID_W-1:0]                      drain_walk_id,
+
+  // Replies
+  output logic [NUM_PORTS-1:0]                  reply_valid,
+  output logic [NUM_PORTS*RSP_W-1:0]            reply_data,
+  input  logic [NUM_PORTS-1:0]                  reply_take
+);
+
+  localparam int AGE_W = MQ_ENTRIES * (MQ_ENTRIES - 1) / 2;
+
+  // Position of the pair (i, j), i < j, in the age triangle
+  function automatic int age_index(input int i, input int j);
+    age_index = i * (2 * MQ_ENTRIES - i - 1) / 2 + (j - i - 1);
+  endfunction
+
+  // =========================================================================
+  // Entry writes
+  // =========================================================================
+
+  logic [MQ_ENTRIES-1:0] entry_valid;
+  logic [MQ_ENTRIES-1:0] entry_answered;
+  logic [MQ_ENTRIES-1:0] entry_loaded;
+  logic [MQ_ENTRIES-1:0] entry_write;
+  logic [MQ_ENTRIES-1:0] entry_write_answered;
+  logic [MQ_ENTRIES-1:0] entry_answer;
+  logic [MQ_ENTRIES-1:0] entry_take;
+  logic [MQ_ENTRIES-1:0] entry_select;
+  logic [MQ_ENTRIES-1:0] valid_next;
+  logic [NUM_BANKS-1:0]  miss_answered;
+
+  logic [MQ_ENTRIES-1:0][15:0]         entry_offset;
+  logic [MQ_ENTRIES-1:0][CTAG_W-1:0]   entry_tag;
+  logic [MQ_ENTRIES-1:0][ACC_W-1:0]    entry_access;
+  logic [MQ_ENTRIES-1:0][PORT_W-1:0]   entry_port;
+  logic [MQ_ENTRIES-1:0][WID_W-1:0]    entry_walk_id;
+  logic [MQ_ENTRIES-1:0][NUM_PORTS-1:0] entry_port_hot;
+
+  // A miss landing on an answered walk is answered at once. A new walk
+  // still shows the state of the walk that last held its id.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_miss
+    assign miss_answered[b] = ~miss_new[b] & (|(miss_walk[b] & walk_answered) | (answer_valid & (miss_walk_id[b] == answer_walk_id)));
+  end
+
+  always_comb begin
+    entry_write          = '0;
+    entry_write_answered = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      entry_write          = entry_write | ({MQ_ENTRIES{miss_valid[b]}} & miss_entry[b]);
+      entry_write_answered = entry_write_answered | ({MQ_ENTRIES{miss_valid[b] & miss_answered[b]}} & miss_entry[b]);
+    end
+  end
+
+  for (genvar e = 0; e < MQ_ENTRIES; e++) begin : g_entry
+    logic              entry_clk;
+    logic [15:0]       offset_q;
+    logic [CTAG_W-1:0] tag_q;
+    logic [ACC_W-1:0]  access_q;
+    logic [PORT_W-1:0] port_q;
+    logic [WID_W-1:0]  walk_id_q;
+
+    assign entry_port_hot[e] = NUM_PORTS'(1) << entry_port[e];
+    assign entry_answer[e]   = answer_valid & (entry_walk_id[e] == answer_walk_id);
+    assign entry_take[e]     = entry_loaded[e] & |(entry_port_hot[e] & reply_take);
+
+    tlb_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (entry_write[e]),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      offset_q  <= '0;
+      tag_q     <= '0;
+      access_q  <= '0;
+      port_q    <= '0;
+      walk_id_q <= '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (miss_entry[b][e] && miss_valid[b]) begin
+          offset_q  <= miss_offset[b];
+          tag_q     <= miss_tag[b];
+          access_q  <= miss_access[b];
+          port_q    <= miss_port[b];
+          walk_id_q <= miss_walk_id[b];
+        end
+      end
+    end
+
+    assign entry_offset[e]  = offset_q;
+    assign entry_tag[e]     = tag_q;
+    assign entry_access[e]  = access_q;
+    assign entry_port[e]    = port_q;
+    assign entry_walk_id[e] = walk_id_q;
+  end
+
+  assign valid_next      = (entry_valid & ~entry_take) | entry_write;
+  assign entry_free_next = ~valid_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid    <= '0;
+      entry_answered <= '0;
+      entry_loaded   <= '0;
+    end else begin
+      entry_valid    <= valid_next;
+      entry_answered <= (entry_answered & ~entry_write) | entry_answer | entry_write_answered;
+      entry_loaded   <= (entry_loaded | entry_select) & ~entry_write;
+    end
+  end
+
+  // =========================================================================
+  // Age triangle
+  // =========================================================================
+
+  // Bit (i, j) is set when entry i is older than entry j. Entries written in
+  // one cycle come from different ports, so their order is arbitrary.
+  logic [AGE_W-1:0] age;
+  logic [AGE_W-1:0] age_next;
+  logic             age_clk;
+
+  always_comb begin
+    for (int i = 0; i < MQ_ENTRIES; i++) begin
+      for (int j = i + 1; j < MQ_ENTRIES; j++) begin
+        age_next[age_index(i, j)] = entry_write[j] | (~entry_write[i] & age[age_index(i, j)]);
+      end
+    end
+  end
+
+  tlb_clock_gate u_age_gate (
+    .clk      (clk),
+    .enable   (|miss_valid),
+    .scan_en  (scan_en),
+    .gated_clk(age_clk)
+  );
+
+  always_ff @(posedge age_clk) begin
+    age <= age_next;
+  end
+
+  // =========================================================================
+  // Reply select
+  // =========================================================================
+
+  logic [MQ_ENTRIES-1:0] candidate;
+  logic [MQ_ENTRIES-1:0] port_candidate;
+  logic [NUM_PORTS-1:0]  port_has;
+  logic [NUM_PORTS-1:0]  port_busy;
+  logic [NUM_PORTS-1:0]  port_eligible;
+  logic [NUM_PORTS-1:0]  port_masked;
+  logic [NUM_PORTS-1:0]  port_pick;
+  logic [NUM_PORTS-1:0]  port_mask;
+  logic                  pick_go;
+  logic                  select_go;
+  logic [NUM_PORTS-1:0]  select_port;
+
+  logic                  mux_valid;
+  logic [NUM_PORTS-1:0]  mux_port;
+  logic [MQ_ENTRIES-1:0] mux_select;
+  logic                  build_valid;
+  logic [NUM_PORTS-1:0]  build_port;
+
+  assign candidate = entry_valid & entry_answered & ~entry_loaded;
+
+  always_comb begin
+    port_has = '0;
+    for (int e = 0; e < MQ_ENTRIES; e++) begin
+      port_has = port_has | ({NUM_PORTS{candidate[e]}} & entry_port_hot[e]);
+    end
+  end
+
+  // The port is picked one cycle ahead of its entry. A port becomes
+  // eligible again in the cycle of its take.
+  assign port_busy     = (reply_valid & ~reply_take) | ({NUM_PORTS{select_go}} & select_port) | ({NUM_PORTS{mux_valid}} & mux_port) | ({NUM_PORTS{build_valid}} & build_port);
+  assign port_eligible = port_has & ~port_busy;
+  assign port_masked   = port_eligible & port_mask;
+  assign port_pick     = |port_masked ? (port_masked & (~port_masked + 1'b1)) : (port_eligible & (~port_eligible + 1'b1));
+  assign pick_go       = |port_eligible;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_go   <= 1'b0;
+      select_port <= '0;
+      port_mask   <= '0;
+    end else begin
+      select_go   <= pick_go;
+      select_port <= port_pick;
+      if (pick_go) begin
+        port_mask <= ~((port_pick - 1'b1) | port_pick);
+      end
+    end
+  end
+
+  for (genvar e = 0; e < MQ_ENTRIES; e++) begin : g_candidate
+    assign port_candidate[e] = candidate[e] & |(entry_port_hot[e] & select_port);
+  end
+
+  // Oldest candidate of the picked port
+  always_comb begin
+    for (int e = 0; e < MQ_ENTRIES; e++) begin
+      logic blocked;
+
+      blocked = 1'b0;
+      for (int j = 0; j < MQ_ENTRIES; j++) begin
+        if (j < e) begin
+          blocked = blocked | (port_candidate[j] & age[age_index(j, e)]);
+        end else if (j > e) begin
+          blocked = blocked | (port_candidate[j] & ~age[age_index(e, j)]);
+        end
+      end
+      entry_select[e] = port_candidate[e] & ~blocked;
+    end
+  end
+
+  logic mux_clk;
+
+  tlb_clock_gate u_mux_gate (
+    .clk      (clk),
+    .enable   (select_go),
+    .scan_en  (scan_en),
+    .gated_clk(mux_clk)
+  );
+
+  always_ff @(posedge mux_clk) begin
+    mux_port   <= select_port;
+    mux_select <= entry_select;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mux_valid   <= 1'b0;
+      build_valid <= 1'b0;
+    end else begin
+      mux_valid   <= select_go & (|entry_select);
+      build_valid <= mux_valid;
+    end
+  end
+
+  // =========================================================================
+  // Entry read and last-waiter check
+  // =========================================================================
+
+  logic [15:0]           mux_offset;
+  logic [CTAG_W-1:0]     mux_tag;
+  logic [ACC_W-1:0]      mux_access;
+  logic [WID_W-1:0]      mux_walk_id;
+  logic                  walk_waiting;
+
+  always_comb begin
+    mux_offset  = '0;
+    mux_tag     = '0;
+    mux_access  = '0;
+    mux_walk_id = '0;
+    for (int e = 0; e < MQ_ENTRIES; e++) begin
+      mux_offset  = mux_offset | ({16{mux_select[e]}} & entry_offset[e]);
+      mux_tag     = mux_tag | ({CTAG_W{mux_select[e]}} & entry_tag[e]);
+      mux_access  = mux_access | ({ACC_W{mux_select[e]}} & entry_access[e]);
+      mux_walk_id = mux_walk_id | ({WID_W{mux_select[e]}} & entry_walk_id[e]);
+    end
+  end
+
+  always_comb begin
+    walk_waiting = 1'b0;
+    for (int e = 0; e < MQ_ENTRIES; e++) begin
+      walk_waiting = walk_waiting | (entry_valid[e] & ~entry_loaded[e] & (entry_walk_id[e] == mux_walk_id));
+    end
+  end
+
+  assign drain_valid   = mux_valid & ~walk_waiting;
+  assign drain_walk_id = mux_walk_id;
+
+  logic [15:0]       build_offset;
+  logic [CTAG_W-1:0] build_tag;
+  logic [ACC_W-1:0]  build_access;
+  logic [WID_W-1:0]  build_walk_id;
+  logic              build_clk;
+
+  tlb_clock_gate u_build_gate (
+    .clk      (clk),
+    .enable   (mux_valid),
+    .scan_en  (scan_en),
+    .gated_clk(build_clk)
+  );
+
+  always_ff @(posedge build_clk) begin
+    build_port    <= mux_port;
+    build_offset  <= mux_offset;
+    build_tag     <= mux_tag;
+    build_access  <= mux_access;
+    build_walk_id <= mux_walk_id;
+  end
+
+  // =========================================================================
+  // Reply build
+  // =========================================================================
+
+  logic [67:0]      record;
+  logic [RSP_W-1:0] reply_word;
+  logic [PERM_W-1:0] record_perm;
+
+  assign record      = walk_record[build_walk_id];
+  assign record_perm = record[42:40];
+  assign reply_word  = {build_tag,
+                        record[67:44],
+                        record[43] | (|(build_access & ~record_perm)),
+                        record_perm,
+                        record[39:32],
+                        record[31],
+                        record[30:0],
+                        build_offset};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reply_valid <= '0;
+    end else begin
+      reply_valid <= (reply_valid & ~reply_take) | ({NUM_PORTS{build_valid}} & build_port);
+    end
+  end
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_reply
+    logic             reply_clk;
+    logic [RSP_W-1:0] reply_q;
+
+    tlb_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (build_valid & build_port[p]),
+      .scan_en  (scan_en),
+      .gated_clk(reply_clk)
+    );
+
+    always_ff @(posedge reply_clk) begin
+      reply_q <= reply_word;
+    end
+
+    assign reply_data[p*RSP_W +: RSP_W] = reply_q;
+  end
+
+endmodule
