@@ -20,11 +20,21 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "wooler_tlb_tb",
-    "files": ["tb/wooler_tlb_tb.sv"],
+    "files": ["tb/tlb_tb_pkg.sv", "tb/wooler_tlb_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1 +pool=compact",
+      "+test=random +seed=2 +pool=wide",
+      "+test=inval +seed=3",
+      "+test=refill +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=fabric_reset +seed=6",
+      "+test=stream +seed=7",
+      "+test=regs +seed=8"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/wooler_tlb_model.py",

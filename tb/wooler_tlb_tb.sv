@@ -1,0 +1,2382 @@
+// ---------------------------------------------------------------------------
+// wooler_tlb_tb.sv
+// Self-checking top-level testbench
+// ---------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module wooler_tlb_tb;
+
+  import tlb_pkg::*;
+  import tlb_tb_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Run options
+  // ---------------------------------------------------------------------------
+
+  real    period_ns;
+  real    hclk_ns;
+  string  test_name;
+  string  pool_kind;
+  int     seed;
+  longint watchdog_cycles;
+  bit     trace;
+
+  // ---------------------------------------------------------------------------
+  // Clocks, resets and design ports
+  // ---------------------------------------------------------------------------
+
+  logic clk;
+  logic hclk;
+  logic rst_n;
+  logic hresetn;
+  logic clocks_on;
+
+  logic [7:0]       cli_valid;
+  logic [REQ_W-1:0] cli_data [8];
+  wire  [7:0]       cli_ready;
+  wire  [7:0]       rsp_valid;
+  wire  [RSP_W-1:0] rsp_data [8];
+
+  wire               wlk_req_valid;
+  logic              wlk_req_ready;
+  wire  [WREQ_W-1:0] wlk_req_data;
+  logic              wlk_pte_valid;
+  wire               wlk_pte_ready;
+  logic [PTE_W-1:0]  wlk_pte_data;
+
+  logic        ahb_hsel;
+  logic [31:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [2:0]  ahb_hburst;
+  logic [3:0]  ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  wire         ahb_hready;
+  wire  [31:0] ahb_hrdata;
+  wire         ahb_hreadyout;
+  wire         ahb_hresp;
+
+  logic                   scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  wire  [SCAN_CHAINS-1:0] scan_out;
+
+  // Single slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  wooler_tlb dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .cli0_req_valid (cli_valid[0]),
+    .cli0_req_ready (cli_ready[0]),
+    .cli0_req_data  (cli_data[0]),
+    .cli0_rsp_valid (rsp_valid[0]),
+    .cli0_rsp_data  (rsp_data[0]),
+    .cli1_req_valid (cli_valid[1]),
+    .cli1_req_ready (cli_ready[1]),
+    .cli1_req_data  (cli_data[1]),
+    .cli1_rsp_valid (rsp_valid[1]),
+    .cli1_rsp_data  (rsp_data[1]),
+    .cli2_req_valid (cli_valid[2]),
+    .cli2_req_ready (cli_ready[2]),
+    .cli2_req_data  (cli_data[2]),
+    .cli2_rsp_valid (rsp_valid[2]),
+    .cli2_rsp_data  (rsp_data[2]),
+    .cli3_req_valid (cli_valid[3]),
+    .cli3_req_ready (cli_ready[3]),
+    .cli3_req_data  (cli_data[3]),
+    .cli3_rsp_valid (rsp_valid[3]),
+    .cli3_rsp_data  (rsp_data[3]),
+    .cli4_req_valid (cli_valid[4]),
+    .cli4_req_ready (cli_ready[4]),
+    .cli4_req_data  (cli_data[4]),
+    .cli4_rsp_valid (rsp_valid[4]),
+    .cli4_rsp_data  (rsp_data[4]),
+    .cli5_req_valid (cli_valid[5]),
+    .cli5_req_ready (cli_ready[5]),
+    .cli5_req_data  (cli_data[5]),
+    .cli5_rsp_valid (rsp_valid[5]),
+    .cli5_rsp_data  (rsp_data[5]),
+    .cli6_req_valid (cli_valid[6]),
+    .cli6_req_ready (cli_ready[6]),
+    .cli6_req_data  (cli_data[6]),
+    .cli6_rsp_valid (rsp_valid[6]),
+    .cli6_rsp_data  (rsp_data[6]),
+    .cli7_req_valid (cli_valid[7]),
+    .cli7_req_ready (cli_ready[7]),
+    .cli7_req_data  (cli_data[7]),
+    .cli7_rsp_valid (rsp_valid[7]),
+    .cli7_rsp_data  (rsp_data[7]),
+    .wlk_req_valid  (wlk_req_valid),
+    .wlk_req_ready  (wlk_req_ready),
+    .wlk_req_data   (wlk_req_data),
+    .wlk_pte_valid  (wlk_pte_valid),
+    .wlk_pte_ready  (wlk_pte_ready),
+    .wlk_pte_data   (wlk_pte_data),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hburst     (ahb_hburst),
+    .ahb_hprot      (ahb_hprot),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Register map
+  // ---------------------------------------------------------------------------
+
+  localparam logic [31:0] REG_ID     = 32'h000;
+  localparam logic [31:0] REG_STATUS = 32'h004;
+  localparam logic [31:0] REG_CTX    = 32'h008;
+  localparam logic [31:0] REG_VA_LO  = 32'h00C;
+  localparam logic [31:0] REG_VA_HI  = 32'h010;
+  localparam logic [31:0] REG_ALLOC  = 32'h014;
+  localparam logic [31:0] REG_CMD    = 32'h018;
+  localparam logic [31:0] REG_DROP   = 32'h01C;
+  localparam logic [31:0] ID_VALUE   = 32'h574C_0100;
+
+  localparam int CMD_INV_ALL  = 1;
+  localparam int CMD_INV_CTX  = 2;
+  localparam int CMD_INV_PAGE = 3;
+  localparam int CMD_ALLOC    = 4;
+
+  // ---------------------------------------------------------------------------
+  // Bench state
+  // ---------------------------------------------------------------------------
+
+  longint cyc;
+  longint hcyc;
+  int     errors;
+  bit     finished;
+
+  event ev_cycle;
+  event ev_hcycle;
+  event ev_core_effect;
+  event ev_core_end;
+  event ev_ready;
+
+  // Core reset tracking: 0 running, 1 asserted but not yet in effect,
+  // 2 in effect, 3 ended and zeroing
+  int     core_phase;
+  int     core_fall_edges;
+  int     core_rise_edges;
+  bit     core_known;
+  longint t_rise;
+  longint t_ready;
+  logic [8:0] ready_seen;
+  bit     ready_late_flagged;
+  int     reset_gen;
+
+  // Fabric reset tracking, same phases without zeroing
+  int     fab_phase;
+  int     fab_fall_edges;
+  int     fab_rise_edges;
+  bit     fab_known;
+  longint fab_end_hcyc;
+
+  // Clients
+  req_t   outst [8][int];
+  req_t   sendq [8][$];
+  req_t   cur [8];
+  bit     have_cur [8];
+  int     next_tag [8];
+  bit     tag_busy [8][int];
+
+  bit          stream_on [8];
+  logic [48:0] stream_va [8][$];
+  logic [7:0]  stream_ctx [8];
+  int          stream_idx [8];
+
+  bit          rand_on;
+  int          rand_pct;
+  logic [48:0] pool_va [$];
+  logic [7:0]  pool_ctx [$];
+  logic [7:0]  ctx_list [$];
+
+  longint acc_total;
+  longint rsp_total;
+  int     lat_max;
+  int     lat_last;
+  int     lat_count;
+  int     bound_done;
+
+  // Probes
+  int          next_probe;
+  bit          probe_done [int];
+  bit          probe_ok [int];
+  logic [31:0] probe_alloc [int];
+  logic [RSP_W-1:0] probe_rsp [int];
+
+  // Walker
+  walk_t  walks [$];
+  int     rwalks [longint][$];
+  int     gwalks [longint][$];
+  int     pend [$];
+  int     id_out [32];
+  bit     hold_g [longint];
+  bit     strict_once;
+  int     wr_pct;
+  int     pte_pct;
+  int     dly_min;
+  int     dly_max;
+  bit     pte_busy;
+  bit     pte_is_stray;
+  int     pte_serial;
+  logic [PTE_W-1:0] pte_cur;
+  logic [PTE_W-1:0] stray_q [$];
+  longint strays_accepted;
+  longint walk_total;
+  longint pte_total;
+
+  // Page table
+  pte_t   ovr_r [longint];
+  pte_t   ovr_g [longint];
+  int     epoch [longint];
+  int     p2m;
+  int     fault_thr;
+  int     fresh_count;
+
+  // Commands and allocator history
+  inv_t   invs [$];
+  alloc_t ahist [256][$];
+  bit     cmd_pending;
+  int     cmd_kind;
+  int     cmd_ref;
+  int     cmd_gen;
+  logic [31:0] sh_ctx;
+  logic [31:0] sh_va_lo;
+  logic [31:0] sh_va_hi;
+  logic [31:0] sh_alloc;
+
+  // AHB-Lite master
+  ahb_op_t     ahb_q [$];
+  int          ahb_next_id;
+  int          a_id;
+  bit          a_write;
+  bit          a_read;
+  logic [31:0] a_wdata;
+  int          d_id;
+  bit          d_read;
+  bit          err_first;
+  bit          res_done [int];
+  bit          res_err [int];
+  logic [31:0] res_data [int];
+  longint      res_cyc [int];
+  longint      present_hcyc [int];
+  longint      present_cyc [int];
+
+  // PRNG
+  logic [63:0] rng;
+
+  // ---------------------------------------------------------------------------
+  // Utilities
+  // ---------------------------------------------------------------------------
+
+  function automatic int unsigned urand();
+    rng = rng ^ (rng >> 12);
+    rng = rng ^ (rng << 25);
+    rng = rng ^ (rng >> 27);
+    return 32'((rng * 64'h2545_f491_4f6c_dd1d) >> 32);
+  endfunction
+
+  function automatic int rnd(int lo, int hi);
+    return lo + int'(urand() % (hi - lo + 1));
+  endfunction
+
+  function automatic real frac();
+    return 0.15 + 0.7 * real'(urand() % 1000) / 1000.0;
+  endfunction
+
+  function automatic logic [63:0] rand64();
+    return {urand(), urand()};
+  endfunction
+
+  task automatic fail_now();
+    $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  function automatic void err(string msg);
+    $display("ERROR %0.3f ns cyc %0d [%s]: %s", $realtime, cyc, test_name, msg);
+    errors++;
+    if (errors >= 25 && !finished) begin
+      finished = 1;
+      $display("BENCH FAIL (%0d errors, stopping)", errors);
+      $finish;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Page table
+  // ---------------------------------------------------------------------------
+
+  function automatic bit region_is_2m(longint rk);
+    logic [63:0] h;
+    h = mix64(rk ^ 64'h00c2_c2c2_0000_0000);
+    return (h % 100) < p2m;
+  endfunction
+
+  function automatic pte_t pt_get(logic [7:0] ctx, logic [48:0] va);
+    longint      rk;
+    longint      gk;
+    logic [63:0] h;
+    logic [63:0] h2;
+    longint      e;
+    pte_t        p;
+    rk = region_key(ctx, va);
+    gk = granule_key(ctx, va);
+    if (ovr_r.exists(rk)) return ovr_r[rk];
+    if (ovr_g.exists(gk)) return ovr_g[gk];
+    e = epoch.exists(rk) ? longint'(epoch[rk]) : 0;
+    if (region_is_2m(rk)) begin
+      h = mix64(rk ^ (e << 44) ^ 64'h5151);
+      p.size = 1'b1;
+    end else begin
+      h = mix64(gk ^ (e << 48) ^ 64'h7373);
+      p.size = 1'b0;
+    end
+    h2 = mix64(h);
+    p.ppn    = h[30:0];
+    p.kind   = h[38:31];
+    p.perm   = h2[3] ? 3'b111 : h2[2:0];
+    p.fault  = (h2[11:4] < 8'(fault_thr));
+    p.offset = h2[27:12];
+    return p;
+  endfunction
+
+  function automatic pte_t random_pte(bit size, bit compressible);
+    pte_t p;
+    logic [63:0] h;
+    h = rand64();
+    p.size   = size;
+    p.ppn    = h[30:0];
+    p.kind   = {compressible | h[38], h[37:31]};
+    p.perm   = 3'b111;
+    p.fault  = 1'b0;
+    p.offset = h[54:39];
+    return p;
+  endfunction
+
+  // Granules no other test touches: one region each, sets 0x70 and up
+  function automatic logic [48:0] fresh_va(int bank);
+    logic [48:0] va;
+    fresh_count++;
+    va = make_va(24'hA0_0000 + 24'(fresh_count), 7'h70 + 7'(fresh_count % 16), 2'(bank));
+    return va;
+  endfunction
+
+  function automatic logic [48:0] probe_va(logic [7:0] ctx, int bank);
+    return make_va({16'hF00F, ctx}, 7'h7F, 2'(bank));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reference checks
+  // ---------------------------------------------------------------------------
+
+  function automatic bit inv_covers(inv_t i, walk_t w);
+    case (i.op)
+      CMD_INV_ALL: return 1;
+      CMD_INV_CTX: return w.ctx == i.ctx;
+      CMD_INV_PAGE: begin
+        if (w.pte.size) return (w.ctx == i.ctx) && (w.vpn[32:5] == i.va[48:21]);
+        return (w.vpn[1:0] == i.va[17:16]) && (w.vpn[8:2] == i.va[24:18]);
+      end
+      default: return 0;
+    endcase
+  endfunction
+
+  // A walk sent before an invalidate started is no source for a request
+  // accepted after that invalidate completed
+  function automatic bit walk_excluded(walk_t w, longint t_acc);
+    foreach (invs[i]) begin
+      if (invs[i].t_done < t_acc && w.t_send < invs[i].t_cmd && inv_covers(invs[i], w)) return 1;
+    end
+    return 0;
+  endfunction
+
+  // An invalidate written near or after the walk may have poisoned it
+  function automatic bit walk_maybe_poisoned(walk_t w);
+    foreach (invs[i]) begin
+      if (invs[i].t_cmd + 40 >= w.t_send) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void alloc_allowed(int ctx, longint t_acc, longint t_now, ref logic [31:0] vals[$]);
+    int n;
+    vals = {};
+    n = ahist[ctx].size();
+    for (int i = 0; i < n; i++) begin
+      if (ahist[ctx][i].t_cmd <= t_now && (i == n - 1 || ahist[ctx][i + 1].t_done >= t_acc)) begin
+        vals.push_back(ahist[ctx][i].value);
+      end
+    end
+  endfunction
+
+  function automatic void check_rsp(req_t r, logic [RSP_W-1:0] d);
+    longint      rk;
+    longint      gk;
+    logic [31:0] vals [$];
+    bit          ok;
+    int          ncand;
+    int          best;
+    logic [31:0] hit_alloc;
+    walk_t       w;
+    rk = region_key(r.ctx, r.va);
+    gk = granule_key(r.ctx, r.va);
+    alloc_allowed(int'(r.ctx), r.t_acc, cyc, vals);
+    ok = 0;
+    ncand = 0;
+    best = -1;
+    hit_alloc = 32'h0;
+    if (rwalks.exists(rk)) begin
+      foreach (rwalks[rk][i]) begin
+        w = walks[rwalks[rk][i]];
+        if (!w.returned) continue;
+        if (!w.pte.size && granule_key(w.ctx, {w.vpn, 16'h0}) != gk) continue;
+        if (walk_excluded(w, r.t_acc)) continue;
+        ncand++;
+        best = rwalks[rk][i];
+        foreach (vals[j]) begin
+          if (expect_rsp(r, w.pte, vals[j]) === d) begin
+            ok = 1;
+            hit_alloc = vals[j];
+          end
+        end
+        if (ok) break;
+      end
+    end
+    if (!ok) begin
+      if (best < 0) begin
+        err($sformatf("port %0d: response for ctx %h va %h acc %0d accepted at cyc %0d has no walk it may come from; got %s",
+                      r.port, r.ctx, r.va, r.acc, r.t_acc, rsp_text(d)));
+      end else begin
+        err($sformatf("port %0d: response for ctx %h va %h acc %0d accepted at cyc %0d matches none of %0d translations and %0d allocator entries; got %s; expected e.g. %s",
+                      r.port, r.ctx, r.va, r.acc, r.t_acc, ncand, vals.size(), rsp_text(d),
+                      rsp_text(expect_rsp(r, walks[best].pte, vals.size() ? vals[vals.size() - 1] : 32'h0))));
+      end
+    end
+    if (r.probe >= 0) begin
+      probe_done[r.probe]  = 1;
+      probe_ok[r.probe]    = ok;
+      probe_alloc[r.probe] = hit_alloc;
+      probe_rsp[r.probe]   = d;
+    end
+    if (r.lat) begin
+      lat_last = int'(cyc - r.t_acc);
+      lat_count++;
+      if (lat_last > lat_max) lat_max = lat_last;
+    end
+    if (r.bound) begin
+      bound_done++;
+      if (r.t_pte > 0 && cyc - r.t_pte > 20 + 8 * r.k) begin
+        err($sformatf("port %0d: miss reply left %0d cycles after its PTE, bound %0d (k=%0d)",
+                      r.port, cyc - r.t_pte, 20 + 8 * r.k, r.k));
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Walker link
+  // ---------------------------------------------------------------------------
+
+  function automatic void on_walk(logic [WREQ_W-1:0] d);
+    walk_t  w;
+    longint gk;
+    longint rk;
+    bit     found;
+    bit     acc_ok;
+    int     s;
+    if ($isunknown(d)) begin
+      err($sformatf("walk request word unknown: %h", d));
+      return;
+    end
+    w.vpn = d[32:0];
+    w.ctx = d[40:33];
+    w.acc = d[43:41];
+    w.id  = d[48:44];
+    if (d[63:49] != 0) err($sformatf("walk request reserved bits set: %h", d));
+    if (id_out[w.id] >= 0) begin
+      err($sformatf("walk id %0d sent while walk %0d with that id is outstanding", w.id, id_out[w.id]));
+    end
+    gk = granule_key(w.ctx, {w.vpn, 16'h0});
+    rk = region_key(w.ctx, {w.vpn, 16'h0});
+
+    // Some waiting request must want this granule
+    found  = 0;
+    acc_ok = 0;
+    for (int p = 0; p < 8; p++) begin
+      foreach (outst[p][t]) begin
+        if (granule_key(outst[p][t].ctx, outst[p][t].va) == gk) begin
+          found = 1;
+          if (outst[p][t].acc == w.acc) acc_ok = 1;
+        end
+      end
+    end
+    if (!found) err($sformatf("walk for ctx %h va[48:16] %h with no waiting request", w.ctx, w.vpn));
+    else if (!acc_ok) err($sformatf("walk for ctx %h va[48:16] %h carries access %0d of no waiting request", w.ctx, w.vpn, w.acc));
+
+    // One walk per granule
+    if (gwalks.exists(gk)) begin
+      foreach (gwalks[gk][i]) begin
+        walk_t o;
+        o = walks[gwalks[gk][i]];
+        if (walk_maybe_poisoned(o)) continue;
+        if (!o.returned) begin
+          err($sformatf("second walk for ctx %h va[48:16] %h while walk %0d (id %0d, sent cyc %0d) is outstanding",
+                        w.ctx, w.vpn, gwalks[gk][i], o.id, o.t_send));
+        end else if (strict_once) begin
+          err($sformatf("second walk for ctx %h va[48:16] %h after walk %0d returned at cyc %0d, with no invalidate or eviction",
+                        w.ctx, w.vpn, gwalks[gk][i], o.t_pte));
+        end
+      end
+    end
+
+    w.t_send   = cyc;
+    w.pte      = pt_get(w.ctx, {w.vpn, 16'h0});
+    w.hold     = hold_g.exists(gk);
+    w.t_due    = cyc + rnd(dly_min, dly_max);
+    w.returned = 0;
+    w.t_pte    = 0;
+    walks.push_back(w);
+    s = walks.size() - 1;
+    if (trace) $display("trace cyc %0d: walk %0d id %0d ctx %h va[48:16] %h acc %0d, PTE size %0d ppn %h kind %h perm %0d fault %0d offset %h",
+                        cyc, s, w.id, w.ctx, w.vpn, w.acc, w.pte.size, w.pte.ppn, w.pte.kind, w.pte.perm, w.pte.fault, w.pte.offset);
+    rwalks[rk].push_back(s);
+    gwalks[gk].push_back(s);
+    pend.push_back(s);
+    id_out[w.id] = s;
+    walk_total++;
+  endfunction
+
+  function automatic void on_pte_accept();
+    int     s;
+    longint gk;
+    if (trace) $display("trace cyc %0d: PTE accepted %h%s", cyc, pte_cur, pte_is_stray ? " (stray)" : "");
+    if (pte_is_stray) begin
+      strays_accepted++;
+      return;
+    end
+    s = pte_serial;
+    walks[s].returned = 1;
+    walks[s].t_pte    = cyc;
+    if (id_out[walks[s].id] == s) id_out[walks[s].id] = -1;
+    pte_total++;
+
+    // Reply bound bookkeeping
+    gk = granule_key(walks[s].ctx, {walks[s].vpn, 16'h0});
+    for (int p = 0; p < 8; p++) begin
+      foreach (outst[p][t]) begin
+        if (outst[p][t].bound && outst[p][t].t_pte == 0 && granule_key(outst[p][t].ctx, outst[p][t].va) == gk) begin
+          outst[p][t].t_pte = cyc;
+        end
+      end
+    end
+    for (int p = 0; p < 8; p++) begin
+      foreach (outst[p][t]) begin
+        if (outst[p][t].bound && outst[p][t].t_pte == cyc) begin
+          int k;
+          k = 0;
+          foreach (outst[p][u]) begin
+            if (u != t && outst[p][u].bound && outst[p][u].t_pte != 0) k++;
+          end
+          outst[p][t].k = k;
+        end
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core reset: forget every request, walk and allocator entry
+  // ---------------------------------------------------------------------------
+
+  function automatic void core_reset_effect();
+    for (int p = 0; p < 8; p++) begin
+      outst[p].delete();
+      sendq[p].delete();
+      tag_busy[p].delete();
+      have_cur[p]  = 0;
+      stream_on[p] = 0;
+    end
+    rand_on = 0;
+    walks.delete();
+    rwalks.delete();
+    gwalks.delete();
+    pend.delete();
+    stray_q.delete();
+    hold_g.delete();
+    for (int i = 0; i < 32; i++) id_out[i] = -1;
+    pte_busy = 0;
+    invs.delete();
+    for (int c = 0; c < 256; c++) begin
+      ahist[c].delete();
+      ahist[c].push_back('{value: 32'h0, t_cmd: 0, t_done: 0});
+    end
+    cmd_pending = 0;
+    reset_gen++;
+  endfunction
+
+  function automatic int take_tag(int p);
+    int t;
+    for (int i = 0; i < 4096; i++) begin
+      t = (next_tag[p] + i) % 4096;
+      if (!tag_busy[p].exists(t)) begin
+        next_tag[p] = (t + 1) % 4096;
+        tag_busy[p][t] = 1;
+        return t;
+      end
+    end
+    err("no free client tag");
+    return 0;
+  endfunction
+
+  function automatic req_t new_req(int p, logic [7:0] ctx, logic [48:0] va, logic [2:0] acc);
+    req_t r;
+    r.va    = va;
+    r.ctx   = ctx;
+    r.acc   = acc;
+    r.port  = p;
+    r.tag   = 12'(take_tag(p));
+    r.t_acc = 0;
+    r.probe = -1;
+    r.bound = 0;
+    r.lat   = 0;
+    r.t_pte = 0;
+    r.k     = 0;
+    return r;
+  endfunction
+
+  function automatic logic [2:0] rand_acc();
+    return 3'(rnd(1, 7));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core clock domain: monitors and drivers
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    int ph;
+    cyc = cyc + 1;
+    ph  = core_phase;
+
+    // Control outputs
+    if (core_known && $isunknown({cli_ready, rsp_valid, wlk_req_valid, wlk_pte_ready})) begin
+      err($sformatf("control output unknown: ready %b rsp_valid %b wlk_req_valid %b wlk_pte_ready %b",
+                    cli_ready, rsp_valid, wlk_req_valid, wlk_pte_ready));
+    end
+    if (ph == 2) begin
+      if (cli_ready !== 8'h00 || rsp_valid !== 8'h00 || wlk_req_valid !== 1'b0 || wlk_pte_ready !== 1'b0) begin
+        err($sformatf("core reset in effect but ready %b rsp_valid %b wlk_req_valid %b wlk_pte_ready %b",
+                      cli_ready, rsp_valid, wlk_req_valid, wlk_pte_ready));
+      end
+    end else if (ph == 3) begin
+      if (rsp_valid !== 8'h00 || wlk_req_valid !== 1'b0) begin
+        err($sformatf("valid output during allocator zeroing: rsp_valid %b wlk_req_valid %b", rsp_valid, wlk_req_valid));
+      end
+      if ((|cli_ready) === 1'b1 || wlk_pte_ready === 1'b1) begin
+        if (cyc - t_rise < 256) begin
+          err($sformatf("ready %0d cycles after rst_n rose, before 256 zeroing cycles", cyc - t_rise));
+        end
+        core_phase = 0;
+        t_ready    = cyc;
+        -> ev_ready;
+      end else if (cyc - t_rise > 300 && !ready_late_flagged) begin
+        ready_late_flagged = 1;
+        err("no ready 300 cycles after rst_n rose");
+      end
+    end
+    if (t_rise > 0 && cyc <= t_rise + 300) begin
+      for (int p = 0; p < 8; p++) if (cli_ready[p] === 1'b1) ready_seen[p] = 1'b1;
+      if (wlk_pte_ready === 1'b1) ready_seen[8] = 1'b1;
+    end
+    if (t_rise > 0 && cyc == t_rise + 301 && ready_seen !== 9'h1ff) begin
+      err($sformatf("ready not seen within 300 cycles of rst_n rising: %b (bit 8 is wlk_pte_ready)", ready_seen));
+    end
+
+    if (ph != 2) begin
+      // Accepted requests
+      for (int p = 0; p < 8; p++) begin
+        if (cli_valid[p] && cli_ready[p] === 1'b1) begin
+          req_t r;
+          r = cur[p];
+          r.t_acc = cyc;
+          if (outst[p].exists(int'(r.tag))) err($sformatf("port %0d tag %h reused", p, r.tag));
+          outst[p][int'(r.tag)] = r;
+          if (trace) $display("trace cyc %0d: port %0d accepted ctx %h va %h acc %0d tag %h", cyc, p, r.ctx, r.va, r.acc, r.tag);
+          have_cur[p] = 0;
+          acc_total++;
+        end
+      end
+
+      // Responses
+      for (int p = 0; p < 8; p++) begin
+        if (rsp_valid[p] === 1'b1) begin
+          logic [RSP_W-1:0] d;
+          int t;
+          d = rsp_data[p];
+          if ($isunknown(d)) begin
+            err($sformatf("port %0d response word unknown: %h", p, d));
+          end else begin
+            t = int'(d[95:84]);
+            if (trace) $display("trace cyc %0d: port %0d response %s", cyc, p, rsp_text(d));
+            if (!outst[p].exists(t)) begin
+              err($sformatf("port %0d response with tag %h and no request waiting: %s", p, d[95:84], rsp_text(d)));
+            end else begin
+              check_rsp(outst[p][t], d);
+              outst[p].delete(t);
+              tag_busy[p].delete(t);
+              rsp_total++;
+            end
+          end
+        end
+      end
+
+      // Walker link
+      if (wlk_req_valid === 1'b1 && wlk_req_ready) on_walk(wlk_req_data);
+      if (wlk_pte_valid && wlk_pte_ready === 1'b1) begin
+        on_pte_accept();
+        pte_busy = 0;
+      end
+    end
+
+    // Reset tracking
+    if (rst_n === 1'b0) begin
+      core_rise_edges = 0;
+      if (core_fall_edges < 1000) core_fall_edges++;
+      if (core_fall_edges == 3) begin
+        core_phase = 2;
+        core_known = 1;
+        t_rise     = 0;
+        core_reset_effect();
+        -> ev_core_effect;
+      end else if (core_fall_edges < 3 && core_phase == 0) begin
+        core_phase = 1;
+      end
+    end else begin
+      core_fall_edges = 0;
+      if (core_phase == 1) core_phase = 0;
+      if (core_phase == 2) begin
+        core_rise_edges++;
+        if (core_rise_edges == 1) begin
+          t_rise     = cyc;
+          ready_seen = '0;
+          ready_late_flagged = 0;
+        end
+        if (core_rise_edges == 3) begin
+          core_phase = 3;
+          -> ev_core_end;
+        end
+      end
+    end
+
+    // Client drivers
+    for (int p = 0; p < 8; p++) begin
+      bit live;
+      live = (core_phase != 2);
+      if (live && !have_cur[p]) begin
+        if (sendq[p].size() > 0) begin
+          cur[p] = sendq[p].pop_front();
+          have_cur[p] = 1;
+        end else if (stream_on[p] && stream_va[p].size() > 0) begin
+          logic [48:0] va;
+          va = stream_va[p][stream_idx[p] % stream_va[p].size()];
+          stream_idx[p]++;
+          cur[p] = new_req(p, stream_ctx[p], va | 49'(urand() & 32'hffff), rand_acc());
+          have_cur[p] = 1;
+        end else if (rand_on && pool_va.size() > 0 && rnd(0, 99) < rand_pct) begin
+          int i;
+          i = rnd(0, pool_va.size() - 1);
+          cur[p] = new_req(p, pool_ctx[i], pool_va[i] | 49'(urand() & 32'hffff), rand_acc());
+          have_cur[p] = 1;
+        end
+      end
+      cli_valid[p] <= live && have_cur[p];
+      cli_data[p]  <= (live && have_cur[p]) ? req_word(cur[p]) : {urand(), urand(), 8'(urand())};
+    end
+
+    // Walker drivers
+    wlk_req_ready <= (core_phase != 2) && (rnd(0, 99) < wr_pct);
+    if (!pte_busy && (core_phase == 0 || core_phase == 1)) begin
+      if (stray_q.size() > 0) begin
+        pte_cur      = stray_q.pop_front();
+        pte_is_stray = 1;
+        pte_busy     = 1;
+      end else if (pend.size() > 0 && rnd(0, 99) < pte_pct) begin
+        int cand [$];
+        cand.delete();
+        foreach (pend[i]) begin
+          if (!walks[pend[i]].hold && walks[pend[i]].t_due <= cyc) cand.push_back(i);
+        end
+        if (cand.size() > 0) begin
+          int i;
+          i = cand[rnd(0, cand.size() - 1)];
+          pte_serial   = pend[i];
+          pend.delete(i);
+          pte_cur      = pte_word(walks[pte_serial].id, walks[pte_serial].pte, rand64());
+          pte_is_stray = 0;
+          pte_busy     = 1;
+        end
+      end
+    end
+    wlk_pte_valid <= pte_busy;
+    wlk_pte_data  <= pte_busy ? pte_cur : {rand64(), rand64()};
+
+    if (watchdog_cycles > 0 && cyc > watchdog_cycles && !finished) begin
+      err($sformatf("watchdog: run still going after %0d core cycles", watchdog_cycles));
+      finished = 1;
+      fail_now();
+    end
+    -> ev_cycle;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fabric clock domain: AHB-Lite master and reset checks
+  // ---------------------------------------------------------------------------
+
+  function automatic void fab_reset_effect();
+    a_id      = -1;
+    d_id      = -1;
+    err_first = 0;
+    sh_ctx    = 0;
+    sh_va_lo  = 0;
+    sh_va_hi  = 0;
+    sh_alloc  = 0;
+  endfunction
+
+  function automatic void ahb_idle();
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 1'b0;
+    ahb_haddr  <= urand();
+    ahb_hsize  <= 3'd2;
+  endfunction
+
+  always @(posedge hclk) begin
+    int fph;
+    hcyc = hcyc + 1;
+    fph  = fab_phase;
+
+    if (fab_known && $isunknown({ahb_hreadyout, ahb_hresp})) begin
+      err($sformatf("AHB control output unknown: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+    end
+    if (fph == 2 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      err($sformatf("fabric reset in effect but hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+    end
+
+    // Data phase
+    if (fph != 2 && d_id >= 0) begin
+      if (ahb_hreadyout === 1'b1) begin
+        res_err[d_id]  = (ahb_hresp === 1'b1);
+        res_data[d_id] = ahb_hrdata;
+        res_cyc[d_id]  = cyc;
+        if (ahb_hresp === 1'b1 && !err_first) err("ERROR response without its first cycle");
+        if (ahb_hresp !== 1'b1 && err_first) err("ERROR response ended with OKAY");
+        if (ahb_hresp === 1'b0 && d_read && $isunknown(ahb_hrdata)) err($sformatf("read data unknown: %h", ahb_hrdata));
+        res_done[d_id] = 1;
+        d_id = -1;
+        err_first = 0;
+      end else if (ahb_hreadyout === 1'b0) begin
+        if (ahb_hresp === 1'b1 && !err_first) err_first = 1;
+        else if (err_first) err("ERROR response longer than two cycles");
+        else err("wait state on an OKAY response");
+      end else begin
+        err("hreadyout unknown in a data phase");
+      end
+    end
+
+    // Reset tracking
+    if (hresetn === 1'b0) begin
+      fab_rise_edges = 0;
+      if (fab_fall_edges < 1000) fab_fall_edges++;
+      if (fab_fall_edges == 3) begin
+        fab_phase = 2;
+        fab_known = 1;
+        fab_reset_effect();
+      end else if (fab_fall_edges < 3 && fab_phase == 0) begin
+        fab_phase = 1;
+      end
+    end else begin
+      fab_fall_edges = 0;
+      if (fab_phase == 1) fab_phase = 0;
+      if (fab_phase == 2) begin
+        fab_rise_edges++;
+        if (fab_rise_edges == 3) begin
+          fab_phase    = 0;
+          fab_end_hcyc = hcyc;
+        end
+      end
+    end
+
+    // Address phase
+    if (fab_phase == 2) begin
+      ahb_idle();
+    end else if (ahb_hreadyout === 1'b1) begin
+      if (a_id >= 0) begin
+        d_id    = a_id;
+        d_read  = a_read;
+        ahb_hwdata <= a_write ? a_wdata : urand();
+        a_id = -1;
+      end
+      if (ahb_q.size() > 0) begin
+        ahb_op_t op;
+        op = ahb_q.pop_front();
+        a_id    = op.id;
+        a_write = op.write && op.sel && op.trans[1];
+        a_read  = !op.write && op.sel && op.trans[1];
+        a_wdata = op.wdata;
+        ahb_hsel   <= op.sel;
+        ahb_htrans <= op.trans;
+        ahb_hwrite <= op.write;
+        ahb_haddr  <= op.addr;
+        ahb_hsize  <= op.size;
+        present_hcyc[op.id] = hcyc;
+        present_cyc[op.id]  = cyc;
+      end else begin
+        ahb_idle();
+      end
+    end
+    -> ev_hcycle;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Waits
+  // ---------------------------------------------------------------------------
+
+  task automatic cycles(int n);
+    repeat (n) @(ev_cycle);
+  endtask
+
+  task automatic hcycles(int n);
+    repeat (n) @(ev_hcycle);
+  endtask
+
+  task automatic wait_phase(int ph, int limit, string what);
+    int n;
+    n = 0;
+    while (core_phase != ph) begin
+      @(ev_cycle);
+      n++;
+      if (n > limit) begin
+        err($sformatf("timeout waiting for %s", what));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int outstanding();
+    int n;
+    n = 0;
+    for (int p = 0; p < 8; p++) begin
+      n += outst[p].num() + sendq[p].size() + int'(have_cur[p]);
+    end
+    return n;
+  endfunction
+
+  function automatic void release_all();
+    foreach (pend[i]) begin
+      if (walks[pend[i]].hold) begin
+        walks[pend[i]].hold  = 0;
+        walks[pend[i]].t_due = cyc + rnd(dly_min, dly_max);
+      end
+    end
+    hold_g.delete();
+  endfunction
+
+  task automatic wait_outstanding(int n, int limit, string what);
+    int c;
+    c = 0;
+    while (outstanding() > n) begin
+      @(ev_cycle);
+      c++;
+      if (c > limit) begin
+        err($sformatf("%s: %0d requests still unanswered after %0d cycles", what, outstanding(), limit));
+        for (int p = 0; p < 8; p++) begin
+          foreach (outst[p][t]) begin
+            $display("  waiting: port %0d tag %h ctx %h va %h acc %0d accepted cyc %0d",
+                     p, t, outst[p][t].ctx, outst[p][t].va, outst[p][t].acc, outst[p][t].t_acc);
+          end
+        end
+        return;
+      end
+    end
+  endtask
+
+  task automatic drain(string what);
+    for (int p = 0; p < 8; p++) stream_on[p] = 0;
+    rand_on = 0;
+    release_all();
+    wait_outstanding(0, 4000, what);
+  endtask
+
+  task automatic push_req(int p, logic [7:0] ctx, logic [48:0] va, logic [2:0] acc,
+                          int probe = -1, bit bound = 0, bit lat = 0);
+    req_t r;
+    r = new_req(p, ctx, va, acc);
+    r.probe = probe;
+    r.bound = bound;
+    r.lat   = lat;
+    sendq[p].push_back(r);
+  endtask
+
+  task automatic wait_walk(longint gk, output int s, input int limit = 2000);
+    int c;
+    c = 0;
+    s = -1;
+    while (!gwalks.exists(gk) || gwalks[gk].size() == 0) begin
+      @(ev_cycle);
+      c++;
+      if (c > limit) begin
+        err($sformatf("no walk sent for granule %h", gk));
+        return;
+      end
+    end
+    s = gwalks[gk][gwalks[gk].size() - 1];
+  endtask
+
+  function automatic void release_walk(int s, int delay);
+    if (s < 0 || s >= walks.size()) return;
+    walks[s].hold  = 0;
+    walks[s].t_due = cyc + delay;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite transfers
+  // ---------------------------------------------------------------------------
+
+  function automatic int ahb_submit(bit write, logic [31:0] addr, logic [31:0] wdata,
+                                    logic [2:0] size = 3'd2, bit sel = 1, logic [1:0] trans = 2'b10);
+    ahb_op_t op;
+    op.sel   = sel;
+    op.trans = trans;
+    op.write = write;
+    op.size  = size;
+    op.addr  = addr;
+    op.wdata = wdata;
+    op.id    = ahb_next_id++;
+    ahb_q.push_back(op);
+    return op.id;
+  endfunction
+
+  task automatic ahb_wait(int id, output logic [31:0] data, output bit error);
+    int c;
+    c = 0;
+    while (!res_done.exists(id)) begin
+      @(ev_hcycle);
+      c++;
+      if (c > 500) begin
+        err($sformatf("AHB transfer %0d never completed", id));
+        data  = 'x;
+        error = 1;
+        return;
+      end
+    end
+    data  = res_data[id];
+    error = res_err[id];
+  endtask
+
+  // Shadow of the argument registers
+  function automatic void shadow_write(logic [31:0] addr, logic [31:0] data);
+    case (addr[11:0])
+      12'h008: sh_ctx   = data & 32'h0000_00ff;
+      12'h00C: sh_va_lo = data;
+      12'h010: sh_va_hi = data & 32'h0000_0001;
+      12'h014: sh_alloc = data & 32'h80ff_ffff;
+      default: ;
+    endcase
+  endfunction
+
+  task automatic reg_wr(logic [31:0] addr, logic [31:0] data);
+    logic [31:0] d;
+    bit e;
+    ahb_wait(ahb_submit(1, addr, data), d, e);
+    if (e) err($sformatf("write of %h to %h got ERROR", data, addr));
+    else shadow_write(addr, data);
+  endtask
+
+  task automatic reg_rd(logic [31:0] addr, output logic [31:0] data);
+    bit e;
+    ahb_wait(ahb_submit(0, addr, 0), data, e);
+    if (e) err($sformatf("read of %h got ERROR", addr));
+  endtask
+
+  task automatic reg_expect(logic [31:0] addr, logic [31:0] value, string what);
+    logic [31:0] d;
+    reg_rd(addr, d);
+    if (d !== value) err($sformatf("%s: read %h from %h, expected %h", what, d, addr, value));
+  endtask
+
+  task automatic reg_expect_error(bit write, logic [31:0] addr, logic [31:0] data, string what,
+                                  logic [2:0] size = 3'd2);
+    logic [31:0] d;
+    bit e;
+    ahb_wait(ahb_submit(write, addr, data, size), d, e);
+    if (!e) err($sformatf("%s: %s of %h (size %0d) got OKAY, expected ERROR", what, write ? "write" : "read", addr, size));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Commands
+  // ---------------------------------------------------------------------------
+
+  function automatic void record_cmd(int op, longint t_cmd);
+    if (op == CMD_ALLOC) begin
+      ahist[int'(sh_ctx[7:0])].push_back('{value: sh_alloc, t_cmd: t_cmd, t_done: NEVER});
+      cmd_ref = int'(sh_ctx[7:0]);
+    end else begin
+      invs.push_back('{op: op, ctx: sh_ctx[7:0], va: {sh_va_hi[0], sh_va_lo, 16'h0}, t_cmd: t_cmd, t_done: NEVER});
+      cmd_ref = invs.size() - 1;
+    end
+    cmd_pending = 1;
+    cmd_kind    = op;
+    cmd_gen     = reset_gen;
+  endfunction
+
+  task automatic cmd_finish(int id, int op, output bit error);
+    logic [31:0] d;
+    ahb_wait(id, d, error);
+    if (!error && op >= 1 && op <= 4) record_cmd(op, res_cyc[id]);
+  endtask
+
+  task automatic cmd_issue(int op, output bit error);
+    cmd_finish(ahb_submit(1, REG_CMD, op), op, error);
+    if (error) err($sformatf("CMD %0d got ERROR", op));
+  endtask
+
+  function automatic void mark_done(longint t);
+    if (!cmd_pending || cmd_gen != reset_gen) return;
+    if (cmd_kind == CMD_ALLOC) begin
+      ahist[cmd_ref][ahist[cmd_ref].size() - 1].t_done = t;
+    end else begin
+      invs[cmd_ref].t_done = t;
+    end
+    cmd_pending = 0;
+  endfunction
+
+  task automatic wait_idle(int limit = 6000);
+    logic [31:0] d;
+    bit e;
+    longint t0;
+    int id;
+    t0 = cyc;
+    forever begin
+      id = ahb_submit(0, REG_STATUS, 0);
+      ahb_wait(id, d, e);
+      if (!e && d[1] === 1'b0) begin
+        mark_done(res_cyc[id]);
+        return;
+      end
+      if (cyc - t0 > limit) begin
+        err($sformatf("STATUS.busy still 1 after %0d cycles", limit));
+        mark_done(cyc);
+        return;
+      end
+    end
+  endtask
+
+  task automatic do_cmd(int op);
+    bit e;
+    cmd_issue(op, e);
+    if (!e) wait_idle();
+  endtask
+
+  task automatic alloc_write(logic [7:0] ctx, logic [31:0] value);
+    reg_wr(REG_CTX, ctx);
+    reg_wr(REG_ALLOC, value);
+    do_cmd(CMD_ALLOC);
+  endtask
+
+  function automatic logic [31:0] alloc_now(logic [7:0] ctx);
+    return ahist[ctx][ahist[ctx].size() - 1].value;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Probes: one lookup whose reference match is reported back
+  // ---------------------------------------------------------------------------
+
+  function automatic void make_probe_page(logic [7:0] ctx, int bank);
+    longint gk;
+    gk = granule_key(ctx, probe_va(ctx, bank));
+    if (!ovr_g.exists(gk)) ovr_g[gk] = random_pte(0, 1);
+  endfunction
+
+  task automatic probe_va_req(int p, logic [7:0] ctx, logic [48:0] va, logic [2:0] acc,
+                              output logic [31:0] alloc, output logic [RSP_W-1:0] rsp, output bit ok);
+    int id;
+    int c;
+    id = next_probe++;
+    push_req(p, ctx, va, acc, id);
+    c = 0;
+    while (!probe_done.exists(id)) begin
+      @(ev_cycle);
+      c++;
+      if (c > 3000) begin
+        err($sformatf("probe on port %0d for ctx %h va %h never answered", p, ctx, va));
+        ok = 0;
+        return;
+      end
+    end
+    alloc = probe_alloc[id];
+    rsp   = probe_rsp[id];
+    ok    = probe_ok[id];
+  endtask
+
+  task automatic probe_alloc_bank(logic [7:0] ctx, int bank, output logic [31:0] alloc, output bit ok);
+    logic [RSP_W-1:0] rsp;
+    make_probe_page(ctx, bank);
+    probe_va_req(rnd(0, 7), ctx, probe_va(ctx, bank) | 49'(urand() & 32'hffff), 3'b001, alloc, rsp, ok);
+  endtask
+
+  // Every bank's copy must give the same, expected entry
+  task automatic check_alloc_all_banks(logic [7:0] ctx, logic [31:0] value, string what);
+    logic [31:0] a;
+    bit ok;
+    for (int b = 0; b < 4; b++) begin
+      probe_alloc_bank(ctx, b, a, ok);
+      if (ok && (a[31] !== value[31] || (value[31] && a[23:0] !== value[23:0]))) begin
+        err($sformatf("%s: bank %0d copy of allocator entry %h reads %h, expected %h", what, b, ctx, a, value));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Traffic set-up
+  // ---------------------------------------------------------------------------
+
+  task automatic build_pool(int n, bit compact);
+    int occ [4][128];
+    int regions_2m;
+    bit seen_2m [longint];
+    logic [7:0]  rctx [$];
+    logic [27:0] rtag [$];
+    int tries;
+    pool_va.delete();
+    pool_ctx.delete();
+    regions_2m = 0;
+    for (int b = 0; b < 4; b++) for (int s = 0; s < 128; s++) occ[b][s] = 0;
+    for (int i = 0; i < (compact ? 24 : 48); i++) begin
+      logic [23:0] t;
+      logic [3:0]  sh;
+      t  = 24'(urand());
+      sh = compact ? 4'(rnd(0, 13)) : 4'(rnd(0, 1));
+      rctx.push_back(ctx_list[rnd(0, ctx_list.size() - 1)]);
+      rtag.push_back({t, sh});
+    end
+    tries = 0;
+    while (pool_va.size() < n && tries < 20 * n) begin
+      int          r;
+      logic [48:0] va;
+      longint      rk;
+      tries++;
+      r  = rnd(0, rctx.size() - 1);
+      va = {rtag[r], 5'(rnd(0, 31)), 16'h0};
+      rk = region_key(rctx[r], va);
+      if (region_is_2m(rk)) begin
+        if (compact && !seen_2m.exists(rk) && regions_2m >= 8) continue;
+        if (!seen_2m.exists(rk)) regions_2m++;
+        seen_2m[rk] = 1;
+      end else begin
+        if (compact && occ[va[17:16]][va[24:18]] >= 4) continue;
+        occ[va[17:16]][va[24:18]]++;
+      end
+      pool_va.push_back(va);
+      pool_ctx.push_back(rctx[r]);
+    end
+    $display("pool: %0d granules, %0d 2 MB regions", pool_va.size(), regions_2m);
+  endtask
+
+  task automatic set_alloc_random(logic [7:0] ctx);
+    logic [31:0] v;
+    v = {(rnd(0, 99) < 80), 7'(urand()), 24'(urand())};
+    alloc_write(ctx, v);
+  endtask
+
+  // Two ports stream to each bank, four cached granules per port
+  task automatic workload_layout(logic [7:0] ctx);
+    for (int p = 0; p < 8; p++) begin
+      stream_va[p].delete();
+      stream_ctx[p] = ctx;
+      stream_idx[p] = 0;
+      for (int j = 0; j < 4; j++) begin
+        logic [48:0] va;
+        va = make_va(24'h21_0000 + 24'(ctx) * 64 + 24'(p * 4 + j), 7'(p * 4 + j), 2'(p / 2));
+        ovr_g[granule_key(ctx, va)] = random_pte(0, rnd(0, 1));
+        stream_va[p].push_back(va);
+      end
+    end
+  endtask
+
+  task automatic warm_streams(string what);
+    for (int p = 0; p < 8; p++) begin
+      foreach (stream_va[p][j]) push_req(p, stream_ctx[p], stream_va[p][j], rand_acc());
+    end
+    wait_outstanding(0, 3000, what);
+  endtask
+
+  task automatic count_window(int settle, int window, output longint n);
+    longint n0;
+    for (int p = 0; p < 8; p++) stream_on[p] = 1;
+    cycles(settle);
+    n0 = rsp_total;
+    cycles(window);
+    n = rsp_total - n0;
+    for (int p = 0; p < 8; p++) stream_on[p] = 0;
+  endtask
+
+  task automatic isolated_hits(int ports, int per_port, output int worst);
+    lat_max = 0;
+    for (int p = 0; p < ports; p++) begin
+      for (int j = 0; j < per_port; j++) begin
+        push_req(p, stream_ctx[p], stream_va[p][j % stream_va[p].size()] | 49'(urand() & 32'hffff), rand_acc(), -1, 0, 1);
+        wait_outstanding(0, 200, "isolated hit");
+        cycles(2);
+      end
+    end
+    worst = lat_max;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Start-up
+  // ---------------------------------------------------------------------------
+
+  task automatic startup();
+    logic [31:0] d;
+    int c;
+    cycles(6);
+    #(hclk_ns * frac()) hresetn = 1'b1;
+    cycles(3);
+    #(period_ns * frac()) rst_n = 1'b1;
+    wait_phase(0, 400, "ready after the first reset");
+    while (fab_phase != 0) @(ev_hcycle);
+    c = 0;
+    forever begin
+      reg_rd(REG_STATUS, d);
+      if (d[0] === 1'b1 || c > 40) break;
+      c++;
+    end
+    if (d !== 32'h1) err($sformatf("STATUS after reset reads %h, expected 00000001", d));
+  endtask
+
+  task automatic core_reset_assert();
+    @(ev_cycle);
+    #(period_ns * frac()) rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_release(int low);
+    cycles(low);
+    #(period_ns * frac()) rst_n = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: workload
+  // ---------------------------------------------------------------------------
+
+  task automatic test_workload();
+    longint n;
+    longint walks_before;
+    int     worst;
+    startup();
+    wr_pct  = 100;
+    pte_pct = 100;
+    dly_min = 2;
+    dly_max = 8;
+    alloc_write(8'h21, {1'b1, 7'h0, 24'(urand())});
+    workload_layout(8'h21);
+    warm_streams("workload warm-up");
+
+    // Measured phase
+    walks_before = walk_total;
+    count_window(64, 1000, n);
+    wait_outstanding(0, 500, "workload drain");
+    if (walk_total != walks_before) err($sformatf("%0d walks during the all-hit phase", walk_total - walks_before));
+    $display("FIGURE lookups_per_kcycle %0d", n);
+    if (n < 4000) err($sformatf("throughput %0d lookups per 1000 cycles, below 4000", n));
+
+    // Isolated hits
+    isolated_hits(8, 4, worst);
+    $display("FIGURE hit_latency_max %0d", worst);
+    if (lat_count != 32) err($sformatf("%0d of 32 isolated hits measured", lat_count));
+    if (worst > 8) err($sformatf("hit latency %0d cycles, above 8", worst));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: random traffic with allocator writes and invalidates
+  // ---------------------------------------------------------------------------
+
+  task automatic bump_pool_regions(int n, int only_ctx);
+    for (int i = 0; i < n; i++) begin
+      int j;
+      longint rk;
+      j = rnd(0, pool_va.size() - 1);
+      if (only_ctx >= 0 && pool_ctx[j] != 8'(only_ctx)) continue;
+      rk = region_key(pool_ctx[j], pool_va[j]);
+      epoch[rk] = epoch.exists(rk) ? epoch[rk] + 1 : 1;
+    end
+  endtask
+
+  task automatic random_invalidate();
+    int          op;
+    int          j;
+    logic [48:0] va;
+    op = rnd(1, 3);
+    j  = rnd(0, pool_va.size() - 1);
+    va = pool_va[j] | 49'(urand() & 32'hffff);
+    case (op)
+      CMD_INV_ALL: bump_pool_regions(4, -1);
+      CMD_INV_CTX: bump_pool_regions(12, int'(pool_ctx[j]));
+      default: begin
+        longint rk;
+        rk = region_key(pool_ctx[j], va);
+        epoch[rk] = epoch.exists(rk) ? epoch[rk] + 1 : 1;
+      end
+    endcase
+    reg_wr(REG_CTX, {24'(urand()), pool_ctx[j]});
+    reg_wr(REG_VA_LO, va[47:16]);
+    reg_wr(REG_VA_HI, {31'(urand()), va[48]});
+    do_cmd(op);
+  endtask
+
+  task automatic test_random();
+    bit compact;
+    compact = (pool_kind == "compact");
+    startup();
+    strict_once = compact;
+    ctx_list = {8'h00, 8'h17, 8'h5A, 8'hC3};
+    foreach (ctx_list[i]) set_alloc_random(ctx_list[i]);
+    build_pool(compact ? 80 : 300, compact);
+    wr_pct   = 75;
+    pte_pct  = 60;
+    dly_min  = 1;
+    dly_max  = compact ? 40 : 80;
+    rand_pct = 35;
+    rand_on  = 1;
+    for (int it = 0; it < 16; it++) begin
+      int a;
+      cycles(rnd(200, 600));
+      a = rnd(0, 99);
+      if (a < 35) begin
+        set_alloc_random(ctx_list[rnd(0, ctx_list.size() - 1)]);
+      end else if (a < 75) begin
+        random_invalidate();
+      end else if (a < 90) begin
+        // Every port on one page in one cycle
+        int j;
+        j = rnd(0, pool_va.size() - 1);
+        rand_on = 0;
+        wait_outstanding(64, 500, "burst set-up");
+        for (int p = 0; p < 8; p++) push_req(p, pool_ctx[j], pool_va[j] | 49'(urand() & 32'hffff), rand_acc());
+        rand_on = 1;
+      end else begin
+        rand_on = 0;
+        wait_outstanding(0, 3000, "random pause");
+        rand_on = 1;
+      end
+    end
+    drain("random traffic");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: invalidates overlapping walks and refills
+  // ---------------------------------------------------------------------------
+
+  task automatic test_inval();
+    logic [7:0] ci;
+    ci = 8'h3A;
+    startup();
+    ctx_list = {8'h11, ci};
+    set_alloc_random(8'h11);
+    alloc_write(ci, {1'b1, 7'h0, 24'(urand())});
+    build_pool(60, 1);
+    wr_pct   = 80;
+    pte_pct  = 70;
+    dly_min  = 1;
+    dly_max  = 30;
+    rand_pct = 12;
+    rand_on  = 1;
+    for (int it = 0; it < 30; it++) begin
+      int          op;
+      int          d;
+      int          s1;
+      int          id;
+      bit          big;
+      bit          e;
+      logic [48:0] va;
+      longint      gk;
+      longint      rk;
+      pte_t        p;
+      op  = 1 + it % 3;
+      d   = (it % 10 == 9) ? 70 : (it * 7) % 24;
+      big = (it % 4 == 3);
+      va  = fresh_va(it % 4);
+      gk  = granule_key(ci, va);
+      rk  = region_key(ci, va);
+
+      // Walk held with the old translation
+      p = random_pte(big, rnd(0, 1));
+      p.perm = 3'(rnd(0, 7));
+      if (big) ovr_r[rk] = p;
+      else ovr_g[gk] = p;
+      hold_g[gk] = 1;
+      push_req(rnd(0, 7), ci, va | 49'(urand() & 32'hffff), rand_acc());
+      wait_walk(gk, s1);
+      if (s1 < 0) continue;
+
+      // New translation, more requests merging on the old walk
+      p = random_pte(big, rnd(0, 1));
+      if (big) ovr_r[rk] = p;
+      else ovr_g[gk] = p;
+      for (int j = 0; j < 3; j++) push_req(rnd(0, 7), ci, va | 49'(urand() & 32'hffff), rand_acc());
+      if (it % 3 == 0) bump_pool_regions(3, -1);
+      cycles(rnd(0, 6));
+
+      // PTE returned around the start of the invalidate
+      reg_wr(REG_CTX, ci);
+      reg_wr(REG_VA_LO, va[47:16]);
+      reg_wr(REG_VA_HI, 32'(va[48]));
+      id = ahb_submit(1, REG_CMD, op);
+      while (!present_cyc.exists(id)) @(ev_cycle);
+      fork
+        begin
+          automatic int ss = s1;
+          automatic int dd = d;
+          cycles(dd);
+          release_walk(ss, 0);
+        end
+      join_none
+      cmd_finish(id, op, e);
+      if (e) err($sformatf("invalidate %0d got ERROR", op));
+      if (d >= 40) begin
+        logic [31:0] st;
+        cycles(12);
+        reg_rd(REG_STATUS, st);
+        if (!walks[s1].returned && st[1] !== 1'b1) begin
+          err("STATUS.busy low while the invalidate's poisoned walk is unanswered");
+        end
+      end
+      wait_idle();
+      if (!walks[s1].returned) err($sformatf("invalidate %0d complete before its poisoned walk returned", op));
+
+      // Answered from a walk sent after the invalidate started
+      for (int j = 0; j < 4; j++) push_req(rnd(0, 7), ci, va | 49'(urand() & 32'hffff), rand_acc());
+    end
+    drain("invalidate run");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: refill races, fault per access type, stray PTEs
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_strays(longint n, int limit);
+    int c;
+    c = 0;
+    while (strays_accepted < n) begin
+      @(ev_cycle);
+      c++;
+      if (c > limit) begin
+        err($sformatf("only %0d of %0d stray PTEs accepted", strays_accepted, n));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_fault(int id, logic [2:0] acc, logic [2:0] perm, bit pte_fault, string what);
+    logic expected;
+    expected = pte_fault | ((acc & ~perm) != 0);
+    if (!probe_done.exists(id)) err($sformatf("%s: no response", what));
+    else if (probe_rsp[id][59] !== expected) begin
+      err($sformatf("%s: access %b on perm %b gave fault %b, expected %b", what, acc, perm, probe_rsp[id][59], expected));
+    end
+  endtask
+
+  task automatic test_refill();
+    logic [7:0]  cr;
+    logic [31:0] d0;
+    logic [31:0] d;
+    logic [31:0] a;
+    logic [RSP_W-1:0] rsp;
+    bit          ok;
+    int          s1;
+    longint      gk;
+    logic [48:0] va;
+    pte_t        p;
+    logic [2:0]  accs [5];
+    int          ids [5];
+    cr = 8'h6C;
+    startup();
+    alloc_write(cr, {1'b1, 7'h0, 24'(urand())});
+    strict_once = 1;
+    wr_pct  = 100;
+    pte_pct = 100;
+    dly_min = 1;
+    dly_max = 3;
+
+    // Refill written while lookups of the page are in the pipeline, with
+    // the page table changed between walks
+    for (int it = 0; it < 12; it++) begin
+      va = fresh_va(it % 4);
+      gk = granule_key(cr, va);
+      p = random_pte(0, rnd(0, 1));
+      p.perm = 3'(rnd(0, 7));
+      ovr_g[gk] = p;
+      hold_g[gk] = 1;
+      push_req(rnd(0, 7), cr, va | 49'(urand() & 32'hffff), rand_acc());
+      wait_walk(gk, s1);
+      ovr_g[gk] = random_pte(0, 1);
+      for (int q = 0; q < 8; q++) begin
+        stream_va[q].delete();
+        stream_va[q].push_back(va);
+        stream_ctx[q] = cr;
+        stream_on[q]  = 1;
+      end
+      cycles(it % 6);
+      release_walk(s1, 0);
+      cycles(24);
+      for (int q = 0; q < 8; q++) stream_on[q] = 0;
+      wait_outstanding(0, 600, "refill race");
+      for (int j = 0; j < 4; j++) push_req(rnd(0, 7), cr, va | 49'(urand() & 32'hffff), rand_acc());
+      wait_outstanding(0, 200, "hits after refill race");
+      if (gwalks[gk].size() != 1) err($sformatf("refill race: %0d walks for one page", gwalks[gk].size()));
+    end
+
+    // Requests of different access types waiting on one read-only walk
+    va = fresh_va(1);
+    gk = granule_key(cr, va);
+    p = random_pte(0, 1);
+    p.perm = 3'b001;
+    ovr_g[gk] = p;
+    hold_g[gk] = 1;
+    accs = '{3'b001, 3'b010, 3'b100, 3'b011, 3'b001};
+    for (int i = 0; i < 5; i++) begin
+      ids[i] = next_probe++;
+      push_req(i + 1, cr, va | 49'(urand() & 32'hffff), accs[i], ids[i]);
+    end
+    wait_walk(gk, s1);
+    cycles(20);
+    release_walk(s1, 0);
+    wait_outstanding(0, 300, "read-only walk");
+    for (int i = 0; i < 5; i++) check_fault(ids[i], accs[i], 3'b001, 0, $sformatf("waiter %0d of a read-only walk", i));
+    if (probe_done.exists(ids[0]) && probe_done.exists(ids[1]) && probe_rsp[ids[0]][59] === probe_rsp[ids[1]][59]) begin
+      err("read and write waiting on one read-only walk got the same fault bit");
+    end
+    probe_va_req(6, cr, va | 49'(urand() & 32'hffff), 3'b001, a, rsp, ok);
+    if (rsp[59] !== 1'b0) err("read hit on a read-only page faulted");
+    probe_va_req(7, cr, va | 49'(urand() & 32'hffff), 3'b010, a, rsp, ok);
+    if (rsp[59] !== 1'b1) err("write hit on a read-only page did not fault");
+    probe_va_req(0, cr, va | 49'(urand() & 32'hffff), 3'b100, a, rsp, ok);
+    if (rsp[59] !== 1'b1) err("atomic hit on a read-only page did not fault");
+
+    // Faulting PTE is written and hits fault
+    va = fresh_va(2);
+    gk = granule_key(cr, va);
+    p = random_pte(0, 0);
+    p.fault = 1'b1;
+    ovr_g[gk] = p;
+    probe_va_req(3, cr, va, 3'b001, a, rsp, ok);
+    if (rsp[59] !== 1'b1) err("walk reply of a faulting PTE did not fault");
+    probe_va_req(4, cr, va, 3'b001, a, rsp, ok);
+    if (rsp[59] !== 1'b1) err("hit on a faulting PTE did not fault");
+    if (gwalks[gk].size() != 1) err("faulting PTE walked again instead of being written");
+
+    // Stray PTEs are dropped and counted modulo 256
+    drain("before stray PTEs");
+    reg_rd(REG_DROP, d0);
+    stray_q.push_back(pte_word(5'(rnd(0, 31)), random_pte(0, 0), rand64()));
+    wait_strays(1, 100);
+    cycles(10);
+    reg_expect(REG_DROP, (d0 + 1) & 32'hff, "DROPPED after one stray PTE");
+    for (int i = 0; i < 259; i++) stray_q.push_back(pte_word(5'(rnd(0, 31)), random_pte(rnd(0, 1), 1), rand64()));
+    wait_strays(260, 2000);
+    cycles(10);
+    reg_expect(REG_DROP, (d0 + 260) & 32'hff, "DROPPED after 260 stray PTEs");
+
+    // Stray PTE while another walk is outstanding
+    va = fresh_va(3);
+    gk = granule_key(cr, va);
+    ovr_g[gk] = random_pte(0, 1);
+    hold_g[gk] = 1;
+    push_req(5, cr, va, 3'b001);
+    wait_walk(gk, s1);
+    if (s1 >= 0) begin
+      stray_q.push_back(pte_word(walks[s1].id + 5'd1, random_pte(0, 1), rand64()));
+      wait_strays(261, 100);
+      cycles(10);
+      reg_expect(REG_DROP, (d0 + 261) & 32'hff, "DROPPED after a stray beside an outstanding walk");
+      release_walk(s1, 0);
+    end
+    wait_outstanding(0, 300, "walk beside a stray");
+    push_req(6, cr, va, 3'b001);
+    wait_outstanding(0, 300, "hit after a stray");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: core reset alone in mid-traffic
+  // ---------------------------------------------------------------------------
+
+  task automatic test_core_reset();
+    logic [31:0] d;
+    logic [31:0] keep_ctx;
+    logic [31:0] keep_lo;
+    logic [31:0] keep_hi;
+    logic [31:0] keep_alloc;
+    bit          e;
+    int          s1;
+    int          id1;
+    int          id2;
+    int          c;
+    longint      gk;
+    logic [48:0] va;
+    startup();
+    ctx_list = {8'h00, 8'h5B, 8'h66};
+    foreach (ctx_list[i]) alloc_write(ctx_list[i], {1'b1, 7'h0, 24'(urand())});
+    build_pool(60, 1);
+    wr_pct   = 80;
+    pte_pct  = 70;
+    dly_min  = 1;
+    dly_max  = 30;
+    rand_pct = 30;
+    for (int it = 0; it < 3; it++) begin
+      rand_on = 1;
+      cycles(rnd(300, 600));
+      reg_wr(REG_VA_LO, urand());
+      reg_wr(REG_VA_HI, 32'h1);
+      reg_wr(REG_ALLOC, {1'b1, 7'h0, 24'(urand())});
+      case (it)
+        0: begin
+          // Invalidate kept busy by a held, poisoned walk
+          va = fresh_va(2);
+          gk = granule_key(8'h66, va);
+          ovr_g[gk] = random_pte(0, 1);
+          hold_g[gk] = 1;
+          push_req(3, 8'h66, va, 3'b001);
+          wait_walk(gk, s1);
+          reg_wr(REG_CTX, 8'h66);
+          cmd_issue(CMD_INV_CTX, e);
+          cycles(6);
+          reg_rd(REG_STATUS, d);
+          if (d[1] !== 1'b1) err("STATUS.busy low while an invalidate waits on a held walk");
+        end
+        1: begin
+          // Allocator write in flight
+          reg_wr(REG_CTX, 8'h5B);
+          cmd_issue(CMD_ALLOC, e);
+          hcycles(rnd(0, 2));
+        end
+        default: ;
+      endcase
+      keep_ctx   = sh_ctx;
+      keep_lo    = sh_va_lo;
+      keep_hi    = sh_va_hi;
+      keep_alloc = sh_alloc;
+
+      // STATUS follows rst_n within 4 and 8 fabric cycles
+      core_reset_assert();
+      hcycles(3);
+      id1 = ahb_submit(0, REG_STATUS, 0);
+      hcycles(4);
+      id2 = ahb_submit(0, REG_STATUS, 0);
+      ahb_wait(id1, d, e);
+      if (e || d[0] !== 1'b0) err($sformatf("STATUS reads %h (error %0d) 4 fabric cycles after rst_n fell", d, e));
+      ahb_wait(id2, d, e);
+      if (e || d[1:0] !== 2'b00) err($sformatf("STATUS reads %h (error %0d) 8 fabric cycles after rst_n fell", d, e));
+
+      // Registers while the core is in reset
+      wait_phase(2, 20, "core reset in effect");
+      reg_expect_error(1, REG_CMD, CMD_INV_ALL, "CMD write in core reset");
+      reg_expect_error(0, REG_DROP, 0, "DROPPED read in core reset");
+      reg_expect(REG_ID, ID_VALUE, "ID in core reset");
+      reg_expect(REG_STATUS, 32'h0, "STATUS in core reset");
+      reg_expect(REG_CTX, keep_ctx, "CMD_CTX kept over core reset");
+      reg_expect(REG_VA_LO, keep_lo, "CMD_VA_LO kept over core reset");
+      reg_expect(REG_VA_HI, keep_hi, "CMD_VA_HI kept over core reset");
+      reg_expect(REG_ALLOC, keep_alloc, "ALLOC_DATA kept over core reset");
+
+      // Requests offered from the first cycle after the reset ends
+      for (int p = 0; p < 8; p++) begin
+        int j;
+        j = rnd(0, pool_va.size() - 1);
+        push_req(p, pool_ctx[j], pool_va[j] | 49'(urand() & 32'hffff), rand_acc());
+      end
+      core_reset_release(rnd(4, 20));
+      wait_phase(3, 10, "core reset end");
+
+      // Allocator write in the first cycle after the reset ends: zeroing
+      id1 = ahb_submit(1, REG_CMD, CMD_ALLOC);
+      ahb_wait(id1, d, e);
+      if (!e) begin
+        err("allocator write in the first cycle after core reset got OKAY during zeroing");
+        record_cmd(CMD_ALLOC, res_cyc[id1]);
+        wait_idle();
+      end
+      wait_phase(0, 320, "ready after core reset");
+
+      // Allocator write as soon as the zeroing is over
+      c = 0;
+      forever begin
+        reg_rd(REG_STATUS, d);
+        if (d[0] === 1'b1 || c > 40) break;
+        c++;
+      end
+      id1 = ahb_submit(1, REG_CMD, CMD_ALLOC);
+      cmd_finish(id1, CMD_ALLOC, e);
+      if (e) err("allocator write after zeroing got ERROR");
+      else wait_idle();
+      check_alloc_all_banks(sh_ctx[7:0], sh_alloc, "allocator write after zeroing");
+      foreach (ctx_list[i]) begin
+        if (ctx_list[i] != sh_ctx[7:0]) check_alloc_all_banks(ctx_list[i], 32'h0, "allocator entry zeroed by core reset");
+      end
+      wait_outstanding(0, 1000, "first requests after core reset");
+      foreach (ctx_list[i]) alloc_write(ctx_list[i], {1'b1, 7'h0, 24'(urand())});
+    end
+    rand_on = 1;
+    cycles(400);
+    drain("core reset run");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: fabric reset alone, at every phase of an allocator write
+  // ---------------------------------------------------------------------------
+
+  function automatic bit same_entry(logic [31:0] a, logic [31:0] b);
+    return (a[31] == b[31]) && (!a[31] || a[23:0] == b[23:0]);
+  endfunction
+
+  task automatic test_fabric_reset();
+    logic [7:0] cf;
+    cf = 8'h3C;
+    startup();
+    ctx_list = {8'h00, cf, 8'h77};
+    foreach (ctx_list[i]) alloc_write(ctx_list[i], {1'b1, 7'h0, 24'(urand())});
+    build_pool(60, 1);
+    wr_pct   = 80;
+    pte_pct  = 70;
+    dly_min  = 1;
+    dly_max  = 30;
+    rand_pct = 25;
+    rand_on  = 1;
+    for (int k = 0; k < 16; k++) begin
+      logic [31:0] oldv;
+      logic [31:0] newv;
+      logic [31:0] got [4];
+      logic [31:0] d;
+      int          id;
+      int          rd [6];
+      bit          e;
+      bit          ok;
+      cycles(rnd(40, 120));
+      oldv = alloc_now(cf);
+      newv = {1'b1, 7'(urand()), 24'(urand())};
+      reg_wr(REG_CTX, {24'(urand()), cf});
+      reg_wr(REG_ALLOC, newv);
+      reg_wr(REG_VA_LO, urand());
+      reg_wr(REG_VA_HI, 32'h1);
+      id = ahb_submit(1, REG_CMD, CMD_ALLOC);
+      cmd_finish(id, CMD_ALLOC, e);
+      if (e) begin
+        err("allocator write got ERROR");
+        continue;
+      end
+
+      // Fabric reset at this phase of the command
+      hcycles(k % 12);
+      #(hclk_ns * (k < 12 ? frac() : 0.05 + 0.06 * real'(k - 12))) hresetn = 1'b0;
+      while (fab_phase != 2) @(ev_hcycle);
+      rd[0] = ahb_submit(0, REG_CTX, 0);
+      rd[1] = ahb_submit(0, REG_VA_LO, 0);
+      rd[2] = ahb_submit(0, REG_VA_HI, 0);
+      rd[3] = ahb_submit(0, REG_ALLOC, 0);
+      rd[4] = ahb_submit(0, REG_STATUS, 0);
+      rd[5] = ahb_submit(0, REG_ID, 0);
+      hcycles(rnd(1, 4));
+      #(hclk_ns * frac()) hresetn = 1'b1;
+      for (int i = 0; i < 6; i++) begin
+        ahb_wait(rd[i], d, e);
+        if (e) err($sformatf("read %0d after fabric reset got ERROR", i));
+        else if (d !== (i == 5 ? ID_VALUE : i == 4 ? 32'h1 : 32'h0)) begin
+          err($sformatf("register read %0d after fabric reset gives %h", i, d));
+        end
+      end
+      if (present_hcyc[rd[0]] != fab_end_hcyc) err("first access after fabric reset not in its first cycle");
+
+      // Each copy holds the old or the new entry, all four the same
+      cycles(80);
+      for (int b = 0; b < 4; b++) probe_alloc_bank(cf, b, got[b], ok);
+      for (int b = 1; b < 4; b++) begin
+        if (!same_entry(got[b], got[0])) err($sformatf("allocator copies differ after fabric reset: bank 0 %h, bank %0d %h", got[0], b, got[b]));
+      end
+      if (same_entry(got[0], newv)) begin
+        ahist[cf][ahist[cf].size() - 1].t_done = cyc;
+      end else if (same_entry(got[0], oldv)) begin
+        void'(ahist[cf].pop_back());
+      end else begin
+        err($sformatf("allocator entry %h is %h after fabric reset, neither old %h nor new %h", cf, got[0], oldv, newv));
+      end
+      cmd_pending = 0;
+      check_alloc_all_banks(8'h00, alloc_now(8'h00), "other allocator entry after fabric reset");
+    end
+    drain("fabric reset run");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: streaming ports with pending replies, merged misses
+  // ---------------------------------------------------------------------------
+
+  task automatic test_stream();
+    logic [7:0]  cs;
+    logic [48:0] hits [$];
+    logic [48:0] va;
+    longint      gk;
+    longint      n;
+    pte_t        pm;
+    int          s1;
+    int          c;
+    int          ids [8];
+    cs = 8'h4D;
+    startup();
+    alloc_write(cs, {1'b1, 7'h0, 24'(urand())});
+    wr_pct  = 100;
+    pte_pct = 100;
+    dly_min = 1;
+    dly_max = 4;
+
+    // Hits in banks 1 to 3
+    for (int b = 1; b < 4; b++) begin
+      for (int j = 0; j < 4; j++) begin
+        va = make_va(24'h4D_1000 + 24'(b * 4 + j), 7'(8'h40 + b * 4 + j), 2'(b));
+        ovr_g[granule_key(cs, va)] = random_pte(0, rnd(0, 1));
+        hits.push_back(va);
+        push_req(7, cs, va, 3'b001);
+      end
+    end
+    wait_outstanding(0, 500, "stream warm-up");
+
+    // Misses in bank 0, then the same ports stream hits
+    for (int v = 0; v < 2; v++) begin
+      int nports;
+      int nmiss;
+      nports = v + 1;
+      nmiss  = v ? 6 : 8;
+      bound_done = 0;
+      for (int p = 0; p < nports; p++) begin
+        stream_va[p] = hits;
+        stream_ctx[p] = cs;
+        stream_idx[p] = p * 5;
+        for (int m = 0; m < nmiss; m++) begin
+          va = fresh_va(0);
+          ovr_g[granule_key(cs, va)] = random_pte(0, rnd(0, 1));
+          push_req(p, cs, va | 49'(urand() & 32'hffff), rand_acc(), -1, 1);
+        end
+      end
+      for (int p = 0; p < nports; p++) stream_on[p] = 1;
+      c = 0;
+      while (bound_done < nports * nmiss && c < 3000) begin
+        @(ev_cycle);
+        c++;
+      end
+      if (bound_done < nports * nmiss) err($sformatf("%0d miss replies still held behind streaming hits", nports * nmiss - bound_done));
+      for (int p = 0; p < 8; p++) stream_on[p] = 0;
+      wait_outstanding(0, 500, "streaming ports");
+    end
+
+    // Eight merged misses on a read-only page, hits to the same bank meanwhile
+    workload_layout(cs);
+    warm_streams("merged-miss warm-up");
+    va = fresh_va(0);
+    gk = granule_key(cs, va);
+    pm = random_pte(0, 1);
+    pm.perm = 3'b001;
+    ovr_g[gk] = pm;
+    hold_g[gk] = 1;
+    for (int p = 0; p < 8; p++) begin
+      ids[p] = next_probe++;
+      push_req(p, cs, va | 49'(urand() & 32'hffff), (p % 2) ? 3'b010 : 3'b001, ids[p], 1);
+    end
+    wait_walk(gk, s1);
+    cycles(12);
+    count_window(32, 250, n);
+    $display("merged misses: %0d responses in 250 cycles", n);
+    if (n < 1000) err($sformatf("hit rate %0d per 250 cycles while eight merged misses wait, below 4 per cycle", n));
+    wait_outstanding(8, 500, "hits during the merged walk");
+    lat_max = 0;
+    lat_count = 0;
+    for (int j = 0; j < 6; j++) begin
+      push_req(j % 2, cs, stream_va[j % 2][j % 4] | 49'(urand() & 32'hffff), rand_acc(), -1, 0, 1);
+      wait_outstanding(8, 200, "isolated hit during the merged walk");
+      cycles(2);
+    end
+    $display("merged misses: isolated hit latency %0d cycles", lat_max);
+    if (lat_count != 6) err($sformatf("%0d of 6 isolated hits answered during the merged walk", lat_count));
+    if (lat_max > 8) err($sformatf("hit latency %0d cycles while eight merged misses wait", lat_max));
+    if (gwalks[gk].size() != 1) err($sformatf("eight merged misses sent %0d walks", gwalks[gk].size()));
+    release_walk(s1, 0);
+    wait_outstanding(0, 500, "merged replies");
+    for (int p = 0; p < 8; p++) check_fault(ids[p], (p % 2) ? 3'b010 : 3'b001, 3'b001, 0, $sformatf("merged waiter on port %0d", p));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: register map and ERROR responses
+  // ---------------------------------------------------------------------------
+
+  task automatic test_regs();
+    logic [31:0] d;
+    logic [31:0] d0;
+    logic [7:0]  cg;
+    bit          e;
+    int          ids [$];
+    int          s1;
+    longint      gk;
+    logic [48:0] va;
+    logic [31:0] unmapped [$];
+    cg = 8'h2E;
+    startup();
+
+    // Reset values and widths
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_STATUS, 32'h1, "STATUS");
+    reg_expect(REG_CTX, 32'h0, "CMD_CTX reset value");
+    reg_expect(REG_VA_LO, 32'h0, "CMD_VA_LO reset value");
+    reg_expect(REG_VA_HI, 32'h0, "CMD_VA_HI reset value");
+    reg_expect(REG_ALLOC, 32'h0, "ALLOC_DATA reset value");
+    reg_rd(REG_DROP, d0);
+    if (d0[31:8] !== 24'h0) err($sformatf("DROPPED reserved bits set: %h", d0));
+    reg_wr(REG_CTX, 32'hffff_ffff);
+    reg_expect(REG_CTX, 32'h0000_00ff, "CMD_CTX width");
+    reg_wr(REG_VA_LO, 32'hdead_beef);
+    reg_expect(REG_VA_LO, 32'hdead_beef, "CMD_VA_LO");
+    reg_wr(REG_VA_HI, 32'hffff_ffff);
+    reg_expect(REG_VA_HI, 32'h0000_0001, "CMD_VA_HI width");
+    reg_wr(REG_ALLOC, 32'hffff_ffff);
+    reg_expect(REG_ALLOC, 32'h80ff_ffff, "ALLOC_DATA reserved bits");
+    reg_wr(32'h1234_5008, 32'h5a);
+    reg_expect(32'hffff_f008, 32'h5a, "address bits above 11");
+
+    // ERROR responses that change nothing
+    reg_expect_error(1, REG_ID, 32'h0, "ID write");
+    reg_expect(REG_ID, ID_VALUE, "ID after write");
+    reg_expect_error(1, REG_STATUS, 32'h2, "STATUS write");
+    reg_expect(REG_STATUS, 32'h1, "STATUS after write");
+    reg_expect_error(1, REG_DROP, 32'h55, "DROPPED write");
+    reg_expect(REG_DROP, d0, "DROPPED after write");
+    reg_expect_error(0, REG_CMD, 32'h0, "CMD read");
+    unmapped = {32'h020, 32'h024, 32'h040, 32'h100, 32'h7fc, 32'hffc, 32'h8000_1020};
+    foreach (unmapped[i]) begin
+      reg_expect_error(0, unmapped[i], 32'h0, "unmapped read");
+      reg_expect_error(1, unmapped[i], 32'h1, "unmapped write");
+    end
+    reg_expect_error(1, 32'h009, 32'h33, "misaligned write");
+    reg_expect_error(1, 32'h00a, 32'h33, "misaligned write");
+    reg_expect_error(1, 32'h00b, 32'h33, "misaligned write");
+    reg_expect_error(0, 32'h005, 32'h0, "misaligned read");
+    reg_expect_error(1, REG_CTX, 32'h33, "byte write", 3'd0);
+    reg_expect_error(1, REG_CTX, 32'h33, "halfword write", 3'd1);
+    reg_expect_error(1, REG_CTX, 32'h33, "doubleword write", 3'd3);
+    reg_expect_error(0, REG_ID, 32'h0, "halfword read", 3'd1);
+    reg_expect_error(1, REG_CMD, 32'h1, "byte write to CMD", 3'd0);
+    reg_expect(REG_CTX, 32'h5a, "CMD_CTX after refused writes");
+    reg_expect(REG_STATUS, 32'h1, "STATUS after refused CMD write");
+
+    // Cycles that are not transfers
+    ahb_wait(ahb_submit(1, REG_CTX, 32'h77, 3'd2, 0, 2'b10), d, e);
+    if (e) err("unselected transfer got ERROR");
+    ahb_wait(ahb_submit(1, REG_CTX, 32'h77, 3'd2, 1, 2'b00), d, e);
+    if (e) err("IDLE got ERROR");
+    ahb_wait(ahb_submit(1, REG_CTX, 32'h77, 3'd2, 1, 2'b01), d, e);
+    if (e) err("BUSY got ERROR");
+    reg_expect(REG_CTX, 32'h5a, "CMD_CTX after unselected, IDLE and BUSY cycles");
+
+    // Back-to-back transfers, one refused in the middle
+    ids = {};
+    ids.push_back(ahb_submit(1, REG_CTX, 32'h12));
+    ids.push_back(ahb_submit(0, REG_CTX, 0));
+    ids.push_back(ahb_submit(1, REG_VA_LO, 32'h0bad_f00d));
+    ids.push_back(ahb_submit(0, REG_VA_LO, 0));
+    ids.push_back(ahb_submit(0, REG_ID, 0));
+    ids.push_back(ahb_submit(1, REG_ID, 32'h0));
+    ids.push_back(ahb_submit(0, REG_CTX, 0));
+    ids.push_back(ahb_submit(1, REG_ALLOC, 32'h8000_0042));
+    ids.push_back(ahb_submit(0, REG_ALLOC, 0));
+    begin
+      logic [31:0] want [9];
+      bit          want_err [9];
+      want     = '{32'h0, 32'h12, 32'h0, 32'h0bad_f00d, ID_VALUE, 32'h0, 32'h12, 32'h0, 32'h8000_0042};
+      want_err = '{0, 0, 0, 0, 0, 1, 0, 0, 0};
+      for (int i = 0; i < 9; i++) begin
+        ahb_wait(ids[i], d, e);
+        if (e != want_err[i]) err($sformatf("back-to-back transfer %0d: response %0d, expected %0d", i, e, want_err[i]));
+        else if (!e && (i == 1 || i == 3 || i == 4 || i == 6 || i == 8) && d !== want[i]) begin
+          err($sformatf("back-to-back read %0d gives %h, expected %h", i, d, want[i]));
+        end
+      end
+      if (present_hcyc[ids[1]] != present_hcyc[ids[0]] + 1) err("OKAY transfers were not zero-wait");
+    end
+    shadow_write(REG_CTX, 32'h12);
+    shadow_write(REG_VA_LO, 32'h0bad_f00d);
+    shadow_write(REG_ALLOC, 32'h8000_0042);
+
+    // Opcodes that start nothing
+    alloc_write(cg, 32'h8012_3456);
+    reg_wr(REG_ALLOC, 32'h80ab_cdef);
+    for (int op = 0; op < 8; op++) begin
+      if (op >= 1 && op <= 4) continue;
+      ids = {};
+      ids.push_back(ahb_submit(1, REG_CMD, op));
+      ids.push_back(ahb_submit(0, REG_STATUS, 0));
+      ahb_wait(ids[0], d, e);
+      if (e) err($sformatf("CMD opcode %0d got ERROR", op));
+      ahb_wait(ids[1], d, e);
+      if (e || d !== 32'h1) err($sformatf("STATUS %h after CMD opcode %0d", d, op));
+    end
+    check_alloc_all_banks(cg, 32'h8012_3456, "opcodes 0 and 5 to 7");
+
+    // busy rises with the write to CMD
+    ids = {};
+    ids.push_back(ahb_submit(1, REG_CMD, CMD_INV_ALL));
+    ids.push_back(ahb_submit(0, REG_STATUS, 0));
+    ahb_wait(ids[0], d, e);
+    if (e) err("invalidate all got ERROR");
+    else record_cmd(CMD_INV_ALL, res_cyc[ids[0]]);
+    ahb_wait(ids[1], d, e);
+    if (e || d[1] !== 1'b1) err($sformatf("STATUS %h in the cycle after a write to CMD", d));
+    wait_idle();
+
+    // CMD write while busy is refused and dropped
+    va = fresh_va(1);
+    gk = granule_key(cg, va);
+    ovr_g[gk] = random_pte(0, 1);
+    hold_g[gk] = 1;
+    push_req(2, cg, va, 3'b001);
+    wait_walk(gk, s1);
+    reg_wr(REG_CTX, cg);
+    cmd_issue(CMD_INV_CTX, e);
+    reg_wr(REG_ALLOC, 32'h8055_5555);
+    reg_expect_error(1, REG_CMD, CMD_ALLOC, "CMD write while busy");
+    reg_rd(REG_STATUS, d);
+    if (d[1] !== 1'b1) err("STATUS.busy low while an invalidate waits on a held walk");
+    release_walk(s1, 0);
+    wait_idle();
+    wait_outstanding(0, 300, "held walk");
+    check_alloc_all_banks(cg, 32'h8012_3456, "CMD write while busy");
+    do_cmd(CMD_ALLOC);
+    check_alloc_all_banks(cg, 32'h8055_5555, "allocator write");
+    alloc_write(cg, 32'h0012_3456);
+    check_alloc_all_banks(cg, 32'h0012_3456, "disabled allocator entry");
+
+    // Invalidate page with va[48] set
+    va = make_va(24'h80_2e2e, 7'h71, 2'd3);
+    gk = granule_key(cg, va);
+    ovr_g[gk] = random_pte(0, 1);
+    push_req(4, cg, va, 3'b001);
+    wait_outstanding(0, 300, "page above va[48]");
+    ovr_g[gk] = random_pte(0, 1);
+    reg_wr(REG_CTX, cg);
+    reg_wr(REG_VA_LO, va[47:16]);
+    reg_wr(REG_VA_HI, 32'(va[48]));
+    do_cmd(CMD_INV_PAGE);
+    push_req(5, cg, va, 3'b001);
+    wait_outstanding(0, 300, "page above va[48] after invalidate");
+    if (gwalks[gk].size() != 2) err($sformatf("invalidate page left the page cached (%0d walks)", gwalks[gk].size()));
+
+    // DROPPED counts a stray PTE
+    reg_rd(REG_DROP, d0);
+    stray_q.push_back(pte_word(5'(rnd(0, 31)), random_pte(0, 0), rand64()));
+    wait_strays(1, 100);
+    cycles(10);
+    reg_expect(REG_DROP, (d0 + 1) & 32'hff, "DROPPED after a stray PTE");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: short four-state check of the control outputs
+  // ---------------------------------------------------------------------------
+
+  task automatic test_xcheck();
+    logic [31:0] d;
+    startup();
+    ctx_list = {8'h00, 8'h42};
+    foreach (ctx_list[i]) alloc_write(ctx_list[i], {1'b1, 7'h0, 24'(urand())});
+    build_pool(40, 1);
+    rand_pct = 40;
+    rand_on  = 1;
+    cycles(600);
+    reg_rd(REG_STATUS, d);
+    reg_rd(REG_DROP, d);
+    drain("xcheck run");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    int hi_ps;
+    int lo_ps;
+    clk = 1'b0;
+    wait (clocks_on === 1'b1);
+    hi_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
+    lo_ps = $rtoi(period_ns * 1000.0 + 0.5) - hi_ps;
+    forever begin
+      #(real'(lo_ps) / 1000.0) clk = 1'b1;
+      #(real'(hi_ps) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    int hi_ps;
+    int lo_ps;
+    hclk = 1'b0;
+    wait (clocks_on === 1'b1);
+    #(0.37 * hclk_ns);
+    hi_ps = $rtoi(hclk_ns * 1000.0 + 0.5) / 2;
+    lo_ps = $rtoi(hclk_ns * 1000.0 + 0.5) - hi_ps;
+    forever begin
+      #(real'(lo_ps) / 1000.0) hclk = 1'b1;
+      #(real'(hi_ps) / 1000.0) hclk = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    clocks_on = 1'b0;
+    period_ns = 0.943;
+    hclk_ns   = 2.5;
+    test_name = "workload";
+    pool_kind = "compact";
+    seed      = 1;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("hclk_ns=%f", hclk_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("pool=%s", pool_kind));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    rng = mix64(64'(seed) ^ 64'h7ab1_e5ee_d000_0001);
+
+    // Idle inputs
+    rst_n      = 1'b0;
+    hresetn    = 1'b0;
+    scan_en    = 1'b0;
+    scan_in    = '0;
+    cli_valid  = '0;
+    for (int p = 0; p < 8; p++) cli_data[p] = '0;
+    wlk_req_ready = 1'b0;
+    wlk_pte_valid = 1'b0;
+    wlk_pte_data  = '0;
+    ahb_hsel   = 1'b0;
+    ahb_haddr  = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize  = 3'd2;
+    ahb_hburst = 3'd0;
+    ahb_hprot  = 4'b0011;
+    ahb_hwdata = '0;
+
+    // Bench state
+    cyc = 0;
+    hcyc = 0;
+    errors = 0;
+    finished = 0;
+    watchdog_cycles = 120000;
+    core_phase = 0;
+    core_fall_edges = 0;
+    core_rise_edges = 0;
+    core_known = 0;
+    t_rise = 0;
+    t_ready = 0;
+    ready_seen = '0;
+    ready_late_flagged = 0;
+    reset_gen = 0;
+    fab_phase = 0;
+    fab_fall_edges = 0;
+    fab_rise_edges = 0;
+    fab_known = 0;
+    fab_end_hcyc = 0;
+    for (int p = 0; p < 8; p++) begin
+      have_cur[p]   = 0;
+      next_tag[p]   = rnd(0, 4095);
+      stream_on[p]  = 0;
+      stream_ctx[p] = 0;
+      stream_idx[p] = 0;
+    end
+    rand_on = 0;
+    rand_pct = 30;
+    acc_total = 0;
+    rsp_total = 0;
+    lat_max = 0;
+    lat_last = 0;
+    lat_count = 0;
+    bound_done = 0;
+    next_probe = 0;
+    for (int i = 0; i < 32; i++) id_out[i] = -1;
+    strict_once = 0;
+    wr_pct = 80;
+    pte_pct = 70;
+    dly_min = 1;
+    dly_max = 40;
+    pte_busy = 0;
+    pte_is_stray = 0;
+    pte_serial = -1;
+    pte_cur = '0;
+    strays_accepted = 0;
+    walk_total = 0;
+    pte_total = 0;
+    p2m = 25;
+    fault_thr = 20;
+    fresh_count = 0;
+    cmd_pending = 0;
+    cmd_kind = 0;
+    cmd_ref = 0;
+    cmd_gen = 0;
+    sh_ctx = 0;
+    sh_va_lo = 0;
+    sh_va_hi = 0;
+    sh_alloc = 0;
+    ahb_next_id = 0;
+    a_id = -1;
+    a_write = 0;
+    a_wdata = 0;
+    d_id = -1;
+    d_read = 0;
+    a_read = 0;
+    err_first = 0;
+    for (int c = 0; c < 256; c++) begin
+      ahist[c].delete();
+      ahist[c].push_back('{value: 32'h0, t_cmd: 0, t_done: 0});
+    end
+
+    $display("run: test=%s seed=%0d pool=%s clk %0.3f ns hclk %0.3f ns", test_name, seed, pool_kind, period_ns, hclk_ns);
+    clocks_on = 1'b1;
+
+    case (test_name)
+      "workload":     test_workload();
+      "random":       test_random();
+      "inval":        test_inval();
+      "refill":       test_refill();
+      "core_reset":   test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "stream":       test_stream();
+      "regs":         test_regs();
+      "xcheck":       test_xcheck();
+      default:        err($sformatf("unknown test %s", test_name));
+    endcase
+
+    cycles(20);
+    if (outstanding() != 0) err($sformatf("%0d requests unanswered at the end", outstanding()));
+    $display("summary: %0d requests, %0d responses, %0d walks, %0d PTEs, %0d stray PTEs, %0d core cycles",
+             acc_total, rsp_total, walk_total, pte_total, strays_accepted, cyc);
+    finished = 1;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule
