@@ -403,9 +403,11 @@ module tlb_fill_walks
   assign new_walks    = walk_valid & ~walk_sent;
   assign masked_walks = new_walks & round_mask;
   assign send_pick    = |masked_walks ? lowest(masked_walks) : lowest(new_walks);
-  assign send_go      = (credits != 3'd0) & ~pte_go & (|new_walks);
+  // The record read port goes to the PTE head whenever one waits, which
+  // keeps the walk state lookup off the port's select
+  assign send_go      = (credits != 3'd0) & ~head_valid & (|new_walks);
   assign send_walk    = {MQ_ENTRIES{send_go}} & send_pick;
-  assign read_walk    = pte_go ? head_walk : send_pick;
+  assign read_walk    = head_valid ? head_walk : send_pick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -807,6 +807,9 @@ module tlb_fill_tb;
       step();
       busy_seen++;
     end
+    if (poison_busy) begin
+      fail("poison_busy stuck high");
+    end
     drain(100);
     if (poisoned_slots != mark + 2) begin
       fail($sformatf("%0d poisoned refills", poisoned_slots - mark));
