@@ -28,14 +28,20 @@ module tlb_credit
   logic [2:0]           issue_count;
   logic [COUNT_W-1:0]   credits_next;
   logic [NUM_BANKS-1:0] allow_next;
+  logic [NUM_BANKS-1:0] allow_after [NUM_BANKS+1];
 
   // Bank b counts on every lower bank taking a credit in the same cycle, so
   // that its grant does not wait on theirs.
   always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      allow_next[b] = credits_next > COUNT_W'(b);
+    for (int k = 0; k <= NUM_BANKS; k++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        allow_after[k][b] = base > COUNT_W'(b + k);
+      end
     end
   end
+
+  // The late issue count only selects among precomputed flags
+  assign allow_next = allow_after[issue_count];
 
   always_comb begin
     issue_count = '0;

@@ -25,15 +25,30 @@ module tlb_issue
 
   logic [NUM_PORTS-1:0] priority_mask;
   logic [NUM_PORTS-1:0] masked;
-  logic [NUM_PORTS-1:0] candidates;
+  logic [NUM_PORTS-1:0] first_masked;
+  logic [NUM_PORTS-1:0] first_request;
   logic [NUM_PORTS-1:0] pick;
   logic                 issue;
 
-  // Round-robin pick, ports after the last grant first
-  assign masked     = request & priority_mask;
-  assign candidates = (|masked) ? masked : request;
-  assign pick       = candidates & (~candidates + 1'b1);
-  assign issue      = enable & (|request);
+  // Round-robin pick, ports after the last grant first. Both first-port
+  // searches run side by side to keep the select short.
+  assign masked = request & priority_mask;
+
+  always_comb begin
+    logic seen_masked;
+    logic seen_request;
+    seen_masked  = 1'b0;
+    seen_request = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      first_masked[p]  = masked[p] & ~seen_masked;
+      first_request[p] = request[p] & ~seen_request;
+      seen_masked      = seen_masked | masked[p];
+      seen_request     = seen_request | request[p];
+    end
+  end
+
+  assign pick  = (|masked) ? first_masked : first_request;
+  assign issue = enable & (|request);
 
   assign grant    = issue ? pick : '0;
   assign lk_valid = issue;

@@ -23,11 +23,10 @@ module tlb_reply_slot
   logic [NUM_PORTS-1:0] slot_x1;
   logic [NUM_PORTS-1:0] slot_x2;
   logic [NUM_PORTS-1:0] slot_x3;
-  logic [NUM_PORTS-1:0] after_take;
   logic [NUM_PORTS-1:0] pending;
 
   // A held reply stays valid until it is taken and for one cycle after,
-  // so no new reservation is made while one is pending.
+  // so no new reservation is made while one is pending or just taken.
   assign reserve   = reply_valid & ~pending;
   assign take_next = slot_x3;
 
@@ -38,14 +37,12 @@ module tlb_reply_slot
       slot_x2    <= '0;
       slot_x3    <= '0;
       reply_take <= '0;
-      after_take <= '0;
       pending    <= '0;
     end else begin
       slot_x1    <= reserve;
       slot_x2    <= slot_x1;
       slot_x3    <= slot_x2;
       reply_take <= slot_x3;
-      after_take <= reply_take;
       pending    <= reserve | slot_x1 | slot_x2 | slot_x3 | reply_take;
     end
   end

@@ -26,6 +26,7 @@ module tlb_skid_buffer #(
   logic [WIDTH-1:0] spare_data;
   logic             accept;
   logic             head_load;
+  logic             head_clock;
   logic             spare_load;
   logic             head_valid_next;
   logic             spare_valid_next;
@@ -51,16 +52,22 @@ module tlb_skid_buffer #(
     end
   end
 
-  // Head entry
+  // Head entry. Its clock gate opens whenever a new word is at hand, and
+  // the late pop only selects between the new word and the held one, which
+  // keeps the pop off the gate's enable.
+  assign head_clock = spare_valid | accept;
+
   tlb_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (head_load),
+    .enable    (head_clock),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head_data <= spare_valid ? spare_data : in_data;
+    if (head_load) begin
+      head_data <= spare_valid ? spare_data : in_data;
+    end
   end
 
   // Spare entry

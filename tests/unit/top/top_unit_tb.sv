@@ -473,7 +473,7 @@ module top_unit_tb;
     start = cycle;
     reg_write(A_CMD, 32'h1, 1'b1);
     wait_idle(400);
-    if (cycle - start < 300) fail("completion earlier poison_busy fell");
+    if (cycle - start < 300) fail("completion while poison_busy was high");
     dut.u_fill.poison_cycles = 10;
   endtask
 
