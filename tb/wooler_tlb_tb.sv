@@ -30,7 +30,6 @@ module wooler_tlb_tb;
   logic hclk;
   logic rst_n;
   logic hresetn;
-  logic clocks_on;
 
   logic [7:0]       cli_valid;
   logic [REQ_W-1:0] cli_data [8];
@@ -547,6 +546,7 @@ module wooler_tlb_tb;
     w.t_send   = cyc;
     w.pte      = pt_get(w.ctx, {w.vpn, 16'h0});
     w.hold     = hold_g.exists(gk);
+    if (w.hold) hold_g.delete(gk);
     w.t_due    = cyc + rnd(dly_min, dly_max);
     w.returned = 0;
     w.t_pte    = 0;
@@ -1551,9 +1551,11 @@ module wooler_tlb_tb;
           automatic int dd = d;
           cycles(dd);
           release_walk(ss, 0);
+          if (trace) $display("trace cyc %0d: walk %0d released", cyc, ss);
         end
       join_none
       cmd_finish(id, op, e);
+      if (trace) $display("trace cyc %0d: invalidate %0d, held walk %0d released %0d cycles after the CMD address phase", cyc, op, s1, d);
       if (e) err($sformatf("invalidate %0d got ERROR", op));
       if (d >= 40) begin
         logic [31:0] st;
@@ -2215,13 +2217,17 @@ module wooler_tlb_tb;
   // Clocks
   // ---------------------------------------------------------------------------
 
+  // Each generator reads its own period, so that no other bench variable
+  // needs a value at time zero
   initial begin
-    int hi_ps;
-    int lo_ps;
+    real period;
+    int  hi_ps;
+    int  lo_ps;
     clk = 1'b0;
-    wait (clocks_on === 1'b1);
-    hi_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
-    lo_ps = $rtoi(period_ns * 1000.0 + 0.5) - hi_ps;
+    period = 0.943;
+    void'($value$plusargs("period_ns=%f", period));
+    hi_ps = $rtoi(period * 1000.0 + 0.5) / 2;
+    lo_ps = $rtoi(period * 1000.0 + 0.5) - hi_ps;
     forever begin
       #(real'(lo_ps) / 1000.0) clk = 1'b1;
       #(real'(hi_ps) / 1000.0) clk = 1'b0;
@@ -2229,13 +2235,15 @@ module wooler_tlb_tb;
   end
 
   initial begin
-    int hi_ps;
-    int lo_ps;
+    real period;
+    int  hi_ps;
+    int  lo_ps;
     hclk = 1'b0;
-    wait (clocks_on === 1'b1);
-    #(0.37 * hclk_ns);
-    hi_ps = $rtoi(hclk_ns * 1000.0 + 0.5) / 2;
-    lo_ps = $rtoi(hclk_ns * 1000.0 + 0.5) - hi_ps;
+    period = 2.5;
+    void'($value$plusargs("hclk_ns=%f", period));
+    #(0.37 * period);
+    hi_ps = $rtoi(period * 1000.0 + 0.5) / 2;
+    lo_ps = $rtoi(period * 1000.0 + 0.5) - hi_ps;
     forever begin
       #(real'(lo_ps) / 1000.0) hclk = 1'b1;
       #(real'(hi_ps) / 1000.0) hclk = 1'b0;
@@ -2247,7 +2255,6 @@ module wooler_tlb_tb;
   // ---------------------------------------------------------------------------
 
   initial begin
-    clocks_on = 1'b0;
     period_ns = 0.943;
     hclk_ns   = 2.5;
     test_name = "workload";
@@ -2354,7 +2361,6 @@ module wooler_tlb_tb;
     end
 
     $display("run: test=%s seed=%0d pool=%s clk %0.3f ns hclk %0.3f ns", test_name, seed, pool_kind, period_ns, hclk_ns);
-    clocks_on = 1'b1;
 
     case (test_name)
       "workload":     test_workload();
