@@ -2238,10 +2238,15 @@ module wooler_tlb_tb;
     real period;
     int  hi_ps;
     int  lo_ps;
+    int  run_seed;
     hclk = 1'b0;
     period = 2.5;
+    run_seed = 1;
     void'($value$plusargs("hclk_ns=%f", period));
-    #(0.37 * period);
+    void'($value$plusargs("seed=%d", run_seed));
+
+    // Start phase against clk follows the seed
+    #(period * (0.05 + 0.9 * real'((run_seed * 37) % 100) / 100.0));
     hi_ps = $rtoi(period * 1000.0 + 0.5) / 2;
     lo_ps = $rtoi(period * 1000.0 + 0.5) - hi_ps;
     forever begin
