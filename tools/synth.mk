@@ -56,11 +56,12 @@ $(SYNTH_DIR)/$1/netlist.v: $(SYNTH_DIR)/$1/inputs.sha256
 	@SYNTH_VTS="$(SYNTH_VTS)" gatesyn tools/synth.tcl $1 $(SYNTH_DIR)/$1 \
 	  $$(SYNTH_SOURCES_$1) > $(SYNTH_DIR)/$1/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/$1/synth.log; rm -f $$@; exit 1; }
-	@grep -h "FLOW-040\|FLOW-046" $(SYNTH_DIR)/$1/synth.log || true
 
+# Cell count, the estimate's slack and its latest path
 .PHONY: synth-$1
 synth-$1: $(SYNTH_DIR)/$1/netlist.v
-	@grep -v '^#' $(SYNTH_DIR)/$1/results.txt
+	@grep -h "^Note: \[FLOW-040\]" $(SYNTH_DIR)/$1/synth.log | sed 's/^Note: \[FLOW-040\] /$1: /'
+	@grep -h -m 1 "^Path" $(SYNTH_DIR)/$1/timing.txt | sed 's/^/$1: /'
 endef
 
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))

@@ -107,11 +107,10 @@ if {[llength $blackboxes]} {
   close $channel
 }
 
+# The estimate holds the paths that synthesis built for, with wires and
+# buffers; report_checks times the netlist before any buffering
 report_results                 > $out_dir/results.txt
 report_cell_usage              > $out_dir/cells.txt
-report_checks -path_delay max  > $out_dir/timing.txt
-report_estimate                > $out_dir/estimate.txt
+report_estimate                > $out_dir/timing.txt
+report_checks -path_delay max  > $out_dir/timing_unbuffered.txt
 report_self_check              > $out_dir/self_check.txt
-
-puts "synthesis of $level:"
-puts [string trimright [read [open $out_dir/results.txt]]]
