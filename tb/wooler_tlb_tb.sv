@@ -1460,7 +1460,7 @@ module wooler_tlb_tb;
     dly_max  = compact ? 40 : 80;
     rand_pct = 35;
     rand_on  = 1;
-    for (int it = 0; it < 16; it++) begin
+    for (int it = 0; it < 32; it++) begin
       int a;
       cycles(rnd(200, 600));
       a = rnd(0, 99);
