@@ -235,6 +235,8 @@ module wooler_tlb_tb;
   int     pte_serial;
   logic [PTE_W-1:0] pte_cur;
   logic [PTE_W-1:0] stray_q [$];
+  bit     wreq_waiting;
+  logic [WREQ_W-1:0] wreq_held;
   longint strays_accepted;
   longint walk_total;
   longint pte_total;
@@ -619,6 +621,7 @@ module wooler_tlb_tb;
     hold_g.delete();
     for (int i = 0; i < 32; i++) id_out[i] = -1;
     pte_busy = 0;
+    wreq_waiting = 0;
     invs.delete();
     for (int c = 0; c < 256; c++) begin
       ahist[c].delete();
@@ -743,7 +746,13 @@ module wooler_tlb_tb;
         end
       end
 
-      // Walker link
+      // Walker link; a walk request stays up, unchanged, until taken
+      if (wreq_waiting && (wlk_req_valid !== 1'b1 || wlk_req_data !== wreq_held)) begin
+        err($sformatf("walk request withdrawn or changed before its transfer: was %h, now valid %b data %h",
+                      wreq_held, wlk_req_valid, wlk_req_data));
+      end
+      wreq_waiting = (wlk_req_valid === 1'b1) && !wlk_req_ready;
+      wreq_held    = wlk_req_data;
       if (wlk_req_valid === 1'b1 && wlk_req_ready) on_walk(wlk_req_data);
       if (wlk_pte_valid && wlk_pte_ready === 1'b1) begin
         on_pte_accept();
@@ -1689,6 +1698,27 @@ module wooler_tlb_tb;
     if (rsp[59] !== 1'b1) err("hit on a faulting PTE did not fault");
     if (gwalks[gk].size() != 1) err("faulting PTE walked again instead of being written");
 
+    // A page held in both arrays answers from the large-page entry
+    begin
+      logic [48:0] va2;
+      pte_t        big;
+      int          id;
+      va  = fresh_va(0);
+      va2 = {va[48:21], 5'h13, 16'h0};
+      gk  = granule_key(cr, va);
+      ovr_g[gk] = random_pte(0, 1);
+      probe_va_req(1, cr, va, 3'b001, a, rsp, ok);
+      big = random_pte(1, 1);
+      ovr_r[region_key(cr, va)] = big;
+      probe_va_req(2, cr, va2 | 49'h1234, 3'b001, a, rsp, ok);
+      if (rsp[47] !== 1'b1) err("2 MB walk reply did not give a 2 MB page");
+      for (int i = 0; i < 3; i++) begin
+        probe_va_req(3 + i, cr, va | 49'(urand() & 32'hffff), 3'b001, a, rsp, ok);
+        if (rsp[47] !== 1'b1) err($sformatf("page held in both arrays answered from the 64 KB entry: %s", rsp_text(rsp)));
+      end
+      if (gwalks[gk].size() != 1) err("page held in both arrays walked again");
+    end
+
     // Stray PTEs are dropped and counted modulo 256
     drain("before stray PTEs");
     reg_rd(REG_DROP, d0);
@@ -1813,12 +1843,15 @@ module wooler_tlb_tb;
 
       // Allocator write in the first cycle after the reset ends: zeroing
       id1 = ahb_submit(1, REG_CMD, CMD_ALLOC);
+      id2 = ahb_submit(0, REG_DROP, 0);
       ahb_wait(id1, d, e);
       if (!e) begin
         err("allocator write in the first cycle after core reset got OKAY during zeroing");
         record_cmd(CMD_ALLOC, res_cyc[id1]);
         wait_idle();
       end
+      ahb_wait(id2, d, e);
+      if (!e && core_phase == 3) err("DROPPED read during zeroing got OKAY");
       wait_phase(0, 320, "ready after core reset");
 
       // Allocator write as soon as the zeroing is over
@@ -2338,6 +2371,8 @@ module wooler_tlb_tb;
     pte_is_stray = 0;
     pte_serial = -1;
     pte_cur = '0;
+    wreq_waiting = 0;
+    wreq_held = '0;
     strays_accepted = 0;
     walk_total = 0;
     pte_total = 0;
