@@ -8,6 +8,7 @@ module tlb_ahb_regs
 (
   input  logic               hclk,
   input  logic               rst_n,
+  input  logic               alive,
   input  logic               scan_en,
 
   // AHB-Lite slave
@@ -82,7 +83,7 @@ module tlb_ahb_regs
 
   // ERROR takes two cycles: hreadyout low with hresp high, then both high
   always_ff @(posedge hclk) begin
-    if (!rst_n) begin
+    if (!rst_n || !alive) begin
       hreadyout   <= 1'b1;
       hresp       <= 1'b0;
       write_phase <= 1'b0;

@@ -8,10 +8,11 @@ module tlb_reset_sync #(
 ) (
   input  logic              clk,
   input  logic              async_rst_n,
+
+  // Synchronizer output, for registers that must clear at the third edge
+  output logic              synced_rst_n,
   output logic [COPIES-1:0] rst_n
 );
-
-  logic synced_rst_n;
 
   tlb_sync u_sync (
     .clk      (clk),

@@ -9,6 +9,7 @@ module tlb_walker_link
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              alive,
   input  logic              enable,
 
   // Walk requests from the fill
@@ -76,7 +77,7 @@ module tlb_walker_link
       entry_valid <= '0;
       wq_credit   <= 1'b0;
     end else begin
-      entry_valid <= entry_valid_next;
+      entry_valid <= entry_valid_next & {DEPTH{alive}};
       wq_credit   <= request_sent;
     end
   end

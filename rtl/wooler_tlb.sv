@@ -110,25 +110,32 @@ module wooler_tlb
   localparam int TOP_COPY  = NUM_BANKS + 1;
 
   logic [NUM_BANKS+1:0] core_rst_n;
+  logic                 core_alive;
   logic                 top_rst_n;
+  logic                 fabric_alive;
   logic                 fabric_rst_n;
 
   tlb_reset_sync #(
     .COPIES (NUM_BANKS + 2)
   ) u_core_reset (
-    .clk         (clk),
-    .async_rst_n (rst_n),
-    .rst_n       (core_rst_n)
+    .clk          (clk),
+    .async_rst_n  (rst_n),
+    .synced_rst_n (core_alive),
+    .rst_n        (core_rst_n)
   );
 
   tlb_reset_sync #(
     .COPIES (1)
   ) u_fabric_reset (
-    .clk         (hclk),
-    .async_rst_n (hresetn),
-    .rst_n       (fabric_rst_n)
+    .clk          (hclk),
+    .async_rst_n  (hresetn),
+    .synced_rst_n (fabric_alive),
+    .rst_n        (fabric_rst_n)
   );
 
+  // Registers that drive the ports also clear from the synchronizer output,
+  // so that every port is quiet from the third edge of a reset on, one edge
+  // ahead of the registered copies.
   assign top_rst_n = core_rst_n[TOP_COPY];
 
   // -------------------------------------------------------------------------
@@ -255,7 +262,7 @@ module wooler_tlb
       .clk        (clk),
       .rst_n      (top_rst_n),
       .scan_en    (scan_en),
-      .enable     (core_ready),
+      .enable     (core_ready & core_alive),
       .in_valid   (cli_req_valid[p]),
       .in_ready   (cli_req_ready[p]),
       .in_data    ({bank, cli_req_data[p*REQ_W +: REQ_W]}),
@@ -545,7 +552,7 @@ module wooler_tlb
       .PORT (p)
     ) u_response (
       .clk        (clk),
-      .rst_n      (top_rst_n),
+      .rst_n      (top_rst_n & core_alive),
       .scan_en    (scan_en),
       .a_valid    (a_valid),
       .a_port     (a_port),
@@ -566,7 +573,8 @@ module wooler_tlb
     .clk           (clk),
     .rst_n         (top_rst_n),
     .scan_en       (scan_en),
-    .enable        (core_ready),
+    .alive         (core_alive),
+    .enable        (core_ready & core_alive),
     .wq_valid      (wq_valid),
     .wq_data       (wq_data),
     .wq_credit     (wq_credit),
@@ -664,6 +672,7 @@ module wooler_tlb
   tlb_ahb_regs u_ahb_regs (
     .hclk       (hclk),
     .rst_n      (fabric_rst_n),
+    .alive      (fabric_alive),
     .scan_en    (scan_en),
     .hsel       (ahb_hsel),
     .haddr      (ahb_haddr[11:0]),
