@@ -22,6 +22,7 @@ DBU = 1000
 # Targets
 UTILIZATION = {"tlb_bank": 0.52, "tlb_fill": 0.54}
 BANK_ASPECT = 116.0 / 83.5
+TOP_ASPECT = 1.6
 CHANNEL = 12.0
 STRIP = 10.0
 CORE_INSET = 1.08
@@ -87,6 +88,28 @@ def cell_areas(counts, sizes, macro_names):
         width, height = sizes[master]
         std_area += width * height * count
     return std_area, macro_area, missing
+
+
+def top_size(bank_w, bank_h, fill_w):
+    return 2 * (STRIP + bank_w + CHANNEL) + fill_w, 2 * STRIP + 2 * bank_h + CHANNEL
+
+
+def bank_height_for_top(bank_core, fill_core):
+    # Bank core height that gives the top its aspect, once the fill is sized
+    # to span two banks and the channel between them
+    low, high = 40.0, 200.0
+    for _ in range(60):
+        core_h = (low + high) / 2
+        bank_w = bank_core / core_h + 2 * CORE_INSET
+        bank_h = core_h + 2 * CORE_INSET
+        fill_h = 2 * bank_h + CHANNEL - 2 * CORE_INSET
+        fill_w = fill_core / fill_h + 2 * CORE_INSET
+        width, height = top_size(bank_w, bank_h, fill_w)
+        if width / height > TOP_ASPECT:
+            low = core_h
+        else:
+            high = core_h
+    return core_h
 
 
 def m6_bands(y0, height, count=3):
@@ -179,7 +202,7 @@ def write_bank_macros(path, places):
     lines = ["# " + "-" * 75, "# macros.tcl", "# Bank macro placement, written by floorplan.py",
              "# " + "-" * 75, "", MACRO_QUERY,
              "set data    [macros_of fakeram7_128x64]",
-             "set offset  [macros_of fakeregfile_128x64 *ofs*]",
+             "set offset  [lsort -unique [concat [macros_of fakeregfile_128x64 *ofs*] [macros_of fakeregfile_128x64 *offset*]]]",
              "set tag     {}",
              "foreach name [macros_of fakeregfile_128x64] {",
              "  if {[lsearch -exact $offset $name] < 0} { lappend tag $name }",
@@ -236,7 +259,9 @@ def read_widths(package):
 
 def track_report(widths, bank, fill, die):
     # Crossbar signals that cross the spine, each way: requests from the two
-    # ports of each edge on the other side, then the two banks' stage-A words
+    # ports of each edge on the other side, then the two banks' stage-A words.
+    # The fill spans both banks, so only its M6 bands and the edge strips
+    # carry them across.
     request = widths["REQ_W"] + 1
     response = widths["RSP_W"] + widths["PORT_W"] + 1
     ports_per_side = widths["NUM_PORTS"] // 2
@@ -247,8 +272,6 @@ def track_report(widths, bank, fill, die):
         ("M6 bands over the fill", "M6", bands, int(bands / M6_PITCH)),
         ("north strip", "M4+M6", STRIP, int(STRIP / M4_PITCH) + int(STRIP / M6_PITCH)),
         ("south strip", "M4+M6", STRIP, int(STRIP / M4_PITCH) + int(STRIP / M6_PITCH)),
-        ("west channel", "M4+M6", CHANNEL, int(CHANNEL / M4_PITCH) + int(CHANNEL / M6_PITCH)),
-        ("east channel", "M4+M6", CHANNEL, int(CHANNEL / M4_PITCH) + int(CHANNEL / M6_PITCH)),
     ]
     supply = sum(row[3] for row in rows)
     lines = ["Crossbar tracks across the spine",
@@ -270,6 +293,7 @@ def main():
     parser.add_argument("--package", default="rtl/tlb_pkg.sv")
     parser.add_argument("--bank", help="floorplan.json of the bank")
     parser.add_argument("--fill", help="floorplan.json of the fill")
+    parser.add_argument("--fill-netlist", help="fill netlist, to shape the bank for the top")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -289,7 +313,15 @@ def main():
     if args.level in UTILIZATION:
         target = UTILIZATION[args.level]
         core_area = (std_area + macro_area) / target
-        if args.level == "tlb_bank":
+        if args.level == "tlb_bank" and args.fill_netlist:
+            fill_std, fill_macro, missing = cell_areas(read_netlist_cells(args.fill_netlist, "tlb_fill"),
+                                                       sizes, macro_names)
+            if missing:
+                sys.exit("floorplan: no LEF size for " + ", ".join(sorted(set(missing))[:10]))
+            fill_core = (fill_std + fill_macro) / UTILIZATION["tlb_fill"]
+            core_h = snap(bank_height_for_top(core_area, fill_core), ROW_H, up=True)
+            report.append("  shaped for a top of %.1f:1 with a fill of %.1f um2" % (TOP_ASPECT, fill_core))
+        elif args.level == "tlb_bank":
             core_h = snap(math.sqrt(core_area / BANK_ASPECT), ROW_H, up=True)
         else:
             bank = json.loads(Path(args.bank).read_text()) if args.bank else None
@@ -323,8 +355,9 @@ def main():
         fill = json.loads(Path(args.fill).read_text())
         bank_w, bank_h = bank["die"][2], bank["die"][3]
         fill_w, fill_h = fill["die"][2], fill["die"][3]
-        die_w = snap(2 * (STRIP + bank_w + CHANNEL) + fill_w, SITE_W, up=True)
-        die_h = snap(2 * STRIP + max(2 * bank_h + CHANNEL, fill_h), ROW_H, up=True)
+        width, height = top_size(bank_w, bank_h, fill_w)
+        die_w = snap(width, SITE_W, up=True)
+        die_h = snap(max(height, fill_h + 2 * STRIP), ROW_H, up=True)
         die = (0.0, 0.0, die_w, die_h)
         core = (CORE_INSET, CORE_INSET, snap(die_w - CORE_INSET, SITE_W), snap(die_h - CORE_INSET, ROW_H))
         x_fill = snap(STRIP + bank_w + CHANNEL, SITE_W)

@@ -8,6 +8,9 @@ ifndef PNR_FLOW
 endif
 
 PNR_LEVELS    := tlb_bank tlb_fill wooler_tlb
+
+# Set to 0 to place on past a failed check, which is then only listed
+PLACE_CHECKS_FATAL ?= 1
 PNR_BUILD     := $(abspath $(BUILD))/pnr
 FLOW_DIR      := $(abspath flow)
 FLOW_SCRIPTS  := $(FLOW_DIR)/scripts
@@ -29,6 +32,7 @@ FLOORPLAN_LEFS := $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
                   $(PLATFORM_LEF)/fakeregfile_128x64.lef \
                   $(PLATFORM_LEF)/fakeram7_256x32.lef
 
+FLOORPLAN_ORDER_tlb_bank    = $(if $(wildcard $(NETLIST_tlb_fill)),--fill-netlist $(NETLIST_tlb_fill))
 FLOORPLAN_ORDER_tlb_fill   := --bank $(PNR_BUILD)/tlb_bank/floorplan/floorplan.json
 FLOORPLAN_ORDER_wooler_tlb := --bank $(PNR_BUILD)/tlb_bank/floorplan/floorplan.json \
                               --fill $(PNR_BUILD)/tlb_fill/floorplan/floorplan.json
@@ -68,7 +72,8 @@ FLOORPLAN_INPUTS_$(1) = $$(NETLIST_$(1)) $$(SDC_$(1)) $(FLOW_DIR)/$(1)/config.mk
 GPL_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/floorplan $(FLOW_SCRIPTS)/scan_stitch.tcl \
   $(FLOW_DIR)/$(1)/pins.tcl $(FLOW_SCRIPTS)/report_place.tcl
 
-PLACE_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/gpl $(FLOW_SCRIPTS)/report_place.tcl
+PLACE_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/gpl $(FLOW_SCRIPTS)/report_place.tcl \
+  $(FLOW_SCRIPTS)/write_views.tcl
 
 .PHONY: floorplan-$(1) gpl-$(1) place-$(1) picture-$(1) check-$(1)
 
@@ -87,14 +92,18 @@ gpl-$(1): floorplan-$(1)
 	$$(call pnr_stage,$(PNR_BUILD)/$(1)/stamps/gpl,$$(GPL_INPUTS_$(1)), \
 	  $$(call pnr_orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
 	  $$(call pnr_orfs,$(1)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_place.tcl \
-	    PLACE_STAGE=gpl PLACE_ODB=3_3_place_gp.odb RUN_LOG_NAME_STEM=report_gpl)
+	    PLACE_STAGE=gpl PLACE_ODB=3_3_place_gp.odb RUN_LOG_NAME_STEM=report_gpl \
+	    PLACE_CHECKS_FATAL=$(PLACE_CHECKS_FATAL))
 
 place-$(1): gpl-$(1)
 	$$(call pnr_stage,$(PNR_BUILD)/$(1)/stamps/place,$$(PLACE_INPUTS_$(1)), \
 	  $$(call pnr_orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
 	    do-3_6_place_repair_timing && \
 	  $$(call pnr_orfs,$(1)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_place.tcl \
-	    PLACE_STAGE=place PLACE_ODB=3_6_place_repair_timing.odb RUN_LOG_NAME_STEM=report_place)
+	    PLACE_STAGE=place PLACE_ODB=3_6_place_repair_timing.odb RUN_LOG_NAME_STEM=report_place \
+	    PLACE_CHECKS_FATAL=$(PLACE_CHECKS_FATAL) && \
+	  $$(if $$(filter wooler_tlb,$(1)),true,$$(call pnr_orfs,$(1)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_views.tcl \
+	    PLACE_ODB=3_6_place_repair_timing.odb RUN_LOG_NAME_STEM=write_views))
 
 picture-$(1): place-$(1)
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) LEVEL_DIR=$(PNR_BUILD)/$(1) \
@@ -121,6 +130,10 @@ floorplan-wooler_tlb: place-tlb_bank place-tlb_fill
 
 .PHONY: ci-place
 ci-place:
-	$(MAKE) synth-tlb_bank
+	$(MAKE) synth-tlb_bank synth-tlb_fill
 	$(MAKE) gpl-tlb_bank
 	$(MAKE) check-tlb_bank
+
+# The top also follows the partitions' views
+PARTITION_VIEWS := $(foreach level,tlb_bank tlb_fill,$(addprefix $(PNR_BUILD)/$(level)/results/$(level),.lef .lib))
+FLOORPLAN_INPUTS_wooler_tlb += $(PARTITION_VIEWS)

@@ -80,6 +80,13 @@ if {$unpowered} { lappend errors "$unpowered supply pins unconnected" }
 # Placed design for the early sign-off and the floorplan check
 write_def $out/placed.def
 
-foreach error $errors { puts "error: $error" }
-if {[llength $errors]} { error "[llength $errors] placement checks failed" }
-puts "checks: $level $stage clean"
+# A level still under repair may be placed on with its misses listed
+set fatal [expr {[info exists ::env(PLACE_CHECKS_FATAL)] ? $::env(PLACE_CHECKS_FATAL) : 1}]
+set stream [open $out/checks_$stage.rpt w]
+foreach error $errors {
+  puts "error: $error"
+  puts $stream $error
+}
+close $stream
+if {[llength $errors] && $fatal} { error "[llength $errors] placement checks failed" }
+puts "checks: $level $stage, [llength $errors] misses"

@@ -5,7 +5,7 @@
 
 # Settings
 set chains_per_clock $::env(SCAN_CHAINS)
-set scan_exclude     [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : "*u_sync*"}]
+set scan_exclude     [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : "*sync.stage*"}]
 set stripe           [expr {[info exists ::env(SCAN_STRIPE_UM)] ? $::env(SCAN_STRIPE_UM) : 10.0}]
 
 set block [ord::get_db_block]

@@ -1,0 +1,41 @@
+# ---------------------------------------------------------------------------
+# config.mk
+# Fill partition layout settings
+# ---------------------------------------------------------------------------
+
+# ------------------------------------------------------------------ Design --
+export DESIGN_NAME      = tlb_fill
+export DESIGN_NICKNAME  = tlb_fill
+export PLATFORM         = asap7
+export CORNER           = WC
+export ASAP7_USE_VT     = RVT LVT
+
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# Scan flops are placed by the flow, so they leave the don't-use list
+export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+
+# --------------------------------------------------------------- Floorplan --
+export PRE_FLOORPLAN_TCL    = $(FLOORPLAN_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOORPLAN_DIR)/macros.tcl
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 2.0
+export MACRO_ROWS_HALO_Y    = 2.0
+export TAPCELL_TCL          = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL              = $(FLOW_SCRIPTS)/pdn_partition.tcl
+export POST_PDN_TCL         = $(FLOW_SCRIPTS)/pdn_hook.tcl
+
+# ----------------------------------------------------------------- Routing --
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M6
+
+# ------------------------------------------------------------------- Scan --
+export SCAN_CHAINS          = clk 4
+
+# --------------------------------------------------------------- Placement --
+export PLACE_DENSITY                  = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL           = $(FLOW_DIR)/tlb_fill/pins.tcl
+export PLACE_PINS_ARGS                = -min_distance 1 -min_distance_in_tracks

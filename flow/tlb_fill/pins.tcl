@@ -1,0 +1,74 @@
+# ---------------------------------------------------------------------------
+# pins.tcl
+# Fill pins toward each bank, port strip and the walker
+# ---------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set width  [ord::dbu_to_microns [$die dx]]
+set height [ord::dbu_to_microns [$die dy]]
+
+# Macro spans on the west edge, from the placed allocator copies
+set spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_256x32"} { continue }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die dx] / 2} {
+    lappend spans [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]
+  }
+}
+set spans [lsort -real $spans]
+if {[llength $spans] != 4} { error "fill pins: expected two allocator copies on the west edge" }
+lassign $spans south_low south_high north_low north_high
+
+# Bits of a per-bank or per-port bus that belong to one slice
+proc slice_bits {patterns slice slices} {
+  set names {}
+  foreach pattern $patterns {
+    set ports [get_ports $pattern]
+    set width [llength $ports]
+    set step  [expr {$width / $slices}]
+    foreach port $ports {
+      set name [get_full_name $port]
+      if {[regexp {\[([0-9]+)\]$} $name -> bit] && $bit / $step == $slice} { lappend names $name }
+    }
+  }
+  return $names
+}
+
+# Bank interfaces, on the outer part of each bank's half
+set bank_buses {lk_valid* lk_ctx* c_valid* c_hit* c_port* c_req* c_size* c_compr* c_ofs*
+                a_line* slot_take* rf_valid*}
+set bank_regions [list \
+  0 [format "left:%.3f-%.3f"  $north_high $height] \
+  1 [format "right:%.3f-%.3f" $north_high $height] \
+  2 [format "left:0-%.3f"     $south_low] \
+  3 [format "right:0-%.3f"    $south_low]]
+foreach {bank region} $bank_regions {
+  set_io_pin_constraint -pin_names [slice_bits $bank_buses $bank 4] -region $region
+}
+
+# Replies, ports 0 to 3 west to east on the north edge, 4 to 7 on the south
+set slot [expr {$width / 4.0}]
+for {set port 0} {$port < 8} {incr port} {
+  set edge [expr {$port < 4 ? "top" : "bottom"}]
+  set low  [expr {($port % 4) * $slot}]
+  set names [slice_bits {reply_valid* reply_data* reply_take*} $port 8]
+  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge $low [expr {$low + $slot}]]
+}
+
+# Walker link, clock, reset and scan toward the west channel
+set middle [format "%.3f-%.3f" $south_high $north_low]
+set west {}
+foreach pattern {wq_* pte_* clk rst_n scan_*} {
+  foreach port [get_ports $pattern] { lappend west [get_full_name $port] }
+}
+set_io_pin_constraint -pin_names $west -region "left:$middle"
+
+# Refill broadcast and the command path toward the east channel
+set east {}
+foreach pattern {rf_lp_valid rf_ctx* rf_va[*] rf_ppn* rf_kind* rf_perm* rf_fault rf_ofs*
+                 alloc_* inv_accept poison_busy drop_count* ready} {
+  foreach port [get_ports $pattern] { lappend east [get_full_name $port] }
+}
+set_io_pin_constraint -pin_names $east -region "right:$middle"
