@@ -29,19 +29,22 @@ module tlb_credit
   logic [COUNT_W-1:0]   credits_next;
   logic [NUM_BANKS-1:0] allow_next;
   logic [NUM_BANKS-1:0] allow_after [NUM_BANKS+1];
+  logic [COUNT_W-1:0]   credits_after [NUM_BANKS+1];
 
   // Bank b counts on every lower bank taking a credit in the same cycle, so
   // that its grant does not wait on theirs.
   always_comb begin
     for (int k = 0; k <= NUM_BANKS; k++) begin
+      credits_after[k] = base - COUNT_W'(k);
       for (int b = 0; b < NUM_BANKS; b++) begin
         allow_after[k][b] = base > COUNT_W'(b + k);
       end
     end
   end
 
-  // The late issue count only selects among precomputed flags
-  assign allow_next = allow_after[issue_count];
+  // The late issue count only selects among precomputed values
+  assign allow_next   = allow_after[issue_count];
+  assign credits_next = credits_after[issue_count];
 
   always_comb begin
     issue_count = '0;
@@ -63,8 +66,7 @@ module tlb_credit
     end
   end
 
-  assign base         = credits + released;
-  assign credits_next = base - COUNT_W'(issue_count);
+  assign base = credits + released;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -25,7 +25,6 @@ module tlb_skid_buffer #(
   logic             spare_valid;
   logic [WIDTH-1:0] spare_data;
   logic             accept;
-  logic             head_load;
   logic             head_clock;
   logic             spare_load;
   logic             head_valid_next;
@@ -35,7 +34,6 @@ module tlb_skid_buffer #(
 
   // Occupancy
   assign accept           = in_valid & in_ready;
-  assign head_load        = (~head_valid | pop) & (spare_valid | accept);
   assign spare_load       = accept & head_valid & (~pop | spare_valid);
   assign head_valid_next  = (head_valid & ~pop) | spare_valid | accept;
   assign spare_valid_next = head_valid & ((spare_valid & ~pop) | (accept & (~pop | spare_valid)));
@@ -54,7 +52,7 @@ module tlb_skid_buffer #(
 
   // Head entry. Its clock gate opens whenever a new word is at hand, and
   // the late pop only selects between the new word and the held one, which
-  // keeps the pop off the gate's enable.
+  // keeps the pop off the gate's enable and the input valid off the select.
   assign head_clock = spare_valid | accept;
 
   tlb_clock_gate u_head_gate (
@@ -65,7 +63,7 @@ module tlb_skid_buffer #(
   );
 
   always_ff @(posedge head_clk) begin
-    if (head_load) begin
+    if (~head_valid | pop) begin
       head_data <= spare_valid ? spare_data : in_data;
     end
   end
