@@ -3,8 +3,13 @@
   "files": [
     "rtl/tlb_pkg.sv",
     "rtl/tlb_clock_gate.sv",
-    "rtl/tlb_ram_256x32.sv",
-    "rtl/tlb_fill.sv"
+    "rtl/tlb_fill.sv",
+    "rtl/tlb_fill_alloc.sv",
+    "rtl/tlb_fill_miss.sv",
+    "rtl/tlb_fill_pte.sv",
+    "rtl/tlb_fill_queue.sv",
+    "rtl/tlb_fill_walks.sv",
+    "rtl/tlb_ram_256x32.sv"
   ],
   "inc": [],
   "clocks": [
@@ -22,12 +27,25 @@
   "bench": {
     "top": "wooler_tlb_tb",
     "files": [
-      "rtl/tlb_pkg.sv",
-      "rtl/tlb_sync.sv",
-      "rtl/tlb_rf_128x64.sv",
-      "rtl/tlb_ram_128x64.sv",
+      "rtl/tlb_ahb_regs.sv",
       "rtl/tlb_bank.sv",
+      "rtl/tlb_bank_large_pages.sv",
+      "rtl/tlb_bank_sets.sv",
+      "rtl/tlb_cmd_core.sv",
+      "rtl/tlb_cmd_fabric.sv",
+      "rtl/tlb_credit.sv",
+      "rtl/tlb_inval_seq.sv",
+      "rtl/tlb_issue.sv",
+      "rtl/tlb_ram_128x64.sv",
+      "rtl/tlb_reply_slot.sv",
+      "rtl/tlb_reset_sync.sv",
+      "rtl/tlb_response.sv",
+      "rtl/tlb_rf_128x64.sv",
+      "rtl/tlb_skid_buffer.sv",
+      "rtl/tlb_sync.sv",
+      "rtl/tlb_walker_link.sv",
       "rtl/wooler_tlb.sv",
+      "tb/tlb_tb_pkg.sv",
       "tb/wooler_tlb_tb.sv"
     ],
     "inc": [],
@@ -35,7 +53,15 @@
     "seconds": 40,
     "instance": "dut.u_fill",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1 +pool=compact",
+      "+test=random +seed=2 +pool=wide",
+      "+test=inval +seed=3",
+      "+test=refill +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=fabric_reset +seed=6",
+      "+test=stream +seed=7",
+      "+test=regs +seed=8"
     ]
   },
   "spec": "doc/spec.rst",

@@ -256,7 +256,8 @@ while STATUS.core_ready is 0. A read of CMD gets an ERROR response.
 
 STATUS.core_ready is 1 when the core is out of reset and the allocator table
 has been zeroed (section 6). STATUS.busy is 1 from a write to CMD that starts
-a command until the command is complete.
+a command until the command is complete and the command handshake between
+the clock domains is idle again, a few ``hclk`` cycles later.
 
 4.1 Commands
 ------------
@@ -334,9 +335,15 @@ A write to CMD while a command is busy          ERROR, dropped.
 =============================================== ============================
 
 A miss reply is never held back without bound by the port's own hits. With
-``wlk_req_ready`` and ``wlk_pte_valid`` prompt, a reply leaves its port within
-20 + 8k cycles of the acceptance of its PTE, where k is the number of older
-replies that wait for the same port.
+``wlk_req_ready`` and ``wlk_pte_valid`` prompt and no allocator write
+pending, a reply leaves its port within 24 + 8k cycles of the acceptance of
+its PTE, where k is the number of older replies that wait for the same port.
+The 24 cycles are the PTE buffers (2), decode and the bank slot (3), the
+allocator read and line adder (3), building up to eight replies of one PTE
+one port per cycle (8), the reply register (1), the reserved response slot
+(5), the output register (1) and one cycle of margin. Each older reply for
+the same port adds at most 8 cycles: its reserved slot, the take, and the
+load of the next reply.
 
 6. Resets
 =========
