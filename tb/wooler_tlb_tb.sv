@@ -461,8 +461,8 @@ module wooler_tlb_tb;
     end
     if (!ok) begin
       if (best < 0) begin
-        err($sformatf("port %0d: response for ctx %h va %h acc %0d accepted at cyc %0d has no walk it may come from; got %s",
-                      r.port, r.ctx, r.va, r.acc, r.t_acc, rsp_text(d)));
+        err($sformatf("port %0d: response for ctx %h va %h acc %0d accepted at cyc %0d has no walk it may come from; got %s (%0d requests, %0d walks outstanding)",
+                      r.port, r.ctx, r.va, r.acc, r.t_acc, rsp_text(d), outstanding(), pend.size()));
       end else begin
         err($sformatf("port %0d: response for ctx %h va %h acc %0d accepted at cyc %0d matches none of %0d translations and %0d allocator entries; got %s; expected e.g. %s",
                       r.port, r.ctx, r.va, r.acc, r.t_acc, ncand, vals.size(), rsp_text(d),
