@@ -24,6 +24,45 @@ name = "shift"
 sdc  = ["constraints/tlb_fill_shift.sdc"]
 
 # ------------------------------------------------------------------------
+# Partition port budgets, share of the period outside the partition
+# ------------------------------------------------------------------------
+
+# The reset leaves a top register and fans out inside
+[[timing.port]]
+name       = "rst_n"
+input_pct  = [0, 50]
+driver     = "BUFx4f_ASAP7_75t_L"
+load_ff    = 8
+
+# Scan: the top port keeps 40% and the top's wire 10%
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx4f_ASAP7_75t_L"
+load_ff    = 8
+
+[[timing.port]]
+name       = "clk"
+driver     = "BUFx4f_ASAP7_75t_L"
+load_ff    = 8
+
+# Comptag adder input: bank register 25%, channel wire 10%, adder 65%
+[[timing.port]]
+name       = "c_*"
+input_pct  = [0, 35]
+driver     = "BUFx4f_ASAP7_75t_L"
+load_ff    = 8
+
+# Registered within a few cells of the pin, or driven by a register
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 75]
+output_pct = [0, 75]
+driver     = "BUFx4f_ASAP7_75t_L"
+load_ff    = 8
+
+# ------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------
 

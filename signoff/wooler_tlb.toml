@@ -25,6 +25,47 @@ name = "shift"
 sdc  = ["constraints/wooler_tlb_shift.sdc"]
 
 # ------------------------------------------------------------------------
+# Port budgets in the other mode
+# ------------------------------------------------------------------------
+
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx4f_ASAP7_75t_L"
+load_ff    = 8
+
+[[timing.port]]
+name       = "cli*"
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx4f_ASAP7_75t_L"
+load_ff    = 8
+
+[[timing.port]]
+name       = "wlk_*"
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx4f_ASAP7_75t_L"
+load_ff    = 8
+
+[[timing.port]]
+name       = "ahb_*"
+modes      = ["shift"]
+input_pct  = [0, 45]
+output_pct = [0, 45]
+driver     = "BUFx4f_ASAP7_75t_L"
+load_ff    = 8
+
+[[timing.port]]
+name       = "*"
+driver     = "BUFx4f_ASAP7_75t_L"
+load_ff    = 8
+
+# ------------------------------------------------------------------------
 # Hardened partitions and macros
 # ------------------------------------------------------------------------
 
