@@ -8,9 +8,6 @@ ifndef PNR_FLOW
 endif
 
 PNR_LEVELS    := tlb_bank tlb_fill wooler_tlb
-
-# Set to 0 to place on past a failed check, which is then only listed
-PLACE_CHECKS_FATAL ?= 1
 PNR_BUILD     := $(abspath $(BUILD))/pnr
 FLOW_DIR      := $(abspath flow)
 FLOW_SCRIPTS  := $(FLOW_DIR)/scripts
@@ -32,10 +29,18 @@ FLOORPLAN_LEFS := $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
                   $(PLATFORM_LEF)/fakeregfile_128x64.lef \
                   $(PLATFORM_LEF)/fakeram7_256x32.lef
 
-FLOORPLAN_ORDER_tlb_bank    = $(if $(wildcard $(NETLIST_tlb_fill)),--fill-netlist $(NETLIST_tlb_fill))
-FLOORPLAN_ORDER_tlb_fill   := --bank $(PNR_BUILD)/tlb_bank/floorplan/floorplan.json
-FLOORPLAN_ORDER_wooler_tlb := --bank $(PNR_BUILD)/tlb_bank/floorplan/floorplan.json \
-                              --fill $(PNR_BUILD)/tlb_fill/floorplan/floorplan.json
+# The bank is shaped from the fill's area, the fill takes the bank's height,
+# and the top takes both floorplans
+FLOORPLAN_ARGS_tlb_bank    = $(if $(wildcard $(NETLIST_tlb_fill)),--fill-netlist $(NETLIST_tlb_fill))
+FLOORPLAN_ARGS_tlb_fill   := --bank $(PNR_BUILD)/tlb_bank/floorplan/floorplan.json
+FLOORPLAN_ARGS_wooler_tlb := --bank $(PNR_BUILD)/tlb_bank/floorplan/floorplan.json \
+                             --fill $(PNR_BUILD)/tlb_fill/floorplan/floorplan.json
+PARTITION_LEFS := $(PNR_BUILD)/tlb_bank/results/tlb_bank.lef $(PNR_BUILD)/tlb_fill/results/tlb_fill.lef
+PARTITION_VIEWS = $(PARTITION_LEFS) $(PNR_BUILD)/tlb_bank/results/tlb_bank.lib \
+                  $(PNR_BUILD)/tlb_fill/results/tlb_fill.lib
+
+# Set to 0 to place on past a failed check, which is then only listed
+PLACE_CHECKS_FATAL ?= 1
 
 # Stock flow for one level, with every result under build/pnr/LEVEL
 pnr_orfs = $(PNR_FLOW) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
@@ -67,7 +72,7 @@ FLOORPLAN_INPUTS_$(1) = $$(NETLIST_$(1)) $$(SDC_$(1)) $(FLOW_DIR)/$(1)/config.mk
   $(FLOW_DIR)/floorplan.py $(abspath rtl/tlb_pkg.sv) $(FLOW_SCRIPTS)/scan_swap.tcl \
   $(FLOW_SCRIPTS)/tapcell.tcl $(FLOW_SCRIPTS)/pdn_hook.tcl \
   $$(wildcard $(FLOW_SCRIPTS)/pdn_$(1).tcl $(FLOW_SCRIPTS)/pdn_partition.tcl) \
-  $$(wildcard $$(patsubst --%,,$$(FLOORPLAN_ORDER_$(1))))
+  $$(wildcard $$(patsubst --%,,$$(FLOORPLAN_ARGS_$(1))))
 
 GPL_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/floorplan $(FLOW_SCRIPTS)/scan_stitch.tcl \
   $(FLOW_DIR)/$(1)/pins.tcl $(FLOW_SCRIPTS)/report_place.tcl
@@ -80,9 +85,8 @@ PLACE_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/gpl $(FLOW_SCRIPTS)/report_place.tc
 floorplan-$(1):
 	$$(call pnr_stage,$(PNR_BUILD)/$(1)/stamps/floorplan,$$(FLOORPLAN_INPUTS_$(1)), \
 	  python3 $(FLOW_DIR)/floorplan.py --level $(1) --netlist $$(NETLIST_$(1)) \
-	    --lef $(FLOORPLAN_LEFS) $$(wildcard $(PNR_BUILD)/tlb_bank/results/tlb_bank.lef \
-	    $(PNR_BUILD)/tlb_fill/results/tlb_fill.lef) --package $(abspath rtl/tlb_pkg.sv) \
-	    $$(FLOORPLAN_ORDER_$(1)) --out $(PNR_BUILD)/$(1)/floorplan && \
+	    --lef $(FLOORPLAN_LEFS) $$(wildcard $(PARTITION_LEFS)) --package $(abspath rtl/tlb_pkg.sv) \
+	    $$(FLOORPLAN_ARGS_$(1)) --out $(PNR_BUILD)/$(1)/floorplan && \
 	  mkdir -p $(PNR_BUILD)/$(1)/results && \
 	  cp $$(NETLIST_$(1)) $(PNR_BUILD)/$(1)/results/1_2_yosys.v && \
 	  cp $$(SDC_$(1)) $(PNR_BUILD)/$(1)/results/1_2_yosys.sdc && \
@@ -108,7 +112,7 @@ place-$(1): gpl-$(1)
 picture-$(1): place-$(1)
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) LEVEL_DIR=$(PNR_BUILD)/$(1) \
 	  PICTURE_LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(FLOORPLAN_LEFS) \
-	    $$(wildcard $(PNR_BUILD)/tlb_bank/results/tlb_bank.lef $(PNR_BUILD)/tlb_fill/results/tlb_fill.lef)" \
+	    $$(wildcard $(PARTITION_LEFS))" \
 	  openroad -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl
 	mkdir -p doc/img && cp $(PNR_BUILD)/$(1)/$(1).png doc/img/$(1).png
 
@@ -116,15 +120,24 @@ check-$(1):
 	python3 $(FLOW_DIR)/check_placed.py --level $(1) --def $(PNR_BUILD)/$(1)/placed.def \
 	  --config $(FLOW_DIR)/$(1)/config.mk --floorplan $(PNR_BUILD)/$(1)/floorplan/floorplan.json \
 	  --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(FLOORPLAN_LEFS) \
-	    $$(wildcard $(PNR_BUILD)/tlb_bank/results/tlb_bank.lef $(PNR_BUILD)/tlb_fill/results/tlb_fill.lef)
+	    $$(wildcard $(PARTITION_LEFS))
 
 endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 
-# The fill takes its height from the bank, the top its sizes from both
 floorplan-tlb_fill: floorplan-tlb_bank
 floorplan-wooler_tlb: place-tlb_bank place-tlb_fill
+FLOORPLAN_INPUTS_wooler_tlb += $(PARTITION_VIEWS)
+
+# ----------------------------------------------------------- Probes --
+
+.PHONY: $(addprefix congestion-,$(PNR_LEVELS)) $(addprefix ir-,$(PNR_LEVELS))
+$(addprefix congestion-,$(PNR_LEVELS)): congestion-%: place-%
+	$(call pnr_orfs,$*) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_probe.tcl RUN_LOG_NAME_STEM=route_probe
+
+$(addprefix ir-,$(PNR_LEVELS)): ir-%: place-%
+	$(call pnr_orfs,$*) run RUN_SCRIPT=$(FLOW_SCRIPTS)/ir_probe.tcl RUN_LOG_NAME_STEM=ir_probe
 
 # ------------------------------------------------------------------- CI --
 
@@ -134,6 +147,3 @@ ci-place:
 	$(MAKE) gpl-tlb_bank
 	$(MAKE) check-tlb_bank
 
-# The top also follows the partitions' views
-PARTITION_VIEWS := $(foreach level,tlb_bank tlb_fill,$(addprefix $(PNR_BUILD)/$(level)/results/$(level),.lef .lib))
-FLOORPLAN_INPUTS_wooler_tlb += $(PARTITION_VIEWS)

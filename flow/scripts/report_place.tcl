@@ -40,7 +40,7 @@ if {![file exists $log]} {
 } else {
   set stream [open $log]
   foreach line [split [read $stream] "\n"] {
-    if {[regexp {STA-[0-9]+.*not found} $line]} { lappend errors "constraint: $line" }
+    if {[regexp {STA-[0-9]+.*(not found|does nothing)} $line]} { lappend errors "constraint: $line" }
   }
   close $stream
 }
