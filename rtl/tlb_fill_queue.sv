@@ -134,7 +134,7 @@ module tlb_fill_queue
       entry_loaded   <= '0;
     end else begin
       entry_valid    <= valid_next;
-      entry_answered <= (entry_answered & ~entry_write) | entry_answer | entry_write_answered;
+      entry_answered <= ((entry_answered | entry_answer) & ~entry_write) | entry_write_answered;
       entry_loaded   <= (entry_loaded | entry_select) & ~entry_write;
     end
   end

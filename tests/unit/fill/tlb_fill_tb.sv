@@ -181,6 +181,13 @@ module tlb_fill_tb;
   int          last_slot_cycle;
   bit          inv_pulse;
 
+  // Miss sent a set number of cycles after a PTE
+  bit          late_armed;
+  int          late_delay;
+  int          late_at;
+  int          late_bank;
+  miss_t       late_miss;
+
   // =========================================================================
   // PTE contents
   // =========================================================================
@@ -424,6 +431,11 @@ module tlb_fill_tb;
       end
     end
 
+    if (late_at == cycle) begin
+      miss_waiting[late_bank].push_back(late_miss);
+      late_at = -1;
+    end
+
     // Misses reach stage C three cycles after an X slot that the fill left
     // free, and at most one per port per cycle
     ports_used = '0;
@@ -479,6 +491,10 @@ module tlb_fill_tb;
       pte_data  = {63'h7fff_ffff_ffff_ffff, pte_offset(key), pte_fault(key), pte_perm(key), pte_kind(key),
                    pte_ppn(key), pte_size(key), entry[4:0]};
       pte_credits--;
+      if (late_armed) begin
+        late_at    = cycle + late_delay;
+        late_armed = 1'b0;
+      end
     end
   endtask
 
@@ -523,6 +539,8 @@ module tlb_fill_tb;
     wq_outstanding = 0;
     wq_credit_hold = 0;
     take_count     = 0;
+    late_armed     = 1'b0;
+    late_at        = -1;
     pte_queue.delete();
     take_cycle.delete();
     take_index_queue.delete();
@@ -639,6 +657,15 @@ module tlb_fill_tb;
       miss_open.delete();
     end
   endtask
+
+  function automatic int walk_id_of(input logic [40:0] key);
+    walk_id_of = -1;
+    for (int w = 0; w < 32; w++) begin
+      if (walk_busy[w] && walk_key[w] == key) begin
+        walk_id_of = w;
+      end
+    end
+  endfunction
 
   function automatic logic [40:0] key_of(input logic [7:0] ctx, input logic [48:0] va);
     key_of = {ctx, va[48:16]};
@@ -823,6 +850,42 @@ module tlb_fill_tb;
     drain(100);
     if (walk_total != mark + 1) begin
       fail("miss after an invalidate did not walk");
+    end
+
+    // A queue entry written in the cycle that the walk id it last held is
+    // answered for a newer walk must keep waiting on its own walk
+    for (int delay = 1; delay <= 6; delay++) begin
+      logic [48:0] va_first;
+      logic [48:0] va_second;
+      int          first_id;
+
+      va_first  = make_va(0, 200 + delay, 16'h0300);
+      va_second = make_va(1, 210 + delay, 16'h0310);
+      hold_port[0] = 1'b1;
+      add_miss(0, 0, 12'(12'h200 + delay), 8'd4, va_first, 3'b001);
+      run(12);
+      first_id = walk_id_of(key_of(8'd4, va_first));
+      return_walk(key_of(8'd4, va_first));
+      run(20);
+      add_miss(1, 1, 12'(12'h210 + delay), 8'd4, va_second, 3'b001);
+      run(12);
+      if (walk_id_of(key_of(8'd4, va_second)) != first_id) begin
+        fail("second walk did not reuse the freed walk id");
+      end
+      hold_port[0] = 1'b0;
+      run(8);
+      late_miss.port   = 2;
+      late_miss.tag    = 12'(12'h220 + delay);
+      late_miss.ctx    = 8'd4;
+      late_miss.va     = make_va(2, 220 + delay, 16'h0320);
+      late_miss.access = 3'b001;
+      late_bank        = 2;
+      late_delay       = delay;
+      late_armed       = 1'b1;
+      return_walk(key_of(8'd4, va_second));
+      run(16);
+      return_all();
+      drain(100);
     end
 
     // Many misses spread over ports and banks, walks answered in reverse
