@@ -115,7 +115,6 @@ foreach {clock count} $chains_per_clock {
         if {$loads == 0} { odb::dbInst_destroy $driver }
       }
     }
-    set tail [lindex $ordered $last]
     $out_port disconnect
     $out_port connect $previous
 
