@@ -3,7 +3,7 @@
 // Self-checking top-level testbench
 // ---------------------------------------------------------------------------
 
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 
 module wooler_tlb_tb;
 
@@ -235,6 +235,8 @@ module wooler_tlb_tb;
   int     pte_serial;
   logic [PTE_W-1:0] pte_cur;
   logic [PTE_W-1:0] stray_q [$];
+  int     pte_draw;
+  logic [PTE_W-1:0] pte_junk;
   bit     wreq_waiting;
   logic [WREQ_W-1:0] wreq_held;
   longint strays_accepted;
@@ -300,8 +302,21 @@ module wooler_tlb_tb;
     return 0.15 + 0.7 * real'(urand() % 1000) / 1000.0;
   endfunction
 
+  // clk edges fall on whole picoseconds and hclk edges on half picoseconds.
+  // Reset edges are placed a quarter picosecond off, so that no two of them
+  // ever meet in one time step and every simulator orders them alike.
+  function automatic real reset_delay(real ns);
+    return (real'($rtoi(ns * 1000.0)) + 0.25) / 1000.0;
+  endfunction
+
+  // Random draws stand in statements of their own: the order in which a
+  // simulator evaluates operands with side effects is not defined
   function automatic logic [63:0] rand64();
-    return {urand(), urand()};
+    logic [31:0] high;
+    logic [31:0] low;
+    high = urand();
+    low  = urand();
+    return {high, low};
   endfunction
 
   task automatic fail_now();
@@ -792,8 +807,14 @@ module wooler_tlb_tb;
 
     // Client drivers
     for (int p = 0; p < 8; p++) begin
-      bit live;
+      bit          live;
+      int          draw;
+      logic [71:0] junk;
       live = (core_phase != 2);
+      draw = rnd(0, 99);
+      junk[31:0]  = urand();
+      junk[63:32] = urand();
+      junk[71:64] = 8'(urand());
       if (live && !have_cur[p]) begin
         if (sendq[p].size() > 0) begin
           cur[p] = sendq[p].pop_front();
@@ -802,27 +823,38 @@ module wooler_tlb_tb;
           logic [48:0] va;
           va = stream_va[p][stream_idx[p] % stream_va[p].size()];
           stream_idx[p]++;
-          cur[p] = new_req(p, stream_ctx[p], va | 49'(urand() & 32'hffff), rand_acc());
+          va = va | 49'(urand() & 32'hffff);
+          cur[p] = new_req(p, stream_ctx[p], va, rand_acc());
           have_cur[p] = 1;
-        end else if (rand_on && pool_va.size() > 0 && rnd(0, 99) < rand_pct) begin
-          int i;
-          i = rnd(0, pool_va.size() - 1);
-          cur[p] = new_req(p, pool_ctx[i], pool_va[i] | 49'(urand() & 32'hffff), rand_acc());
+        end else if (rand_on && pool_va.size() > 0 && draw < rand_pct) begin
+          int          i;
+          logic [48:0] va;
+          i  = rnd(0, pool_va.size() - 1);
+          va = pool_va[i] | 49'(urand() & 32'hffff);
+          cur[p] = new_req(p, pool_ctx[i], va, rand_acc());
           have_cur[p] = 1;
         end
       end
       cli_valid[p] <= live && have_cur[p];
-      cli_data[p]  <= (live && have_cur[p]) ? req_word(cur[p]) : {urand(), urand(), 8'(urand())};
+      cli_data[p]  <= (live && have_cur[p]) ? req_word(cur[p]) : junk;
     end
 
     // Walker drivers
-    wlk_req_ready <= (core_phase != 2) && (rnd(0, 99) < wr_pct);
+    begin
+      int draw;
+      draw = rnd(0, 99);
+      wlk_req_ready <= (core_phase != 2) && (draw < wr_pct);
+      draw = rnd(0, 99);
+      pte_draw = draw;
+      pte_junk[63:0]   = rand64();
+      pte_junk[127:64] = rand64();
+    end
     if (!pte_busy && (core_phase == 0 || core_phase == 1)) begin
       if (stray_q.size() > 0) begin
         pte_cur      = stray_q.pop_front();
         pte_is_stray = 1;
         pte_busy     = 1;
-      end else if (pend.size() > 0 && rnd(0, 99) < pte_pct) begin
+      end else if (pend.size() > 0 && pte_draw < pte_pct) begin
         int cand [$];
         cand.delete();
         foreach (pend[i]) begin
@@ -840,7 +872,7 @@ module wooler_tlb_tb;
       end
     end
     wlk_pte_valid <= pte_busy;
-    wlk_pte_data  <= pte_busy ? pte_cur : {rand64(), rand64()};
+    wlk_pte_data  <= pte_busy ? pte_cur : pte_junk;
 
     if (watchdog_cycles > 0 && cyc > watchdog_cycles && !finished) begin
       err($sformatf("watchdog: run still going after %0d core cycles", watchdog_cycles));
@@ -933,9 +965,11 @@ module wooler_tlb_tb;
       ahb_idle();
     end else if (ahb_hreadyout === 1'b1) begin
       if (a_id >= 0) begin
+        logic [31:0] junk;
+        junk    = urand();
         d_id    = a_id;
         d_read  = a_read;
-        ahb_hwdata <= a_write ? a_wdata : urand();
+        ahb_hwdata <= a_write ? a_wdata : junk;
         a_id = -1;
       end
       if (ahb_q.size() > 0) begin
@@ -1038,6 +1072,29 @@ module wooler_tlb_tb;
     r.lat   = lat;
     sendq[p].push_back(r);
   endtask
+
+  // Random offset within the granule, then a random access type
+  task automatic push_rand(int p, logic [7:0] ctx, logic [48:0] va, bit bound = 0, bit lat = 0);
+    logic [48:0] full;
+    logic [2:0]  acc;
+    full = va | 49'(urand() & 32'hffff);
+    acc  = rand_acc();
+    push_req(p, ctx, full, acc, -1, bound, lat);
+  endtask
+
+  task automatic push_any(logic [7:0] ctx, logic [48:0] va);
+    int p;
+    p = rnd(0, 7);
+    push_rand(p, ctx, va);
+  endtask
+
+  function automatic logic [PTE_W-1:0] stray_word(logic [4:0] id, bit size, bit compressible);
+    pte_t        p;
+    logic [63:0] junk;
+    p    = random_pte(size, compressible);
+    junk = rand64();
+    return pte_word(id, p, junk);
+  endfunction
 
   task automatic wait_walk(longint gk, output int s, input int limit = 2000);
     int c;
@@ -1242,8 +1299,12 @@ module wooler_tlb_tb;
 
   task automatic probe_alloc_bank(logic [7:0] ctx, int bank, output logic [31:0] alloc, output bit ok);
     logic [RSP_W-1:0] rsp;
+    logic [48:0]      va;
+    int               port;
     make_probe_page(ctx, bank);
-    probe_va_req(rnd(0, 7), ctx, probe_va(ctx, bank) | 49'(urand() & 32'hffff), 3'b001, alloc, rsp, ok);
+    port = rnd(0, 7);
+    va   = probe_va(ctx, bank) | 49'(urand() & 32'hffff);
+    probe_va_req(port, ctx, va, 3'b001, alloc, rsp, ok);
   endtask
 
   // Every bank's copy must give the same, expected entry
@@ -1277,7 +1338,8 @@ module wooler_tlb_tb;
       logic [23:0] t;
       logic [3:0]  sh;
       t  = 24'(urand());
-      sh = compact ? 4'(rnd(0, 13)) : 4'(rnd(0, 1));
+      if (compact) sh = 4'(rnd(0, 13));
+      else sh = 4'(rnd(0, 1));
       rctx.push_back(ctx_list[rnd(0, ctx_list.size() - 1)]);
       rtag.push_back({t, sh});
     end
@@ -1306,7 +1368,9 @@ module wooler_tlb_tb;
 
   task automatic set_alloc_random(logic [7:0] ctx);
     logic [31:0] v;
-    v = {(rnd(0, 99) < 80), 7'(urand()), 24'(urand())};
+    v[31]    = rnd(0, 99) < 80;
+    v[30:24] = 7'(urand());
+    v[23:0]  = 24'(urand());
     alloc_write(ctx, v);
   endtask
 
@@ -1346,7 +1410,7 @@ module wooler_tlb_tb;
     lat_max = 0;
     for (int p = 0; p < ports; p++) begin
       for (int j = 0; j < per_port; j++) begin
-        push_req(p, stream_ctx[p], stream_va[p][j % stream_va[p].size()] | 49'(urand() & 32'hffff), rand_acc(), -1, 0, 1);
+        push_rand(p, stream_ctx[p], stream_va[p][j % stream_va[p].size()], 0, 1);
         wait_outstanding(0, 200, "isolated hit");
         cycles(2);
       end
@@ -1362,9 +1426,9 @@ module wooler_tlb_tb;
     logic [31:0] d;
     int c;
     cycles(6);
-    #(hclk_ns * frac()) hresetn = 1'b1;
+    #(reset_delay(hclk_ns * frac())) hresetn = 1'b1;
     cycles(3);
-    #(period_ns * frac()) rst_n = 1'b1;
+    #(reset_delay(period_ns * frac())) rst_n = 1'b1;
     wait_phase(0, 400, "ready after the first reset");
     while (fab_phase != 0) @(ev_hcycle);
     c = 0;
@@ -1378,12 +1442,12 @@ module wooler_tlb_tb;
 
   task automatic core_reset_assert();
     @(ev_cycle);
-    #(period_ns * frac()) rst_n = 1'b0;
+    #(reset_delay(period_ns * frac())) rst_n = 1'b0;
   endtask
 
   task automatic core_reset_release(int low);
     cycles(low);
-    #(period_ns * frac()) rst_n = 1'b1;
+    #(reset_delay(period_ns * frac())) rst_n = 1'b1;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1483,7 +1547,7 @@ module wooler_tlb_tb;
         j = rnd(0, pool_va.size() - 1);
         rand_on = 0;
         wait_outstanding(64, 500, "burst set-up");
-        for (int p = 0; p < 8; p++) push_req(p, pool_ctx[j], pool_va[j] | 49'(urand() & 32'hffff), rand_acc());
+        for (int p = 0; p < 8; p++) push_rand(p, pool_ctx[j], pool_va[j]);
         rand_on = 1;
       end else begin
         rand_on = 0;
@@ -1536,7 +1600,7 @@ module wooler_tlb_tb;
       if (big) ovr_r[rk] = p;
       else ovr_g[gk] = p;
       hold_g[gk] = 1;
-      push_req(rnd(0, 7), ci, va | 49'(urand() & 32'hffff), rand_acc());
+      push_any(ci, va);
       wait_walk(gk, s1);
       if (s1 < 0) continue;
 
@@ -1544,7 +1608,7 @@ module wooler_tlb_tb;
       p = random_pte(big, rnd(0, 1));
       if (big) ovr_r[rk] = p;
       else ovr_g[gk] = p;
-      for (int j = 0; j < 3; j++) push_req(rnd(0, 7), ci, va | 49'(urand() & 32'hffff), rand_acc());
+      for (int j = 0; j < 3; j++) push_any(ci, va);
       if (it % 3 == 0) bump_pool_regions(3, -1);
       cycles(rnd(0, 6));
 
@@ -1578,7 +1642,7 @@ module wooler_tlb_tb;
       if (!walks[s1].returned) err($sformatf("invalidate %0d complete before its poisoned walk returned", op));
 
       // Answered from a walk sent after the invalidate started
-      for (int j = 0; j < 4; j++) push_req(rnd(0, 7), ci, va | 49'(urand() & 32'hffff), rand_acc());
+      for (int j = 0; j < 4; j++) push_any(ci, va);
     end
     drain("invalidate run");
   endtask
@@ -1640,7 +1704,7 @@ module wooler_tlb_tb;
       p.perm = 3'(rnd(0, 7));
       ovr_g[gk] = p;
       hold_g[gk] = 1;
-      push_req(rnd(0, 7), cr, va | 49'(urand() & 32'hffff), rand_acc());
+      push_any(cr, va);
       wait_walk(gk, s1);
       ovr_g[gk] = random_pte(0, 1);
       for (int q = 0; q < 8; q++) begin
@@ -1654,7 +1718,7 @@ module wooler_tlb_tb;
       cycles(24);
       for (int q = 0; q < 8; q++) stream_on[q] = 0;
       wait_outstanding(0, 600, "refill race");
-      for (int j = 0; j < 4; j++) push_req(rnd(0, 7), cr, va | 49'(urand() & 32'hffff), rand_acc());
+      for (int j = 0; j < 4; j++) push_any(cr, va);
       wait_outstanding(0, 200, "hits after refill race");
       if (gwalks[gk].size() != 1) err($sformatf("refill race: %0d walks for one page", gwalks[gk].size()));
     end
@@ -1722,11 +1786,21 @@ module wooler_tlb_tb;
     // Stray PTEs are dropped and counted modulo 256
     drain("before stray PTEs");
     reg_rd(REG_DROP, d0);
-    stray_q.push_back(pte_word(5'(rnd(0, 31)), random_pte(0, 0), rand64()));
+    begin
+      logic [4:0] id;
+      id = 5'(rnd(0, 31));
+      stray_q.push_back(stray_word(id, 0, 0));
+    end
     wait_strays(1, 100);
     cycles(10);
     reg_expect(REG_DROP, (d0 + 1) & 32'hff, "DROPPED after one stray PTE");
-    for (int i = 0; i < 259; i++) stray_q.push_back(pte_word(5'(rnd(0, 31)), random_pte(rnd(0, 1), 1), rand64()));
+    for (int i = 0; i < 259; i++) begin
+      logic [4:0] id;
+      bit         size;
+      id   = 5'(rnd(0, 31));
+      size = rnd(0, 1);
+      stray_q.push_back(stray_word(id, size, 1));
+    end
     wait_strays(260, 2000);
     cycles(10);
     reg_expect(REG_DROP, (d0 + 260) & 32'hff, "DROPPED after 260 stray PTEs");
@@ -1739,7 +1813,7 @@ module wooler_tlb_tb;
     push_req(5, cr, va, 3'b001);
     wait_walk(gk, s1);
     if (s1 >= 0) begin
-      stray_q.push_back(pte_word(walks[s1].id + 5'd1, random_pte(0, 1), rand64()));
+      stray_q.push_back(stray_word(walks[s1].id + 5'd1, 0, 1));
       wait_strays(261, 100);
       cycles(10);
       reg_expect(REG_DROP, (d0 + 261) & 32'hff, "DROPPED after a stray beside an outstanding walk");
@@ -1836,7 +1910,7 @@ module wooler_tlb_tb;
       for (int p = 0; p < 8; p++) begin
         int j;
         j = rnd(0, pool_va.size() - 1);
-        push_req(p, pool_ctx[j], pool_va[j] | 49'(urand() & 32'hffff), rand_acc());
+        push_rand(p, pool_ctx[j], pool_va[j]);
       end
       core_reset_release(rnd(4, 20));
       wait_phase(3, 10, "core reset end");
@@ -1901,6 +1975,7 @@ module wooler_tlb_tb;
     for (int k = 0; k < 16; k++) begin
       logic [31:0] oldv;
       logic [31:0] newv;
+      real         phase;
       logic [31:0] got [4];
       logic [31:0] d;
       int          id;
@@ -1909,7 +1984,9 @@ module wooler_tlb_tb;
       bit          ok;
       cycles(rnd(40, 120));
       oldv = alloc_now(cf);
-      newv = {1'b1, 7'(urand()), 24'(urand())};
+      newv[31]    = 1'b1;
+      newv[30:24] = 7'(urand());
+      newv[23:0]  = 24'(urand());
       reg_wr(REG_CTX, {24'(urand()), cf});
       reg_wr(REG_ALLOC, newv);
       reg_wr(REG_VA_LO, urand());
@@ -1923,7 +2000,9 @@ module wooler_tlb_tb;
 
       // Fabric reset at this phase of the command
       hcycles(k % 12);
-      #(hclk_ns * (k < 12 ? frac() : 0.05 + 0.06 * real'(k - 12))) hresetn = 1'b0;
+      if (k < 12) phase = frac();
+      else phase = 0.05 + 0.06 * real'(k - 12);
+      #(reset_delay(hclk_ns * phase)) hresetn = 1'b0;
       while (fab_phase != 2) @(ev_hcycle);
       rd[0] = ahb_submit(0, REG_CTX, 0);
       rd[1] = ahb_submit(0, REG_VA_LO, 0);
@@ -1932,7 +2011,7 @@ module wooler_tlb_tb;
       rd[4] = ahb_submit(0, REG_STATUS, 0);
       rd[5] = ahb_submit(0, REG_ID, 0);
       hcycles(rnd(1, 4));
-      #(hclk_ns * frac()) hresetn = 1'b1;
+      #(reset_delay(hclk_ns * frac())) hresetn = 1'b1;
       for (int i = 0; i < 6; i++) begin
         ahb_wait(rd[i], d, e);
         if (e) err($sformatf("read %0d after fabric reset got ERROR", i));
@@ -2008,7 +2087,7 @@ module wooler_tlb_tb;
         for (int m = 0; m < nmiss; m++) begin
           va = fresh_va(0);
           ovr_g[granule_key(cs, va)] = random_pte(0, rnd(0, 1));
-          push_req(p, cs, va | 49'(urand() & 32'hffff), rand_acc(), -1, 1);
+          push_rand(p, cs, va, 1);
         end
       end
       for (int p = 0; p < nports; p++) stream_on[p] = 1;
@@ -2044,7 +2123,7 @@ module wooler_tlb_tb;
     lat_max = 0;
     lat_count = 0;
     for (int j = 0; j < 6; j++) begin
-      push_req(j % 2, cs, stream_va[j % 2][j % 4] | 49'(urand() & 32'hffff), rand_acc(), -1, 0, 1);
+      push_rand(j % 2, cs, stream_va[j % 2][j % 4], 0, 1);
       wait_outstanding(8, 200, "isolated hit during the merged walk");
       cycles(2);
     end
@@ -2222,7 +2301,11 @@ module wooler_tlb_tb;
 
     // DROPPED counts a stray PTE
     reg_rd(REG_DROP, d0);
-    stray_q.push_back(pte_word(5'(rnd(0, 31)), random_pte(0, 0), rand64()));
+    begin
+      logic [4:0] id;
+      id = 5'(rnd(0, 31));
+      stray_q.push_back(stray_word(id, 0, 0));
+    end
     wait_strays(1, 100);
     cycles(10);
     reg_expect(REG_DROP, (d0 + 1) & 32'hff, "DROPPED after a stray PTE");
@@ -2279,7 +2362,7 @@ module wooler_tlb_tb;
     void'($value$plusargs("seed=%d", run_seed));
 
     // Start phase against clk follows the seed
-    #(period * (0.05 + 0.9 * real'((run_seed * 37) % 100) / 100.0));
+    #((real'($rtoi(period * (50.0 + 900.0 * real'((run_seed * 37) % 100) / 100.0))) + 0.5) / 1000.0);
     hi_ps = $rtoi(period * 1000.0 + 0.5) / 2;
     lo_ps = $rtoi(period * 1000.0 + 0.5) - hi_ps;
     forever begin
