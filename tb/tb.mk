@@ -45,7 +45,12 @@ sim-4state: $(TB_DIR)/files.f
 	python3 tb/run_bench.py --log-dir $(TB_DIR)/logs/4state -- \
 	  $(SIM_4STATE) -f $(TB_DIR)/files.f --top $(TB_TOP)
 
-sim: sim-verilator sim-4state
+# Both halves run, and either one failing fails the target
+sim:
+	@status=0; \
+	$(MAKE) --no-print-directory sim-verilator || status=1; \
+	$(MAKE) --no-print-directory sim-4state || status=1; \
+	exit $$status
 
 # No control output may be unknown once reset has acted
 xcheck: $(TB_DIR)/files.f
