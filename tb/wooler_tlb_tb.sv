@@ -1535,6 +1535,13 @@ module wooler_tlb_tb;
     rand_on  = 1;
     for (int it = 0; it < 32; it++) begin
       int a;
+
+      // Walker speed changes from phase to phase
+      case (rnd(0, 3))
+        0: begin wr_pct = 25;  pte_pct = 30;  dly_max = compact ? 120 : 160; end
+        1: begin wr_pct = 100; pte_pct = 100; dly_max = 4; end
+        default: begin wr_pct = 75; pte_pct = 60; dly_max = compact ? 40 : 80; end
+      endcase
       cycles(rnd(200, 600));
       a = rnd(0, 99);
       if (a < 35) begin
