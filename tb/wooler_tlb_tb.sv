@@ -422,10 +422,12 @@ module wooler_tlb_tb;
     return 0;
   endfunction
 
-  // An invalidate written near or after the walk may have poisoned it
+  // The start of an invalidate is not seen at the ports, only its write and
+  // its completion, so any walk sent before an invalidate completed may have
+  // been poisoned by it
   function automatic bit walk_maybe_poisoned(walk_t w);
     foreach (invs[i]) begin
-      if (invs[i].t_cmd + 40 >= w.t_send) return 1;
+      if (w.t_send <= invs[i].t_done) return 1;
     end
     return 0;
   endfunction
@@ -1206,6 +1208,7 @@ module wooler_tlb_tb;
     cmd_pending = 1;
     cmd_kind    = op;
     cmd_gen     = reset_gen;
+    if (trace) $display("trace cyc %0d: command %0d written at cyc %0d, ctx %h va_lo %h alloc %h", cyc, op, t_cmd, sh_ctx, sh_va_lo, sh_alloc);
   endfunction
 
   task automatic cmd_finish(int id, int op, output bit error);
@@ -1221,6 +1224,7 @@ module wooler_tlb_tb;
 
   function automatic void mark_done(longint t);
     if (!cmd_pending || cmd_gen != reset_gen) return;
+    if (trace) $display("trace cyc %0d: command %0d seen complete at cyc %0d", cyc, cmd_kind, t);
     if (cmd_kind == CMD_ALLOC) begin
       ahist[cmd_ref][ahist[cmd_ref].size() - 1].t_done = t;
     end else begin
