@@ -10,6 +10,3 @@ PNR_THREADS := 4
 # Stock flow driven by the router
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
-
-# One script in a fresh session
-PNR_RUN  = $(PNR_EXE) -no_splash -exit -threads $(PNR_THREADS)
