@@ -337,7 +337,10 @@ A write to CMD while a command is busy          ERROR, dropped.
 A miss reply is never held back without bound by the port's own hits. With
 ``wlk_req_ready`` and ``wlk_pte_valid`` prompt and no allocator write
 pending, a reply leaves its port within 24 + 8k cycles of the acceptance of
-its PTE, where k is the number of older replies that wait for the same port.
+its PTE, where k is the number of other miss replies that leave the same port
+in that time. Answered requests of one port leave in the order in which the
+port accepted them, so a reply can wait behind an older request whose PTE
+came later.
 The 24 cycles are the PTE buffers (2), decode and the bank slot (3), the
 allocator read and line adder (3), building up to eight replies of one PTE
 one port per cycle (8), the reply register (1), the reserved response slot
