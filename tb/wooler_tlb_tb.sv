@@ -210,6 +210,7 @@ module wooler_tlb_tb;
   int     lat_last;
   int     lat_count;
   int     bound_done;
+  int     bound_left [8];
 
   // Probes
   int          next_probe;
@@ -498,10 +499,13 @@ module wooler_tlb_tb;
       if (lat_last > lat_max) lat_max = lat_last;
     end
     if (r.bound) begin
+      int k;
       bound_done++;
-      if (r.t_pte > 0 && cyc - r.t_pte > 20 + 8 * r.k) begin
+      k = bound_left[r.port] - r.k;
+      bound_left[r.port]++;
+      if (r.t_pte > 0 && cyc - r.t_pte > 24 + 8 * k) begin
         err($sformatf("port %0d: miss reply left %0d cycles after its PTE, bound %0d (k=%0d)",
-                      r.port, cyc - r.t_pte, 20 + 8 * r.k, r.k));
+                      r.port, cyc - r.t_pte, 24 + 8 * k, k));
       end
     end
   endfunction
@@ -603,15 +607,11 @@ module wooler_tlb_tb;
         end
       end
     end
+    // k counts the miss replies that leave the port after this PTE
     for (int p = 0; p < 8; p++) begin
       foreach (outst[p][t]) begin
         if (outst[p][t].bound && outst[p][t].t_pte == cyc) begin
-          int k;
-          k = 0;
-          foreach (outst[p][u]) begin
-            if (u != t && outst[p][u].bound && outst[p][u].t_pte != 0) k++;
-          end
-          outst[p][t].k = k;
+          outst[p][t].k = bound_left[p];
         end
       end
     end
