@@ -5,3 +5,4 @@
 
 -include tools/synth.mk
 -include tools/pnr.mk
+-include tools/sim.mk
