@@ -21,6 +21,7 @@ TOP_LAYER = {"tlb_bank": "M6", "tlb_fill": "M6", "wooler_tlb": "M7"}
 TOP_SUPPLY = {"tlb_bank": "M6", "tlb_fill": "M6", "wooler_tlb": "M9"}
 SYNC_PATTERN = "*sync.stage*"
 SCAN_EN_FANOUT = 128
+M6_SHARE = 1.0 / 3.0
 
 # Buses of the fill cut into slices, one for each bank or client port
 BANK_BUSES = ["lk_valid", "lk_ctx", "c_valid", "c_hit", "c_port", "c_req", "c_size", "c_compr", "c_ofs",
@@ -86,11 +87,10 @@ def def_sections(path):
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     sections = {}
-    for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+    for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
         match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.S | re.M)
         sections[name] = [s.strip() for s in match.group(1).split(";") if s.strip()] if match else []
-    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
-    return units, die, sections, rows
+    return units, die, sections
 
 
 def read_config(path):
@@ -110,7 +110,7 @@ def layer_index(name):
 
 def main():
     parser = argparse.ArgumentParser(description="Check a placed level")
-    parser.add_argument("--level", required=True)
+    parser.add_argument("--level", required=True, choices=sorted(PIN_SIDES))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan", required=True)
@@ -127,7 +127,7 @@ def main():
 
     try:
         lefs = read_lefs(args.lef)
-        units, die, sections, rows = def_sections(args.def_file)
+        units, die, sections = def_sections(args.def_file)
         config = read_config(args.config)
         plan = json.loads(Path(args.floorplan).read_text())
     except (OSError, AttributeError, ValueError, KeyError) as error:
@@ -135,7 +135,7 @@ def main():
         return 2
 
     try:
-        run_checks(args.level, lefs, units, die, sections, rows, config, plan, figure)
+        run_checks(args.level, lefs, units, die, sections, config, plan, figure)
     except Miss as error:
         print(f"check: cannot read a figure: {error}")
         return 2
@@ -150,7 +150,7 @@ def main():
     return 0
 
 
-def run_checks(level, lefs, units, die, sections, rows, config, plan, figure):
+def run_checks(level, lefs, units, die, sections, config, plan, figure):
     um = lambda value: value / units
     die_x0, die_y0, die_x1, die_y1 = [um(v) for v in die]
 
@@ -289,6 +289,11 @@ def run_checks(level, lefs, units, die, sections, rows, config, plan, figure):
     figure("highest_supply", highest_supply,
            bool(supply_layers) and layer_index(highest_supply) <= layer_index(TOP_SUPPLY[level]),
            f"limit {TOP_SUPPLY[level]}")
+    if level != "wooler_tlb":
+        reserve = m6_reserve(sections["BLOCKAGES"], units, die_x0, die_x1)
+        share = reserve / (die_y1 - die_y0)
+        figure("m6_reserve_share", f"{share:.3f}", share >= M6_SHARE - 0.005,
+               f"full-width M6 bands, at least {M6_SHARE:.3f}")
     supply_pins = sorted({pin["layer"] for pin in pins.values() if pin["use"] in ("POWER", "GROUND")},
                          key=layer_index)
     if level != "wooler_tlb":
@@ -296,6 +301,28 @@ def run_checks(level, lefs, units, die, sections, rows, config, plan, figure):
 
     # Scan chains
     check_chains(level, lefs, insts, sections["NETS"], config, figure)
+
+
+def single_input(lef):
+    # Buffers and inverters of every kind, clock ones included
+    signals = [pin for pin in lef["pins"].values() if pin["use"] not in ("POWER", "GROUND")]
+    inputs = [pin for pin in signals if pin["direction"] == "INPUT"]
+    outputs = [pin for pin in signals if pin["direction"] == "OUTPUT"]
+    return len(inputs) == 1 and len(outputs) == 1 and "A" in lef["pins"] and "Y" in lef["pins"]
+
+
+def m6_reserve(statements, units, x0, x1):
+    # Height covered by M6 routing blockages that span the whole width
+    height = 0.0
+    for statement in statements:
+        match = re.search(r"LAYER\s+M6\s.*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                          statement, re.S)
+        if not match:
+            continue
+        left, low, right, high = (int(v) / units for v in match.groups())
+        if left <= x0 + 1e-3 and right >= x1 - 1e-3:
+            height += high - low
+    return height
 
 
 def box_hits(box, area):
@@ -415,7 +442,7 @@ def check_chains(level, lefs, insts, nets, config, figure):
             for inst, pin in net_pins.get(current, []):
                 if inst == "PIN" or pin != "A" or len(reached) > 4096:
                     continue
-                if re.match(r"(BUF|INV|HB)", insts[inst]["master"]):
+                if single_input(lefs[insts[inst]["master"]]):
                     output = pin_net.get((inst, "Y"))
                     if output and output not in reached:
                         reached.append(output)

@@ -337,8 +337,11 @@ def main():
         else:
             places = fill_macros(core, sizes, bank_h if bank else 83.5)
             write_fill_macros(out / "macros.tcl", places)
+            # The banks' bands continue across the spine, and a third of the
+            # span beside the channel between the banks is kept as well
             half = (die[3] - CHANNEL) / 2
-            bands = m6_bands(0.0, half) + m6_bands(half + CHANNEL, half)
+            middle = (round(half + CHANNEL / 3, 3), round(half + 2 * CHANNEL / 3, 3))
+            bands = m6_bands(0.0, half) + [middle] + m6_bands(half + CHANNEL, half)
         write_bands_tcl(out / "bands.tcl", args.level, die[0], die[2], bands)
         utilization = (std_area + macro_area) / (core_w * core_h)
         report += ["  core           %7.3f x %7.3f um, %.1f um2" % (core_w, core_h, core_w * core_h),

@@ -16,7 +16,7 @@ set errors {}
 estimate_parasitics -placement
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
-set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
 set start [get_full_name [get_property $path startpoint]]
 set end   [get_full_name [get_property $path endpoint]]
 set report [open $out/timing_$stage.rpt w]
