@@ -22,6 +22,7 @@ TOP_SUPPLY = {"tlb_bank": "M6", "tlb_fill": "M6", "wooler_tlb": "M9"}
 SYNC_PATTERN = "*sync.stage*"
 SCAN_EN_FANOUT = 128
 M6_SHARE = 1.0 / 3.0
+ROW_HEIGHT = 0.27
 
 # Buses of the fill cut into slices, one for each bank or client port
 BANK_BUSES = ["lk_valid", "lk_ctx", "c_valid", "c_hit", "c_port", "c_req", "c_size", "c_compr", "c_ofs",
@@ -90,7 +91,9 @@ def def_sections(path):
     for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
         match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.S | re.M)
         sections[name] = [s.strip() for s in match.group(1).split(";") if s.strip()] if match else []
-    return units, die, sections
+    rows = [tuple(int(v) for v in row) for row in
+            re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M)]
+    return units, die, sections, rows
 
 
 def read_config(path):
@@ -127,7 +130,7 @@ def main():
 
     try:
         lefs = read_lefs(args.lef)
-        units, die, sections = def_sections(args.def_file)
+        units, die, sections, rows = def_sections(args.def_file)
         config = read_config(args.config)
         plan = json.loads(Path(args.floorplan).read_text())
     except (OSError, AttributeError, ValueError, KeyError) as error:
@@ -135,7 +138,7 @@ def main():
         return 2
 
     try:
-        run_checks(args.level, lefs, units, die, sections, config, plan, figure)
+        run_checks(args.level, lefs, units, die, sections, rows, config, plan, figure)
     except Miss as error:
         print(f"check: cannot read a figure: {error}")
         return 2
@@ -150,7 +153,7 @@ def main():
     return 0
 
 
-def run_checks(level, lefs, units, die, sections, config, plan, figure):
+def run_checks(level, lefs, units, die, sections, rows, config, plan, figure):
     um = lambda value: value / units
     die_x0, die_y0, die_x1, die_y1 = [um(v) for v in die]
 
@@ -220,17 +223,26 @@ def run_checks(level, lefs, units, die, sections, config, plan, figure):
         widest = max((g for g in gaps if g >= 0), default=0.0)
         figure("channel_max_um", f"{widest:.2f}", widest <= CHANNEL_MAX + 0.01, f"at most {CHANNEL_MAX:.0f}")
 
-    # Keep-outs: no cell within the halo of a macro
+    # Keep-outs: no row within the halo of a macro, and once the cells are
+    # legal on their rows, no cell either
     halo = float(config.get("MACRO_ROWS_HALO_X", "0") or 0)
-    intruders = 0
+    if not rows:
+        raise Miss("no rows")
+    row_h = ROW_HEIGHT
+    row_boxes = [(um(x), um(y), um(x + count * step), um(y) + row_h) for x, y, count, step in rows]
+    row_ys = {round(box[1], 3) for box in row_boxes}
+    legal = all(round(cell["y"], 3) in row_ys for cell in cells.values())
+    rows_in = 0
+    cells_in = 0
     for macro in blocks.values():
-        x0, y0 = macro["x"] - halo, macro["y"] - halo
-        x1, y1 = macro["x"] + macro["w"] + halo, macro["y"] + macro["h"] + halo
-        for cell in cells.values():
-            if cell["x"] < x1 - 1e-3 and cell["x"] + cell["w"] > x0 + 1e-3 and \
-               cell["y"] < y1 - 1e-3 and cell["y"] + cell["h"] > y0 + 1e-3:
-                intruders += 1
-    figure("halo_intruders", str(intruders), halo > 0 and intruders == 0, f"halo {halo} um")
+        keep_out = (macro["x"] - halo, macro["y"] - halo, macro["x"] + macro["w"] + halo, macro["y"] + macro["h"] + halo)
+        rows_in += sum(1 for box in row_boxes if box[0] < keep_out[2] - 1e-3 and box[2] > keep_out[0] + 1e-3 and
+                       box[1] < keep_out[3] - 1e-3 and box[3] > keep_out[1] + 1e-3)
+        if legal:
+            cells_in += sum(1 for cell in cells.values() if box_hits(cell, keep_out, 1e-3))
+    figure("halo_rows", str(rows_in), halo > 0 and rows_in == 0, f"halo {halo} um")
+    figure("halo_cells", str(cells_in) if legal else "not legal yet", cells_in == 0,
+           "legalized cells" if legal else "judged by rows before legalization")
 
     # Macro orientation: the pin edge faces open rows, never the die edge or another macro
     facing_wrong = []
@@ -325,9 +337,9 @@ def m6_reserve(statements, units, x0, x1):
     return height
 
 
-def box_hits(box, area):
-    return box["x"] < area[2] and box["x"] + box["w"] > area[0] and \
-        box["y"] < area[3] and box["y"] + box["h"] > area[1]
+def box_hits(box, area, slack=0.0):
+    return box["x"] < area[2] - slack and box["x"] + box["w"] > area[0] + slack and \
+        box["y"] < area[3] - slack and box["y"] + box["h"] > area[1] + slack
 
 
 def allowed_sides(level, name, rules, widths):
