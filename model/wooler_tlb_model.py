@@ -408,7 +408,7 @@ def port_order_allowed(responses_by_cycle):
 
 
 def reply_deadline(pte_accept_cycle, older_replies):
-    return pte_accept_cycle + 20 + 8 * older_replies
+    return pte_accept_cycle + 24 + 8 * older_replies
 
 
 HIT_LATENCY = 6

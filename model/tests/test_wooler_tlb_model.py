@@ -280,4 +280,4 @@ def test_one_walk_per_granule_unless_poisoned():
 def test_port_order_and_reply_bound():
     assert m.port_order_allowed({10: [3], 11: [1]})
     assert not m.port_order_allowed({10: [3, 1]})
-    assert m.reply_deadline(100, older_replies=2) == 136
+    assert m.reply_deadline(100, older_replies=2) == 140
