@@ -12,7 +12,8 @@ import sys
 from pathlib import Path
 
 # Targets
-UTILIZATION_BAND = (-5.0, 5.0)
+UTILIZATION_START = 0.5
+UTILIZATION_PLACED = 70.0
 TOP_ASPECT = (1.45, 1.75)
 CHANNEL_MAX = 12.0
 FRONT_DEPTH = 8.0
@@ -187,13 +188,21 @@ def run_checks(level, lefs, units, die, sections, rows, config, plan, figure):
     std_area = sum(i["w"] * i["h"] for i in cells.values() if not i["master"].startswith(filler))
     macro_area = sum(i["w"] * i["h"] for i in blocks.values())
     utilization = 100.0 * (std_area + macro_area) / core_area
+    # The starting figure is the floorplan's, from the synthesized netlist
+    # with scan flops; placement then adds taps, port buffers and repair
+    plan_die = [float(v) for v in plan["die"]]
+    same_die = all(abs(a - b) < 0.01 for a, b in zip(plan_die, (die_x0, die_y0, die_x1, die_y1)))
+    figure("die_matches_floorplan", "yes" if same_die else "no", same_die,
+           "%.3f x %.3f um" % (die_x1 - die_x0, die_y1 - die_y0))
     if plan.get("target"):
         target = 100.0 * plan["target"]
-        low, high = target + UTILIZATION_BAND[0], target + UTILIZATION_BAND[1]
-        figure("utilization_pct", f"{utilization:.1f}", low <= utilization <= high,
-               f"target {target:.0f} (+-{UTILIZATION_BAND[1]:.0f})")
+        start = 100.0 * plan["utilization"]
+        figure("utilization_start_pct", f"{start:.1f}", abs(start - target) <= UTILIZATION_START,
+               f"target {target:.0f}")
+        figure("utilization_placed_pct", f"{utilization:.1f}", utilization <= UTILIZATION_PLACED,
+               f"at most {UTILIZATION_PLACED:.0f}")
     else:
-        figure("utilization_pct", f"{utilization:.1f}", utilization < 100.0, "partitions and own cells")
+        figure("utilization_placed_pct", f"{utilization:.1f}", utilization < 100.0, "partitions and own cells")
 
     # Die shape at the top: aspect and channels
     if level == "wooler_tlb":
