@@ -49,13 +49,13 @@ pnr_orfs = $(PNR_FLOW) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
            RESULTS_DIR=$(PNR_BUILD)/$(1)/results LOG_DIR=$(PNR_BUILD)/$(1)/logs \
            REPORTS_DIR=$(PNR_BUILD)/$(1)/reports OBJECTS_DIR=$(PNR_BUILD)/$(1)/objects
 
-# A stage reruns only when the content of its inputs changes. The stamp
-# holds the hash of the inputs of the last good run.
-# $(1) stamp, $(2) input files, $(3) commands
+# A stage reruns only when the content of its inputs changes or its
+# database is gone. The stamp holds the hash of the inputs of the last good run.
+# $(1) stamp, $(2) input files, $(3) commands, $(4) database
 define pnr_stage
 	@mkdir -p $(dir $(1))
 	@sum=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
-	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ]; then \
+	if [ -f $(1) ] && [ -f $(4) ] && [ "$$(cat $(1))" = "$$sum" ]; then \
 	  echo "$(notdir $(1)): inputs unchanged"; \
 	else \
 	  rm -f $(1); \
@@ -90,14 +90,16 @@ floorplan-$(1):
 	  mkdir -p $(PNR_BUILD)/$(1)/results && \
 	  cp $$(NETLIST_$(1)) $(PNR_BUILD)/$(1)/results/1_2_yosys.v && \
 	  cp $$(SDC_$(1)) $(PNR_BUILD)/$(1)/results/1_2_yosys.sdc && \
-	  $$(call pnr_orfs,$(1)) do-1_synth do-floorplan)
+	  $$(call pnr_orfs,$(1)) do-1_synth do-floorplan, \
+	  $(PNR_BUILD)/$(1)/results/2_floorplan.odb)
 
 gpl-$(1): floorplan-$(1)
 	$$(call pnr_stage,$(PNR_BUILD)/$(1)/stamps/gpl,$$(GPL_INPUTS_$(1)), \
 	  $$(call pnr_orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
 	  $$(call pnr_orfs,$(1)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_place.tcl \
 	    PLACE_STAGE=gpl PLACE_ODB=3_3_place_gp.odb RUN_LOG_NAME_STEM=report_gpl \
-	    PLACE_CHECKS_FATAL=$(PLACE_CHECKS_FATAL))
+	    PLACE_CHECKS_FATAL=$(PLACE_CHECKS_FATAL), \
+	  $(PNR_BUILD)/$(1)/results/3_3_place_gp.odb)
 
 place-$(1): gpl-$(1)
 	$$(call pnr_stage,$(PNR_BUILD)/$(1)/stamps/place,$$(PLACE_INPUTS_$(1)), \
@@ -107,7 +109,8 @@ place-$(1): gpl-$(1)
 	    PLACE_STAGE=place PLACE_ODB=3_6_place_repair_timing.odb RUN_LOG_NAME_STEM=report_place \
 	    PLACE_CHECKS_FATAL=$(PLACE_CHECKS_FATAL) && \
 	  $$(if $$(filter wooler_tlb,$(1)),true,$$(call pnr_orfs,$(1)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_views.tcl \
-	    PLACE_ODB=3_6_place_repair_timing.odb RUN_LOG_NAME_STEM=write_views))
+	    PLACE_ODB=3_6_place_repair_timing.odb RUN_LOG_NAME_STEM=write_views), \
+	  $(PNR_BUILD)/$(1)/results/3_6_place_repair_timing.odb)
 
 picture-$(1): place-$(1)
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) LEVEL_DIR=$(PNR_BUILD)/$(1) \
