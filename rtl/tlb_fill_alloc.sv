@@ -51,13 +51,15 @@ module tlb_fill_alloc
   logic       zero_write_last;
   logic       command_start;
   logic       done_delayed;
+  logic       taking;
 
-  assign zero_last     = alloc_take & zeroing & (zero_index == 8'hff);
-  assign command_start = alloc_req & ready & ~alloc_take & ~alloc_done & ~done_delayed;
+  assign zero_last     = taking & zeroing & (zero_index == 8'hff);
+  assign command_start = alloc_req & ready & ~taking & ~alloc_done & ~done_delayed;
   assign take_next     = (zeroing & ~zero_last) | command_start;
 
   // A second take is held off for two cycles after alloc_done, so that a
   // request still high while the top sees the done pulse is not written twice.
+  // The port has a register of its own, and taking drives the logic here.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       zeroing         <= 1'b1;
@@ -65,17 +67,19 @@ module tlb_fill_alloc
       zero_write_last <= 1'b0;
       ready           <= 1'b0;
       alloc_take      <= 1'b0;
+      taking          <= 1'b0;
       alloc_done      <= 1'b0;
       done_delayed    <= 1'b0;
     end else begin
       alloc_take      <= take_next;
-      alloc_done      <= alloc_take & ~zeroing;
+      taking          <= take_next;
+      alloc_done      <= taking & ~zeroing;
       done_delayed    <= alloc_done;
       zero_write_last <= zero_last;
       if (zero_write_last) begin
         ready <= 1'b1;
       end
-      if (alloc_take & zeroing) begin
+      if (taking & zeroing) begin
         zero_index <= zero_index + 8'd1;
       end
       if (zero_last) begin
@@ -107,14 +111,14 @@ module tlb_fill_alloc
       read_done  <= '0;
     end else begin
       ram_enable <= addr_load;
-      ram_write  <= alloc_take;
+      ram_write  <= taking;
       read_done  <= ram_enable & {NUM_BANKS{~ram_write}};
     end
   end
 
   tlb_clock_gate u_data_gate (
     .clk      (clk),
-    .enable   (alloc_take),
+    .enable   (taking),
     .scan_en  (scan_en),
     .gated_clk(data_clk)
   );
@@ -142,7 +146,7 @@ module tlb_fill_alloc
     logic [LINE_W-1:0] line_offset;
     logic [LINE_W-1:0] line_sum;
 
-    assign addr_load[b] = alloc_take | slot_take[b] | lk_valid[b];
+    assign addr_load[b] = taking | slot_take[b] | lk_valid[b];
 
     tlb_clock_gate u_addr_gate (
       .clk      (clk),
@@ -153,7 +157,7 @@ module tlb_fill_alloc
 
     // Address priority follows the slot owners
     always_ff @(posedge addr_clk[b]) begin
-      if (alloc_take) begin
+      if (taking) begin
         ram_addr[b] <= take_index;
       end else if (slot_take[b]) begin
         ram_addr[b] <= refill_ctx;
