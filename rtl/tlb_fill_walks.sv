@@ -253,7 +253,7 @@ module tlb_fill_walks
     logic [KIND_W-1:0] kind;
     logic [PERM_W-1:0] perm;
     logic              fault;
-    logic [OFS_W-1:0]  offset;
+    logic [OFS_W:0]    offset;
   } answer_t;
 
   answer_t           stage_next;
@@ -262,7 +262,8 @@ module tlb_fill_walks
   logic [LINE_W-1:0] result_line;
   logic [LINE_W-1:0] stage_line;
 
-  // A 2 MB page keeps va[20:16] below its ppn[30:5]
+  // A 2 MB page keeps va[20:16] below its ppn[30:5]. Its line offset takes
+  // va[20:16] here, so that stage A adds two rows only.
   assign stage_next.walk_id = slot_walk_id;
   assign stage_next.bank    = slot_bank;
   assign stage_next.size    = slot_size;
@@ -270,7 +271,7 @@ module tlb_fill_walks
   assign stage_next.kind    = rf_kind;
   assign stage_next.perm    = rf_perm;
   assign stage_next.fault   = rf_fault;
-  assign stage_next.offset  = rf_ofs;
+  assign stage_next.offset  = {1'b0, rf_ofs} + (slot_size ? {{(OFS_W-4){1'b0}}, rf_va[20:16]} : '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -318,7 +319,7 @@ module tlb_fill_walks
 
   assign line_enable = entry_enable[stage[3].bank] & stage[3].kind[KIND_W-1];
   assign line_base   = entry_base[stage[3].bank*LINE_W +: LINE_W];
-  assign line_offset = {{(LINE_W-OFS_W){1'b0}}, stage[3].offset} + (stage[3].size ? {{(LINE_W-5){1'b0}}, stage[3].pa_high[4:0]} : '0);
+  assign line_offset = {{(LINE_W-OFS_W-1){1'b0}}, stage[3].offset};
   assign result_line = line_enable ? line_base + line_offset : '0;
 
   logic [WID_W-1:0]  result_walk_id;
