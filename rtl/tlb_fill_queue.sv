@@ -65,6 +65,17 @@ module tlb_fill_queue
   logic [MQ_ENTRIES-1:0][PORT_W-1:0]   entry_port;
   logic [MQ_ENTRIES-1:0][WID_W-1:0]    entry_walk_id;
   logic [MQ_ENTRIES-1:0][NUM_PORTS-1:0] entry_port_hot;
+  logic [NUM_PORTS-1:0]                 take_q;
+
+  // Takes are registered at the pin. The entry is freed, and its port
+  // released for the next select, in the cycle after the take.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_q <= '0;
+    end else begin
+      take_q <= reply_take;
+    end
+  end
 
   // A miss landing on an answered walk is answered at once. A new walk
   // still shows the state of the walk that last held its id.
@@ -91,7 +102,7 @@ module tlb_fill_queue
 
     assign entry_port_hot[e] = NUM_PORTS'(1) << entry_port[e];
     assign entry_answer[e]   = answer_valid & (entry_walk_id[e] == answer_walk_id);
-    assign entry_take[e]     = entry_loaded[e] & |(entry_port_hot[e] & reply_take);
+    assign entry_take[e]     = entry_loaded[e] & |(entry_port_hot[e] & take_q);
 
     tlb_clock_gate u_gate (
       .clk      (clk),
@@ -172,60 +183,39 @@ module tlb_fill_queue
   // Reply select
   // =========================================================================
 
+  // A port is busy from the select of its entry until the cycle after the
+  // take, while that entry is loaded and still valid. The oldest answered
+  // entry of all ports that are not busy goes to the reply pipeline.
   logic [MQ_ENTRIES-1:0] candidate;
   logic [MQ_ENTRIES-1:0] port_candidate;
-  logic [NUM_PORTS-1:0]  port_has;
+  logic [MQ_ENTRIES-1:0] in_flight;
   logic [NUM_PORTS-1:0]  port_busy;
-  logic [NUM_PORTS-1:0]  port_eligible;
-  logic [NUM_PORTS-1:0]  port_masked;
-  logic [NUM_PORTS-1:0]  port_pick;
-  logic [NUM_PORTS-1:0]  port_mask;
-  logic                  pick_go;
   logic                  select_go;
-  logic [NUM_PORTS-1:0]  select_port;
 
   logic                  mux_valid;
-  logic [NUM_PORTS-1:0]  mux_port;
   logic [MQ_ENTRIES-1:0] mux_select;
+  logic [NUM_PORTS-1:0]  mux_port;
   logic                  build_valid;
   logic [NUM_PORTS-1:0]  build_port;
 
   assign candidate = entry_valid & entry_answered & ~entry_loaded;
+  assign in_flight = entry_valid & entry_loaded;
 
   always_comb begin
-    port_has = '0;
+    port_busy = '0;
     for (int e = 0; e < MQ_ENTRIES; e++) begin
-      port_has = port_has | ({NUM_PORTS{candidate[e]}} & entry_port_hot[e]);
+      port_busy = port_busy | ({NUM_PORTS{in_flight[e]}} & entry_port_hot[e]);
     end
-  end
-
-  // The port is picked one cycle ahead of its entry. A port becomes
-  // eligible again in the cycle of its take.
-  assign port_busy     = (reply_valid & ~reply_take) | ({NUM_PORTS{select_go}} & select_port) | ({NUM_PORTS{mux_valid}} & mux_port) | ({NUM_PORTS{build_valid}} & build_port);
-  assign port_eligible = port_has & ~port_busy;
-  assign port_masked   = port_eligible & port_mask;
-  assign port_pick     = |port_masked ? (port_masked & (~port_masked + 1'b1)) : (port_eligible & (~port_eligible + 1'b1));
-  assign pick_go       = |port_eligible;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      select_go   <= 1'b0;
-      select_port <= '0;
-      port_mask   <= '0;
-    end else begin
-      select_go   <= pick_go;
-      select_port <= port_pick;
-      if (pick_go) begin
-        port_mask <= ~((port_pick - 1'b1) | port_pick);
-      end
-    end
+    port_busy = port_busy & ~take_q;
   end
 
   for (genvar e = 0; e < MQ_ENTRIES; e++) begin : g_candidate
-    assign port_candidate[e] = candidate[e] & |(entry_port_hot[e] & select_port);
+    assign port_candidate[e] = candidate[e] & ~|(entry_port_hot[e] & port_busy);
   end
 
-  // Oldest candidate of the picked port
+  assign select_go = |port_candidate;
+
+  // Oldest candidate
   always_comb begin
     for (int e = 0; e < MQ_ENTRIES; e++) begin
       logic blocked;
@@ -252,7 +242,6 @@ module tlb_fill_queue
   );
 
   always_ff @(posedge mux_clk) begin
-    mux_port   <= select_port;
     mux_select <= entry_select;
   end
 
@@ -261,7 +250,7 @@ module tlb_fill_queue
       mux_valid   <= 1'b0;
       build_valid <= 1'b0;
     end else begin
-      mux_valid   <= select_go & (|entry_select);
+      mux_valid   <= select_go;
       build_valid <= mux_valid;
     end
   end
@@ -277,11 +266,13 @@ module tlb_fill_queue
   logic                  walk_waiting;
 
   always_comb begin
+    mux_port    = '0;
     mux_offset  = '0;
     mux_tag     = '0;
     mux_access  = '0;
     mux_walk_id = '0;
     for (int e = 0; e < MQ_ENTRIES; e++) begin
+      mux_port    = mux_port | ({NUM_PORTS{mux_select[e]}} & entry_port_hot[e]);
       mux_offset  = mux_offset | ({16{mux_select[e]}} & entry_offset[e]);
       mux_tag     = mux_tag | ({CTAG_W{mux_select[e]}} & entry_tag[e]);
       mux_access  = mux_access | ({ACC_W{mux_select[e]}} & entry_access[e]);
@@ -343,7 +334,7 @@ module tlb_fill_queue
     if (!rst_n) begin
       reply_valid <= '0;
     end else begin
-      reply_valid <= (reply_valid & ~reply_take) | ({NUM_PORTS{build_valid}} & build_port);
+      reply_valid <= (reply_valid & ~take_q) | ({NUM_PORTS{build_valid}} & build_port);
     end
   end
 
