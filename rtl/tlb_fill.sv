@@ -117,8 +117,8 @@ module tlb_fill
   logic [MQ_ENTRIES-1:0][67:0]           walk_record;
   logic [MQ_ENTRIES-1:0]                 walk_open;
   logic [MQ_ENTRIES-1:0]                 walk_answered;
-  logic [MQ_ENTRIES-1:0]                 walk_free_next;
-  logic [MQ_ENTRIES-1:0]                 entry_free_next;
+  logic [MQ_ENTRIES-1:0]                 walk_free;
+  logic [MQ_ENTRIES-1:0]                 entry_free;
 
   logic [NUM_BANKS-1:0]                  miss_valid;
   logic [NUM_BANKS-1:0]                  miss_new;
@@ -141,8 +141,8 @@ module tlb_fill
     .c_req          (c_req),
     .walk_record    (walk_record),
     .walk_open      (walk_open),
-    .walk_free_next (walk_free_next),
-    .entry_free_next(entry_free_next),
+    .walk_free      (walk_free),
+    .entry_free     (entry_free),
     .miss_valid     (miss_valid),
     .miss_new       (miss_new),
     .miss_walk      (miss_walk),
@@ -190,7 +190,7 @@ module tlb_fill
     .walk_record   (walk_record),
     .walk_open     (walk_open),
     .walk_answered (walk_answered),
-    .walk_free_next(walk_free_next),
+    .walk_free     (walk_free),
     .answer_valid  (answer_valid),
     .answer_walk_id(answer_walk_id),
     .drain_valid   (drain_valid),
@@ -236,7 +236,7 @@ module tlb_fill
     .miss_tag       (miss_tag),
     .miss_access    (miss_access),
     .miss_port      (miss_port),
-    .entry_free_next(entry_free_next),
+    .entry_free     (entry_free),
     .walk_record    (walk_record),
     .walk_answered  (walk_answered),
     .answer_valid   (answer_valid),

@@ -19,8 +19,8 @@ module tlb_fill_miss
   // Walk table state
   input  logic [MQ_ENTRIES-1:0][67:0]           walk_record,
   input  logic [MQ_ENTRIES-1:0]                 walk_open,
-  input  logic [MQ_ENTRIES-1:0]                 walk_free_next,
-  input  logic [MQ_ENTRIES-1:0]                 entry_free_next,
+  input  logic [MQ_ENTRIES-1:0]                 walk_free,
+  input  logic [MQ_ENTRIES-1:0]                 entry_free,
 
   // Resolved misses
   output logic [NUM_BANKS-1:0]                  miss_valid,
@@ -134,7 +134,7 @@ module tlb_fill_miss
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bypass
     logic target_open;
 
-    assign target_open = ~res_matched[b] & ~res_bypass[b] | (|(res_walk[b] & walk_open));
+    assign target_open = (~res_matched[b] & ~res_bypass[b]) | (res_bypass[b] & |(last_walk[b] & walk_open)) | (res_matched[b] & |(res_match[b] & walk_open));
     assign bypass[b]   = res_valid[b] & target_open & (res_key[b] == in_key[b]);
   end
 
@@ -205,31 +205,92 @@ module tlb_fill_miss
   // =========================================================================
 
   // Four distinct free positions, taken in rank order by the banks that
-  // need one: lowest, highest, second lowest, second highest.
-  function automatic logic [MQ_ENTRIES-1:0] lowest(input logic [MQ_ENTRIES-1:0] vector);
-    lowest = vector & (~vector + 1'b1);
-  endfunction
-
+  // need one: lowest, highest, second lowest, second highest. The picks of
+  // the next cycle come from the registered free vectors less the picks
+  // that this cycle uses, so a position freed in this cycle waits a cycle.
   function automatic logic [MQ_ENTRIES-1:0] reverse(input logic [MQ_ENTRIES-1:0] vector);
     for (int i = 0; i < MQ_ENTRIES; i++) begin
       reverse[i] = vector[MQ_ENTRIES-1-i];
     end
   endfunction
 
+  // Lowest and second lowest set bits, by a prefix count saturating at two
+  function automatic logic [1:0][MQ_ENTRIES-1:0] lowest_two(input logic [MQ_ENTRIES-1:0] vector);
+    logic [MQ_ENTRIES-1:0] any;
+    logic [MQ_ENTRIES-1:0] many;
+    logic [MQ_ENTRIES-1:0] any_next;
+    logic [MQ_ENTRIES-1:0] many_next;
+
+    any  = {vector[MQ_ENTRIES-2:0], 1'b0};
+    many = '0;
+    for (int span = 1; span < MQ_ENTRIES; span = span * 2) begin
+      any_next  = any;
+      many_next = many;
+      for (int i = span; i < MQ_ENTRIES; i++) begin
+        any_next[i]  = any[i] | any[i-span];
+        many_next[i] = many[i] | many[i-span] | (any[i] & any[i-span]);
+      end
+      any  = any_next;
+      many = many_next;
+    end
+
+    lowest_two[0] = vector & ~any;
+    lowest_two[1] = vector & any & ~many;
+  endfunction
+
+  // At least k + 1 of four bits set
+  function automatic logic [3:0] at_least(input logic [3:0] bits);
+    at_least[0] = |bits;
+    at_least[1] = (bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[0] & bits[3]) | (bits[1] & bits[2]) | (bits[1] & bits[3]) | (bits[2] & bits[3]);
+    at_least[2] = (bits[0] & bits[1] & bits[2]) | (bits[0] & bits[1] & bits[3]) | (bits[0] & bits[2] & bits[3]) | (bits[1] & bits[2] & bits[3]);
+    at_least[3] = &bits;
+  endfunction
+
   logic [3:0][MQ_ENTRIES-1:0] walk_pick;
   logic [3:0][MQ_ENTRIES-1:0] entry_pick;
   logic [3:0][MQ_ENTRIES-1:0] walk_pick_next;
   logic [3:0][MQ_ENTRIES-1:0] entry_pick_next;
+  logic [MQ_ENTRIES-1:0]      walk_used;
+  logic [MQ_ENTRIES-1:0]      entry_used;
+  logic [MQ_ENTRIES-1:0]      walk_left;
+  logic [MQ_ENTRIES-1:0]      entry_left;
+  logic [NUM_BANKS-1:0]       need_walk;
+  logic [3:0]                 walk_count;
+  logic [3:0]                 entry_count;
+
+  assign need_walk   = res_valid & ~res_matched & ~res_bypass;
+  assign walk_count  = at_least(need_walk);
+  assign entry_count = at_least(res_valid);
 
   always_comb begin
-    walk_pick_next[0]  = lowest(walk_free_next);
-    walk_pick_next[1]  = reverse(lowest(reverse(walk_free_next)));
-    walk_pick_next[2]  = lowest(walk_free_next & ~walk_pick_next[0]);
-    walk_pick_next[3]  = reverse(lowest(reverse(walk_free_next & ~walk_pick_next[1])));
-    entry_pick_next[0] = lowest(entry_free_next);
-    entry_pick_next[1] = reverse(lowest(reverse(entry_free_next)));
-    entry_pick_next[2] = lowest(entry_free_next & ~entry_pick_next[0]);
-    entry_pick_next[3] = reverse(lowest(reverse(entry_free_next & ~entry_pick_next[1])));
+    walk_used  = '0;
+    entry_used = '0;
+    for (int k = 0; k < 4; k++) begin
+      walk_used  = walk_used | ({MQ_ENTRIES{walk_count[k]}} & walk_pick[k]);
+      entry_used = entry_used | ({MQ_ENTRIES{entry_count[k]}} & entry_pick[k]);
+    end
+  end
+
+  assign walk_left  = walk_free & ~walk_used;
+  assign entry_left = entry_free & ~entry_used;
+
+  always_comb begin
+    logic [1:0][MQ_ENTRIES-1:0] low;
+    logic [1:0][MQ_ENTRIES-1:0] high;
+
+    low                = lowest_two(walk_left);
+    high               = lowest_two(reverse(walk_left));
+    walk_pick_next[0]  = low[0];
+    walk_pick_next[1]  = reverse(high[0]);
+    walk_pick_next[2]  = low[1];
+    walk_pick_next[3]  = reverse(high[1]);
+
+    low                = lowest_two(entry_left);
+    high               = lowest_two(reverse(entry_left));
+    entry_pick_next[0] = low[0];
+    entry_pick_next[1] = reverse(high[0]);
+    entry_pick_next[2] = low[1];
+    entry_pick_next[3] = reverse(high[1]);
   end
 
   always_ff @(posedge clk) begin
@@ -240,10 +301,6 @@ module tlb_fill_miss
   // =========================================================================
   // Resolve
   // =========================================================================
-
-  logic [NUM_BANKS-1:0] need_walk;
-
-  assign need_walk = res_valid & ~res_matched & ~res_bypass;
 
   always_comb begin
     logic [1:0] walk_rank;

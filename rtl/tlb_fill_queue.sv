@@ -21,7 +21,7 @@ module tlb_fill_queue
   input  logic [NUM_BANKS-1:0][ACC_W-1:0]       miss_access,
   input  logic [NUM_BANKS-1:0][PORT_W-1:0]      miss_port,
 
-  output logic [MQ_ENTRIES-1:0]                 entry_free_next,
+  output logic [MQ_ENTRIES-1:0]                 entry_free,
 
   // Walk table
   input  logic [MQ_ENTRIES-1:0][67:0]           walk_record,
@@ -135,8 +135,8 @@ module tlb_fill_queue
     assign entry_walk_id[e] = walk_id_q;
   end
 
-  assign valid_next      = (entry_valid & ~entry_take) | entry_write;
-  assign entry_free_next = ~valid_next;
+  assign valid_next = (entry_valid & ~entry_take) | entry_write;
+  assign entry_free = ~entry_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -20,7 +20,7 @@ module tlb_fill_walks
   output logic [MQ_ENTRIES-1:0][67:0]           walk_record,
   output logic [MQ_ENTRIES-1:0]                 walk_open,
   output logic [MQ_ENTRIES-1:0]                 walk_answered,
-  output logic [MQ_ENTRIES-1:0]                 walk_free_next,
+  output logic [MQ_ENTRIES-1:0]                 walk_free,
 
   // Answer event, one walk per cycle
   output logic                                  answer_valid,
@@ -122,7 +122,7 @@ module tlb_fill_walks
   assign valid_next = (walk_valid & ~free_walk) | alloc_walk;
   assign drain_walk = {MQ_ENTRIES{drain_valid}} & decode(drain_walk_id);
 
-  assign walk_free_next = ~valid_next;
+  assign walk_free = ~walk_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
