@@ -98,7 +98,6 @@ module tlb_fill_alloc
   logic [24:0]                     ram_data;
   logic [NUM_BANKS-1:0]            read_done;
   logic [NUM_BANKS-1:0]            addr_load;
-  logic [NUM_BANKS-1:0]            addr_clk;
   logic                            data_clk;
   logic [CTX_W-1:0]                take_index;
 
@@ -148,15 +147,10 @@ module tlb_fill_alloc
 
     assign addr_load[b] = taking | slot_take[b] | lk_valid[b];
 
-    tlb_clock_gate u_addr_gate (
-      .clk      (clk),
-      .enable   (addr_load[b]),
-      .scan_en  (scan_en),
-      .gated_clk(addr_clk[b])
-    );
-
-    // Address priority follows the slot owners
-    always_ff @(posedge addr_clk[b]) begin
+    // Address priority follows the slot owners. The register loads in every
+    // cycle, since the copy is read only after a load, and lk_valid arrives
+    // too late in the cycle for a clock gate.
+    always_ff @(posedge clk) begin
       if (taking) begin
         ram_addr[b] <= take_index;
       end else if (slot_take[b]) begin

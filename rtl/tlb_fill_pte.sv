@@ -24,26 +24,26 @@ module tlb_fill_pte
 
   logic [DEPTH-1:0][64:0] slot_data;
   logic [DEPTH-1:0]       slot_valid;
-  logic [1:0]             write_ptr;
+  logic [DEPTH-1:0]       write_hot;
   logic [1:0]             read_ptr;
 
   // Control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
-      write_ptr  <= '0;
+      write_hot  <= DEPTH'(1);
       read_ptr   <= '0;
       pte_credit <= 1'b0;
     end else begin
       pte_credit <= head_pop;
       if (pte_valid) begin
-        write_ptr <= write_ptr + 2'd1;
+        write_hot <= {write_hot[DEPTH-2:0], write_hot[DEPTH-1]};
       end
       if (head_pop) begin
         read_ptr <= read_ptr + 2'd1;
       end
       for (int i = 0; i < DEPTH; i++) begin
-        if (pte_valid && write_ptr == 2'(i)) begin
+        if (pte_valid && write_hot[i]) begin
           slot_valid[i] <= 1'b1;
         end else if (head_pop && read_ptr == 2'(i)) begin
           slot_valid[i] <= 1'b0;
@@ -52,14 +52,15 @@ module tlb_fill_pte
     end
   end
 
-  // Data
+  // Data. The free slot at the write pointer samples pte_data in every
+  // cycle, so pte_valid only moves the pointer and reaches no clock gate.
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
     logic        slot_clk;
     logic [64:0] data_q;
 
     tlb_clock_gate u_gate (
       .clk      (clk),
-      .enable   (pte_valid && write_ptr == 2'(i)),
+      .enable   (write_hot[i] & ~slot_valid[i]),
       .scan_en  (scan_en),
       .gated_clk(slot_clk)
     );
