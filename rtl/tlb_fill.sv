@@ -123,6 +123,7 @@ module tlb_fill
   logic [NUM_BANKS-1:0]                  miss_valid;
   logic [NUM_BANKS-1:0]                  miss_new;
   logic [NUM_BANKS-1:0][MQ_ENTRIES-1:0]  miss_walk;
+  logic [NUM_BANKS-1:0][MQ_ENTRIES-1:0]  miss_join;
   logic [NUM_BANKS-1:0][WID_W-1:0]       miss_walk_id;
   logic [NUM_BANKS-1:0][MQ_ENTRIES-1:0]  miss_entry;
   logic [NUM_BANKS-1:0][43:0]            miss_key;
@@ -146,6 +147,7 @@ module tlb_fill
     .miss_valid     (miss_valid),
     .miss_new       (miss_new),
     .miss_walk      (miss_walk),
+    .miss_join      (miss_join),
     .miss_walk_id   (miss_walk_id),
     .miss_entry     (miss_entry),
     .miss_key       (miss_key),
@@ -228,8 +230,7 @@ module tlb_fill
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .miss_valid     (miss_valid),
-    .miss_new       (miss_new),
-    .miss_walk      (miss_walk),
+    .miss_join      (miss_join),
     .miss_walk_id   (miss_walk_id),
     .miss_entry     (miss_entry),
     .miss_offset    (miss_offset),

@@ -26,6 +26,7 @@ module tlb_fill_miss
   output logic [NUM_BANKS-1:0]                  miss_valid,
   output logic [NUM_BANKS-1:0]                  miss_new,
   output logic [NUM_BANKS-1:0][MQ_ENTRIES-1:0]  miss_walk,
+  output logic [NUM_BANKS-1:0][MQ_ENTRIES-1:0]  miss_join,
   output logic [NUM_BANKS-1:0][WID_W-1:0]       miss_walk_id,
   output logic [NUM_BANKS-1:0][MQ_ENTRIES-1:0]  miss_entry,
   output logic [NUM_BANKS-1:0][43:0]            miss_key,
@@ -302,6 +303,13 @@ module tlb_fill_miss
   // Resolve
   // =========================================================================
 
+  // An existing walk that the miss joins, zero for a new walk
+  logic [NUM_BANKS-1:0][MQ_ENTRIES-1:0] res_join;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_join
+    assign res_join[b] = res_bypass[b] ? last_walk[b] : res_match[b];
+  end
+
   always_comb begin
     logic [1:0] walk_rank;
     logic [1:0] entry_rank;
@@ -309,12 +317,10 @@ module tlb_fill_miss
     walk_rank  = '0;
     entry_rank = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      if (res_bypass[b]) begin
-        res_walk[b] = last_walk[b];
-      end else if (res_matched[b]) begin
-        res_walk[b] = res_match[b];
-      end else begin
+      if (need_walk[b]) begin
         res_walk[b] = walk_pick[walk_rank];
+      end else begin
+        res_walk[b] = res_join[b];
       end
       miss_entry[b] = entry_pick[entry_rank];
       walk_rank     = walk_rank + 2'(need_walk[b]);
@@ -337,6 +343,7 @@ module tlb_fill_miss
   assign miss_valid  = res_valid;
   assign miss_new    = need_walk;
   assign miss_walk   = res_walk;
+  assign miss_join   = res_join;
   assign miss_offset = res_offset;
   assign miss_tag    = res_tag;
   assign miss_access = res_access;

@@ -12,8 +12,7 @@ module tlb_fill_queue
 
   // Resolved misses
   input  logic [NUM_BANKS-1:0]                  miss_valid,
-  input  logic [NUM_BANKS-1:0]                  miss_new,
-  input  logic [NUM_BANKS-1:0][MQ_ENTRIES-1:0]  miss_walk,
+  input  logic [NUM_BANKS-1:0][MQ_ENTRIES-1:0]  miss_join,
   input  logic [NUM_BANKS-1:0][WID_W-1:0]       miss_walk_id,
   input  logic [NUM_BANKS-1:0][MQ_ENTRIES-1:0]  miss_entry,
   input  logic [NUM_BANKS-1:0][15:0]            miss_offset,
@@ -62,7 +61,6 @@ module tlb_fill_queue
   logic [MQ_ENTRIES-1:0][15:0]         entry_offset;
   logic [MQ_ENTRIES-1:0][CTAG_W-1:0]   entry_tag;
   logic [MQ_ENTRIES-1:0][ACC_W-1:0]    entry_access;
-  logic [MQ_ENTRIES-1:0][PORT_W-1:0]   entry_port;
   logic [MQ_ENTRIES-1:0][WID_W-1:0]    entry_walk_id;
   logic [MQ_ENTRIES-1:0][NUM_PORTS-1:0] entry_port_hot;
   logic [NUM_PORTS-1:0]                 take_q;
@@ -78,9 +76,17 @@ module tlb_fill_queue
   end
 
   // A miss landing on an answered walk is answered at once. A new walk
-  // still shows the state of the walk that last held its id.
+  // still shows the state of the walk that last held its id, so only a
+  // joined walk counts.
+  logic [MQ_ENTRIES-1:0] answer_hot;
+
+  always_comb begin
+    answer_hot = '0;
+    answer_hot[answer_walk_id] = answer_valid;
+  end
+
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_miss
-    assign miss_answered[b] = ~miss_new[b] & (|(miss_walk[b] & walk_answered) | (answer_valid & (miss_walk_id[b] == answer_walk_id)));
+    assign miss_answered[b] = |(miss_join[b] & (walk_answered | answer_hot));
   end
 
   always_comb begin
@@ -93,16 +99,15 @@ module tlb_fill_queue
   end
 
   for (genvar e = 0; e < MQ_ENTRIES; e++) begin : g_entry
-    logic              entry_clk;
-    logic [15:0]       offset_q;
-    logic [CTAG_W-1:0] tag_q;
-    logic [ACC_W-1:0]  access_q;
-    logic [PORT_W-1:0] port_q;
-    logic [WID_W-1:0]  walk_id_q;
+    logic                 entry_clk;
+    logic [15:0]          offset_q;
+    logic [CTAG_W-1:0]    tag_q;
+    logic [ACC_W-1:0]     access_q;
+    logic [NUM_PORTS-1:0] port_q;
+    logic [WID_W-1:0]     walk_id_q;
 
-    assign entry_port_hot[e] = NUM_PORTS'(1) << entry_port[e];
-    assign entry_answer[e]   = answer_valid & (entry_walk_id[e] == answer_walk_id);
-    assign entry_take[e]     = entry_loaded[e] & |(entry_port_hot[e] & take_q);
+    assign entry_answer[e] = answer_valid & (entry_walk_id[e] == answer_walk_id);
+    assign entry_take[e]   = entry_loaded[e] & |(entry_port_hot[e] & take_q);
 
     tlb_clock_gate u_gate (
       .clk      (clk),
@@ -122,17 +127,17 @@ module tlb_fill_queue
           offset_q  <= miss_offset[b];
           tag_q     <= miss_tag[b];
           access_q  <= miss_access[b];
-          port_q    <= miss_port[b];
+          port_q    <= NUM_PORTS'(1) << miss_port[b];
           walk_id_q <= miss_walk_id[b];
         end
       end
     end
 
-    assign entry_offset[e]  = offset_q;
-    assign entry_tag[e]     = tag_q;
-    assign entry_access[e]  = access_q;
-    assign entry_port[e]    = port_q;
-    assign entry_walk_id[e] = walk_id_q;
+    assign entry_offset[e]   = offset_q;
+    assign entry_tag[e]      = tag_q;
+    assign entry_access[e]   = access_q;
+    assign entry_port_hot[e] = port_q;
+    assign entry_walk_id[e]  = walk_id_q;
   end
 
   assign valid_next = (entry_valid & ~entry_take) | entry_write;
