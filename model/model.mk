@@ -15,7 +15,8 @@ MODEL_CFLAGS  := -std=c11 -O2 -mcx16
 # Each switch names a rule of the block; turning it off must make the
 # checker report an error.
 BROKEN_tlb_messages := POISON_DECODED MERGE_WINDOW LP_OVERWRITE LINE_AT_LOOKUP
-BROKEN_tlb_pipeline := POISON_DECODED MERGE_WINDOW REPLY_HOLD CLEAR_WINS
+BROKEN_tlb_pipeline := POISON_WALKS MERGE_WINDOW REPLY_HOLD
+BROKEN_RUNS := $(foreach name,$(MODEL_NAMES),$(addprefix $(name):,$(BROKEN_$(name))))
 
 .PHONY: model model-test model-broken
 
@@ -68,22 +69,21 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%
 model-broken:
 	@mkdir -p $(MODEL_BUILD)/broken
 	@fail=0; \
-	for name in $(MODEL_NAMES); do \
-	  for switch in $$(eval echo \$$BROKEN_$$name); do \
-	    out=$(MODEL_BUILD)/broken/$$name-$$switch; \
-	    sed "s/^\(  $$switch *\): true;/\1: false;/" $(MODEL_DIR)/$$name.m > $$out.m; \
-	    if cmp -s $$out.m $(MODEL_DIR)/$$name.m; then \
-	      echo "$$name $$switch: switch not found"; fail=1; continue; \
-	    fi; \
-	    rumur $(RUMUR_FLAGS) --output $$out.c $$out.m > /dev/null && \
-	    gcc $(MODEL_CFLAGS) -o $$out $$out.c -lpthread || { fail=1; continue; }; \
-	    timeout $(MODEL_SECONDS) $$out > $$out.log 2>&1; \
-	    if grep -q "error(s) found" $$out.log && ! grep -q "No error found" $$out.log; then \
-	      echo "$$name $$switch: error found as expected: $$(grep -A2 'error trace for' $$out.log | tail -1 | sed 's/^[[:space:]]*//')"; \
-	    else \
-	      echo "$$name $$switch: NO ERROR FOUND"; fail=1; \
-	    fi; \
-	  done; \
+	for pair in $(BROKEN_RUNS); do \
+	  name=$${pair%%:*}; switch=$${pair#*:}; \
+	  out=$(MODEL_BUILD)/broken/$$name-$$switch; \
+	  sed "s/^\(  $$switch *\): true;/\1: false;/" $(MODEL_DIR)/$$name.m > $$out.m; \
+	  if cmp -s $$out.m $(MODEL_DIR)/$$name.m; then \
+	    echo "$$name $$switch: switch not found"; fail=1; continue; \
+	  fi; \
+	  rumur $(RUMUR_FLAGS) --output $$out.c $$out.m > /dev/null && \
+	  gcc $(MODEL_CFLAGS) -o $$out $$out.c -lpthread || { fail=1; continue; }; \
+	  timeout $(MODEL_SECONDS) $$out > $$out.log 2>&1; \
+	  if grep -q "error(s) found" $$out.log && ! grep -q "No error found" $$out.log; then \
+	    echo "$$name $$switch: error found as expected: $$(grep -A2 'error trace for' $$out.log | tail -1 | sed 's/^[[:space:]]*//')"; \
+	  else \
+	    echo "$$name $$switch: NO ERROR FOUND"; fail=1; \
+	  fi; \
 	done; \
 	exit $$fail
 

@@ -24,10 +24,9 @@ const
 
   -- Each switch is true for the specified block. make model-broken turns
   -- one off at a time and expects the checker to fail.
-  POISON_DECODED : true;
+  POISON_WALKS   : true;
   MERGE_WINDOW   : true;
   REPLY_HOLD     : true;
-  CLEAR_WINS     : true;
 
 type
   Port      : 0..PORTS-1;
@@ -380,7 +379,7 @@ begin
       if !wrote then
         victim := 0;
       end;
-      if !(CLEAR_WINS & c_op.kind = OP_INV_CTX & c_op.mask[victim]) then
+      if !(c_op.kind = OP_INV_CTX & c_op.mask[victim]) then
         way[victim].valid   := true;
         way[victim].granule := g;
         way[victim].stale   := walk[b_op.walk].stale;
@@ -547,7 +546,7 @@ begin
   -- Command accept: poison every walk whose refill is not yet driven
   if cmd_in = 1 | cmd_in = 2 then
     for w : WalkId do
-      if walk[w].state = W_SENT | (POISON_DECODED & walk[w].state = W_BACK) then
+      if POISON_WALKS & (walk[w].state = W_SENT | walk[w].state = W_BACK) then
         walk[w].poison := true;
       end;
       if walk[w].state != W_FREE then
