@@ -208,7 +208,7 @@ check depends on the rule. The result of each run is given in the table.
 ============== ============== ==============================================
 Model          Switch off     Error reported
 ============== ============== ==============================================
-Messages       POISON_DECODED Stale 64 KB entry after invalidate
+Messages       POISON_DECODED Stale 64 KB or 2 MB entry after invalidate
 Messages       MERGE_WINDOW   Granule in two ways
 Messages       LP_OVERWRITE   2 MB page in two entries
 Messages       LINE_AT_LOOKUP Hit comptag line differs from a fresh walk
