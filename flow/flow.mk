@@ -133,6 +133,74 @@ floorplan-tlb_fill: floorplan-tlb_bank
 floorplan-wooler_tlb: place-tlb_bank place-tlb_fill
 FLOORPLAN_INPUTS_wooler_tlb += $(PARTITION_VIEWS)
 
+# ------------------------------------------------------- Partitions --
+
+# Clock tree to views, for the partitions. From the clock tree on, every
+# step sees the slow and fast corners; each view has its corner alone.
+PARTITION_LEVELS  := tlb_bank tlb_fill
+STAGE_CORNERS     := CORNERS="slow fast"
+VIEW_CORNERS      := slow typical fast
+VIEWS_BUILD       := $(abspath $(BUILD))/views
+
+define pnr_partition
+
+CTS_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/place $$(SDC_$(1)) $(FLOW_SCRIPTS)/cts_pre.tcl \
+  $(FLOW_SCRIPTS)/cts_post.tcl $(FLOW_SCRIPTS)/stage_report.tcl
+
+GRT_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/cts $(FLOW_SCRIPTS)/grt_post.tcl
+
+ROUTE_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/grt $(FLOW_SCRIPTS)/route_check.tcl
+
+FINAL_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/route $(FLOW_SCRIPTS)/final_report.tcl
+
+VIEWS_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/final $$(SDC_$(1)) $(FLOW_SCRIPTS)/views.tcl
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1)
+
+# The tree starts from the repaired placement, which the stock step reads
+# under the name of the placement before repair
+cts-$(1): place-$(1)
+	$$(call pnr_stage,$(PNR_BUILD)/$(1)/stamps/cts,$$(CTS_INPUTS_$(1)), \
+	  cp $(PNR_BUILD)/$(1)/results/3_6_place_repair_timing.odb $(PNR_BUILD)/$(1)/results/3_place.odb && \
+	  $$(call pnr_orfs,$(1)) $(STAGE_CORNERS) do-cts, \
+	  $(PNR_BUILD)/$(1)/results/4_cts.odb)
+
+grt-$(1): cts-$(1)
+	$$(call pnr_stage,$(PNR_BUILD)/$(1)/stamps/grt,$$(GRT_INPUTS_$(1)), \
+	  $$(call pnr_orfs,$(1)) $(STAGE_CORNERS) do-5_1_grt, \
+	  $(PNR_BUILD)/$(1)/results/5_1_grt.odb)
+
+route-$(1): grt-$(1)
+	$$(call pnr_stage,$(PNR_BUILD)/$(1)/stamps/route,$$(ROUTE_INPUTS_$(1)), \
+	  $$(call pnr_orfs,$(1)) $(STAGE_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  $$(call pnr_orfs,$(1)) $(STAGE_CORNERS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_check.tcl \
+	    RUN_LOG_NAME_STEM=route_check, \
+	  $(PNR_BUILD)/$(1)/results/5_route.odb)
+
+# The stock final step writes the DEF ahead of its extraction
+final-$(1): route-$(1)
+	$$(call pnr_stage,$(PNR_BUILD)/$(1)/stamps/final,$$(FINAL_INPUTS_$(1)), \
+	  $$(call pnr_orfs,$(1)) $(STAGE_CORNERS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	  $$(call pnr_orfs,$(1)) $(STAGE_CORNERS) do-gds && \
+	  cp $(PNR_BUILD)/$(1)/results/6_final.def $(PNR_BUILD)/$(1)/final.def && \
+	  cp $(PNR_BUILD)/$(1)/results/6_final.gds $(PNR_BUILD)/$(1)/final.gds && \
+	  $$(call pnr_orfs,$(1)) $(STAGE_CORNERS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/final_report.tcl \
+	    RUN_LOG_NAME_STEM=final_report, \
+	  $(PNR_BUILD)/$(1)/results/6_final.odb)
+
+views-$(1): final-$(1)
+	$$(call pnr_stage,$(PNR_BUILD)/$(1)/stamps/views,$$(VIEWS_INPUTS_$(1)), \
+	  mkdir -p $(VIEWS_BUILD)/$(1) && \
+	  for corner in $(VIEW_CORNERS); do \
+	    $$(call pnr_orfs,$(1)) CORNERS=$$$$corner run RUN_SCRIPT=$(FLOW_SCRIPTS)/views.tcl \
+	      RUN_LOG_NAME_STEM=views_$$$$corner VIEW_SDC=$$(SDC_$(1)) VIEW_DIR=$(VIEWS_BUILD)/$(1) || exit 1; \
+	  done, \
+	  $(VIEWS_BUILD)/$(1)/$(1).lef)
+
+endef
+
+$(foreach level,$(PARTITION_LEVELS),$(eval $(call pnr_partition,$(level))))
+
 # ----------------------------------------------------------- Probes --
 
 .PHONY: $(addprefix congestion-,$(PNR_LEVELS)) $(addprefix ir-,$(PNR_LEVELS))
