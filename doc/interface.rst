@@ -197,7 +197,19 @@ misses on the walk's granule, also waits on that walk and sends no second
 walk. Two walks for one granule are therefore never outstanding together,
 unless the first was poisoned by an invalidate (section 5).
 
-A walk that returns a 64 KB page writes one entry of its bank. A 2 MB page is
+A walk that returns a 64 KB page writes one entry of its bank. The entry's
+way is the lowest-numbered invalid way of the set, or, when all four are
+valid, the victim of the set's tree pseudo-LRU. The tree has three bits: b0
+chooses the half (0 for ways 0 and 1, 1 for ways 2 and 3), b1 the way in the
+lower half (0 for way 0) and b2 the way in the upper half (0 for way 2). A
+hit on a way, and a refill into it, set the bits on the way's path to point
+away from it. The bits of a set are undefined after reset and are first
+used only when all four ways are valid, by which time every way has been
+refilled. A large-page refill replaces an entry that holds the same page,
+else the lowest-numbered invalid entry, else the entry that a round-robin
+pointer names. The pointer starts at entry 0 after a core reset and
+advances by one, modulo the 16 entries, for every large-page refill that
+finds the array full. A 2 MB page is
 written into the large-page array of all four banks at once, and replaces an
 entry that holds the same 2 MB page. Each 64 KB granule of a 2 MB page that
 misses walks once, so one 2 MB page can be walked several times. A PTE with
