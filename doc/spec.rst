@@ -267,6 +267,9 @@ written at the end of x+1. The last lookup that can miss without seeing it is
 in stage B in cycle x and presents its miss to the queue in cycle x+2. The
 walk therefore stays open for merging through cycle x+2. A lookup in stage B
 in cycle x+2 or later reads the new valid flop and the new tag word and hits.
+The fill keeps the window open through x+3. The extra cycle is margin: no
+miss of the granule can reach the queue in it, since bank b's X slot in
+cycle x belongs to the fill.
 
 A 2 MB refill is written into every bank, but the misses of the other banks
 are on other granules and open walks of their own (section 12). The
