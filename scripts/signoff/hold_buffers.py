@@ -62,7 +62,10 @@ def main():
         print(f"  {level:<12} {cells_area:>10.1f} {hold_area:>10.1f} {hold_count:>8} {share:>8.2f}  "
               f"{'ok' if good else 'MISS'}")
         if hold_masters:
-            print("  " + " " * 12 + " masters: " + ", ".join(f"{m} {n}" for m, n in sorted(hold_masters.items())))
+            ranked = sorted(hold_masters.items(), key=lambda item: -item[1])
+            listed = ", ".join(f"{m} {n}" for m, n in ranked[:6])
+            more = f", {len(ranked) - 6} more" if len(ranked) > 6 else ""
+            print(f"  {'':<12} masters: {listed}{more}")
     print(f"  hold buffers are instances named {args.pattern}; under {args.limit:.0f}% of the logic cell area")
     if misses:
         print(f"hold_buffers: FAIL, {misses} over the limit")
