@@ -5,9 +5,7 @@
 
 module wooler_tlb
   import tlb_pkg::*;
-#(
-  parameter int LP_ENTRIES = 16
-) (
+(
   // Core clock and reset
   input  logic                   clk,
   input  logic                   rst_n,
@@ -341,9 +339,7 @@ module wooler_tlb
   // Banks
   // -------------------------------------------------------------------------
 
-  tlb_bank #(
-    .LP_ENTRIES (LP_ENTRIES)
-  ) u_bank0 (
+  tlb_bank u_bank0 (
     .clk         (clk),
     .rst_n       (core_rst_n[0]),
     .scan_en     (scan_en),
@@ -379,9 +375,7 @@ module wooler_tlb
     .a_rsp       (a_rsp[0*RSP_W +: RSP_W])
   );
 
-  tlb_bank #(
-    .LP_ENTRIES (LP_ENTRIES)
-  ) u_bank1 (
+  tlb_bank u_bank1 (
     .clk         (clk),
     .rst_n       (core_rst_n[1]),
     .scan_en     (scan_en),
@@ -417,9 +411,7 @@ module wooler_tlb
     .a_rsp       (a_rsp[1*RSP_W +: RSP_W])
   );
 
-  tlb_bank #(
-    .LP_ENTRIES (LP_ENTRIES)
-  ) u_bank2 (
+  tlb_bank u_bank2 (
     .clk         (clk),
     .rst_n       (core_rst_n[2]),
     .scan_en     (scan_en),
@@ -455,9 +447,7 @@ module wooler_tlb
     .a_rsp       (a_rsp[2*RSP_W +: RSP_W])
   );
 
-  tlb_bank #(
-    .LP_ENTRIES (LP_ENTRIES)
-  ) u_bank3 (
+  tlb_bank u_bank3 (
     .clk         (clk),
     .rst_n       (core_rst_n[3]),
     .scan_en     (scan_en),

@@ -67,6 +67,11 @@ model = ["sim/macros/fakeregfile_128x64.sv"]
 name  = "fakeram7_128x64"
 model = ["sim/macros/fakeram7_128x64.sv"]
 
+# The rest of the design, simulated around this partition
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.sv"]
+
 # ------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------

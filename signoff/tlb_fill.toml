@@ -70,6 +70,15 @@ load_ff    = 8
 name  = "fakeram7_256x32"
 model = ["sim/macros/fakeram7_256x32.sv"]
 
+# The rest of the design, simulated around this partition
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.sv"]
+
 # ------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------
