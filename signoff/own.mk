@@ -56,6 +56,11 @@ OWN_CHECKS_wooler_tlb := $(OWN_CHECKS) slvt_design cell_totals \
 own_db  = $(OWN_BUILD)/$(1)/db
 OWN_ALL := $(foreach level,$(OWN_LEVELS),$(call own_db,$(level))/source.txt)
 
+# An export of another database than the one asked for is redone
+own_stale = $(if $(filter $(OWN_ODB_$(1)),$(word 2,$(shell cat $(call own_db,$(1))/source.txt 2>/dev/null))),,own-force)
+.PHONY: own-force
+own-force:
+
 # Runs a script, keeps its log and exit code under build/own/LEVEL/NAME
 # $(1) level, $(2) name, $(3) command
 own_run = set -o pipefail; mkdir -p $(OWN_BUILD)/$(1); \
@@ -69,7 +74,7 @@ own_run = set -o pipefail; mkdir -p $(OWN_BUILD)/$(1); \
 define own_level
 
 # Netlist, DEF and parasitics, again whenever the database changes
-$(call own_db,$(1))/source.txt: $$(OWN_ODB_$(1)) $(OWN_SCRIPTS)/export_level.tcl
+$(call own_db,$(1))/source.txt: $$(OWN_ODB_$(1)) $(OWN_SCRIPTS)/export_level.tcl $$(call own_stale,$(1))
 	mkdir -p $(OWN_BUILD)/$(1)/logs
 	$$(call pnr_orfs,$(1)) run RUN_SCRIPT=$(OWN_SCRIPTS)/export_level.tcl \
 	  OWN_ODB=$$(OWN_ODB_$(1)) OWN_OUT=$(call own_db,$(1)) \

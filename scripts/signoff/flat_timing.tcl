@@ -28,6 +28,10 @@ set figures {}
 set misses 0
 lassign [::flat_side max] setup_wns setup_tns setup_failing
 lassign [::flat_side min] hold_wns hold_tns hold_failing
+if {$setup_wns > 1e9 || $hold_wns > 1e9} {
+  puts "flat_timing: no constrained path in mode $mode"
+  exit 2
+}
 foreach {name wns tns failing} [list setup $setup_wns $setup_tns $setup_failing hold $hold_wns $hold_tns $hold_failing] {
   set good [expr {$wns >= 0}]
   if {!$good} { incr misses }
@@ -44,8 +48,8 @@ dict for {module names} $::flat_instances {
       set paths [find_timing_paths -through [get_pins $name/*] -path_delay $side -group_path_count 1 \
         -endpoint_path_count 1 -sort_by_slack]
       if {![llength $paths]} {
-        lappend boundary [format "  %-8s %-5s no constrained path" $name [expr {$side eq "max" ? "setup" : "hold"}]]
-        continue
+        puts "flat_timing: no constrained path through the boundary of $name"
+        exit 2
       }
       set path [lindex $paths 0]
       set slack [get_property $path slack]

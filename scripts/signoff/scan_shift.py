@@ -31,35 +31,38 @@ class Unreadable(Exception):
 # Chain tracing
 # ---------------------------------------------------------------------------
 
-def connectivity(module):
+def loads_of(module):
     loads = {}
-    drivers = {}
     for name, (master, pins) in module.instances.items():
         for pin, nets in pins.items():
             for net in nets:
                 loads.setdefault(net, []).append((name, pin))
     for target, source in module.assigns:
         loads.setdefault(source, []).append(("=", target))
-    return loads, drivers
+    return loads
+
+
+def port_bits(module, port):
+    _, high, low, _ = module.ports[port]
+    if high is None:
+        return {port: 0}
+    return {f"{port}[{index}]": index for index in range(min(high, low), max(high, low) + 1)}
 
 
 def trace_chains(module, in_port, out_port):
-    loads, _ = connectivity(module)
-    direction, high, low, width = module.ports.get(in_port, (None, None, None, 0))
-    if not width or out_port not in module.ports:
+    # Each chain runs from a scan_in bit through SI and QN of its flops to
+    # the scan_out bit, over buffers, inverters and assigns in between
+    if in_port not in module.ports or out_port not in module.ports:
         raise Unreadable(f"no {in_port} or {out_port} port")
-    outputs = {f"{out_port}[{bit}]" if module.ports[out_port][3] > 1 or module.ports[out_port][1] is not None
-               else out_port: bit for bit in range(module.ports[out_port][3])}
+    loads = loads_of(module)
+    outputs = port_bits(module, out_port)
     chains = []
-    for bit in range(width):
-        net = f"{in_port}[{bit}]" if high is not None else in_port
+    for net, bit in sorted(port_bits(module, in_port).items(), key=lambda item: item[1]):
         flops = []
         inversions = 0
         end = None
         visited = set()
         while True:
-            # Reach the next scan input or the output port through buffers,
-            # inverters and assigns
             frontier = [(net, 0)]
             found = []
             seen = set()
@@ -86,7 +89,7 @@ def trace_chains(module, in_port, out_port):
                 raise Unreadable(f"chain {bit} forks after {len(flops)} flops: "
                                  + ", ".join(hit[1] for hit in flop_hits[:3]))
             if flop_hits:
-                kind, inst, parity = flop_hits[0]
+                _, inst, parity = flop_hits[0]
                 if inst in visited:
                     raise Unreadable(f"chain {bit} loops at {inst}")
                 visited.add(inst)
@@ -101,8 +104,7 @@ def trace_chains(module, in_port, out_port):
                 end = port_hits[0][1]
                 inversions += port_hits[0][2]
             break
-        chains.append({"in": bit, "out": end, "length": len(flops), "inverts": inversions % 2,
-                       "clock_pins": [module.instances[f][1].get("CLK", ["?"])[0] for f in flops[:1]]})
+        chains.append({"in": bit, "out": end, "length": len(flops), "inverts": inversions % 2})
     return chains
 
 
@@ -201,28 +203,29 @@ def defined_modules(paths):
 # Testbench
 # ---------------------------------------------------------------------------
 
-def testbench(top, module, clocks, cycles, chains):
+def testbench(top, module, clocks, cycles, width):
     ports = []
     for clock in clocks:
         ports.append(f"    .{clock}(clk)")
-    for name, (direction, high, low, width) in sorted(module.ports.items()):
+    for name, (direction, *_) in sorted(module.ports.items()):
         if name in clocks or direction != "input" or name in ("scan_en", "scan_in"):
             continue
         # Resets held inactive so that nothing but the shift moves
         value = "1'b1" if name in ("rst_n", "hresetn") else "'0"
         ports.append(f"    .{name}({value})")
     ports += ["    .scan_en(1'b1)", "    .scan_in(scan_in)", "    .scan_out(scan_out)"]
+    connections = ",\n".join(ports)
     return f"""`timescale 1ns/1ps
 module scan_tb;
   logic clk = 1'b0;
-  logic [{chains - 1}:0] scan_in = '0;
-  wire  [{chains - 1}:0] scan_out;
-  logic [{chains - 1}:0] pattern [0:{cycles - 1}];
+  logic [{width - 1}:0] scan_in = '0;
+  wire  [{width - 1}:0] scan_out;
+  logic [{width - 1}:0] pattern [0:{cycles - 1}];
   integer cycle;
   integer trace;
 
   {top} dut (
-{(","+chr(10)).join(ports)}
+{connections}
   );
 
   always #5 clk = ~clk;
