@@ -8,6 +8,22 @@ source [file join [file dirname [info script]] stage_report.tcl]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# A buffer that only buffers lead up to from the clock port, with no clock
+# gate on the way, so that a macro behind it sees the free clock
+proc ::free_running {buffer} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {![string match BUF* [[$buffer getMaster] getName]]} { return 0 }
+    set net [[$buffer findITerm A] getNet]
+    if {[llength [$net getBTerms]]} { return 1 }
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq ""} { return 0 }
+  }
+  return 0
+}
+
 # Leaf buffers of the register tree: their output net reaches registers
 # and no other clock cell
 set leaves {}
@@ -25,7 +41,7 @@ foreach inst [$block getInsts] {
       set registers_only 0
     }
   }
-  if {$driver eq "" || !$registers_only || ![string match BUF* [[$driver getMaster] getName]]} { continue }
+  if {$driver eq "" || !$registers_only || ![::free_running $driver]} { continue }
   dict set leaves [$driver getName] [$driver getLocation]
 }
 if {![dict size $leaves]} { error "cts: no leaf buffers on the register tree" }
@@ -69,6 +85,28 @@ dict for {name pins} $macros {
     [expr {$best_distance / double($dbu)}]]
 }
 detailed_placement
+
+# A tie cell is too weak for the port's load: a buffer drives the port
+set tie_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} { continue }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] || ![string match TIE* [[[$iterm getInst] getMaster] getName]]} { continue }
+    set port   [$bterm getName]
+    set stem   [string map {[ _ ] _} $port]
+    set buffer [odb::dbInst_create $block $tie_buffer tiebuf_$stem]
+    set out    [odb::dbNet_create $block tienet_$stem]
+    $bterm disconnect
+    $bterm connect $out
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "cts: $port driven by [$buffer getName] behind [[$iterm getInst] getName]"
+  }
+}
 
 # Port budgets count from the registers' mean clock arrival, so the SDC is
 # read again now that the tree stands

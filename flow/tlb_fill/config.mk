@@ -39,3 +39,28 @@ export PLACE_DENSITY                  = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL           = $(FLOW_DIR)/tlb_fill/pins.tcl
 export PLACE_PINS_ARGS                = -min_distance 1 -min_distance_in_tracks
+
+# ----------------------------------------------------------------- Corners --
+# CORNERS is given by the stage targets from the clock tree on, so that
+# placement keeps its slow corner alone
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# -------------------------------------------------------------- Clock tree --
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+export CTS_ARGS               = -repair_clock_nets -max_skew 70 -useful_skew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export STAGE_SDC              = $(FLOW_DIR)/../constraints/tlb_fill_func.sdc
+
+# Flat timing at the top reads hold inside a block 4 to 6 ps worse, and a
+# single extraction moves the fast corner by up to 6 ps
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------- Routing --
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_post.tcl
+
+# ------------------------------------------------------------------ Finish --
+export GDS_ALLOW_EMPTY        = fake.*
+export SKIP_REPORT_METRICS    = 1
