@@ -31,6 +31,7 @@ package tlb_tb_pkg;
     longint      t_acc;
     int          probe;
     bit          bound;
+    bit          ord;
     bit          lat;
     longint      t_pte;
     int          k;

@@ -284,6 +284,17 @@ module wooler_tlb_tb;
   // PRNG
   logic [63:0] rng;
 
+  // Replacement reference
+  localparam int RP_MAX = 512;
+
+  int          rp_bank [RP_MAX];
+  int          rp_set  [RP_MAX];
+  logic [7:0]  rp_ctx  [RP_MAX][8];
+  logic [48:0] rp_va   [RP_MAX][8];
+  int          rp_way  [RP_MAX][4];
+  logic [2:0]  rp_bits [RP_MAX];
+  int          lp_ptr;
+
   // ---------------------------------------------------------------------------
   // Utilities
   // ---------------------------------------------------------------------------
@@ -510,6 +521,18 @@ module wooler_tlb_tb;
     end
   endfunction
 
+  // An older miss of the port whose PTE came 24 cycles or more before this
+  // reply was answered before this reply was picked, so it must have left
+  function automatic void check_order(int p, req_t r);
+    foreach (outst[p][t]) begin
+      if (outst[p][t].ord && outst[p][t].t_acc < r.t_acc && outst[p][t].t_pte > 0 &&
+          cyc - outst[p][t].t_pte >= 24) begin
+        err($sformatf("port %0d: reply for va %h accepted at cyc %0d left before the reply for va %h accepted at cyc %0d, whose PTE came at cyc %0d",
+                      p, r.va, r.t_acc, outst[p][t].va, outst[p][t].t_acc, outst[p][t].t_pte));
+      end
+    end
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Walker link
   // ---------------------------------------------------------------------------
@@ -602,7 +625,7 @@ module wooler_tlb_tb;
     gk = granule_key(walks[s].ctx, {walks[s].vpn, 16'h0});
     for (int p = 0; p < 8; p++) begin
       foreach (outst[p][t]) begin
-        if (outst[p][t].bound && outst[p][t].t_pte == 0 && granule_key(outst[p][t].ctx, outst[p][t].va) == gk) begin
+        if ((outst[p][t].bound || outst[p][t].ord) && outst[p][t].t_pte == 0 && granule_key(outst[p][t].ctx, outst[p][t].va) == gk) begin
           outst[p][t].t_pte = cyc;
         end
       end
@@ -645,6 +668,7 @@ module wooler_tlb_tb;
       ahist[c].push_back('{value: 32'h0, t_cmd: 0, t_done: 0});
     end
     cmd_pending = 0;
+    lp_ptr = 0;
     reset_gen++;
   endfunction
 
@@ -672,6 +696,7 @@ module wooler_tlb_tb;
     r.t_acc = 0;
     r.probe = -1;
     r.bound = 0;
+    r.ord   = 0;
     r.lat   = 0;
     r.t_pte = 0;
     r.k     = 0;
@@ -755,6 +780,7 @@ module wooler_tlb_tb;
               err($sformatf("port %0d response with tag %h and no request waiting: %s", p, d[95:84], rsp_text(d)));
             end else begin
               check_rsp(outst[p][t], d);
+              if (outst[p][t].ord) check_order(p, outst[p][t]);
               outst[p].delete(t);
               tag_busy[p].delete(t);
               rsp_total++;
@@ -1656,6 +1682,18 @@ module wooler_tlb_tb;
       for (int j = 0; j < 4; j++) push_any(ci, va);
     end
     drain("invalidate run");
+
+    // Directed timings with a prompt walker; the two seeds share the sweep
+    wr_pct  = 100;
+    pte_pct = 100;
+    dly_min = 1;
+    dly_max = 3;
+    for (int d = seed % 2; d < 12; d += 2) begin
+      for (int v = 0; v < 3; v++) inval_decoded(v, d);
+    end
+    for (int d = 0; d < 10; d++) inval_meets_miss(d);
+    full_queue_inval();
+    drain("invalidate run, directed cases");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1833,6 +1871,14 @@ module wooler_tlb_tb;
     wait_outstanding(0, 300, "walk beside a stray");
     push_req(6, cr, va, 3'b001);
     wait_outstanding(0, 300, "hit after a stray");
+
+    // Replacement and tags; evicted pages walk again from here on
+    strict_once = 0;
+    for (int swap = 0; swap < 2; swap++) two_granules_2m(cr, swap);
+    alloc_after_refill(cr);
+    replace_pass(128, 0);
+    replace_pass(32, 1);
+    lp_tag_rounds(10);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1855,6 +1901,8 @@ module wooler_tlb_tb;
     startup();
     ctx_list = {8'h00, 8'h5B, 8'h66};
     foreach (ctx_list[i]) alloc_write(ctx_list[i], {1'b1, 7'h0, 24'(urand())});
+    lp_rotation(3, "large-page round-robin from reset");
+    lp_rotation(3, "large-page round-robin continued");
     build_pool(60, 1);
     wr_pct   = 80;
     pte_pct  = 70;
@@ -1956,6 +2004,7 @@ module wooler_tlb_tb;
       end
       wait_outstanding(0, 1000, "first requests after core reset");
       foreach (ctx_list[i]) alloc_write(ctx_list[i], {1'b1, 7'h0, 24'(urand())});
+      if (it == 0) lp_rotation(3, "large-page round-robin after core reset");
     end
     rand_on = 1;
     cycles(400);
@@ -2145,6 +2194,10 @@ module wooler_tlb_tb;
     release_walk(s1, 0);
     wait_outstanding(0, 500, "merged replies");
     for (int p = 0; p < 8; p++) check_fault(ids[p], (p % 2) ? 3'b010 : 3'b001, 3'b001, 0, $sformatf("merged waiter on port %0d", p));
+
+    // Reply order and a reply meeting a hit at one port
+    reply_order(cs);
+    reply_meets_hit(cs, hits[0]);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2323,6 +2376,589 @@ module wooler_tlb_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Replacement and tag checks
+  // ---------------------------------------------------------------------------
+
+  // Tree bits: [0] half, [1] lower way, [2] upper way
+  function automatic logic [2:0] plru_touch(logic [2:0] b, int w);
+    if (w < 2) begin
+      b[0] = 1'b1;
+      b[1] = (w == 0);
+    end else begin
+      b[0] = 1'b0;
+      b[2] = (w == 2);
+    end
+    return b;
+  endfunction
+
+  function automatic int plru_victim(logic [2:0] b);
+    if (!b[0]) return b[1] ? 1 : 0;
+    return b[2] ? 3 : 2;
+  endfunction
+
+  // Reference refill of page k into target t; returns the page evicted
+  function automatic int rp_refill(int t, int k);
+    int w;
+    int old;
+    w = -1;
+    for (int i = 3; i >= 0; i--) if (rp_way[t][i] < 0) w = i;
+    if (w < 0) w = plru_victim(rp_bits[t]);
+    old = rp_way[t][w];
+    rp_way[t][w] = k;
+    rp_bits[t] = plru_touch(rp_bits[t], w);
+    return old;
+  endfunction
+
+  function automatic int rp_way_of(int t, int k);
+    for (int i = 0; i < 4; i++) if (rp_way[t][i] == k) return i;
+    return -1;
+  endfunction
+
+  task automatic rp_send(int t, int k);
+    push_req(t % 8, rp_ctx[t][k], rp_va[t][k] | 49'(urand() & 32'hffff), rand_acc());
+  endtask
+
+  // Walks sent since mark, by granule or by 2 MB region, against the
+  // expected set; held walks are released afterwards unless keep is set
+  task automatic settle_walks(string what, int mark, longint expect_keys [$], bit by_region,
+                              int n_wait, bit keep = 0);
+    bit want [longint];
+    bit seen [longint];
+    int c;
+    foreach (expect_keys[i]) want[expect_keys[i]] = 1;
+    c = 0;
+    while (outstanding() > n_wait && c < 1500) begin
+      @(ev_cycle);
+      c++;
+    end
+    cycles(16);
+    for (int i = mark; i < walks.size(); i++) begin
+      longint k;
+      k = by_region ? region_key(walks[i].ctx, {walks[i].vpn, 16'h0}) : granule_key(walks[i].ctx, {walks[i].vpn, 16'h0});
+      if (!want.exists(k)) begin
+        err($sformatf("%s: ctx %h va[48:16] %h walked, expected a hit", what, walks[i].ctx, walks[i].vpn));
+      end
+      seen[k] = 1;
+    end
+    foreach (want[k]) begin
+      if (!seen.exists(k)) err($sformatf("%s: key %h expected to miss and walk, but did not", what, k));
+    end
+    if (!keep) begin
+      release_all();
+      wait_outstanding(0, 2000, what);
+    end
+  endtask
+
+  // Every target (bank, set) is filled with four pages, hit in its own
+  // order and given one more page, after which only the predicted victim
+  // may miss. With inval set, one or two ways are first emptied by an
+  // invalidate-by-context, and refills must take them before any valid way.
+  task automatic replace_pass(int per_bank, bit inval);
+    int          nt;
+    int          mark;
+    longint      keys [$];
+    logic [7:0]  ck;
+    logic [7:0]  ci;
+    int          ninv [RP_MAX];
+    string       what;
+    what = inval ? "first invalid way" : "pseudo-LRU victim";
+    ck = 8'hE1;
+    ci = 8'hE2;
+    nt = 4 * per_bank;
+    do_cmd(CMD_INV_ALL);
+
+    // Pages: in a plain pass ways 0 and 1, and ways 2 and 3, differ in one
+    // tag bit, and the two pairs are complements
+    for (int t = 0; t < nt; t++) begin
+      logic [31:0] x;
+      int          j;
+      rp_bank[t] = t % 4;
+      rp_set[t]  = ((t / 4) * (128 / per_bank) + (inval ? 64 : 0)) % 128;
+      rp_bits[t] = 3'(urand());
+      for (int i = 0; i < 4; i++) rp_way[t][i] = -1;
+      x = urand();
+      j = t % 32;
+      ninv[t] = inval ? 1 + (t / 16) % 2 : 0;
+      for (int k = 0; k < 7; k++) begin
+        logic [31:0] tg;
+        case (inval ? 7 : k)
+          0: tg = x;
+          1: tg = x ^ (32'h1 << j);
+          2: tg = ~x;
+          3: tg = ~x ^ (32'h1 << j);
+          4, 5, 6: tg = x ^ (32'h0f0f << (4 * k));
+          default: tg = {8'h00, 8'(k), 16'(urand())};
+        endcase
+        rp_ctx[t][k] = inval ? ck : tg[31:24];
+        rp_va[t][k]  = make_va(tg[23:0], 7'(rp_set[t]), 2'(rp_bank[t]));
+      end
+      if (inval) begin
+        int w1;
+        int w2;
+        w1 = (t / 4) % 4;
+        w2 = (w1 + 1 + (t / 32) % 3) % 4;
+        rp_ctx[t][w1] = ci;
+        if (ninv[t] == 2) rp_ctx[t][w2] = ci;
+      end
+      for (int k = 0; k < 7; k++) ovr_g[granule_key(rp_ctx[t][k], rp_va[t][k])] = random_pte(0, rnd(0, 1));
+    end
+
+    // Four ways, each filled in its own step
+    for (int k = 0; k < 4; k++) begin
+      mark = walks.size();
+      for (int t = 0; t < nt; t++) begin
+        rp_send(t, k);
+        void'(rp_refill(t, k));
+      end
+      wait_outstanding(0, 6000, what);
+      if (walks.size() - mark != nt) err($sformatf("%s: fill %0d sent %0d walks for %0d pages", what, k, walks.size() - mark, nt));
+    end
+
+    if (inval) begin
+      reg_wr(REG_CTX, ci);
+      do_cmd(CMD_INV_CTX);
+      for (int t = 0; t < nt; t++) begin
+        for (int i = 0; i < 4; i++) if (rp_ctx[t][i] == ci) rp_way[t][i] = -1;
+      end
+    end
+
+    // Hits in each target's own order, one port per target
+    mark = walks.size();
+    for (int t = 0; t < nt; t++) begin
+      int order [$];
+      if (inval) begin
+        for (int i = 0; i < 4; i++) if (rp_way[t][i] >= 0) order.push_back(i);
+        order.shuffle();
+      end else begin
+        int n;
+        n = rnd(0, 6);
+        for (int i = 0; i < n; i++) order.push_back(rnd(0, 3));
+      end
+      foreach (order[i]) begin
+        rp_send(t, rp_way[t][order[i]]);
+        rp_bits[t] = plru_touch(rp_bits[t], order[i]);
+      end
+    end
+    wait_outstanding(0, 6000, what);
+    if (walks.size() != mark) err($sformatf("%s: %0d walks while every lookup should hit", what, walks.size() - mark));
+
+    // Emptied ways refilled, one page at a time
+    if (inval) begin
+      for (int k = 4; k < 6; k++) begin
+        for (int t = 0; t < nt; t++) begin
+          if (ninv[t] > k - 4) begin
+            rp_send(t, k);
+            if (rp_refill(t, k) >= 0) err($sformatf("%s: reference evicted a page with a way empty", what));
+          end
+        end
+        wait_outstanding(0, 6000, what);
+      end
+    end
+
+    // One more page evicts the victim
+    for (int t = 0; t < nt; t++) begin
+      int gone;
+      rp_send(t, 6);
+      gone = rp_refill(t, 6);
+      rp_va[t][7]  = rp_va[t][gone];
+      rp_ctx[t][7] = rp_ctx[t][gone];
+    end
+    wait_outstanding(0, 6000, what);
+
+    // Resident pages first, then the misses, so that no refill of the set
+    // lands before a hit is looked up
+    keys = {};
+    mark = walks.size();
+    for (int t = 0; t < nt; t++) begin
+      int order [$];
+      for (int i = 0; i < 4; i++) order.push_back(i);
+      order.shuffle();
+      foreach (order[i]) rp_send(t, rp_way[t][order[i]]);
+      rp_send(t, 7);
+      keys.push_back(granule_key(rp_ctx[t][7], rp_va[t][7]));
+      for (int k = 0; k < 4; k++) begin
+        if (inval && rp_ctx[t][k] == ci) begin
+          rp_send(t, k);
+          keys.push_back(granule_key(rp_ctx[t][k], rp_va[t][k]));
+        end
+      end
+    end
+    settle_walks(what, mark, keys, 0, 0);
+    $display("%s: %0d sets checked", what, nt);
+  endtask
+
+  // Large-page tags: 16 pages in pairs that differ in one tag bit, then the
+  // complements, every page looked up in every bank
+  task automatic lp_tag_rounds(int rounds);
+    logic [35:0] base [5][8];
+    for (int r = 0; r < rounds; r++) begin
+      logic [35:0] tags [16];
+      int          mark;
+      do_cmd(CMD_INV_ALL);
+      for (int k = 0; k < 8; k++) begin
+        logic [35:0] x;
+        int          j;
+        j = (28 + 8 * (r % 5) + k) % 36;
+        if (r < 5) begin
+          x = {4'(urand()), 32'(urand())};
+          base[r][k] = x;
+        end else begin
+          x = ~base[r - 5][k];
+        end
+        tags[2 * k]     = x;
+        tags[2 * k + 1] = x ^ (36'h1 << j);
+      end
+      foreach (tags[i]) ovr_r[region_key(tags[i][35:28], {tags[i][27:0], 21'h0})] = random_pte(1, rnd(0, 1));
+
+      // Entries filled in order, one walk at a time
+      for (int i = 0; i < 16; i++) begin
+        mark = walks.size();
+        push_req(rnd(0, 7), tags[i][35:28], {tags[i][27:0], 21'(urand())}, rand_acc());
+        wait_outstanding(0, 400, "large-page fill");
+        if (walks.size() != mark + 1) err($sformatf("large-page tag round %0d: page %0d sent %0d walks", r, i, walks.size() - mark));
+      end
+
+      // All resident: each bank answers each page from its own entry
+      mark = walks.size();
+      for (int i = 0; i < 16; i++) begin
+        for (int b = 0; b < 4; b++) begin
+          push_req(rnd(0, 7), tags[i][35:28], {tags[i][27:0], 3'(urand()), 2'(b), 16'(urand())}, rand_acc());
+        end
+      end
+      wait_outstanding(0, 600, "large-page lookups");
+      for (int i = mark; i < walks.size(); i++) begin
+        err($sformatf("large-page tag round %0d: ctx %h va[48:16] %h walked again while resident", r, walks[i].ctx, walks[i].vpn));
+      end
+    end
+  endtask
+
+  // Round-robin replacement once the 16 large-page entries are full. Every
+  // page is looked up in every bank with its walks held, except that an
+  // evicted page is looked up in one bank only, so that its walk refills
+  // one entry and moves the pointer exactly once.
+  task automatic lp_rotation(int extra, string what);
+    logic [48:0] va [$];
+    longint      keys [$];
+    bit          gone [int];
+    logic [7:0]  cl;
+    int          mark;
+    int          keep_wr;
+    int          keep_pte;
+    int          keep_dly;
+    cl = 8'hD7;
+    keep_wr  = wr_pct;
+    keep_pte = pte_pct;
+    keep_dly = dly_max;
+    wr_pct  = 100;
+    pte_pct = 100;
+    dly_max = 3;
+    do_cmd(CMD_INV_ALL);
+    for (int i = 0; i < 16 + extra; i++) begin
+      logic [48:0] v;
+      v = {4'hD, 8'(reset_gen), 8'(lp_ptr), 8'(i), 21'h0};
+      va.push_back(v);
+      ovr_r[region_key(cl, v)] = random_pte(1, rnd(0, 1));
+      push_req(rnd(0, 7), cl, v | 49'(urand() & 32'h1f_ffff), rand_acc());
+      wait_outstanding(0, 400, what);
+    end
+    for (int i = 0; i < extra; i++) begin
+      gone[(lp_ptr + i) % 16] = 1;
+      keys.push_back(region_key(cl, va[(lp_ptr + i) % 16]));
+    end
+    mark = walks.size();
+    for (int i = 0; i < 16 + extra; i++) begin
+      for (int b = 0; b < 4; b++) begin
+        logic [48:0] v;
+        if (gone.exists(i) && b != i % 4) continue;
+        v = va[i] | {28'h0, 3'(urand()), 2'(b), 16'(urand())};
+        hold_g[granule_key(cl, v)] = 1;
+        push_req(rnd(0, 7), cl, v, rand_acc());
+      end
+    end
+    settle_walks(what, mark, keys, 1, extra);
+    lp_ptr = (lp_ptr + 2 * extra) % 16;
+    do_cmd(CMD_INV_ALL);
+    wr_pct  = keep_wr;
+    pte_pct = keep_pte;
+    dly_max = keep_dly;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Protocol model cases
+  // ---------------------------------------------------------------------------
+
+  // Two granules of one 2 MB page miss together and walk twice; one entry
+  // serves the region, and an invalidate-by-page of it leaves none
+  task automatic two_granules_2m(logic [7:0] c, bit swap);
+    logic [48:0] va1;
+    logic [48:0] va2;
+    longint      rk;
+    int          s1;
+    int          s2;
+    int          mark;
+    va1 = fresh_va(0);
+    va2 = {va1[48:21], 5'(5'h0b + 5'(swap)), 16'h0};
+    rk  = region_key(c, va1);
+    ovr_r[rk] = random_pte(1, 1);
+    hold_g[granule_key(c, va1)] = 1;
+    hold_g[granule_key(c, va2)] = 1;
+    push_req(2, c, va1 | 49'h0123, 3'b001);
+    push_req(5, c, va2 | 49'h4567, 3'b010);
+    wait_walk(granule_key(c, va1), s1);
+    wait_walk(granule_key(c, va2), s2);
+    if (swap) begin
+      release_walk(s2, 0);
+      release_walk(s1, 1);
+    end else begin
+      release_walk(s1, 0);
+      release_walk(s2, 1);
+    end
+    wait_outstanding(0, 300, "two granules of one 2 MB page");
+    if (rwalks[rk].size() != 2) err($sformatf("two granules of one 2 MB page sent %0d walks", rwalks[rk].size()));
+    mark = walks.size();
+    for (int b = 0; b < 4; b++) push_req(b, c, {va1[48:21], 3'(urand()), 2'(b), 16'(urand())}, 3'b001);
+    wait_outstanding(0, 300, "2 MB page after two walks");
+    if (walks.size() != mark) err("2 MB page walked again after both granules refilled");
+    ovr_r[rk] = random_pte(1, 1);
+    reg_wr(REG_CTX, c);
+    reg_wr(REG_VA_LO, {va1[47:21], 5'(urand())});
+    reg_wr(REG_VA_HI, 32'(va1[48]));
+    do_cmd(CMD_INV_PAGE);
+    mark = walks.size();
+    push_req(6, c, {va1[48:21], 3'(urand()), 2'(1 + swap), 16'(urand())}, 3'b001);
+    wait_outstanding(0, 300, "2 MB page after invalidate-by-page");
+    if (walks.size() != mark + 1) err("2 MB page still cached after invalidate-by-page of its region");
+  endtask
+
+  // A hit after an allocator write gives the new entry's line, for a 64 KB
+  // page and for a 2 MB page looked up at a granule that never walked
+  task automatic alloc_after_refill(logic [7:0] c);
+    logic [48:0] va;
+    logic [31:0] a;
+    logic [31:0] v;
+    logic [RSP_W-1:0] rsp;
+    pte_t        p;
+    bit          ok;
+    int          mark;
+    for (int big = 0; big < 2; big++) begin
+      va = fresh_va(big ? 2 : 3);
+      p  = random_pte(big, 1);
+      if (big) ovr_r[region_key(c, va)] = p;
+      else ovr_g[granule_key(c, va)] = p;
+      probe_va_req(1, c, va, 3'b001, a, rsp, ok);
+      v = {1'b1, 7'h0, 24'(urand())};
+      alloc_write(c, v);
+      mark = walks.size();
+      if (big) va = {va[48:21], 5'h1d, 16'h0};
+      probe_va_req(4, c, va | 49'h0abc, 3'b001, a, rsp, ok);
+      if (walks.size() != mark) err("allocator write case: page walked again");
+      if (rsp[83:60] !== 24'(v[23:0] + 24'(p.offset) + (big ? 24'(va[20:16]) : 24'h0))) begin
+        err($sformatf("hit after allocator write gives line %h, expected %h", rsp[83:60],
+                      24'(v[23:0] + 24'(p.offset) + (big ? 24'(va[20:16]) : 24'h0))));
+      end
+    end
+  endtask
+
+  // Misses of one port, queue entries freed out of age order, PTEs returned
+  // newest first: answered replies leave in acceptance order
+  task automatic reply_order(logic [7:0] c);
+    for (int round = 0; round < 3; round++) begin
+      int          early [$];
+      int          mine [$];
+      logic [48:0] va;
+      longint      gk;
+      int          s;
+      for (int i = 0; i < 4 + 2 * round; i++) begin
+        va = fresh_va(i % 4);
+        gk = granule_key(c, va);
+        ovr_g[gk] = random_pte(0, 1);
+        hold_g[gk] = 1;
+        push_req(1 + i % 2, c, va, 3'b001);
+        wait_walk(gk, s);
+        early.push_back(s);
+      end
+      for (int i = 0; i < 12; i++) begin
+        req_t r;
+        if (i == 6) begin
+          // Older entries freed, so the later misses take the low entries
+          foreach (early[j]) release_walk(early[j], j);
+          wait_outstanding(6, 300, "early misses");
+        end
+        va = fresh_va((i * 3 + round) % 4);
+        gk = granule_key(c, va);
+        ovr_g[gk] = random_pte(0, rnd(0, 1));
+        hold_g[gk] = 1;
+        r = new_req(0, c, va | 49'(urand() & 32'hffff), 3'b001);
+        r.ord = 1;
+        sendq[0].push_back(r);
+        wait_walk(gk, s);
+        mine.push_back(s);
+      end
+      cycles(10);
+      for (int i = mine.size() - 1; i >= 0; i--) begin
+        release_walk(mine[i], 0);
+        cycles(1 + (round == 2 ? i % 2 : 0));
+      end
+      wait_outstanding(0, 600, "reply order");
+    end
+  endtask
+
+  // A hit reaches the head of port 0 around the cycle its miss reply is due
+  task automatic reply_meets_hit(logic [7:0] c, logic [48:0] hit_va);
+    for (int d = 0; d < 14; d++) begin
+      logic [48:0] va;
+      longint      gk;
+      int          s;
+      va = fresh_va(d % 4);
+      gk = granule_key(c, va);
+      ovr_g[gk] = random_pte(0, 1);
+      hold_g[gk] = 1;
+      push_req(0, c, va, 3'b001, -1, 1);
+      wait_walk(gk, s);
+      cycles(4);
+      release_walk(s, 0);
+      cycles(d);
+      push_req(0, c, hit_va | 49'(urand() & 32'hffff), 3'b001);
+      push_req(0, c, hit_va | 49'(urand() & 32'hffff), 3'b010);
+      wait_outstanding(0, 200, "reply beside a hit");
+    end
+  endtask
+
+  // A PTE is decoded one to a few cycles before invalidate-all starts: with
+  // the bank free, with the bank busy with another walk's replies, and for a
+  // 2 MB page whose other granules sit in other banks
+  task automatic inval_decoded(int variant, int d);
+    logic [7:0]  ci;
+    logic [48:0] va;
+    logic [48:0] vb;
+    longint      gk;
+    longint      rk;
+    int          s1;
+    int          sb;
+    int          id;
+    bit          e;
+    int          n_before;
+    ci = 8'h3A;
+    va = fresh_va(d % 4);
+    gk = granule_key(ci, va);
+    rk = region_key(ci, va);
+    if (variant == 2) ovr_r[rk] = random_pte(1, 1);
+    else ovr_g[gk] = random_pte(0, 1);
+    hold_g[gk] = 1;
+    push_any(ci, va);
+    wait_walk(gk, s1);
+    sb = -1;
+    if (variant == 1) begin
+      vb = fresh_va(d % 4);
+      ovr_g[granule_key(ci, vb)] = random_pte(0, 1);
+      hold_g[granule_key(ci, vb)] = 1;
+      for (int j = 0; j < 16; j++) push_rand(j % 8, ci, vb);
+      wait_walk(granule_key(ci, vb), sb);
+      cycles(20);
+    end
+
+    // New translation before the command
+    if (variant == 2) ovr_r[rk] = random_pte(1, 1);
+    else ovr_g[gk] = random_pte(0, 1);
+    id = ahb_submit(1, REG_CMD, CMD_INV_ALL);
+    while (!present_cyc.exists(id)) @(ev_cycle);
+    fork
+      begin
+        automatic int ss = s1;
+        automatic int sbb = sb;
+        automatic int dd = d;
+        cycles(dd);
+        if (sbb >= 0) begin
+          release_walk(sbb, 0);
+          cycles(1);
+        end
+        release_walk(ss, 0);
+      end
+    join_none
+    cmd_finish(id, CMD_INV_ALL, e);
+    if (e) err("invalidate all got ERROR");
+    wait_idle();
+    if (!walks[s1].returned) err("invalidate all complete before its poisoned walk returned");
+
+    // Fresh walks only, in every bank for the 2 MB page
+    n_before = (variant == 2) ? rwalks[rk].size() : gwalks[gk].size();
+    if (variant == 2) begin
+      for (int b = 0; b < 4; b++) push_req(b, ci, {va[48:21], 3'(urand()), 2'(b), 16'(urand())}, 3'b001);
+    end else begin
+      for (int j = 0; j < 3; j++) push_any(ci, va);
+    end
+    wait_outstanding(0, 600, "requests after the invalidate");
+    if (variant == 2 && rwalks[rk].size() == n_before) err("2 MB page decoded before invalidate all still answered after it");
+    if (variant != 2 && gwalks[gk].size() != n_before + 1) err($sformatf("page decoded before invalidate all: %0d new walks, expected 1", gwalks[gk].size() - n_before));
+  endtask
+
+  // A miss timed around the start of invalidate-by-context of its context,
+  // its PTE two cycles after the walk
+  task automatic inval_meets_miss(int d);
+    logic [7:0]  ci;
+    logic [48:0] va;
+    longint      gk;
+    int          id;
+    int          s1;
+    bit          e;
+    ci = 8'h3A;
+    va = fresh_va(d % 4);
+    gk = granule_key(ci, va);
+    ovr_g[gk] = random_pte(0, 1);
+    hold_g[gk] = 1;
+    reg_wr(REG_CTX, ci);
+    id = ahb_submit(1, REG_CMD, CMD_INV_CTX);
+    while (!present_cyc.exists(id)) @(ev_cycle);
+    cycles(d);
+    push_any(ci, va);
+    cmd_finish(id, CMD_INV_CTX, e);
+    if (e) err("invalidate context got ERROR");
+    wait_walk(gk, s1);
+    cycles(2);
+    release_walk(s1, 0);
+    wait_idle();
+    wait_outstanding(0, 300, "miss at the invalidate");
+    for (int j = 0; j < 2; j++) push_any(ci, va);
+    wait_outstanding(0, 300, "requests after the invalidate");
+  endtask
+
+  // 32 misses fill the queue, invalidate-all poisons every walk, and each
+  // freed entry takes a new miss to one of the same granules
+  task automatic full_queue_inval();
+    logic [7:0]  cq;
+    logic [48:0] vas [32];
+    int          ss [32];
+    int          id;
+    bit          e;
+    cq = 8'h3B;
+    for (int i = 0; i < 32; i++) begin
+      vas[i] = fresh_va(i % 4);
+      ovr_g[granule_key(cq, vas[i])] = random_pte(0, 1);
+      hold_g[granule_key(cq, vas[i])] = 1;
+      push_req(i % 8, cq, vas[i], 3'b001);
+    end
+    for (int i = 0; i < 32; i++) wait_walk(granule_key(cq, vas[i]), ss[i]);
+    id = ahb_submit(1, REG_CMD, CMD_INV_ALL);
+    cmd_finish(id, CMD_INV_ALL, e);
+    if (e) err("invalidate all got ERROR");
+    cycles(8);
+    for (int i = 0; i < 32; i++) begin
+      int n_before;
+      int c;
+      n_before = outstanding();
+      release_walk(ss[i], 0);
+      c = 0;
+      while (outstanding() >= n_before && c < 300) begin
+        @(ev_cycle);
+        c++;
+      end
+      push_req(i % 8, cq, vas[(i * 7) % 32] | 49'(urand() & 32'hffff), 3'b001);
+    end
+    wait_idle();
+    wait_outstanding(0, 1000, "full queue after invalidate");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run: short four-state check of the control outputs
   // ---------------------------------------------------------------------------
 
@@ -2473,6 +3109,7 @@ module wooler_tlb_tb;
     p2m = 25;
     fault_thr = 20;
     fresh_count = 0;
+    lp_ptr = 0;
     cmd_pending = 0;
     cmd_kind = 0;
     cmd_ref = 0;
