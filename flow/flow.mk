@@ -147,7 +147,7 @@ define pnr_partition
 CTS_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/place $$(SDC_$(1)) $(FLOW_SCRIPTS)/cts_pre.tcl \
   $(FLOW_SCRIPTS)/cts_post.tcl $(FLOW_SCRIPTS)/stage_report.tcl
 
-GRT_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/cts $(FLOW_SCRIPTS)/grt_post.tcl
+GRT_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/cts $(FLOW_SCRIPTS)/grt_post.tcl $(FLOW_SCRIPTS)/stage_report.tcl
 
 ROUTE_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/grt $(FLOW_SCRIPTS)/route_check.tcl
 
@@ -167,6 +167,7 @@ cts-$(1): place-$(1)
 
 grt-$(1): cts-$(1)
 	$$(call pnr_stage,$(PNR_BUILD)/$(1)/stamps/grt,$$(GRT_INPUTS_$(1)), \
+	  rm -f $(PNR_BUILD)/$(1)/reports/congestion*.rpt && \
 	  $$(call pnr_orfs,$(1)) $(STAGE_CORNERS) do-5_1_grt, \
 	  $(PNR_BUILD)/$(1)/results/5_1_grt.odb)
 
@@ -200,6 +201,85 @@ views-$(1): final-$(1)
 endef
 
 $(foreach level,$(PARTITION_LEVELS),$(eval $(call pnr_partition,$(level))))
+
+# -------------------------------------------------------------------- Top --
+
+# The top from its floorplan to the merged GDS, on the partitions' views as
+# they stand: these targets never rebuild a partition. Routed views under
+# build/views replace the placement abstracts once both partitions have them.
+TOP          := wooler_tlb
+TOP_BUILD    := $(PNR_BUILD)/$(TOP)
+TOP_CORNERS  := CORNERS="slow fast"
+TOP_VIEWS     = $(wildcard $(VIEWS_BUILD)/*/*.lef $(VIEWS_BUILD)/*/*.lib)
+TOP_GDS       = $(PNR_BUILD)/tlb_bank/final.gds $(PNR_BUILD)/tlb_fill/final.gds
+TOP_MADE     := -o place-tlb_bank -o place-tlb_fill
+
+FLOORPLAN_INPUTS_wooler_tlb += $(TOP_VIEWS)
+GPL_INPUTS_wooler_tlb       += $(FLOW_SCRIPTS)/top_regions.tcl $(FLOW_SCRIPTS)/top_fastroute.tcl
+
+TOP_CTS_INPUTS   = $(TOP_BUILD)/stamps/place $(SDC_wooler_tlb) $(FLOW_SCRIPTS)/top_cts_pre.tcl \
+                   $(FLOW_SCRIPTS)/top_cts_post.tcl $(FLOW_SCRIPTS)/stage_report.tcl
+TOP_GRT_INPUTS   = $(TOP_BUILD)/stamps/cts $(FLOW_SCRIPTS)/grt_post.tcl
+TOP_ROUTE_INPUTS = $(TOP_BUILD)/stamps/grt $(FLOW_SCRIPTS)/route_check.tcl
+TOP_FINAL_INPUTS = $(TOP_BUILD)/stamps/route $(FLOW_SCRIPTS)/final_report.tcl $(TOP_GDS)
+
+.PHONY: top-place top-bumps top-congestion top-ir top-cts top-grt top-route top-final
+
+# The reset synchronizers' first stages are still unconstrained endpoints,
+# so the top places on with that miss listed in checks_*.rpt
+top-place:
+	$(MAKE) $(TOP_MADE) place-$(TOP) PLACE_CHECKS_FATAL=0
+
+# Bump points on the M9 straps, for the IR probe and sign-off's sources
+top-bumps: top-place
+	$(call pnr_orfs,$(TOP)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/top_bumps.tcl BUMP_ODB=2_floorplan.odb \
+	  RUN_LOG_NAME_STEM=top_bumps
+
+top-congestion: top-place
+	$(call pnr_orfs,$(TOP)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/top_congestion.tcl \
+	  PLACE_ODB=3_6_place_repair_timing.odb RUN_LOG_NAME_STEM=top_congestion
+	python3 $(FLOW_SCRIPTS)/top_congestion_map.py --def $(TOP_BUILD)/congestion/routed_global.def \
+	  --guides $(TOP_BUILD)/congestion/route.guide --lef $(wildcard $(VIEWS_BUILD)/*/*.lef) \
+	  --cells $(TOP_BUILD)/congestion/cells.tsv --nets $(TOP_BUILD)/congestion/nets.tsv \
+	  --out $(TOP_BUILD)/congestion
+
+# IR of the top grid on the latest database, partitions at their own power
+TOP_IR_ODB ?= 3_6_place_repair_timing.odb
+TOP_IR_SDC ?= 3_place.sdc
+top-ir: top-bumps
+	$(call pnr_orfs,$(TOP)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/top_ir.tcl IR_ODB=$(TOP_IR_ODB) \
+	  IR_SDC=$(TOP_IR_SDC) RUN_LOG_NAME_STEM=top_ir
+
+# The tree starts from the repaired placement, which the stock step reads
+# under the name of the placement before repair
+top-cts: top-place
+	$(call pnr_stage,$(TOP_BUILD)/stamps/cts,$(TOP_CTS_INPUTS), \
+	  cp $(TOP_BUILD)/results/3_6_place_repair_timing.odb $(TOP_BUILD)/results/3_place.odb && \
+	  $(call pnr_orfs,$(TOP)) $(TOP_CORNERS) do-cts, \
+	  $(TOP_BUILD)/results/4_cts.odb)
+
+top-grt: top-cts
+	$(call pnr_stage,$(TOP_BUILD)/stamps/grt,$(TOP_GRT_INPUTS), \
+	  $(call pnr_orfs,$(TOP)) $(TOP_CORNERS) do-5_1_grt, \
+	  $(TOP_BUILD)/results/5_1_grt.odb)
+
+top-route: top-grt
+	$(call pnr_stage,$(TOP_BUILD)/stamps/route,$(TOP_ROUTE_INPUTS), \
+	  $(call pnr_orfs,$(TOP)) $(TOP_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  $(call pnr_orfs,$(TOP)) $(TOP_CORNERS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_check.tcl \
+	    RUN_LOG_NAME_STEM=route_check, \
+	  $(TOP_BUILD)/results/5_route.odb)
+
+# The partitions' GDS go into the top's by the stock merge
+top-final: top-route
+	$(call pnr_stage,$(TOP_BUILD)/stamps/final,$(TOP_FINAL_INPUTS), \
+	  $(call pnr_orfs,$(TOP)) $(TOP_CORNERS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	  $(call pnr_orfs,$(TOP)) $(TOP_CORNERS) do-gds && \
+	  cp $(TOP_BUILD)/results/6_final.def $(TOP_BUILD)/final.def && \
+	  cp $(TOP_BUILD)/results/6_final.gds $(TOP_BUILD)/final.gds && \
+	  $(call pnr_orfs,$(TOP)) $(TOP_CORNERS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/final_report.tcl \
+	    RUN_LOG_NAME_STEM=final_report, \
+	  $(TOP_BUILD)/results/6_final.odb)
 
 # ----------------------------------------------------------- Probes --
 

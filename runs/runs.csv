@@ -1,1 +1,9 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,commit
+bank-cts-1,tlb_bank,cts,-63.0,-675.1,5.3,,,2215.7,66bf370
+bank-cts-2,tlb_bank,cts,-74.8,-141.5,1.7,,,2193.1,66bf370
+bank-cts-3,tlb_bank,cts,-55.9,-109.6,6.1,,,2211.5,66bf370
+bank-1,tlb_bank,final,-40.2,-69.7,3.4,0,0,2261.0,e26f18c
+fill-cts-1,tlb_fill,cts,-26.5,-1988.4,2.0,,,6579.3,e26f18c
+fill-cts-2,tlb_fill,cts,-31.9,-9721.4,1.1,,,6612.1,e26f18c
+bank-2,tlb_bank,final,-39.7,-82.4,0.8,0,0,2272.0,1b69622
+fill-1,tlb_fill,final,-47.2,-9641.1,4.7,0,0,6863.3,1b69622

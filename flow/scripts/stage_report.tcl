@@ -22,6 +22,15 @@ proc ::stage_slack {side corner} {
   return [list $worst $total $failing]
 }
 
+# Congested gcells in a congestion report, none if there is no report
+proc ::grt_overflow {path} {
+  if {![file exists $path]} { return 0 }
+  set stream [open $path]
+  set count [regexp -all -line {^violation type:.*congestion} [read $stream]]
+  close $stream
+  return $count
+}
+
 proc ::stage_report {stage parasitics} {
   set level  $::env(DESIGN_NAME)
   set out    [file dirname $::env(RESULTS_DIR)]
