@@ -1,6 +1,6 @@
-=================================
+===================================
 bank-1: bank routed, first sign-off
-=================================
+===================================
 
 The bank was taken from its repaired placement through the clock tree,
 global and detailed routing, fill and GDS at commit e26f18c, and signed off

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 bank-2: macro clocks and tie outputs mended
-==========================================
+===========================================
 
 The bank was rebuilt at commit 1b69622 with the two layout fixes of bank-1:
 macro clock buffers hang only from leaf buffers that the clock port reaches

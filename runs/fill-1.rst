@@ -1,6 +1,6 @@
-======================================
+========================================
 fill-1: fill routed with the bank's flow
-======================================
+========================================
 
 The fill was taken from its repaired placement to routed GDS and views at
 commit 1b69622, with the bank's settings (a tree skew limit of 70 ps with
