@@ -136,10 +136,13 @@ outstanding walk is dropped and counted in ``drop_count``.
 ``reply_valid[P]`` and ``reply_data[P]`` hold the oldest answered request of
 port P, the full response word. They stay unchanged until the top pulses
 ``reply_take[P]``. The fill frees the queue entry then and may present the
-next reply from the second cycle after the pulse. When ``reply_valid[P]`` is
-high and no slot of port P is reserved yet, the top issues nothing from port
-P in that X cycle and takes the reply at R, four cycles later. It ignores
-``reply_valid[P]`` in the cycle after a take.
+next reply from the second cycle after the pulse. The top registers
+``reply_valid`` before its X stage, because the path from the fill to every
+bank's input register crosses the die. When the registered copy of
+``reply_valid[P]`` is high and no slot of port P is reserved yet, the top
+issues nothing from port P in that X cycle and takes the reply at R, four
+cycles later. It ignores the registered copy in the two cycles after a
+take.
 
 4.4 Commands
 ------------

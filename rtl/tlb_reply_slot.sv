@@ -20,30 +20,38 @@ module tlb_reply_slot
   output logic [NUM_PORTS-1:0] take_next
 );
 
+  logic [NUM_PORTS-1:0] valid_q;
   logic [NUM_PORTS-1:0] slot_x1;
   logic [NUM_PORTS-1:0] slot_x2;
   logic [NUM_PORTS-1:0] slot_x3;
+  logic [NUM_PORTS-1:0] take_q;
   logic [NUM_PORTS-1:0] pending;
 
-  // A held reply stays valid until it is taken and for one cycle after,
-  // so no new reservation is made while one is pending or just taken.
-  assign reserve   = reply_valid & ~pending;
+  // The fill's reply_valid crosses the die, so it is registered here
+  // before it reaches the X stage. A held reply stays valid until it is
+  // taken and for one cycle after, and the registered copy lags by one
+  // more, so no new reservation is made for two cycles after a take.
+  assign reserve   = valid_q & ~pending;
   assign take_next = slot_x3;
 
   // Reserved slot reaches R four cycles later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      valid_q    <= '0;
       slot_x1    <= '0;
       slot_x2    <= '0;
       slot_x3    <= '0;
       reply_take <= '0;
+      take_q     <= '0;
       pending    <= '0;
     end else begin
+      valid_q    <= reply_valid;
       slot_x1    <= reserve;
       slot_x2    <= slot_x1;
       slot_x3    <= slot_x2;
       reply_take <= slot_x3;
-      pending    <= reserve | slot_x1 | slot_x2 | slot_x3 | reply_take;
+      take_q     <= reply_take;
+      pending    <= reserve | slot_x1 | slot_x2 | slot_x3 | reply_take | take_q;
     end
   end
 
