@@ -25,6 +25,7 @@ BANK_ASPECT = 116.0 / 83.5
 TOP_ASPECT = 1.6
 CHANNEL = 12.0
 STRIP = 10.0
+EDGE_STRIP = 16.0
 CORE_INSET = 1.08
 
 # Macro spacing inside a partition
@@ -270,8 +271,8 @@ def track_report(widths, bank, fill, die):
     bands = sum(high - low for low, high in fill["bands"])
     rows = [
         ("M6 bands over the fill", "M6", bands, int(bands / M6_PITCH)),
-        ("north strip", "M4+M6", STRIP, int(STRIP / M4_PITCH) + int(STRIP / M6_PITCH)),
-        ("south strip", "M4+M6", STRIP, int(STRIP / M4_PITCH) + int(STRIP / M6_PITCH)),
+        ("north strip", "M4+M6", EDGE_STRIP, int(EDGE_STRIP / M4_PITCH) + int(EDGE_STRIP / M6_PITCH)),
+        ("south strip", "M4+M6", EDGE_STRIP, int(EDGE_STRIP / M4_PITCH) + int(EDGE_STRIP / M6_PITCH)),
     ]
     supply = sum(row[3] for row in rows)
     lines = ["Crossbar tracks across the spine",
@@ -358,18 +359,25 @@ def main():
         fill = json.loads(Path(args.fill).read_text())
         bank_w, bank_h = bank["die"][2], bank["die"][3]
         fill_w, fill_h = fill["die"][2], fill["die"][3]
-        width, height = top_size(bank_w, bank_h, fill_w)
-        die_w = snap(width, SITE_W, up=True)
-        die_h = snap(max(height, fill_h + 2 * STRIP), ROW_H, up=True)
+        # The north and south strips carry the response words and the
+        # request heads along the edges and over the spine, so they are wider
+        # than the strips the bank was shaped for. The west and east strips
+        # take up the width that keeps the aspect.
+        height = 2 * EDGE_STRIP + 2 * bank_h + CHANNEL
+        inner_w = 2 * (bank_w + CHANNEL) + fill_w
+        side = max(STRIP, (TOP_ASPECT * height - inner_w) / 2)
+        die_w = snap(inner_w + 2 * side, SITE_W, up=True)
+        die_h = snap(max(height, fill_h + 2 * EDGE_STRIP), ROW_H, up=True)
         die = (0.0, 0.0, die_w, die_h)
         core = (CORE_INSET, CORE_INSET, snap(die_w - CORE_INSET, SITE_W), snap(die_h - CORE_INSET, ROW_H))
-        x_fill = snap(STRIP + bank_w + CHANNEL, SITE_W)
+        x_west = snap(side, SITE_W)
+        x_fill = snap(x_west + bank_w + CHANNEL, SITE_W)
         x_east = snap(x_fill + fill_w + CHANNEL, SITE_W)
-        y_south = snap(STRIP, ROW_H)
-        y_north = snap(STRIP + bank_h + CHANNEL, ROW_H)
-        places = [("bank", 0, snap(STRIP, SITE_W), y_north, "R0"),
+        y_south = snap(EDGE_STRIP, ROW_H)
+        y_north = snap(EDGE_STRIP + bank_h + CHANNEL, ROW_H)
+        places = [("bank", 0, x_west, y_north, "R0"),
                   ("bank", 1, x_east, y_north, "MY"),
-                  ("bank", 2, snap(STRIP, SITE_W), y_south, "MX"),
+                  ("bank", 2, x_west, y_south, "MX"),
                   ("bank", 3, x_east, y_south, "R180"),
                   ("fill", 0, x_fill, y_south, "R0")]
         lines = ["# " + "-" * 75, "# macros.tcl", "# Partition placement, written by floorplan.py",

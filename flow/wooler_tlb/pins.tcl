@@ -17,12 +17,13 @@ proc port_names {patterns} {
 }
 
 # Client ports 0 to 3 west to east on the north edge, 4 to 7 on the south,
-# request and response pins of a port in one slot
-set strip 10.0
-set slot  [expr {($width - 2 * $strip) / 4.0}]
+# request and response pins of a port in one slot, over the partitions' span
+set west  [ord::dbu_to_microns [[[$block findInst u_bank0] getBBox] xMin]]
+set east  [ord::dbu_to_microns [[[$block findInst u_bank1] getBBox] xMax]]
+set slot  [expr {($east - $west) / 4.0}]
 for {set port 0} {$port < 8} {incr port} {
   set edge [expr {$port < 4 ? "top" : "bottom"}]
-  set low  [expr {$strip + ($port % 4) * $slot}]
+  set low  [expr {$west + ($port % 4) * $slot}]
   set_io_pin_constraint -pin_names [port_names "cli${port}_*"] \
     -region [format "%s:%.3f-%.3f" $edge $low [expr {$low + $slot}]]
 }

@@ -1,0 +1,118 @@
+# ---------------------------------------------------------------------------
+# top_regions.tcl
+# Placement regions for the top's port and crossbar logic
+# ---------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+# Partition outlines
+foreach name {u_bank0 u_bank1 u_bank2 u_bank3 u_fill} {
+  set box($name) [[$block findInst $name] getBBox]
+}
+set strip_south [tcl::mathfunc::min {*}[lmap name [array names box] {$box($name) yMin}]]
+set strip_north [tcl::mathfunc::max {*}[lmap name [array names box] {$box($name) yMax}]]
+
+# Combinational cells behind a set of input pins, up to registers,
+# clock gates, partitions and ports
+proc ::top_fan_in {iterms} {
+  set cone  [dict create]
+  set stack $iterms
+  while {[llength $stack]} {
+    set iterm [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { continue }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} { continue }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} { continue }
+      if {[dict exists $cone $inst]} { continue }
+      dict set cone $inst 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} { lappend stack $input }
+      }
+    }
+  }
+  return [dict keys $cone]
+}
+
+# Register behind a port, through its buffers
+proc ::top_port_register {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[$inst findITerm D] ne "NULL"} { return $inst }
+      if {[$inst findITerm A] ne "NULL"} { set next [[$inst findITerm A] getNet] }
+    }
+    if {$next eq "NULL"} { return "" }
+    set net $next
+  }
+  return ""
+}
+
+# A cell claimed by two groups stays free
+set owner [dict create]
+proc ::top_claim {owner_var group insts} {
+  upvar $owner_var owner
+  foreach inst $insts {
+    if {[dict exists $owner $inst] && [dict get $owner $inst] ne $group} {
+      dict set owner $inst shared
+    } else {
+      dict set owner $inst $group
+    }
+  }
+}
+
+# Response crossbar: each port's select and output register in the port's
+# strip slot. The request side stays free: its grant and pop loop runs from
+# every port's queue through every bank's arbiter in one cycle, and spread
+# out beside the banks it missed by a whole period.
+for {set port 0} {$port < 8} {incr port} {
+  set cells {}
+  foreach bterm [$block getBTerms] {
+    if {![string match "cli${port}_rsp_*" [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} { continue }
+    set register [::top_port_register [$bterm getNet]]
+    if {$register eq ""} { continue }
+    lappend cells $register {*}[::top_fan_in [list [$register findITerm D]]]
+  }
+  ::top_claim owner port$port $cells
+}
+
+# Region boxes: the outer half of the channel on the port's side of the
+# spine, up to the core edge, where the bank's stage-A pins and the fill's
+# reply pins for that port meet
+for {set port 0} {$port < 8} {incr port} {
+  set west [expr {$port % 4 < 2}]
+  set x0 [expr {$west ? [$box(u_bank0) xMax] : [$box(u_fill) xMax]}]
+  set x1 [expr {$west ? [$box(u_fill) xMin] : [$box(u_bank1) xMin]}]
+  set name [expr {$port < 4 ? "north" : "south"}]_[expr {$west ? "west" : "east"}]
+  if {$port < 4} {
+    set low [expr {([$box(u_bank0) yMin] + [$box(u_bank0) yMax]) / 2}]
+    set area($name) [list $x0 $low $x1 [$core yMax]]
+  } else {
+    set high [expr {([$box(u_bank2) yMin] + [$box(u_bank2) yMax]) / 2}]
+    set area($name) [list $x0 [$core yMin] $x1 $high]
+  }
+  set region_of(port$port) $name
+}
+
+# Regions
+set count [dict create]
+foreach name [array names area] {
+  set region($name) [odb::dbRegion_create $block top_$name]
+  $region($name) setRegionType INCLUSIVE
+  odb::dbBox_create $region($name) {*}$area($name)
+}
+dict for {inst group} $owner {
+  if {$group eq "shared"} { continue }
+  odb::dbRegion_addInst $region($region_of($group)) $inst
+  dict incr count $group
+}
+foreach group [lsort [dict keys $count]] {
+  puts [format "regions: %-8s %5d cells in %s um" $group [dict get $count $group] \
+    [lmap value $area($region_of($group)) {format %.1f [expr {double($value) / $dbu}]}]]
+}
