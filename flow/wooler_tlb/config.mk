@@ -10,11 +10,25 @@ export PLATFORM         = asap7
 export CORNER           = WC
 export ASAP7_USE_VT     = RVT LVT
 
-# Partitions from the abstracts of their placed databases
-PARTITIONS              = $(FLOORPLAN_DIR)/../../tlb_bank/results/tlb_bank \
-                          $(FLOORPLAN_DIR)/../../tlb_fill/results/tlb_fill
-export ADDITIONAL_LEFS  = $(addsuffix .lef,$(PARTITIONS))
-export ADDITIONAL_LIBS  = $(addsuffix .lib,$(PARTITIONS))
+# Partitions from their routed views once these exist, else from the
+# abstracts of their placed databases
+PARTITION_NAMES         = tlb_bank tlb_fill
+PNR_ROOT                = $(FLOORPLAN_DIR)/../..
+VIEW_ROOT               = $(PNR_ROOT)/../views
+ROUTED_VIEWS            = $(foreach name,$(PARTITION_NAMES),$(wildcard $(VIEW_ROOT)/$(name)/$(name).lef))
+ifeq ($(words $(ROUTED_VIEWS)),2)
+export ADDITIONAL_LEFS  = $(ROUTED_VIEWS)
+PARTITION_SLOW_LIBS     = $(foreach name,$(PARTITION_NAMES),$(VIEW_ROOT)/$(name)/$(name)_slow.lib)
+PARTITION_FAST_LIBS     = $(foreach name,$(PARTITION_NAMES),$(VIEW_ROOT)/$(name)/$(name)_fast.lib)
+PARTITION_TYPICAL_LIBS  = $(foreach name,$(PARTITION_NAMES),$(VIEW_ROOT)/$(name)/$(name)_typical.lib)
+else
+export ADDITIONAL_LEFS  = $(foreach name,$(PARTITION_NAMES),$(PNR_ROOT)/$(name)/results/$(name).lef)
+PARTITION_SLOW_LIBS     = $(foreach name,$(PARTITION_NAMES),$(PNR_ROOT)/$(name)/results/$(name).lib)
+PARTITION_FAST_LIBS     = $(PARTITION_SLOW_LIBS)
+PARTITION_TYPICAL_LIBS  = $(PARTITION_SLOW_LIBS)
+endif
+export ADDITIONAL_LIBS  = $(PARTITION_SLOW_LIBS)
+export ADDITIONAL_GDS   = $(foreach name,$(PARTITION_NAMES),$(PNR_ROOT)/$(name)/final.gds)
 
 # Scan flops are placed by the flow, so they leave the don't-use list
 export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
@@ -33,6 +47,7 @@ export POST_PDN_TCL         = $(FLOW_SCRIPTS)/pdn_hook.tcl
 # ----------------------------------------------------------------- Routing --
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
+export FASTROUTE_TCL        = $(FLOW_SCRIPTS)/top_fastroute.tcl
 
 # ------------------------------------------------------------------- Scan --
 export SCAN_CHAINS          = clk 4 hclk 1
@@ -40,6 +55,30 @@ export SCAN_EXCLUDE         = *sync.stage*
 
 # --------------------------------------------------------------- Placement --
 export PLACE_DENSITY                  = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL   = $(FLOW_SCRIPTS)/top_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL           = $(FLOW_DIR)/wooler_tlb/pins.tcl
 export PLACE_PINS_ARGS                = -min_distance 1 -min_distance_in_tracks
+
+# ----------------------------------------------------------------- Corners --
+# CORNERS is given by the stage targets from the clock tree on
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PARTITION_TYPICAL_LIBS)
+
+# -------------------------------------------------------------- Clock tree --
+# The partitions are sinks of the tree, balanced by the insertion delay of
+# their views; their SRAM clock pins lie inside them
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/top_cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_cts_post.tcl
+export CTS_ARGS               = -repair_clock_nets -max_slew 80 -max_skew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export STAGE_SDC              = $(FLOW_DIR)/../constraints/wooler_tlb_func.sdc
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------- Routing --
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_post.tcl
+
+# ------------------------------------------------------------------ Finish --
+export GDS_ALLOW_EMPTY        = fake.*
+export SKIP_REPORT_METRICS    = 1
