@@ -104,6 +104,34 @@ stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties the top's own outputs low"
 
 # ------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cmd_core.acknowledge", "u_cmd_core.core_ready", "u_cmd_core.dropped_gray", "u_cmd_fabric.request"]
+reason = "command handshake, core ready and the Gray-coded drop count, each bit through two registers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_cmd_fabric.u_core_reset_sync.stage1", "u_core_reset.u_sync.stage1"]
+modes  = ["func"]
+reason = "the core reset is synchronized in each domain that must see it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_cmd_core.u_fabric_reset_sync.stage1", "u_fabric_reset.u_sync.stage1"]
+modes  = ["func"]
+reason = "the fabric reset is synchronized in each domain that must see it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cmd_fabric.held_va", "u_cmd_fabric.held_opcode", "u_cmd_fabric.held_ctx", "u_cmd_fabric.held_alloc"]
+reason = "held command word, loaded only while the handshake is idle and captured by the core when its synchronized request rises"
+
+# ------------------------------------------------------------------------
 # Unused inputs
 # ------------------------------------------------------------------------
 
