@@ -139,3 +139,23 @@ reason = "held command word, loaded only while the handshake is idle and capture
 what   = "unread_input"
 names  = ["ahb_hburst", "ahb_hprot"]
 reason = "AHB-Lite carries them; the slave has no burst or protection behaviour"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the register map decodes address bits 11 to 0; the fabric decoder selects the block"
+
+[[allow]]
+what   = "unread_input"
+names  = ["wlk_pte_data[65]", "wlk_pte_data[66]", "wlk_pte_data[67]", "wlk_pte_data[68]", "wlk_pte_data[69]", "wlk_pte_data[70]", "wlk_pte_data[71]", "wlk_pte_data[72]", "wlk_pte_data[73]", "wlk_pte_data[74]", "wlk_pte_data[75]", "wlk_pte_data[76]", "wlk_pte_data[77]", "wlk_pte_data[78]", "wlk_pte_data[79]", "wlk_pte_data[80]", "wlk_pte_data[81]", "wlk_pte_data[82]", "wlk_pte_data[83]", "wlk_pte_data[84]", "wlk_pte_data[85]", "wlk_pte_data[86]", "wlk_pte_data[87]", "wlk_pte_data[88]", "wlk_pte_data[89]", "wlk_pte_data[90]", "wlk_pte_data[91]", "wlk_pte_data[92]", "wlk_pte_data[93]", "wlk_pte_data[94]", "wlk_pte_data[95]", "wlk_pte_data[96]", "wlk_pte_data[97]", "wlk_pte_data[98]", "wlk_pte_data[99]", "wlk_pte_data[100]", "wlk_pte_data[101]", "wlk_pte_data[102]", "wlk_pte_data[103]", "wlk_pte_data[104]", "wlk_pte_data[105]", "wlk_pte_data[106]", "wlk_pte_data[107]", "wlk_pte_data[108]", "wlk_pte_data[109]", "wlk_pte_data[110]", "wlk_pte_data[111]", "wlk_pte_data[112]", "wlk_pte_data[113]", "wlk_pte_data[114]", "wlk_pte_data[115]", "wlk_pte_data[116]", "wlk_pte_data[117]", "wlk_pte_data[118]", "wlk_pte_data[119]", "wlk_pte_data[120]", "wlk_pte_data[121]", "wlk_pte_data[122]", "wlk_pte_data[123]", "wlk_pte_data[124]", "wlk_pte_data[125]", "wlk_pte_data[126]", "wlk_pte_data[127]"]
+reason = "reserved bits of the PTE return word, ignored by the block"
+
+[[allow]]
+what   = "constant_output"
+names  = ["wlk_req_data[49]", "wlk_req_data[50]", "wlk_req_data[51]", "wlk_req_data[52]", "wlk_req_data[53]", "wlk_req_data[54]", "wlk_req_data[55]", "wlk_req_data[56]", "wlk_req_data[57]", "wlk_req_data[58]", "wlk_req_data[59]", "wlk_req_data[60]", "wlk_req_data[61]", "wlk_req_data[62]", "wlk_req_data[63]"]
+reason = "reserved bits of the walk request word, driven low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "a slave acts on NONSEQ and SEQ alike and ignores IDLE and BUSY, so only bit 1 is read"
