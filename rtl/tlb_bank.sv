@@ -111,7 +111,6 @@ module tlb_bank
   end
 
   // Request word, which carries the step's context and page for an invalidate
-  logic               request_clk;
   logic [PORT_W-1:0]  x_port;
   logic [REQ_W-1:0]   x_req;
   logic [REQ_W-1:0]   request_word;
@@ -124,20 +123,14 @@ module tlb_bank
     end
   end
 
-  tlb_clock_gate u_request_gate (
-    .clk       (clk),
-    .enable    (lk_valid | inv_valid),
-    .scan_en   (scan_en),
-    .gated_clk (request_clk)
-  );
-
-  always_ff @(posedge request_clk) begin
+  // Loaded every cycle: a clock gate here would need its enable from the
+  // pin well before the registers' clock, which the port budget does not leave
+  always_ff @(posedge clk) begin
     x_port <= lk_port;
     x_req  <= request_word;
   end
 
   // Refill word
-  logic                    refill_clk;
   logic [CTX_W-1:0]        x_rf_ctx;
   logic [VA_W-1:LP_VA_LSB] x_rf_va;
   logic [PPN_W-1:0]        x_rf_ppn;
@@ -146,14 +139,8 @@ module tlb_bank
   logic                    x_rf_fault;
   logic [OFS_W-1:0]        x_rf_ofs;
 
-  tlb_clock_gate u_refill_gate (
-    .clk       (clk),
-    .enable    (rf_valid | rf_lp_valid),
-    .scan_en   (scan_en),
-    .gated_clk (refill_clk)
-  );
-
-  always_ff @(posedge refill_clk) begin
+  // Loaded every cycle, for the same reason as the request word
+  always_ff @(posedge clk) begin
     x_rf_ctx   <= rf_ctx;
     x_rf_va    <= rf_va[VA_W-1:LP_VA_LSB];
     x_rf_ppn   <= rf_ppn;

@@ -398,6 +398,7 @@ module tlb_fill_walks
   logic [MQ_ENTRIES-1:0] send_pick;
   logic [MQ_ENTRIES-1:0] round_mask;
   logic [2:0]            credits;
+  logic                  credit_q;
   logic                  send_go;
   logic                  request_clk;
 
@@ -410,13 +411,16 @@ module tlb_fill_walks
   assign send_walk    = {MQ_ENTRIES{send_go}} & send_pick;
   assign read_walk    = head_valid ? head_walk : send_pick;
 
+  // The returned credit is registered at the pin before the count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits    <= 3'd4;
+      credit_q   <= 1'b0;
       wq_valid   <= 1'b0;
       round_mask <= '0;
     end else begin
-      credits  <= credits - 3'(send_go) + 3'(wq_credit);
+      credit_q <= wq_credit;
+      credits  <= credits - 3'(send_go) + 3'(credit_q);
       wq_valid <= send_go;
       if (send_go) begin
         round_mask <= ~((send_pick - 1'b1) | send_pick);

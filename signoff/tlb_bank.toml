@@ -81,3 +81,18 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties the outputs low"
+
+# ------------------------------------------------------------------------
+# Unused bits
+# ------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["a_rsp[60]", "a_rsp[61]", "a_rsp[62]", "a_rsp[63]", "a_rsp[64]", "a_rsp[65]", "a_rsp[66]", "a_rsp[67]", "a_rsp[68]", "a_rsp[69]", "a_rsp[70]", "a_rsp[71]", "a_rsp[72]", "a_rsp[73]", "a_rsp[74]", "a_rsp[75]", "a_rsp[76]", "a_rsp[77]", "a_rsp[78]", "a_rsp[79]", "a_rsp[80]", "a_rsp[81]", "a_rsp[82]", "a_rsp[83]"]
+reason = "the comptag line field of the stage-A word is zero; the fill's line is inserted at the response crossbar"
+
+[[allow]]
+what   = "unread_input"
+names  = ["inv_va[16]", "inv_va[17]", "inv_va[18]", "inv_va[19]", "inv_va[20]", "rf_va[16]", "rf_va[17]"]
+reason = "va[20:16] does not take part in an invalidate step's tags, and a refill's bank bits va[17:16] are implied by the bank it is sent to"
+
