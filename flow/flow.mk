@@ -219,7 +219,7 @@ GPL_INPUTS_wooler_tlb       += $(FLOW_SCRIPTS)/top_regions.tcl $(FLOW_SCRIPTS)/t
 
 TOP_CTS_INPUTS   = $(TOP_BUILD)/stamps/place $(SDC_wooler_tlb) $(FLOW_SCRIPTS)/top_cts_pre.tcl \
                    $(FLOW_SCRIPTS)/top_cts_post.tcl $(FLOW_SCRIPTS)/stage_report.tcl
-TOP_GRT_INPUTS   = $(TOP_BUILD)/stamps/cts $(FLOW_SCRIPTS)/grt_post.tcl
+TOP_GRT_INPUTS   = $(TOP_BUILD)/stamps/cts $(FLOW_SCRIPTS)/top_grt_post.tcl
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/stamps/grt $(FLOW_SCRIPTS)/route_check.tcl
 TOP_FINAL_INPUTS = $(TOP_BUILD)/stamps/route $(FLOW_SCRIPTS)/final_report.tcl $(TOP_GDS)
 
@@ -239,7 +239,8 @@ top-congestion: top-place
 	$(call pnr_orfs,$(TOP)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/top_congestion.tcl \
 	  PLACE_ODB=3_6_place_repair_timing.odb RUN_LOG_NAME_STEM=top_congestion
 	python3 $(FLOW_SCRIPTS)/top_congestion_map.py --def $(TOP_BUILD)/congestion/routed_global.def \
-	  --guides $(TOP_BUILD)/congestion/route.guide --lef $(wildcard $(VIEWS_BUILD)/*/*.lef) \
+	  --guides $(TOP_BUILD)/congestion/route.guide \
+	  --lef $(PNR_BUILD)/tlb_bank/results/tlb_bank.lef $(PNR_BUILD)/tlb_fill/results/tlb_fill.lef \
 	  --cells $(TOP_BUILD)/congestion/cells.tsv --nets $(TOP_BUILD)/congestion/nets.tsv \
 	  --out $(TOP_BUILD)/congestion
 
@@ -260,6 +261,7 @@ top-cts: top-place
 
 top-grt: top-cts
 	$(call pnr_stage,$(TOP_BUILD)/stamps/grt,$(TOP_GRT_INPUTS), \
+	  rm -f $(TOP_BUILD)/reports/congestion*.rpt && \
 	  $(call pnr_orfs,$(TOP)) $(TOP_CORNERS) do-5_1_grt, \
 	  $(TOP_BUILD)/results/5_1_grt.odb)
 

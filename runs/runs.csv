@@ -7,3 +7,12 @@ fill-cts-1,tlb_fill,cts,-26.5,-1988.4,2.0,,,6579.3,e26f18c
 fill-cts-2,tlb_fill,cts,-31.9,-9721.4,1.1,,,6612.1,e26f18c
 bank-2,tlb_bank,final,-39.7,-82.4,0.8,0,0,2272.0,1b69622
 fill-1,tlb_fill,final,-47.2,-9641.1,4.7,0,0,6863.3,1b69622
+top-1,wooler_tlb,place,35.1,0.0,,81941,,,6edec92
+top-2,wooler_tlb,place,-977.7,-855552.2,,941165,,,a4b074b
+top-3,wooler_tlb,place,-44.8,-100.3,,138000,,,a4b074b
+top-4,wooler_tlb,place,-481.9,-164544.5,,141141,,,a4b074b
+top-5,wooler_tlb,place,-7.6,-14.5,,74040,,,a4b074b
+top-6,wooler_tlb,place,-7.6,-14.5,,36999,,,a4b074b
+top-7,wooler_tlb,place,-43.5,-552.8,,40514,,,a4b074b
+top-8,wooler_tlb,place,-80.8,-3510.1,,51866,,,7846aab
+top-9,wooler_tlb,place,-98.7,-6727.1,,33217,,,7846aab

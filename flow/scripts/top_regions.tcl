@@ -82,20 +82,20 @@ for {set port 0} {$port < 8} {incr port} {
   ::top_claim owner port$port $cells
 }
 
-# Region boxes: the outer half of the channel on the port's side of the
-# spine, up to the core edge, where the bank's stage-A pins and the fill's
-# reply pins for that port meet
+# Region boxes: the edge strip around the mouth of the channel on the
+# port's side of the spine, where the bank's stage-A pins and the fill's
+# reply pins for that port come out. The channel itself stays for the
+# vertical runs.
+set reach 24.0
 for {set port 0} {$port < 8} {incr port} {
   set west [expr {$port % 4 < 2}]
-  set x0 [expr {$west ? [$box(u_bank0) xMax] : [$box(u_fill) xMax]}]
-  set x1 [expr {$west ? [$box(u_fill) xMin] : [$box(u_bank1) xMin]}]
+  set x0 [expr {($west ? [$box(u_bank0) xMax] : [$box(u_fill) xMax]) - $reach * $dbu}]
+  set x1 [expr {($west ? [$box(u_fill) xMin] : [$box(u_bank1) xMin]) + $reach * $dbu}]
   set name [expr {$port < 4 ? "north" : "south"}]_[expr {$west ? "west" : "east"}]
   if {$port < 4} {
-    set low [expr {([$box(u_bank0) yMin] + [$box(u_bank0) yMax]) / 2}]
-    set area($name) [list $x0 $low $x1 [$core yMax]]
+    set area($name) [list [expr {int($x0)}] $strip_north [expr {int($x1)}] [$core yMax]]
   } else {
-    set high [expr {([$box(u_bank2) yMin] + [$box(u_bank2) yMax]) / 2}]
-    set area($name) [list $x0 [$core yMin] $x1 $high]
+    set area($name) [list [expr {int($x0)}] [$core yMin] [expr {int($x1)}] $strip_south]
   }
   set region_of(port$port) $name
 }

@@ -10,19 +10,20 @@ export PLATFORM         = asap7
 export CORNER           = WC
 export ASAP7_USE_VT     = RVT LVT
 
-# Partitions from their routed views once these exist, else from the
-# abstracts of their placed databases
+# Partitions: timing from their routed views once these exist, else from
+# the models of their placed databases. The routed views' abstracts grow
+# the partitions' edge shapes over 15 of their pins (DRT-0073), so the
+# top routes against the placement abstracts, whose 1 um margin is open.
 PARTITION_NAMES         = tlb_bank tlb_fill
 PNR_ROOT                = $(FLOORPLAN_DIR)/../..
 VIEW_ROOT               = $(PNR_ROOT)/../views
 ROUTED_VIEWS            = $(foreach name,$(PARTITION_NAMES),$(wildcard $(VIEW_ROOT)/$(name)/$(name).lef))
+export ADDITIONAL_LEFS  = $(foreach name,$(PARTITION_NAMES),$(PNR_ROOT)/$(name)/results/$(name).lef)
 ifeq ($(words $(ROUTED_VIEWS)),2)
-export ADDITIONAL_LEFS  = $(ROUTED_VIEWS)
 PARTITION_SLOW_LIBS     = $(foreach name,$(PARTITION_NAMES),$(VIEW_ROOT)/$(name)/$(name)_slow.lib)
 PARTITION_FAST_LIBS     = $(foreach name,$(PARTITION_NAMES),$(VIEW_ROOT)/$(name)/$(name)_fast.lib)
 PARTITION_TYPICAL_LIBS  = $(foreach name,$(PARTITION_NAMES),$(VIEW_ROOT)/$(name)/$(name)_typical.lib)
 else
-export ADDITIONAL_LEFS  = $(foreach name,$(PARTITION_NAMES),$(PNR_ROOT)/$(name)/results/$(name).lef)
 PARTITION_SLOW_LIBS     = $(foreach name,$(PARTITION_NAMES),$(PNR_ROOT)/$(name)/results/$(name).lib)
 PARTITION_FAST_LIBS     = $(PARTITION_SLOW_LIBS)
 PARTITION_TYPICAL_LIBS  = $(PARTITION_SLOW_LIBS)
@@ -77,7 +78,13 @@ export STAGE_SDC              = $(FLOW_DIR)/../constraints/wooler_tlb_func.sdc
 export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------- Routing --
-export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_post.tcl
+export GLOBAL_ROUTE_ARGS      = -allow_congestion -congestion_iterations 30 -verbose
+
+# Repairs on the global routes reroute incrementally and left six times the
+# overflow of the full route (8,610 gcell edges against 1,144)
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/top_grt_post.tcl
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # ------------------------------------------------------------------ Finish --
 export GDS_ALLOW_EMPTY        = fake.*
