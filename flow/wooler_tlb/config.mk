@@ -87,5 +87,6 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/top_grt_post.tcl
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # ------------------------------------------------------------------ Finish --
+export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/top_final_pre.tcl
 export GDS_ALLOW_EMPTY        = fake.*
 export SKIP_REPORT_METRICS    = 1

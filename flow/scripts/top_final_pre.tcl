@@ -1,0 +1,8 @@
+# ---------------------------------------------------------------------------
+# top_final_pre.tcl
+# Resistance of the top's power layers for the final report
+# ---------------------------------------------------------------------------
+
+# The platform leaves M8 and M9 without resistance, which stops the solver
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
