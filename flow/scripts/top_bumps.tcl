@@ -17,7 +17,7 @@ set out   [file dirname $::env(RESULTS_DIR)]
 # three points across the pad.
 set pitch   36.0
 set pad     16.0
-set margin  8.0
+set margin  10.0
 set volts   {VDD 0.63 VSS 0.0}
 
 # M9 strap centres per net
