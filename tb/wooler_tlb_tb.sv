@@ -1876,8 +1876,9 @@ module wooler_tlb_tb;
     strict_once = 0;
     for (int swap = 0; swap < 2; swap++) two_granules_2m(cr, swap);
     alloc_after_refill(cr);
-    replace_pass(128, 0);
-    replace_pass(32, 1);
+    replace_pass(64, 0, 0);
+    replace_pass(64, 0, 1);
+    replace_pass(32, 1, 0);
     lp_tag_rounds(10);
   endtask
 
@@ -2198,6 +2199,7 @@ module wooler_tlb_tb;
     // Reply order and a reply meeting a hit at one port
     reply_order(cs);
     reply_meets_hit(cs, hits[0]);
+    queue_churn(cs, 40);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2314,6 +2316,15 @@ module wooler_tlb_tb;
       if (e || d !== 32'h1) err($sformatf("STATUS %h after CMD opcode %0d", d, op));
     end
     check_alloc_all_banks(cg, 32'h8012_3456, "opcodes 0 and 5 to 7");
+
+    // Invalidates leave the allocator entry alone, whatever ALLOC_DATA holds
+    for (int op = CMD_INV_ALL; op <= CMD_INV_PAGE; op++) begin
+      reg_wr(REG_CTX, cg);
+      reg_wr(REG_ALLOC, {1'b1, 7'h0, 24'(urand())});
+      do_cmd(op);
+    end
+    check_alloc_all_banks(cg, 32'h8012_3456, "invalidates with ALLOC_DATA set");
+    reg_wr(REG_ALLOC, 32'h80ab_cdef);
 
     // busy rises with the write to CMD
     ids = {};
@@ -2449,11 +2460,32 @@ module wooler_tlb_tb;
     end
   endtask
 
+  // Background streams run until every walk since mark has returned and its
+  // refill has had time to land
+  task automatic refill_beside_hits(int mark, int n, string what);
+    int c;
+    bit done;
+    for (int p = 0; p < 8; p++) stream_on[p] = 1;
+    c = 0;
+    done = 0;
+    while (!done && c < 6000) begin
+      @(ev_cycle);
+      c++;
+      if (walks.size() - mark >= n) begin
+        done = 1;
+        for (int i = mark; i < walks.size(); i++) if (!walks[i].returned) done = 0;
+      end
+    end
+    cycles(24);
+    for (int p = 0; p < 8; p++) stream_on[p] = 0;
+    wait_outstanding(0, 6000, what);
+  endtask
+
   // Every target (bank, set) is filled with four pages, hit in its own
   // order and given one more page, after which only the predicted victim
   // may miss. With inval set, one or two ways are first emptied by an
   // invalidate-by-context, and refills must take them before any valid way.
-  task automatic replace_pass(int per_bank, bit inval);
+  task automatic replace_pass(int per_bank, bit inval, int half);
     int          nt;
     int          mark;
     longint      keys [$];
@@ -2473,7 +2505,7 @@ module wooler_tlb_tb;
       logic [31:0] x;
       int          j;
       rp_bank[t] = t % 4;
-      rp_set[t]  = ((t / 4) * (128 / per_bank) + (inval ? 64 : 0)) % 128;
+      rp_set[t]  = ((t / 4) * (128 / per_bank) + half) % 128;
       rp_bits[t] = 3'(urand());
       for (int i = 0; i < 4; i++) rp_way[t][i] = -1;
       x = urand();
@@ -2503,6 +2535,21 @@ module wooler_tlb_tb;
       for (int k = 0; k < 7; k++) ovr_g[granule_key(rp_ctx[t][k], rp_va[t][k])] = random_pte(0, rnd(0, 1));
     end
 
+    // Background pages in sets that no target uses, hit while targets refill
+    for (int p = 0; p < 8; p++) begin
+      stream_va[p].delete();
+      stream_ctx[p] = 8'hE3;
+      stream_idx[p] = 0;
+      for (int j = 0; j < 4; j++) begin
+        logic [48:0] v;
+        v = make_va({8'hB6, 8'(p), 8'(j)}, 7'((((p / 4) * 4 + j) * (128 / per_bank) + half + 1) % 128), 2'(p % 4));
+        ovr_g[granule_key(8'hE3, v)] = random_pte(0, rnd(0, 1));
+        stream_va[p].push_back(v);
+        push_req(p, 8'hE3, v, 3'b001);
+      end
+    end
+    wait_outstanding(0, 1000, what);
+
     // Four ways, each filled in its own step
     for (int k = 0; k < 4; k++) begin
       mark = walks.size();
@@ -2510,7 +2557,7 @@ module wooler_tlb_tb;
         rp_send(t, k);
         void'(rp_refill(t, k));
       end
-      wait_outstanding(0, 6000, what);
+      refill_beside_hits(mark, nt, what);
       if (walks.size() - mark != nt) err($sformatf("%s: fill %0d sent %0d walks for %0d pages", what, k, walks.size() - mark, nt));
     end
 
@@ -2532,7 +2579,9 @@ module wooler_tlb_tb;
       end else begin
         int n;
         n = rnd(0, 6);
-        for (int i = 0; i < n; i++) order.push_back(rnd(0, 3));
+        // Half of the sets are hit in the upper ways only, so that their
+        // victim rests on the lower bit that only the fills set
+        for (int i = 0; i < n; i++) order.push_back((t / 4) % 2 ? rnd(2, 3) : rnd(0, 3));
       end
       foreach (order[i]) begin
         rp_send(t, rp_way[t][order[i]]);
@@ -2545,17 +2594,22 @@ module wooler_tlb_tb;
     // Emptied ways refilled, one page at a time
     if (inval) begin
       for (int k = 4; k < 6; k++) begin
+        int n;
+        n = 0;
+        mark = walks.size();
         for (int t = 0; t < nt; t++) begin
           if (ninv[t] > k - 4) begin
             rp_send(t, k);
+            n++;
             if (rp_refill(t, k) >= 0) err($sformatf("%s: reference evicted a page with a way empty", what));
           end
         end
-        wait_outstanding(0, 6000, what);
+        refill_beside_hits(mark, n, what);
       end
     end
 
     // One more page evicts the victim
+    mark = walks.size();
     for (int t = 0; t < nt; t++) begin
       int gone;
       rp_send(t, 6);
@@ -2563,7 +2617,7 @@ module wooler_tlb_tb;
       rp_va[t][7]  = rp_va[t][gone];
       rp_ctx[t][7] = rp_ctx[t][gone];
     end
-    wait_outstanding(0, 6000, what);
+    refill_beside_hits(mark, nt, what);
 
     // Resident pages first, then the misses, so that no refill of the set
     // lands before a hit is looked up
@@ -2801,6 +2855,57 @@ module wooler_tlb_tb;
       end
       wait_outstanding(0, 600, "reply order");
     end
+  endtask
+
+  // The queue is kept full of held misses; a few random entries are freed
+  // at a time and refilled by misses from several banks in one cycle
+  task automatic queue_churn(logic [7:0] c, int rounds);
+    int held [$];
+    for (int i = 0; i < 32; i++) begin
+      logic [48:0] va;
+      longint      gk;
+      va = fresh_va(i % 4);
+      gk = granule_key(c, va);
+      ovr_g[gk] = random_pte(0, rnd(0, 1));
+      hold_g[gk] = 1;
+      push_req(i % 8, c, va, rand_acc());
+    end
+    for (int r = 0; r < rounds; r++) begin
+      int m;
+      int n0;
+      int cnt;
+      int first;
+      cnt = 0;
+      while (outstanding() > 0 && pend.size() < outstanding() && cnt < 100) begin
+        @(ev_cycle);
+        cnt++;
+      end
+      held = {};
+      foreach (pend[i]) if (walks[pend[i]].hold) held.push_back(pend[i]);
+      held.shuffle();
+      m = rnd(1, 4);
+      if (m > held.size()) m = held.size();
+      n0 = outstanding();
+      for (int i = 0; i < m; i++) release_walk(held[i], i % 2);
+      cnt = 0;
+      while (outstanding() > n0 - m && cnt < 400) begin
+        @(ev_cycle);
+        cnt++;
+      end
+      cycles(rnd(0, 3));
+      first = rnd(0, 3);
+      for (int i = 0; i < m; i++) begin
+        logic [48:0] va;
+        longint      gk;
+        va = fresh_va((first + i) % 4);
+        gk = granule_key(c, va);
+        ovr_g[gk] = random_pte(0, rnd(0, 1));
+        hold_g[gk] = 1;
+        push_req((first + i) % 4 + 4 * (r % 2), c, va, rand_acc());
+      end
+    end
+    release_all();
+    wait_outstanding(0, 2000, "queue churn");
   endtask
 
   // A hit reaches the head of port 0 around the cycle its miss reply is due
