@@ -8,8 +8,24 @@ source [file join [file dirname [info script]] stage_report.tcl]
 estimate_parasitics -global_routing
 stage_report grt global_routing
 
-# Overflow left after the last incremental route; the router writes the
-# report only where some is left, and the stage target clears old ones
-set overflow [::grt_overflow $::env(REPORTS_DIR)/congestion_post_recover_power.rpt]
+# Overflow of the routes as they stand. An incremental route that leaves
+# none keeps the markers of an earlier route, so the markers are cleared and
+# an empty incremental route judges every gcell edge afresh.
+set block [ord::get_db_block]
+foreach category [$block getMarkerCategories] {
+  if {[string match "Global route*" [$category getName]]} { odb::dbMarkerCategory_destroy $category }
+}
+set report $::env(REPORTS_DIR)/congestion_final.rpt
+file delete -force $report
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $report
+
+set overflow 0
+foreach category [$block getMarkerCategories] {
+  if {[$category getName] eq "Global route"} { set overflow [$category getMarkerCount] }
+}
 puts "grt: $::env(DESIGN_NAME) $overflow overflowing gcells"
-if {$overflow} { error "grt: $overflow overflowing gcells, see congestion_post_recover_power.rpt" }
+if {$overflow} {
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt-failed.odb
+  error "grt: $overflow overflowing gcells, see [file tail $report]"
+}
