@@ -14,6 +14,7 @@ all: ci
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
+-include signoff/own.mk
 
 # ---------------------------------------------------------------------------
 # Function checks of every level
