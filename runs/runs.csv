@@ -18,3 +18,4 @@ top-8,wooler_tlb,place,-80.8,-3510.1,,51866,,,7846aab
 top-9,wooler_tlb,place,-98.7,-6727.1,,33217,,,7846aab
 top-10,wooler_tlb,final,-150.0,-23286.8,1.0,1439,0,2930.8,c22c261
 bank-3,tlb_bank,final,1.7,0.0,2.5,0,0,2252.9,202f132
+top-11,wooler_tlb,grt,-342.7,-58114.9,-64.0,4524,,,b715923

@@ -58,6 +58,10 @@ written from the routed partitions with ``-bloat_factor 0`` show the exact
 shapes: on top-10's placement every pin then has access points and global
 route leaves one gcell edge short of tracks.
 
-Static IR of the top grid at the placed stage, from the bumps: VDD 1.23%,
-VSS 2.57% against 2%. The worst VSS drop is at the top's own cells in the
-east channel. Sign-off was not run on this database.
+Static IR of the top grid from the bumps, with the partitions at their
+placed power: VDD 1.23% and VSS 2.57% placed, VDD 1.42% and VSS 2.84%
+routed, against the top's 2%. Both rails drop most at the top's own cells
+in the east channel around (208, 125) um, where one pair of M7 straps at
+10.8 um serves the channel, and VSS twice as much as VDD; 1,975 VSS pins
+are over 2%, all but 120 of them in that channel. Sign-off was not run on
+this database.
