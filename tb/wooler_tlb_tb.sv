@@ -750,7 +750,8 @@ module wooler_tlb_tb;
       err($sformatf("ready not seen within 300 cycles of rst_n rising: %b (bit 8 is wlk_pte_ready)", ready_seen));
     end
 
-    if (ph != 2) begin
+    // Nothing is judged before the first reset has acted
+    if (ph != 2 && core_known) begin
       // Accepted requests
       for (int p = 0; p < 8; p++) begin
         if (cli_valid[p] && cli_ready[p] === 1'b1) begin
@@ -790,7 +791,8 @@ module wooler_tlb_tb;
       end
 
       // Walker link; a walk request stays up, unchanged, until taken
-      if (wreq_waiting && (wlk_req_valid !== 1'b1 || wlk_req_data !== wreq_held)) begin
+      // Judged only once the reset has acted, since a random start may hold any value
+      if (core_known && wreq_waiting && (wlk_req_valid !== 1'b1 || wlk_req_data !== wreq_held)) begin
         err($sformatf("walk request withdrawn or changed before its transfer: was %h, now valid %b data %h",
                       wreq_held, wlk_req_valid, wlk_req_data));
       end
