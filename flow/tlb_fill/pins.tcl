@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # pins.tcl
-# Fill pins toward each bank, port strip and the walker
+# Fill pins, and reply registers beside their pins
 # ---------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -57,15 +57,51 @@ for {set port 0} {$port < 8} {incr port} {
   set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge $low [expr {$low + $slot}]]
 }
 
-# Walker link, clock, reset and scan toward the west channel
-set middle [format "%.3f-%.3f" $south_high $north_low]
+# Reply registers beside their pins. The placer would draw each port's
+# reply_q toward the queue entries that feed it, up to 115 um from its pins,
+# and the output budget (a quarter of the period) holds no such wire. Each
+# port's registers, clock gate and take register go to a strip along its
+# slot, and the long wire moves to the register's input, which has the cycle.
+set core   [$block getCoreArea]
+set dbu    [$block getDbUnitsPerMicron]
+set depth  [expr {round(6.0 * $dbu)}]
+set strips {}
+for {set port 0} {$port < 8} {incr port} {
+  set low    [expr {max([$core xMin], round(($port % 4) * $slot * $dbu))}]
+  set high   [expr {min([$core xMax], round((($port % 4) + 1) * $slot * $dbu))}]
+  set region [odb::dbRegion_create $block reply_$port]
+  if {$port < 4} {
+    odb::dbBox_create $region $low [expr {[$core yMax] - $depth}] $high [$core yMax]
+  } else {
+    odb::dbBox_create $region $low [$core yMin] $high [expr {[$core yMin] + $depth}]
+  }
+  $region setRegionType INCLUSIVE
+  dict set strips $port [odb::dbGroup_create $region reply_$port]
+}
+
+set members 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_queue\.g_reply\[([0-9]+)\]\.(reply_q|u_gate)} $name -> port] ||
+      [regexp {^u_queue\.(?:reply_valid|take_q)\[([0-9]+)\]} $name -> port]} {
+    [dict get $strips $port] addInst $inst
+    incr members
+  }
+}
+if {$members < 8 * 96} { error "fill pins: only $members reply registers found for the strips" }
+puts "fill pins: $members reply registers and gates in strips along their slots"
+
+# Walker link, clock, reset and scan toward the west channel. The pins keep
+# 4 um from the allocator copies, since wires from pins at a macro's corner
+# crossed it on M5 alone and overfilled the tracks there.
+set middle [format "%.3f-%.3f" [expr {$south_high + 4.0}] [expr {$north_low - 4.0}]]
 set west {}
 foreach pattern {wq_* pte_* clk rst_n scan_*} {
   foreach port [get_ports $pattern] { lappend west [get_full_name $port] }
 }
 set_io_pin_constraint -pin_names $west -region "left:$middle"
 
-# Refill broadcast and the command path toward the east channel
+# Refill broadcast and the command path toward the east channel, alike
 set east {}
 foreach pattern {rf_lp_valid rf_ctx* rf_va[*] rf_ppn* rf_kind* rf_perm* rf_fault rf_ofs*
                  alloc_* inv_accept poison_busy drop_count* ready} {
