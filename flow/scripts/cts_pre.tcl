@@ -19,3 +19,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts: [llength $::macro_clock_pins] macro clock pins off the net"
+
+# Port budgets against a register of the tree, so that skew on purpose
+# weighs the port paths as sign-off will. Before the tree every register
+# hangs on the clock net alone, and the reference pin's latency follows the
+# tree as it is built. A level that closed without it sets CTS_PORT_BUDGETS
+# to 0.
+if {![info exists ::env(CTS_PORT_BUDGETS)] || $::env(CTS_PORT_BUDGETS)} {
+  set ::clock_tree_built 1
+  source $::env(STAGE_SDC)
+}

@@ -56,6 +56,10 @@ export CTS_ARGS               = -repair_clock_nets -max_skew 70 -useful_skew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export STAGE_SDC              = $(FLOW_DIR)/../constraints/tlb_bank_func.sdc
 
+# The bank's port registers sit within 15 ps of the mean without port
+# budgets in the tree builder's view, so its signed-off tree is kept
+export CTS_PORT_BUDGETS       = 0
+
 # Flat timing at the top reads hold inside a block 4 to 6 ps worse, and a
 # single extraction moves the fast corner by up to 6 ps
 export HOLD_SLACK_MARGIN      = 10
