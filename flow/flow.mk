@@ -42,6 +42,9 @@ PARTITION_VIEWS = $(PARTITION_LEFS) $(PNR_BUILD)/tlb_bank/results/tlb_bank.lib \
 # Set to 0 to place on past a failed check, which is then only listed
 PLACE_CHECKS_FATAL ?= 1
 
+# Set to 0 to route on past global-route overflow, which is then only printed
+GRT_CHECKS_FATAL ?= 1
+
 # Stock flow for one level, with every result under build/pnr/LEVEL
 pnr_orfs = $(PNR_FLOW) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
            FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
@@ -71,7 +74,7 @@ define pnr_level
 FLOORPLAN_INPUTS_$(1) = $$(NETLIST_$(1)) $$(SDC_$(1)) $(FLOW_DIR)/$(1)/config.mk \
   $(FLOW_DIR)/floorplan.py $(abspath rtl/tlb_pkg.sv) $(FLOW_SCRIPTS)/scan_swap.tcl \
   $(FLOW_SCRIPTS)/tapcell.tcl $(FLOW_SCRIPTS)/pdn_hook.tcl \
-  $$(wildcard $(FLOW_SCRIPTS)/pdn_$(1).tcl $(FLOW_SCRIPTS)/pdn_partition.tcl) \
+  $$(wildcard $(FLOW_SCRIPTS)/pdn_$(1).tcl $(FLOW_SCRIPTS)/pdn_partition.tcl $(FLOW_DIR)/$(1)/fastroute.tcl) \
   $$(wildcard $$(patsubst --%,,$$(FLOORPLAN_ARGS_$(1))))
 
 GPL_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/floorplan $(FLOW_SCRIPTS)/scan_stitch.tcl \
@@ -168,7 +171,7 @@ cts-$(1): place-$(1)
 grt-$(1): cts-$(1)
 	$$(call pnr_stage,$(PNR_BUILD)/$(1)/stamps/grt,$$(GRT_INPUTS_$(1)), \
 	  rm -f $(PNR_BUILD)/$(1)/reports/congestion*.rpt && \
-	  $$(call pnr_orfs,$(1)) $(STAGE_CORNERS) do-5_1_grt, \
+	  $$(call pnr_orfs,$(1)) $(STAGE_CORNERS) GRT_CHECKS_FATAL=$(GRT_CHECKS_FATAL) do-5_1_grt, \
 	  $(PNR_BUILD)/$(1)/results/5_1_grt.odb)
 
 route-$(1): grt-$(1)

@@ -25,7 +25,8 @@ foreach category [$block getMarkerCategories] {
   if {[$category getName] eq "Global route"} { set overflow [$category getMarkerCount] }
 }
 puts "grt: $::env(DESIGN_NAME) $overflow overflowing gcells"
-if {$overflow} {
+set fatal [expr {[info exists ::env(GRT_CHECKS_FATAL)] ? $::env(GRT_CHECKS_FATAL) : 1}]
+if {$overflow && $fatal} {
   orfs_write_db $::env(RESULTS_DIR)/5_1_grt-failed.odb
   error "grt: $overflow overflowing gcells, see [file tail $report]"
 }

@@ -30,6 +30,7 @@ export POST_PDN_TCL         = $(FLOW_SCRIPTS)/pdn_hook.tcl
 # ----------------------------------------------------------------- Routing --
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6
+export FASTROUTE_TCL        = $(FLOW_DIR)/tlb_fill/fastroute.tcl
 
 # ------------------------------------------------------------------- Scan --
 export SCAN_CHAINS          = clk 4
@@ -39,6 +40,10 @@ export PLACE_DENSITY                  = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL           = $(FLOW_DIR)/tlb_fill/pins.tcl
 export PLACE_PINS_ARGS                = -min_distance 1 -min_distance_in_tracks
+
+# The tree, the repairs and the reply strips add routing demand after
+# placement, so cells swell until the routes reach three quarters of capacity
+export GLOBAL_PLACEMENT_ARGS          = -routability_target_rc_metric 0.75
 
 # ----------------------------------------------------------------- Corners --
 # CORNERS is given by the stage targets from the clock tree on, so that
