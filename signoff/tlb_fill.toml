@@ -88,3 +88,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties the outputs low"
+
+# ------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["pte_data[65]", "pte_data[66]", "pte_data[67]", "pte_data[68]", "pte_data[69]", "pte_data[70]", "pte_data[71]", "pte_data[72]", "pte_data[73]", "pte_data[74]", "pte_data[75]", "pte_data[76]", "pte_data[77]", "pte_data[78]", "pte_data[79]", "pte_data[80]", "pte_data[81]", "pte_data[82]", "pte_data[83]", "pte_data[84]", "pte_data[85]", "pte_data[86]", "pte_data[87]", "pte_data[88]", "pte_data[89]", "pte_data[90]", "pte_data[91]", "pte_data[92]", "pte_data[93]", "pte_data[94]", "pte_data[95]", "pte_data[96]", "pte_data[97]", "pte_data[98]", "pte_data[99]", "pte_data[100]", "pte_data[101]", "pte_data[102]", "pte_data[103]", "pte_data[104]", "pte_data[105]", "pte_data[106]", "pte_data[107]", "pte_data[108]", "pte_data[109]", "pte_data[110]", "pte_data[111]", "pte_data[112]", "pte_data[113]", "pte_data[114]", "pte_data[115]", "pte_data[116]", "pte_data[117]", "pte_data[118]", "pte_data[119]", "pte_data[120]", "pte_data[121]", "pte_data[122]", "pte_data[123]", "pte_data[124]", "pte_data[125]", "pte_data[126]", "pte_data[127]"]
+reason = "bits 127:65 of the PTE return word are reserved and ignored by the block (Wooler-TLB interface, section 2.4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["alloc_data[24]", "alloc_data[25]", "alloc_data[26]", "alloc_data[27]", "alloc_data[28]", "alloc_data[29]", "alloc_data[30]"]
+reason = "bits 30:24 of an allocator entry are reserved and ignored by the block (Wooler-TLB interface, section 2.5)"
