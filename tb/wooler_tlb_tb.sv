@@ -2361,20 +2361,22 @@ module wooler_tlb_tb;
     alloc_write(cg, 32'h0012_3456);
     check_alloc_all_banks(cg, 32'h0012_3456, "disabled allocator entry");
 
-    // Invalidate page with va[48] set
-    va = make_va(24'h80_2e2e, 7'h71, 2'd3);
-    gk = granule_key(cg, va);
-    ovr_g[gk] = random_pte(0, 1);
-    push_req(4, cg, va, 3'b001);
-    wait_outstanding(0, 300, "page above va[48]");
-    ovr_g[gk] = random_pte(0, 1);
-    reg_wr(REG_CTX, cg);
-    reg_wr(REG_VA_LO, va[47:16]);
-    reg_wr(REG_VA_HI, 32'(va[48]));
-    do_cmd(CMD_INV_PAGE);
-    push_req(5, cg, va, 3'b001);
-    wait_outstanding(0, 300, "page above va[48] after invalidate");
-    if (gwalks[gk].size() != 2) err($sformatf("invalidate page left the page cached (%0d walks)", gwalks[gk].size()));
+    // Invalidate page in every bank, va[48] set
+    for (int b = 0; b < 4; b++) begin
+      va = make_va(24'h80_2e2e + 24'(b), 7'h71, 2'(b));
+      gk = granule_key(cg, va);
+      ovr_g[gk] = random_pte(0, 1);
+      push_req(4, cg, va, 3'b001);
+      wait_outstanding(0, 300, "page above va[48]");
+      ovr_g[gk] = random_pte(0, 1);
+      reg_wr(REG_CTX, cg);
+      reg_wr(REG_VA_LO, va[47:16]);
+      reg_wr(REG_VA_HI, 32'(va[48]));
+      do_cmd(CMD_INV_PAGE);
+      push_req(5, cg, va, 3'b001);
+      wait_outstanding(0, 300, "page above va[48] after invalidate");
+      if (gwalks[gk].size() != 2) err($sformatf("invalidate page left the page cached in bank %0d (%0d walks)", b, gwalks[gk].size()));
+    end
 
     // DROPPED counts a stray PTE
     reg_rd(REG_DROP, d0);
@@ -2863,6 +2865,7 @@ module wooler_tlb_tb;
   // at a time and refilled by misses from several banks in one cycle
   task automatic queue_churn(logic [7:0] c, int rounds);
     int held [$];
+    bit flagged [longint];
     for (int i = 0; i < 32; i++) begin
       logic [48:0] va;
       longint      gk;
@@ -2904,6 +2907,25 @@ module wooler_tlb_tb;
         ovr_g[gk] = random_pte(0, rnd(0, 1));
         hold_g[gk] = 1;
         push_req((first + i) % 4 + 4 * (r % 2), c, va, rand_acc());
+      end
+
+      // With fewer than 32 walks outstanding a walk record and a walk ID
+      // are free, so every new miss walks promptly
+      cnt = 0;
+      while (pend.size() < outstanding() && cnt < 64) begin
+        @(ev_cycle);
+        cnt++;
+      end
+      for (int p = 0; p < 8; p++) begin
+        foreach (outst[p][tg]) begin
+          longint gk;
+          gk = granule_key(outst[p][tg].ctx, outst[p][tg].va);
+          if (!gwalks.exists(gk) && cyc - outst[p][tg].t_acc >= 60 && !flagged.exists(gk)) begin
+            err($sformatf("queue churn: port %0d miss for ctx %h va %h accepted at cyc %0d has sent no walk after %0d cycles, with %0d walks outstanding",
+                          p, outst[p][tg].ctx, outst[p][tg].va, outst[p][tg].t_acc, cyc - outst[p][tg].t_acc, pend.size()));
+            flagged[gk] = 1;
+          end
+        end
       end
     end
     release_all();
