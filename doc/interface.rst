@@ -348,17 +348,18 @@ A write to CMD while a command is busy          ERROR, dropped.
 
 A miss reply is never held back without bound by the port's own hits. With
 ``wlk_req_ready`` and ``wlk_pte_valid`` prompt and no allocator write
-pending, a reply leaves its port within 24 + 8k cycles of the acceptance of
+pending, a reply leaves its port within 26 + 8k cycles of the acceptance of
 its PTE, where k is the number of other miss replies that leave the same port
 in that time. Answered requests of one port leave in the order in which the
 port accepted them, so a reply can wait behind an older request whose PTE
 came later.
-The 24 cycles are the PTE buffers (2), decode and the bank slot (3), the
-allocator read and line adder (3), building up to eight replies of one PTE
-one port per cycle (8), the reply register (1), the reserved response slot
-(5), the output register (1) and one cycle of margin. Each older reply for
-the same port adds at most 8 cycles: its reserved slot, the take, and the
-load of the next reply.
+The 26 cycles are the PTE buffers (2), decode and the bank slot (3), the
+refill broadcast register (1), the allocator read and line adder (3),
+building up to eight replies of one PTE one port per cycle (8), the reply
+register (1), the reserved response slot from the registered reply valid
+to R (6), the output register (1) and one cycle of margin. Each older reply
+for the same port adds at most 8 cycles: its reserved slot, the take, and
+the load of the next reply.
 
 6. Resets
 =========
@@ -395,9 +396,9 @@ its normal response.
 
 The four banks each take one lookup per cycle, so the block answers four
 lookups per cycle when requests are spread over the banks. A hit with no
-other request to its bank is answered six cycles after its acceptance:
+other request to its bank is answered seven cycles after its acceptance:
 accepted at the edge that ends cycle 0, ``cliP_rsp_valid`` is high in cycle
-6.
+7.
 
 The testbench's workload run measures both. Its measured phase holds a valid
 request on all eight ports in every cycle, two ports stream to each bank, and

@@ -7,7 +7,9 @@ partition (``u_fill``). Every partition input is registered within a few
 cells of its pin and every partition output is driven by a register. The
 only path that crosses the top without a register of the top is the comptag
 adder's input, from a bank's stage-C register to the fill's stage-A register.
-Port names are those of rtl/tlb_bank.sv and rtl/tlb_fill.sv.
+The top's signals into a partition are driven by the request crossbar's
+register, one group of which is placed beside each bank. Port names are
+those of rtl/tlb_bank.sv and rtl/tlb_fill.sv.
 
 1. Cycle contract
 =================
@@ -19,24 +21,29 @@ visible to the next stage in the following cycle.
 ===== ================ ======================================================
 Cycle Stage            Work
 ===== ================ ======================================================
-x     X (top)          Slot owner chosen: allocator write, fill reply or
-                       refill, invalidate step, lookup. Bank lk_* or inv_*
-                       and fill lk_valid/lk_ctx driven; fill rf_* already
-                       driven from its registers. All loaded at the end of x.
-x+1   B (bank, fill)   Bank reads its valid flops, drives SRAM addresses and
-                       read enables; a refill writes SRAMs, valid and PLRU at
-                       the end of x+1. Fill drives the allocator copy.
-x+2   C (bank, fill)   Bank: SRAM data, tag compare, large-page compare, way
-                       select, PLRU update; c_* loaded at the end of x+2.
+x     X (top)          Slot owner chosen from ``alloc_take``, ``slot_take``,
+                       the invalidate sequencer and the ports. The lookup or
+                       invalidate step is loaded into the crossbar register
+                       beside the bank at the end of x.
+x+1   T (top)          Bank lk_* or inv_* and fill lk_valid/lk_ctx driven
+                       from the crossbar register. Fill rf_* driven from its
+                       registers for a slot that it took in x. All loaded at
+                       the end of x+1.
+x+2   B (bank, fill)   Bank reads its valid flops, drives SRAM addresses and
+                       read enables. A refill writes SRAMs, valid and PLRU at
+                       the end of x+2. Fill reads the allocator copy, or
+                       writes all four for an allocator write.
+x+3   C (bank, fill)   Bank: SRAM data, tag compare, large-page compare, way
+                       select, PLRU update. c_* loaded at the end of x+3.
                        Fill: allocator entry registered.
-x+3   A (bank, fill)   Fill: line = base + offset (+ va[20:16]) into a_line.
+x+4   A (bank, fill)   Fill: line = base + offset (+ va[20:16]) into a_line.
                        Bank: a_* loaded with the response fields.
-x+4   R (top)          Response crossbar into the port's output register.
-x+5                    ``cliP_rsp_valid``
+x+5   R (top)          Response crossbar into the port's output register.
+x+6                    ``cliP_rsp_valid``
 ===== ================ ======================================================
 
 A request accepted at the edge that ends cycle 0 has its X stage in cycle 1
-at the earliest and its response in cycle 6.
+at the earliest and its response in cycle 7.
 
 2. Bank slot owners
 ===================
@@ -46,14 +53,14 @@ In each cycle the X stage gives bank b's slot to one owner, in this order.
 1. ``alloc_take`` from the fill: every bank's slot. No lookup, invalidate or
    refill is issued anywhere in that cycle.
 2. ``slot_take[b]`` from the fill: a refill or a walk reply for bank b. The
-   fill drives ``rf_valid[b]`` in the same cycle for a 64 KB refill; a
-   2 MB refill drives ``rf_lp_valid`` instead, and a poisoned walk's reply
+   fill drives ``rf_valid[b]`` in the next cycle, x+1, for a 64 KB refill.
+   A 2 MB refill drives ``rf_lp_valid`` instead, and a poisoned walk's reply
    drives neither.
 3. An invalidate step from the sequencer.
 4. A lookup, round-robin over the ports whose oldest request targets bank b.
 
 ``rf_lp_valid`` writes the large-page array of every bank at the end of
-x+1. It needs no slot in the other banks, whose lookup or invalidate in B
+x+2. It needs no slot in the other banks, whose lookup or invalidate in B
 goes on beside it.
 
 3. Bank
@@ -107,11 +114,12 @@ Where a clear and a refill meet on one entry at one edge, the clear wins.
 4.1 Lookups and stage A
 -----------------------
 
-``lk_valid[b]`` and ``lk_ctx[b]`` load bank b's allocator address register at
-the end of x, beside the bank's own input register. Entry ``a_line[b]``,
-loaded at the end of x+3 from the bank's c_* and the allocator entry,
-matches the bank's ``a_*`` of the same cycle. When the fill owns the slot,
-the allocator address comes from its own refill instead.
+``lk_valid[b]`` and ``lk_ctx[b]`` come from the crossbar register in x+1 and
+load bank b's allocator address register at the end of x+1, beside the
+bank's own input register. Entry ``a_line[b]``, loaded at the end of x+4 from
+the bank's c_* and the allocator entry, matches the bank's ``a_*`` of the
+same cycle. When the fill owns the slot, the address register is loaded at
+the same edge from its own refill, walk reply or allocator write instead.
 
 4.2 Miss queue and walks
 ------------------------
@@ -119,9 +127,10 @@ the allocator address comes from its own refill instead.
 Each bank's ``c_valid`` with ``c_hit`` low enters the queue. The top reserves
 a queue entry for every lookup that it issues, so an entry is always free.
 An entry waits on the walk of its granule {context, va[48:16]}. A walk stays
-open for merging until every lookup that entered B before its slot has
-reached the queue; a miss on the granule that arrives in that window waits on
-the walk and sends none.
+open for merging until every lookup that entered B before its refill was
+written has reached the queue. A miss on the granule that arrives in that
+window waits on the walk and sends none. For a slot taken in cycle x, the
+window takes the misses that banks present through cycle x+4.
 
 ``wq_valid`` is a one-cycle pulse with ``wq_data``. The fill holds four
 credits after reset, spends one for each pulse, and gets one back for each
@@ -140,7 +149,7 @@ next reply from the second cycle after the pulse. The top registers
 ``reply_valid`` before its X stage, because the path from the fill to every
 bank's input register crosses the die. When the registered copy of
 ``reply_valid[P]`` is high and no slot of port P is reserved yet, the top
-issues nothing from port P in that X cycle and takes the reply at R, four
+issues nothing from port P in that X cycle and takes the reply at R, five
 cycles later. It ignores the registered copy in the two cycles after a
 take.
 
@@ -149,15 +158,18 @@ take.
 
 ``inv_accept`` is a one-cycle pulse from the sequencer when an invalidate
 starts. The fill poisons every walk whose refill has not been driven on
-rf_* by the end of that cycle. The sequencer issues the first step no
-earlier than two cycles after the pulse, so every refill driven before it is
+rf_* by the end of that cycle, which includes a walk whose slot is taken in
+the cycle of the pulse. The sequencer issues the first step at X no earlier
+than two cycles after the pulse, so every refill driven before it is
 written first. ``poison_busy`` is high while a poisoned walk has not been
 answered in full; it is valid from the third cycle after the pulse.
 
 ``alloc_req`` holds ``alloc_index`` and ``alloc_data`` until the one-cycle
 ``alloc_done``. The fill takes every slot with ``alloc_take`` for one cycle
-and writes all four copies at the end of the next. After a core reset the
-fill zeroes all 256 entries in the same way before it raises ``ready``.
+and writes all four copies at the end of the second cycle after it, at the
+edge where the lookups of that X cycle would have read them. After a core
+reset the fill zeroes all 256 entries in the same way before it raises
+``ready``.
 
 5. Top
 ======
@@ -166,7 +178,13 @@ The top keeps one credit count for the 32 queue entries. It starts at 32
 after a core reset, falls by one for each lookup issued, and rises by one for
 each ``c_valid`` with ``c_hit`` from a bank and for each ``reply_take``. A
 bank issues a lookup only when a credit is left for it after the banks with
-lower numbers have taken theirs.
+lower numbers have taken theirs. A hit is seen four cycles after its X
+stage, so lookups in flight hold at most 16 credits.
+
+The invalidate sequencer reports a command complete when its last step is
+issued, ``poison_busy`` is low, and six cycles have passed since the last
+step, by which time every lookup issued up to that step has delivered its
+response or presented its miss to the queue.
 
 The core reset is synchronized in the top and sent to every partition from a
 register, so ``rst_n`` of a partition is synchronous to ``clk``.

@@ -50,9 +50,10 @@ figure. Throughput does not depend on it.
 -------------
 
 A request accepted at a client port waits in that port's queue and is steered
-by va[17:16] to one of the four banks. Beside each bank, the X stage picks one
-request per cycle from the eight ports and drives it into the bank and into
-that bank's allocator copy in the fill. The bank looks the request up. A hit
+by va[17:16] to one of the four banks. In the west channel, the X stage picks one
+request per cycle for each bank from the eight ports, and a register beside
+the bank drives it into the bank and into that bank's allocator copy in the
+fill. The bank looks the request up. A hit
 leaves the bank as a response word, takes its comptag line from the fill and
 crosses the response crossbar to its port.
 
@@ -100,36 +101,44 @@ fresh walk would give with the table as it stands.
 ----------
 
 A lookup accepted at its client port at the edge that ends cycle 0 passes the
-stages below and is answered in cycle 6.
+stages below and is answered in cycle 7.
 
 ===== ====== ================ ===============================================
 Cycle Stage  Level            Work
 ===== ====== ================ ===============================================
 0     Q      top, port strip  Two-entry skid buffer per port, bank decoded
                               from va[17:16], ready from a register
-1     X      top, by the bank Slot owner chosen, round-robin over the ports,
-                              queue credit taken, 8:1 mux into the bank's
-                              input register and the fill's allocator address
+1     X      top, west        Slot owner chosen, round-robin over the ports,
+             channel          queue credit taken, 8:1 mux into the crossbar
+                              register of the bank
+2     T      top, by the bank Crossbar register drives the bank's input
+                              register and the fill's allocator address
                               register for that bank
-2     B      bank, fill       Bank reads the valid flops, drives SRAM
+3     B      bank, fill       Bank reads the valid flops, drives SRAM
                               addresses and gated read enables, and writes a
                               refill at the end. Fill addresses the
                               allocator copy.
-3     C      bank, fill       Bank takes the SRAM data, compares the four
+4     C      bank, fill       Bank takes the SRAM data, compares the four
                               tags and the large-page array, selects the hit
                               way and updates PLRU. Fill registers the
                               allocator entry.
-4     A      bank, fill       Bank forms the response word and its fault
+5     A      bank, fill       Bank forms the response word and its fault
                               bit. Fill adds the comptag line. A miss is
                               presented to the miss queue.
-5     R      top, port strip  Response crossbar: a bank hit with its line,
+6     R      top, port strip  Response crossbar: a bank hit with its line,
                               or a reserved fill reply, into the port's
                               output register
-6                             ``cliP_rsp_valid`` high
+7                             ``cliP_rsp_valid`` high
 ===== ====== ================ ===============================================
 
 The Q stage holds two entries because its ready is a register. A request can
 arrive in the cycle in which ready falls, and the second entry takes it.
+
+The T stage is the one register stage of the request crossbar. The X stage's
+arbiters and muxes stand together in the west channel, and placed timing
+showed their paths to the far banks dominated by about 300 um of wire after
+the logic. The T registers are therefore placed beside each bank, one group
+per bank, so that the X cycle holds the logic and the T cycle the wire.
 
 The X stage serves one bank slot per cycle. The owner of the slot is chosen
 by the priority of section 4.6. A lookup is issued only when a miss-queue
@@ -147,11 +156,12 @@ one flat value for every corner, so stage-C margins are estimates.
 2.2 Latency and throughput
 --------------------------
 
-Hit latency is 6 cycles against the requirement of at most 8. The two spare
-cycles are the physical-design reserve. If placed timing shows a
-wire-dominated path in either crossbar, one register stage may be added to
-that crossbar, and the latency is then 7 or 8 cycles. No other stage may be
-added.
+Hit latency is 7 cycles against the requirement of at most 8. The design
+started at 6 cycles with two spare cycles as the physical-design reserve, and
+one of them is spent on the request crossbar's T stage. The remaining cycle
+may be given to one register stage in the response crossbar if placed timing
+shows a wire-dominated path there, and the latency is then 8 cycles. No
+other stage may be added.
 
 Each bank takes one lookup per cycle, so the block answers four lookups per
 cycle when requests spread over the banks. The workload run of the testbench
@@ -236,9 +246,9 @@ through a single credit count in the top. The count starts at 32 after a core
 reset, falls by one for every lookup issued, and rises by one for every hit
 reported at stage C and for every reply taken by the response crossbar.
 
-A lookup holds its credit from its X cycle until its hit is seen, three
-cycles later. With four banks, lookups in flight hold at most 12 credits, so
-hits run at the full rate while up to 20 misses wait, and issue stops only
+A lookup holds its credit from its X cycle until its hit is seen, four
+cycles later. With four banks, lookups in flight hold at most 16 credits, so
+hits run at the full rate while up to 16 misses wait, and issue stops only
 when the pool is exhausted. A bank issues a lookup only when a credit is left
 for it after the banks with lower numbers have taken theirs. No bank pipeline
 ever stalls.
@@ -262,14 +272,18 @@ miss waits on the open walk and is answered from its PTE, so no second walk is
 sent for a granule while a refill of it is in flight (case S1 of the Design
 review).
 
-In the cycle contract, the refill owns the bank slot in its X cycle x and is
-written at the end of x+1. The last lookup that can miss without seeing it is
-in stage B in cycle x and presents its miss to the queue in cycle x+2. The
-walk therefore stays open for merging through cycle x+2. A lookup in stage B
-in cycle x+2 or later reads the new valid flop and the new tag word and hits.
-The fill keeps the window open through x+3. The extra cycle is margin: no
-miss of the granule can reach the queue in it, since bank b's X slot in
-cycle x belongs to the fill.
+In the cycle contract, the refill owns the bank slot in its X cycle x. The
+fill drives it on the refill broadcast in x+1, the bank loads it at the end
+of x+1 beside the lookups of the same slot, and it is written at the end of
+x+2, the refill's own stage B. The last lookup that can miss without seeing
+it is in stage B in cycle x+1 (X in x-1) and presents its miss to the queue
+in cycle x+3. The walk therefore stays open for merging through cycle x+3. A
+lookup in stage B in cycle x+3 or later reads the new valid flop and the new
+tag word and hits. The fill keeps the window open through x+4. The extra
+cycle is margin: no miss of the granule can reach the queue in it, since
+bank b's slot in cycle x belongs to the fill. The fill compares a miss with
+the open walks in the cycle after the bank presents it, so it closes the
+walk at the end of x+5, when its reply record is written.
 
 A 2 MB refill is written into every bank, but the misses of the other banks
 are on other granules and open walks of their own (section 12). The
@@ -346,7 +360,7 @@ access type would have been returned to every requester.
 Bank hits have a fixed latency at the response crossbar, and a miss reply
 must not wait on them without bound. When the fill holds a reply for port P
 and no R slot of port P is reserved yet, the X stage issues nothing from port
-P for one cycle. Port P's R slot four cycles later is then free, and the top
+P for one cycle. Port P's R slot five cycles later is then free, and the top
 takes the reply in it. The top ignores the port's reply valid in the cycle
 after a take, and the fill presents the next reply from the second cycle
 after it. The resulting bound on reply wait is given in the Wooler-TLB
@@ -382,7 +396,11 @@ The invalidate sequencer in the top takes three commands from AHB-Lite
 (Wooler-TLB interface, section 4.1). It sends the fill a one-cycle accept
 pulse, then issues its steps into bank slots no earlier than two cycles after
 the pulse, so that every refill already driven by the fill is written before
-the first step.
+the first step. A refill driven on the broadcast by the end of the pulse
+cycle a is written at the end of a+1 at the latest. A step issued at X in
+a+2 passes the T stage in a+3 and acts in stage B in a+4, three cycles after
+that write. A walk whose slot is taken in cycle a would drive its refill in
+a+1, so it is poisoned, and the fill drives neither refill valid for it.
 
 ============ ==================================================================
 Command      Steps
@@ -409,6 +427,9 @@ decode or broadcast registers. A poisoned walk still answers every request
 that waits on it, and is never written into a bank. The invalidate is reported
 complete when its last step is done, every poisoned walk has been answered in
 full, and every lookup that was in the pipeline at the last step has left it.
+A lookup issued at X in the cycle of the last step presents a miss to the
+queue four cycles later and a hit at its port six cycles later, so the
+sequencer waits six cycles after the last step.
 The fill's poison-busy signal is valid from the third cycle after the accept
 pulse, and the sequencer ignores it before then.
 
@@ -416,8 +437,10 @@ pulse, and the sequencer ignores it before then.
 --------------------------------
 
 An allocator write takes every bank slot for one cycle and writes the four
-copies at the end of the next cycle, at one edge. No lookup and no walk reply
-reads a copy at that edge, because none owns a slot in that cycle. Every
+copies at the end of the second cycle after it, at one edge. That is the
+edge at which the slot's own lookups would read the copies, two cycles after
+X. No lookup and no walk reply reads a copy at that edge, because none owns
+the slot. Every
 response therefore uses the entry wholly from before or wholly from after the
 write, and the four copies never differ.
 

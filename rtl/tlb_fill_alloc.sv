@@ -12,7 +12,7 @@ module tlb_fill_alloc
 
   output logic                              ready,
 
-  // Allocator address sources at the X stage
+  // Allocator address sources, the cycle after the X stage
   input  logic [NUM_BANKS-1:0]              lk_valid,
   input  logic [NUM_BANKS*CTX_W-1:0]        lk_ctx,
   input  logic [NUM_BANKS-1:0]              slot_take,
@@ -48,6 +48,7 @@ module tlb_fill_alloc
   logic       zeroing;
   logic [7:0] zero_index;
   logic       zero_last;
+  logic       zero_turn_last;
   logic       zero_write_last;
   logic       command_start;
   logic       done_delayed;
@@ -64,6 +65,7 @@ module tlb_fill_alloc
     if (!rst_n) begin
       zeroing         <= 1'b1;
       zero_index      <= '0;
+      zero_turn_last  <= 1'b0;
       zero_write_last <= 1'b0;
       ready           <= 1'b0;
       alloc_take      <= 1'b0;
@@ -75,7 +77,8 @@ module tlb_fill_alloc
       taking          <= take_next;
       alloc_done      <= taking & ~zeroing;
       done_delayed    <= alloc_done;
-      zero_write_last <= zero_last;
+      zero_turn_last  <= zero_last;
+      zero_write_last <= zero_turn_last;
       if (zero_write_last) begin
         ready <= 1'b1;
       end
@@ -96,22 +99,31 @@ module tlb_fill_alloc
   logic                            ram_write;
   logic [NUM_BANKS-1:0][CTX_W-1:0] ram_addr;
   logic [24:0]                     ram_data;
+  logic [CTX_W-1:0]                ram_index;
   logic [NUM_BANKS-1:0]            read_done;
   logic [NUM_BANKS-1:0]            addr_load;
   logic                            data_clk;
   logic [CTX_W-1:0]                take_index;
+  logic                            write_turn;
+  logic [NUM_BANKS-1:0]            refill_turn;
 
   assign take_index = zeroing ? zero_index : alloc_index;
 
+  // Every slot owner reaches the copies a cycle after its X stage, with the
+  // lookups that the top registers on their way to the banks
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ram_enable <= '0;
-      ram_write  <= 1'b0;
-      read_done  <= '0;
+      write_turn  <= 1'b0;
+      refill_turn <= '0;
+      ram_enable  <= '0;
+      ram_write   <= 1'b0;
+      read_done   <= '0;
     end else begin
-      ram_enable <= addr_load;
-      ram_write  <= taking;
-      read_done  <= ram_enable & {NUM_BANKS{~ram_write}};
+      write_turn  <= taking;
+      refill_turn <= slot_take;
+      ram_enable  <= addr_load;
+      ram_write   <= write_turn;
+      read_done   <= ram_enable & {NUM_BANKS{~ram_write}};
     end
   end
 
@@ -124,6 +136,7 @@ module tlb_fill_alloc
 
   // Zeroing writes an entry of all zeros, disabled and with base 0
   always_ff @(posedge data_clk) begin
+    ram_index <= take_index;
     if (zeroing) begin
       ram_data <= '0;
     end else begin
@@ -145,15 +158,15 @@ module tlb_fill_alloc
     logic [LINE_W-1:0] line_offset;
     logic [LINE_W-1:0] line_sum;
 
-    assign addr_load[b] = taking | slot_take[b] | lk_valid[b];
+    assign addr_load[b] = write_turn | refill_turn[b] | lk_valid[b];
 
     // Address priority follows the slot owners. The register loads in every
     // cycle, since the copy is read only after a load, and lk_valid arrives
     // too late in the cycle for a clock gate.
     always_ff @(posedge clk) begin
-      if (taking) begin
-        ram_addr[b] <= take_index;
-      end else if (slot_take[b]) begin
+      if (write_turn) begin
+        ram_addr[b] <= ram_index;
+      end else if (refill_turn[b]) begin
         ram_addr[b] <= refill_ctx;
       end else begin
         ram_addr[b] <= lk_ctx[b*CTX_W +: CTX_W];

@@ -162,12 +162,22 @@ module tlb_fill_walks
   logic [WID_W-1:0]      slot_walk_id;
   logic [1:0]            slot_bank;
   logic                  slot_size;
+  logic [CTX_W-1:0]      slot_ctx;
+  logic [VA_W-1:16]      slot_va;
+  logic [PPN_W-1:0]      slot_ppn;
+  logic [KIND_W-1:0]     slot_kind;
+  logic [PERM_W-1:0]     slot_perm;
+  logic                  slot_fault;
+  logic [OFS_W-1:0]      slot_ofs;
   logic                  firing;
+  logic                  driving;
+  logic [WID_W-1:0]      drive_walk_id;
+  logic [1:0]            drive_bank;
+  logic                  drive_size;
   logic                  slot_hold;
   logic                  slot_valid_next;
   logic                  slot_poisoned_next;
   logic [1:0]            slot_bank_next;
-  logic                  slot_size_next;
   logic                  fire_next;
 
   logic [MQ_ENTRIES-1:0] read_walk;
@@ -185,7 +195,7 @@ module tlb_fill_walks
   assign head_pop  = pte_go | pte_drop;
 
   assign return_walk = {MQ_ENTRIES{pte_go}} & head_walk;
-  assign drive_walk  = {MQ_ENTRIES{firing}} & decode(slot_walk_id);
+  assign drive_walk  = {MQ_ENTRIES{driving}} & decode(drive_walk_id);
 
   // Walk record read, shared by PTE decode and walk requests
   always_comb begin
@@ -198,7 +208,6 @@ module tlb_fill_walks
   assign slot_valid_next    = pte_go | slot_hold;
   assign slot_poisoned_next = pte_go ? (head_poisoned | inv_accept) : (slot_poisoned | inv_accept);
   assign slot_bank_next     = pte_go ? read_record[1:0] : slot_bank;
-  assign slot_size_next     = pte_go ? head_data[PTE_SIZE_BIT] : slot_size;
   assign fire_next          = slot_valid_next & ~take_next;
 
   always_ff @(posedge clk) begin
@@ -206,15 +215,11 @@ module tlb_fill_walks
       slot_valid    <= 1'b0;
       slot_poisoned <= 1'b0;
       slot_take     <= '0;
-      rf_valid      <= '0;
-      rf_lp_valid   <= 1'b0;
     end else begin
       slot_valid    <= slot_valid_next;
       slot_poisoned <= slot_poisoned_next;
-      rf_lp_valid   <= fire_next & slot_size_next & ~slot_poisoned_next;
       for (int b = 0; b < NUM_BANKS; b++) begin
         slot_take[b] <= fire_next & (slot_bank_next == 2'(b));
-        rf_valid[b]  <= fire_next & (slot_bank_next == 2'(b)) & ~slot_size_next & ~slot_poisoned_next;
       end
     end
   end
@@ -232,13 +237,54 @@ module tlb_fill_walks
     slot_walk_id <= head_walk_id;
     slot_bank    <= read_record[1:0];
     slot_size    <= head_data[PTE_SIZE_BIT];
-    rf_ctx       <= read_record[40:33];
-    rf_va        <= read_record[32:0];
-    rf_ppn       <= head_data[PTE_PPN_LSB +: PPN_W];
-    rf_kind      <= head_data[PTE_KIND_LSB +: KIND_W];
-    rf_perm      <= head_data[PTE_PERM_LSB +: PERM_W];
-    rf_fault     <= head_data[PTE_FAULT_BIT];
-    rf_ofs       <= head_data[PTE_OFS_LSB +: OFS_W];
+    slot_ctx     <= read_record[40:33];
+    slot_va      <= read_record[32:0];
+    slot_ppn     <= head_data[PTE_PPN_LSB +: PPN_W];
+    slot_kind    <= head_data[PTE_KIND_LSB +: KIND_W];
+    slot_perm    <= head_data[PTE_PERM_LSB +: PERM_W];
+    slot_fault   <= head_data[PTE_FAULT_BIT];
+    slot_ofs     <= head_data[PTE_OFS_LSB +: OFS_W];
+  end
+
+  // =========================================================================
+  // Refill broadcast, the cycle after the slot
+  // =========================================================================
+
+  // The top registers its lookups once more before the banks, so the refill
+  // follows its slot by a cycle. An invalidate accepted in the slot cycle
+  // still poisons the walk, because its refill is not yet on rf_*.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      driving     <= 1'b0;
+      rf_valid    <= '0;
+      rf_lp_valid <= 1'b0;
+    end else begin
+      driving     <= firing;
+      rf_valid    <= slot_take & {NUM_BANKS{~slot_size & ~slot_poisoned & ~inv_accept}};
+      rf_lp_valid <= firing & slot_size & ~slot_poisoned & ~inv_accept;
+    end
+  end
+
+  logic drive_clk;
+
+  tlb_clock_gate u_drive_gate (
+    .clk      (clk),
+    .enable   (firing),
+    .scan_en  (scan_en),
+    .gated_clk(drive_clk)
+  );
+
+  always_ff @(posedge drive_clk) begin
+    drive_walk_id <= slot_walk_id;
+    drive_bank    <= slot_bank;
+    drive_size    <= slot_size;
+    rf_ctx        <= slot_ctx;
+    rf_va         <= slot_va;
+    rf_ppn        <= slot_ppn;
+    rf_kind       <= slot_kind;
+    rf_perm       <= slot_perm;
+    rf_fault      <= slot_fault;
+    rf_ofs        <= slot_ofs;
   end
 
   // =========================================================================
@@ -264,27 +310,27 @@ module tlb_fill_walks
 
   // A 2 MB page keeps va[20:16] below its ppn[30:5]. Its line offset takes
   // va[20:16] here, so that stage A adds two rows only.
-  assign stage_next.walk_id = slot_walk_id;
-  assign stage_next.bank    = slot_bank;
-  assign stage_next.size    = slot_size;
-  assign stage_next.pa_high = slot_size ? {rf_ppn[PPN_W-1:5], rf_va[20:16]} : rf_ppn;
+  assign stage_next.walk_id = drive_walk_id;
+  assign stage_next.bank    = drive_bank;
+  assign stage_next.size    = drive_size;
+  assign stage_next.pa_high = drive_size ? {rf_ppn[PPN_W-1:5], rf_va[20:16]} : rf_ppn;
   assign stage_next.kind    = rf_kind;
   assign stage_next.perm    = rf_perm;
   assign stage_next.fault   = rf_fault;
-  assign stage_next.offset  = {1'b0, rf_ofs} + (slot_size ? {{(OFS_W-4){1'b0}}, rf_va[20:16]} : '0);
+  assign stage_next.offset  = {1'b0, rf_ofs} + (drive_size ? {{(OFS_W-4){1'b0}}, rf_va[20:16]} : '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[3:1], firing};
+      stage_valid <= {stage_valid[3:1], driving};
     end
   end
 
   logic [3:1] stage_load;
   answer_t    stage_in [3:1];
 
-  assign stage_load  = {stage_valid[2:1], firing};
+  assign stage_load  = {stage_valid[2:1], driving};
   assign stage_in[1] = stage_next;
   assign stage_in[2] = stage[1];
   assign stage_in[3] = stage[2];

@@ -39,7 +39,8 @@ module tlb_inval_seq
   input  logic                       alloc_done
 );
 
-  localparam logic [2:0] OP_ALLOC = 3'd4;
+  localparam logic [2:0] OP_ALLOC   = 3'd4;
+  localparam logic [2:0] DRAIN_LAST = 3'd4;
 
   typedef enum logic [2:0] {
     SEQ_IDLE,
@@ -53,7 +54,7 @@ module tlb_inval_seq
   seq_state_t               state;
   logic [NUM_BANKS-1:0]     pending;
   logic [SET_W-1:0]         set_count [NUM_BANKS];
-  logic [1:0]               drain_count;
+  logic [2:0]               drain_count;
   logic                     by_context;
   logic                     by_page;
   logic [NUM_BANKS-1:0]     last_step;
@@ -97,8 +98,8 @@ module tlb_inval_seq
   // -------------------------------------------------------------------------
 
   // Lookups issued up to the last step have left the pipeline or reached
-  // the miss queue when the drain count ends.
-  assign done = ((state == SEQ_DRAIN) & (drain_count == 2'd3) & ~poison_busy)
+  // the miss queue when the drain count ends, six cycles after that step.
+  assign done = ((state == SEQ_DRAIN) & (drain_count == DRAIN_LAST) & ~poison_busy)
               | ((state == SEQ_ALLOC) & alloc_done);
 
   always_ff @(posedge clk) begin
@@ -137,7 +138,7 @@ module tlb_inval_seq
         SEQ_DRAIN: begin
           if (done) begin
             state <= SEQ_IDLE;
-          end else if (drain_count != 2'd3) begin
+          end else if (drain_count != DRAIN_LAST) begin
             drain_count <= drain_count + 1'b1;
           end
         end

@@ -24,6 +24,7 @@ module tlb_reply_slot
   logic [NUM_PORTS-1:0] slot_x1;
   logic [NUM_PORTS-1:0] slot_x2;
   logic [NUM_PORTS-1:0] slot_x3;
+  logic [NUM_PORTS-1:0] slot_x4;
   logic [NUM_PORTS-1:0] take_q;
   logic [NUM_PORTS-1:0] pending;
 
@@ -32,15 +33,16 @@ module tlb_reply_slot
   // taken and for one cycle after, and the registered copy lags by one
   // more, so no new reservation is made for two cycles after a take.
   assign reserve   = valid_q & ~pending;
-  assign take_next = slot_x3;
+  assign take_next = slot_x4;
 
-  // Reserved slot reaches R four cycles later
+  // Reserved slot reaches R five cycles later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q    <= '0;
       slot_x1    <= '0;
       slot_x2    <= '0;
       slot_x3    <= '0;
+      slot_x4    <= '0;
       reply_take <= '0;
       take_q     <= '0;
       pending    <= '0;
@@ -49,9 +51,10 @@ module tlb_reply_slot
       slot_x1    <= reserve;
       slot_x2    <= slot_x1;
       slot_x3    <= slot_x2;
-      reply_take <= slot_x3;
+      slot_x4    <= slot_x3;
+      reply_take <= slot_x4;
       take_q     <= reply_take;
-      pending    <= reserve | slot_x1 | slot_x2 | slot_x3 | reply_take | take_q;
+      pending    <= reserve | slot_x1 | slot_x2 | slot_x3 | slot_x4 | reply_take | take_q;
     end
   end
 

@@ -182,16 +182,16 @@ module wooler_tlb
   // Partition wiring
   // -------------------------------------------------------------------------
 
-  // Bank side
+  // Bank side, from the crossbar registers
   logic [NUM_BANKS-1:0]          bank_lk_valid;
   logic [NUM_BANKS*PORT_W-1:0]   bank_lk_port;
   logic [NUM_BANKS*REQ_W-1:0]    bank_lk_req;
   logic [NUM_BANKS-1:0]          bank_inv_valid;
-  logic [1:0]                    inv_op;
-  logic [NUM_BANKS-1:0]          inv_set_en;
-  logic [NUM_BANKS*SET_W-1:0]    inv_set;
-  logic [CTX_W-1:0]              inv_ctx;
-  logic [VA_W-1:16]              inv_va;
+  logic [NUM_BANKS*2-1:0]        bank_inv_op;
+  logic [NUM_BANKS-1:0]          bank_inv_set_en;
+  logic [NUM_BANKS*SET_W-1:0]    bank_inv_set;
+  logic [NUM_BANKS*CTX_W-1:0]    bank_inv_ctx;
+  logic [NUM_BANKS*(VA_W-16)-1:0] bank_inv_va;
   logic [NUM_BANKS-1:0]          c_valid;
   logic [NUM_BANKS-1:0]          c_hit;
   logic [NUM_BANKS*PORT_W-1:0]   c_port;
@@ -282,6 +282,15 @@ module wooler_tlb
   logic [NUM_BANKS-1:0]           slot_free;
   logic [NUM_BANKS-1:0]           want;
   logic [NUM_BANKS-1:0]           allow;
+  logic [NUM_BANKS-1:0]           issue_valid;
+  logic [NUM_BANKS*PORT_W-1:0]    issue_port;
+  logic [NUM_BANKS*REQ_W-1:0]     issue_req;
+  logic [NUM_BANKS-1:0]           step_valid;
+  logic [1:0]                     step_op;
+  logic [NUM_BANKS-1:0]           step_set_en;
+  logic [NUM_BANKS*SET_W-1:0]     step_set;
+  logic [CTX_W-1:0]               step_ctx;
+  logic [VA_W-1:16]               step_va;
 
   tlb_reply_slot u_reply_slot (
     .clk         (clk),
@@ -320,12 +329,10 @@ module wooler_tlb
       .port_data (head_data),
       .enable    (slot_free[b] & allow[b]),
       .grant     (bank_grant[b*NUM_PORTS +: NUM_PORTS]),
-      .lk_valid  (bank_lk_valid[b]),
-      .lk_port   (bank_lk_port[b*PORT_W +: PORT_W]),
-      .lk_req    (bank_lk_req[b*REQ_W +: REQ_W])
+      .lk_valid  (issue_valid[b]),
+      .lk_port   (issue_port[b*PORT_W +: PORT_W]),
+      .lk_req    (issue_req[b*REQ_W +: REQ_W])
     );
-
-    assign fill_lk_ctx[b*CTX_W +: CTX_W] = bank_lk_req[b*REQ_W+REQ_CTX_LSB +: CTX_W];
   end
 
   always_comb begin
@@ -333,6 +340,59 @@ module wooler_tlb
     for (int b = 0; b < NUM_BANKS; b++) begin
       pop = pop | bank_grant[b*NUM_PORTS +: NUM_PORTS];
     end
+  end
+
+  // -------------------------------------------------------------------------
+  // Request crossbar registers, one group beside each bank
+  // -------------------------------------------------------------------------
+
+  // The X stage sits in the west channel, a cycle of wire away from the far
+  // banks, so every signal that it drives into a partition is registered
+  // once more near that bank. The fill's allocator address takes the same
+  // register as the bank's request word, so that both stay aligned.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_stage
+    logic              lk_valid_q;
+    logic              inv_valid_q;
+    logic [PORT_W-1:0] lk_port_q;
+    logic [REQ_W-1:0]  lk_req_q;
+    logic [1:0]        inv_op_q;
+    logic              inv_set_en_q;
+    logic [SET_W-1:0]  inv_set_q;
+    logic [CTX_W-1:0]  inv_ctx_q;
+    logic [VA_W-1:16]  inv_va_q;
+
+    always_ff @(posedge clk) begin
+      if (!top_rst_n) begin
+        lk_valid_q  <= 1'b0;
+        inv_valid_q <= 1'b0;
+      end else begin
+        lk_valid_q  <= issue_valid[b];
+        inv_valid_q <= step_valid[b];
+      end
+    end
+
+    // Loaded every cycle, like the bank's own input registers, since the
+    // issue decision arrives late in the cycle
+    always_ff @(posedge clk) begin
+      lk_port_q    <= issue_port[b*PORT_W +: PORT_W];
+      lk_req_q     <= issue_req[b*REQ_W +: REQ_W];
+      inv_op_q     <= step_op;
+      inv_set_en_q <= step_set_en[b];
+      inv_set_q    <= step_set[b*SET_W +: SET_W];
+      inv_ctx_q    <= step_ctx;
+      inv_va_q     <= step_va;
+    end
+
+    assign bank_lk_valid[b]                    = lk_valid_q;
+    assign bank_lk_port[b*PORT_W +: PORT_W]    = lk_port_q;
+    assign bank_lk_req[b*REQ_W +: REQ_W]       = lk_req_q;
+    assign bank_inv_valid[b]                   = inv_valid_q;
+    assign bank_inv_op[b*2 +: 2]               = inv_op_q;
+    assign bank_inv_set_en[b]                  = inv_set_en_q;
+    assign bank_inv_set[b*SET_W +: SET_W]      = inv_set_q;
+    assign bank_inv_ctx[b*CTX_W +: CTX_W]      = inv_ctx_q;
+    assign bank_inv_va[b*(VA_W-16) +: VA_W-16] = inv_va_q;
+    assign fill_lk_ctx[b*CTX_W +: CTX_W]       = lk_req_q[REQ_CTX_LSB +: CTX_W];
   end
 
   // -------------------------------------------------------------------------
@@ -349,11 +409,11 @@ module wooler_tlb
     .lk_port     (bank_lk_port[0*PORT_W +: PORT_W]),
     .lk_req      (bank_lk_req[0*REQ_W +: REQ_W]),
     .inv_valid   (bank_inv_valid[0]),
-    .inv_op      (inv_op),
-    .inv_set_en  (inv_set_en[0]),
-    .inv_set     (inv_set[0*SET_W +: SET_W]),
-    .inv_ctx     (inv_ctx),
-    .inv_va      (inv_va),
+    .inv_op      (bank_inv_op[0*2 +: 2]),
+    .inv_set_en  (bank_inv_set_en[0]),
+    .inv_set     (bank_inv_set[0*SET_W +: SET_W]),
+    .inv_ctx     (bank_inv_ctx[0*CTX_W +: CTX_W]),
+    .inv_va      (bank_inv_va[0*(VA_W-16) +: VA_W-16]),
     .rf_valid    (rf_valid[0]),
     .rf_lp_valid (rf_lp_valid),
     .rf_ctx      (rf_ctx),
@@ -385,11 +445,11 @@ module wooler_tlb
     .lk_port     (bank_lk_port[1*PORT_W +: PORT_W]),
     .lk_req      (bank_lk_req[1*REQ_W +: REQ_W]),
     .inv_valid   (bank_inv_valid[1]),
-    .inv_op      (inv_op),
-    .inv_set_en  (inv_set_en[1]),
-    .inv_set     (inv_set[1*SET_W +: SET_W]),
-    .inv_ctx     (inv_ctx),
-    .inv_va      (inv_va),
+    .inv_op      (bank_inv_op[1*2 +: 2]),
+    .inv_set_en  (bank_inv_set_en[1]),
+    .inv_set     (bank_inv_set[1*SET_W +: SET_W]),
+    .inv_ctx     (bank_inv_ctx[1*CTX_W +: CTX_W]),
+    .inv_va      (bank_inv_va[1*(VA_W-16) +: VA_W-16]),
     .rf_valid    (rf_valid[1]),
     .rf_lp_valid (rf_lp_valid),
     .rf_ctx      (rf_ctx),
@@ -421,11 +481,11 @@ module wooler_tlb
     .lk_port     (bank_lk_port[2*PORT_W +: PORT_W]),
     .lk_req      (bank_lk_req[2*REQ_W +: REQ_W]),
     .inv_valid   (bank_inv_valid[2]),
-    .inv_op      (inv_op),
-    .inv_set_en  (inv_set_en[2]),
-    .inv_set     (inv_set[2*SET_W +: SET_W]),
-    .inv_ctx     (inv_ctx),
-    .inv_va      (inv_va),
+    .inv_op      (bank_inv_op[2*2 +: 2]),
+    .inv_set_en  (bank_inv_set_en[2]),
+    .inv_set     (bank_inv_set[2*SET_W +: SET_W]),
+    .inv_ctx     (bank_inv_ctx[2*CTX_W +: CTX_W]),
+    .inv_va      (bank_inv_va[2*(VA_W-16) +: VA_W-16]),
     .rf_valid    (rf_valid[2]),
     .rf_lp_valid (rf_lp_valid),
     .rf_ctx      (rf_ctx),
@@ -457,11 +517,11 @@ module wooler_tlb
     .lk_port     (bank_lk_port[3*PORT_W +: PORT_W]),
     .lk_req      (bank_lk_req[3*REQ_W +: REQ_W]),
     .inv_valid   (bank_inv_valid[3]),
-    .inv_op      (inv_op),
-    .inv_set_en  (inv_set_en[3]),
-    .inv_set     (inv_set[3*SET_W +: SET_W]),
-    .inv_ctx     (inv_ctx),
-    .inv_va      (inv_va),
+    .inv_op      (bank_inv_op[3*2 +: 2]),
+    .inv_set_en  (bank_inv_set_en[3]),
+    .inv_set     (bank_inv_set[3*SET_W +: SET_W]),
+    .inv_ctx     (bank_inv_ctx[3*CTX_W +: CTX_W]),
+    .inv_va      (bank_inv_va[3*(VA_W-16) +: VA_W-16]),
     .rf_valid    (rf_valid[3]),
     .rf_lp_valid (rf_lp_valid),
     .rf_ctx      (rf_ctx),
@@ -632,12 +692,12 @@ module wooler_tlb
     .alloc_take  (alloc_take),
     .slot_take   (slot_take),
     .step_claim  (step_claim),
-    .inv_valid   (bank_inv_valid),
-    .inv_op      (inv_op),
-    .inv_set_en  (inv_set_en),
-    .inv_set     (inv_set),
-    .inv_ctx     (inv_ctx),
-    .inv_va      (inv_va),
+    .inv_valid   (step_valid),
+    .inv_op      (step_op),
+    .inv_set_en  (step_set_en),
+    .inv_set     (step_set),
+    .inv_ctx     (step_ctx),
+    .inv_va      (step_va),
     .inv_accept  (inv_accept),
     .poison_busy (poison_busy),
     .alloc_req   (alloc_req),

@@ -177,8 +177,11 @@ module tlb_fill_tb;
   int          rf_total;
   int          lp_total;
   int          poisoned_slots;
-  logic [40:0] last_slot_key;
-  int          last_slot_cycle;
+  logic [NUM_BANKS-1:0] slot_before;
+
+  // Lookups decided at X, driven the cycle after
+  logic [NUM_BANKS-1:0]       lk_next;
+  logic [NUM_BANKS*CTX_W-1:0] lk_next_ctx;
   bit          inv_pulse;
 
   // Miss sent a set number of cycles after a PTE
@@ -254,20 +257,21 @@ module tlb_fill_tb;
   // =========================================================================
 
   task automatic observe();
-    // Allocator writes land at the end of the cycle after the take
-    while (take_cycle.size() > 0 && take_cycle[0] == cycle - 2) begin
+    // Allocator writes land at the end of the second cycle after the take
+    while (take_cycle.size() > 0 && take_cycle[0] == cycle - 3) begin
       void'(take_cycle.pop_front());
       alloc_model[take_index_queue.pop_front()] = take_data_queue.pop_front();
     end
 
-    // Expected hit lines, from the entry read at the end of stage B
+    // Expected hit lines, from the entry read at the end of stage B, two
+    // cycles after X
     foreach (hit_flight[i]) begin
-      if (hit_flight[i].issue == cycle - 2) begin
+      if (hit_flight[i].issue == cycle - 3) begin
         hit_flight[i].line = line_of(alloc_model[hit_flight[i].ctx], hit_flight[i].compr,
                                      hit_flight[i].size, hit_flight[i].ofs, hit_flight[i].va[20:16]);
       end
     end
-    while (hit_flight.size() > 0 && hit_flight[0].issue == cycle - 4) begin
+    while (hit_flight.size() > 0 && hit_flight[0].issue == cycle - 5) begin
       hit_t hit;
       hit = hit_flight.pop_front();
       if (a_line[hit.bank*LINE_W +: LINE_W] !== hit.line) begin
@@ -283,18 +287,25 @@ module tlb_fill_tb;
       take_count++;
     end
 
-    // Refill broadcast
+    // Refill broadcast, the cycle after its slot
     if (|slot_take) begin
-      logic [40:0] key;
-      key = {rf_ctx, rf_va};
       slot_total++;
       if ($countones(slot_take) != 1) begin
         fail("more than one slot taken");
       end
-      if ((rf_valid & ~slot_take) != 0) begin
-        fail("rf_valid outside the slot");
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (slot_take[b]) begin
+          slot_history[b].push_back(cycle);
+        end
       end
-      if (slot_take != (NUM_BANKS'(1) << key[1:0])) begin
+    end
+    if (|slot_before) begin
+      logic [40:0] key;
+      key = {rf_ctx, rf_va};
+      if ((rf_valid & ~slot_before) != 0) begin
+        fail("rf_valid outside the cycle after its slot");
+      end
+      if (slot_before != (NUM_BANKS'(1) << key[1:0])) begin
         fail("slot of the wrong bank");
       end
       if (rf_ppn !== pte_ppn(key) || rf_kind !== pte_kind(key) || rf_ofs !== pte_offset(key) || rf_perm !== pte_perm(key)) begin
@@ -315,16 +326,10 @@ module tlb_fill_tb;
       if (!(|rf_valid) && !rf_lp_valid) begin
         poisoned_slots++;
       end
-      last_slot_key   = key;
-      last_slot_cycle = cycle;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        if (slot_take[b]) begin
-          slot_history[b].push_back(cycle);
-        end
-      end
     end else if ((|rf_valid) || rf_lp_valid) begin
-      fail("refill without a slot");
+      fail("refill without a slot the cycle before");
     end
+    slot_before = slot_take;
 
     // Walk requests
     if (wq_valid) begin
@@ -355,11 +360,11 @@ module tlb_fill_tb;
       pte_credits++;
     end
 
-    // Replies are taken four cycles after they are seen, never in the
+    // Replies are taken five cycles after they are seen, never in the
     // cycle after a take
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (reply_valid[p] && take_at[p] < 0 && last_take[p] != cycle - 1 && !hold_port[p]) begin
-        take_at[p]    = cycle + 4;
+        take_at[p]    = cycle + 5;
         seen_reply[p] = reply_data[p*RSP_W +: RSP_W];
       end
       if (take_at[p] >= 0 && reply_data[p*RSP_W +: RSP_W] !== seen_reply[p]) begin
@@ -393,7 +398,9 @@ module tlb_fill_tb;
     logic [NUM_PORTS-1:0] ports_used;
     int                   blocked;
 
-    lk_valid   = '0;
+    lk_valid   = lk_next;
+    lk_ctx     = lk_next_ctx;
+    lk_next    = '0;
     c_valid    = '0;
     c_hit      = '0;
     reply_take = '0;
@@ -402,15 +409,16 @@ module tlb_fill_tb;
     inv_accept = inv_pulse;
     inv_pulse  = 1'b0;
 
-    // Lookups that hit, issued in the X stage when the slot is free
+    // Lookups that hit, issued in the X stage when the slot is free and
+    // driven in the next cycle
     for (int b = 0; b < NUM_BANKS; b++) begin
       foreach (hit_waiting[i]) begin
-        if (hit_waiting[i].bank == b && !lk_valid[b] && !alloc_take && !slot_take[b]) begin
+        if (hit_waiting[i].bank == b && !lk_next[b] && !alloc_take && !slot_take[b]) begin
           hit_t hit;
           hit       = hit_waiting[i];
           hit.issue = cycle;
-          lk_valid[b]                 = 1'b1;
-          lk_ctx[b*CTX_W +: CTX_W]    = hit.ctx;
+          lk_next[b]                    = 1'b1;
+          lk_next_ctx[b*CTX_W +: CTX_W] = hit.ctx;
           hit_flight.push_back(hit);
           hit_waiting.delete(i);
           break;
@@ -418,7 +426,7 @@ module tlb_fill_tb;
       end
     end
     foreach (hit_flight[i]) begin
-      if (hit_flight[i].issue == cycle - 3) begin
+      if (hit_flight[i].issue == cycle - 4) begin
         int b;
         b = hit_flight[i].bank;
         c_valid[b]                    = 1'b1;
@@ -436,13 +444,13 @@ module tlb_fill_tb;
       late_at = -1;
     end
 
-    // Misses reach stage C three cycles after an X slot that the fill left
+    // Misses reach stage C four cycles after an X slot that the fill left
     // free, and at most one per port per cycle
     ports_used = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       blocked = 0;
       foreach (slot_history[b][i]) begin
-        if (slot_history[b][i] == cycle - 3) begin
+        if (slot_history[b][i] == cycle - 4) begin
           blocked = 1;
         end
       end
@@ -519,6 +527,9 @@ module tlb_fill_tb;
     rst_n          = 1'b0;
     lk_valid       = '0;
     lk_ctx         = '0;
+    lk_next        = '0;
+    lk_next_ctx    = '0;
+    slot_before    = '0;
     c_valid        = '0;
     c_hit          = '0;
     c_port         = '0;
@@ -742,8 +753,9 @@ module tlb_fill_tb;
     while (!(|slot_take)) begin
       step();
     end
-    // Stage C of an X slot one cycle before the refill slot
-    run(1);
+    // Stage C of an X slot one cycle before the refill slot, the last
+    // lookup that reads the set before the refill is written
+    run(2);
     add_miss(1, 1, 12'h011, 8'd4, va | 49'h8, 3'b001);
     drain(100);
     if (walk_total != mark + 1) begin
@@ -759,7 +771,7 @@ module tlb_fill_tb;
     while (!(|slot_take)) begin
       step();
     end
-    run(3);
+    run(4);
     add_miss(1, 1, 12'h013, 8'd4, va | 49'h8, 3'b001);
     run(10);
     return_all();

@@ -85,6 +85,8 @@ module tlb_fill
   int                  alloc_phase;
   logic [CTX_W-1:0]    line_pipe [NUM_BANKS][3];
   logic [2:0]          pte_return;
+  logic [NUM_BANKS-1:0] slot_turn;
+  logic                alloc_turn;
   logic [4:0]          walk_id;
 
   initial begin
@@ -151,6 +153,12 @@ module tlb_fill
     end
   end
 
+  // Lookups arrive a cycle after the X stage, beside the slot they own
+  always_ff @(posedge clk) begin
+    slot_turn  <= slot_take;
+    alloc_turn <= alloc_take;
+  end
+
   // Queue entries in use never pass the pool
   always_ff @(posedge clk) begin
     automatic int change = 0;
@@ -159,7 +167,7 @@ module tlb_fill
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
         change = change + int'(lk_valid[b]) - int'(c_valid[b] & c_hit[b]);
-        if (lk_valid[b] && (slot_take[b] || alloc_take)) begin
+        if (lk_valid[b] && (slot_turn[b] || alloc_turn)) begin
           $error("lookup issued in bank %0d while the fill owns its slot", b);
           errors <= errors + 1;
         end

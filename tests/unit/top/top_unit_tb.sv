@@ -343,9 +343,27 @@ module top_unit_tb;
     held_known = dut.u_cmd_fabric.busy;
   end
 
-  // Steps no earlier than two cycles after the accept
+  // Steps no earlier than two cycles after the accept at X, and one cycle
+  // later at the banks
   always @(posedge clk) begin
-    if ((|dut.bank_inv_valid) && cycle < dut.u_fill.accept_cycle + 2) fail("step too soon after inv_accept");
+    if ((|dut.step_valid) && cycle < dut.u_fill.accept_cycle + 2) fail("step too soon after inv_accept");
+    if ((|dut.bank_inv_valid) && cycle < dut.u_fill.accept_cycle + 3) fail("bank step too soon after inv_accept");
+  end
+
+  // Every lookup and step reaches its bank exactly one cycle after the X
+  // stage decided it, and a reply reserved at X is taken five cycles later
+  logic [NUM_BANKS-1:0] issue_seen;
+  logic [NUM_BANKS-1:0] step_seen;
+  logic [NUM_PORTS-1:0] reserve_seen [5];
+
+  always @(negedge clk) begin
+    if (rst_n && dut.bank_lk_valid !== issue_seen) fail("bank lookup not one cycle after its X stage");
+    if (rst_n && dut.bank_inv_valid !== step_seen) fail("bank step not one cycle after its X stage");
+    if (rst_n && dut.reply_take !== reserve_seen[4]) fail("reply not taken five cycles after its reservation");
+    issue_seen = dut.issue_valid;
+    step_seen  = dut.step_valid;
+    for (int i = 4; i > 0; i--) reserve_seen[i] = reserve_seen[i-1];
+    reserve_seen[0] = dut.reserve;
   end
 
   // -------------------------------------------------------------------------
@@ -483,7 +501,7 @@ module top_unit_tb;
     reg_check(A_DROPPED, 32'd5);
   endtask
 
-  // Isolated hits answer in six cycles
+  // Isolated hits answer in seven cycles
   task automatic test_latency();
     hit_latency_min = 1000;
     hit_latency_max = 0;
@@ -494,7 +512,7 @@ module top_unit_tb;
       repeat (10) @(posedge clk);
     end
     stop_traffic();
-    if (hit_latency_min != 6 || hit_latency_max != 6)
+    if (hit_latency_min != 7 || hit_latency_max != 7)
       fail($sformatf("isolated hit latency %0d to %0d", hit_latency_min, hit_latency_max));
   endtask
 
