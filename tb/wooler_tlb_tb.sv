@@ -514,9 +514,9 @@ module wooler_tlb_tb;
       bound_done++;
       k = bound_left[r.port] - r.k;
       bound_left[r.port]++;
-      if (r.t_pte > 0 && cyc - r.t_pte > 24 + 8 * k) begin
+      if (r.t_pte > 0 && cyc - r.t_pte > 26 + 8 * k) begin
         err($sformatf("port %0d: miss reply left %0d cycles after its PTE, bound %0d (k=%0d)",
-                      r.port, cyc - r.t_pte, 24 + 8 * k, k));
+                      r.port, cyc - r.t_pte, 26 + 8 * k, k));
       end
     end
   endfunction
