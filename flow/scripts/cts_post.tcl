@@ -108,6 +108,30 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# A port net that reaches a cell other than a buffer, an inverter or a
+# delay cell
+proc ::bare_port {net} {
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+# Every input port meets a buffer, an inverter or a delay cell, as sign-off
+# asks. Placement's repair can fold a port's buffer into a rebuilt gate
+# (lk_ctx[7] into an AND2 in fill-8), so such a port gets a buffer again.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} { continue }
+  if {![::bare_port $net]} { continue }
+  set box  [[lindex [$bterm getBPins] 0] getBBox]
+  set stem [string map {[ _ ] _} [$bterm getName]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [$net getName] \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name portbuf_$stem -net_name portnet_$stem
+  puts "cts: [$bterm getName] given a buffer again"
+}
+
 # Port budgets count from the registers' mean clock arrival, so the SDC is
 # read again now that the tree stands
 set ::clock_tree_built 1

@@ -8,6 +8,24 @@ source [file join [file dirname [info script]] stage_report.tcl]
 estimate_parasitics -global_routing
 stage_report grt global_routing
 
+# A port net that reaches a cell other than a buffer, an inverter or a
+# delay cell
+proc ::bare_port {net} {
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+# No input port lost its buffer to the repairs since the tree
+set bare {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} { continue }
+  if {[::bare_port $net]} { lappend bare [$bterm getName] }
+}
+if {[llength $bare]} { error "grt: [llength $bare] input ports meet logic with no buffer: [lrange $bare 0 9]" }
+
 # Overflow of the routes as they stand. An incremental route that leaves
 # none keeps the markers of an earlier route, so the markers are cleared and
 # an empty incremental route judges every gcell edge afresh.
