@@ -900,6 +900,29 @@ module tlb_fill_tb;
       drain(100);
     end
 
+    // Full queue of held walks: two freed records serve two misses of far
+    // banks arriving in one cycle
+    mark = walk_total;
+    for (int i = 0; i < 32; i++) begin
+      add_miss(i % 4, i % 8, 12'(12'h300 + i), 8'd6, make_va(i % 4, 100 + i, 16'h0040), 3'b001);
+    end
+    run(60);
+    if (walk_total != mark + 32) begin
+      fail($sformatf("%0d walks for a full queue", walk_total - mark));
+    end
+    return_walk(key_of(8'd6, make_va(0, 100, 0)));
+    return_walk(key_of(8'd6, make_va(3, 103, 0)));
+    run(40);
+    mark = walk_total;
+    add_miss(2, 2, 12'h340, 8'd6, make_va(2, 140, 16'h0050), 3'b001);
+    add_miss(3, 3, 12'h341, 8'd6, make_va(3, 141, 16'h0050), 3'b001);
+    run(12);
+    if (walk_total != mark + 2 || walk_id_of(key_of(8'd6, make_va(3, 141, 0))) < 0) begin
+      fail("misses on freed records sent no walk");
+    end
+    return_all();
+    drain(400);
+
     // Many misses spread over ports and banks, walks answered in reverse
     mark = walk_total;
     for (int i = 0; i < 28; i++) begin
