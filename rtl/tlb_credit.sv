@@ -25,26 +25,29 @@ module tlb_credit
   logic [COUNT_W-1:0]   released;
   logic [COUNT_W-1:0]   release_count;
   logic [COUNT_W-1:0]   base;
+  logic [NUM_BANKS-1:0] above;
+  logic [1:0]           lower [NUM_BANKS];
   logic [2:0]           issue_count;
-  logic [COUNT_W-1:0]   credits_next;
-  logic [NUM_BANKS-1:0] allow_next;
-  logic [NUM_BANKS-1:0] allow_after [NUM_BANKS+1];
-  logic [COUNT_W-1:0]   credits_after [NUM_BANKS+1];
 
-  // Bank b counts on every lower bank taking a credit in the same cycle, so
-  // that its grant does not wait on theirs.
-  always_comb begin
-    for (int k = 0; k <= NUM_BANKS; k++) begin
-      credits_after[k] = base - COUNT_W'(k);
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        allow_after[k][b] = base > COUNT_W'(b + k);
-      end
-    end
+  // Credits free in this cycle, and whether more than j are free
+  assign base = credits + released;
+
+  for (genvar j = 0; j < NUM_BANKS; j++) begin : g_above
+    assign above[j] = base > COUNT_W'(j);
   end
 
-  // The late issue count only selects among precomputed values
-  assign allow_next   = allow_after[issue_count];
-  assign credits_next = credits_after[issue_count];
+  // A bank takes a credit when one is left after the lower banks that want
+  // one have taken theirs. The compares come from registers, so only the
+  // count of lower wants selects among them late in the cycle.
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      lower[b] = '0;
+      for (int k = 0; k < b; k++) begin
+        lower[b] = lower[b] + 2'(want[k]);
+      end
+      allow[b] = above[lower[b]];
+    end
+  end
 
   always_comb begin
     issue_count = '0;
@@ -66,17 +69,13 @@ module tlb_credit
     end
   end
 
-  assign base = credits + released;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits  <= COUNT_W'(MQ_ENTRIES);
       released <= '0;
-      allow    <= '1;
     end else begin
-      credits  <= credits_next;
+      credits  <= base - COUNT_W'(issue_count);
       released <= release_count;
-      allow    <= allow_next;
     end
   end
 
