@@ -19,3 +19,11 @@ top-9,wooler_tlb,place,-98.7,-6727.1,,33217,,,7846aab
 top-10,wooler_tlb,final,-150.0,-23286.8,1.0,1439,0,2930.8,c22c261
 bank-3,tlb_bank,final,1.7,0.0,2.5,0,0,2252.9,202f132
 top-11,wooler_tlb,grt,-342.7,-58114.9,-64.0,4524,,,b715923
+fill-2,tlb_fill,grt,-48.9,-11944.4,2.4,284,,6831.9,054770e
+fill-3,tlb_fill,grt,-14.7,-341.8,2.3,146,,6836.9,054770e
+fill-4,tlb_fill,grt,-9.3,-119.0,3.3,86,,6841.8,054770e
+fill-5,tlb_fill,grt,-33.5,-644.9,1.6,25,,6801.9,054770e
+fill-cts-3,tlb_fill,grt,0.9,0.0,10.9,31,,6807.8,054770e
+fill-6,tlb_fill,grt,3.7,0.0,10.1,92,,6763.3,83afe48
+fill-7,tlb_fill,grt,-6.5,-68.3,5.9,27,,6775.3,83afe48
+fill-8,tlb_fill,final,3.9,0.0,6.0,78,0,6813.0,e048672
