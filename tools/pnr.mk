@@ -10,3 +10,10 @@ PNR_THREADS := 4
 # Stock flow driven by the router
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
+
+# Tree builder options of the router, per level: a skew bound (the builder
+# otherwise spends skew on timing), useful skew in the partitions, and the
+# clock slew limit at the top
+PNR_CTS_tlb_bank   := CTS_ARGS="-repair_clock_nets -max_skew 70 -useful_skew 60"
+PNR_CTS_tlb_fill   := CTS_ARGS="-repair_clock_nets -max_skew 70 -useful_skew 60"
+PNR_CTS_wooler_tlb := CTS_ARGS="-repair_clock_nets -max_slew 80 -max_skew 60"

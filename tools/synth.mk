@@ -103,3 +103,16 @@ eqcheck-$1: $$(if $$(filter $(SYNTH_DIR)/$1/netlist.v,$$(EQCHECK_NETLIST_$1)),sy
 endef
 
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call eqcheck_level,$(level))))
+
+# ---------------------------------------------------------------------------
+# Names the rest of the build uses
+# ---------------------------------------------------------------------------
+
+.PHONY: equiv equiv-gpl-tlb_bank
+equiv: eqcheck
+
+$(addprefix equiv-,$(SYNTH_LEVELS)): equiv-%: eqcheck-%
+
+# The bank's netlist after global placement, with its scan chains
+equiv-gpl-tlb_bank: gpl-netlist-tlb_bank
+	$(MAKE) eqcheck-tlb_bank EQCHECK_NETLIST_tlb_bank=$(GPL_NETLIST_tlb_bank)
