@@ -32,13 +32,10 @@ signoff-function-%:
 # Netlist of the bank's global placement, scan chains included
 GPL_NETLIST_tlb_bank := $(abspath $(BUILD))/pnr/tlb_bank/results/3_3_place_gp.v
 
-.PHONY: gpl-netlist-tlb_bank eqcheck-gpl-tlb_bank
+.PHONY: gpl-netlist-tlb_bank
 gpl-netlist-tlb_bank: gpl-tlb_bank
 	$(call pnr_orfs,tlb_bank) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_netlist.tcl \
 	  NETLIST_ODB=3_3_place_gp.odb RUN_LOG_NAME_STEM=write_netlist
-
-eqcheck-gpl-tlb_bank: gpl-netlist-tlb_bank
-	$(MAKE) eqcheck-tlb_bank EQCHECK_NETLIST_tlb_bank=$(GPL_NETLIST_tlb_bank)
 
 CI_CHECKS := \
   model="$(MAKE) model-test" \
@@ -47,7 +44,7 @@ CI_CHECKS := \
   function_tlb_fill="$(MAKE) signoff-function-tlb_fill" \
   xcheck="$(MAKE) xcheck" \
   place_tlb_bank="$(MAKE) ci-place" \
-  eqcheck_tlb_bank="$(MAKE) eqcheck-gpl-tlb_bank" \
+  equiv_tlb_bank="$(MAKE) equiv-gpl-tlb_bank" \
   early_tlb_bank="signoff run signoff/tlb_bank.toml --early $(BUILD)/pnr/tlb_bank/placed.def --out $(BUILD)/signoff/early_tlb_bank" \
   early_tlb_fill="$(MAKE) synth-tlb_fill && signoff run signoff/tlb_fill.toml --early $(BUILD)/synth/tlb_fill/netlist.v --out $(BUILD)/signoff/early_tlb_fill" \
   early_wooler_tlb="$(MAKE) synth-wooler_tlb && signoff run signoff/wooler_tlb.toml --early $(BUILD)/synth/wooler_tlb/netlist.v --out $(BUILD)/signoff/early_wooler_tlb"

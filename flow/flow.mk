@@ -50,7 +50,8 @@ pnr_orfs = $(PNR_FLOW) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
            FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
            FLOORPLAN_DIR=$(PNR_BUILD)/$(1)/floorplan \
            RESULTS_DIR=$(PNR_BUILD)/$(1)/results LOG_DIR=$(PNR_BUILD)/$(1)/logs \
-           REPORTS_DIR=$(PNR_BUILD)/$(1)/reports OBJECTS_DIR=$(PNR_BUILD)/$(1)/objects
+           REPORTS_DIR=$(PNR_BUILD)/$(1)/reports OBJECTS_DIR=$(PNR_BUILD)/$(1)/objects \
+           $(PNR_CTS_$(1))
 
 # A stage reruns only when the content of its inputs changes or its
 # database is gone. The stamp holds the hash of the inputs of the last good run.

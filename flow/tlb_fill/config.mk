@@ -55,7 +55,6 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # -------------------------------------------------------------- Clock tree --
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
-export CTS_ARGS               = -repair_clock_nets -max_skew 70 -useful_skew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export STAGE_SDC              = $(FLOW_DIR)/../constraints/tlb_fill_func.sdc
 

@@ -72,7 +72,6 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PARTITION_TYPICAL_LIBS)
 # their views; their SRAM clock pins lie inside them
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_cts_post.tcl
-export CTS_ARGS               = -repair_clock_nets -max_slew 80 -max_skew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export STAGE_SDC              = $(FLOW_DIR)/../constraints/wooler_tlb_func.sdc
 export HOLD_SLACK_MARGIN      = 10

@@ -71,7 +71,7 @@ early sign-off run of every level. It ends with a line `N passed, N
 failed`, and took 18 minutes on 15 cores.
 
 Other targets: `make sim` (every bench run in Verilator and the four-state
-simulator), `make synth` and `make eqcheck` (every level), `make
+simulator), `make synth` and `make equiv` (every level), `make
 place-LEVEL`, `make final-LEVEL`, `make picture-LEVEL`, `make check-LEVEL`,
 `make model` (the Murphi models, outside CI) and `make own` (the project's
 own sign-off scripts). `build/` is a working folder and is never committed.
