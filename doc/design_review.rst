@@ -3,10 +3,12 @@ Design review
 =================
 
 The plan was worked through case by case before design work, with its
-budgets recomputed. Rows R1 to R9 come from the review of the first plan, and
-rows S1 and S2 from a second pass over the pipeline and the fault bit. The
-Wooler-TLB specification carries every fix, and each fault is listed below
-with the testbench run (``+test=NAME``) or the check that covers it.
+budgets recomputed. Rows R1 to R9 come from the review of the first plan,
+rows S1 and S2 from a second pass over the pipeline and the fault bit, and
+rows B1 and B2 from faults that the layout and the testbench found in the
+built design. The Wooler-TLB specification carries every fix, and each fault
+is listed below with the testbench run (``+test=NAME``) or the check that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -25,11 +27,11 @@ with the testbench run (``+test=NAME``) or the check that covers it.
        port could also claim the same cycle.
      - High
      - When the fill holds a reply for port P, the X stage issues nothing
-       from P for one cycle, which frees P's response cycle four cycles
+       from P for one cycle, which frees P's response cycle five cycles
        later. The fill offers at most one reply per port per cycle, oldest
        first.
-     - ``+test=starve``, streaming port with pending replies, checking the
-       bound on reply wait
+     - ``+test=stream``, a streaming port with pending replies and a reply
+       meeting a hit, checking the bound on reply wait
    * - R2
      - Eight ports miss one page in bank 0 under eight credits per bank. The
        merged misses hold every credit of bank 0 for a whole walk, hits to
@@ -37,12 +39,12 @@ with the testbench run (``+test=NAME``) or the check that covers it.
        them within ten cycles.
      - High
      - The 32 queue entries form one pool for all banks, reserved at X and
-       returned by a hit at stage C. Lookups in flight hold at most 12, so
-       hits keep the full rate while 20 misses wait. Answering every miss of
+       returned by a hit at stage C. Lookups in flight hold at most 16, so
+       hits keep the full rate while 16 misses wait. Answering every miss of
        a 2 MB region from the first 2 MB PTE was not adopted, and the extra
        walks are listed as a known limit.
-     - ``+test=starve``, eight merged misses with hits to the same bank,
-       checking hit latency and rate during the walk
+     - ``+test=stream``, eight merged misses with hits to the same bank,
+       checking hit latency during the walk and that one walk is sent
    * - R3
      - The throughput figure counted responses only over cycles in which
        every bank received a hitting lookup, so it read 4,000 whatever
@@ -84,8 +86,9 @@ with the testbench run (``+test=NAME``) or the check that covers it.
      - ``rst_n`` is the MMU's core reset, shared with the walker and the L1
        TLBs (integration notes, section 3.1). A PTE whose walk ID has no
        outstanding walk is dropped and counted in DROPPED.
-     - ``+test=core_reset``, core reset alone in mid-traffic and a PTE for
-       a free walk ID
+     - ``+test=core_reset`` (two seeds), core reset alone in mid-traffic,
+       and ``+test=refill`` and ``+test=regs``, stray PTEs dropped and
+       counted
    * - R7
      - Software sees the core out of reset and writes allocator entry 200
        within the first 256 cycles. The zeroing then overwrites it with
@@ -93,8 +96,8 @@ with the testbench run (``+test=NAME``) or the check that covers it.
      - Medium
      - The zeroing has the highest bank priority, and until it ends the
        command path treats the core as in reset and answers ERROR.
-     - ``+test=alloc``, with a write in the first cycle after the core reset
-       ends and another after the zeroing, and ``+test=ahb`` for the ERROR
+     - ``+test=core_reset``, with an allocator write in the first cycle
+       after the core reset ends, and ``+test=regs`` for the ERROR
        responses
    * - R8
      - At 0.10 um2 per cell, a bank's 2,820 scan flops take 45% of its cell
@@ -104,16 +107,20 @@ with the testbench run (``+test=NAME``) or the check that covers it.
      - Medium
      - Sizes count registers as scan flops of 0.3645 um2 and other cells at
        0.085 um2, which gives banks of 116 by 83.5 um, a fill of 40 by 179
-       um and a die of 316 by 199 um. Trial synthesis replaces them.
+       um and a die of 316 by 199 um. The floorplan now counts the
+       synthesized cells with scan flops: banks of 101.1 by 84.2 um, a fill
+       of 74.3 by 180.4 um, a die of 340 by 212.5 um.
      - The floorplan check of starting utilization on every placed level
    * - R9
      - About 920 crossbar signals cross the spine from east to west,
        against about 885 tracks in the reserved third of M6 over the fill.
      - Low
-     - The buses also use M4 and M6 in the north and south strips, 1,613
-       tracks in all with 57% used. The floorplan script reports demand
-       against supply for each band and strip.
+     - The buses also use M4 and M6 in the north and south strips, which
+       are 16 um wide: 984 signals counted against 2,105 tracks, 47% used.
+       The floorplan step reports demand against supply for each band and
+       strip.
      - The floorplan track report and the global-route overflow of the top
+       (1,439 tracks in the first routed top, cleared by detailed routing)
    * - S1
      - A lookup enters stage B just before a refill of its 64 KB granule is
        written and misses after it. Its miss opens a second walk, whose
@@ -121,10 +128,12 @@ with the testbench run (``+test=NAME``) or the check that covers it.
        hit selects both ways and mixes two translations.
      - High
      - A walk stays open for merging until every lookup that entered stage
-       B before its refill slot has reached the queue, two cycles after the
-       slot. The late miss waits on that walk, so no second walk is sent
-       while a refill of the granule is in flight.
-     - ``+test=late_miss``, with the page table changed between walks,
+       B before its refill slot has reached the queue, three cycles after
+       the slot, and the fill keeps one cycle of margin. The late miss
+       waits on that walk, so no second walk is sent while a refill of the
+       granule is in flight.
+     - ``+test=refill``, with the refill written while lookups of the page
+       are in the pipeline and the page table changed between walks,
        checking that no second walk is sent and no response mixes two
        translations. The Murphi pipeline model checks the same case.
    * - S2
@@ -136,5 +145,30 @@ with the testbench run (``+test=NAME``) or the check that covers it.
      - The PTE's fault bit does not depend on the access type. Every
        response, hit or walk reply, computes pte_fault | ((access & ~perm)
        != 0) from its own request.
-     - ``+test=fault``, with two waiters of different access types and
-       later hits, and ``+test=random`` (two seeds) with faulting PTEs
+     - ``+test=refill``, with waiters of different access types on one
+       read-only walk and later hits, ``+test=stream`` with eight merged
+       waiters, and ``+test=random`` (two seeds) with faulting PTEs
+   * - B1
+     - The X stage stands as one cluster with the port queues in the west
+       channel, because its grant pops a port queue in the same cycle. Its
+       paths to the far banks run about 300 um of wire after the logic,
+       and the routed top missed setup on them by 150 to 340 ps.
+     - High
+     - One register stage of the request crossbar beside each bank, which
+       the plan's latency reserve allows. Hit latency is 7 cycles against
+       the limit of 8. The refill, the allocator write, the merge window,
+       the reply take and invalidate completion moved by one cycle with it.
+     - The top's layout runs, setup on every bank's ``lk_*`` and ``inv_*``
+       inputs, and ``+test=workload``, whose hit latency figure must stay
+       at most 8
+   * - B2
+     - The credit count let bank b issue only with more than b credits
+       free, as if every lower bank took one in the same cycle. With the
+       queue nearly full, a miss to bank 2 or 3 waited at the X stage until
+       another walk returned, although a walk record was free.
+     - Medium
+     - Bank b issues when a credit is left after the lower-numbered banks
+       that want one in that cycle have taken theirs. The compares against
+       0 to 3 free credits come from registers.
+     - ``+test=stream``, queue-churn phase, checking that every miss sends
+       its walk promptly while a walk record is free

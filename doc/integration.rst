@@ -6,8 +6,8 @@ Wooler-TLB integration notes
 ========
 
 Wooler-TLB is delivered as one hardened block, ``wooler_tlb``, with four bank
-partitions and one fill partition inside it. Its planned outline is about 316
-by 199 um, and the hand-off views give the final one. Eight GPC-side L1 TLBs
+partitions and one fill partition inside it. Its outline is 339.984 by
+212.49 um (1.60:1), derived in the Wooler-TLB specification, section 9.4. Eight GPC-side L1 TLBs
 connect to its client ports, the page walker to its walker link, and the
 fabric to its AHB-Lite slave. The ports, formats and registers are specified
 in the Wooler-TLB interface document, and the design in the Wooler-TLB
@@ -91,7 +91,9 @@ with ``scan_en`` as the shift enable. Their numbering and clock domains are
 given in the Wooler-TLB interface, section 1.1. Chain 24 is clocked by
 ``hclk`` and every other chain by ``clk``. In shift mode ``scan_en`` is high
 and both clocks run at 100 MHz. In functional mode ``scan_en`` must be held
-low. The chain lengths are those of the delivered netlist.
+low. The longest chains are the fill's four, of about 1,870 flops, so one
+load takes about 19 us at 100 MHz. The length of every chain is given in the
+Wooler-TLB specification, section 8.
 
 5. Power
 ========
@@ -111,11 +113,27 @@ macro power and the grid are given in the Wooler-TLB specification, section
 6. Timing at the boundary
 =========================
 
-The block's port budgets, with the driver and load that they assume, are
-given in the Wooler-TLB specification, section 10.2. The GPC side receives
-half of the core period for client ports, the walker 40% of it and the fabric
-45% of the ``hclk`` period. The budgets of the partition ports inside the
-block are described in the specification, section 10.3.
+The block's ports give the shares of their clock period below to the logic
+outside the block, counted from the mean clock arrival, with minimum delays
+of zero. Each input is assumed to be driven by a ``BUFx4f_ASAP7_75t_L`` and
+each output to drive 8 fF.
+
+=============================== ======== ===============
+Ports                           Clock    Outside share
+=============================== ======== ===============
+cli*                            clk      50%
+wlk_*                           clk      40%
+ahb_*                           hclk     45%
+scan_en, scan chains 0 to 23    clk      40%
+scan chain 24                   hclk     40%
+=============================== ======== ===============
+
+Every client and walker input is registered near its pin and every client
+and walker output comes from a register, so the GPC side can take half of
+the core period. The derivation is in the Wooler-TLB specification,
+section 10.2. The budgets of the partition ports inside the block (section
+10.3 there) are internal. They are met inside the hardened block and place
+no demand on the integrator.
 
 The client response ports have no ready. Every L1 TLB must reserve a
 response slot for each miss that it sends, as the Wooler-TLB interface
@@ -124,23 +142,27 @@ states in section 1.2.
 7. Hand-off views
 =================
 
-The Makefile builds the views below from the block's own checkout, for each
-revision (A0 and A1).
+Each revision (A0 and A1) is handed off as the views below, all named after
+the block.
 
-================ ===========================================================
-View             Contents
-================ ===========================================================
-GDS              The merged layout of the top and its partitions
-LEF              The abstract: outline, pins, M8 and M9 grid, blockages
-Liberty          Timing views of the block at each sign-off corner
-Netlist          The final Verilog netlist, partitions included
-SPEF             Extracted parasitics of the top and partitions
-SDC              The block's functional and shift constraints
-================ ===========================================================
+======================== =====================================================
+View                     Contents
+======================== =====================================================
+wooler_tlb.gds           The merged layout of the top and its partitions
+wooler_tlb.lef           The abstract: outline, pins, M8 and M9 grid,
+                         blockages
+wooler_tlb_slow.lib      Timing model at the slow corner (SS, setup)
+wooler_tlb_typical.lib   Timing model at the typical corner
+wooler_tlb_fast.lib      Timing model at the fast corner (FF, hold)
+wooler_tlb.v             The final Verilog netlist, partitions included
+wooler_tlb.spef          Extracted parasitics of the top and partitions
+wooler_tlb_func.sdc      Functional constraints of the block
+wooler_tlb_shift.sdc     Scan shift constraints of the block
+======================== =====================================================
 
-A1 differs from A0 only by the ECO of the Wooler-TLB specification, section
-11. Its pins, outline, macros and grid are those of A0, so the abstract keeps
-its pins and outline.
+A1 differs from A0 only by the ECO of the Wooler-TLB
+specification, section 11. Its pins, outline, macros and grid are those of
+A0, so the abstract keeps its pins and outline.
 
 8. Two copies per GPU
 =====================

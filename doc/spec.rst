@@ -25,26 +25,40 @@ behind them. The kit is ASAP7 with the platform's fakeram macros.
 1.2 Partitions
 --------------
 
-The block is built as a top level with two hardened partitions, listed below
-with their planned sizes.
+The block is built as a top level with two hardened partitions. They are
+listed below with the cell counts of the plan and of the first synthesis at
+full size.
 
-============ ================== ===================================== ========
-Level        Instances          Contents                              Cells
-============ ================== ===================================== ========
-wooler_tlb   top                Port queues, X stage, crossbars,      12,000
-                                AHB-Lite registers, clock crossing,
-                                invalidate sequencer, walker buffers
-tlb_bank     u_bank0 to u_bank3 4-way array (7 macros), large-page    23,000
-                                array, valid flops, PLRU              each
-tlb_fill     u_fill             Miss queue, walk table, PTE decode,   18,000
-                                allocator copies (4 macros), comptag
-                                adders, refill broadcast, replies
-============ ================== ===================================== ========
+============ ================== ================================ ====== ========
+Level        Instances          Contents                         Plan   Synth.
+============ ================== ================================ ====== ========
+wooler_tlb   top                Port queues, X and T stages,     12,000 10,263
+                                crossbars, AHB-Lite registers,
+                                clock crossing, invalidate
+                                sequencer, walker buffers
+tlb_bank     u_bank0 to u_bank3 4-way array (7 macros),          23,000 11,435
+                                large-page array, valid flops,   each   each
+                                PLRU
+tlb_fill     u_fill             Miss queue, walk table, PTE      18,000 31,846
+                                decode, allocator copies (4
+                                macros), comptag adders, refill
+                                broadcast, replies
+============ ================== ================================ ====== ========
 
-The planned total is 122,000 placed cells and 32 macros. The bank parameter
-``LP_ENTRIES`` (large-page entries per bank) is planned at 16 and may be set
-from 8 to 24 after the first synthesis, to bring the total nearest that
-figure. Throughput does not depend on it.
+The unique logic comes to about the planned amount, but it is spread
+differently. The bank is half its planned size, because its 512 valid
+flops and large-page entries take fewer cells than the plan's estimate per
+register. The fill is 1.8 times its plan, because every miss-queue entry
+and walk record can be written from any of the four banks, and those write
+selectors and the 32-entry merge compare take about 12,000 cells. After
+placement and repair the block holds about 120,000 cells besides the taps,
+against the planned 122,000, and 32 macros.
+
+The bank parameter ``LP_ENTRIES`` (large-page entries per bank) was planned
+at 16, to be set from 8 to 24 after the first synthesis so as to bring the
+total nearest the plan. It stays at 16, since 24 entries add about 2,100
+cells to every bank and move the total further from the plan. Throughput
+does not depend on it.
 
 1.3 Data flow
 -------------
@@ -106,8 +120,8 @@ stages below and is answered in cycle 7.
 ===== ====== ================ ===============================================
 Cycle Stage  Level            Work
 ===== ====== ================ ===============================================
-0     Q      top, port strip  Two-entry skid buffer per port, bank decoded
-                              from va[17:16], ready from a register
+0     Q      top, west        Two-entry skid buffer per port, bank decoded
+             channel          from va[17:16], ready from a register
 1     X      top, west        Slot owner chosen, round-robin over the ports,
              channel          queue credit taken, 8:1 mux into the crossbar
                               register of the bank
@@ -125,7 +139,7 @@ Cycle Stage  Level            Work
 5     A      bank, fill       Bank forms the response word and its fault
                               bit. Fill adds the comptag line. A miss is
                               presented to the miss queue.
-6     R      top, port strip  Response crossbar: a bank hit with its line,
+6     R      top, edge strip  Response crossbar: a bank hit with its line,
                               or a reserved fill reply, into the port's
                               output register
 7                             ``cliP_rsp_valid`` high
@@ -134,11 +148,23 @@ Cycle Stage  Level            Work
 The Q stage holds two entries because its ready is a register. A request can
 arrive in the cycle in which ready falls, and the second entry takes it.
 
-The T stage is the one register stage of the request crossbar. The X stage's
-arbiters and muxes stand together in the west channel, and placed timing
-showed their paths to the far banks dominated by about 300 um of wire after
-the logic. The T registers are therefore placed beside each bank, one group
-per bank, so that the X cycle holds the logic and the T cycle the wire.
+The T stage is the one register stage of the request crossbar. The port
+queues and the X stage's arbiters and muxes must stand together, because
+the grant of every bank's arbiter pops a port queue in the same cycle. Placed
+beside each bank, as first planned, that loop missed by a whole period
+(-978 ps). The placer gathers the cluster in the west channel, and from
+there the paths to the far banks are dominated by about 300 um of wire
+after the logic. Without the T stage the routed top missed setup by 150 ps
+on the paths through the X stage into the banks, and once the fill's reply
+valid was registered in the top, the paths to the far banks still missed by
+343 ps at global route. The T registers are therefore placed beside each bank, one
+group per bank, so that the X cycle holds the logic and the T cycle the
+wire (case B1 of the Design review).
+
+The response crossbar has no such loop. Each port's select and output
+register stand in the north or south edge strip at the mouth of the
+channel on the port's side of the spine, where the bank's stage-A pins and
+the fill's reply pins of that side come out (section 9.4).
 
 The X stage serves one bank slot per cycle. The owner of the slot is chosen
 by the priority of section 4.6. A lookup is issued only when a miss-queue
@@ -146,9 +172,10 @@ credit is left for it (section 4.1), and a port with a pending reply is held
 back for one cycle (section 4.5).
 
 Stage C binds the bank's timing. The macros' read data arrives 218 ps after
-the clock edge, so with 30 ps of setup uncertainty about 695 ps of the
-943 ps period remain for the tag compare, the large-page compare, the
-one-hot way select and the setup of the stage registers. Work that can wait,
+the clock edge, or 240 ps with the 10% derate of section 10.1, so with 30 ps
+of setup uncertainty about 673 ps of the 943 ps period remain for the tag
+compare, the large-page compare, the one-hot way select and the setup of
+the stage registers. Work that can wait,
 such as forming the physical address and the fault bit, is done at stage A.
 The 218 ps figure comes from the platform's abstract macro model, which has
 one flat value for every corner, so stage-C margins are estimates.
@@ -249,9 +276,16 @@ reported at stage C and for every reply taken by the response crossbar.
 A lookup holds its credit from its X cycle until its hit is seen, four
 cycles later. With four banks, lookups in flight hold at most 16 credits, so
 hits run at the full rate while up to 16 misses wait, and issue stops only
-when the pool is exhausted. A bank issues a lookup only when a credit is left
-for it after the banks with lower numbers have taken theirs. No bank pipeline
-ever stalls.
+when the pool is exhausted. No bank pipeline ever stalls.
+
+In one cycle the banks take their credits in bank order. Bank b issues a
+lookup when a credit is left for it after the lower-numbered banks that want
+one in the same cycle have taken theirs. A rule that kept a credit for every
+lower bank, whether it wanted one or not, would hold a request to bank 2 or
+3 at the X stage with the queue nearly full until some walk returned,
+although a walk record was free (case B2 of the Design review). The compares
+of the free count against 0 to 3 are made from registers, and only the count
+of lower banks that want a credit selects among them late in the cycle.
 
 4.2 Merge rule and merge window
 -------------------------------
@@ -358,12 +392,14 @@ of the Design review, in which a fault bit fixed by the first requester's
 access type would have been returned to every requester.
 
 Bank hits have a fixed latency at the response crossbar, and a miss reply
-must not wait on them without bound. When the fill holds a reply for port P
-and no R slot of port P is reserved yet, the X stage issues nothing from port
-P for one cycle. Port P's R slot five cycles later is then free, and the top
-takes the reply in it. The top ignores the port's reply valid in the cycle
-after a take, and the fill presents the next reply from the second cycle
-after it. The resulting bound on reply wait is given in the Wooler-TLB
+must not wait on them without bound. The fill's reply valid crosses the die,
+so the top registers it before the X stage. When the registered reply valid
+of port P is high and no R slot of port P is reserved yet, the X stage issues
+nothing from port P for one cycle. Port P's R slot five cycles later is then
+free, and the top takes the reply in it. The fill keeps the taken reply valid
+for one cycle after the take and presents the next reply from the second
+cycle after it, so the top makes no new reservation in the two cycles after
+a take. The resulting bound on reply wait is given in the Wooler-TLB
 interface, section 5.
 
 4.6 Bank-cycle priority
@@ -580,21 +616,25 @@ synchronizer flops, which stay off the chains to keep their settling time
 free of a scan mux. Every level has its own chains, connected to ports of
 that level and then of the top, and no chain mixes ``clk`` and ``hclk``.
 
-========== ============================= ========== ============================
-Level      Chains                        Clock      Top chains
-========== ============================= ========== ============================
-tlb_bank   4 per instance                clk        0 to 15, bank 0 first
-tlb_fill   4                             clk        16 to 19
-wooler_tlb 4 core-clock chains           clk        20 to 23
-wooler_tlb 1 fabric-clock chain          hclk       24
-========== ============================= ========== ============================
+The chains of each level and their lengths after stitching are given below.
+
+========== ======================== ====== ================== ==============
+Level      Chains                   Clock  Top chains         Flops a chain
+========== ======================== ====== ================== ==============
+tlb_bank   4 per instance           clk    0 to 15, bank 0    726 or 727
+                                           first
+tlb_fill   4                        clk    16 to 19           about 1,870
+wooler_tlb 4 core-clock chains      clk    20 to 23           642 or 643
+wooler_tlb 1 fabric-clock chain     hclk   24                 143
+========== ======================== ====== ================== ==============
 
 Scan flops replace the plain flops after the floorplan, and chains are
 stitched by location after a first global placement. ``scan_en`` is high in
 shift mode and low in functional mode, and reaches every clock gate and
-partition through a buffer tree. With about 2,800 registers in a bank and
-3,100 in the fill, a chain holds about 700 to 800 flops, so one load at
-100 MHz takes about 8 us.
+partition through a buffer tree. The chains of a level are balanced within
+that level only, because each connects to ports of its own level. The fill,
+which has more than twice the registers of the plan, therefore sets the
+load time: about 1,870 shifts at 100 MHz, or 19 us.
 
 Clock gating is used throughout. Every clock gate is an ``ICGx1_ASAP7_75t_R``
 behind the project's wrapper, with ``scan_en`` on its test enable, so the
@@ -603,8 +643,22 @@ gated clocks run in shift mode.
 9. Floorplan and power
 ======================
 
-9.1 Partition sizes
--------------------
+9.1 Arrangement
+---------------
+
+The fill is a vertical spine in the middle of the die, and the banks are
+placed on both sides of it, mirrored, so that every bank's interface edge
+faces the spine. Banks 0 and 2 stand west of the spine and banks 1 and 3
+east, with a 12 um channel between the two banks of each side and between
+each bank and the spine. The top's own logic stands in strips along each
+edge and in the channels. The die is held near 1.6:1.
+
+The sizes were first derived from the plan's cell counts (section 9.2). The
+partitions and the top are now sized from the synthesized netlists
+(sections 9.3 and 9.4), at the same utilizations, channels and aspect.
+
+9.2 Starting estimate
+---------------------
 
 The first sizes count every register as a scan flop (SDFHx1, 0.3645 um2) and
 every other cell at 0.085 um2. A flat 0.10 um2 per cell would leave less than
@@ -613,7 +667,7 @@ would undersize both partitions. The macro areas are those of the
 platform's abstracts: 361.2 um2 for a fakeram7_128x64 (16.72 by 21.6 um),
 280.9 um2 for a fakeregfile_128x64 (8.36 by 33.6 um) and 351.1 um2 for a
 fakeram7_256x32 (8.36 by 42.0 um). Utilization is standard cells plus macros
-over the core area. The derivation for each partition is given below.
+over the core area. The estimate for each partition is given below.
 
 ============================ =============== ===============
 Item                         Bank            Fill
@@ -631,23 +685,13 @@ Core area                    9,674 um2       7,023 um2
 Outline                      116 x 83.5 um   40 x 179 um
 ============================ =============== ===============
 
-9.2 Die
--------
-
-The fill is a vertical spine in the middle of the die, and the banks are
-placed on both sides of it, mirrored, so that every bank's interface edge
-faces the spine. Banks 0 and 2 stand west of the spine and banks 1 and 3
-east, with a 12 um channel between the two banks of each side. The top's own
-logic stands in 10 um strips along each edge and in the channels.
-
 The die height is two bank heights, one channel and two strips, and the die
-width is two bank widths, the spine, two channels and two strips. Taking the
-spine as 40 um wide, which the fill's area confirms below, a bank area of
-9,674 um2 and a target ratio of 1.6:1, the bank height h satisfies
-(1.6 h - 16.4) h = 9,674, which gives h = 83 um and a width of 116.5 um.
-Rounded, the outline is 116 by 83.5 um. The spine then spans the die height
-between the strips, 199 - 2 x 10 = 179 um, and the fill's core area needs a
-width of 39.2 um, rounded to 40 um, which puts the fill at 53% utilization.
+width is two bank widths, the spine, two channels and two strips. With 10 um
+strips, the spine taken as 40 um wide, a bank area of 9,674 um2 and a ratio
+of 1.6:1, the bank height h satisfies (1.6 h - 16.4) h = 9,674, which gives
+h = 83 um and a width of 116.5 um, rounded to 116 by 83.5 um. The spine
+spans the die height between the strips, 199 - 2 x 10 = 179 um, and the
+fill's core area then needs a width of 39.2 um, rounded to 40 um.
 
 ============================= ===========================================
 Dimension                     Sum
@@ -657,55 +701,143 @@ Height                        10 + 83.5 + 12 + 83.5 + 10 = 199 um
 Ratio                         1.59 : 1
 ============================= ===========================================
 
-These sizes rest on estimated cell areas. Trial synthesis replaces them with
-the measured cell area of each partition, and the floorplan is recomputed
-from those figures at the same utilizations, channels and strips.
+9.3 Partitions from synthesis
+-----------------------------
 
-9.3 Macros and pins
+The floorplan step takes the cell area of each synthesized netlist, with
+every flop counted as the scan flop that replaces it, adds the macros and
+divides by the starting utilization. Cores are built on the 0.27 um rows and
+0.054 um sites, with a 1.08 um margin to the die edge. The bank's height is
+chosen so that a top with 10 um strips, and with its fill sized in the same
+way to span two banks and the channel between them, comes to 1.6:1. The fill's height
+follows from the bank's, and its width from its area. The results are given
+below.
+
+============================ ================= =================
+Item                         Bank              Fill
+============================ ================= =================
+Standard-cell area           1,936 um2         5,534 um2
+Macro area                   2,287 um2         1,404 um2
+Starting utilization         52.0%             54.0%
+Core                         98.982 x 82.08 um 72.144 x 178.2 um
+Die                          101.142 x 84.24   74.304 x 180.36
+                             um                um
+Utilization after layout     56.7%             64.4%
+============================ ================= =================
+
+The fill grew from 40 to 74.3 um wide because its standard-cell area is 2.3
+times the estimate. Its miss-queue entries and walk records can each be
+written from any of the four banks, and those write selectors and the merge
+compare were not in the plan's count (section 1.2). The bank shrank from
+116 to 101.1 um wide, because its 512 valid flops and large-page entries
+take fewer cells than the plan's estimate per register, and its cell area
+is 1,936 um2 against the 2,743 um2 estimated. Its height stays close to the
+estimate, since the aspect of the top sets it.
+
+In each bank the four data macros stand in pairs along the north and south
+edges, each pair facing across a 10 um pin channel, and the tag pair and the
+offset macro beside them on the spine side. The pin channels open onto the
+middle of the bank, where the compare logic stands.
+
+9.4 Top
+-------
+
+The top's north and south strips are 16 um wide. With the partitions'
+routed views, whose middle M6 band over the fill is closed as the fill uses
+it, global routing of the top overflowed by 51,866 tracks, mostly on M2 and
+M4 in the north strip above the fill, where the fill's reply pins leave its
+north edge, and in the M6 bands over the fill. Widening the north and south
+strips from 10 to 16 um cut the share of the strips and the fill in the
+overflow from 66% to 38%. The west and east strips take up the width that
+keeps 1.60:1, about 19.7 um each. The die is 340 by 212.5 um (339.984 by
+212.49 um), made up as below. Positions snap to the rows and sites, so the
+channel between the banks is 11.88 um and the channels beside the spine
+11.99 um.
+
+============================= ===================================================
+Dimension                     Sum
+============================= ===================================================
+Width                         19.66 + 101.14 + 11.99 + 74.30 + 11.99 + 101.14
+                              + 19.76 = 339.98 um
+Height                        15.93 + 84.24 + 11.88 + 84.24 + 16.20 = 212.49 um
+Ratio                         1.60 : 1
+============================= ===================================================
+
+The partitions are placed as follows, with the origin of each at its lower
+left corner.
+
+========== ===================== ===========
+Instance   Origin (um)           Orientation
+========== ===================== ===========
+u_bank0    (19.656, 112.050)     R0
+u_bank1    (219.078, 112.050)    MY
+u_bank2    (19.656, 15.930)      MX
+u_bank3    (219.078, 15.930)     R180
+u_fill     (132.786, 15.930)     R0
+========== ===================== ===========
+
+The strips and channels hold 23,572 um2, of which the top's own cells take
+1,799 um2 (7.6%) at the floorplan. The request crossbar, that is the port
+queues and the X stage, is placed as one cluster in the west channel, and
+its T registers beside each bank (section 2.1). Each port's response select
+and output register stand in the north or south strip within 24 um of the
+mouth of the channel on the port's side of the spine. The channels keep the
+vertical runs. The first routed top had 22,128 cells of its own, 70.9% of
+the core with the partitions, and global routing left 1,439 tracks of
+overflow, which detailed routing cleared.
+
+9.5 Macros and pins
 -------------------
 
 Every macro has its pins on one vertical edge, on M4. Each macro is placed
 with that edge facing the logic that uses it, never toward the die edge or
-toward another macro's back. The allocator copies sit at the spine's edge,
-each beside its bank.
+toward another macro's back. The allocator copies sit at the spine's west
+and east edges, each centred on its bank.
 
 Client ports 0 to 3 run west to east along the north edge and ports 4 to 7
-along the south edge, each port's request and response pins together. The
-walker link enters on the west edge and runs along the channel between banks
-0 and 2 to the fill. AHB-Lite enters on the east edge, beside the fabric-clock
-logic in the east strip. Partition pins are placed on the edge that faces
-their peer.
+along the south edge, each port's request and response pins together in one
+slot over the partitions' span. The walker link enters on the west edge and
+runs along the channel between banks 0 and 2 to the fill. AHB-Lite enters on
+the east edge, beside the fabric-clock logic in the east strip. Partition
+pins are placed on the edge that faces their peer.
 
-9.4 Routing layers and the crossbar reserve
+9.6 Routing layers and the crossbar reserve
 -------------------------------------------
 
-Partitions route M1 to M6, and the top routes up to M7. Each partition leaves
-a third of its M6 tracks free, in horizontal bands, for the top's crossbar
-buses that cross the banks and the spine.
+Partitions route M1 to M6, and the top routes up to M7. Each partition
+leaves a third of its height free on M6, in horizontal bands, for the top's
+buses that cross the banks and the spine. The bank has three bands of
+9.36 um (28.1 um of 84.24). The fill continues the banks' bands across the
+spine and adds a 4 um band beside the channel between the banks, 60.1 um of
+180.36 in all. M7 runs vertically, so a signal that crosses the spine from
+east to west takes an M6 band or an edge strip.
 
-The crossbar signals that cross the spine from east to west are the request
-words and valids of the ports on the far side of each bank column (8 x 73),
-the response words without the line field, their valids and port numbers of
-each bank toward the far ports (4 x 76), and the grant and control lines,
-about 920 in all. The supply of horizontal tracks is listed below, with the
-M6 pitch of 0.064 um and the M4 pitch of 0.048 um.
+The floorplan step counts the crossbar signals that cross the spine as the
+plan places the crossbars: in each direction, the request words with their
+valids of the four ports on the far side (73 bits each) and the stage-A
+words with port and valid of the two banks on the near side (100 bits
+each), 984 signals in all. The supply of horizontal tracks is listed below,
+with the M6 pitch of 0.064 um and the M4 pitch of 0.048 um.
 
 ================================== ============ ===========================
 Route                              Tracks       Note
 ================================== ============ ===========================
-M6 reserve over the fill           about 885    A third of 179 um of M6,
-                                                less the power straps
-M4 and M6 in the north strip       364          10 um of each layer
-M4 and M6 in the south strip       364          10 um of each layer
-Total                              1,613        57% used by 920 signals
+M6 bands over the fill             939          60.1 um
+M4 and M6 in the north strip       583          16 um of each layer
+M4 and M6 in the south strip       583          16 um of each layer
+Total                              2,105        47% used by 984 signals
 ================================== ============ ===========================
 
-The reserve over the fill alone is short of the demand, so the buses also use
-the edge strips. The floorplan script reports the track demand against the
-supply for each band and strip, and global-route overflow at the top confirms
-it.
+The plan's estimate was about 920 signals against 1,613 tracks with 10 um
+strips. The bands over the fill alone are short of the demand, so the buses
+also use the edge strips. With the request crossbar clustered in the west
+channel the crossing differs from the count: the request words of ports 2,
+3, 6 and 7 (288 bits) cross westward and the lookup words of banks 1 and 3
+(152 bits) cross back, while on the response side only the stage-A words
+of the far pair of banks cross, once for all four ports of a side. The
+top's global-route overflow is the check on both.
 
-9.5 Power grid
+9.7 Power grid
 --------------
 
 The top carries power on M8 and M9 from bump points on a regular pitch, with
@@ -742,6 +874,11 @@ SLVT cells                     at most 28%   at most 28%
 Hold buffers, share of area    below 10%     below 10%
 ============================== ============= =============
 
+The macros have a timing view at the typical corner only, and it is used at
+every corner. Their cells are therefore derated by 10% instead of 5%, and
+every slack on a path into or out of a macro, stage C above all, is an
+estimate until the macros have corner views.
+
 10.2 Block port budgets
 -----------------------
 
@@ -770,30 +907,56 @@ Every partition input is registered within a few cells of its pin, and every
 partition output is driven by a register. A path between partitions therefore
 starts at a clock-to-output and a buffer inside one partition, ends after a
 few cells and a setup time inside the other, and leaves most of the period to
-the top's wire. The partition budgets follow that rule. Each partition keeps
-a small inside share for its register and pin cells, and the rest of the
-period is given to the top.
+the top's wire and the crossbar register. Each partition keeps a quarter of
+the period for its register and pin cells, and three quarters are given to
+the outside. The shares are counted from the mean clock arrival inside the
+partition, the minimum delays are zero, and each port is driven by a
+``BUFx4f_ASAP7_75t_L`` and drives 8 fF, as at the block's ports. The budgets
+are given below in percent of the 943 ps period.
+
+========= ======================================= ======= ========= =========
+Partition Ports                                   Outside Outside   Inside
+========= ======================================= ======= ========= =========
+tlb_bank  ``lk_*``, ``inv_*``, ``rf_*`` in        75%     707.3 ps  235.8 ps
+tlb_bank  ``a_*``, ``c_*`` out                    75%     707.3 ps  235.8 ps
+tlb_fill  ``c_*`` in                              35%     330.1 ps  613.0 ps
+tlb_fill  Other inputs, every output but scan     75%     707.3 ps  235.8 ps
+both      ``rst_n`` in                            50%     471.5 ps  471.5 ps
+both      ``scan_en``, ``scan_in``, ``scan_out``  50%     471.5 ps  471.5 ps
+========= ======================================= ======= ========= =========
+
+The inside share still pays the 30 ps setup uncertainty. The reasons for the
+figures are these.
+
+- Lookups, invalidate steps and refills enter a bank from the request
+  crossbar's T register or the fill's refill register, both within a channel
+  of the bank, and the fill's other inputs come from registers of the top.
+  Their wire and buffers take the outside 75%.
+- ``rst_n`` leaves the top's distribution register and fans out to every
+  register of the partition, so the reset tree inside keeps half the period.
+- A scan port joins a port of the block, which gives 40% to the outside of
+  the block (section 10.2), and the top's wire to it takes 10% more.
 
 One data path crosses the top without a register of the top. The fill's
 comptag adder takes the bank's stage-C register (``c_size``, ``c_compr``,
 ``c_ofs`` and va[20:16] of ``c_req``), crosses the channel to the spine and
-ends in the fill's stage-A line register. Its period is split three ways: the
-bank's clock-to-output and output buffer, the top's wire across the channel,
-and the fill's 24-bit addition, select and setup. The bank side is given the
-same small share as its other outputs, the top the wire delay of the channel
-at the placed distance, and the fill the remainder.
+ends in the fill's stage-A line register. Its period is split three ways.
+The bank's clock-to-output and output buffer take 25% (235.8 ps), the same
+share as its other outputs. The wire across the 12 um channel takes 10%
+(94.3 ps). The fill keeps 65% (613.0 ps) for the 24-bit addition, the line
+select into ``a_line`` and setup. The bank's ``c_*`` outputs therefore give
+75% to the outside and the fill's ``c_*`` inputs 35%.
 
-The X stage also decides in the top, in the same cycle, from the fill's slot
-outputs (``slot_take``, ``alloc_take`` and ``reply_valid``) which owner drives
-the bank's input register. Those paths start at a fill register and end at a
-bank register, through the top's priority and select logic. They are
-budgeted in the same way, with a small share in each partition and the rest
-in the top.
+The X stage's paths from the fill (``slot_take`` and ``alloc_take``) start
+at a fill register and end at the T register in the top. The fill's
+``reply_valid`` is registered in the top before it reaches the X stage.
+Every bank input then starts at a T register beside the bank, so no path
+from one partition to another runs through the X stage's logic.
 
-The figures of the split stand in the functional constraints of each
-partition, each with its reason, and are derived from this rule and the
-cycle contract of the Partition interfaces document, never from measured
-arrivals.
+The same budgets stand in each partition's functional and shift constraints
+and in its sign-off configuration, each with its reason. They are derived
+from this rule and the cycle contract of the Partition interfaces document,
+never from measured arrivals.
 
 11. Revisions
 =============
