@@ -178,7 +178,7 @@ The top keeps one credit count for the 32 queue entries. It starts at 32
 after a core reset, falls by one for each lookup issued, and rises by one for
 each ``c_valid`` with ``c_hit`` from a bank and for each ``reply_take``. A
 bank issues a lookup only when a credit is left for it after the banks with
-lower numbers have taken theirs. A hit is seen four cycles after its X
+lower numbers that want one in that cycle have taken theirs. A hit is seen four cycles after its X
 stage, so lookups in flight hold at most 16 credits.
 
 The invalidate sequencer reports a command complete when its last step is

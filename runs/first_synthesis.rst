@@ -35,4 +35,6 @@ further from the plan.
 
 The floorplan follows the real areas. The fill spine grows from the plan's
 40 x 179 um to 74 x 180 um and the bank shrinks from 116 x 83.5 um to
-101 x 84 um, which keeps the top at 1.60:1 (320 x 201 um).
+101 x 84 um, which keeps the top at 1.60:1 (320 x 201 um). The top later
+grew to 340 x 212.5 um, still 1.60:1, when its north and south strips were
+widened to 16 um for the response crossbar (runs/top-9.rst).
