@@ -1696,6 +1696,16 @@ module wooler_tlb_tb;
     for (int d = 0; d < 10; d++) inval_meets_miss(d);
     full_queue_inval();
     drain("invalidate run, directed cases");
+
+    // Walk records and PTE buffer; the two seeds share the banks
+    for (int b = 2 * ((seed >> 3) & 1); b < 2 * ((seed >> 3) & 1) + 2; b++) begin
+      int id;
+      walk_merges(b, -1, id);
+      walk_merges(b, id, id);
+    end
+    pte_burst(6);
+    walk_churn(40, 24);
+    drain("invalidate run, walk records");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1906,6 +1916,8 @@ module wooler_tlb_tb;
     foreach (ctx_list[i]) alloc_write(ctx_list[i], {1'b1, 7'h0, 24'(urand())});
     lp_rotation(3, "large-page round-robin from reset");
     lp_rotation(3, "large-page round-robin continued");
+    if ((seed >> 2) & 1) set_sweep(0, 1);
+    else set_sweep(2, 3);
     build_pool(60, 1);
     wr_pct   = 80;
     pte_pct  = 70;
@@ -2496,6 +2508,8 @@ module wooler_tlb_tb;
     logic [7:0]  ck;
     logic [7:0]  ci;
     int          ninv [RP_MAX];
+    logic [3:0]  victims [RP_MAX];
+    int          spare [RP_MAX];
     string       what;
     what = inval ? "first invalid way" : "pseudo-LRU victim";
     ck = 8'hE1;
@@ -2617,6 +2631,7 @@ module wooler_tlb_tb;
     for (int t = 0; t < nt; t++) begin
       int gone;
       rp_send(t, 6);
+      victims[t] = inval ? 4'h0 : 4'(1 << plru_victim(rp_bits[t]));
       gone = rp_refill(t, 6);
       rp_va[t][7]  = rp_va[t][gone];
       rp_ctx[t][7] = rp_ctx[t][gone];
@@ -2631,9 +2646,16 @@ module wooler_tlb_tb;
       int order [$];
       for (int i = 0; i < 4; i++) order.push_back(i);
       order.shuffle();
-      foreach (order[i]) rp_send(t, rp_way[t][order[i]]);
+      foreach (order[i]) begin
+        rp_send(t, rp_way[t][order[i]]);
+        rp_bits[t] = plru_touch(rp_bits[t], order[i]);
+      end
       rp_send(t, 7);
       keys.push_back(granule_key(rp_ctx[t][7], rp_va[t][7]));
+      if (!inval) begin
+        victims[t] |= 4'(1 << plru_victim(rp_bits[t]));
+        spare[t] = rp_refill(t, 7);
+      end
       for (int k = 0; k < 4; k++) begin
         if (inval && rp_ctx[t][k] == ci) begin
           rp_send(t, k);
@@ -2642,6 +2664,49 @@ module wooler_tlb_tb;
       end
     end
     settle_walks(what, mark, keys, 0, 0);
+
+    // Further evictions until every way of every set has been the victim,
+    // so that each tree bit has chosen both ways. The victim is hit first
+    // and its sibling next, then the other half; the evicted page of one
+    // round misses again in the next.
+    if (!inval) begin
+      for (int r = 0; r < 5; r++) begin
+        int sent;
+        keys = {};
+        sent = 0;
+        mark = walks.size();
+        for (int t = 0; t < nt; t++) begin
+          int order [$];
+          int v;
+          int other [$];
+          v = -1;
+          for (int w = 3; w >= 0; w--) if (!victims[t][w]) v = w;
+          order = {};
+          foreach (rp_way[t][w]) order.push_back(w);
+          order.shuffle();
+          if (v >= 0) begin
+            if (v < 2) other = {2, 3};
+            else other = {0, 1};
+            other.shuffle();
+            order = {v, v ^ 1, other[0], other[1]};
+          end
+          foreach (order[i]) begin
+            rp_send(t, rp_way[t][order[i]]);
+            rp_bits[t] = plru_touch(rp_bits[t], order[i]);
+          end
+          if (v >= 0) begin
+            if (plru_victim(rp_bits[t]) != v) err($sformatf("%s: reference victim %0d, wanted %0d", what, plru_victim(rp_bits[t]), v));
+            rp_send(t, spare[t]);
+            keys.push_back(granule_key(rp_ctx[t][spare[t]], rp_va[t][spare[t]]));
+            victims[t][v] = 1'b1;
+            spare[t] = rp_refill(t, spare[t]);
+            sent++;
+          end
+        end
+        settle_walks($sformatf("%s, eviction round %0d", what, r), mark, keys, 0, 0);
+        if (sent == 0) break;
+      end
+    end
     $display("%s: %0d sets checked", what, nt);
   endtask
 
@@ -2739,6 +2804,121 @@ module wooler_tlb_tb;
     wr_pct  = keep_wr;
     pte_pct = keep_pte;
     dly_max = keep_dly;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Per-set state sweep
+  // ---------------------------------------------------------------------------
+
+  // Lookups of the listed pages, one port per target, then the walks since
+  // the mark must be exactly those of the pages expected to miss
+  task automatic sweep_lookup(logic [7:0] c [$], logic [48:0] va [$], bit miss, string what);
+    longint keys [$];
+    int     mark;
+    mark = walks.size();
+    keys = {};
+    foreach (va[i]) begin
+      push_req(i % 8, c[i], va[i] | 49'(urand() & 32'hffff), rand_acc());
+      if (miss) keys.push_back(granule_key(c[i], va[i]));
+    end
+    settle_walks(what, mark, keys, 0, 0);
+  endtask
+
+  // One page in every set of the listed banks is cleared by
+  // invalidate-by-context, by invalidate-by-page of its own set and by a
+  // core reset, and must walk again each time. Half of the sets are looked
+  // up only after the other half has refilled the same way, so that a set
+  // whose stale entry another set's refill made valid would hit. In a few
+  // sets per bank ways 2 and 3 hold pages of a second context while ways 0
+  // and 1 refill back to back, and those pages must still hit.
+  task automatic set_sweep(int bank_lo, int bank_hi);
+    logic [7:0]  ca;
+    logic [7:0]  cb;
+    logic [7:0]  pc [4][$];
+    logic [48:0] pv [4][$];
+    logic [7:0]  sc [2][$];
+    logic [48:0] sv [2][$];
+    logic [7:0]  hc [$];
+    logic [48:0] hv [$];
+    logic [7:0]  lc [$];
+    logic [48:0] lv [$];
+    int          n;
+    int          keep_wr;
+    int          keep_pte;
+    int          keep_dly;
+    logic [31:0] d;
+    ca = 8'h95;
+    cb = 8'h96;
+    keep_wr  = wr_pct;
+    keep_pte = pte_pct;
+    keep_dly = dly_max;
+    wr_pct  = 100;
+    pte_pct = 100;
+    dly_max = 3;
+    drain("before the set sweep");
+    do_cmd(CMD_INV_ALL);
+    for (int b = bank_lo; b <= bank_hi; b++) begin
+      for (int s = 0; s < 128; s++) begin
+        bit two;
+        two = (s % 16 == 3);
+        for (int w = 0; w < (two ? 4 : 1); w++) begin
+          logic [48:0] v;
+          logic [7:0]  c;
+          c = (w < 2) ? ca : cb;
+          v = make_va({8'h5C, 4'(w), 1'b0, 2'(b), 2'(urand()), 7'(s)}, 7'(s), 2'(b));
+          ovr_g[granule_key(c, v)] = random_pte(0, rnd(0, 1));
+          pc[w].push_back(c);
+          pv[w].push_back(v);
+          if (w == 0) begin
+            sc[s % 2].push_back(c);
+            sv[s % 2].push_back(v);
+          end else if (w == 1) begin
+            sc[s % 2].push_back(c);
+            sv[s % 2].push_back(v);
+          end else begin
+            hc.push_back(c);
+            hv.push_back(v);
+          end
+        end
+      end
+    end
+
+    // Ways filled one step at a time
+    for (int w = 0; w < 4; w++) sweep_lookup(pc[w], pv[w], 1, $sformatf("set sweep fill of way %0d", w));
+
+    // Invalidate-by-context: even sets refill first, then odd sets
+    reg_wr(REG_CTX, ca);
+    do_cmd(CMD_INV_CTX);
+    sweep_lookup(sc[0], sv[0], 1, "set sweep after invalidate-by-context, even sets");
+    sweep_lookup(sc[1], sv[1], 1, "set sweep after invalidate-by-context, odd sets");
+    sweep_lookup(hc, hv, 0, "set sweep, upper ways after lower-way refills");
+
+    // Invalidate-by-page of every set: odd sets refill first, then even sets
+    reg_wr(REG_VA_HI, 32'h0);
+    n = 0;
+    foreach (pv[0][i]) begin
+      reg_wr(REG_VA_LO, {1'b0, pv[0][i][47:16]});
+      do_cmd(CMD_INV_PAGE);
+      n++;
+    end
+    sweep_lookup(sc[1], sv[1], 1, "set sweep after invalidate-by-page, odd sets");
+    sweep_lookup(sc[0], sv[0], 1, "set sweep after invalidate-by-page, even sets");
+
+    // Core reset: every set empty afterwards
+    core_reset_assert();
+    wait_phase(2, 20, "core reset in the set sweep");
+    core_reset_release(rnd(4, 20));
+    wait_phase(0, 320, "ready after the set sweep's core reset");
+    for (int c = 0; c < 40; c++) begin
+      reg_rd(REG_STATUS, d);
+      if (d[0] === 1'b1) break;
+    end
+    foreach (ctx_list[i]) alloc_write(ctx_list[i], {1'b1, 7'h0, 24'(urand())});
+    sweep_lookup(pc[0], pv[0], 1, "set sweep after core reset");
+    wr_pct  = keep_wr;
+    pte_pct = keep_pte;
+    dly_max = keep_dly;
+    $display("set sweep: banks %0d to %0d, %0d sets, %0d invalidate-by-page commands", bank_lo, bank_hi, pv[0].size(), n);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3085,6 +3265,152 @@ module wooler_tlb_tb;
     end
     wait_idle();
     wait_outstanding(0, 1000, "full queue after invalidate");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Walk records, PTE buffer and free-entry picks
+  // ---------------------------------------------------------------------------
+
+  // 32 misses of one bank hold every walk ID with the queue full. One walk
+  // is answered unmerged, and every other walk then takes a second request
+  // for its granule before its PTE returns. The unmerged walk's ID is
+  // returned, so that a second round can leave a different one unmerged.
+  task automatic walk_merges(int bank, int skip_id, output int unmerged_id);
+    logic [7:0]  cm;
+    logic [48:0] vas [32];
+    int          ss [32];
+    int          first;
+    cm = 8'h3D;
+    unmerged_id = -1;
+    for (int i = 0; i < 32; i++) begin
+      vas[i] = fresh_va(bank);
+      ovr_g[granule_key(cm, vas[i])] = random_pte(0, rnd(0, 1));
+      hold_g[granule_key(cm, vas[i])] = 1;
+      push_req(i % 8, cm, vas[i], rand_acc());
+    end
+    for (int i = 0; i < 32; i++) begin
+      wait_walk(granule_key(cm, vas[i]), ss[i]);
+      if (ss[i] < 0) begin
+        release_all();
+        wait_outstanding(0, 2000, "walk merges");
+        return;
+      end
+    end
+    first = rnd(0, 31);
+    if (skip_id >= 0 && walks[ss[first]].id == 5'(skip_id)) first = (first + 1) % 32;
+    unmerged_id = int'(walks[ss[first]].id);
+    release_walk(ss[first], 0);
+    for (int j = 1; j < 32; j++) begin
+      int k;
+      int p;
+      int c;
+      k = (first + j) % 32;
+      p = j % 8;
+      push_req(p, cm, vas[k] | 49'(urand() & 32'hffff), rand_acc());
+      c = 0;
+      while ((sendq[p].size() > 0 || have_cur[p]) && c < 300) begin
+        @(ev_cycle);
+        c++;
+      end
+      cycles(10);
+      release_walk(ss[k], 0);
+    end
+    wait_outstanding(0, 1000, "walk merges");
+    for (int i = 0; i < 32; i++) begin
+      if (gwalks[granule_key(cm, vas[i])].size() != 1) begin
+        err($sformatf("walk merges: granule %0d of bank %0d sent %0d walks", i, bank, gwalks[granule_key(cm, vas[i])].size()));
+      end
+    end
+  endtask
+
+  // Held walks with eight waiters and with one are released together, with
+  // stray PTEs among them, so that PTEs arrive back to back while the input
+  // buffer is full behind the replies of a wide PTE
+  task automatic pte_burst(int rounds);
+    logic [7:0] cm;
+    cm = 8'h3D;
+    for (int r = 0; r < rounds; r++) begin
+      int ss [$];
+      int wide;
+      wide = 1 + r % 3;
+      for (int i = 0; i < wide + 24 - 8 * wide; i++) begin
+        logic [48:0] va;
+        longint      gk;
+        int          s;
+        va = fresh_va((i + r) % 4);
+        gk = granule_key(cm, va);
+        ovr_g[gk] = random_pte(0, rnd(0, 1));
+        hold_g[gk] = 1;
+        if (i < wide) for (int p = 0; p < 8; p++) push_rand(p, cm, va);
+        else push_rand(i % 8, cm, va);
+        wait_walk(gk, s);
+        if (s >= 0) ss.push_back(s);
+      end
+      cycles(12);
+      for (int i = 0; i < 32 && i < 8 * (1 + r % 3); i += 8) begin
+        for (int id = i; id < 32; id++) begin
+          if (id_out[id] < 0) begin
+            stray_q.push_back(stray_word(5'(id), rnd(0, 1), 1));
+            break;
+          end
+        end
+      end
+      foreach (ss[i]) release_walk(ss[i], 0);
+      wait_outstanding(0, 800, "PTE burst");
+    end
+  endtask
+
+  // Held walks in all banks; a few random ones are answered at a time and
+  // misses from several banks in one cycle take the freed walks and entries
+  task automatic walk_churn(int rounds, int level);
+    logic [7:0] cm;
+    int         held [$];
+    cm = 8'h3D;
+    for (int i = 0; i < level; i++) begin
+      logic [48:0] va;
+      longint      gk;
+      va = fresh_va(i % 4);
+      gk = granule_key(cm, va);
+      ovr_g[gk] = random_pte(0, rnd(0, 1));
+      hold_g[gk] = 1;
+      push_req(i % 8, cm, va, rand_acc());
+    end
+    for (int r = 0; r < rounds; r++) begin
+      int m;
+      int n0;
+      int c;
+      int first;
+      c = 0;
+      while (pend.size() < outstanding() && c < 100) begin
+        @(ev_cycle);
+        c++;
+      end
+      held = {};
+      foreach (pend[i]) if (walks[pend[i]].hold) held.push_back(pend[i]);
+      held.shuffle();
+      m = rnd(1, 4);
+      if (m > held.size()) m = held.size();
+      n0 = outstanding();
+      for (int i = 0; i < m; i++) release_walk(held[i], i % 2);
+      c = 0;
+      while (outstanding() > n0 - m && c < 400) begin
+        @(ev_cycle);
+        c++;
+      end
+      cycles(rnd(0, 3));
+      first = rnd(0, 3);
+      for (int i = 0; i < m; i++) begin
+        logic [48:0] va;
+        longint      gk;
+        va = fresh_va((first + i) % 4);
+        gk = granule_key(cm, va);
+        ovr_g[gk] = random_pte(0, rnd(0, 1));
+        hold_g[gk] = 1;
+        push_req((first + i) % 4 + 4 * (r % 2), cm, va, rand_acc());
+      end
+    end
+    release_all();
+    wait_outstanding(0, 2000, "walk churn");
   endtask
 
   // ---------------------------------------------------------------------------
