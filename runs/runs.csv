@@ -27,3 +27,4 @@ fill-cts-3,tlb_fill,grt,0.9,0.0,10.9,31,,6807.8,054770e
 fill-6,tlb_fill,grt,3.7,0.0,10.1,92,,6763.3,83afe48
 fill-7,tlb_fill,grt,-6.5,-68.3,5.9,27,,6775.3,83afe48
 fill-8,tlb_fill,final,3.9,0.0,6.0,78,0,6813.0,e048672
+top-12,wooler_tlb,grt,-262.3,-30568.1,,15479,,,8ac519e
