@@ -17,9 +17,10 @@ measured figure and the run that made it. The function figures come from
 commit `367cfed`. The layout figures come from the runs named, whose
 commits are listed in [runs/runs.csv](runs/runs.csv): the bank from bank-3
 (`202f132`), the fill from fill-8 (`e048672`), the top from top-10
-(`c22c261`). The fill and the top have changed since (the request
-crossbar's register stage, `13a8eb1`) and have not been laid out again.
-Nothing is signed off yet.
+(`c22c261`), and top-12 (`8ac519e`) for the top placed on the current
+RTL. The fill and the top have changed since their routed runs (the request
+crossbar's register stage, `13a8eb1`), and neither has been routed on it
+yet. Nothing is signed off yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -27,16 +28,17 @@ Nothing is signed off yet.
 | Hit latency, request to response | at most 8 cycles | 7 | bench `+test=workload` |
 | Bench runs passing (Verilator and four-state) | 12 of 12 | 12 of 12 | `make sim` |
 | Line and branch coverage | 90% | passes at every level | sign-off `coverage` |
-| Mutants caught, top / bank / fill | 85% of 30 | passes / 83% / 80% | sign-off `mutants` |
-| Setup WNS, func, slow corner, bank / fill / top | at least 0 | +2.8 / +3.9 / -150 ps | bank-3, fill-8, top-10 |
-| Hold WNS, fast corner, 5 ps uncertainty | at least 0 | +9.3 / +6.0 / +1.0 ps | bank-3, fill-8, top-10 |
+| Mutants caught, top / bank / fill | 85% of 30 | passes / 83% / 77% | sign-off `mutants` |
+| Setup WNS, func, slow corner, bank / fill / top | at least 0 | +2.8 / +2.0 / -150 ps routed | bank-3, fill-8, top-10 |
+| Setup WNS of the top on the current RTL | at least 0 | +31.5 ps placed, -262.3 ps at global route | top-12 |
+| Hold WNS, fast corner, 5 ps uncertainty | at least 0 | +9.3 / +6.3 / +1.0 ps | bank-3, fill-8, top-10 |
 | Data transition | 150 ps | met in the bank; 161 top nets over | sign-off `electrical` on bank-3, top-10 |
 | SLVT share of cells | at most 28% | 0% at every level | `make own` |
 | Hold buffers, share of cell area | under 10% | 5.3% bank, 4.0% fill | bank-3, `make own` |
 | Starting utilization, bank / fill | 52% / 54% | 52.0% / 54.0% | `flow/check_placed.py` |
 | Channels between partitions | at most 12 um | 11.99 um | floorplan report |
 | Top aspect ratio | about 1.6:1 | 1.60:1 (340 x 212.5 um) | top-9 floorplan |
-| Static IR drop, partition / top | 1% / 2% | 0.41% bank; top VSS 2.84% | bank-3, top-10 |
+| Static IR drop, partition / top | 1% / 2% | 0.41% bank, 0.18% fill; top VSS 2.84% | bank-3, fill-8, top-10 |
 | Router markers, DRC | 0 | 0 bank, 0 fill, 0 top | bank-3, fill-8, top-10 |
 | Placed cells in all | about 122,000 | 131,967 logic cells | `make own` cell counts |
 
@@ -52,11 +54,15 @@ hold, transition, IR and DRC met.
 Open:
 - The top misses setup after routing on the request crossbar, and its VSS
   drop is over its 2% share. The register stage that the plan allows was
-  added to the request crossbar for this (hit latency 7), and the fill and
-  top are still to be laid out on it.
-- Whole sign-off runs: the bank's passes all but mutants (83%); the fill
-  and the top have had none yet. The open items stand in
-  [signoff/pending](signoff/pending).
+  added to the request crossbar for this (hit latency 7). Placed without
+  regions, its registers land in the crossbar cluster instead of beside the
+  banks (top-12), so the next top run places each group beside its bank.
+- The fill on the current RTL leaves 885 overfull gcells at global route
+  in the channel between its southern allocator copies.
+- Whole sign-off runs: the bank's (bank-3) passes all but mutants (83%);
+  the fill's (fill-8) fails mutants (77%) and one input port without a
+  buffer, which the flow now adds; the top has had none yet. The open items
+  stand in [signoff/pending](signoff/pending).
 - Mutants at the partition levels, and the A1 hold and transition ECO.
 - The RTL is not frozen yet.
 
