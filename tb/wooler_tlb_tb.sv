@@ -1888,6 +1888,7 @@ module wooler_tlb_tb;
     strict_once = 0;
     for (int swap = 0; swap < 2; swap++) two_granules_2m(cr, swap);
     alloc_after_refill(cr);
+    reply_order(cr, 3);
     replace_pass(64, 0, 0);
     replace_pass(64, 0, 1);
     replace_pass(32, 1, 0);
@@ -2998,9 +2999,10 @@ module wooler_tlb_tb;
   endtask
 
   // Misses of one port, queue entries freed out of age order, PTEs returned
-  // newest first: answered replies leave in acceptance order
-  task automatic reply_order(logic [7:0] c);
-    for (int round = 0; round < 3; round++) begin
+  // newest first, then oldest first so that answered replies queue up
+  // behind each other: answered replies leave in acceptance order
+  task automatic reply_order(logic [7:0] c, int first_round = 0);
+    for (int round = first_round; round < 5; round++) begin
       int          early [$];
       int          mine [$];
       logic [48:0] va;
@@ -3033,7 +3035,9 @@ module wooler_tlb_tb;
         mine.push_back(s);
       end
       cycles(10);
-      for (int i = mine.size() - 1; i >= 0; i--) begin
+      for (int j = 0; j < mine.size(); j++) begin
+        int i;
+        i = (round < 3) ? mine.size() - 1 - j : j;
         release_walk(mine[i], 0);
         cycles(1 + (round == 2 ? i % 2 : 0));
       end
