@@ -14,7 +14,7 @@ and a top level. Two copies sit on each GPU.
 
 The table gives each target of the specification against the latest
 measured figure and the run that made it. The function figures come from
-commit `367cfed`. The layout figures come from the runs named, whose
+commit `7df5df5`. The layout figures come from the runs named, whose
 commits are listed in [runs/runs.csv](runs/runs.csv): the bank from bank-3
 (`202f132`), the fill from fill-8 (`e048672`), the top from top-10
 (`c22c261`), and top-12 (`8ac519e`) for the top placed on the current
@@ -74,7 +74,7 @@ bench, with mutants at the top), the four-state reset check, synthesis of
 the bank and fill, the bank through global placement with its floorplan and
 scan check, the equivalence of the placed bank netlist to its RTL, and the
 early sign-off run of every level. It ends with a line `N passed, N
-failed`, and took 18 minutes on 15 cores.
+failed`, and took 18 minutes on 15 cores at commit `7df5df5`.
 
 Other targets: `make sim` (every bench run in Verilator and the four-state
 simulator), `make synth` and `make equiv` (every level), `make
