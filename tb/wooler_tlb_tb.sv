@@ -3316,10 +3316,11 @@ module wooler_tlb_tb;
         @(ev_cycle);
         c++;
       end
-      cycles(10);
+      // Held past the time a second walk would take to leave
+      cycles(30);
       release_walk(ss[k], 0);
     end
-    wait_outstanding(0, 1000, "walk merges");
+    wait_outstanding(0, 2000, "walk merges");
     for (int i = 0; i < 32; i++) begin
       if (gwalks[granule_key(cm, vas[i])].size() != 1) begin
         err($sformatf("walk merges: granule %0d of bank %0d sent %0d walks", i, bank, gwalks[granule_key(cm, vas[i])].size()));
