@@ -28,7 +28,7 @@ yet. Nothing is signed off yet.
 | Hit latency, request to response | at most 8 cycles | 7 | bench `+test=workload` |
 | Bench runs passing (Verilator and four-state) | 12 of 12 | 12 of 12 | `make sim` |
 | Line and branch coverage | 90% | passes at every level | sign-off `coverage` |
-| Mutants caught, top / bank / fill | 85% of 30 | passes / 83% / 77% | sign-off `mutants` |
+| Mutants caught, top / bank / fill | 85% of 30 | passes / 97% / 83% | sign-off `mutants` |
 | Setup WNS, func, slow corner, bank / fill / top | at least 0 | +2.8 / +2.0 / -150 ps routed | bank-3, fill-8, top-10 |
 | Setup WNS of the top on the current RTL | at least 0 | +31.5 ps placed, -262.3 ps at global route | top-12 |
 | Hold WNS, fast corner, 5 ps uncertainty | at least 0 | +9.3 / +6.3 / +1.0 ps | bank-3, fill-8, top-10 |
@@ -59,11 +59,12 @@ Open:
   banks (top-12), so the next top run places each group beside its bank.
 - The fill on the current RTL leaves 885 overfull gcells at global route
   in the channel between its southern allocator copies.
-- Whole sign-off runs: the bank's (bank-3) passes all but mutants (83%);
-  the fill's (fill-8) fails mutants (77%) and one input port without a
-  buffer, which the flow now adds; the top has had none yet. The open items
+- Whole sign-off runs: the bank's (bank-3) passed all but mutants, which
+  the bench now catches (29 of 30); the fill's (fill-8) fails mutants (25 of
+  30 with the current bench) and one input port without a buffer, which the
+  flow now adds; the top has had none yet. The open items
   stand in [signoff/pending](signoff/pending).
-- Mutants at the partition levels, and the A1 hold and transition ECO.
+- Mutants at the fill level, and the A1 hold and transition ECO.
 - The RTL is not frozen yet.
 
 ## Using the repository
