@@ -17,3 +17,8 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PNR_CTS_tlb_bank   := CTS_ARGS="-repair_clock_nets -max_skew 70 -useful_skew 60"
 PNR_CTS_tlb_fill   := CTS_ARGS="-repair_clock_nets -max_skew 70 -useful_skew 60"
 PNR_CTS_wooler_tlb := CTS_ARGS="-repair_clock_nets -max_slew 80 -max_skew 60"
+
+# Threads per level: a run repeats exactly only at the same count
+PNR_CTS_tlb_bank   += NUM_CORES=4
+PNR_CTS_tlb_fill   += NUM_CORES=8
+PNR_CTS_wooler_tlb += NUM_CORES=8
