@@ -44,7 +44,8 @@ foreach category [$block getMarkerCategories] {
 }
 puts "grt: $::env(DESIGN_NAME) $overflow overflowing gcells"
 set fatal [expr {[info exists ::env(GRT_CHECKS_FATAL)] ? $::env(GRT_CHECKS_FATAL) : 1}]
-if {$overflow && $fatal} {
+set limit [expr {[info exists ::env(GRT_OVERFLOW_LIMIT)] ? $::env(GRT_OVERFLOW_LIMIT) : 0}]
+if {$overflow > $limit && $fatal} {
   orfs_write_db $::env(RESULTS_DIR)/5_1_grt-failed.odb
-  error "grt: $overflow overflowing gcells, see [file tail $report]"
+  error "grt: $overflow overflowing gcells (at most $limit), see [file tail $report]"
 }

@@ -67,6 +67,7 @@ if {$corner eq "slow"} {
   }
   set high [expr {[$die yMax] - $margin}]
   if {$high > $low} { odb::dbObstruction_create $block [$tech findLayer M6] $x0 $low $x1 $high }
-  write_abstract_lef $out/$level.lef
+  # Exact shapes: the default growth merged edge wires over 15 pins
+  write_abstract_lef -bloat_factor 0 $out/$level.lef
   puts "views: $out/$level.lef"
 }

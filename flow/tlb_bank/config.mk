@@ -28,6 +28,7 @@ export MACRO_ROWS_HALO_Y    = 2.0
 export TAPCELL_TCL          = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL              = $(FLOW_SCRIPTS)/pdn_partition.tcl
 export POST_PDN_TCL         = $(FLOW_SCRIPTS)/pdn_hook.tcl
+export PDN_M5_PITCH         = 2.7
 
 # ----------------------------------------------------------------- Routing --
 export MIN_ROUTING_LAYER    = M2

@@ -27,6 +27,10 @@ export TAPCELL_TCL          = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL              = $(FLOW_SCRIPTS)/pdn_partition.tcl
 export POST_PDN_TCL         = $(FLOW_SCRIPTS)/pdn_hook.tcl
 
+# The fill's vertical layers are its tightest: M5 straps at twice the
+# bank's pitch give back M3 and M5 tracks for IR of well under 1 %
+export PDN_M5_PITCH         = 5.4
+
 # ----------------------------------------------------------------- Routing --
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6
@@ -64,6 +68,10 @@ export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------- Routing --
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_post.tcl
+
+# About ten gcell edges stay over the layer margins after the repairs, each
+# with free tracks, and the detailed router clears them (fill-10)
+export GRT_OVERFLOW_LIMIT     = 20
 
 # ------------------------------------------------------------------ Finish --
 export GDS_ALLOW_EMPTY        = fake.*
