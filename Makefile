@@ -15,6 +15,7 @@ all: ci
 -include model/model.mk
 -include flow/flow.mk
 -include signoff/own.mk
+-include signoff/signoff.mk
 
 # ---------------------------------------------------------------------------
 # Function checks of every level

@@ -1,0 +1,49 @@
+# ---------------------------------------------------------------------------
+# signoff.mk
+# Whole design to GDS, sign-off and own checks
+# ---------------------------------------------------------------------------
+
+SIGNOFF_LEVELS := tlb_bank tlb_fill wooler_tlb
+SIGNOFF_JOBS   ?= 4
+SIGNOFF_BUILD  := $(BUILD)/signoff
+
+.PHONY: layout signoff signoff-levels own-record
+
+# ------------------------------------------------------------------ Layout --
+
+# Partitions first, each to its routed views, then the top on those views
+layout:
+	$(MAKE) synth
+	$(MAKE) views-tlb_bank
+	$(MAKE) views-tlb_fill
+	$(MAKE) top-final
+
+# ---------------------------------------------------------------- Sign-off --
+
+# Every level in every mode, partitions first. A failing level does not
+# stop the next one; the summary lists each verdict.
+signoff-levels:
+	@failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --record --out $(SIGNOFF_BUILD)/$$level -j $(SIGNOFF_JOBS) \
+	    > $(SIGNOFF_BUILD)/$$level.log 2>&1; \
+	  rc=$$?; \
+	  verdict=$$(grep -E '^SIGNOFF (PASS|FAIL)' $(SIGNOFF_BUILD)/$$level.log | tail -n 1); \
+	  echo "$$level: $${verdict:-no verdict, exit $$rc}"; \
+	  [ $$rc -eq 0 ] || failed=$$((failed + 1)); \
+	done; \
+	echo "sign-off: $$failed of $(words $(SIGNOFF_LEVELS)) levels failed"; \
+	[ $$failed -eq 0 ]
+
+# Own checks, then their figures into the run record
+own-record:
+	-$(MAKE) --no-print-directory own
+	python3 scripts/signoff/own_record.py --own $(OWN_BUILD) --levels $(OWN_LEVELS) \
+	  --commit $$(git rev-parse --short HEAD) --out runs/own_checks.rst
+
+signoff: layout
+	@mkdir -p $(SIGNOFF_BUILD)
+	-$(MAKE) --no-print-directory signoff-levels
+	$(MAKE) --no-print-directory own-record
+	@! grep -qE '^[a-z_]+ +(FAIL|CANNOT RUN)$$' $(OWN_BUILD)/*/summary.txt
+	@for level in $(SIGNOFF_LEVELS); do grep -qE '^SIGNOFF PASS' $(SIGNOFF_BUILD)/$$level.log || exit 1; done
