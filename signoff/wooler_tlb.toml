@@ -159,3 +159,147 @@ reason = "reserved bits of the walk request word, driven low"
 what   = "unread_input"
 names  = ["ahb_htrans[0]"]
 reason = "a slave acts on NONSEQ and SEQ alike and ignores IDLE and BUSY, so only bit 1 is read"
+
+# ------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------
+
+# Bump points on the M9 straps, three to each 16 um pad. They are written
+# by flow/scripts/top_bumps.tcl into build/pnr/wooler_tlb/bumps.toml, and
+# `make top-bumps` writes them again after a change of the top grid.
+[power]
+sources.VDD = [
+  ["M9", 29.280, 3.000], ["M9", 29.280, 10.000], ["M9", 29.280, 17.000], ["M9", 29.280, 39.000],
+  ["M9", 29.280, 46.000], ["M9", 29.280, 53.000], ["M9", 29.280, 75.000], ["M9", 29.280, 82.000],
+  ["M9", 29.280, 89.000], ["M9", 29.280, 111.000], ["M9", 29.280, 118.000], ["M9", 29.280, 125.000],
+  ["M9", 29.280, 147.000], ["M9", 29.280, 154.000], ["M9", 29.280, 161.000], ["M9", 29.280, 183.000],
+  ["M9", 29.280, 190.000], ["M9", 29.280, 197.000], ["M9", 50.880, 3.000], ["M9", 50.880, 10.000],
+  ["M9", 50.880, 17.000], ["M9", 50.880, 39.000], ["M9", 50.880, 46.000], ["M9", 50.880, 53.000],
+  ["M9", 50.880, 75.000], ["M9", 50.880, 82.000], ["M9", 50.880, 89.000], ["M9", 50.880, 111.000],
+  ["M9", 50.880, 118.000], ["M9", 50.880, 125.000], ["M9", 50.880, 147.000], ["M9", 50.880, 154.000],
+  ["M9", 50.880, 161.000], ["M9", 50.880, 183.000], ["M9", 50.880, 190.000], ["M9", 50.880, 197.000],
+  ["M9", 72.480, 3.000], ["M9", 72.480, 10.000], ["M9", 72.480, 17.000], ["M9", 72.480, 39.000],
+  ["M9", 72.480, 46.000], ["M9", 72.480, 53.000], ["M9", 72.480, 75.000], ["M9", 72.480, 82.000],
+  ["M9", 72.480, 89.000], ["M9", 72.480, 111.000], ["M9", 72.480, 118.000], ["M9", 72.480, 125.000],
+  ["M9", 72.480, 147.000], ["M9", 72.480, 154.000], ["M9", 72.480, 161.000], ["M9", 72.480, 183.000],
+  ["M9", 72.480, 190.000], ["M9", 72.480, 197.000], ["M9", 94.080, 3.000], ["M9", 94.080, 10.000],
+  ["M9", 94.080, 17.000], ["M9", 94.080, 39.000], ["M9", 94.080, 46.000], ["M9", 94.080, 53.000],
+  ["M9", 94.080, 75.000], ["M9", 94.080, 82.000], ["M9", 94.080, 89.000], ["M9", 94.080, 111.000],
+  ["M9", 94.080, 118.000], ["M9", 94.080, 125.000], ["M9", 94.080, 147.000], ["M9", 94.080, 154.000],
+  ["M9", 94.080, 161.000], ["M9", 94.080, 183.000], ["M9", 94.080, 190.000], ["M9", 94.080, 197.000],
+  ["M9", 115.680, 3.000], ["M9", 115.680, 10.000], ["M9", 115.680, 17.000], ["M9", 115.680, 39.000],
+  ["M9", 115.680, 46.000], ["M9", 115.680, 53.000], ["M9", 115.680, 75.000], ["M9", 115.680, 82.000],
+  ["M9", 115.680, 89.000], ["M9", 115.680, 111.000], ["M9", 115.680, 118.000], ["M9", 115.680, 125.000],
+  ["M9", 115.680, 147.000], ["M9", 115.680, 154.000], ["M9", 115.680, 161.000], ["M9", 115.680, 183.000],
+  ["M9", 115.680, 190.000], ["M9", 115.680, 197.000], ["M9", 137.280, 3.000], ["M9", 137.280, 10.000],
+  ["M9", 137.280, 17.000], ["M9", 137.280, 39.000], ["M9", 137.280, 46.000], ["M9", 137.280, 53.000],
+  ["M9", 137.280, 75.000], ["M9", 137.280, 82.000], ["M9", 137.280, 89.000], ["M9", 137.280, 111.000],
+  ["M9", 137.280, 118.000], ["M9", 137.280, 125.000], ["M9", 137.280, 147.000], ["M9", 137.280, 154.000],
+  ["M9", 137.280, 161.000], ["M9", 137.280, 183.000], ["M9", 137.280, 190.000], ["M9", 137.280, 197.000],
+  ["M9", 158.880, 3.000], ["M9", 158.880, 10.000], ["M9", 158.880, 17.000], ["M9", 158.880, 39.000],
+  ["M9", 158.880, 46.000], ["M9", 158.880, 53.000], ["M9", 158.880, 75.000], ["M9", 158.880, 82.000],
+  ["M9", 158.880, 89.000], ["M9", 158.880, 111.000], ["M9", 158.880, 118.000], ["M9", 158.880, 125.000],
+  ["M9", 158.880, 147.000], ["M9", 158.880, 154.000], ["M9", 158.880, 161.000], ["M9", 158.880, 183.000],
+  ["M9", 158.880, 190.000], ["M9", 158.880, 197.000], ["M9", 180.480, 3.000], ["M9", 180.480, 10.000],
+  ["M9", 180.480, 17.000], ["M9", 180.480, 39.000], ["M9", 180.480, 46.000], ["M9", 180.480, 53.000],
+  ["M9", 180.480, 75.000], ["M9", 180.480, 82.000], ["M9", 180.480, 89.000], ["M9", 180.480, 111.000],
+  ["M9", 180.480, 118.000], ["M9", 180.480, 125.000], ["M9", 180.480, 147.000], ["M9", 180.480, 154.000],
+  ["M9", 180.480, 161.000], ["M9", 180.480, 183.000], ["M9", 180.480, 190.000], ["M9", 180.480, 197.000],
+  ["M9", 202.080, 3.000], ["M9", 202.080, 10.000], ["M9", 202.080, 17.000], ["M9", 202.080, 39.000],
+  ["M9", 202.080, 46.000], ["M9", 202.080, 53.000], ["M9", 202.080, 75.000], ["M9", 202.080, 82.000],
+  ["M9", 202.080, 89.000], ["M9", 202.080, 111.000], ["M9", 202.080, 118.000], ["M9", 202.080, 125.000],
+  ["M9", 202.080, 147.000], ["M9", 202.080, 154.000], ["M9", 202.080, 161.000], ["M9", 202.080, 183.000],
+  ["M9", 202.080, 190.000], ["M9", 202.080, 197.000], ["M9", 223.680, 3.000], ["M9", 223.680, 10.000],
+  ["M9", 223.680, 17.000], ["M9", 223.680, 39.000], ["M9", 223.680, 46.000], ["M9", 223.680, 53.000],
+  ["M9", 223.680, 75.000], ["M9", 223.680, 82.000], ["M9", 223.680, 89.000], ["M9", 223.680, 111.000],
+  ["M9", 223.680, 118.000], ["M9", 223.680, 125.000], ["M9", 223.680, 147.000], ["M9", 223.680, 154.000],
+  ["M9", 223.680, 161.000], ["M9", 223.680, 183.000], ["M9", 223.680, 190.000], ["M9", 223.680, 197.000],
+  ["M9", 245.280, 3.000], ["M9", 245.280, 10.000], ["M9", 245.280, 17.000], ["M9", 245.280, 39.000],
+  ["M9", 245.280, 46.000], ["M9", 245.280, 53.000], ["M9", 245.280, 75.000], ["M9", 245.280, 82.000],
+  ["M9", 245.280, 89.000], ["M9", 245.280, 111.000], ["M9", 245.280, 118.000], ["M9", 245.280, 125.000],
+  ["M9", 245.280, 147.000], ["M9", 245.280, 154.000], ["M9", 245.280, 161.000], ["M9", 245.280, 183.000],
+  ["M9", 245.280, 190.000], ["M9", 245.280, 197.000], ["M9", 266.880, 3.000], ["M9", 266.880, 10.000],
+  ["M9", 266.880, 17.000], ["M9", 266.880, 39.000], ["M9", 266.880, 46.000], ["M9", 266.880, 53.000],
+  ["M9", 266.880, 75.000], ["M9", 266.880, 82.000], ["M9", 266.880, 89.000], ["M9", 266.880, 111.000],
+  ["M9", 266.880, 118.000], ["M9", 266.880, 125.000], ["M9", 266.880, 147.000], ["M9", 266.880, 154.000],
+  ["M9", 266.880, 161.000], ["M9", 266.880, 183.000], ["M9", 266.880, 190.000], ["M9", 266.880, 197.000],
+  ["M9", 288.480, 3.000], ["M9", 288.480, 10.000], ["M9", 288.480, 17.000], ["M9", 288.480, 39.000],
+  ["M9", 288.480, 46.000], ["M9", 288.480, 53.000], ["M9", 288.480, 75.000], ["M9", 288.480, 82.000],
+  ["M9", 288.480, 89.000], ["M9", 288.480, 111.000], ["M9", 288.480, 118.000], ["M9", 288.480, 125.000],
+  ["M9", 288.480, 147.000], ["M9", 288.480, 154.000], ["M9", 288.480, 161.000], ["M9", 288.480, 183.000],
+  ["M9", 288.480, 190.000], ["M9", 288.480, 197.000], ["M9", 310.080, 3.000], ["M9", 310.080, 10.000],
+  ["M9", 310.080, 17.000], ["M9", 310.080, 39.000], ["M9", 310.080, 46.000], ["M9", 310.080, 53.000],
+  ["M9", 310.080, 75.000], ["M9", 310.080, 82.000], ["M9", 310.080, 89.000], ["M9", 310.080, 111.000],
+  ["M9", 310.080, 118.000], ["M9", 310.080, 125.000], ["M9", 310.080, 147.000], ["M9", 310.080, 154.000],
+  ["M9", 310.080, 161.000], ["M9", 310.080, 183.000], ["M9", 310.080, 190.000], ["M9", 310.080, 197.000],
+]
+sources.VSS = [
+  ["M9", 26.680, 196.030], ["M9", 26.680, 203.030], ["M9", 26.680, 210.030], ["M9", 26.680, 160.030],
+  ["M9", 26.680, 167.030], ["M9", 26.680, 174.030], ["M9", 26.680, 124.030], ["M9", 26.680, 131.030],
+  ["M9", 26.680, 138.030], ["M9", 26.680, 88.030], ["M9", 26.680, 95.030], ["M9", 26.680, 102.030],
+  ["M9", 26.680, 52.030], ["M9", 26.680, 59.030], ["M9", 26.680, 66.030], ["M9", 26.680, 16.030],
+  ["M9", 26.680, 23.030], ["M9", 26.680, 30.030], ["M9", 48.280, 196.030], ["M9", 48.280, 203.030],
+  ["M9", 48.280, 210.030], ["M9", 48.280, 160.030], ["M9", 48.280, 167.030], ["M9", 48.280, 174.030],
+  ["M9", 48.280, 124.030], ["M9", 48.280, 131.030], ["M9", 48.280, 138.030], ["M9", 48.280, 88.030],
+  ["M9", 48.280, 95.030], ["M9", 48.280, 102.030], ["M9", 48.280, 52.030], ["M9", 48.280, 59.030],
+  ["M9", 48.280, 66.030], ["M9", 48.280, 16.030], ["M9", 48.280, 23.030], ["M9", 48.280, 30.030],
+  ["M9", 69.880, 196.030], ["M9", 69.880, 203.030], ["M9", 69.880, 210.030], ["M9", 69.880, 160.030],
+  ["M9", 69.880, 167.030], ["M9", 69.880, 174.030], ["M9", 69.880, 124.030], ["M9", 69.880, 131.030],
+  ["M9", 69.880, 138.030], ["M9", 69.880, 88.030], ["M9", 69.880, 95.030], ["M9", 69.880, 102.030],
+  ["M9", 69.880, 52.030], ["M9", 69.880, 59.030], ["M9", 69.880, 66.030], ["M9", 69.880, 16.030],
+  ["M9", 69.880, 23.030], ["M9", 69.880, 30.030], ["M9", 91.480, 196.030], ["M9", 91.480, 203.030],
+  ["M9", 91.480, 210.030], ["M9", 91.480, 160.030], ["M9", 91.480, 167.030], ["M9", 91.480, 174.030],
+  ["M9", 91.480, 124.030], ["M9", 91.480, 131.030], ["M9", 91.480, 138.030], ["M9", 91.480, 88.030],
+  ["M9", 91.480, 95.030], ["M9", 91.480, 102.030], ["M9", 91.480, 52.030], ["M9", 91.480, 59.030],
+  ["M9", 91.480, 66.030], ["M9", 91.480, 16.030], ["M9", 91.480, 23.030], ["M9", 91.480, 30.030],
+  ["M9", 113.080, 196.030], ["M9", 113.080, 203.030], ["M9", 113.080, 210.030], ["M9", 113.080, 160.030],
+  ["M9", 113.080, 167.030], ["M9", 113.080, 174.030], ["M9", 113.080, 124.030], ["M9", 113.080, 131.030],
+  ["M9", 113.080, 138.030], ["M9", 113.080, 88.030], ["M9", 113.080, 95.030], ["M9", 113.080, 102.030],
+  ["M9", 113.080, 52.030], ["M9", 113.080, 59.030], ["M9", 113.080, 66.030], ["M9", 113.080, 16.030],
+  ["M9", 113.080, 23.030], ["M9", 113.080, 30.030], ["M9", 134.680, 196.030], ["M9", 134.680, 203.030],
+  ["M9", 134.680, 210.030], ["M9", 134.680, 160.030], ["M9", 134.680, 167.030], ["M9", 134.680, 174.030],
+  ["M9", 134.680, 124.030], ["M9", 134.680, 131.030], ["M9", 134.680, 138.030], ["M9", 134.680, 88.030],
+  ["M9", 134.680, 95.030], ["M9", 134.680, 102.030], ["M9", 134.680, 52.030], ["M9", 134.680, 59.030],
+  ["M9", 134.680, 66.030], ["M9", 134.680, 16.030], ["M9", 134.680, 23.030], ["M9", 134.680, 30.030],
+  ["M9", 156.280, 196.030], ["M9", 156.280, 203.030], ["M9", 156.280, 210.030], ["M9", 156.280, 160.030],
+  ["M9", 156.280, 167.030], ["M9", 156.280, 174.030], ["M9", 156.280, 124.030], ["M9", 156.280, 131.030],
+  ["M9", 156.280, 138.030], ["M9", 156.280, 88.030], ["M9", 156.280, 95.030], ["M9", 156.280, 102.030],
+  ["M9", 156.280, 52.030], ["M9", 156.280, 59.030], ["M9", 156.280, 66.030], ["M9", 156.280, 16.030],
+  ["M9", 156.280, 23.030], ["M9", 156.280, 30.030], ["M9", 177.880, 196.030], ["M9", 177.880, 203.030],
+  ["M9", 177.880, 210.030], ["M9", 177.880, 160.030], ["M9", 177.880, 167.030], ["M9", 177.880, 174.030],
+  ["M9", 177.880, 124.030], ["M9", 177.880, 131.030], ["M9", 177.880, 138.030], ["M9", 177.880, 88.030],
+  ["M9", 177.880, 95.030], ["M9", 177.880, 102.030], ["M9", 177.880, 52.030], ["M9", 177.880, 59.030],
+  ["M9", 177.880, 66.030], ["M9", 177.880, 16.030], ["M9", 177.880, 23.030], ["M9", 177.880, 30.030],
+  ["M9", 199.480, 196.030], ["M9", 199.480, 203.030], ["M9", 199.480, 210.030], ["M9", 199.480, 160.030],
+  ["M9", 199.480, 167.030], ["M9", 199.480, 174.030], ["M9", 199.480, 124.030], ["M9", 199.480, 131.030],
+  ["M9", 199.480, 138.030], ["M9", 199.480, 88.030], ["M9", 199.480, 95.030], ["M9", 199.480, 102.030],
+  ["M9", 199.480, 52.030], ["M9", 199.480, 59.030], ["M9", 199.480, 66.030], ["M9", 199.480, 16.030],
+  ["M9", 199.480, 23.030], ["M9", 199.480, 30.030], ["M9", 221.080, 196.030], ["M9", 221.080, 203.030],
+  ["M9", 221.080, 210.030], ["M9", 221.080, 160.030], ["M9", 221.080, 167.030], ["M9", 221.080, 174.030],
+  ["M9", 221.080, 124.030], ["M9", 221.080, 131.030], ["M9", 221.080, 138.030], ["M9", 221.080, 88.030],
+  ["M9", 221.080, 95.030], ["M9", 221.080, 102.030], ["M9", 221.080, 52.030], ["M9", 221.080, 59.030],
+  ["M9", 221.080, 66.030], ["M9", 221.080, 16.030], ["M9", 221.080, 23.030], ["M9", 221.080, 30.030],
+  ["M9", 242.680, 196.030], ["M9", 242.680, 203.030], ["M9", 242.680, 210.030], ["M9", 242.680, 160.030],
+  ["M9", 242.680, 167.030], ["M9", 242.680, 174.030], ["M9", 242.680, 124.030], ["M9", 242.680, 131.030],
+  ["M9", 242.680, 138.030], ["M9", 242.680, 88.030], ["M9", 242.680, 95.030], ["M9", 242.680, 102.030],
+  ["M9", 242.680, 52.030], ["M9", 242.680, 59.030], ["M9", 242.680, 66.030], ["M9", 242.680, 16.030],
+  ["M9", 242.680, 23.030], ["M9", 242.680, 30.030], ["M9", 264.280, 196.030], ["M9", 264.280, 203.030],
+  ["M9", 264.280, 210.030], ["M9", 264.280, 160.030], ["M9", 264.280, 167.030], ["M9", 264.280, 174.030],
+  ["M9", 264.280, 124.030], ["M9", 264.280, 131.030], ["M9", 264.280, 138.030], ["M9", 264.280, 88.030],
+  ["M9", 264.280, 95.030], ["M9", 264.280, 102.030], ["M9", 264.280, 52.030], ["M9", 264.280, 59.030],
+  ["M9", 264.280, 66.030], ["M9", 264.280, 16.030], ["M9", 264.280, 23.030], ["M9", 264.280, 30.030],
+  ["M9", 285.880, 196.030], ["M9", 285.880, 203.030], ["M9", 285.880, 210.030], ["M9", 285.880, 160.030],
+  ["M9", 285.880, 167.030], ["M9", 285.880, 174.030], ["M9", 285.880, 124.030], ["M9", 285.880, 131.030],
+  ["M9", 285.880, 138.030], ["M9", 285.880, 88.030], ["M9", 285.880, 95.030], ["M9", 285.880, 102.030],
+  ["M9", 285.880, 52.030], ["M9", 285.880, 59.030], ["M9", 285.880, 66.030], ["M9", 285.880, 16.030],
+  ["M9", 285.880, 23.030], ["M9", 285.880, 30.030], ["M9", 307.480, 196.030], ["M9", 307.480, 203.030],
+  ["M9", 307.480, 210.030], ["M9", 307.480, 160.030], ["M9", 307.480, 167.030], ["M9", 307.480, 174.030],
+  ["M9", 307.480, 124.030], ["M9", 307.480, 131.030], ["M9", 307.480, 138.030], ["M9", 307.480, 88.030],
+  ["M9", 307.480, 95.030], ["M9", 307.480, 102.030], ["M9", 307.480, 52.030], ["M9", 307.480, 59.030],
+  ["M9", 307.480, 66.030], ["M9", 307.480, 16.030], ["M9", 307.480, 23.030], ["M9", 307.480, 30.030],
+  ["M9", 329.080, 196.030], ["M9", 329.080, 203.030], ["M9", 329.080, 210.030], ["M9", 329.080, 160.030],
+  ["M9", 329.080, 167.030], ["M9", 329.080, 174.030], ["M9", 329.080, 124.030], ["M9", 329.080, 131.030],
+  ["M9", 329.080, 138.030], ["M9", 329.080, 88.030], ["M9", 329.080, 95.030], ["M9", 329.080, 102.030],
+  ["M9", 329.080, 52.030], ["M9", 329.080, 59.030], ["M9", 329.080, 66.030], ["M9", 329.080, 16.030],
+  ["M9", 329.080, 23.030], ["M9", 329.080, 30.030],
+]

@@ -9,15 +9,16 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Own cells in the strips and channels, and the M8 and M9 mesh. M7 in the
-# channels keeps the partitions' pitch, since the channels' vertical
-# tracks carry the crossbars. Straps of 1.6 um need 1.0 um between them.
+# Own cells in the strips and channels, and the M8 and M9 mesh. M7 keeps
+# the partitions' 5.4 um pitch in the channels too: at 10.8 um one pair of
+# straps served a channel, and its VSS dropped twice as much as its VDD.
+# Straps of 1.6 um need 1.0 um between them.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.000
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4  -offset 2.000
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 4.000
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 4.000
 add_pdn_connect -grid core -layers {M1 M2}
@@ -29,9 +30,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Partitions: M7 straps over each one reach its M6 supply pins. They are
-# twice as dense as in the channels, because the partitions draw nearly all
-# of the power and the top routes little on M7 over them.
+# Partitions: M7 straps over each one reach its M6 supply pins
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {tlb_bank tlb_fill} \
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.000
