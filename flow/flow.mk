@@ -229,10 +229,13 @@ TOP_FINAL_INPUTS = $(TOP_BUILD)/stamps/route $(FLOW_SCRIPTS)/final_report.tcl $(
 
 .PHONY: top-place top-bumps top-congestion top-ir top-cts top-grt top-route top-final
 
-# The reset synchronizers' first stages are still unconstrained endpoints,
-# so the top places on with that miss listed in checks_*.rpt
+# The placement check lists the reset synchronizers' first stages as
+# unconstrained, though set_max_delay bounds them. The top's own check
+# passes an end only where such a bound reaches it, and fails on the rest.
 top-place:
 	$(MAKE) $(TOP_MADE) place-$(TOP) PLACE_CHECKS_FATAL=0
+	$(call pnr_orfs,$(TOP)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/top_place_check.tcl \
+	  RUN_LOG_NAME_STEM=top_place_check
 
 # Bump points on the M9 straps, for the IR probe and sign-off's sources
 top-bumps: top-place
