@@ -40,9 +40,9 @@ gpl-netlist-tlb_bank: gpl-tlb_bank
 
 CI_CHECKS := \
   model="$(MAKE) model-test" \
-  function_wooler_tlb="$(MAKE) signoff-function-wooler_tlb SIGNOFF_FUNCTION=lock,design,bench,mutants" \
-  function_tlb_bank="$(MAKE) signoff-function-tlb_bank" \
-  function_tlb_fill="$(MAKE) signoff-function-tlb_fill" \
+  function_wooler_tlb="$(MAKE) signoff-function-wooler_tlb SIGNOFF_FUNCTION=lock,design,bench,coverage,mutants" \
+  function_tlb_bank="$(MAKE) signoff-function-tlb_bank SIGNOFF_FUNCTION=lock,design,bench,coverage" \
+  function_tlb_fill="$(MAKE) signoff-function-tlb_fill SIGNOFF_FUNCTION=lock,design,bench,coverage" \
   xcheck="$(MAKE) xcheck" \
   place_tlb_bank="$(MAKE) ci-place" \
   equiv_tlb_bank="$(MAKE) equiv-gpl-tlb_bank" \
