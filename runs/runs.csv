@@ -28,3 +28,6 @@ fill-6,tlb_fill,grt,3.7,0.0,10.1,92,,6763.3,83afe48
 fill-7,tlb_fill,grt,-6.5,-68.3,5.9,27,,6775.3,83afe48
 fill-8,tlb_fill,final,3.9,0.0,6.0,78,0,6813.0,e048672
 top-12,wooler_tlb,grt,-262.3,-30568.1,,15479,,,8ac519e
+bank-4,tlb_bank,final,5.3,0.0,2.9,0,0,2255.1,ad17434
+fill-9,tlb_fill,grt,2.0,0.0,8.7,997,,6820.8,ad17434
+fill-10,tlb_fill,final,-3.2,-3.2,2.6,10,0,6816.9,72fa87c

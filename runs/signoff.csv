@@ -1,18 +1,18 @@
 name,figure,value
-tlb_bank,bench_hit_latency_max,6
+tlb_bank,bench_hit_latency_max,7
 tlb_bank,bench_lookups_per_kcycle,4000
-tlb_bank,cell_area_um2,2256.71
-tlb_bank,core_area_um2,8124.44
-tlb_bank,die_area_um2,8520.2
+tlb_bank,cell_area_um2,2259
+tlb_bank,core_area_um2,8124.49
+tlb_bank,die_area_um2,8520.13
 tlb_bank,excepted_endpoints,0
 tlb_bank,exceptions,2
-tlb_bank,hold_slack_ns,0.009307
+tlb_bank,hold_slack_ns,0.006357
 tlb_bank,period_ns,0.943
-tlb_bank,power_mw,45.4738
-tlb_bank,setup_slack_ns,0.00275
+tlb_bank,power_mw,45.5246
+tlb_bank,setup_slack_ns,0.005184
 tlb_bank,synth_cells,11533
 tlb_bank,timed_endpoints,13548
-tlb_bank,wire_length_um,111009
+tlb_bank,wire_length_um,110417
 tlb_fill,bench_hit_latency_max,6
 tlb_fill,bench_lookups_per_kcycle,4000
 tlb_fill,cell_area_um2,6815.03
