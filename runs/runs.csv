@@ -31,3 +31,9 @@ top-12,wooler_tlb,grt,-262.3,-30568.1,,15479,,,8ac519e
 bank-4,tlb_bank,final,5.3,0.0,2.9,0,0,2255.1,ad17434
 fill-9,tlb_fill,grt,2.0,0.0,8.7,997,,6820.8,ad17434
 fill-10,tlb_fill,final,-3.2,-3.2,2.6,10,0,6816.9,72fa87c
+top-13,wooler_tlb,grt,-575.3,-164629.9,-69.3,13421,,3532.1,ad17434
+top-14,wooler_tlb,grt,-658.0,-219654.4,-207.8,7947,,3317.8,7c00532
+top-15,wooler_tlb,grt,-587.3,-152947.7,-87.4,8367,,3574.0,801f6fc
+top-16,wooler_tlb,grt,-679.8,-206124.5,-173.1,215,,3722.8,1a88ff5
+top-17,wooler_tlb,grt,-586.4,-208725.0,-293.0,878,,3734.0,1fadf58
+top-18,wooler_tlb,grt,-458.9,-120316.3,-125.8,784,,3660.1,1fadf58
