@@ -54,6 +54,34 @@ proc ::top_port_register {net} {
   return ""
 }
 
+# Partition pins that a set of registers drives, through inverters and
+# buffers
+proc ::top_partition_loads {insts} {
+  set pins  {}
+  set stack {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend stack [list [$iterm getNet] 0] }
+    }
+  }
+  while {[llength $stack]} {
+    lassign [lindex $stack end] net depth
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lappend pins $iterm
+      } elseif {$depth < 3 && [llength [$inst getITerms]] <= 4 && [$inst findITerm CLK] eq "NULL"} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend stack [list [$output getNet] [expr {$depth + 1}]] }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
 # A cell claimed by two groups stays free
 set owner [dict create]
 proc ::top_claim {owner_var group insts} {
@@ -85,8 +113,9 @@ for {set port 0} {$port < 8} {incr port} {
 # Region boxes: the edge strip around the mouth of the channel on the
 # port's side of the spine, where the bank's stage-A pins and the fill's
 # reply pins for that port come out. The channel itself stays for the
-# vertical runs.
-set reach 24.0
+# vertical runs. At 24 um to either side the regions held each pair of
+# ports' 600 cells in 60 by 15 um, and their nets overflowed.
+set reach $::env(TOP_PORT_REACH)
 for {set port 0} {$port < 8} {incr port} {
   set west [expr {$port % 4 < 2}]
   set x0 [expr {($west ? [$box(u_bank0) xMax] : [$box(u_fill) xMax]) - $reach * $dbu}]
@@ -98,6 +127,38 @@ for {set port 0} {$port < 8} {incr port} {
     set area($name) [list [expr {int($x0)}] [$core yMin] [expr {int($x1)}] $strip_south]
   }
   set region_of(port$port) $name
+}
+
+# Request crossbar register, with TOP_STAGE_REGIONS: each g_stage group in
+# the channel beside its bank, over the span of the partition pins that it
+# drives (the bank's lookup and invalidate pins, the fill's lookup pins for
+# that bank). Only the registers are bound. Bound so, they put the wire to
+# the far bank into the X cycle, and global-route setup read 128 ps worse
+# than with the registers free (top-17 against top-18).
+set stage_banks [expr {$::env(TOP_STAGE_REGIONS) ? {0 1 2 3} : {}}]
+foreach bank $stage_banks {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^g_stage\\?\[([0-9])\\?\]\.} [$inst getName] -> index] && $index == $bank} {
+      lappend cells $inst
+    }
+  }
+  if {![llength $cells]} { error "regions: no register of g_stage\[$bank\]" }
+  set low  [$core yMax]
+  set high [$core yMin]
+  foreach pin [::top_partition_loads $cells] {
+    set pin_box [$pin getBBox]
+    set low  [expr {min($low, [$pin_box yMin])}]
+    set high [expr {max($high, [$pin_box yMax])}]
+  }
+  if {$low >= $high} { error "regions: g_stage\[$bank\] drives no partition pin" }
+  set west [expr {[$box(u_bank$bank) xMax] <= [$box(u_fill) xMin]}]
+  set x0 [expr {$west ? [$box(u_bank$bank) xMax] : [$box(u_fill) xMax]}]
+  set x1 [expr {$west ? [$box(u_fill) xMin] : [$box(u_bank$bank) xMin]}]
+  set margin [expr {int(2.0 * $dbu)}]
+  set area(stage$bank) [list $x0 [expr {$low - $margin}] $x1 [expr {$high + $margin}]]
+  set region_of(stage$bank) stage$bank
+  ::top_claim owner stage$bank $cells
 }
 
 # Regions

@@ -10,20 +10,21 @@ export PLATFORM         = asap7
 export CORNER           = WC
 export ASAP7_USE_VT     = RVT LVT
 
-# Partitions: timing from their routed views once these exist, else from
-# the models of their placed databases. The routed views' abstracts grow
-# the partitions' edge shapes over 15 of their pins (DRT-0073), so the
-# top routes against the placement abstracts, whose 1 um margin is open.
+# Partitions: abstracts and timing from their routed views once both
+# exist, else from their placed databases. The routed abstracts carry the
+# exact shapes of the partitions' edges, so the top's wires keep clear of
+# them; the placement abstracts leave the outer 1 um open.
 PARTITION_NAMES         = tlb_bank tlb_fill
 PNR_ROOT                = $(FLOORPLAN_DIR)/../..
 VIEW_ROOT               = $(PNR_ROOT)/../views
 ROUTED_VIEWS            = $(foreach name,$(PARTITION_NAMES),$(wildcard $(VIEW_ROOT)/$(name)/$(name).lef))
-export ADDITIONAL_LEFS  = $(foreach name,$(PARTITION_NAMES),$(PNR_ROOT)/$(name)/results/$(name).lef)
 ifeq ($(words $(ROUTED_VIEWS)),2)
+export ADDITIONAL_LEFS  = $(ROUTED_VIEWS)
 PARTITION_SLOW_LIBS     = $(foreach name,$(PARTITION_NAMES),$(VIEW_ROOT)/$(name)/$(name)_slow.lib)
 PARTITION_FAST_LIBS     = $(foreach name,$(PARTITION_NAMES),$(VIEW_ROOT)/$(name)/$(name)_fast.lib)
 PARTITION_TYPICAL_LIBS  = $(foreach name,$(PARTITION_NAMES),$(VIEW_ROOT)/$(name)/$(name)_typical.lib)
 else
+export ADDITIONAL_LEFS  = $(foreach name,$(PARTITION_NAMES),$(PNR_ROOT)/$(name)/results/$(name).lef)
 PARTITION_SLOW_LIBS     = $(foreach name,$(PARTITION_NAMES),$(PNR_ROOT)/$(name)/results/$(name).lib)
 PARTITION_FAST_LIBS     = $(PARTITION_SLOW_LIBS)
 PARTITION_TYPICAL_LIBS  = $(PARTITION_SLOW_LIBS)
@@ -57,9 +58,24 @@ export SCAN_EXCLUDE         = *sync.stage*
 # --------------------------------------------------------------- Placement --
 export PLACE_DENSITY                  = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL   = $(FLOW_SCRIPTS)/top_regions.tcl
+
+# Response regions reach 36 um to either side of each channel's mouth.
+# The request crossbar's registers stay free: bound beside their banks
+# they cost 128 ps of setup at global route (top-17 against top-18).
+export TOP_PORT_REACH                 = 36.0
+export TOP_STAGE_REGIONS              = 0
+
+# Cells swell until the routes reach three quarters of capacity, as in the
+# fill: the response regions and the crossings of the channels with the
+# strips between the banks overflowed on M2 to M4
+export GLOBAL_PLACEMENT_ARGS          = -routability_target_rc_metric 0.75
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL           = $(FLOW_DIR)/wooler_tlb/pins.tcl
 export PLACE_PINS_ARGS                = -min_distance 1 -min_distance_in_tracks
+
+# Long crossbar nets grow at global route, where repair is skipped: 161
+# nets passed the 150 ps slew limit in top-10 after meeting it here
+export SLEW_MARGIN                    = 20
 
 # ----------------------------------------------------------------- Corners --
 # CORNERS is given by the stage targets from the clock tree on
@@ -79,8 +95,10 @@ export HOLD_SLACK_MARGIN      = 10
 # ----------------------------------------------------------------- Routing --
 export GLOBAL_ROUTE_ARGS      = -allow_congestion -congestion_iterations 30 -verbose
 
-# Repairs on the global routes reroute incrementally and left six times the
-# overflow of the full route (8,610 gcell edges against 1,144)
+# Repairs on the global routes reroute incrementally, and over top-10's
+# placement left six times the overflow of the full route (8,610 gcell
+# edges against 1,144). Over top-16's, which routed with 167, the repair
+# of slew alone had not ended after ten minutes.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/top_grt_post.tcl
 export DETAILED_ROUTE_END_ITERATION = 30
