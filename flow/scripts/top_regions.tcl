@@ -161,6 +161,23 @@ foreach bank $stage_banks {
   ::top_claim owner stage$bank $cells
 }
 
+# Edge strips: only the walker link and the AHB-Lite slave sit at the
+# west and east edges, beside their pins. With cells swelling for routes,
+# the port queues, the X stage and the stage registers spilled there, up
+# to 100 um from the channels. The blockages are soft, because the strips'
+# fixed tap and end cells lie under them.
+if {$::env(TOP_EDGE_BLOCKAGE)} {
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set open   [expr {int(45.0 * $dbu)}]
+  set west   [tcl::mathfunc::min {*}[lmap name [array names box] {$box($name) xMin}]]
+  set east   [tcl::mathfunc::max {*}[lmap name [array names box] {$box($name) xMax}]]
+  foreach {x0 x1} [list [$core xMin] $west $east [$core xMax]] {
+    foreach {y0 y1} [list [$core yMin] [expr {$middle - $open}] [expr {$middle + $open}] [$core yMax]] {
+      [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+    }
+  }
+}
+
 # Regions
 set count [dict create]
 foreach name [array names area] {

@@ -61,9 +61,11 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL   = $(FLOW_SCRIPTS)/top_regions.tcl
 
 # Response regions reach 36 um to either side of each channel's mouth.
 # The request crossbar's registers stay free: bound beside their banks
-# they cost 128 ps of setup at global route (top-17 against top-18).
+# they cost 128 ps of setup at global route (top-17 against top-18). The
+# edge strips are kept for the walker link and the AHB-Lite slave (top-19).
 export TOP_PORT_REACH                 = 36.0
 export TOP_STAGE_REGIONS              = 0
+export TOP_EDGE_BLOCKAGE              = 1
 
 # Cells swell until the routes reach three quarters of capacity, as in the
 # fill: the response regions and the crossings of the channels with the
