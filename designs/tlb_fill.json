@@ -61,7 +61,10 @@
       "+test=core_reset +seed=5",
       "+test=fabric_reset +seed=6",
       "+test=stream +seed=7",
-      "+test=regs +seed=8"
+      "+test=regs +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=fabric_reset +seed=10",
+      "+test=inval +seed=11"
     ]
   },
   "spec": "doc/spec.rst",
