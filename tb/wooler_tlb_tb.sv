@@ -1693,6 +1693,7 @@ module wooler_tlb_tb;
     for (int d = seed % 2; d < 12; d += 2) begin
       for (int v = 0; v < 3; v++) inval_decoded(v, d);
     end
+    for (int d = 1 - seed % 2; d < 14; d += 2) inval_decoded(2, d);
     for (int d = 0; d < 10; d++) inval_meets_miss(d);
     full_queue_inval();
     drain("invalidate run, directed cases");
@@ -1706,6 +1707,11 @@ module wooler_tlb_tb;
     pte_burst(6);
     walk_churn(40, 24);
     drain("invalidate run, walk records");
+
+    // Second picks of free walks and entries, and every walk ID poisoned
+    free_pairs((seed >> 3) & 1);
+    poison_chain(8'h3F);
+    drain("invalidate run, free pairs and poisoned IDs");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2215,6 +2221,7 @@ module wooler_tlb_tb;
     reply_order(cs);
     reply_meets_hit(cs, hits[0]);
     queue_churn(cs, 40);
+    age_churn(cs, 2500);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3416,6 +3423,283 @@ module wooler_tlb_tb;
     end
     release_all();
     wait_outstanding(0, 2000, "walk churn");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Second picks, poisoned walk IDs and reply age order
+  // ---------------------------------------------------------------------------
+
+  // Every walk ID is held with the queue full. Two IDs at a time are freed,
+  // then two misses from two banks reach the queue in one cycle: each must
+  // walk at once, on exactly the two free IDs. The pairs cover every second
+  // ID with several first IDs below it. The part argument picks half of
+  // them.
+  task automatic free_pairs(int part);
+    logic [7:0] cm;
+    logic [48:0] vas [32];
+    int          first_ids [$];
+    int          second_ids [$];
+    int          same_cycle;
+    int          n;
+    cm = 8'h3E;
+    for (int b = 1; b < 32; b++) begin
+      int gaps [$];
+      gaps = {1, 2, 3, 5, 8, 13, 21};
+      foreach (gaps[g]) begin
+        if (gaps[g] < b) begin
+          first_ids.push_back(b - gaps[g]);
+          second_ids.push_back(b);
+        end
+      end
+      first_ids.push_back(0);
+      second_ids.push_back(b);
+    end
+
+    // Queue full, every ID held
+    for (int i = 0; i < 32; i++) begin
+      vas[i] = fresh_va(i % 4);
+      ovr_g[granule_key(cm, vas[i])] = random_pte(0, rnd(0, 1));
+      hold_g[granule_key(cm, vas[i])] = 1;
+      push_req(i % 8, cm, vas[i], rand_acc());
+    end
+    for (int i = 0; i < 32; i++) begin
+      int s;
+      wait_walk(granule_key(cm, vas[i]), s);
+      if (s < 0) begin
+        release_all();
+        wait_outstanding(0, 2000, "free pairs");
+        return;
+      end
+    end
+
+    same_cycle = 0;
+    n = 0;
+    foreach (first_ids[k]) begin
+      int          a;
+      int          b;
+      int          n0;
+      int          c;
+      int          bank0;
+      int          bank1;
+      int          port0;
+      int          port1;
+      int          s0;
+      int          s1;
+      logic [48:0] va0;
+      logic [48:0] va1;
+      req_t        r0;
+      req_t        r1;
+      if (k % 2 != part) continue;
+      a = first_ids[k];
+      b = second_ids[k];
+      if (id_out[a] < 0 || id_out[b] < 0) begin
+        err($sformatf("free pairs: walk IDs %0d and %0d are not both held", a, b));
+        continue;
+      end
+      n0 = outstanding();
+      release_walk(id_out[a], 0);
+      release_walk(id_out[b], 0);
+      c = 0;
+      while (outstanding() > n0 - 2 && c < 400) begin
+        @(ev_cycle);
+        c++;
+      end
+
+      // Two banks, two ports, one cycle
+      bank0 = k % 4;
+      bank1 = (bank0 + 1 + (k / 4) % 3) % 4;
+      port0 = rnd(0, 7);
+      port1 = (port0 + rnd(1, 7)) % 8;
+      va0 = fresh_va(bank0);
+      va1 = fresh_va(bank1);
+      ovr_g[granule_key(cm, va0)] = random_pte(0, rnd(0, 1));
+      ovr_g[granule_key(cm, va1)] = random_pte(0, rnd(0, 1));
+      hold_g[granule_key(cm, va0)] = 1;
+      hold_g[granule_key(cm, va1)] = 1;
+      r0 = new_req(port0, cm, va0, rand_acc());
+      r1 = new_req(port1, cm, va1, rand_acc());
+      sendq[port0].push_back(r0);
+      sendq[port1].push_back(r1);
+      wait_walk(granule_key(cm, va0), s0, 120);
+      wait_walk(granule_key(cm, va1), s1, 120);
+      if (s0 < 0 || s1 < 0) begin
+        err($sformatf("free pairs: two misses with walk IDs %0d and %0d free did not both walk", a, b));
+        release_all();
+        wait_outstanding(0, 2000, "free pairs");
+        return;
+      end
+      if (!((walks[s0].id == 5'(a) && walks[s1].id == 5'(b)) || (walks[s0].id == 5'(b) && walks[s1].id == 5'(a)))) begin
+        err($sformatf("free pairs: misses from banks %0d and %0d walked with IDs %0d and %0d, free were %0d and %0d",
+                      bank0, bank1, walks[s0].id, walks[s1].id, a, b));
+      end
+      if (outst[port0].exists(int'(r0.tag)) && outst[port1].exists(int'(r1.tag)) &&
+          outst[port0][int'(r0.tag)].t_acc == outst[port1][int'(r1.tag)].t_acc) same_cycle++;
+      n++;
+    end
+    $display("free pairs: %0d rounds, %0d with both misses accepted in one cycle", n, same_cycle);
+    release_all();
+    wait_outstanding(0, 2000, "free pairs");
+  endtask
+
+  // 31 walks are held and poisoned by invalidate-all. One at a time, a miss
+  // to a poisoned walk's granule must send a new walk on the one free ID,
+  // and the poisoned walk is then answered. A second round poisons the new
+  // walks, so that every walk ID is poisoned once with a miss behind it.
+  task automatic poison_chain(logic [7:0] c);
+    logic [48:0] vas [31];
+    int          held [31];
+    int          id;
+    bit          e;
+    for (int i = 0; i < 31; i++) begin
+      vas[i] = fresh_va(i % 4);
+      ovr_g[granule_key(c, vas[i])] = random_pte(0, rnd(0, 1));
+      hold_g[granule_key(c, vas[i])] = 1;
+      push_req(i % 8, c, vas[i], rand_acc());
+    end
+    for (int i = 0; i < 31; i++) begin
+      wait_walk(granule_key(c, vas[i]), held[i]);
+      if (held[i] < 0) begin
+        release_all();
+        wait_outstanding(0, 2000, "poison chain");
+        return;
+      end
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 31; i++) ovr_g[granule_key(c, vas[i])] = random_pte(0, rnd(0, 1));
+      id = ahb_submit(1, REG_CMD, CMD_INV_ALL);
+      cmd_finish(id, CMD_INV_ALL, e);
+      if (e) err("poison chain: invalidate all got ERROR");
+      cycles(30);
+      for (int i = 0; i < 31; i++) begin
+        longint gk;
+        int     nb;
+        int     n0;
+        int     cnt;
+        gk = granule_key(c, vas[i]);
+        nb = gwalks[gk].size();
+        hold_g[gk] = 1;
+        push_req((i + round + 1) % 8, c, vas[i] | 49'(urand() & 32'hffff), rand_acc());
+        cnt = 0;
+        while (gwalks[gk].size() == nb && cnt < 150) begin
+          @(ev_cycle);
+          cnt++;
+        end
+        if (gwalks[gk].size() == nb) begin
+          err($sformatf("poison chain: miss after invalidate all waits on poisoned walk ID %0d instead of walking again",
+                        walks[held[i]].id));
+          hold_g.delete(gk);
+        end
+        n0 = outstanding();
+        release_walk(held[i], 0);
+        if (gwalks[gk].size() > nb) held[i] = gwalks[gk][gwalks[gk].size() - 1];
+        cnt = 0;
+        while (outstanding() >= n0 && cnt < 300) begin
+          @(ev_cycle);
+          cnt++;
+        end
+      end
+      wait_idle();
+    end
+    release_all();
+    wait_outstanding(0, 2000, "poison chain");
+
+    // Answered from the last walks only, never from a poisoned PTE
+    for (int i = 0; i < 31; i++) push_req(i % 8, c, vas[i] | 49'(urand() & 32'hffff), 3'b001);
+    wait_outstanding(0, 600, "poison chain hits");
+  endtask
+
+  // Held misses on four ports fill the queue. Batches of them are answered
+  // oldest first, one PTE per cycle, so that each port's replies wait behind
+  // each other, and the freed entries take new misses on random ports. The
+  // age order is thus compared between many pairs of queue entries.
+  function automatic int age_of_walk(int s, output longint t_acc);
+    longint gk;
+    gk = granule_key(walks[s].ctx, {walks[s].vpn, 16'h0});
+    t_acc = NEVER;
+    age_of_walk = 0;
+    for (int p = 0; p < 8; p++) begin
+      foreach (outst[p][t]) begin
+        if (granule_key(outst[p][t].ctx, outst[p][t].va) == gk && outst[p][t].t_acc < t_acc) begin
+          t_acc = outst[p][t].t_acc;
+          age_of_walk = p;
+        end
+      end
+    end
+  endfunction
+
+  task automatic age_push(logic [7:0] c, int p);
+    req_t        r;
+    logic [48:0] va;
+    longint      gk;
+    va = fresh_va(rnd(0, 3));
+    gk = granule_key(c, va);
+    ovr_g[gk] = random_pte(0, rnd(0, 1));
+    hold_g[gk] = 1;
+    r = new_req(p, c, va | 49'(urand() & 32'hffff), rand_acc());
+    r.ord = 1;
+    sendq[p].push_back(r);
+  endtask
+
+  task automatic age_churn(logic [7:0] c, int target);
+    int     compared;
+    int     batches;
+    int     cnt;
+    compared = 0;
+    batches  = 0;
+    for (int i = 0; i < 32; i++) age_push(c, i % 4);
+    while (compared < target && batches < 400) begin
+      int     held [$];
+      longint ages [$];
+      int     per_port [8];
+      int     m;
+      int     n0;
+      cnt = 0;
+      while ((pend.size() < outstanding() || outstanding() < 32) && cnt < 200) begin
+        @(ev_cycle);
+        cnt++;
+      end
+      held = {};
+      foreach (pend[i]) if (walks[pend[i]].hold) held.push_back(pend[i]);
+      held.shuffle();
+      m = rnd(12, 20);
+      if (m > held.size()) m = held.size();
+      if (m == 0) break;
+      held = held[0:m - 1];
+
+      // Oldest request first, one PTE per cycle
+      for (int p = 0; p < 8; p++) per_port[p] = 0;
+      ages = {};
+      foreach (held[i]) begin
+        longint t;
+        int     p;
+        p = age_of_walk(held[i], t);
+        ages.push_back(t);
+        per_port[p]++;
+      end
+      for (int i = 0; i < m; i++) begin
+        for (int j = i + 1; j < m; j++) begin
+          if (ages[j] < ages[i]) begin
+            longint ta;
+            int     sa;
+            ta = ages[i]; ages[i] = ages[j]; ages[j] = ta;
+            sa = held[i]; held[i] = held[j]; held[j] = sa;
+          end
+        end
+      end
+      n0 = outstanding();
+      foreach (held[i]) release_walk(held[i], i);
+      for (int p = 0; p < 8; p++) if (per_port[p] > 2) compared += per_port[p] - 2;
+      cnt = 0;
+      while (outstanding() > n0 - m && cnt < 600) begin
+        @(ev_cycle);
+        cnt++;
+      end
+      for (int i = 0; i < m; i++) age_push(c, rnd(0, 3));
+      batches++;
+    end
+    $display("age churn: %0d batches, about %0d replies compared behind an answered older one", batches, compared);
+    release_all();
+    wait_outstanding(0, 2000, "age churn");
   endtask
 
   // ---------------------------------------------------------------------------
