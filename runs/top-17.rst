@@ -6,8 +6,8 @@ Run top-17 took top-16's settings onto the partitions' routed views of
 the current floorplan (bank 100.818 x 84.510 um, fill 74.412 x 180.9 um).
 The top now reads the routed abstracts, which carry the exact shapes of
 the partitions' edges, as well as their timing, so its wires keep clear
-of the partitions' own. It is the layout that the committed settings
-build.
+of the partitions' own. The stage registers were bound beside their
+banks, as in top-13 to top-16.
 
 1. Results
 ==========
