@@ -21,10 +21,12 @@ all: ci
 # Function checks of every level
 # ---------------------------------------------------------------------------
 
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION      ?= lock,design,bench
+SIGNOFF_FUNCTION_JOBS ?= 4
 
 signoff-function-%:
-	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_$*
+	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_FUNCTION_JOBS) \
+	  --out $(BUILD)/signoff/function_$*
 
 # ---------------------------------------------------------------------------
 # Continuous integration
