@@ -154,8 +154,9 @@ covers it.
        paths to the far banks run about 300 um of wire after the logic,
        and the routed top missed setup on them by 150 to 340 ps.
      - High
-     - One register stage of the request crossbar beside each bank, which
-       the plan's latency reserve allows. Hit latency is 7 cycles against
+     - One register stage of the request crossbar for each bank, placed
+       between the X stage and that bank, which the plan's latency reserve
+       allows. Hit latency is 7 cycles against
        the limit of 8. The refill, the allocator write, the merge window,
        the reply take and invalidate completion moved by one cycle with it.
      - The top's layout runs, setup on every bank's ``lk_*`` and ``inv_*``

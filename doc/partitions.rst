@@ -8,8 +8,8 @@ cells of its pin and every partition output is driven by a register. The
 only path that crosses the top without a register of the top is the comptag
 adder's input, from a bank's stage-C register to the fill's stage-A register.
 The top's signals into a partition are driven by the request crossbar's
-register, one group of which is placed beside each bank. Port names are
-those of rtl/tlb_bank.sv and rtl/tlb_fill.sv.
+register, one group for each bank, which stands between the X stage and
+that bank. Port names are those of rtl/tlb_bank.sv and rtl/tlb_fill.sv.
 
 1. Cycle contract
 =================

@@ -125,8 +125,8 @@ Cycle Stage  Level            Work
 1     X      top, west        Slot owner chosen, round-robin over the ports,
              channel          queue credit taken, 8:1 mux into the crossbar
                               register of the bank
-2     T      top, by the bank Crossbar register drives the bank's input
-                              register and the fill's allocator address
+2     T      top, toward the  Crossbar register drives the bank's input
+             bank             register and the fill's allocator address
                               register for that bank
 3     B      bank, fill       Bank reads the valid flops, drives SRAM
                               addresses and gated read enables, and writes a
@@ -157,9 +157,12 @@ there the paths to the far banks are dominated by about 300 um of wire
 after the logic. Without the T stage the routed top missed setup by 150 ps
 on the paths through the X stage into the banks, and once the fill's reply
 valid was registered in the top, the paths to the far banks still missed by
-343 ps at global route. The T registers are therefore placed beside each bank, one
-group per bank, so that the X cycle holds the logic and the T cycle the
-wire (case B1 of the Design review).
+343 ps at global route. The T stage gives that wire a second cycle
+(case B1 of the Design review). Its registers form one group for each bank
+and are left to the placer, which puts them between the X stage and the
+bank, so that the wire to a far bank is shared between the X and T cycles.
+Bound beside their banks, they cost the X cycle 128 ps of setup at global
+route (runs top-17 and top-18).
 
 The response crossbar has no such loop. Each port's select and output
 register stand in the north or south edge strip at the mouth of the
