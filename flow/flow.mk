@@ -45,6 +45,9 @@ PLACE_CHECKS_FATAL ?= 1
 # Set to 0 to route on past global-route overflow, which is then only printed
 GRT_CHECKS_FATAL ?= 1
 
+# Set to 0 to finish a layout that the detailed router left with markers
+ROUTE_CHECKS_FATAL ?= 1
+
 # Stock flow for one level, with every result under build/pnr/LEVEL
 pnr_orfs = $(PNR_FLOW) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
            FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
@@ -178,7 +181,7 @@ grt-$(1): cts-$(1)
 route-$(1): grt-$(1)
 	$$(call pnr_stage,$(PNR_BUILD)/$(1)/stamps/route,$$(ROUTE_INPUTS_$(1)), \
 	  $$(call pnr_orfs,$(1)) $(STAGE_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
-	  $$(call pnr_orfs,$(1)) $(STAGE_CORNERS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_check.tcl \
+	  $$(call pnr_orfs,$(1)) $(STAGE_CORNERS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_check.tcl ROUTE_CHECKS_FATAL=$(ROUTE_CHECKS_FATAL) \
 	    RUN_LOG_NAME_STEM=route_check, \
 	  $(PNR_BUILD)/$(1)/results/5_route.odb)
 
@@ -275,7 +278,7 @@ top-grt: top-cts
 top-route: top-grt
 	$(call pnr_stage,$(TOP_BUILD)/stamps/route,$(TOP_ROUTE_INPUTS), \
 	  $(call pnr_orfs,$(TOP)) $(TOP_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
-	  $(call pnr_orfs,$(TOP)) $(TOP_CORNERS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_check.tcl \
+	  $(call pnr_orfs,$(TOP)) $(TOP_CORNERS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_check.tcl ROUTE_CHECKS_FATAL=$(ROUTE_CHECKS_FATAL) \
 	    RUN_LOG_NAME_STEM=route_check, \
 	  $(TOP_BUILD)/results/5_route.odb)
 
@@ -298,6 +301,24 @@ $(addprefix congestion-,$(PNR_LEVELS)): congestion-%: place-%
 
 $(addprefix ir-,$(PNR_LEVELS)): ir-%: place-%
 	$(call pnr_orfs,$*) run RUN_SCRIPT=$(FLOW_SCRIPTS)/ir_probe.tcl RUN_LOG_NAME_STEM=ir_probe
+
+# --------------------------------------------------------------- Hand-off --
+
+# The routed top for integration: abstract, netlist, constraints, GDS, and
+# timing view and parasitics of each corner, each corner in its own session
+HANDOFF_BUILD := $(abspath $(BUILD))/handoff
+
+.PHONY: handoff
+handoff: top-final
+	$(call pnr_stage,$(TOP_BUILD)/stamps/handoff, \
+	  $(TOP_BUILD)/stamps/final $(SDC_wooler_tlb) $(FLOW_SCRIPTS)/handoff_views.tcl, \
+	  mkdir -p $(HANDOFF_BUILD) && \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(call pnr_orfs,$(TOP)) CORNERS=$$corner run RUN_SCRIPT=$(FLOW_SCRIPTS)/handoff_views.tcl \
+	      RUN_LOG_NAME_STEM=handoff_$$corner VIEW_SDC=$(SDC_wooler_tlb) VIEW_DIR=$(HANDOFF_BUILD) || exit 1; \
+	  done && \
+	  cp $(TOP_BUILD)/final.gds $(HANDOFF_BUILD)/$(TOP).gds, \
+	  $(HANDOFF_BUILD)/$(TOP).lef)
 
 # ------------------------------------------------------------------- CI --
 

@@ -21,4 +21,5 @@ puts "route: $::env(DESIGN_NAME) $markers router markers"
 
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 stage_report route extracted
-if {$markers} { error "route: $markers router markers, see $drc" }
+set fatal [expr {[info exists ::env(ROUTE_CHECKS_FATAL)] ? $::env(ROUTE_CHECKS_FATAL) : 1}]
+if {$markers && $fatal} { error "route: $markers router markers, see $drc" }

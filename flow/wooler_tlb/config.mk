@@ -103,7 +103,10 @@ export GLOBAL_ROUTE_ARGS      = -allow_congestion -congestion_iterations 30 -ver
 # of slew alone had not ended after ten minutes.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/top_grt_post.tcl
-export DETAILED_ROUTE_END_ITERATION = 30
+
+# Each pass of the detailed router takes about ten minutes over the top's
+# 500 markers while global routing still overflows, so it stops after eight
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # ------------------------------------------------------------------ Finish --
 export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/top_final_pre.tcl
