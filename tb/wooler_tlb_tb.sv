@@ -1694,6 +1694,7 @@ module wooler_tlb_tb;
       for (int v = 0; v < 3; v++) inval_decoded(v, d);
     end
     for (int d = 1 - seed % 2; d < 14; d += 2) inval_decoded(2, d);
+    for (int d = 14; d < 28; d++) lp_poison_unnamed(d);
     for (int d = 0; d < 10; d++) inval_meets_miss(d);
     full_queue_inval();
     drain("invalidate run, directed cases");
@@ -3278,6 +3279,84 @@ module wooler_tlb_tb;
     wait_outstanding(0, 1000, "full queue after invalidate");
   endtask
 
+  // A 2 MB walk answered around the start of invalidate-by-context of
+  // another context while its granule streams on every port. A second walk
+  // for the granule shows that the first was poisoned, and a poisoned walk
+  // writes no entry, so after completion another granule of the page must
+  // walk while that second walk is still held.
+  task automatic lp_poison_unnamed(int d);
+    logic [7:0]  ci;
+    logic [48:0] va;
+    logic [48:0] other;
+    longint      gk;
+    longint      rk;
+    int          s1;
+    int          id;
+    int          mark;
+    int          nr;
+    int          cnt;
+    bit          e;
+    ci = 8'h3A;
+    va = fresh_va(d % 4);
+    gk = granule_key(ci, va);
+    rk = region_key(ci, va);
+    other = {va[48:21], 3'(va[20:18] + 3'd1), 2'(va[17:16] + 2'd1), 16'h0};
+    ovr_r[rk] = random_pte(1, 1);
+    hold_g[gk] = 1;
+    push_any(ci, va);
+    wait_walk(gk, s1);
+    if (s1 < 0) return;
+    hold_g[gk] = 1;
+    for (int q = 0; q < 8; q++) begin
+      stream_va[q].delete();
+      stream_va[q].push_back(va);
+      stream_ctx[q] = ci;
+      stream_idx[q] = 0;
+    end
+    reg_wr(REG_CTX, 8'h95);
+    id = ahb_submit(1, REG_CMD, CMD_INV_CTX);
+    while (!present_cyc.exists(id)) @(ev_cycle);
+    fork
+      begin
+        automatic int     ss = s1;
+        automatic int     dd = d;
+        automatic longint gg = gk;
+        // Streams start shortly before the PTE, so that the queue still has
+        // room and lookups of the granule are in the pipeline at its refill
+        cycles(dd - 10);
+        for (int q = 0; q < 8; q++) stream_on[q] = 1;
+        cycles(10);
+        release_walk(ss, 0);
+        cycles(24);
+        for (int q = 0; q < 8; q++) stream_on[q] = 0;
+
+        // A second walk stays held well past completion
+        cycles(120);
+        foreach (gwalks[gg][i]) if (gwalks[gg][i] != ss) release_walk(gwalks[gg][i], 0);
+        hold_g.delete(gg);
+      end
+    join_none
+    cmd_finish(id, CMD_INV_CTX, e);
+    if (e) err("invalidate context got ERROR");
+    wait_idle();
+    nr = gwalks[gk].size();
+    if (nr > 1 && walks[gwalks[gk][nr - 1]].hold) begin
+      $display("poisoned 2 MB walk: PTE %0d cycles after the command, checked for no entry", d);
+      mark = rwalks[rk].size();
+      push_req(rnd(0, 7), ci, other | 49'(urand() & 32'hffff), 3'b001);
+      cnt = 0;
+      while (rwalks[rk].size() == mark && outstanding() > 0 && cnt < 100) begin
+        @(ev_cycle);
+        cnt++;
+      end
+      if (rwalks[rk].size() == mark) begin
+        err($sformatf("2 MB walk poisoned by invalidate-by-context of another context (PTE released %0d cycles after the command, a second walk followed) was written: another granule of the page hit",
+                      d));
+      end
+    end
+    wait_outstanding(0, 600, "poisoned 2 MB walk");
+  endtask
+
   // ---------------------------------------------------------------------------
   // Walk records, PTE buffer and free-entry picks
   // ---------------------------------------------------------------------------
@@ -3432,8 +3511,8 @@ module wooler_tlb_tb;
   // Every walk ID is held with the queue full. Two IDs at a time are freed,
   // then two misses from two banks reach the queue in one cycle: each must
   // walk at once, on exactly the two free IDs. The pairs cover every second
-  // ID with several first IDs below it. The part argument picks half of
-  // them.
+  // ID with several first IDs below it, and every pair among the top eight
+  // second IDs. The part argument picks half of them.
   task automatic free_pairs(int part);
     logic [7:0] cm;
     logic [48:0] vas [32];
@@ -3445,6 +3524,10 @@ module wooler_tlb_tb;
     for (int b = 1; b < 32; b++) begin
       int gaps [$];
       gaps = {1, 2, 3, 5, 8, 13, 21};
+      if (b >= 24) begin
+        gaps = {};
+        for (int g = 1; g < b; g++) gaps.push_back(g);
+      end
       foreach (gaps[g]) begin
         if (gaps[g] < b) begin
           first_ids.push_back(b - gaps[g]);
