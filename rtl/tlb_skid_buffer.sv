@@ -34,7 +34,7 @@ module tlb_skid_buffer #(
 
   // Occupancy
   assign accept           = in_valid & in_ready;
-  assign spare_load       = accept & head_valid & (~pop | spare_valid);
+  assign spare_load       = accept & head_valid;
   assign head_valid_next  = (head_valid & ~pop) | spare_valid | accept;
   assign spare_valid_next = head_valid & ((spare_valid & ~pop) | (accept & (~pop | spare_valid)));
 
@@ -68,7 +68,9 @@ module tlb_skid_buffer #(
     end
   end
 
-  // Spare entry
+  // Spare entry. It takes every word accepted behind a valid head, and a
+  // word that the same cycle's pop moves to the head leaves it invalid, so
+  // the late pop stays off this gate's enable too.
   tlb_clock_gate u_spare_gate (
     .clk       (clk),
     .enable    (spare_load),
