@@ -12,11 +12,13 @@ SIGNOFF_BUILD  := $(BUILD)/signoff
 # ------------------------------------------------------------------ Layout --
 
 # Partitions first, each to its routed views, then the top on those views
+# and its hand-off views
 layout:
 	$(MAKE) synth
 	$(MAKE) views-tlb_bank
 	$(MAKE) views-tlb_fill
 	$(MAKE) top-final
+	$(MAKE) handoff
 
 # ---------------------------------------------------------------- Sign-off --
 
