@@ -13,33 +13,35 @@ and a top level. Two copies sit on each GPU.
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure and the run that made it. The function figures come from
-commit `7df5df5`. The layout figures come from the runs named, whose
-commits are listed in [runs/runs.csv](runs/runs.csv): the bank from bank-3
-(`202f132`), the fill from fill-8 (`e048672`), the top from top-10
-(`c22c261`), and top-12 (`8ac519e`) for the top placed on the current
-RTL. The fill and the top have changed since their routed runs (the request
-crossbar's register stage, `13a8eb1`), and neither has been routed on it
-yet. Nothing is signed off yet.
+measured figure and the run that made it. The partitions' figures come
+from their whole sign-off runs, bank-4 (layout of `ad17434`, bench of
+`1fadf58`) and fill-10 (layout of `72fa87c`, bench of `1caaa24`), whose
+figures are in [runs/signoff.csv](runs/signoff.csv). The top's come from
+top-20 (`cbaf6b1`), the first top routed on the current RTL, which still
+misses timing; its own checks ran on its global-route database. The
+commits of every run are listed in [runs/runs.csv](runs/runs.csv).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lookups per 1000 core cycles | at least 4000 | 4000 | bench `+test=workload` |
 | Hit latency, request to response | at most 8 cycles | 7 | bench `+test=workload` |
-| Bench runs passing (Verilator and four-state) | 12 of 12 | 12 of 12 | `make sim` |
-| Line and branch coverage | 90% | passes at every level | sign-off `coverage` |
-| Mutants caught, top / bank / fill | 85% of 30 | passes / 97% / 83% | sign-off `mutants` |
-| Setup WNS, func, slow corner, bank / fill / top | at least 0 | +2.8 / +2.0 / -150 ps routed | bank-3, fill-8, top-10 |
-| Setup WNS of the top on the current RTL | at least 0 | +31.5 ps placed, -262.3 ps at global route | top-12 |
-| Hold WNS, fast corner, 5 ps uncertainty | at least 0 | +9.3 / +6.3 / +1.0 ps | bank-3, fill-8, top-10 |
-| Data transition | 150 ps | met in the bank; 161 top nets over | sign-off `electrical` on bank-3, top-10 |
+| Bench runs passing (Verilator and four-state) | 12 of 12 | 12 of 12 | sign-off `bench`, `make xcheck` |
+| Line and branch coverage, bank / fill | 90% | 100% / 100% | bank-4, fill-10 sign-off |
+| Mutants caught, top / bank / fill | 85% of 30 | passes / 97% / 97% | CI, bank-4, fill-10 sign-off |
+| Setup WNS, func, slow corner, bank / fill | at least 0 | +5.2 / +6.3 ps | bank-4, fill-10 sign-off |
+| Setup WNS of the top | at least 0 | -184.7 ps routed, -402.4 ps at global route | top-20 |
+| Hold WNS, fast corner, 5 ps uncertainty, bank / fill | at least 0 | +6.4 / +3.0 ps | bank-4, fill-10 sign-off |
+| Hold WNS of the top | at least 0 | -52.2 ps routed | top-20 |
+| Data transition | 150 ps | met in bank and fill; 388 top nets over | sign-off `electrical`, top-20 |
+| Clock transition, partitions | 60 ps | 39.3 / 47.2 ps | bank-4, fill-10 sign-off |
+| Port-register skew at the top | 47.2 ps | 110.4 ps | top-20, `make own` |
 | SLVT share of cells | at most 28% | 0% at every level | `make own` |
-| Hold buffers, share of cell area | under 10% | 5.3% bank, 4.0% fill | bank-3, `make own` |
-| Starting utilization, bank / fill | 52% / 54% | 52.0% / 54.0% | `flow/check_placed.py` |
-| Channels between partitions | at most 12 um | 11.99 um | floorplan report |
-| Top aspect ratio | about 1.6:1 | 1.60:1 (340 x 212.5 um) | top-9 floorplan |
-| Static IR drop, partition / top | 1% / 2% | 0.41% bank, 0.18% fill; top VSS 2.84% | bank-3, fill-8, top-10 |
-| Router markers, DRC | 0 | 0 bank, 0 fill, 0 top | bank-3, fill-8, top-10 |
+| Hold buffers, share of cell area | under 10% | 5.7% bank, 2.2% fill | `make own` |
+| Starting utilization, bank / fill | 52% / 54% | 52.0% / 54.0% | floorplan reports |
+| Channels between partitions | at most 12 um | 11.99 um planned, 12.02 um placed | top-20 |
+| Top aspect ratio | about 1.6:1 | 1.60:1 (340.8 x 213.0 um) | top-20 floorplan |
+| Static IR drop, partition / top | 1% / 2% | 0.42% bank, 0.27% fill; top 1.06% VDD, 1.28% VSS placed | bank-4, fill-10 sign-off, top grid probe |
+| Router markers, DRC | 0 | 0 bank, 0 fill, 215 top | bank-4, fill-10 sign-off, top-20 |
 | Placed cells in all | about 122,000 | 131,967 logic cells | `make own` cell counts |
 
 ## Status
@@ -48,40 +50,49 @@ Closed: the RTL of every level at full size; the specification, interface
 and partition documents; the protocol models and the Python reference
 model; the self-checking testbench with twelve runs; constraints in both
 modes; synthesis and equivalence at every level; the floorplan, power grid,
-scan stitching and placement of every level; the bank routed with setup,
-hold, transition, IR and DRC met.
+scan stitching, placement, clock tree, routing, GDS and views of both
+partitions. The bank (bank-4) passes its whole sign-off run in every
+check, and so does the fill (fill-10) but for mutants, which the bench now
+catches (29 of 30).
+
+RTL freeze: the partitions' RTL (`rtl/tlb_bank*.sv`, `rtl/tlb_fill*.sv`,
+`rtl/tlb_pkg.sv` and the wrappers they use) is frozen at commit `b4d72a3`.
+From here a change to it needs a reason from a report, a review or a
+failing test. The top's own RTL is not frozen, because its request path
+needs a change to meet timing (below).
 
 Open:
-- The top misses setup after routing on the request crossbar, and its VSS
-  drop is over its 2% share. The register stage that the plan allows was
-  added to the request crossbar for this (hit latency 7). Placed without
-  regions, its registers land in the crossbar cluster instead of beside the
-  banks (top-12), so the next top run places each group beside its bank.
-- The fill on the current RTL leaves 885 overfull gcells at global route
-  in the channel between its southern allocator copies.
-- Whole sign-off runs: the bank's (bank-3) passed all but mutants, which
-  the bench now catches (29 of 30); the fill's (fill-8) fails mutants (25 of
-  30 with the current bench) and one input port without a buffer, which the
-  flow now adds; the top has had none yet. The open items
-  stand in [signoff/pending](signoff/pending).
-- Mutants at the fill level, and the A1 hold and transition ECO.
-- The RTL is not frozen yet.
+- The top misses setup by 185 ps and hold by 52 ps after routing, with 215
+  router markers (top-20). The grant and pop loop of the port queues, the
+  request words and the response words all cross the fill in one cycle,
+  and the port queues' gated clock trees skew the top's registers by 110
+  ps. The request path of the top needs a structure whose loop stays on
+  one side of the spine. The first sign-off run of the top is in
+  [runs/top-20.rst](runs/top-20.rst) and its failing items in
+  [signoff/pending](signoff/pending).
+- `make signoff` (every level to GDS, the top's hand-off views, sign-off of
+  every level and the own checks) has run in parts, not yet from one clean
+  checkout, since the top does not close.
+- The A1 hold and transition ECO is not started.
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the
-reference-model tests, the function checks of every level (lock, design and
-bench, with mutants at the top), the four-state reset check, synthesis of
-the bank and fill, the bank through global placement with its floorplan and
-scan check, the equivalence of the placed bank netlist to its RTL, and the
-early sign-off run of every level. It ends with a line `N passed, N
-failed`, and took 18 minutes on 15 cores at commit `7df5df5`.
+reference-model tests, the function checks of every level (lock, design,
+bench and coverage, with mutants at the top), the four-state reset check,
+synthesis of the bank and fill, the bank through global placement with its
+floorplan and scan check, the equivalence of the placed bank netlist to its
+RTL, and the early sign-off run of every level. It ends with a line `N
+passed, N failed`, and took 23 minutes on 15 cores at commit `30acf2b`, on
+a machine busy with layout runs.
 
 Other targets: `make sim` (every bench run in Verilator and the four-state
 simulator), `make synth` and `make equiv` (every level), `make
 place-LEVEL`, `make final-LEVEL`, `make picture-LEVEL`, `make check-LEVEL`,
-`make model` (the Murphi models, outside CI) and `make own` (the project's
-own sign-off scripts). `build/` is a working folder and is never committed.
+`make model` (the Murphi models, outside CI), `make own` (the project's
+own sign-off scripts) and `make signoff` (every level from synthesis to GDS,
+the top's hand-off views, a recorded sign-off run of every level and the
+own checks, outside CI). `build/` is a working folder and is never committed.
 
 The project needs the `signoff` command, which signs off every level,
 Verilator, OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, KLayout,
