@@ -47,9 +47,11 @@ allows a count per level (``GRT_OVERFLOW_LIMIT``, 20 for the fill).
 2. Results
 ==========
 
-The whole sign-off run of fill-10 passed every check but mutants, which
-stays pending (25 of 30 caught, 83.3 % against 85 %). The figures are from
-that run.
+The whole sign-off run of fill-10 passed every check but mutants (25 of
+30 caught, 83.3 % against 85 %). With the bench of commit ``1caaa24``,
+which catches 29 of 30 and 19 of 20 in control logic, a second whole run
+on the same layout passed in all 27 checks. The figures are from these
+runs.
 
 ========================== ============ ============
 Figure                      fill-8       fill-10
@@ -62,6 +64,7 @@ port-register skew, SS      n/a          17.7 ps (at most 47.2)
 clock slew, TT              n/a          47.2 ps (at most 60)
 lines, branches covered     n/a          100 %, 100 %
 power, workload TT          20.0 mW      19.9 mW
+mutants, all / control      n/a          29 of 30, 19 of 20
 input ports with a buffer   all but one  all
 ========================== ============ ============
 

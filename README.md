@@ -51,9 +51,8 @@ and partition documents; the protocol models and the Python reference
 model; the self-checking testbench with twelve runs; constraints in both
 modes; synthesis and equivalence at every level; the floorplan, power grid,
 scan stitching, placement, clock tree, routing, GDS and views of both
-partitions. The bank (bank-4) passes its whole sign-off run in every
-check, and so does the fill (fill-10) but for mutants, which the bench now
-catches (29 of 30).
+partitions. Both pass their whole sign-off runs in every check: the bank
+(bank-4) and the fill (fill-10, with the bench of `1caaa24`).
 
 RTL freeze: the partitions' RTL (`rtl/tlb_bank*.sv`, `rtl/tlb_fill*.sv`,
 `rtl/tlb_pkg.sv` and the wrappers they use) is frozen at commit `b4d72a3`.
