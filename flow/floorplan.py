@@ -370,9 +370,11 @@ def main():
         die_h = snap(max(height, fill_h + 2 * EDGE_STRIP), ROW_H, up=True)
         die = (0.0, 0.0, die_w, die_h)
         core = (CORE_INSET, CORE_INSET, snap(die_w - CORE_INSET, SITE_W), snap(die_h - CORE_INSET, ROW_H))
+        # Macro placement moves a partition onto its pins' track grid, by up
+        # to 0.072 um, so the channels are drawn 0.1 um narrower than the limit
         x_west = snap(side, SITE_W)
-        x_fill = snap(x_west + bank_w + CHANNEL, SITE_W)
-        x_east = snap(x_fill + fill_w + CHANNEL, SITE_W)
+        x_fill = snap(x_west + bank_w + CHANNEL - 0.1, SITE_W)
+        x_east = snap(x_fill + fill_w + CHANNEL - 0.1, SITE_W)
         y_south = snap(EDGE_STRIP, ROW_H)
         y_north = snap(EDGE_STRIP + bank_h + CHANNEL, ROW_H)
         places = [("bank", 0, x_west, y_north, "R0"),
