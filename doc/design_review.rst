@@ -5,7 +5,7 @@ Design review
 The plan was worked through case by case before design work, with its
 budgets recomputed. Rows R1 to R9 come from the review of the first plan,
 rows S1 and S2 from a second pass over the pipeline and the fault bit, and
-rows B1 and B2 from faults that the layout and the testbench found in the
+rows B1 to B3 from faults that the layout and the testbench found in the
 built design. The Wooler-TLB specification carries every fix, and each fault
 is listed below with the testbench run (``+test=NAME``) or the check that
 covers it.
@@ -173,3 +173,16 @@ covers it.
        0 to 3 free credits come from registers.
      - ``+test=stream``, queue-churn phase, checking that every miss sends
        its walk promptly while a walk record is free
+   * - B3
+     - The port queues' pop loop runs from each queue's head through every
+       bank's arbiter and back to the queue in one cycle. The banks stand
+       on both sides of the fill, so the loop, the request words and the
+       response words cross the spine in one cycle, and the port queues'
+       gated clock trees spread with the queues. The first routed top on
+       this RTL missed setup by 185 ps and hold by 52 ps.
+     - High
+     - Open. The spare entry's clock gate no longer sees the pop. The
+       request path needs a structure whose loop stays on one side of the
+       spine, which changes the X stage and its credit rule.
+     - The top's layout runs (top-13 to top-20), flat timing and the
+       top's clock arrivals
