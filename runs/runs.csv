@@ -39,3 +39,4 @@ top-17,wooler_tlb,grt,-586.4,-208725.0,-293.0,878,,3734.0,1fadf58
 top-18,wooler_tlb,grt,-458.9,-120316.3,-125.8,784,,3660.1,1fadf58
 top-19,wooler_tlb,grt,-402.4,-81335.1,-125.9,1279,,3675.4,4676d0d
 top-20,wooler_tlb,route,-184.7,-12607.8,-52.2,839,215,3675.4,cbaf6b1
+top-21,wooler_tlb,grt,-332.1,-64031.1,-94.5,3122,,3727.2,536997f

@@ -74,3 +74,10 @@ cross the fill in one cycle. The next top needs that structure changed
 does not close a loop across the spine), the repairs after global routing
 back on, and the fill's position snapped so that both channels stay
 within 12 um.
+
+A global route of the same settings on the spare-gate change and the
+narrower drawn channels (top-21, commit ``536997f``) gave setup -332.1 ps
+and hold -94.5 ps, against -402.4 ps and -125.9 ps, but 3,122 overflowing
+gcell edges instead of 839. Its worst path after placement is now an
+input, ``cli7_req_data[70]`` into its port queue's head register
+(-60.2 ps).
