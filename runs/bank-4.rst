@@ -12,7 +12,9 @@ the bank's own RTL changed.
 ==========
 
 The whole sign-off run passed, with 27 checks passed and the rest not
-applicable (no antenna rules in the kit, nothing frozen). The table gives
+applicable (no antenna rules in the kit, nothing frozen). A second whole
+run on the same layout, with the twelve-run bench of commit ``83203cf``,
+passed with the same figures. The table gives
 its figures beside bank-3.
 
 ========================== ============ ============

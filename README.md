@@ -15,7 +15,7 @@ and a top level. Two copies sit on each GPU.
 The table gives each target of the specification against the latest
 measured figure and the run that made it. The partitions' figures come
 from their whole sign-off runs, bank-4 (layout of `ad17434`, bench of
-`1fadf58`) and fill-10 (layout of `72fa87c`, bench of `1caaa24`), whose
+`83203cf`) and fill-10 (layout of `72fa87c`, bench of `1caaa24`), whose
 figures are in [runs/signoff.csv](runs/signoff.csv). The top's come from
 top-20 (`cbaf6b1`), the first top routed on the current RTL, which still
 misses timing; its own checks ran on its global-route database. The
