@@ -44,7 +44,43 @@ after global routing are off at the top::
       583.9 1457.6 ^ _20356_/Y (AO221x1_ASAP7_75t_R)
      -184.7   slack (VIOLATED)
 
-2. Own checks
+2. Sign-off
+===========
+
+The whole sign-off run of top-20 (commit ``1caaa24``, two cores) passed
+lock, design, size, structure, placement, grid, RTL and netlist
+equivalence, crossings, parasitics, corners, power, macros, IR (with the
+bumps as sources), bench, coverage and the SDC checks. It failed these,
+which stand in ``signoff/pending``:
+
+=================== =======================================================
+Check               Figure
+=================== =======================================================
+slack               setup -165.9 ps func SS (238 endpoints), hold -62.6 ps
+                    SS and -52.5 ps FF (34 to 64 endpoints)
+electrical          249 to 330 pins over 150 ps; 3 inputs without a buffer
+routing             69 shorts, about 1,600 rule markers
+lvs                 the same 69 shorts
+clocks              port-register skew 85.1 ps SS against 47.2 ps
+=================== =======================================================
+
+The worst setup path now starts at a client input::
+
+    setup/func/SS  -0.16593 ns, cli3_req_valid to g_port[3].u_queue.u_spare_gate.u_icg/ENA
+    hold/func/SS   -0.062596 ns, cli3_req_data[4] to g_port[3].u_queue.spare_data[4]$_DFF_P_/D
+    drop/VDD 0.94 %, drop/VSS 0.85 % (at most 2), from the bump sources
+
+Most rule markers are end-of-line keep-outs on M4 and M5 between the top's
+wires and the edge shapes of the fill's exact abstract (1,191 on M4), which
+the detailed router does not keep clear.
+
+The run was stopped in its DRC check, which had covered 29 of the die's
+154 windows in 66 minutes, so the DRC deck, the gate-level simulation and
+the run's mutant check were not judged. The top's mutants pass in CI's
+function check, and the router's 215 markers stand for DRC until the
+next run.
+
+3. Own checks
 =============
 
 The own checks of the top ran on its global-route database, since the
@@ -64,7 +100,7 @@ buffers, cell counts and totals passed. These failed:
   at x = 133.164 um (channels of 11.988 um), and macro placement moves it
   0.036 um east onto its track grid.
 
-3. What is open
+4. What is open
 ===============
 
 The X stage and the port queues have no compact place on this floorplan,

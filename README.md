@@ -18,7 +18,8 @@ from their whole sign-off runs, bank-4 (layout of `ad17434`, bench of
 `83203cf`) and fill-10 (layout of `72fa87c`, bench of `1caaa24`), whose
 figures are in [runs/signoff.csv](runs/signoff.csv). The top's come from
 top-20 (`cbaf6b1`), the first top routed on the current RTL, which still
-misses timing; its own checks ran on its global-route database. The
+misses timing; its whole sign-off run read the layout at `1caaa24`, and its
+own checks ran on its global-route database. The
 commits of every run are listed in [runs/runs.csv](runs/runs.csv).
 
 | Target | Limit | Measured | Run |
@@ -29,19 +30,19 @@ commits of every run are listed in [runs/runs.csv](runs/runs.csv).
 | Line and branch coverage, bank / fill | 90% | 100% / 100% | bank-4, fill-10 sign-off |
 | Mutants caught, top / bank / fill | 85% of 30 | passes / 97% / 97% | CI, bank-4, fill-10 sign-off |
 | Setup WNS, func, slow corner, bank / fill | at least 0 | +5.2 / +6.3 ps | bank-4, fill-10 sign-off |
-| Setup WNS of the top | at least 0 | -184.7 ps routed, -402.4 ps at global route | top-20 |
+| Setup WNS of the top, func, slow corner | at least 0 | -165.9 ps | top-20 sign-off |
 | Hold WNS, fast corner, 5 ps uncertainty, bank / fill | at least 0 | +6.4 / +3.0 ps | bank-4, fill-10 sign-off |
-| Hold WNS of the top | at least 0 | -52.2 ps routed | top-20 |
-| Data transition | 150 ps | met in bank and fill; 388 top nets over | sign-off `electrical`, top-20 |
+| Hold WNS of the top, slow / fast corner | at least 0 | -62.6 / -52.5 ps | top-20 sign-off |
+| Data transition | 150 ps | met in bank and fill; 249 to 330 top pins over | bank-4, fill-10, top-20 sign-off |
 | Clock transition, partitions | 60 ps | 39.3 / 47.2 ps | bank-4, fill-10 sign-off |
-| Port-register skew at the top | 47.2 ps | 110.4 ps | top-20, `make own` |
+| Port-register skew at the top | 47.2 ps | 85.1 ps | top-20 sign-off |
 | SLVT share of cells | at most 28% | 0% at every level | `make own` |
 | Hold buffers, share of cell area | under 10% | 5.7% bank, 2.2% fill | `make own` |
 | Starting utilization, bank / fill | 52% / 54% | 52.0% / 54.0% | floorplan reports |
 | Channels between partitions | at most 12 um | 11.99 um planned, 12.02 um placed | top-20 |
 | Top aspect ratio | about 1.6:1 | 1.60:1 (340.8 x 213.0 um) | top-20 floorplan |
-| Static IR drop, partition / top | 1% / 2% | 0.42% bank, 0.27% fill; top 1.06% VDD, 1.28% VSS placed | bank-4, fill-10 sign-off, top grid probe |
-| Router markers, DRC | 0 | 0 bank, 0 fill, 215 top | bank-4, fill-10 sign-off, top-20 |
+| Static IR drop, partition / top | 1% / 2% | 0.42% bank, 0.27% fill; top 0.94% VDD, 0.85% VSS | bank-4, fill-10, top-20 sign-off |
+| Router markers, DRC | 0 | 0 bank, 0 fill; 69 shorts and about 1,600 rule markers at the top | bank-4, fill-10, top-20 sign-off |
 | Placed cells in all | about 122,000 | 131,967 logic cells | `make own` cell counts |
 
 ## Status
@@ -61,13 +62,15 @@ failing test. The top's own RTL is not frozen, because its request path
 needs a change to meet timing (below).
 
 Open:
-- The top misses setup by 185 ps and hold by 52 ps after routing, with 215
-  router markers (top-20). The grant and pop loop of the port queues, the
-  request words and the response words all cross the fill in one cycle,
-  and the port queues' gated clock trees skew the top's registers by 110
-  ps. The request path of the top needs a structure whose loop stays on
-  one side of the spine. The first sign-off run of the top is in
-  [runs/top-20.rst](runs/top-20.rst) and its failing items in
+- The top's first whole sign-off run (top-20) fails slack (setup -166 ps,
+  hold -63 ps), transition, routing and LVS (69 shorts) and port-register
+  skew (85 ps). It was stopped in its DRC check, so DRC and gate-level
+  simulation of the top are not judged yet. The grant and pop loop of the port queues, the request
+  words and the response words all cross the fill in one cycle, and the
+  port queues' gated clock trees spread with the queues. The request path
+  of the top needs a structure whose loop stays on one side of the spine
+  (design review B3). The run is recorded in
+  [runs/top-20.rst](runs/top-20.rst), and its failing items stand in
   [signoff/pending](signoff/pending).
 - `make signoff` (every level to GDS, the top's hand-off views, sign-off of
   every level and the own checks) has run in parts, not yet from one clean
