@@ -91,8 +91,11 @@ a machine busy with layout runs.
 Other targets: `make sim` (every bench run in Verilator and the four-state
 simulator), `make synth` and `make equiv` (every level), `make
 place-LEVEL`, `make final-LEVEL`, `make picture-LEVEL`, `make check-LEVEL`,
-`make model` (the Murphi models, outside CI), `make own` (the project's
-own sign-off scripts) and `make signoff` (every level from synthesis to GDS,
+`make views-LEVEL` (a partition's abstract and timing views), `make
+top-final` (the top to its merged GDS), `make handoff` (the top's abstract,
+netlist, constraints, GDS, and Liberty and SPEF for each corner), `make
+model` (the Murphi models, outside CI), `make own` (the project's own
+sign-off scripts) and `make signoff` (every level from synthesis to GDS,
 the top's hand-off views, a recorded sign-off run of every level and the
 own checks, outside CI). `build/` is a working folder and is never committed.
 
