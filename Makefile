@@ -22,7 +22,7 @@ all: ci
 # ---------------------------------------------------------------------------
 
 SIGNOFF_FUNCTION      ?= lock,design,bench
-SIGNOFF_FUNCTION_JOBS ?= 4
+SIGNOFF_FUNCTION_JOBS ?= 8
 
 signoff-function-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_FUNCTION_JOBS) \
