@@ -85,8 +85,7 @@ bench and coverage, with mutants at the top), the four-state reset check,
 synthesis of the bank and fill, the bank through global placement with its
 floorplan and scan check, the equivalence of the placed bank netlist to its
 RTL, and the early sign-off run of every level. It ends with a line `N
-passed, N failed`, and took 23 minutes on 15 cores at commit `30acf2b`, on
-a machine busy with layout runs.
+passed, N failed`, and took 21 minutes on 15 cores at commit `72db263`.
 
 Other targets: `make sim` (every bench run in Verilator and the four-state
 simulator), `make synth` and `make equiv` (every level), `make
