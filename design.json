@@ -18,6 +18,8 @@
     "rtl/tlb_fill_walks.sv",
     "rtl/tlb_inval_seq.sv",
     "rtl/tlb_issue.sv",
+    "rtl/tlb_port_queue.sv",
+    "rtl/tlb_port_register.sv",
     "rtl/tlb_ram_128x64.sv",
     "rtl/tlb_ram_256x32.sv",
     "rtl/tlb_reply_slot.sv",

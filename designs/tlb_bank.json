@@ -37,6 +37,8 @@
       "rtl/tlb_fill_walks.sv",
       "rtl/tlb_inval_seq.sv",
       "rtl/tlb_issue.sv",
+      "rtl/tlb_port_queue.sv",
+      "rtl/tlb_port_register.sv",
       "rtl/tlb_ram_256x32.sv",
       "rtl/tlb_reply_slot.sv",
       "rtl/tlb_reset_sync.sv",

@@ -236,9 +236,12 @@ module wooler_tlb
   logic [7:0]                    drop_count;
 
   // -------------------------------------------------------------------------
-  // Stage Q: port buffers
+  // Stage Q: port registers and port queues
   // -------------------------------------------------------------------------
 
+  // Each port's request register stands at its pins, and its queue beside
+  // the X stage, a cycle of wire away. The grant and pop loop then closes
+  // between the queues and the X stage alone, on one side of the spine.
   logic                          core_ready;
   logic [NUM_PORTS-1:0]          head_valid;
   logic [NUM_PORTS*NUM_BANKS-1:0] head_bank;
@@ -246,24 +249,39 @@ module wooler_tlb
   logic [NUM_PORTS-1:0]          pop;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+    logic                 pin_valid;
+    logic [REQ_W-1:0]     pin_data;
     logic [NUM_BANKS-1:0] bank;
+
+    tlb_port_register #(
+      .WIDTH (REQ_W)
+    ) u_register (
+      .clk       (clk),
+      .rst_n     (top_rst_n),
+      .scan_en   (scan_en),
+      .in_valid  (cli_req_valid[p]),
+      .in_ready  (cli_req_ready[p]),
+      .in_data   (cli_req_data[p*REQ_W +: REQ_W]),
+      .out_valid (pin_valid),
+      .out_data  (pin_data)
+    );
 
     // Bank from va[17:16], kept beside the word
     always_comb begin
       bank = '0;
-      bank[cli_req_data[p*REQ_W+16 +: 2]] = 1'b1;
+      bank[pin_data[16 +: 2]] = 1'b1;
     end
 
-    tlb_skid_buffer #(
+    tlb_port_queue #(
       .WIDTH (REQ_W + NUM_BANKS)
     ) u_queue (
       .clk        (clk),
       .rst_n      (top_rst_n),
       .scan_en    (scan_en),
       .enable     (core_ready & core_alive),
-      .in_valid   (cli_req_valid[p]),
-      .in_ready   (cli_req_ready[p]),
-      .in_data    ({bank, cli_req_data[p*REQ_W +: REQ_W]}),
+      .in_valid   (pin_valid),
+      .in_data    ({bank, pin_data}),
+      .ready      (cli_req_ready[p]),
       .pop        (pop[p]),
       .head_valid (head_valid[p]),
       .head_data  ({head_bank[p*NUM_BANKS +: NUM_BANKS], head_data[p*REQ_W +: REQ_W]})

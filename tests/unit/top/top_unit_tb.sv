@@ -501,7 +501,7 @@ module top_unit_tb;
     reg_check(A_DROPPED, 32'd5);
   endtask
 
-  // Isolated hits answer in seven cycles
+  // Isolated hits answer in eight cycles
   task automatic test_latency();
     hit_latency_min = 1000;
     hit_latency_max = 0;
@@ -512,7 +512,7 @@ module top_unit_tb;
       repeat (10) @(posedge clk);
     end
     stop_traffic();
-    if (hit_latency_min != 7 || hit_latency_max != 7)
+    if (hit_latency_min != 8 || hit_latency_max != 8)
       fail($sformatf("isolated hit latency %0d to %0d", hit_latency_min, hit_latency_max));
   endtask
 
