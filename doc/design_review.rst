@@ -156,8 +156,8 @@ covers it.
      - High
      - One register stage of the request crossbar for each bank, placed
        between the X stage and that bank, which the plan's latency reserve
-       allows. Hit latency is 7 cycles against
-       the limit of 8. The refill, the allocator write, the merge window,
+       allows. Hit latency was 7 cycles against
+       the limit of 8 (8 since B3). The refill, the allocator write, the merge window,
        the reply take and invalidate completion moved by one cycle with it.
      - The top's layout runs, setup on every bank's ``lk_*`` and ``inv_*``
        inputs, and ``+test=workload``, whose hit latency figure must stay
@@ -175,14 +175,24 @@ covers it.
        its walk promptly while a walk record is free
    * - B3
      - The port queues' pop loop runs from each queue's head through every
-       bank's arbiter and back to the queue in one cycle. The banks stand
-       on both sides of the fill, so the loop, the request words and the
-       response words cross the spine in one cycle, and the port queues'
-       gated clock trees spread with the queues. The first routed top on
-       this RTL missed setup by 185 ps and hold by 52 ps.
+       bank's arbiter and back to the queue in one cycle, so the queues
+       stand with the X stage in the west channel. They took the clients'
+       words straight from the pins, so the words and the queues' clock
+       gate enables crossed up to 300 um from the north and south edges
+       within the ports' input budget, and the port queues' gated clock
+       trees spread with the queues. The first routed top on this RTL
+       missed setup by 165.9 ps from ``cli3_req_valid`` into a queue's
+       clock gate, hold by 62.6 ps, and its port registers spread by
+       85.1 ps.
      - High
-     - Open. The spare entry's clock gate no longer sees the pop. The
-       request path needs a structure whose loop stays on one side of the
-       spine, which changes the X stage and its credit rule.
-     - The top's layout runs (top-13 to top-20), flat timing and the
-       top's clock arrivals
+     - A port register at each port's pins (stage P) takes every transfer
+       that the registered ready allows, and the port queue beside the X
+       stage takes the word a cycle later. The queue holds three entries,
+       and its ready leaves room for the word in the port register and for
+       one more transfer. The spare cycle of the latency reserve goes to
+       stage P: hit latency is 8 cycles, the limit. The loop closes
+       within the queues and the X stage.
+     - ``+test=workload`` (4,000 lookups per 1,000 cycles, hit latency at
+       most 8), ``+test=stream`` and ``+test=random``, whose ports stall
+       behind busy banks and held replies, the top's unit test (latency exactly 8), and the
+       top's layout runs from top-22 on

@@ -52,7 +52,10 @@ cliP_rsp_data      out   96     Response word (section 2.2)
 ================== ===== ====== ============================================
 
 A request is accepted at a rising edge of ``clk`` where valid and ready are
-both high. The requester keeps valid high and data stable until then.
+both high. The requester keeps valid high and data stable until then. Ready
+may fall in the cycle after an acceptance while the port's queue fills, and
+a port that is offered a request in every cycle and whose requests are
+issued in every cycle keeps ready high.
 Responses have no ready. The L1 TLB reserves a slot for every miss that it
 sends, so the block never waits on a response. Every accepted request gets
 exactly one response, on the port that sent it. Responses to one port may
@@ -396,9 +399,9 @@ its normal response.
 
 The four banks each take one lookup per cycle, so the block answers four
 lookups per cycle when requests are spread over the banks. A hit with no
-other request to its bank is answered seven cycles after its acceptance:
+other request to its bank is answered eight cycles after its acceptance:
 accepted at the edge that ends cycle 0, ``cliP_rsp_valid`` is high in cycle
-7.
+8.
 
 The testbench's workload run measures both. Its measured phase holds a valid
 request on all eight ports in every cycle, two ports stream to each bank, and

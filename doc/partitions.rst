@@ -42,8 +42,9 @@ x+5   R (top)          Response crossbar into the port's output register.
 x+6                    ``cliP_rsp_valid``
 ===== ================ ======================================================
 
-A request accepted at the edge that ends cycle 0 has its X stage in cycle 1
-at the earliest and its response in cycle 7.
+A request accepted at the edge that ends cycle 0 is held by its port
+register in cycle 1, has its X stage in cycle 2 at the earliest and its
+response in cycle 8.
 
 2. Bank slot owners
 ===================

@@ -94,6 +94,10 @@ sequencer with its two-cycle gap, and the allocator copy. The slot owners
 are taken in the order of the Partition interfaces document, section 2, and
 no stall or bypass is added. The inputs of each cycle (a request at each
 port, a PTE return, a command) are chosen freely within the handshakes.
+The RTL's port registers (stage P) only delay a request by one cycle on its
+way to its port queue, and the model's requests arrive in any cycle, so the
+model leaves them out. Its skid buffers hold the at most two requests that
+a port has outstanding, fewer than the three entries of the RTL's queues.
 
 The sizes are listed below.
 

@@ -115,54 +115,77 @@ fresh walk would give with the table as it stands.
 ----------
 
 A lookup accepted at its client port at the edge that ends cycle 0 passes the
-stages below and is answered in cycle 7.
+stages below and is answered in cycle 8.
 
 ===== ====== ================ ===============================================
 Cycle Stage  Level            Work
 ===== ====== ================ ===============================================
-0     Q      top, west        Two-entry skid buffer per port, bank decoded
-             channel          from va[17:16], ready from a register
-1     X      top, west        Slot owner chosen, round-robin over the ports,
+0     P      top, edge strip  Port register at the port's pins takes every
+                              transfer that the registered ready allows
+1     Q      top, west        Three-entry queue per port, bank decoded from
+             channel          va[17:16], ready from a register
+2     X      top, west        Slot owner chosen, round-robin over the ports,
              channel          queue credit taken, 8:1 mux into the crossbar
                               register of the bank
-2     T      top, toward the  Crossbar register drives the bank's input
+3     T      top, toward the  Crossbar register drives the bank's input
              bank             register and the fill's allocator address
                               register for that bank
-3     B      bank, fill       Bank reads the valid flops, drives SRAM
+4     B      bank, fill       Bank reads the valid flops, drives SRAM
                               addresses and gated read enables, and writes a
                               refill at the end. Fill addresses the
                               allocator copy.
-4     C      bank, fill       Bank takes the SRAM data, compares the four
+5     C      bank, fill       Bank takes the SRAM data, compares the four
                               tags and the large-page array, selects the hit
                               way and updates PLRU. Fill registers the
                               allocator entry.
-5     A      bank, fill       Bank forms the response word and its fault
+6     A      bank, fill       Bank forms the response word and its fault
                               bit. Fill adds the comptag line. A miss is
                               presented to the miss queue.
-6     R      top, edge strip  Response crossbar: a bank hit with its line,
+7     R      top, edge strip  Response crossbar: a bank hit with its line,
                               or a reserved fill reply, into the port's
                               output register
-7                             ``cliP_rsp_valid`` high
+8                             ``cliP_rsp_valid`` high
 ===== ====== ================ ===============================================
 
-The Q stage holds two entries because its ready is a register. A request can
-arrive in the cycle in which ready falls, and the second entry takes it.
+The P stage is a register at each port's pins: a valid flop and the request
+word behind a clock gate whose enable is the client's valid and the
+registered ready, both beside the gate. It has no ready of its own, and the
+word crosses to the port queue in the next cycle, a cycle of wire.
 
-The T stage is the one register stage of the request crossbar. The port
-queues and the X stage's arbiters and muxes must stand together, because
-the grant of every bank's arbiter pops a port queue in the same cycle. Placed
-beside each bank, as first planned, that loop missed by a whole period
-(-978 ps). The placer gathers the cluster in the west channel, and from
-there the paths to the far banks are dominated by about 300 um of wire
-after the logic. Without the T stage the routed top missed setup by 150 ps
-on the paths through the X stage into the banks, and once the fill's reply
-valid was registered in the top, the paths to the far banks still missed by
-343 ps at global route. The T stage gives that wire a second cycle
-(case B1 of the Design review). Its registers form one group for each bank
-and are left to the placer, which puts them between the X stage and the
-bank, so that the wire to a far bank is shared between the X and T cycles.
-Bound beside their banks, they cost the X cycle 128 ps of setup at global
-route (runs top-17 and top-18).
+The Q stage holds three entries because its ready is a register and a
+transfer reaches the queue two edges after the cycle in which the client
+made it. Ready for the next cycle is high when the entries held after this
+cycle number at most one while ready is high now, or at most two while it
+is low. So when ready is high, room is left for the word that the port
+register may hold and for one more transfer; when ready has just fallen,
+the port register holds at most one word and the queue takes it into its
+third entry. With a pop in every cycle one entry stays held and ready stays
+high, so a port streams one request per cycle.
+
+The port queues and the X stage's arbiters and muxes stand together in the
+west channel, because the grant of every bank's arbiter pops a port queue
+in the same cycle. Placed beside each bank, as first planned, that loop
+missed by a whole period (-978 ps). Before the P stage the queues took the
+clients' words straight from the pins, so the words and the clock gates'
+enables crossed up to 300 um from the north and south edges within the
+ports' input budget, and the port queues' gated clock trees spread with the
+queues: the first routed top on this RTL missed setup by 165.9 ps from
+``cli3_req_valid`` into a queue's clock gate, and its port registers spread
+by 85.1 ps (case B3 of the Design review, run top-20). With the P stage the
+client's inputs end in registers beside the pins, and the loop closes
+within the cluster.
+
+The T stage is the one register stage of the request crossbar. From the
+west channel the paths to the far banks are dominated by about 300 um of
+wire after the logic. Without the T stage the routed top missed setup by
+150 ps on the paths through the X stage into the banks, and once the fill's
+reply valid was registered in the top, the paths to the far banks still
+missed by 343 ps at global route. The T stage gives that wire a second
+cycle (case B1 of the Design review). Its registers form one group for each
+bank and are left to the placer, which puts them between the X stage and
+the bank, so that the wire to a far bank is shared between the X and T
+cycles. Bound beside their banks, they cost the X cycle 128 ps of setup at
+global route (runs top-17 and top-18).
 
 The response crossbar has no such loop. Each port's select and output
 register stand in the north or south edge strip at the mouth of the
@@ -186,12 +209,11 @@ one flat value for every corner, so stage-C margins are estimates.
 2.2 Latency and throughput
 --------------------------
 
-Hit latency is 7 cycles against the requirement of at most 8. The design
-started at 6 cycles with two spare cycles as the physical-design reserve, and
-one of them is spent on the request crossbar's T stage. The remaining cycle
-may be given to one register stage in the response crossbar if placed timing
-shows a wire-dominated path there, and the latency is then 8 cycles. No
-other stage may be added.
+Hit latency is 8 cycles against the requirement of at most 8. The design
+started at 6 cycles with two spare cycles as the physical-design reserve.
+One is spent on the request crossbar's T stage (case B1), the other on the
+port registers' P stage (case B3), so the response crossbar has no register
+stage of its own and no stage may be added anywhere.
 
 Each bank takes one lookup per cycle, so the block answers four lookups per
 cycle when requests spread over the banks. The workload run of the testbench
@@ -782,9 +804,10 @@ u_fill     (132.786, 15.930)     R0
 The strips and channels hold 23,572 um2, of which the top's own cells take
 1,799 um2 (7.6%) at the floorplan. The request crossbar, that is the port
 queues and the X stage, is placed as one cluster in the west channel, and
-its T registers beside each bank (section 2.1). Each port's response select
-and output register stand in the north or south strip within 24 um of the
-mouth of the channel on the port's side of the spine. The channels keep the
+its T registers between that cluster and each bank (section 2.1). Each
+port's request register (stage P), response select and output register
+stand in the north or south strip within 36 um of the mouth of the channel
+on the port's side of the spine, bound there by placement regions. The channels keep the
 vertical runs. The first routed top had 22,128 cells of its own, 70.9% of
 the core with the partitions, and global routing left 1,439 tracks of
 overflow, which detailed routing cleared.

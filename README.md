@@ -25,7 +25,7 @@ commits of every run are listed in [runs/runs.csv](runs/runs.csv).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lookups per 1000 core cycles | at least 4000 | 4000 | bench `+test=workload` |
-| Hit latency, request to response | at most 8 cycles | 7 | bench `+test=workload` |
+| Hit latency, request to response | at most 8 cycles | 8 | bench `+test=workload` at a0f1ae4 |
 | Bench runs passing (Verilator and four-state) | 12 of 12 | 12 of 12 | sign-off `bench`, `make xcheck` |
 | Line and branch coverage, bank / fill | 90% | 100% / 100% | bank-4, fill-10 sign-off |
 | Mutants caught, top / bank / fill | 85% of 30 | passes / 97% / 97% | CI, bank-4, fill-10 sign-off |
