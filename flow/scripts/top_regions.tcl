@@ -96,9 +96,10 @@ proc ::top_claim {owner_var group insts} {
 }
 
 # Response crossbar: each port's select and output register in the port's
-# strip slot. The request side stays free: its grant and pop loop runs from
-# every port's queue through every bank's arbiter in one cycle, and spread
-# out beside the banks it missed by a whole period.
+# strip slot, with the request side's port register. The port queues and
+# the X stage stay free: their grant and pop loop runs from every port's
+# queue through every bank's arbiter in one cycle, and spread out beside the
+# banks it missed by a whole period.
 for {set port 0} {$port < 8} {incr port} {
   set cells {}
   foreach bterm [$block getBTerms] {
@@ -107,6 +108,23 @@ for {set port 0} {$port < 8} {incr port} {
     if {$register eq ""} { continue }
     lappend cells $register {*}[::top_fan_in [list [$register findITerm D]]]
   }
+  # The port register of the request side, its word register's clock gate
+  # and the gate's enable, beside the response register: the client's
+  # inputs end there within the port budget, a cycle of wire from the
+  # port queues in the west channel
+  set pattern [format {^g_port\\?\[%d\\?\]\.u_register\.} $port]
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} { lappend registers $inst }
+  }
+  if {![llength $registers]} { error "regions: no port register of port $port" }
+  foreach inst $registers {
+    foreach pin {D ENA} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL"} { lappend cells {*}[::top_fan_in [list $iterm]] }
+    }
+  }
+  lappend cells {*}$registers
   ::top_claim owner port$port $cells
 }
 
