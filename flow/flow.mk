@@ -160,7 +160,8 @@ ROUTE_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/grt $(FLOW_SCRIPTS)/route_check.tcl
 
 FINAL_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/route $(FLOW_SCRIPTS)/final_report.tcl
 
-VIEWS_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/final $$(SDC_$(1)) $(FLOW_SCRIPTS)/views.tcl
+VIEWS_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/final $$(SDC_$(1)) $(FLOW_SCRIPTS)/views.tcl \
+  $(FLOW_DIR)/lef_pins.py
 
 .PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1)
 
@@ -202,7 +203,8 @@ views-$(1): final-$(1)
 	  for corner in $(VIEW_CORNERS); do \
 	    $$(call pnr_orfs,$(1)) CORNERS=$$$$corner run RUN_SCRIPT=$(FLOW_SCRIPTS)/views.tcl \
 	      RUN_LOG_NAME_STEM=views_$$$$corner VIEW_SDC=$$(SDC_$(1)) VIEW_DIR=$(VIEWS_BUILD)/$(1) || exit 1; \
-	  done, \
+	  done && \
+	  python3 $(FLOW_DIR)/lef_pins.py $(VIEWS_BUILD)/$(1)/$(1).lef, \
 	  $(VIEWS_BUILD)/$(1)/$(1).lef)
 
 endef
@@ -221,7 +223,7 @@ TOP_VIEWS     = $(wildcard $(VIEWS_BUILD)/*/*.lef $(VIEWS_BUILD)/*/*.lib)
 TOP_GDS       = $(PNR_BUILD)/tlb_bank/final.gds $(PNR_BUILD)/tlb_fill/final.gds
 TOP_MADE     := -o place-tlb_bank -o place-tlb_fill
 
-FLOORPLAN_INPUTS_wooler_tlb += $(TOP_VIEWS)
+FLOORPLAN_INPUTS_wooler_tlb += $(TOP_VIEWS) $(FLOW_SCRIPTS)/top_ties.tcl
 GPL_INPUTS_wooler_tlb       += $(FLOW_SCRIPTS)/top_regions.tcl $(FLOW_SCRIPTS)/top_fastroute.tcl
 
 TOP_CTS_INPUTS   = $(TOP_BUILD)/stamps/place $(SDC_wooler_tlb) $(FLOW_SCRIPTS)/top_cts_pre.tcl \
