@@ -179,6 +179,44 @@ foreach bank $stage_banks {
   ::top_claim owner stage$bank $cells
 }
 
+# X cluster, with TOP_X_REACH: the port queues, the X stage's arbiters,
+# credits and reply slots, and the muxes into the request crossbar
+# registers, in the west channel around its crossing with the channel
+# between banks 0 and 2, reaching TOP_X_REACH um up and down the spine and
+# west along the crossing channel. Left free, the placer spread the queues
+# over the whole die (b3 placement: queue 6 from x = 16 to 329 um) and the
+# loop through them missed by 260 ps.
+set x_reach [expr {[info exists ::env(TOP_X_REACH)] ? $::env(TOP_X_REACH) : 0}]
+if {$x_reach > 0} {
+  set cells {}
+  set ends  {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^g_port\\?\[[0-9]\\?\]\.u_queue\.} $name] || [regexp {^(g_issue|u_credit|u_reply_slot)} $name]} {
+      lappend cells $inst
+      foreach pin {D ENA} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} { lappend ends $iterm }
+      }
+    }
+    if {[regexp {^g_stage\\?\[[0-9]\\?\]\.} $name]} {
+      set iterm [$inst findITerm D]
+      if {$iterm ne "NULL"} { lappend ends $iterm }
+    }
+  }
+  if {![llength $cells]} { error "regions: no port queue or X-stage register" }
+  lappend cells {*}[::top_fan_in $ends]
+  set crossing_low  [$box(u_bank2) yMax]
+  set crossing_high [$box(u_bank0) yMin]
+  set middle [expr {($crossing_low + $crossing_high) / 2}]
+  set reach  [expr {int($x_reach * $dbu)}]
+  set spine_x0 [$box(u_bank0) xMax]
+  set spine_x1 [$box(u_fill) xMin]
+  set area(x) [list [expr {$spine_x0 - $reach}] [expr {$middle - $reach}] $spine_x1 [expr {$middle + $reach}]]
+  set region_of(x) x
+  ::top_claim owner x $cells
+}
+
 # Edge strips: only the walker link and the AHB-Lite slave sit at the
 # west and east edges, beside their pins. With cells swelling for routes,
 # the port queues, the X stage and the stage registers spilled there, up

@@ -37,7 +37,7 @@ export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
 # --------------------------------------------------------------- Floorplan --
 export PRE_FLOORPLAN_TCL    = $(FLOORPLAN_DIR)/floorplan.tcl
-export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/top_ties.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOORPLAN_DIR)/macros.tcl
 export MACRO_PLACE_HALO     = 1 1
 export MACRO_ROWS_HALO_X    = 1.0
@@ -65,6 +65,12 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL   = $(FLOW_SCRIPTS)/top_regions.tcl
 # edge strips are kept for the walker link and the AHB-Lite slave (top-19).
 export TOP_PORT_REACH                 = 36.0
 export TOP_STAGE_REGIONS              = 0
+
+# The port queues and the X stage stand in one region around the crossing
+# of the west channel with the channel between banks 0 and 2, 60 um up,
+# down and west of it: the crossing lies within about 100 um of every
+# port's register and every bank's request pins
+export TOP_X_REACH                    = 60.0
 export TOP_EDGE_BLOCKAGE              = 1
 
 # Cells swell until the routes reach three quarters of capacity, as in the
