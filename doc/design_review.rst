@@ -188,8 +188,9 @@ covers it.
      - A port register at each port's pins (stage P) takes every transfer
        that the registered ready allows, and the port queue beside the X
        stage takes the word a cycle later. The queue holds three entries,
-       and its ready leaves room for the word in the port register and for
-       one more transfer. The spare cycle of the latency reserve goes to
+       loaded through enables rather than clock gates, and its ready
+       leaves room for the word in the port register and for one more
+       transfer. The spare cycle of the latency reserve goes to
        stage P: hit latency is 8 cycles, the limit. The loop closes
        within the queues and the X stage.
      - ``+test=workload`` (4,000 lookups per 1,000 cycles, hit latency at

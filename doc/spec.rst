@@ -147,9 +147,12 @@ Cycle Stage  Level            Work
 8                             ``cliP_rsp_valid`` high
 ===== ====== ================ ===============================================
 
-The P stage is a register at each port's pins: a valid flop and the request
-word behind a clock gate whose enable is the client's valid and the
-registered ready, both beside the gate. It has no ready of its own, and the
+The P stage is a register at each port's pins: a valid flop, set by a
+transfer, and the request word behind a clock gate whose enable is the
+client's valid alone, so that the queue's ready, which comes from the X
+cluster, stays off the enable of a gate that the clock reaches early. The
+word register also loads a word that is offered and not taken, which the
+clear valid flop then ignores. The stage has no ready of its own, and the
 word crosses to the port queue in the next cycle, a cycle of wire.
 
 The Q stage holds three entries because its ready is a register and a
@@ -160,7 +163,10 @@ is low. So when ready is high, room is left for the word that the port
 register may hold and for one more transfer; when ready has just fallen,
 the port register holds at most one word and the queue takes it into its
 third entry. With a pop in every cycle one entry stays held and ready stays
-high, so a port streams one request per cycle.
+high, so a port streams one request per cycle. The entries load through
+enables, not clock gates: the queues stand in the crowded X cluster, where
+the gated branches of the clock tree came out up to 276 ps later than the X
+stage's own registers.
 
 The port queues and the X stage's arbiters and muxes stand together in the
 west channel, because the grant of every bank's arbiter pops a port queue
@@ -822,10 +828,15 @@ and east edges, each centred on its bank.
 
 Client ports 0 to 3 run west to east along the north edge and ports 4 to 7
 along the south edge, each port's request and response pins together in one
-slot over the partitions' span. The walker link enters on the west edge and
-runs along the channel between banks 0 and 2 to the fill. AHB-Lite enters on
-the east edge, beside the fabric-clock logic in the east strip. Partition
-pins are placed on the edge that faces their peer.
+slot. The two ports on each side of the spine share the span of their
+registers' placement region, around the mouth of the channel on that side,
+so that the wires from pin to register cross the strip instead of running
+along it. The walker link enters on the west edge and runs along the channel
+between banks 0 and 2 to the fill. AHB-Lite enters on the east edge, beside
+the fabric-clock logic in the east strip. The scan chains of banks 1 and 3
+and the fabric's chain leave on the east edge, the others on the west, each
+beside its flops. Partition pins are placed on the edge that faces their
+peer.
 
 9.6 Routing layers and the crossbar reserve
 -------------------------------------------

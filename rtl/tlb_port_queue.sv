@@ -8,7 +8,6 @@ module tlb_port_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic             enable,
 
   // From the port register, which takes every transfer that ready allows
@@ -33,9 +32,6 @@ module tlb_port_queue #(
   logic             head_load;
   logic             second_load;
   logic             third_load;
-  logic             head_clk;
-  logic             second_clk;
-  logic             third_clk;
 
   assign head_valid = held[0];
 
@@ -62,50 +58,33 @@ module tlb_port_queue #(
     end
   end
 
-  // Each entry's clock gate opens whenever a word could move into it, and
-  // the late pop only selects between the moving word and the held one,
-  // so the pop stays off every gate's enable.
+  // Each entry loads when a word could move into it, and the late pop only
+  // selects between the moving word and the held one. The entries take
+  // enables, not clock gates: the queues stand in the crowded X cluster,
+  // where the gated branches of the clock tree came out up to 276 ps later
+  // than the X stage's own registers.
   assign head_load   = held[1] | in_valid;
   assign second_load = held[2] | (held[0] & in_valid);
   assign third_load  = held[1] & in_valid;
 
-  tlb_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (head_load),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
-
-  tlb_clock_gate u_second_gate (
-    .clk       (clk),
-    .enable    (second_load),
-    .scan_en   (scan_en),
-    .gated_clk (second_clk)
-  );
-
-  tlb_clock_gate u_third_gate (
-    .clk       (clk),
-    .enable    (third_load),
-    .scan_en   (scan_en),
-    .gated_clk (third_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    if (pop | ~held[0]) begin
+  always_ff @(posedge clk) begin
+    if (head_load & (pop | ~held[0])) begin
       head_data <= held[1] ? second_data : in_data;
     end
   end
 
-  always_ff @(posedge second_clk) begin
-    if (pop | ~held[1]) begin
+  always_ff @(posedge clk) begin
+    if (second_load & (pop | ~held[1])) begin
       second_data <= held[2] ? third_data : in_data;
     end
   end
 
   // The third entry only ever takes the incoming word: a word that finds
   // it full while nothing is popped is excluded by ready
-  always_ff @(posedge third_clk) begin
-    third_data <= in_data;
+  always_ff @(posedge clk) begin
+    if (third_load) begin
+      third_data <= in_data;
+    end
   end
 
 endmodule

@@ -35,11 +35,14 @@ module tlb_port_register #(
     end
   end
 
-  // The word register loads only on a transfer. Its gate stands beside the
-  // pins, so the client's valid reaches its enable within the port budget.
+  // The word register loads whenever the client offers a word, taken or
+  // not. Its gate stands beside the pins, so the client's valid reaches its
+  // enable within the port budget, and the queue's ready, which comes from
+  // the X cluster, stays off the enable of a gate that the clock reaches
+  // early.
   tlb_clock_gate u_data_gate (
     .clk       (clk),
-    .enable    (accept),
+    .enable    (in_valid),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
   );

@@ -277,7 +277,6 @@ module wooler_tlb
     ) u_queue (
       .clk        (clk),
       .rst_n      (top_rst_n),
-      .scan_en    (scan_en),
       .enable     (core_ready & core_alive),
       .in_valid   (pin_valid),
       .in_data    ({bank, pin_data}),
