@@ -23,9 +23,17 @@ DBU = 1000
 UTILIZATION = {"tlb_bank": 0.52, "tlb_fill": 0.54}
 BANK_ASPECT = 116.0 / 83.5
 TOP_ASPECT = 1.6
+# The top's die itself is a little squarer than the plan's: its north and
+# south strips grew for the routes and its west and east strips kept their
+# width (see EDGE_STRIP)
+TOP_DIE_ASPECT = 1.5
 CHANNEL = 12.0
 STRIP = 10.0
-EDGE_STRIP = 16.0
+# The north and south strips hold the port registers and the response
+# crossbar, and carry the buses that cross the spine: at 16 um their
+# horizontal layers overflowed at global route once the port registers
+# joined them (1,995 and 3,028 gcell edges)
+EDGE_STRIP = 24.0
 CORE_INSET = 1.08
 
 # Macro spacing inside a partition
@@ -365,7 +373,7 @@ def main():
         # take up the width that keeps the aspect.
         height = 2 * EDGE_STRIP + 2 * bank_h + CHANNEL
         inner_w = 2 * (bank_w + CHANNEL) + fill_w
-        side = max(STRIP, (TOP_ASPECT * height - inner_w) / 2)
+        side = max(STRIP, (TOP_DIE_ASPECT * height - inner_w) / 2)
         die_w = snap(inner_w + 2 * side, SITE_W, up=True)
         die_h = snap(max(height, fill_h + 2 * EDGE_STRIP), ROW_H, up=True)
         die = (0.0, 0.0, die_w, die_h)

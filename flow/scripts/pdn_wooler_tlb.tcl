@@ -12,11 +12,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Own cells in the strips and channels, and the M8 and M9 mesh. M7 keeps
 # the partitions' 5.4 um pitch in the channels too: at 10.8 um one pair of
 # straps served a channel, and its VSS dropped twice as much as its VDD.
-# Straps of 1.6 um need 1.0 um between them.
+# Straps of 1.6 um need 1.0 um between them. M5 straps stand 5.4 um apart,
+# as in the fill: each one's via stacks down to the rails close M3 and M4
+# tracks beside it, and at 2.7 um the west channel overflowed on M3 and M5.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4  -offset 2.000
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 4.000

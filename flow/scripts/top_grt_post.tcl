@@ -12,7 +12,7 @@ stage_report grt global_routing
 # to clear: the route stage then fails on every marker it leaves. Detailed
 # routing cleared 1,144 such edges in 7 of its 30 rounds; more than the
 # limit below stops here.
-set limit  4000
+set limit  [expr {[info exists ::env(TOP_GRT_OVERFLOW_LIMIT)] ? $::env(TOP_GRT_OVERFLOW_LIMIT) : 4000}]
 set latest ""
 foreach report [glob -nocomplain $::env(REPORTS_DIR)/congestion.rpt $::env(REPORTS_DIR)/congestion_post_*.rpt] {
   if {$latest eq "" || [file mtime $report] >= [file mtime $latest]} { set latest $report }

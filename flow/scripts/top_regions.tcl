@@ -114,10 +114,12 @@ for {set port 0} {$port < 8} {incr port} {
   # port queues in the west channel
   set pattern [format {^g_port\\?\[%d\\?\]\.u_register\.} $port]
   set registers {}
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]]} { lappend registers $inst }
+  if {![info exists ::env(TOP_PORT_REGISTERS)] || $::env(TOP_PORT_REGISTERS)} {
+    foreach inst [$block getInsts] {
+      if {[regexp $pattern [$inst getName]]} { lappend registers $inst }
+    }
+    if {![llength $registers]} { error "regions: no port register of port $port" }
   }
-  if {![llength $registers]} { error "regions: no port register of port $port" }
   foreach inst $registers {
     foreach pin {D ENA} {
       set iterm [$inst findITerm $pin]
@@ -181,11 +183,11 @@ foreach bank $stage_banks {
 
 # X cluster, with TOP_X_REACH: the port queues, the X stage's arbiters,
 # credits and reply slots, and the muxes into the request crossbar
-# registers, in the west channel around its crossing with the channel
-# between banks 0 and 2, reaching TOP_X_REACH um up and down the spine and
-# west along the crossing channel. Left free, the placer spread the queues
-# over the whole die (b3 placement: queue 6 from x = 16 to 329 um) and the
-# loop through them missed by 260 ps.
+# registers, in the channel between banks 0 and 2, up to TOP_X_REACH um west
+# of the spine, and TOP_X_SPINE_REACH um up and down the west channel from
+# their crossing. Left free, the placer spread the queues over the whole
+# die (queue 6 from x = 16 to 329 um) and the loop through them missed by
+# 260 ps at placement.
 set x_reach [expr {[info exists ::env(TOP_X_REACH)] ? $::env(TOP_X_REACH) : 0}]
 if {$x_reach > 0} {
   set cells {}
@@ -210,9 +212,11 @@ if {$x_reach > 0} {
   set crossing_high [$box(u_bank0) yMin]
   set middle [expr {($crossing_low + $crossing_high) / 2}]
   set reach  [expr {int($x_reach * $dbu)}]
+  set along  [expr {int($::env(TOP_X_SPINE_REACH) * $dbu)}]
   set spine_x0 [$box(u_bank0) xMax]
   set spine_x1 [$box(u_fill) xMin]
-  set area(x) [list [expr {$spine_x0 - $reach}] [expr {$middle - $reach}] $spine_x1 [expr {$middle + $reach}]]
+  set area(x) [list [expr {max([$box(u_bank0) xMin], $spine_x0 - $reach)}] [expr {$middle - $along}] \
+    $spine_x1 [expr {$middle + $along}]]
   set region_of(x) x
   ::top_claim owner x $cells
 }

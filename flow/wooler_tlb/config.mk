@@ -66,11 +66,14 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL   = $(FLOW_SCRIPTS)/top_regions.tcl
 export TOP_PORT_REACH                 = 36.0
 export TOP_STAGE_REGIONS              = 0
 
-# The port queues and the X stage stand in one region around the crossing
-# of the west channel with the channel between banks 0 and 2, 60 um up,
-# down and west of it: the crossing lies within about 100 um of every
-# port's register and every bank's request pins
-export TOP_X_REACH                    = 60.0
+# The port queues and the X stage stand in one region: the channel between
+# banks 0 and 2, and 30 um up and down the west channel from the crossing.
+# Bound 60 um up and down the west channel instead, their 8,400 cells and
+# the words from the north and south port registers overflowed it on M3
+# and M5; along the crossing channel the words can come down over the banks
+# on M7.
+export TOP_X_REACH                    = 101.0
+export TOP_X_SPINE_REACH              = 30.0
 export TOP_EDGE_BLOCKAGE              = 1
 
 # Cells swell until the routes reach three quarters of capacity, as in the

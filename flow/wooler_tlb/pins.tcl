@@ -28,11 +28,29 @@ for {set port 0} {$port < 8} {incr port} {
     -region [format "%s:%.3f-%.3f" $edge $low [expr {$low + $slot}]]
 }
 
+# Scan chains leave on the edge beside their flops: the chains of banks 1
+# and 3 and the fabric's chain on the east edge, the others on the west.
+# From the west edge alone, bank 1's chains missed their port budgets by
+# up to 33 ps (top-20).
+set east_chains {}
+foreach bank {1 3} {
+  for {set chain [expr {$bank * 4}]} {$chain < $bank * 4 + 4} {incr chain} { lappend east_chains $chain }
+}
+lappend east_chains 24
+set east_scan {}
+set west_scan {scan_en}
+foreach port [get_ports {scan_in* scan_out*}] {
+  set name [get_full_name $port]
+  if {![regexp {\[([0-9]+)\]$} $name -> chain]} { error "pins: scan port $name without an index" }
+  if {[lsearch -exact $east_chains $chain] >= 0} { lappend east_scan $name } else { lappend west_scan $name }
+}
+if {[llength $east_scan] != 2 * [llength $east_chains]} { error "pins: [llength $east_scan] east scan ports" }
+
 # Walker link into the west channel between banks 0 and 2
 set middle [expr {$height / 2.0}]
-set_io_pin_constraint -pin_names [port_names {wlk_* clk rst_n scan_*}] \
+set_io_pin_constraint -pin_names [concat [port_names {wlk_* clk rst_n}] $west_scan] \
   -region [format "left:%.3f-%.3f" [expr {$middle - 40.0}] [expr {$middle + 40.0}]]
 
 # AHB-Lite and the fabric clock on the east edge
-set_io_pin_constraint -pin_names [port_names {ahb_* hclk hresetn}] \
+set_io_pin_constraint -pin_names [concat [port_names {ahb_* hclk hresetn}] $east_scan] \
   -region [format "right:%.3f-%.3f" [expr {$middle - 40.0}] [expr {$middle + 40.0}]]
