@@ -18,8 +18,8 @@ module tlb_response
   input  logic [NUM_BANKS*RSP_W-1:0]   a_rsp,
   input  logic [NUM_BANKS*LINE_W-1:0]  a_line,
 
-  // Reserved miss reply
-  input  logic                         reply_take,
+  // Reserved miss reply, taken in the next cycle
+  input  logic                         take_next,
   input  logic [RSP_W-1:0]             reply_data,
 
   // Port output
@@ -28,6 +28,7 @@ module tlb_response
 );
 
   logic [NUM_BANKS-1:0] select;
+  logic                 reply_take;
   logic                 load;
   logic [RSP_W-1:0]     rsp_next;
   logic                 data_clk;
@@ -36,6 +37,17 @@ module tlb_response
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       select[b] = a_valid[b] & (a_port[b*PORT_W +: PORT_W] == PORT_W'(PORT));
+    end
+  end
+
+  // The reply slot stands in the X cluster, a cycle of wire away, so each
+  // port takes its own copy of the take one cycle ahead and registers it
+  // here, beside the select that it drives
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reply_take <= 1'b0;
+    end else begin
+      reply_take <= take_next;
     end
   end
 

@@ -625,7 +625,7 @@ module wooler_tlb
       .a_port     (a_port),
       .a_rsp      (a_rsp),
       .a_line     (a_line),
-      .reply_take (reply_take[p]),
+      .take_next  (take_next[p]),
       .reply_data (reply_data[p*RSP_W +: RSP_W]),
       .rsp_valid  (cli_rsp_valid[p]),
       .rsp_data   (cli_rsp_data[p*RSP_W +: RSP_W])
