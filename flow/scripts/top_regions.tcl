@@ -108,6 +108,11 @@ for {set port 0} {$port < 8} {incr port} {
     if {$register eq ""} { continue }
     lappend cells $register {*}[::top_fan_in [list [$register findITerm D]]]
   }
+  # The response block's own registers (the reply take's copy) and gate
+  set response [format {^g_response\\?\[%d\\?\]\.u_response\.} $port]
+  foreach inst [$block getInsts] {
+    if {[regexp $response [$inst getName]]} { lappend cells $inst }
+  }
   # The port register of the request side, its word register's clock gate
   # and the gate's enable, beside the response register: the client's
   # inputs end there within the port budget, a cycle of wire from the
@@ -183,9 +188,9 @@ foreach bank $stage_banks {
 
 # X cluster, with TOP_X_REACH: the port queues, the X stage's arbiters,
 # credits and reply slots, and the muxes into the request crossbar
-# registers, in the channel between banks 0 and 2, up to TOP_X_REACH um west
-# of the spine, and TOP_X_SPINE_REACH um up and down the west channel from
-# their crossing. Left free, the placer spread the queues over the whole
+# registers, in the channel between banks 0 and 2 and the west strip beside
+# it, up to TOP_X_REACH um west of the spine, and TOP_X_SPINE_REACH um up and
+# down the west channel from their crossing. Left free, the placer spread the queues over the whole
 # die (queue 6 from x = 16 to 329 um) and the loop through them missed by
 # 260 ps at placement.
 set x_reach [expr {[info exists ::env(TOP_X_REACH)] ? $::env(TOP_X_REACH) : 0}]
@@ -215,7 +220,7 @@ if {$x_reach > 0} {
   set along  [expr {int($::env(TOP_X_SPINE_REACH) * $dbu)}]
   set spine_x0 [$box(u_bank0) xMax]
   set spine_x1 [$box(u_fill) xMin]
-  set area(x) [list [expr {max([$box(u_bank0) xMin], $spine_x0 - $reach)}] [expr {$middle - $along}] \
+  set area(x) [list [expr {max([$core xMin], $spine_x0 - $reach)}] [expr {$middle - $along}] \
     $spine_x1 [expr {$middle + $along}]]
   set region_of(x) x
   ::top_claim owner x $cells

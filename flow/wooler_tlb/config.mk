@@ -67,12 +67,14 @@ export TOP_PORT_REACH                 = 36.0
 export TOP_STAGE_REGIONS              = 0
 
 # The port queues and the X stage stand in one region: the channel between
-# banks 0 and 2, and 30 um up and down the west channel from the crossing.
-# Bound 60 um up and down the west channel instead, their 8,400 cells and
-# the words from the north and south port registers overflowed it on M3
-# and M5; along the crossing channel the words can come down over the banks
-# on M7.
-export TOP_X_REACH                    = 101.0
+# banks 0 and 2 with the west strip beside it, and 30 um up and down the
+# west channel from the crossing. Bound 60 um up and down the west channel
+# instead, their 8,400 cells and the words from the north and south port
+# registers overflowed it on M3 and M5 (14,000 gcell edges), and at 45 um
+# with enable flops in the queues 10,835. Along the crossing channel the
+# words can come down over the banks on M7. Without the west strip the
+# queues' enable flops did not fit (118 sites short).
+export TOP_X_REACH                    = 125.0
 export TOP_X_SPINE_REACH              = 30.0
 export TOP_EDGE_BLOCKAGE              = 1
 
@@ -106,11 +108,14 @@ export HOLD_SLACK_MARGIN      = 10
 # ----------------------------------------------------------------- Routing --
 export GLOBAL_ROUTE_ARGS      = -allow_congestion -congestion_iterations 30 -verbose
 
-# Repairs on the global routes reroute incrementally, and over top-10's
-# placement left six times the overflow of the full route (8,610 gcell
-# edges against 1,144). Over top-16's, which routed with 167, the repair
-# of slew alone had not ended after ten minutes.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repairs on the global routes reroute incrementally. Over top-10's
+# placement they left six times the overflow of the full route, and over
+# top-16's the repair of slew alone had not ended after ten minutes. With
+# the X cluster and the port registers bound, global routing changed setup
+# from -175.9 to -387.6 ps and hold from +18.5 to -174.8 ps, and left 2,259
+# slew misses: the repairs run again.
+export SKIP_INCREMENTAL_REPAIR = 0
+export TOP_GRT_OVERFLOW_LIMIT = 8000
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/top_grt_post.tcl
 
 # Each pass of the detailed router takes about ten minutes over the top's
