@@ -40,3 +40,13 @@ top-18,wooler_tlb,grt,-458.9,-120316.3,-125.8,784,,3660.1,1fadf58
 top-19,wooler_tlb,grt,-402.4,-81335.1,-125.9,1279,,3675.4,4676d0d
 top-20,wooler_tlb,route,-184.7,-12607.8,-52.2,839,215,3675.4,cbaf6b1
 top-21,wooler_tlb,grt,-332.1,-64031.1,-94.5,3122,,3727.2,536997f
+top-22,wooler_tlb,grt,-351.3,-146517.5,-87.0,14956,,4710.8,c8dd238
+top-23,wooler_tlb,grt,-1442.2,-1123514.8,-664.1,17723,,5818.8,c8dd238
+top-24,wooler_tlb,grt,-296.9,-93066.7,-67.4,14256,,4894.3,c8dd238
+top-25,wooler_tlb,place,-146.3,,,,,,c8dd238
+top-26,wooler_tlb,grt,-501.1,-228896.4,-180.5,13114,,4741.6,c8dd238
+top-27,wooler_tlb,place,-622.9,,,,,,c8dd238
+top-28,wooler_tlb,place,12.0,0.0,,,,,c8dd238
+top-29,wooler_tlb,grt,-688.6,-466251.2,-421.7,2692,,,14cfe9b
+top-30,wooler_tlb,grt,-423.9,-146248.9,-129.5,10835,,4397.6,64b1771
+top-31,wooler_tlb,grt,-387.6,-41758.3,-174.8,5911,,4647.5,6654505

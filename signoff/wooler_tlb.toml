@@ -232,74 +232,79 @@ sources.VDD = [
   ["M9", 310.080, 75.000], ["M9", 310.080, 82.000], ["M9", 310.080, 89.000], ["M9", 310.080, 111.000],
   ["M9", 310.080, 118.000], ["M9", 310.080, 125.000], ["M9", 310.080, 147.000], ["M9", 310.080, 154.000],
   ["M9", 310.080, 161.000], ["M9", 310.080, 183.000], ["M9", 310.080, 190.000], ["M9", 310.080, 197.000],
+  ["M9", 331.680, 3.000], ["M9", 331.680, 10.000], ["M9", 331.680, 17.000], ["M9", 331.680, 39.000],
+  ["M9", 331.680, 46.000], ["M9", 331.680, 53.000], ["M9", 331.680, 75.000], ["M9", 331.680, 82.000],
+  ["M9", 331.680, 89.000], ["M9", 331.680, 111.000], ["M9", 331.680, 118.000], ["M9", 331.680, 125.000],
+  ["M9", 331.680, 147.000], ["M9", 331.680, 154.000], ["M9", 331.680, 161.000], ["M9", 331.680, 183.000],
+  ["M9", 331.680, 190.000], ["M9", 331.680, 197.000],
 ]
 sources.VSS = [
-  ["M9", 26.680, 196.030], ["M9", 26.680, 203.030], ["M9", 26.680, 210.030], ["M9", 26.680, 160.030],
-  ["M9", 26.680, 167.030], ["M9", 26.680, 174.030], ["M9", 26.680, 124.030], ["M9", 26.680, 131.030],
-  ["M9", 26.680, 138.030], ["M9", 26.680, 88.030], ["M9", 26.680, 95.030], ["M9", 26.680, 102.030],
-  ["M9", 26.680, 52.030], ["M9", 26.680, 59.030], ["M9", 26.680, 66.030], ["M9", 26.680, 16.030],
-  ["M9", 26.680, 23.030], ["M9", 26.680, 30.030], ["M9", 48.280, 196.030], ["M9", 48.280, 203.030],
-  ["M9", 48.280, 210.030], ["M9", 48.280, 160.030], ["M9", 48.280, 167.030], ["M9", 48.280, 174.030],
-  ["M9", 48.280, 124.030], ["M9", 48.280, 131.030], ["M9", 48.280, 138.030], ["M9", 48.280, 88.030],
-  ["M9", 48.280, 95.030], ["M9", 48.280, 102.030], ["M9", 48.280, 52.030], ["M9", 48.280, 59.030],
-  ["M9", 48.280, 66.030], ["M9", 48.280, 16.030], ["M9", 48.280, 23.030], ["M9", 48.280, 30.030],
-  ["M9", 69.880, 196.030], ["M9", 69.880, 203.030], ["M9", 69.880, 210.030], ["M9", 69.880, 160.030],
-  ["M9", 69.880, 167.030], ["M9", 69.880, 174.030], ["M9", 69.880, 124.030], ["M9", 69.880, 131.030],
-  ["M9", 69.880, 138.030], ["M9", 69.880, 88.030], ["M9", 69.880, 95.030], ["M9", 69.880, 102.030],
-  ["M9", 69.880, 52.030], ["M9", 69.880, 59.030], ["M9", 69.880, 66.030], ["M9", 69.880, 16.030],
-  ["M9", 69.880, 23.030], ["M9", 69.880, 30.030], ["M9", 91.480, 196.030], ["M9", 91.480, 203.030],
-  ["M9", 91.480, 210.030], ["M9", 91.480, 160.030], ["M9", 91.480, 167.030], ["M9", 91.480, 174.030],
-  ["M9", 91.480, 124.030], ["M9", 91.480, 131.030], ["M9", 91.480, 138.030], ["M9", 91.480, 88.030],
-  ["M9", 91.480, 95.030], ["M9", 91.480, 102.030], ["M9", 91.480, 52.030], ["M9", 91.480, 59.030],
-  ["M9", 91.480, 66.030], ["M9", 91.480, 16.030], ["M9", 91.480, 23.030], ["M9", 91.480, 30.030],
-  ["M9", 113.080, 196.030], ["M9", 113.080, 203.030], ["M9", 113.080, 210.030], ["M9", 113.080, 160.030],
-  ["M9", 113.080, 167.030], ["M9", 113.080, 174.030], ["M9", 113.080, 124.030], ["M9", 113.080, 131.030],
-  ["M9", 113.080, 138.030], ["M9", 113.080, 88.030], ["M9", 113.080, 95.030], ["M9", 113.080, 102.030],
-  ["M9", 113.080, 52.030], ["M9", 113.080, 59.030], ["M9", 113.080, 66.030], ["M9", 113.080, 16.030],
-  ["M9", 113.080, 23.030], ["M9", 113.080, 30.030], ["M9", 134.680, 196.030], ["M9", 134.680, 203.030],
-  ["M9", 134.680, 210.030], ["M9", 134.680, 160.030], ["M9", 134.680, 167.030], ["M9", 134.680, 174.030],
-  ["M9", 134.680, 124.030], ["M9", 134.680, 131.030], ["M9", 134.680, 138.030], ["M9", 134.680, 88.030],
-  ["M9", 134.680, 95.030], ["M9", 134.680, 102.030], ["M9", 134.680, 52.030], ["M9", 134.680, 59.030],
-  ["M9", 134.680, 66.030], ["M9", 134.680, 16.030], ["M9", 134.680, 23.030], ["M9", 134.680, 30.030],
-  ["M9", 156.280, 196.030], ["M9", 156.280, 203.030], ["M9", 156.280, 210.030], ["M9", 156.280, 160.030],
-  ["M9", 156.280, 167.030], ["M9", 156.280, 174.030], ["M9", 156.280, 124.030], ["M9", 156.280, 131.030],
-  ["M9", 156.280, 138.030], ["M9", 156.280, 88.030], ["M9", 156.280, 95.030], ["M9", 156.280, 102.030],
-  ["M9", 156.280, 52.030], ["M9", 156.280, 59.030], ["M9", 156.280, 66.030], ["M9", 156.280, 16.030],
-  ["M9", 156.280, 23.030], ["M9", 156.280, 30.030], ["M9", 177.880, 196.030], ["M9", 177.880, 203.030],
-  ["M9", 177.880, 210.030], ["M9", 177.880, 160.030], ["M9", 177.880, 167.030], ["M9", 177.880, 174.030],
-  ["M9", 177.880, 124.030], ["M9", 177.880, 131.030], ["M9", 177.880, 138.030], ["M9", 177.880, 88.030],
-  ["M9", 177.880, 95.030], ["M9", 177.880, 102.030], ["M9", 177.880, 52.030], ["M9", 177.880, 59.030],
-  ["M9", 177.880, 66.030], ["M9", 177.880, 16.030], ["M9", 177.880, 23.030], ["M9", 177.880, 30.030],
-  ["M9", 199.480, 196.030], ["M9", 199.480, 203.030], ["M9", 199.480, 210.030], ["M9", 199.480, 160.030],
-  ["M9", 199.480, 167.030], ["M9", 199.480, 174.030], ["M9", 199.480, 124.030], ["M9", 199.480, 131.030],
-  ["M9", 199.480, 138.030], ["M9", 199.480, 88.030], ["M9", 199.480, 95.030], ["M9", 199.480, 102.030],
-  ["M9", 199.480, 52.030], ["M9", 199.480, 59.030], ["M9", 199.480, 66.030], ["M9", 199.480, 16.030],
-  ["M9", 199.480, 23.030], ["M9", 199.480, 30.030], ["M9", 221.080, 196.030], ["M9", 221.080, 203.030],
-  ["M9", 221.080, 210.030], ["M9", 221.080, 160.030], ["M9", 221.080, 167.030], ["M9", 221.080, 174.030],
-  ["M9", 221.080, 124.030], ["M9", 221.080, 131.030], ["M9", 221.080, 138.030], ["M9", 221.080, 88.030],
-  ["M9", 221.080, 95.030], ["M9", 221.080, 102.030], ["M9", 221.080, 52.030], ["M9", 221.080, 59.030],
-  ["M9", 221.080, 66.030], ["M9", 221.080, 16.030], ["M9", 221.080, 23.030], ["M9", 221.080, 30.030],
-  ["M9", 242.680, 196.030], ["M9", 242.680, 203.030], ["M9", 242.680, 210.030], ["M9", 242.680, 160.030],
-  ["M9", 242.680, 167.030], ["M9", 242.680, 174.030], ["M9", 242.680, 124.030], ["M9", 242.680, 131.030],
-  ["M9", 242.680, 138.030], ["M9", 242.680, 88.030], ["M9", 242.680, 95.030], ["M9", 242.680, 102.030],
-  ["M9", 242.680, 52.030], ["M9", 242.680, 59.030], ["M9", 242.680, 66.030], ["M9", 242.680, 16.030],
-  ["M9", 242.680, 23.030], ["M9", 242.680, 30.030], ["M9", 264.280, 196.030], ["M9", 264.280, 203.030],
-  ["M9", 264.280, 210.030], ["M9", 264.280, 160.030], ["M9", 264.280, 167.030], ["M9", 264.280, 174.030],
-  ["M9", 264.280, 124.030], ["M9", 264.280, 131.030], ["M9", 264.280, 138.030], ["M9", 264.280, 88.030],
-  ["M9", 264.280, 95.030], ["M9", 264.280, 102.030], ["M9", 264.280, 52.030], ["M9", 264.280, 59.030],
-  ["M9", 264.280, 66.030], ["M9", 264.280, 16.030], ["M9", 264.280, 23.030], ["M9", 264.280, 30.030],
-  ["M9", 285.880, 196.030], ["M9", 285.880, 203.030], ["M9", 285.880, 210.030], ["M9", 285.880, 160.030],
-  ["M9", 285.880, 167.030], ["M9", 285.880, 174.030], ["M9", 285.880, 124.030], ["M9", 285.880, 131.030],
-  ["M9", 285.880, 138.030], ["M9", 285.880, 88.030], ["M9", 285.880, 95.030], ["M9", 285.880, 102.030],
-  ["M9", 285.880, 52.030], ["M9", 285.880, 59.030], ["M9", 285.880, 66.030], ["M9", 285.880, 16.030],
-  ["M9", 285.880, 23.030], ["M9", 285.880, 30.030], ["M9", 307.480, 196.030], ["M9", 307.480, 203.030],
-  ["M9", 307.480, 210.030], ["M9", 307.480, 160.030], ["M9", 307.480, 167.030], ["M9", 307.480, 174.030],
-  ["M9", 307.480, 124.030], ["M9", 307.480, 131.030], ["M9", 307.480, 138.030], ["M9", 307.480, 88.030],
-  ["M9", 307.480, 95.030], ["M9", 307.480, 102.030], ["M9", 307.480, 52.030], ["M9", 307.480, 59.030],
-  ["M9", 307.480, 66.030], ["M9", 307.480, 16.030], ["M9", 307.480, 23.030], ["M9", 307.480, 30.030],
-  ["M9", 329.080, 196.030], ["M9", 329.080, 203.030], ["M9", 329.080, 210.030], ["M9", 329.080, 160.030],
-  ["M9", 329.080, 167.030], ["M9", 329.080, 174.030], ["M9", 329.080, 124.030], ["M9", 329.080, 131.030],
-  ["M9", 329.080, 138.030], ["M9", 329.080, 88.030], ["M9", 329.080, 95.030], ["M9", 329.080, 102.030],
-  ["M9", 329.080, 52.030], ["M9", 329.080, 59.030], ["M9", 329.080, 66.030], ["M9", 329.080, 16.030],
-  ["M9", 329.080, 23.030], ["M9", 329.080, 30.030],
+  ["M9", 26.680, 212.230], ["M9", 26.680, 219.230], ["M9", 26.680, 226.230], ["M9", 26.680, 176.230],
+  ["M9", 26.680, 183.230], ["M9", 26.680, 190.230], ["M9", 26.680, 140.230], ["M9", 26.680, 147.230],
+  ["M9", 26.680, 154.230], ["M9", 26.680, 104.230], ["M9", 26.680, 111.230], ["M9", 26.680, 118.230],
+  ["M9", 26.680, 68.230], ["M9", 26.680, 75.230], ["M9", 26.680, 82.230], ["M9", 26.680, 32.230],
+  ["M9", 26.680, 39.230], ["M9", 26.680, 46.230], ["M9", 48.280, 212.230], ["M9", 48.280, 219.230],
+  ["M9", 48.280, 226.230], ["M9", 48.280, 176.230], ["M9", 48.280, 183.230], ["M9", 48.280, 190.230],
+  ["M9", 48.280, 140.230], ["M9", 48.280, 147.230], ["M9", 48.280, 154.230], ["M9", 48.280, 104.230],
+  ["M9", 48.280, 111.230], ["M9", 48.280, 118.230], ["M9", 48.280, 68.230], ["M9", 48.280, 75.230],
+  ["M9", 48.280, 82.230], ["M9", 48.280, 32.230], ["M9", 48.280, 39.230], ["M9", 48.280, 46.230],
+  ["M9", 69.880, 212.230], ["M9", 69.880, 219.230], ["M9", 69.880, 226.230], ["M9", 69.880, 176.230],
+  ["M9", 69.880, 183.230], ["M9", 69.880, 190.230], ["M9", 69.880, 140.230], ["M9", 69.880, 147.230],
+  ["M9", 69.880, 154.230], ["M9", 69.880, 104.230], ["M9", 69.880, 111.230], ["M9", 69.880, 118.230],
+  ["M9", 69.880, 68.230], ["M9", 69.880, 75.230], ["M9", 69.880, 82.230], ["M9", 69.880, 32.230],
+  ["M9", 69.880, 39.230], ["M9", 69.880, 46.230], ["M9", 91.480, 212.230], ["M9", 91.480, 219.230],
+  ["M9", 91.480, 226.230], ["M9", 91.480, 176.230], ["M9", 91.480, 183.230], ["M9", 91.480, 190.230],
+  ["M9", 91.480, 140.230], ["M9", 91.480, 147.230], ["M9", 91.480, 154.230], ["M9", 91.480, 104.230],
+  ["M9", 91.480, 111.230], ["M9", 91.480, 118.230], ["M9", 91.480, 68.230], ["M9", 91.480, 75.230],
+  ["M9", 91.480, 82.230], ["M9", 91.480, 32.230], ["M9", 91.480, 39.230], ["M9", 91.480, 46.230],
+  ["M9", 113.080, 212.230], ["M9", 113.080, 219.230], ["M9", 113.080, 226.230], ["M9", 113.080, 176.230],
+  ["M9", 113.080, 183.230], ["M9", 113.080, 190.230], ["M9", 113.080, 140.230], ["M9", 113.080, 147.230],
+  ["M9", 113.080, 154.230], ["M9", 113.080, 104.230], ["M9", 113.080, 111.230], ["M9", 113.080, 118.230],
+  ["M9", 113.080, 68.230], ["M9", 113.080, 75.230], ["M9", 113.080, 82.230], ["M9", 113.080, 32.230],
+  ["M9", 113.080, 39.230], ["M9", 113.080, 46.230], ["M9", 134.680, 212.230], ["M9", 134.680, 219.230],
+  ["M9", 134.680, 226.230], ["M9", 134.680, 176.230], ["M9", 134.680, 183.230], ["M9", 134.680, 190.230],
+  ["M9", 134.680, 140.230], ["M9", 134.680, 147.230], ["M9", 134.680, 154.230], ["M9", 134.680, 104.230],
+  ["M9", 134.680, 111.230], ["M9", 134.680, 118.230], ["M9", 134.680, 68.230], ["M9", 134.680, 75.230],
+  ["M9", 134.680, 82.230], ["M9", 134.680, 32.230], ["M9", 134.680, 39.230], ["M9", 134.680, 46.230],
+  ["M9", 156.280, 212.230], ["M9", 156.280, 219.230], ["M9", 156.280, 226.230], ["M9", 156.280, 176.230],
+  ["M9", 156.280, 183.230], ["M9", 156.280, 190.230], ["M9", 156.280, 140.230], ["M9", 156.280, 147.230],
+  ["M9", 156.280, 154.230], ["M9", 156.280, 104.230], ["M9", 156.280, 111.230], ["M9", 156.280, 118.230],
+  ["M9", 156.280, 68.230], ["M9", 156.280, 75.230], ["M9", 156.280, 82.230], ["M9", 156.280, 32.230],
+  ["M9", 156.280, 39.230], ["M9", 156.280, 46.230], ["M9", 177.880, 212.230], ["M9", 177.880, 219.230],
+  ["M9", 177.880, 226.230], ["M9", 177.880, 176.230], ["M9", 177.880, 183.230], ["M9", 177.880, 190.230],
+  ["M9", 177.880, 140.230], ["M9", 177.880, 147.230], ["M9", 177.880, 154.230], ["M9", 177.880, 104.230],
+  ["M9", 177.880, 111.230], ["M9", 177.880, 118.230], ["M9", 177.880, 68.230], ["M9", 177.880, 75.230],
+  ["M9", 177.880, 82.230], ["M9", 177.880, 32.230], ["M9", 177.880, 39.230], ["M9", 177.880, 46.230],
+  ["M9", 199.480, 212.230], ["M9", 199.480, 219.230], ["M9", 199.480, 226.230], ["M9", 199.480, 176.230],
+  ["M9", 199.480, 183.230], ["M9", 199.480, 190.230], ["M9", 199.480, 140.230], ["M9", 199.480, 147.230],
+  ["M9", 199.480, 154.230], ["M9", 199.480, 104.230], ["M9", 199.480, 111.230], ["M9", 199.480, 118.230],
+  ["M9", 199.480, 68.230], ["M9", 199.480, 75.230], ["M9", 199.480, 82.230], ["M9", 199.480, 32.230],
+  ["M9", 199.480, 39.230], ["M9", 199.480, 46.230], ["M9", 221.080, 212.230], ["M9", 221.080, 219.230],
+  ["M9", 221.080, 226.230], ["M9", 221.080, 176.230], ["M9", 221.080, 183.230], ["M9", 221.080, 190.230],
+  ["M9", 221.080, 140.230], ["M9", 221.080, 147.230], ["M9", 221.080, 154.230], ["M9", 221.080, 104.230],
+  ["M9", 221.080, 111.230], ["M9", 221.080, 118.230], ["M9", 221.080, 68.230], ["M9", 221.080, 75.230],
+  ["M9", 221.080, 82.230], ["M9", 221.080, 32.230], ["M9", 221.080, 39.230], ["M9", 221.080, 46.230],
+  ["M9", 242.680, 212.230], ["M9", 242.680, 219.230], ["M9", 242.680, 226.230], ["M9", 242.680, 176.230],
+  ["M9", 242.680, 183.230], ["M9", 242.680, 190.230], ["M9", 242.680, 140.230], ["M9", 242.680, 147.230],
+  ["M9", 242.680, 154.230], ["M9", 242.680, 104.230], ["M9", 242.680, 111.230], ["M9", 242.680, 118.230],
+  ["M9", 242.680, 68.230], ["M9", 242.680, 75.230], ["M9", 242.680, 82.230], ["M9", 242.680, 32.230],
+  ["M9", 242.680, 39.230], ["M9", 242.680, 46.230], ["M9", 264.280, 212.230], ["M9", 264.280, 219.230],
+  ["M9", 264.280, 226.230], ["M9", 264.280, 176.230], ["M9", 264.280, 183.230], ["M9", 264.280, 190.230],
+  ["M9", 264.280, 140.230], ["M9", 264.280, 147.230], ["M9", 264.280, 154.230], ["M9", 264.280, 104.230],
+  ["M9", 264.280, 111.230], ["M9", 264.280, 118.230], ["M9", 264.280, 68.230], ["M9", 264.280, 75.230],
+  ["M9", 264.280, 82.230], ["M9", 264.280, 32.230], ["M9", 264.280, 39.230], ["M9", 264.280, 46.230],
+  ["M9", 285.880, 212.230], ["M9", 285.880, 219.230], ["M9", 285.880, 226.230], ["M9", 285.880, 176.230],
+  ["M9", 285.880, 183.230], ["M9", 285.880, 190.230], ["M9", 285.880, 140.230], ["M9", 285.880, 147.230],
+  ["M9", 285.880, 154.230], ["M9", 285.880, 104.230], ["M9", 285.880, 111.230], ["M9", 285.880, 118.230],
+  ["M9", 285.880, 68.230], ["M9", 285.880, 75.230], ["M9", 285.880, 82.230], ["M9", 285.880, 32.230],
+  ["M9", 285.880, 39.230], ["M9", 285.880, 46.230], ["M9", 307.480, 212.230], ["M9", 307.480, 219.230],
+  ["M9", 307.480, 226.230], ["M9", 307.480, 176.230], ["M9", 307.480, 183.230], ["M9", 307.480, 190.230],
+  ["M9", 307.480, 140.230], ["M9", 307.480, 147.230], ["M9", 307.480, 154.230], ["M9", 307.480, 104.230],
+  ["M9", 307.480, 111.230], ["M9", 307.480, 118.230], ["M9", 307.480, 68.230], ["M9", 307.480, 75.230],
+  ["M9", 307.480, 82.230], ["M9", 307.480, 32.230], ["M9", 307.480, 39.230], ["M9", 307.480, 46.230],
+  ["M9", 329.080, 212.230], ["M9", 329.080, 219.230], ["M9", 329.080, 226.230], ["M9", 329.080, 176.230],
+  ["M9", 329.080, 183.230], ["M9", 329.080, 190.230], ["M9", 329.080, 140.230], ["M9", 329.080, 147.230],
+  ["M9", 329.080, 154.230], ["M9", 329.080, 104.230], ["M9", 329.080, 111.230], ["M9", 329.080, 118.230],
+  ["M9", 329.080, 68.230], ["M9", 329.080, 75.230], ["M9", 329.080, 82.230], ["M9", 329.080, 32.230],
+  ["M9", 329.080, 39.230], ["M9", 329.080, 46.230],
 ]
