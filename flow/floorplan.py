@@ -384,7 +384,7 @@ def main():
         x_fill = snap(x_west + bank_w + CHANNEL - 0.1, SITE_W)
         x_east = snap(x_fill + fill_w + CHANNEL - 0.1, SITE_W)
         y_south = snap(EDGE_STRIP, ROW_H)
-        y_north = snap(EDGE_STRIP + bank_h + CHANNEL, ROW_H)
+        y_north = snap(y_south + bank_h + CHANNEL, ROW_H)
         places = [("bank", 0, x_west, y_north, "R0"),
                   ("bank", 1, x_east, y_north, "MY"),
                   ("bank", 2, x_west, y_south, "MX"),

@@ -75,6 +75,12 @@ top-31  X cluster reaching into the west strip,     +19.1 ps  -387.6 ps,   5,911
   tree's placement estimate to global routing, since the repairs after
   global routing were off. They run again from top-32.
 
+From top-28 on, the floorplan placed the northern banks from the strip's
+height rather than from the southern banks' snapped position, so the
+channel between the banks was 12.15 um, over the 12 um limit. The
+floorplan now stacks them from the southern banks (11.88 um), which moves
+the northern banks 0.27 um down; the runs from top-32 on have it.
+
 3. What is open
 ===============
 

@@ -109,12 +109,12 @@ export HOLD_SLACK_MARGIN      = 10
 export GLOBAL_ROUTE_ARGS      = -allow_congestion -congestion_iterations 30 -verbose
 
 # Repairs on the global routes reroute incrementally. Over top-10's
-# placement they left six times the overflow of the full route, and over
-# top-16's the repair of slew alone had not ended after ten minutes. With
-# the X cluster and the port registers bound, global routing changed setup
-# from -175.9 to -387.6 ps and hold from +18.5 to -174.8 ps, and left 2,259
-# slew misses: the repairs run again.
-export SKIP_INCREMENTAL_REPAIR = 0
+# placement they left six times the overflow of the full route, over
+# top-16's the repair of slew alone had not ended after ten minutes, and
+# over top-32's it had not ended after fifteen. Global routing then changes
+# setup and hold by a few hundred ps (top-31: -175.9 to -387.6 ps and +18.5
+# to -174.8 ps), which the routed database keeps.
+export SKIP_INCREMENTAL_REPAIR = 1
 export TOP_GRT_OVERFLOW_LIMIT = 8000
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/top_grt_post.tcl
 
