@@ -176,7 +176,7 @@ covers it.
    * - B3
      - The port queues' pop loop runs from each queue's head through every
        bank's arbiter and back to the queue in one cycle, so the queues
-       stand with the X stage in the west channel. They took the clients'
+       stand with the X stage in one cluster. They took the clients'
        words straight from the pins, so the words and the queues' clock
        gate enables crossed up to 300 um from the north and south edges
        within the ports' input budget, and the port queues' gated clock

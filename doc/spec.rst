@@ -64,7 +64,7 @@ does not depend on it.
 -------------
 
 A request accepted at a client port waits in that port's queue and is steered
-by va[17:16] to one of the four banks. In the west channel, the X stage picks one
+by va[17:16] to one of the four banks. Between banks 0 and 2, the X stage picks one
 request per cycle for each bank from the eight ports, and a register beside
 the bank drives it into the bank and into that bank's allocator copy in the
 fill. The bank looks the request up. A hit
@@ -122,10 +122,10 @@ Cycle Stage  Level            Work
 ===== ====== ================ ===============================================
 0     P      top, edge strip  Port register at the port's pins takes every
                               transfer that the registered ready allows
-1     Q      top, west        Three-entry queue per port, bank decoded from
-             channel          va[17:16], ready from a register
-2     X      top, west        Slot owner chosen, round-robin over the ports,
-             channel          queue credit taken, 8:1 mux into the crossbar
+1     Q      top, X cluster   Three-entry queue per port, bank decoded from
+                              va[17:16], ready from a register
+2     X      top, X cluster   Slot owner chosen, round-robin over the ports,
+                              queue credit taken, 8:1 mux into the crossbar
                               register of the bank
 3     T      top, toward the  Crossbar register drives the bank's input
              bank             register and the fill's allocator address
@@ -168,10 +168,11 @@ enables, not clock gates: the queues stand in the crowded X cluster, where
 the gated branches of the clock tree came out up to 276 ps later than the X
 stage's own registers.
 
-The port queues and the X stage's arbiters and muxes stand together in the
-west channel, because the grant of every bank's arbiter pops a port queue
-in the same cycle. Placed beside each bank, as first planned, that loop
-missed by a whole period (-978 ps). Before the P stage the queues took the
+The port queues and the X stage's arbiters and muxes stand together in one
+cluster beside banks 0 and 2 (section 9.4), because the grant of every
+bank's arbiter pops a port queue in the same cycle. Placed beside each
+bank, as first planned, that loop missed by a whole period (-978 ps).
+Before the P stage the queues took the
 clients' words straight from the pins, so the words and the clock gates'
 enables crossed up to 300 um from the north and south edges within the
 ports' input budget, and the port queues' gated clock trees spread with the
@@ -182,7 +183,7 @@ client's inputs end in registers beside the pins, and the loop closes
 within the cluster.
 
 The T stage is the one register stage of the request crossbar. From the
-west channel the paths to the far banks are dominated by about 300 um of
+X cluster the paths to the far banks are dominated by about 300 um of
 wire after the logic. Without the T stage the routed top missed setup by
 150 ps on the paths through the X stage into the banks, and once the fill's
 reply valid was registered in the top, the paths to the far banks still
@@ -773,25 +774,27 @@ middle of the bank, where the compare logic stands.
 9.4 Top
 -------
 
-The top's north and south strips are 16 um wide. With the partitions'
+The top's north and south strips are 24 um wide. With the partitions'
 routed views, whose middle M6 band over the fill is closed as the fill uses
 it, global routing of the top overflowed by 51,866 tracks, mostly on M2 and
 M4 in the north strip above the fill, where the fill's reply pins leave its
 north edge, and in the M6 bands over the fill. Widening the north and south
 strips from 10 to 16 um cut the share of the strips and the fill in the
-overflow from 66% to 38%. The west and east strips take up the width that
-keeps 1.60:1, about 19.7 um each. The die is 340 by 212.5 um (339.984 by
-212.49 um), made up as below. Positions snap to the rows and sites, so the
-channel between the banks is 11.88 um and the channels beside the spine
-11.99 um.
+overflow from 66% to 38%. Once the port registers (stage P) joined the
+response regions in the strips, 16 um overflowed again, and at 24 um the
+strips' share of the overflow fell from 47% to 9% (runs top-24 and top-28).
+The west and east strips keep about 21.7 um, so the die is squarer than
+the plan's: 343.548 by 229.230 um (78,751 um2), 1.50:1. Positions snap to
+the rows and sites, so all three channels are 11.88 um.
 
 ============================= ===================================================
 Dimension                     Sum
 ============================= ===================================================
-Width                         19.66 + 101.14 + 11.99 + 74.30 + 11.99 + 101.14
-                              + 19.76 = 339.98 um
-Height                        15.93 + 84.24 + 11.88 + 84.24 + 16.20 = 212.49 um
-Ratio                         1.60 : 1
+Width                         21.708 + 100.818 + 11.880 + 74.412 + 11.880
+                              + 100.818 + 22.032 = 343.548 um
+Height                        23.760 + 84.510 + 11.880 + 84.510 + 24.570
+                              = 229.230 um
+Ratio                         1.50 : 1
 ============================= ===================================================
 
 The partitions are placed as follows, with the origin of each at its lower
@@ -800,23 +803,28 @@ left corner.
 ========== ===================== ===========
 Instance   Origin (um)           Orientation
 ========== ===================== ===========
-u_bank0    (19.656, 112.050)     R0
-u_bank1    (219.078, 112.050)    MY
-u_bank2    (19.656, 15.930)      MX
-u_bank3    (219.078, 15.930)     R180
-u_fill     (132.786, 15.930)     R0
+u_bank0    (21.708, 120.150)     R0
+u_bank1    (220.698, 120.150)    MY
+u_bank2    (21.708, 23.760)      MX
+u_bank3    (220.698, 23.760)     R180
+u_fill     (134.406, 23.760)     R0
 ========== ===================== ===========
 
-The strips and channels hold 23,572 um2, of which the top's own cells take
-1,799 um2 (7.6%) at the floorplan. The request crossbar, that is the port
-queues and the X stage, is placed as one cluster in the west channel, and
-its T registers between that cluster and each bank (section 2.1). Each
-port's request register (stage P), response select and output register
-stand in the north or south strip within 36 um of the mouth of the channel
-on the port's side of the spine, bound there by placement regions. The channels keep the
-vertical runs. The first routed top had 22,128 cells of its own, 70.9% of
-the core with the partitions, and global routing left 1,439 tracks of
-overflow, which detailed routing cleared.
+The strips and channels hold 29,977 um2, of which the top's own cells take
+2,709 um2 (9.0%) at the floorplan, counting every register as a scan flop.
+The request crossbar, that is the port queues and the X stage, is bound to
+one placement region: the channel between banks 0 and 2 with the west
+strip beside it, and 30 um up and down the west channel from the crossing.
+Bound 60 um up and down the west channel instead, its 8,400 cells and the
+words from the north and south port registers overflowed that channel on
+M3 and M5; along the channel between the banks, those words come down over
+the banks on M7. Its T registers are left free and stand between the
+cluster and each bank (section 2.1). Each port's request register (stage
+P), response select, output register and the response block's own
+registers stand in the north or south strip within 36 um of the mouth of
+the channel on the port's side of the spine, bound there by placement
+regions. The channels keep the vertical runs. Every constant output has a
+tie cell of its own beside its pin.
 
 9.5 Macros and pins
 -------------------
@@ -856,10 +864,10 @@ with the M6 pitch of 0.064 um and the M4 pitch of 0.048 um.
 ================================== ============ ===========================
 Route                              Tracks       Note
 ================================== ============ ===========================
-M6 bands over the fill             939          60.1 um
-M4 and M6 in the north strip       583          16 um of each layer
-M4 and M6 in the south strip       583          16 um of each layer
-Total                              2,105        47% used by 984 signals
+M6 bands over the fill             942          60.3 um
+M4 and M6 in the north strip       875          24 um of each layer
+M4 and M6 in the south strip       875          24 um of each layer
+Total                              2,692        37% used by 984 signals
 ================================== ============ ===========================
 
 The plan's estimate was about 920 signals against 1,613 tracks with 10 um
