@@ -186,15 +186,15 @@ foreach bank $stage_banks {
   ::top_claim owner stage$bank $cells
 }
 
-# X cluster, with TOP_X_REACH: the port queues, the X stage's arbiters,
+# X cluster, with TOP_X_REGION: the port queues, the X stage's arbiters,
 # credits and reply slots, and the muxes into the request crossbar
-# registers, in the channel between banks 0 and 2 and the west strip beside
-# it, up to TOP_X_REACH um west of the spine, and TOP_X_SPINE_REACH um up and
-# down the west channel from their crossing. Left free, the placer spread the queues over the whole
-# die (queue 6 from x = 16 to 329 um) and the loop through them missed by
-# 260 ps at placement.
-set x_reach [expr {[info exists ::env(TOP_X_REACH)] ? $::env(TOP_X_REACH) : 0}]
-if {$x_reach > 0} {
+# registers, in the channel between banks 0 and 2 from the core's west edge
+# to the spine, and in the west strip TOP_X_STRIP_REACH um up and down from
+# that channel. Left free, the placer spread the queues over the whole die
+# (queue 6 from x = 16 to 329 um) and the loop through them missed by
+# 260 ps at placement. Reaching up and down the west channel, the cluster
+# took the tracks that the channel's vertical runs need (top-22 to top-32).
+if {[info exists ::env(TOP_X_REGION)] && $::env(TOP_X_REGION)} {
   set cells {}
   set ends  {}
   foreach inst [$block getInsts] {
@@ -216,12 +216,9 @@ if {$x_reach > 0} {
   set crossing_low  [$box(u_bank2) yMax]
   set crossing_high [$box(u_bank0) yMin]
   set middle [expr {($crossing_low + $crossing_high) / 2}]
-  set reach  [expr {int($x_reach * $dbu)}]
-  set along  [expr {int($::env(TOP_X_SPINE_REACH) * $dbu)}]
-  set spine_x0 [$box(u_bank0) xMax]
-  set spine_x1 [$box(u_fill) xMin]
-  set area(x) [list [expr {max([$core xMin], $spine_x0 - $reach)}] [expr {$middle - $along}] \
-    $spine_x1 [expr {$middle + $along}]]
+  set reach  [expr {int($::env(TOP_X_STRIP_REACH) * $dbu)}]
+  set area(x)  [list [$core xMin] $crossing_low [$box(u_fill) xMin] $crossing_high]
+  set extra(x) [list [$core xMin] [expr {$middle - $reach}] [$box(u_bank0) xMin] [expr {$middle + $reach}]]
   set region_of(x) x
   ::top_claim owner x $cells
 }
@@ -249,6 +246,7 @@ foreach name [array names area] {
   set region($name) [odb::dbRegion_create $block top_$name]
   $region($name) setRegionType INCLUSIVE
   odb::dbBox_create $region($name) {*}$area($name)
+  if {[info exists extra($name)]} { odb::dbBox_create $region($name) {*}$extra($name) }
 }
 dict for {inst group} $owner {
   if {$group eq "shared"} { continue }

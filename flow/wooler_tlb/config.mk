@@ -67,15 +67,13 @@ export TOP_PORT_REACH                 = 36.0
 export TOP_STAGE_REGIONS              = 0
 
 # The port queues and the X stage stand in one region: the channel between
-# banks 0 and 2 with the west strip beside it, and 30 um up and down the
-# west channel from the crossing. Bound 60 um up and down the west channel
-# instead, their 8,400 cells and the words from the north and south port
-# registers overflowed it on M3 and M5 (14,000 gcell edges), and at 45 um
-# with enable flops in the queues 10,835. Along the crossing channel the
-# words can come down over the banks on M7. Without the west strip the
-# queues' enable flops did not fit (118 sites short).
-export TOP_X_REACH                    = 125.0
-export TOP_X_SPINE_REACH              = 30.0
+# banks 0 and 2 from the core's west edge to the spine, and the west strip
+# 45 um up and down from it. Reaching 30 to 60 um up and down the west
+# channel instead, they took the tracks of the channel's vertical runs, and
+# global routing overflowed by 5,911 to 14,956 gcell edges (top-22 to
+# top-32), against 241 here.
+export TOP_X_REGION                   = 1
+export TOP_X_STRIP_REACH              = 45.0
 export TOP_EDGE_BLOCKAGE              = 1
 
 # Cells swell until the routes reach three quarters of capacity, as in the
