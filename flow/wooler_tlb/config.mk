@@ -109,16 +109,18 @@ export GLOBAL_ROUTE_ARGS      = -allow_congestion -congestion_iterations 30 -ver
 # Repairs on the global routes reroute incrementally. Over top-10's
 # placement they left six times the overflow of the full route, over
 # top-16's the repair of slew alone had not ended after ten minutes, and
-# over top-32's it had not ended after fifteen. Global routing then changes
-# setup and hold by a few hundred ps (top-31: -175.9 to -387.6 ps and +18.5
-# to -174.8 ps), which the routed database keeps.
+# over top-32's it had not ended after fifteen. Over top-33's (241 edges)
+# they ended, but left setup at -620.2 ps, hold at -274.5 ps and 17,723
+# overflowing edges, against -125.4 ps, -49.0 ps and 241 without them.
 export SKIP_INCREMENTAL_REPAIR = 1
 export TOP_GRT_OVERFLOW_LIMIT = 8000
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/top_grt_post.tcl
 
-# Each pass of the detailed router takes about ten minutes over the top's
-# 500 markers while global routing still overflows, so it stops after eight
-export DETAILED_ROUTE_END_ITERATION = 8
+# Each pass of the detailed router took about ten minutes over the top's
+# 500 markers while global routing overflowed by 839 gcell edges (top-20).
+# At 241 (top-33) a pass takes about a minute, and eight passes left 29
+# markers, so the router gets thirty.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # ------------------------------------------------------------------ Finish --
 export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/top_final_pre.tcl
