@@ -284,15 +284,23 @@ top-route: top-grt
 	    RUN_LOG_NAME_STEM=route_check, \
 	  $(TOP_BUILD)/results/5_route.odb)
 
-# The partitions' GDS go into the top's by the stock merge
+# The partitions' GDS go into the top's by the stock merge. The stock
+# report writes the final database and DEF before it extracts, and its
+# extraction refuses a layout with shorts: with ROUTE_CHECKS_FATAL=0 such a
+# layout still gets its GDS, and the extracted report is left out, as the
+# log says.
 top-final: top-route
 	$(call pnr_stage,$(TOP_BUILD)/stamps/final,$(TOP_FINAL_INPUTS), \
-	  $(call pnr_orfs,$(TOP)) $(TOP_CORNERS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	  $(call pnr_orfs,$(TOP)) $(TOP_CORNERS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
+	  if $(call pnr_orfs,$(TOP)) $(TOP_CORNERS) do-6_report; then extracted=1; \
+	  elif [ "$(ROUTE_CHECKS_FATAL)" = 0 ] && [ -f $(TOP_BUILD)/results/6_final.def ]; then extracted=0; \
+	    echo "final: extraction refused the routed layout; GDS without the extracted report"; \
+	  else false; fi && \
 	  $(call pnr_orfs,$(TOP)) $(TOP_CORNERS) do-gds && \
 	  cp $(TOP_BUILD)/results/6_final.def $(TOP_BUILD)/final.def && \
 	  cp $(TOP_BUILD)/results/6_final.gds $(TOP_BUILD)/final.gds && \
-	  $(call pnr_orfs,$(TOP)) $(TOP_CORNERS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/final_report.tcl \
-	    RUN_LOG_NAME_STEM=final_report, \
+	  if [ $$extracted = 1 ]; then $(call pnr_orfs,$(TOP)) $(TOP_CORNERS) run \
+	    RUN_SCRIPT=$(FLOW_SCRIPTS)/final_report.tcl RUN_LOG_NAME_STEM=final_report; fi, \
 	  $(TOP_BUILD)/results/6_final.odb)
 
 # ----------------------------------------------------------- Probes --
