@@ -118,9 +118,10 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/top_grt_post.tcl
 
 # Each pass of the detailed router took about ten minutes over the top's
 # 500 markers while global routing overflowed by 839 gcell edges (top-20).
-# At 241 (top-33) a pass takes about a minute, and eight passes left 29
-# markers, so the router gets thirty.
-export DETAILED_ROUTE_END_ITERATION = 30
+# At 241 (top-33) eight passes of about a minute each left 29 markers, and
+# passes 9 to 17 went between 11 and 63 markers in 33 minutes without
+# closing, so the router stops after eight.
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # ------------------------------------------------------------------ Finish --
 export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/top_final_pre.tcl
