@@ -223,6 +223,20 @@ if {[info exists ::env(TOP_X_REGION)] && $::env(TOP_X_REGION)} {
   ::top_claim owner x $cells
 }
 
+# Walker link, with TOP_X_REGION: in the west strip south of the X
+# cluster's strip, beside its pins
+if {[info exists ::env(TOP_X_REGION)] && $::env(TOP_X_REGION)} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_walker_link\.} [$inst getName]]} { lappend cells $inst }
+  }
+  if {![llength $cells]} { error "regions: no walker link cell" }
+  set top [expr {$middle - $reach - int(1.0 * $dbu)}]
+  set area(walker) [list [$core xMin] [expr {$top - int(45.0 * $dbu)}] [$box(u_bank2) xMin] $top]
+  set region_of(walker) walker
+  ::top_claim owner walker $cells
+}
+
 # Edge strips: only the walker link and the AHB-Lite slave sit at the
 # west and east edges, beside their pins. With cells swelling for routes,
 # the port queues, the X stage and the stage registers spilled there, up
@@ -233,8 +247,9 @@ if {$::env(TOP_EDGE_BLOCKAGE)} {
   set open   [expr {int(45.0 * $dbu)}]
   set west   [tcl::mathfunc::min {*}[lmap name [array names box] {$box($name) xMin}]]
   set east   [tcl::mathfunc::max {*}[lmap name [array names box] {$box($name) xMax}]]
-  foreach {x0 x1} [list [$core xMin] $west $east [$core xMax]] {
-    foreach {y0 y1} [list [$core yMin] [expr {$middle - $open}] [expr {$middle + $open}] [$core yMax]] {
+  foreach {x0 x1 low} [list [$core xMin] $west [expr {[info exists area(walker)] ? [lindex $area(walker) 1] : $middle - $open}] \
+                          $east [$core xMax] [expr {$middle - $open}]] {
+    foreach {y0 y1} [list [$core yMin] $low [expr {$middle + $open}] [$core yMax]] {
       [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
     }
   }

@@ -46,10 +46,17 @@ foreach port [get_ports {scan_in* scan_out*}] {
 }
 if {[llength $east_scan] != 2 * [llength $east_chains]} { error "pins: [llength $east_scan] east scan ports" }
 
-# Walker link into the west channel between banks 0 and 2
+# The core clock, its reset and the west scan ports in the middle of the
+# west edge. The walker link enters the west edge south of the X cluster's
+# strip (TOP_X_STRIP_REACH), beside the walker link's own region: in the
+# middle, its PTE buffer was pushed out by the X cluster and spread from
+# x = 78 to 210 um (top-33, setup -46.6 ps).
 set middle [expr {$height / 2.0}]
-set_io_pin_constraint -pin_names [concat [port_names {wlk_* clk rst_n}] $west_scan] \
+set_io_pin_constraint -pin_names [concat [port_names {clk rst_n}] $west_scan] \
   -region [format "left:%.3f-%.3f" [expr {$middle - 40.0}] [expr {$middle + 40.0}]]
+set walker_top [expr {$middle - $::env(TOP_X_STRIP_REACH) - 2.0}]
+set_io_pin_constraint -pin_names [port_names {wlk_*}] \
+  -region [format "left:%.3f-%.3f" [expr {$walker_top - 40.0}] $walker_top]
 
 # AHB-Lite and the fabric clock on the east edge
 set_io_pin_constraint -pin_names [concat [port_names {ahb_* hclk hresetn}] $east_scan] \
