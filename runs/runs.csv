@@ -50,3 +50,6 @@ top-28,wooler_tlb,place,12.0,0.0,,,,,c8dd238
 top-29,wooler_tlb,grt,-688.6,-466251.2,-421.7,2692,,,14cfe9b
 top-30,wooler_tlb,grt,-423.9,-146248.9,-129.5,10835,,4397.6,64b1771
 top-31,wooler_tlb,grt,-387.6,-41758.3,-174.8,5911,,4647.5,6654505
+top-32,wooler_tlb,grt,-384.9,-41502.7,-66.8,6439,,,58dc3d1
+top-33,wooler_tlb,route,-56.7,-190.7,-8.6,241,29,4490.7,8754b29
+top-34,wooler_tlb,route,-76.8,-546.2,2.8,32,2,,1e8e77d

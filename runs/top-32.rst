@@ -46,3 +46,73 @@ about eight minutes but left setup at -620.2 ps, hold at -274.5 ps and
 
 The 29 markers include shorts, so the final report's extraction refused
 the layout (``RCX-0577``, 23 faults) and no GDS was written from this run.
+
+3. top-34
+=========
+
+top-34 (``1e8e77d``) moved the walker link's pins to the west edge south of
+the X cluster's strip and bound the walker link to a region beside them:
+in top-33 the X cluster had pushed it out of the middle of the west strip,
+and its PTE buffer spread from x = 78 to 210 um (sign-off setup -46.6 ps on
+its paths). Global routing left 32 overflowing gcell edges, and eight
+detailed-routing passes two markers. The report's extraction refused the
+layout for its one short, so the final stage merged the GDS without the
+extracted report (``9eeaa4d``).
+
+4. Sign-off
+===========
+
+Both layouts were signed off in every check but DRC, each in its own build
+folder, top-33 at ``8754b29`` and top-34 at ``1e8e77d``: SIGNOFF FAIL for
+both. top-34's figures stand in ``runs/signoff.csv``.
+
+================= ========================== ==========================
+Check             top-33                     top-34
+================= ========================== ==========================
+setup, func SS    -46.6 ps (11 endpoints)    -28.2 ps (10 endpoints)
+hold              -3.8 ps (1 endpoint)       -4.5 ps FF (2 endpoints)
+data transition   87 to 213 pins over        126 to 641 pins over
+clock transition  88.3 ps at TT (703 pins)   95.2 ps at TT (847 pins)
+port-reg. skew    n/a                        84.5 ps (at most 47.2)
+routing, LVS      29 router markers          2 markers, 1 short
+IR drop                                      1.77 % VDD, 1.37 % VSS
+gatesim           inval seeds 3 and 11 fail  inval seeds 3 and 11 fail
+levels            no partition report        no partition report
+================= ========================== ==========================
+
+The other checks passed in both: lock, design, size, placement, structure,
+grid, equivalence, RTL, parasitics, corners, crossings, bench, coverage
+(top-34: 99.55 % of lines, 98.76 % of branches), mutants (top-34: 29 of 30,
+and 17 of 20 control), macros, power, IR, SDC, constrained, exceptions
+and goals. Excerpts of top-34's report::
+
+    OPEN  slack  setup/func/SS: -0.026835 ns, scan_in[16] to u_fill/scan_in[0];
+                 output_setup/func/SS: -0.028201 ns, g_response[4].u_response.rsp_data[9] to cli4_rsp_data[9]
+                 hold/func/FF: -0.004509 ns, g_port[7].u_queue.second_data[27] to g_port[2].u_queue.head_data[41]/SI
+    OPEN  electrical  slew/func/SS: 641 pins over; worst g_stage[0].lk_req_q[42]/SE 0.3705 ns
+    FAIL  clocks  slew/func/TT: 95.178 ps (at most 60), g_port[2].u_queue.third_data[43]/CLK
+    PASS  ir  drop/VDD 1.7676 % (at most 2), drop/VSS 1.3727 %
+    FAIL  gatesim  synth/test=inval,seed=3: fails from seed2, ones
+
+The gate-level failure is a real one: RTL simulation with Verilator's
+random or all-ones initial values fails ``+test=inval`` at seeds 3 and 11,
+and from zeros it fails at 10 of 12 further seeds (13, 17, 21, 23, 29, 31,
+37, 43, 47 and others), while the RTL of ``ad507cb`` passes all of them from
+every start. The bench finds a 2 MB walk written after a second walk of its
+granule was sent, which the specification allows only for a poisoned walk.
+Zeroing the port registers' and queues' data registers at start does not
+change it, so it is not their missing reset; its cause is not found yet.
+
+The DRC deck was not run. In top-20's run its windows took 8 to 27 minutes
+each on one core, about 40 core-hours for the top's windows.
+
+5. Own checks
+=============
+
+The own checks ran on top-33's global-route database, since extraction
+refuses the routed one (``make own-wooler_tlb OWN_ODB_wooler_tlb=...``).
+Flat timing at the slow corner: setup -47.7 ps (23 endpoints, chain ends of
+the partitions into the scan outputs), hold -7.7 ps (8 endpoints). The
+floorplan check compared the die with the main build folder's floorplan of
+top-20 and failed that figure alone; the others passed (channels 11.92 um,
+aspect 1.50, scan chains complete, scan enable a tree of 671 buffers).

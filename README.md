@@ -15,35 +15,35 @@ and a top level. Two copies sit on each GPU.
 The table gives each target of the specification against the latest
 measured figure and the run that made it. The partitions' figures come
 from their whole sign-off runs, bank-4 (layout of `ad17434`, bench of
-`83203cf`) and fill-10 (layout of `72fa87c`, bench of `1caaa24`), whose
-figures are in [runs/signoff.csv](runs/signoff.csv). The top's come from
-top-20 (`cbaf6b1`), the first top routed on the current RTL, which still
-misses timing; its whole sign-off run read the layout at `1caaa24`, and its
-own checks ran on its global-route database. The
-commits of every run are listed in [runs/runs.csv](runs/runs.csv).
+`83203cf`) and fill-10 (layout of `72fa87c`, bench of `1caaa24`). The top's
+come from top-34, the layout of `1e8e77d` with the port registers of design
+review B3, whose sign-off run covered every check but DRC (see
+[runs/top-32.rst](runs/top-32.rst)). Sign-off figures are in
+[runs/signoff.csv](runs/signoff.csv), and the commits of every run in
+[runs/runs.csv](runs/runs.csv).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lookups per 1000 core cycles | at least 4000 | 4000 | bench `+test=workload` |
-| Hit latency, request to response | at most 8 cycles | 8 | bench `+test=workload` at a0f1ae4 |
-| Bench runs passing (Verilator and four-state) | 12 of 12 | 12 of 12 | sign-off `bench`, `make xcheck` |
-| Line and branch coverage, bank / fill | 90% | 100% / 100% | bank-4, fill-10 sign-off |
-| Mutants caught, top / bank / fill | 85% of 30 | passes / 97% / 97% | CI, bank-4, fill-10 sign-off |
+| Lookups per 1000 core cycles | at least 4000 | 4000 | bench `+test=workload`, top-34 sign-off |
+| Hit latency, request to response | at most 8 cycles | 8 | bench `+test=workload`, top-34 sign-off |
+| Bench runs passing (Verilator and four-state) | 12 of 12 | 12 of 12 in RTL; 10 of 12 in gate-level simulation of the top | top-34 sign-off `bench`, `gatesim` |
+| Line and branch coverage, top / bank / fill | 90% | 99.6% and 98.8% / 100% / 100% | top-34, bank-4, fill-10 sign-off |
+| Mutants caught, top / bank / fill | 85% of 30 | 97% / 97% / 97% | top-34, bank-4, fill-10 sign-off |
 | Setup WNS, func, slow corner, bank / fill | at least 0 | +5.2 / +6.3 ps | bank-4, fill-10 sign-off |
-| Setup WNS of the top, func, slow corner | at least 0 | -165.9 ps | top-20 sign-off |
+| Setup WNS of the top, func, slow corner | at least 0 | -28.2 ps (10 endpoints) | top-34 sign-off |
 | Hold WNS, fast corner, 5 ps uncertainty, bank / fill | at least 0 | +6.4 / +3.0 ps | bank-4, fill-10 sign-off |
-| Hold WNS of the top, slow / fast corner | at least 0 | -62.6 / -52.5 ps | top-20 sign-off |
-| Data transition | 150 ps | met in bank and fill; 249 to 330 top pins over | bank-4, fill-10, top-20 sign-off |
-| Clock transition, partitions | 60 ps | 39.3 / 47.2 ps | bank-4, fill-10 sign-off |
-| Port-register skew at the top | 47.2 ps | 85.1 ps | top-20 sign-off |
+| Hold WNS of the top, fast corner | at least 0 | -4.5 ps (2 endpoints) | top-34 sign-off |
+| Data transition | 150 ps | met in bank and fill; 126 to 641 top pins over | bank-4, fill-10, top-34 sign-off |
+| Clock transition, partitions / top | 60 ps at TT | 39.3 / 47.2 ps; top 95.2 ps | bank-4, fill-10, top-34 sign-off |
+| Port-register skew at the top | 47.2 ps | 84.5 ps | top-34 sign-off |
 | SLVT share of cells | at most 28% | 0% at every level | `make own` |
 | Hold buffers, share of cell area | under 10% | 5.7% bank, 2.2% fill | `make own` |
 | Starting utilization, bank / fill | 52% / 54% | 52.0% / 54.0% | floorplan reports |
-| Channels between partitions | at most 12 um | 11.99 um planned, 12.02 um placed | top-20 |
-| Top aspect ratio | about 1.6:1 | 1.60:1 (340.8 x 213.0 um) | top-20 floorplan |
-| Static IR drop, partition / top | 1% / 2% | 0.42% bank, 0.27% fill; top 0.94% VDD, 0.85% VSS | bank-4, fill-10, top-20 sign-off |
-| Router markers, DRC | 0 | 0 bank, 0 fill; 69 shorts and about 1,600 rule markers at the top | bank-4, fill-10, top-20 sign-off |
-| Placed cells in all | about 122,000 | 131,967 logic cells | `make own` cell counts |
+| Channels between partitions | at most 12 um | 11.88 um | top-34 floorplan |
+| Top aspect ratio | about 1.6:1 | 1.50:1 (343.5 x 229.2 um) | top-34 floorplan |
+| Static IR drop, partition / top | 1% / 2% | 0.42% bank, 0.27% fill; top 1.77% VDD, 1.37% VSS | bank-4, fill-10, top-34 sign-off |
+| Router markers, DRC | 0 | 0 bank, 0 fill; 2 at the top (one M3 short); top DRC deck not run | bank-4, fill-10, top-34 sign-off |
+| Placed cells in all | about 122,000 | 131,967 logic cells | `make own` cell counts (top-20) |
 
 ## Status
 
@@ -58,24 +58,35 @@ partitions. Both pass their whole sign-off runs in every check: the bank
 RTL freeze: the partitions' RTL (`rtl/tlb_bank*.sv`, `rtl/tlb_fill*.sv`,
 `rtl/tlb_pkg.sv` and the wrappers they use) is frozen at commit `b4d72a3`.
 From here a change to it needs a reason from a report, a review or a
-failing test. The top's own RTL is not frozen, because its request path
-needs a change to meet timing (below).
+failing test. The top's own RTL is not frozen: its last changes are those of
+design review B3, the port registers at the pins and three-entry port
+queues beside the X stage (`a0f1ae4`, hit latency 8), the queues on enables
+and the port register's gate on the client's valid (`64b1771`), and each
+port's own copy of the reply take (`a584c20`), and `+test=inval` fails with
+them at seeds outside the bench's list (below).
 
 Open:
-- The top's first whole sign-off run (top-20) fails slack (setup -166 ps,
-  hold -63 ps), transition, routing and LVS (69 shorts) and port-register
-  skew (85 ps). It was stopped in its DRC check, so DRC and gate-level
-  simulation of the top are not judged yet. The grant and pop loop of the port queues, the request
-  words and the response words all cross the fill in one cycle, and the
-  port queues' gated clock trees spread with the queues. The request path
-  of the top needs a structure whose loop stays on one side of the spine
-  (design review B3). The run is recorded in
-  [runs/top-20.rst](runs/top-20.rst), and its failing items stand in
-  [signoff/pending](signoff/pending).
+- The top (top-34, layout of `1e8e77d`) is routed, merged into GDS and
+  signed off in every check but DRC: SIGNOFF FAIL. Open, each in
+  [signoff/pending](signoff/pending): setup -28.2 ps and hold -4.5 ps,
+  126 to 641 pins over the transition limit and the top's clock pins at
+  95.2 ps, port-register skew 84.5 ps, two router markers (one M3 short,
+  so LVS finds one short), and the partitions' GDS, which this run's build
+  folder holds without their sign-off reports. No repair runs on the routed
+  database yet.
+- Gate-level simulation of the top fails `+test=inval` (seeds 3 and 11)
+  from random initial states, and RTL simulation from zeros fails it at 10
+  of 12 further seeds: a 2 MB walk is written after a second walk of its
+  granule was sent, which the specification allows only for a poisoned
+  walk. It came with the port registers (`a0f1ae4`) and its cause is not
+  found yet; the top's RTL is therefore not frozen.
+- The top's DRC deck was not run: at top-20's pace (8 to 27 minutes for
+  each of about 170 windows on one core) it needs about 40 core-hours.
 - `make signoff` (every level to GDS, the top's hand-off views, sign-off of
   every level and the own checks) has run in parts, not yet from one clean
-  checkout, since the top does not close.
-- The A1 hold and transition ECO is not started.
+  checkout.
+- The A1 hold and transition ECO is not started; the post-route repair
+  stage that it and the top's last misses need is not written yet.
 
 ## Using the repository
 
@@ -85,7 +96,8 @@ bench and coverage, with mutants at the top), the four-state reset check,
 synthesis of the bank and fill, the bank through global placement with its
 floorplan and scan check, the equivalence of the placed bank netlist to its
 RTL, and the early sign-off run of every level. It ends with a line `N
-passed, N failed`, and took 21 minutes on 15 cores at commit `72db263`.
+passed, N failed`, and took 22 minutes on 15 cores at commit `58dc3d1`, with
+layout runs beside it.
 
 Other targets: `make sim` (every bench run in Verilator and the four-state
 simulator), `make synth` and `make equiv` (every level), `make
