@@ -15,8 +15,8 @@ specification.
 
 The client ports run along the north edge (ports 0 to 3, west to east) and
 the south edge (ports 4 to 7), each port's request and response pins
-together. The walker link is on the west edge and AHB-Lite on the
-east edge. Scan ports are on the west edge, except those of chains 4 to 7,
+together. The walker link is on the west edge, in its lower half, and
+AHB-Lite on the east edge. Scan ports are on the west edge, except those of chains 4 to 7,
 12 to 15 and 24, which are on the east edge.
 
 2. Clocks

@@ -836,8 +836,10 @@ and east edges, each centred on its bank.
 
 Client ports 0 to 3 run west to east along the north edge and ports 4 to 7
 along the south edge, each port's request and response pins together in one
-slot over the partitions' span. The walker link enters on the west edge and
-runs along the channel between banks 0 and 2 to the fill. AHB-Lite enters on
+slot over the partitions' span. The walker link enters on the west edge
+south of the X cluster's strip, beside its own placement region, and runs
+to the fill; the core clock, its reset and the west scan ports stand in the
+middle of the west edge. AHB-Lite enters on
 the east edge, beside the fabric-clock logic in the east strip. The scan chains of banks 1 and 3
 and the fabric's chain leave on the east edge, the others on the west, each
 beside its flops. Partition pins are placed on the edge that faces their
