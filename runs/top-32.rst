@@ -101,7 +101,11 @@ and from zeros it fails at 10 of 12 further seeds (13, 17, 21, 23, 29, 31,
 every start. The bench finds a 2 MB walk written after a second walk of its
 granule was sent, which the specification allows only for a poisoned walk.
 Zeroing the port registers' and queues' data registers at start does not
-change it, so it is not their missing reset; its cause is not found yet.
+change it, so it is not their missing reset. With the port register made
+transparent in a scratch copy (latency 7 again, the three-entry queue
+kept), seeds 3, 11, 13 and 23 still fail from zeros or ones, so the failure
+follows the new queue's buffering and ready timing, not the added cycle.
+Its cause is not found yet.
 
 The DRC deck was not run. In top-20's run its windows took 8 to 27 minutes
 each on one core, about 40 core-hours for the top's windows.
