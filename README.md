@@ -96,8 +96,8 @@ bench and coverage, with mutants at the top), the four-state reset check,
 synthesis of the bank and fill, the bank through global placement with its
 floorplan and scan check, the equivalence of the placed bank netlist to its
 RTL, and the early sign-off run of every level. It ends with a line `N
-passed, N failed`, and took 22 minutes on 15 cores at commit `58dc3d1`, with
-layout runs beside it.
+passed, N failed`, and took 20 minutes on 15 cores at commit `8ea89c5` in a
+clean clone (22 minutes at `58dc3d1`, with layout runs beside it).
 
 Other targets: `make sim` (every bench run in Verilator and the four-state
 simulator), `make synth` and `make equiv` (every level), `make
