@@ -53,3 +53,5 @@ top-31,wooler_tlb,grt,-387.6,-41758.3,-174.8,5911,,4647.5,6654505
 top-32,wooler_tlb,grt,-384.9,-41502.7,-66.8,6439,,,58dc3d1
 top-33,wooler_tlb,route,-56.7,-190.7,-8.6,241,29,4490.7,8754b29
 top-34,wooler_tlb,route,-76.8,-546.2,2.8,32,2,,1e8e77d
+top-35,wooler_tlb,route,-18.0,-44.9,0.4,23,0,4430.4,0246a7a
+top-36,wooler_tlb,route,-27.8,-106.9,-2.8,16,6,4430.2,0246a7a
