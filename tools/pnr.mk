@@ -16,7 +16,11 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # clock slew limit at the top
 PNR_CTS_tlb_bank   := CTS_ARGS="-repair_clock_nets -max_skew 70 -useful_skew 60"
 PNR_CTS_tlb_fill   := CTS_ARGS="-repair_clock_nets -max_skew 70 -useful_skew 60"
-PNR_CTS_wooler_tlb := CTS_ARGS="-repair_clock_nets -max_slew 80 -max_skew 60"
+
+# At the top, laypnr's CTS-0911 reserve used up a 60 ps skew limit, and
+# leaves of 64 pins missed the 60 ps clock slew: top-35 set a lower slew aim,
+# a wider skew limit and leaves of 16 sinks
+PNR_CTS_wooler_tlb := CTS_ARGS="-repair_clock_nets -max_slew 55 -max_skew 85 -may_skew 25 -sink_clustering_size 16"
 
 # Threads per level: a run repeats exactly only at the same count
 PNR_CTS_tlb_bank   += NUM_CORES=4
