@@ -226,6 +226,7 @@ module wooler_tlb_tb;
   int     pend [$];
   int     id_out [32];
   bit     hold_g [longint];
+  bit     hold_second;
   bit     strict_once;
   int     wr_pct;
   int     pte_pct;
@@ -3284,6 +3285,11 @@ module wooler_tlb_tb;
   // for the granule shows that the first was poisoned, and a poisoned walk
   // writes no entry, so after completion another granule of the page must
   // walk while that second walk is still held.
+  //
+  // The second walk is released only once that check is made. The
+  // invalidate's 128 steps own the bank slots, so the streamed lookups miss
+  // and send the second walk only after the steps, and a fixed hold of 120
+  // cycles could end before the check and write the page legitimately.
   task automatic lp_poison_unnamed(int d);
     logic [7:0]  ci;
     logic [48:0] va;
@@ -3295,6 +3301,7 @@ module wooler_tlb_tb;
     int          mark;
     int          nr;
     int          cnt;
+    int          check;
     bit          e;
     ci = 8'h3A;
     va = fresh_va(d % 4);
@@ -3307,7 +3314,11 @@ module wooler_tlb_tb;
     wait_walk(gk, s1);
     if (s1 < 0) return;
     hold_g[gk] = 1;
-    for (int q = 0; q < 8; q++) begin
+
+    // Six ports stream and port 7 carries only the check. With all eight
+    // streaming through the steps, the port registers and queues hold 32
+    // lookups, whose misses fill the miss queue and block the check.
+    for (int q = 0; q < 6; q++) begin
       stream_va[q].delete();
       stream_va[q].push_back(va);
       stream_ctx[q] = ci;
@@ -3316,22 +3327,27 @@ module wooler_tlb_tb;
     reg_wr(REG_CTX, 8'h95);
     id = ahb_submit(1, REG_CMD, CMD_INV_CTX);
     while (!present_cyc.exists(id)) @(ev_cycle);
+    hold_second = 1;
     fork
       begin
         automatic int     ss = s1;
         automatic int     dd = d;
         automatic longint gg = gk;
+        automatic int     waited = 0;
         // Streams start shortly before the PTE, so that the queue still has
         // room and lookups of the granule are in the pipeline at its refill
         cycles(dd - 10);
-        for (int q = 0; q < 8; q++) stream_on[q] = 1;
+        for (int q = 0; q < 6; q++) stream_on[q] = 1;
         cycles(10);
         release_walk(ss, 0);
         cycles(24);
-        for (int q = 0; q < 8; q++) stream_on[q] = 0;
+        for (int q = 0; q < 6; q++) stream_on[q] = 0;
 
-        // A second walk stays held well past completion
-        cycles(120);
+        // A second walk stays held until the check, 3000 cycles at most
+        while (hold_second && waited < 3000) begin
+          @(ev_cycle);
+          waited++;
+        end
         foreach (gwalks[gg][i]) if (gwalks[gg][i] != ss) release_walk(gwalks[gg][i], 0);
         hold_g.delete(gg);
       end
@@ -3342,18 +3358,23 @@ module wooler_tlb_tb;
     nr = gwalks[gk].size();
     if (nr > 1 && walks[gwalks[gk][nr - 1]].hold) begin
       $display("poisoned 2 MB walk: PTE %0d cycles after the command, checked for no entry", d);
-      mark = rwalks[rk].size();
-      push_req(rnd(0, 7), ci, other | 49'(urand() & 32'hffff), 3'b001);
+      mark  = rwalks[rk].size();
+      check = next_probe++;
+      push_req(7, ci, other | 49'(urand() & 32'hffff), 3'b001, check);
       cnt = 0;
-      while (rwalks[rk].size() == mark && outstanding() > 0 && cnt < 100) begin
+      while (rwalks[rk].size() == mark && !probe_done.exists(check) && cnt < 300) begin
         @(ev_cycle);
         cnt++;
       end
-      if (rwalks[rk].size() == mark) begin
+      if (rwalks[rk].size() == mark && probe_done.exists(check)) begin
         err($sformatf("2 MB walk poisoned by invalidate-by-context of another context (PTE released %0d cycles after the command, a second walk followed) was written: another granule of the page hit",
+                      d));
+      end else if (rwalks[rk].size() == mark) begin
+        err($sformatf("another granule of a poisoned 2 MB walk's page neither walked nor was answered in 300 cycles (PTE released %0d cycles after the command)",
                       d));
       end
     end
+    hold_second = 0;
     wait_outstanding(0, 600, "poisoned 2 MB walk");
   endtask
 
