@@ -105,7 +105,28 @@ change it, so it is not their missing reset. With the port register made
 transparent in a scratch copy (latency 7 again, the three-entry queue
 kept), seeds 3, 11, 13 and 23 still fail from zeros or ones, so the failure
 follows the new queue's buffering and ready timing, not the added cycle.
-Its cause is not found yet.
+
+The cause was found later in the bench, and the RTL stands. Traced at
+seed 13, the invalidate poisons the walk as the specification asks, and no
+entry is written for it. Two faults in the bench's check of a poisoned
+2 MB walk made the false error, and both grew with the new queues:
+
+* The second walk of the granule was released by a fixed timer of 120
+  cycles. Invalidate-by-context's 128 steps own every bank slot, so the
+  streamed lookups miss and send the second walk only after the steps,
+  and the timer could release it before the check. The page was then
+  written legitimately, and the check read that as a hit.
+* With all eight ports streaming, the port registers and three-entry
+  queues held 32 lookups through the steps, whose misses filled the
+  32-entry miss queue. The check's lookup was blocked, and a lookup that
+  sent no walk in 100 cycles was read as a hit.
+
+The bench of ``6a626ba`` holds the second walk until the check, streams on
+six ports and checks on port 7 with its own probe, and reports a blocked
+check as an error of its own. With it, ``+test=inval`` passes in RTL at
+seeds 3, 11, 13, 17, 21, 23, 29, 31, 37, 43, 47, 53, 59 and 61, each from
+Verilator's initial states 0, 1 and 2, and every run of the bench's list
+passes. Seed 13 joined the list.
 
 The DRC deck was not run. In top-20's run its windows took 8 to 27 minutes
 each on one core, about 40 core-hours for the top's windows.
