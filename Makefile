@@ -16,6 +16,7 @@ all: ci
 -include flow/flow.mk
 -include signoff/own.mk
 -include signoff/signoff.mk
+-include eco/eco.mk
 
 # ---------------------------------------------------------------------------
 # Function checks of every level

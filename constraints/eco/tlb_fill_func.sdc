@@ -1,0 +1,13 @@
+# ---------------------------------------------------------------------------
+# tlb_fill_func.sdc
+# Fill partition constraints, A1 functional mode
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. tlb_fill_func.sdc]
+
+# ---------------------------------------------------------------------------
+# A1 margins
+# ---------------------------------------------------------------------------
+
+set_clock_uncertainty -hold 10  [all_clocks]
+set_max_transition          100 [current_design]

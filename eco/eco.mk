@@ -1,0 +1,97 @@
+# ---------------------------------------------------------------------------
+# eco.mk
+# A1 repair of the partitions and closing repair of the top
+# ---------------------------------------------------------------------------
+
+ECO_BUILD   := $(abspath $(BUILD))/eco
+ECO_SCRIPT  := $(FLOW_SCRIPTS)/eco_repair.tcl
+ECO_SDC_DIR := $(abspath constraints/eco)
+
+# The repair keeps 1 ps of hold in hand and aims 5 ps under the transition
+# limit, about the spread between its extraction and sign-off's. The top
+# keeps 5 ps, since sign-off times it flat with the partitions' own cells,
+# and top-34 read 4.2 ps worse hold there than on the partitions' views.
+ECO_A1_HOLD_MARGIN := 1
+ECO_A1_SLEW_LIMIT  := 95
+ECO_A0_HOLD_MARGIN := 5
+ECO_A0_SLEW_LIMIT  := 145
+
+# Stock flow on a level's settings, with its results under folder $(2)
+eco_orfs = $(PNR_FLOW) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+           FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
+           FLOORPLAN_DIR=$(PNR_BUILD)/$(1)/floorplan \
+           RESULTS_DIR=$(2)/results LOG_DIR=$(2)/logs \
+           REPORTS_DIR=$(2)/reports OBJECTS_DIR=$(2)/objects
+
+# -------------------------------------------------------------- A1 levels --
+
+# A1 starts from the signed-off A0 database of each partition and ends in
+# final.odb, final.def and final.gds under build/eco/LEVEL
+define eco_partition
+
+ECO_INPUTS_$(1) = $(PNR_BUILD)/$(1)/results/6_final.odb $(ECO_SDC_DIR)/$(1)_func.sdc \
+  $$(SDC_$(1)) $(ECO_SCRIPT) $(FLOW_SCRIPTS)/stage_report.tcl
+
+ECO_VIEWS_INPUTS_$(1) = $(ECO_BUILD)/$(1)/stamps/eco $$(SDC_$(1)) $(FLOW_SCRIPTS)/views.tcl \
+  $(FLOW_DIR)/lef_pins.py
+
+.PHONY: eco-a1-$(1) views-a1-$(1)
+
+eco-a1-$(1): final-$(1)
+	$$(call pnr_stage,$(ECO_BUILD)/$(1)/stamps/eco,$$(ECO_INPUTS_$(1)), \
+	  $$(call eco_orfs,$(1),$(ECO_BUILD)/$(1)) $(STAGE_CORNERS) run RUN_SCRIPT=$(ECO_SCRIPT) \
+	    RUN_LOG_NAME_STEM=eco_repair ECO_INPUT_ODB=$(PNR_BUILD)/$(1)/results/6_final.odb \
+	    ECO_SDC=$(ECO_SDC_DIR)/$(1)_func.sdc ECO_HOLD_MARGIN=$(ECO_A1_HOLD_MARGIN) \
+	    ECO_SLEW_LIMIT=$(ECO_A1_SLEW_LIMIT) ECO_THREADS=$(PNR_THREADS) \
+	    ECO_OUTPUT_ODB=$(ECO_BUILD)/$(1)/results/6_final.odb ROUTE_CHECKS_FATAL=$(ROUTE_CHECKS_FATAL) && \
+	  $$(call eco_orfs,$(1),$(ECO_BUILD)/$(1)) do-gds && \
+	  for kind in odb def gds; do \
+	    cp $(ECO_BUILD)/$(1)/results/6_final.$$$$kind $(ECO_BUILD)/$(1)/final.$$$$kind || exit 1; \
+	  done, \
+	  $(ECO_BUILD)/$(1)/final.gds)
+
+# Views for the A1 top, one corner a session. They are written from the A0
+# constraints: the views drop that file's driving cells, which the A1 file
+# only sources, and the top adds its own uncertainty and limits.
+views-a1-$(1): eco-a1-$(1)
+	$$(call pnr_stage,$(ECO_BUILD)/$(1)/stamps/views,$$(ECO_VIEWS_INPUTS_$(1)), \
+	  mkdir -p $(ECO_BUILD)/views/$(1) && \
+	  for corner in $(VIEW_CORNERS); do \
+	    $$(call eco_orfs,$(1),$(ECO_BUILD)/$(1)) CORNERS=$$$$corner run RUN_SCRIPT=$(FLOW_SCRIPTS)/views.tcl \
+	      RUN_LOG_NAME_STEM=views_$$$$corner VIEW_SDC=$$(SDC_$(1)) VIEW_DIR=$(ECO_BUILD)/views/$(1) || exit 1; \
+	  done && \
+	  python3 $(FLOW_DIR)/lef_pins.py $(ECO_BUILD)/views/$(1)/$(1).lef, \
+	  $(ECO_BUILD)/views/$(1)/$(1).lef)
+
+endef
+
+$(foreach level,$(PARTITION_LEVELS),$(eval $(call eco_partition,$(level))))
+
+# ------------------------------------------------------------ A0 top repair --
+
+# The routed top, repaired with the base constraints, beside its route
+TOP_REPAIR_INPUTS = $(TOP_BUILD)/results/5_route.odb $(SDC_wooler_tlb) $(ECO_SCRIPT) \
+  $(FLOW_SCRIPTS)/stage_report.tcl
+
+.PHONY: repair-wooler_tlb
+repair-wooler_tlb: top-route
+	$(call pnr_stage,$(TOP_BUILD)/stamps/repair,$(TOP_REPAIR_INPUTS), \
+	  $(call eco_orfs,$(TOP),$(TOP_BUILD)) $(TOP_CORNERS) run RUN_SCRIPT=$(ECO_SCRIPT) \
+	    RUN_LOG_NAME_STEM=repair ECO_INPUT_ODB=$(TOP_BUILD)/results/5_route.odb \
+	    ECO_SDC=$(SDC_wooler_tlb) ECO_HOLD_MARGIN=$(ECO_A0_HOLD_MARGIN) \
+	    ECO_SLEW_LIMIT=$(ECO_A0_SLEW_LIMIT) ECO_THREADS=$(PNR_THREADS) \
+	    ECO_OUTPUT_ODB=$(TOP_BUILD)/results/5_route_repaired.odb ROUTE_CHECKS_FATAL=$(ROUTE_CHECKS_FATAL), \
+	  $(TOP_BUILD)/results/5_route_repaired.odb)
+
+# ---------------------------------------------------------------- Sign-off --
+
+# make signoff builds the A1 partitions once the A0 layout is done, and
+# signs them off after the A0 levels
+SIGNOFF_LEVELS += tlb_bank_a1 tlb_fill_a1
+
+.PHONY: layout-a1
+layout-a1:
+	$(MAKE) views-a1-tlb_bank
+	$(MAKE) views-a1-tlb_fill
+
+signoff-levels: layout-a1
