@@ -232,7 +232,7 @@ TOP_GRT_INPUTS   = $(TOP_BUILD)/stamps/cts $(FLOW_SCRIPTS)/top_grt_post.tcl
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/stamps/grt $(FLOW_SCRIPTS)/route_check.tcl
 TOP_FINAL_INPUTS = $(TOP_BUILD)/stamps/route $(FLOW_SCRIPTS)/final_report.tcl $(TOP_GDS)
 
-.PHONY: top-place top-bumps top-congestion top-ir top-cts top-grt top-route top-final
+.PHONY: top-place top-bumps top-congestion top-ir top-clock-probe top-cts top-grt top-route top-final
 
 # The placement check lists the reset synchronizers' first stages as
 # unconstrained, though set_max_delay bounds them. The top's own check
@@ -262,6 +262,15 @@ TOP_IR_SDC ?= 3_place.sdc
 top-ir: top-bumps
 	$(call pnr_orfs,$(TOP)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/top_ir.tcl IR_ODB=$(TOP_IR_ODB) \
 	  IR_SDC=$(TOP_IR_SDC) RUN_LOG_NAME_STEM=top_ir
+
+# Clock pin slew at the typical corner and port register spread at the
+# slow one, from placement estimates on a database of the top
+TOP_PROBE_ODB ?= 4_cts.odb
+top-clock-probe:
+	for corner in slow typical; do \
+	  $(call pnr_orfs,$(TOP)) CORNERS=$$corner run RUN_SCRIPT=$(FLOW_SCRIPTS)/top_clock_probe.tcl \
+	    PROBE_ODB=$(TOP_PROBE_ODB) RUN_LOG_NAME_STEM=clock_probe_$$corner || exit 1; \
+	done
 
 # The tree starts from the repaired placement, which the stock step reads
 # under the name of the placement before repair
