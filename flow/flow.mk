@@ -225,6 +225,7 @@ TOP_MADE     := -o place-tlb_bank -o place-tlb_fill
 
 FLOORPLAN_INPUTS_wooler_tlb += $(TOP_VIEWS) $(FLOW_SCRIPTS)/top_ties.tcl
 GPL_INPUTS_wooler_tlb       += $(FLOW_SCRIPTS)/top_regions.tcl $(FLOW_SCRIPTS)/top_fastroute.tcl
+PLACE_INPUTS_wooler_tlb     += $(FLOW_SCRIPTS)/top_join_regions.tcl
 
 TOP_CTS_INPUTS   = $(TOP_BUILD)/stamps/place $(SDC_wooler_tlb) $(FLOW_SCRIPTS)/top_cts_pre.tcl \
                    $(FLOW_SCRIPTS)/top_cts_post.tcl $(FLOW_SCRIPTS)/stage_report.tcl

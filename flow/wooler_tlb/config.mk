@@ -84,6 +84,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL           = $(FLOW_DIR)/wooler_tlb/pins.tcl
 export PLACE_PINS_ARGS                = -min_distance 1 -min_distance_in_tracks
 
+# Repair buffers join the regions of their neighbours before each
+# legalization, which else pushes them out of the regions
+export PRE_DETAIL_PLACE_TCL              = $(FLOW_SCRIPTS)/top_join_regions.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/top_join_regions.tcl
+
 # Long crossbar nets grow at global route, where repair is skipped: 161
 # nets passed the 150 ps slew limit in top-10 after meeting it here
 export SLEW_MARGIN                    = 20
