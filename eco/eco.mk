@@ -11,10 +11,10 @@ ECO_SDC_DIR := $(abspath constraints/eco)
 # limit, about the spread between its extraction and sign-off's. The top
 # keeps 5 ps, since sign-off times it flat with the partitions' own cells,
 # and top-34 read 4.2 ps worse hold there than on the partitions' views.
-ECO_A1_HOLD_MARGIN := 1
-ECO_A1_SLEW_LIMIT  := 95
-ECO_A0_HOLD_MARGIN := 5
-ECO_A0_SLEW_LIMIT  := 145
+ECO_A1_HOLD_MARGIN  := 1
+ECO_A1_SLEW_LIMIT   := 95
+ECO_TOP_HOLD_MARGIN := 5
+ECO_A0_SLEW_LIMIT   := 145
 
 # Stock flow on a level's settings, with its results under folder $(2)
 eco_orfs = $(PNR_FLOW) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
@@ -78,10 +78,37 @@ repair-wooler_tlb: top-route
 	$(call pnr_stage,$(TOP_BUILD)/stamps/repair,$(TOP_REPAIR_INPUTS), \
 	  $(call eco_orfs,$(TOP),$(TOP_BUILD)) $(TOP_CORNERS) run RUN_SCRIPT=$(ECO_SCRIPT) \
 	    RUN_LOG_NAME_STEM=repair ECO_INPUT_ODB=$(TOP_BUILD)/results/5_route.odb \
-	    ECO_SDC=$(SDC_wooler_tlb) ECO_HOLD_MARGIN=$(ECO_A0_HOLD_MARGIN) \
+	    ECO_SDC=$(SDC_wooler_tlb) ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) \
 	    ECO_SLEW_LIMIT=$(ECO_A0_SLEW_LIMIT) ECO_THREADS=$(PNR_THREADS) \
 	    ECO_OUTPUT_ODB=$(TOP_BUILD)/results/5_route_repaired.odb ROUTE_CHECKS_FATAL=$(ROUTE_CHECKS_FATAL), \
 	  $(TOP_BUILD)/results/5_route_repaired.odb)
+
+# -------------------------------------------------------------- A1 top --
+
+# The A1 top starts from the repaired A0 top. The partitions' A1 views
+# time it, and their A1 layouts go into its GDS.
+ECO_TOP_PARTITIONS = VIEW_ROOT=$(ECO_BUILD)/views PNR_ROOT=$(ECO_BUILD)
+
+ECO_INPUTS_$(TOP) = $(TOP_BUILD)/results/5_route_repaired.odb $(ECO_SDC_DIR)/$(TOP)_func.sdc \
+  $(SDC_$(TOP)) $(ECO_SCRIPT) $(FLOW_SCRIPTS)/stage_report.tcl \
+  $(foreach level,$(PARTITION_LEVELS),$(ECO_BUILD)/views/$(level)/$(level).lef \
+    $(ECO_BUILD)/views/$(level)/$(level)_slow.lib $(ECO_BUILD)/views/$(level)/$(level)_fast.lib \
+    $(ECO_BUILD)/$(level)/final.gds)
+
+.PHONY: eco-a1-$(TOP)
+eco-a1-$(TOP): repair-$(TOP) $(foreach level,$(PARTITION_LEVELS),views-a1-$(level))
+	$(call pnr_stage,$(ECO_BUILD)/$(TOP)/stamps/eco,$(ECO_INPUTS_$(TOP)), \
+	  $(call eco_orfs,$(TOP),$(ECO_BUILD)/$(TOP)) $(ECO_TOP_PARTITIONS) $(TOP_CORNERS) run \
+	    RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=eco_repair \
+	    ECO_INPUT_ODB=$(TOP_BUILD)/results/5_route_repaired.odb \
+	    ECO_SDC=$(ECO_SDC_DIR)/$(TOP)_func.sdc ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) \
+	    ECO_SLEW_LIMIT=$(ECO_A1_SLEW_LIMIT) ECO_THREADS=$(PNR_THREADS) \
+	    ECO_OUTPUT_ODB=$(ECO_BUILD)/$(TOP)/results/6_final.odb ROUTE_CHECKS_FATAL=$(ROUTE_CHECKS_FATAL) && \
+	  $(call eco_orfs,$(TOP),$(ECO_BUILD)/$(TOP)) $(ECO_TOP_PARTITIONS) do-gds && \
+	  for kind in odb def gds; do \
+	    cp $(ECO_BUILD)/$(TOP)/results/6_final.$$kind $(ECO_BUILD)/$(TOP)/final.$$kind || exit 1; \
+	  done, \
+	  $(ECO_BUILD)/$(TOP)/final.gds)
 
 # ---------------------------------------------------------------- Sign-off --
 
