@@ -265,12 +265,14 @@ top-ir: top-bumps
 	  IR_SDC=$(TOP_IR_SDC) RUN_LOG_NAME_STEM=top_ir
 
 # Clock pin slew at the typical corner and port register spread at the
-# slow one, from placement estimates on a database of the top
+# slow one, from estimates on a database of the top
 TOP_PROBE_ODB ?= 4_cts.odb
+TOP_PROBE_PARASITICS ?= placement
 top-clock-probe:
 	for corner in slow typical; do \
 	  $(call pnr_orfs,$(TOP)) CORNERS=$$corner run RUN_SCRIPT=$(FLOW_SCRIPTS)/top_clock_probe.tcl \
-	    PROBE_ODB=$(TOP_PROBE_ODB) RUN_LOG_NAME_STEM=clock_probe_$$corner || exit 1; \
+	    PROBE_ODB=$(TOP_PROBE_ODB) PROBE_PARASITICS=$(TOP_PROBE_PARASITICS) \
+	    RUN_LOG_NAME_STEM=clock_probe_$$corner || exit 1; \
 	done
 
 # The tree starts from the repaired placement, which the stock step reads

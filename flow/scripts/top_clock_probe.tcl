@@ -10,11 +10,12 @@ load_design $::env(PROBE_ODB) 2_floorplan.sdc
 set ::clock_tree_built 1
 source $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set parasitics [expr {[info exists ::env(PROBE_PARASITICS)] ? $::env(PROBE_PARASITICS) : "placement"}]
+estimate_parasitics -$parasitics
 
 set out    [file dirname $::env(RESULTS_DIR)]
 set corner $::env(CORNERS)
-set stem   [file rootname $::env(PROBE_ODB)]
+set stem   "[file rootname $::env(PROBE_ODB)] ($parasitics)"
 set period [get_property [get_clocks clk] period]
 set slew_limit  60.0
 set spread_limit [expr {0.05 * $period}]
@@ -58,7 +59,8 @@ foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $o
 if {![dict size $registers]} { error "clock probe: no register on a port path" }
 
 # Spread of each clock's port registers around the mean of all its
-# registers. Clock gates are no sinks of the tree, and come early by design.
+# registers, each arrival midway between early and late. Clock gates are no
+# sinks of the tree, and come early by design.
 foreach clock {clk hclk} {
   set mean [expr {[mean_clock_arrival $clock] * 1.0}]
   set high ""
@@ -72,7 +74,7 @@ foreach clock {clk hclk} {
     if {![llength $pin] || [string match ICG* [get_property [get_cells $name] ref_name]]} { continue }
     set clocks [get_property $pin clocks]
     if {[lsearch -exact [lmap item $clocks {get_name $item}] $clock] < 0} { continue }
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
     incr count
     if {abs($arrival - $mean) > $spread_limit} {
       incr late
