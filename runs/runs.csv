@@ -55,3 +55,4 @@ top-33,wooler_tlb,route,-56.7,-190.7,-8.6,241,29,4490.7,8754b29
 top-34,wooler_tlb,route,-76.8,-546.2,2.8,32,2,,1e8e77d
 top-35,wooler_tlb,route,-18.0,-44.9,0.4,23,0,4430.4,0246a7a
 top-36,wooler_tlb,route,-27.8,-106.9,-2.8,16,6,4430.2,0246a7a
+top-37,wooler_tlb,route,-11.3,-11.3,4.0,14,0,4254.9,949bbe3
