@@ -52,18 +52,18 @@ and partition documents; the protocol models and the Python reference
 model; the self-checking testbench with twelve runs; constraints in both
 modes; synthesis and equivalence at every level; the floorplan, power grid,
 scan stitching, placement, clock tree, routing, GDS and views of both
-partitions. Both pass their whole sign-off runs in every check: the bank
-(bank-4) and the fill (fill-10, with the bench of `1caaa24`).
+partitions. Both pass their whole sign-off runs in every check, laid out
+again from a clean build folder at `6a626ba`
+([runs/partition_signoff.rst](runs/partition_signoff.rst)).
 
-RTL freeze: the partitions' RTL (`rtl/tlb_bank*.sv`, `rtl/tlb_fill*.sv`,
-`rtl/tlb_pkg.sv` and the wrappers they use) is frozen at commit `b4d72a3`.
-From here a change to it needs a reason from a report, a review or a
-failing test. The top's own RTL is not frozen: its last changes are those of
-design review B3, the port registers at the pins and three-entry port
-queues beside the X stage (`a0f1ae4`, hit latency 8), the queues on enables
-and the port register's gate on the client's valid (`64b1771`), and each
-port's own copy of the reply take (`a584c20`), and `+test=inval` fails with
-them at seeds outside the bench's list (below).
+RTL freeze: the RTL of every level is frozen at commit `a584c20`. The
+partitions' RTL (`rtl/tlb_bank*.sv`, `rtl/tlb_fill*.sv`, `rtl/tlb_pkg.sv`
+and the wrappers they use) has not changed since `b4d72a3`, and the top's
+last changes are those of design review B3 (`a0f1ae4`, `64b1771` and
+`a584c20`, hit latency 8). From here a change to the RTL needs a reason
+from a report, a review or a failing test. The `+test=inval` failures that
+held the freeze back were the bench's own, fixed in `6a626ba`
+([runs/top-32.rst](runs/top-32.rst)).
 
 Open:
 - The top (top-34, layout of `1e8e77d`) is routed, merged into GDS and
@@ -74,12 +74,6 @@ Open:
   so LVS finds one short), and the partitions' GDS, which this run's build
   folder holds without their sign-off reports. No repair runs on the routed
   database yet.
-- Gate-level simulation of the top fails `+test=inval` (seeds 3 and 11)
-  from random initial states, and RTL simulation from zeros fails it at 10
-  of 12 further seeds: a 2 MB walk is written after a second walk of its
-  granule was sent, which the specification allows only for a poisoned
-  walk. It came with the port registers (`a0f1ae4`) and its cause is not
-  found yet; the top's RTL is therefore not frozen.
 - The top's DRC deck was not run: at top-20's pace (8 to 27 minutes for
   each of about 170 windows on one core) it needs about 40 core-hours.
 - `make signoff` (every level to GDS, the top's hand-off views, sign-off of
