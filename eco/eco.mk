@@ -9,12 +9,19 @@ ECO_SDC_DIR := $(abspath constraints/eco)
 
 # The repair keeps 1 ps of hold in hand and aims 5 ps under the transition
 # limit, about the spread between its extraction and sign-off's. The top
-# keeps 5 ps, since sign-off times it flat with the partitions' own cells,
-# and top-34 read 4.2 ps worse hold there than on the partitions' views.
+# keeps 5 ps, because sign-off times it on the partitions' Liberty views,
+# and flat timing across them reads hold a few ps worse.
 ECO_A1_HOLD_MARGIN  := 1
 ECO_A1_SLEW_LIMIT   := 95
 ECO_TOP_HOLD_MARGIN := 5
 ECO_A0_SLEW_LIMIT   := 145
+ECO_ROUNDS          := 3
+
+# The A1 top buffers the partitions' outputs that still miss, and takes
+# more rounds, since its long nets between partitions come back over the
+# limit after routing
+ECO_TOP_ROUNDS      := 5
+ECO_PORT_BUFFER     := BUFx12f_ASAP7_75t_R
 
 # Stock flow on a level's settings, with its results under folder $(2)
 eco_orfs = $(PNR_FLOW) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
@@ -42,7 +49,7 @@ eco-a1-$(1): final-$(1)
 	  $$(call eco_orfs,$(1),$(ECO_BUILD)/$(1)) $(STAGE_CORNERS) run RUN_SCRIPT=$(ECO_SCRIPT) \
 	    RUN_LOG_NAME_STEM=eco_repair ECO_INPUT_ODB=$(PNR_BUILD)/$(1)/results/6_final.odb \
 	    ECO_SDC=$(ECO_SDC_DIR)/$(1)_func.sdc ECO_HOLD_MARGIN=$(ECO_A1_HOLD_MARGIN) \
-	    ECO_SLEW_LIMIT=$(ECO_A1_SLEW_LIMIT) ECO_THREADS=$(PNR_THREADS) \
+	    ECO_SLEW_LIMIT=$(ECO_A1_SLEW_LIMIT) ECO_THREADS=$(PNR_THREADS) ECO_ROUNDS=$(ECO_ROUNDS) \
 	    ECO_OUTPUT_ODB=$(ECO_BUILD)/$(1)/results/6_final.odb ROUTE_CHECKS_FATAL=$(ROUTE_CHECKS_FATAL) && \
 	  $$(call eco_orfs,$(1),$(ECO_BUILD)/$(1)) do-gds && \
 	  for kind in odb def gds; do \
@@ -79,7 +86,7 @@ repair-wooler_tlb: top-route
 	  $(call eco_orfs,$(TOP),$(TOP_BUILD)) $(TOP_CORNERS) run RUN_SCRIPT=$(ECO_SCRIPT) \
 	    RUN_LOG_NAME_STEM=repair ECO_INPUT_ODB=$(TOP_BUILD)/results/5_route.odb \
 	    ECO_SDC=$(SDC_wooler_tlb) ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) \
-	    ECO_SLEW_LIMIT=$(ECO_A0_SLEW_LIMIT) ECO_THREADS=$(PNR_THREADS) \
+	    ECO_SLEW_LIMIT=$(ECO_A0_SLEW_LIMIT) ECO_THREADS=$(PNR_THREADS) ECO_ROUNDS=$(ECO_ROUNDS) \
 	    ECO_OUTPUT_ODB=$(TOP_BUILD)/results/5_route_repaired.odb ROUTE_CHECKS_FATAL=$(ROUTE_CHECKS_FATAL), \
 	  $(TOP_BUILD)/results/5_route_repaired.odb)
 
@@ -103,6 +110,7 @@ eco-a1-$(TOP): repair-$(TOP) $(foreach level,$(PARTITION_LEVELS),views-a1-$(leve
 	    ECO_INPUT_ODB=$(TOP_BUILD)/results/5_route_repaired.odb \
 	    ECO_SDC=$(ECO_SDC_DIR)/$(TOP)_func.sdc ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) \
 	    ECO_SLEW_LIMIT=$(ECO_A1_SLEW_LIMIT) ECO_THREADS=$(PNR_THREADS) \
+	    ECO_ROUNDS=$(ECO_TOP_ROUNDS) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
 	    ECO_OUTPUT_ODB=$(ECO_BUILD)/$(TOP)/results/6_final.odb ROUTE_CHECKS_FATAL=$(ROUTE_CHECKS_FATAL) && \
 	  $(call eco_orfs,$(TOP),$(ECO_BUILD)/$(TOP)) $(ECO_TOP_PARTITIONS) do-gds && \
 	  for kind in odb def gds; do \
@@ -112,13 +120,14 @@ eco-a1-$(TOP): repair-$(TOP) $(foreach level,$(PARTITION_LEVELS),views-a1-$(leve
 
 # ---------------------------------------------------------------- Sign-off --
 
-# make signoff builds the A1 partitions once the A0 layout is done, and
-# signs them off after the A0 levels
-SIGNOFF_LEVELS += tlb_bank_a1 tlb_fill_a1
+# make signoff builds the A1 levels once the A0 layout is done, and signs
+# them off after the A0 levels, partitions first
+SIGNOFF_LEVELS += tlb_bank_a1 tlb_fill_a1 wooler_tlb_a1
 
 .PHONY: layout-a1
 layout-a1:
 	$(MAKE) views-a1-tlb_bank
 	$(MAKE) views-a1-tlb_fill
+	$(MAKE) eco-a1-$(TOP)
 
 signoff-levels: layout-a1

@@ -293,6 +293,32 @@ proc ::eco_buffer_for_hold {margin floor} {
   return $inserted
 }
 
+# A partition's output that still misses drives a wire across a block,
+# where repair_design finds no room for a buffer. A strong buffer at the
+# pin takes the whole net off the partition's port driver.
+proc ::eco_buffer_block_outputs {} {
+  if {![env_var_exists_and_non_empty ECO_PORT_BUFFER]} { return 0 }
+  set inserted 0
+  set done {}
+  foreach miss [dict get [::eco_slew_misses] data] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet [lindex $miss 0]]]
+    if {$net eq "" || [dict exists $done [get_full_name $net]]} { continue }
+    dict set done [get_full_name $net] 1
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} { continue }
+    set iterm [sta::sta_to_db_pin $driver]
+    if {![[$iterm getInst] isBlock]} { continue }
+    set box [$iterm getBBox]
+    set scale [[ord::get_db_tech] getDbUnitsPerMicron]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]]
+    insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [get_full_name $net] \
+      -location $location -buffer_name block_out -net_name block_out_net
+    incr inserted
+  }
+  return $inserted
+}
+
 # One round: repairs on the extracted wires, the changed cells legalized
 # around the others, their nets routed again, and a new extraction.
 # Returns the number of nets routed again.
@@ -332,6 +358,7 @@ proc ::eco_round {sdc hold_margin drc_report spef} {
   foreach net $closed {
     $net setDoNotTouch 0
   }
+  puts "eco: [::eco_buffer_block_outputs] buffers at the output pins of blocks"
 
   # Setup by sizes and Vt swaps first, then by buffers where they are not
   # enough
@@ -406,7 +433,8 @@ proc ::eco_round {sdc hold_margin drc_report spef} {
 # push its neighbours past the transition limit again
 set drc_report $::env(REPORTS_DIR)/[file tail $stem]_drc.rpt
 set rerouted 0
-for {set round 1} {$round <= 3} {incr round} {
+set rounds $::env(ECO_ROUNDS)
+for {set round 1} {$round <= $rounds} {incr round} {
   incr rerouted [::eco_round $sdc $hold_margin $drc_report ${stem}.spef]
   set slew [::eco_slew_misses]
   set setup [lindex [::stage_slack max ""] 0]
@@ -485,7 +513,7 @@ foreach {label count} [list added $added moved $moved resized $resized removed $
 }
 lappend lines [format "  hold cells          %.2f %% of cell area" [expr {100.0 * $hold_area / $area}]]
 lappend lines [format "  SLVT                %.2f %% of cells" [expr {100.0 * $slvt / $cells}]]
-lappend lines [format "  nets rerouted       %d in %d rounds" $rerouted [expr {min($round, 3)}]]
+lappend lines [format "  nets rerouted       %d in %d rounds" $rerouted [expr {min($round, $rounds)}]]
 foreach kind {data clock} {
   foreach miss [dict get $end_slew $kind] {
     lappend lines [format "  over the limit, %-5s %s %.1f ps (%.1f)" $kind {*}$miss]
