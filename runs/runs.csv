@@ -56,3 +56,8 @@ top-34,wooler_tlb,route,-76.8,-546.2,2.8,32,2,,1e8e77d
 top-35,wooler_tlb,route,-18.0,-44.9,0.4,23,0,4430.4,0246a7a
 top-36,wooler_tlb,route,-27.8,-106.9,-2.8,16,6,4430.2,0246a7a
 top-37,wooler_tlb,route,-11.3,-11.3,4.0,14,0,4254.9,949bbe3
+eco-a1-bank-1,tlb_bank,eco,3.8,0.0,2.0,,0,2255.2,8791109
+eco-a1-fill-1,tlb_fill,eco,2.1,0.0,1.7,,0,6822.7,8791109
+repair-top-1,wooler_tlb,eco,5.6,0.0,5.6,,0,4257.2,8791109
+eco-a1-top-1,wooler_tlb,eco,-0.9,,5.3,,0,,0a15dfb
+eco-a1-top-2,wooler_tlb,eco,11.5,0.0,5.3,,0,4286.5,96cbc73

@@ -13,6 +13,22 @@ tlb_bank,setup_slack_ns,0.005184
 tlb_bank,synth_cells,11533
 tlb_bank,timed_endpoints,13548
 tlb_bank,wire_length_um,110417
+tlb_bank_a1,bench_hit_latency_max,8
+tlb_bank_a1,bench_lookups_per_kcycle,4000
+tlb_bank_a1,cell_area_um2,2259.05
+tlb_bank_a1,cells_added_pct,0
+tlb_bank_a1,cells_moved_pct,0.0321234
+tlb_bank_a1,core_area_um2,8124.49
+tlb_bank_a1,die_area_um2,8520.13
+tlb_bank_a1,excepted_endpoints,0
+tlb_bank_a1,exceptions,2
+tlb_bank_a1,hold_slack_ns,0.003579
+tlb_bank_a1,period_ns,0.943
+tlb_bank_a1,power_mw,45.5022
+tlb_bank_a1,setup_slack_ns,0.004891
+tlb_bank_a1,synth_cells,11533
+tlb_bank_a1,timed_endpoints,13548
+tlb_bank_a1,wire_length_um,110415
 tlb_fill,bench_hit_latency_max,8
 tlb_fill,bench_lookups_per_kcycle,4000
 tlb_fill,cell_area_um2,6818.93

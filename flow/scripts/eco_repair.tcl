@@ -222,7 +222,8 @@ proc ::eco_resize_for_slew {} {
     set inst [get_cells -of_objects $driver]
     set cell [get_property $inst ref_name]
     if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $cell]} { continue }
-    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {![llength $loads]} { continue }
     set faster [::eco_other_cells $cell faster]
     foreach other $faster {
       replace_cell $inst [lindex [get_lib_cells */$other] 0]
