@@ -114,11 +114,36 @@ behind BUFx2 to BUFx4 cells in the channels on either side of the fill at
 y = 93 um. Both are left to the repair of the routed database, which does
 not touch the clock tree.
 
-4. What is open
+4. Routing and IR drop
+======================
+
+Sign-off's routing and IR checks were run on the same DEF
+(``build/signoff/top_layout_top37``, and ``build/signoff/top_ir_top37``
+once the fill's own sign-off run had written its power)::
+
+    routing: 6 of 7 items passed (the seventh is a pending row with
+             nothing under it)
+    fail drop/VDD: 3.922 % (at most 2), 27.5 mV at u_bank1 (271.107, 162.669)
+    fail drop/VSS: 3.0306 % (at most 2), 21.2 mV at u_bank3 (271.107, 66.219)
+
+The routing is clean. The IR check now counts each partition's power from
+its own sign-off run (45.5 mW a bank and 19.9 mW for the fill, 216 mW in
+all), which top-34's build folder did not hold, so its 1.77 % was the top's
+own cells alone. The own cells stay within 1.1 %. Each partition's current
+enters the top grid at the middle of its M6 supply pins, on a line down the
+partition's centre (x = 271.1 um for banks 1 and 3), and reaches it from
+the bump points of the M9 straps at x = 266.9 and 288.5 um through a few
+M9 and M8 segments that carry 5 to 10 mA each. The bank figures rest on the
+abstract SRAM models, so they are estimates. The cure lies in the top grid
+or the bump points over the partitions, which a new floorplan of the top
+would need, and it was not tried.
+
+5. What is open
 ===============
 
 Setup (-7.2 ps) and the 21 slew misses wait for the repair of the routed
 database. Hold passes by 1.2 ps at the fast corner, within the repair's
-5 ps margin. IR drop, routing, antenna, DRC and LVS checks and gate-level
-simulation were not run on this layout. The clock probe reads placement
-estimates, and its spread came within 2.4 ps of sign-off's here.
+5 ps margin. IR drop misses by 1.9 % (VDD) and 1.0 % (VSS). Antenna, DRC
+and LVS checks and gate-level simulation were not run on this layout. The
+clock probe reads placement estimates, and its spread came within 2.4 ps
+of sign-off's here.
