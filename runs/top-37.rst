@@ -133,10 +133,17 @@ own cells alone. The own cells stay within 1.1 %. Each partition's current
 enters the top grid at the middle of its M6 supply pins, on a line down the
 partition's centre (x = 271.1 um for banks 1 and 3), and reaches it from
 the bump points of the M9 straps at x = 266.9 and 288.5 um through a few
-M9 and M8 segments that carry 5 to 10 mA each. The bank figures rest on the
-abstract SRAM models, so they are estimates. The cure lies in the top grid
-or the bump points over the partitions, which a new floorplan of the top
-would need, and it was not tried.
+M9 and M8 segments that carry 5 to 10 mA each.
+
+The bank figures rest on the abstract SRAM models, so they are estimates.
+Of a bank's 45.5 mW, 43.4 mW is counted as macro power: the 14.0 mW that
+the specification (section 9.7) gives for a bank's seven macros comes on
+top of about 29.4 mW that the SRAM models' own power tables give. With the
+specification's figures alone, a bank would draw about 16.1 mW, and scaled
+linearly the drop at the banks would fall to about 1.4 %. Which figure
+binds is for the specification to settle. Otherwise the cure lies in the
+top grid or the bump points over the partitions, which a new floorplan of
+the top would need. Neither was tried.
 
 5. What is open
 ===============
