@@ -139,8 +139,10 @@ The bank figures rest on the abstract SRAM models, so they are estimates.
 Of a bank's 45.5 mW, 43.4 mW is counted as macro power: the 14.0 mW that
 the specification (section 9.7) gives for a bank's seven macros comes on
 top of about 29.4 mW that the SRAM models' own power tables give. With the
-specification's figures alone, a bank would draw about 16.1 mW, and scaled
-linearly the drop at the banks would fall to about 1.4 %. Which figure
+specification's figures alone, a bank would draw about 16.1 mW and the fill
+about 8.0 mW. Scaled linearly, the partitions' share of the drop at the
+banks would fall to about 1.4 %, and the top's own cells add to it an
+amount that was not measured. Which figure
 binds is for the specification to settle. Otherwise the cure lies in the
 top grid or the bump points over the partitions, which a new floorplan of
 the top would need. Neither was tried.
