@@ -128,8 +128,8 @@ once the fill's own sign-off run had written its power)::
 
 The routing is clean. The IR check now counts each partition's power from
 its own sign-off run (45.5 mW a bank and 19.9 mW for the fill, 216 mW in
-all), which top-34's build folder did not hold, so its 1.77 % was the top's
-own cells alone. The own cells stay within 1.1 %. Each partition's current
+all). top-34's build folder held no such run, so its 1.77 % most likely
+counted the top's own cells alone. The own cells stay within 1.1 %. Each partition's current
 enters the top grid at the middle of its M6 supply pins, on a line down the
 partition's centre (x = 271.1 um for banks 1 and 3), and reaches it from
 the bump points of the M9 straps at x = 266.9 and 288.5 um through a few
@@ -142,10 +142,10 @@ top of about 29.4 mW that the SRAM models' own power tables give. With the
 specification's figures alone, a bank would draw about 16.1 mW and the fill
 about 8.0 mW. Scaled linearly, the partitions' share of the drop at the
 banks would fall to about 1.4 %, and the top's own cells add to it an
-amount that was not measured. Which figure
-binds is for the specification to settle. Otherwise the cure lies in the
-top grid or the bump points over the partitions, which a new floorplan of
-the top would need. Neither was tried.
+amount that was not measured. Which figure binds is for the specification
+to settle. Otherwise the cure lies in the top grid or the bump points over
+the partitions, which a new floorplan of the top would need. Neither was
+tried.
 
 5. What is open
 ===============
