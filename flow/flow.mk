@@ -231,7 +231,7 @@ TOP_CTS_INPUTS   = $(TOP_BUILD)/stamps/place $(SDC_wooler_tlb) $(FLOW_SCRIPTS)/t
                    $(FLOW_SCRIPTS)/top_cts_post.tcl $(FLOW_SCRIPTS)/stage_report.tcl
 TOP_GRT_INPUTS   = $(TOP_BUILD)/stamps/cts $(FLOW_SCRIPTS)/top_grt_post.tcl
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/stamps/grt $(FLOW_SCRIPTS)/route_check.tcl
-TOP_FINAL_INPUTS = $(TOP_BUILD)/stamps/route $(FLOW_SCRIPTS)/final_report.tcl $(TOP_GDS)
+TOP_FINAL_INPUTS = $(TOP_BUILD)/stamps/repair $(FLOW_SCRIPTS)/final_report.tcl $(TOP_GDS)
 
 .PHONY: top-place top-bumps top-congestion top-ir top-clock-probe top-cts top-grt top-route top-final
 
@@ -296,22 +296,35 @@ top-route: top-grt
 	    RUN_LOG_NAME_STEM=route_check, \
 	  $(TOP_BUILD)/results/5_route.odb)
 
-# The partitions' GDS go into the top's by the stock merge. The stock
-# report writes the final database and DEF before it extracts, and its
-# extraction refuses a layout with shorts: with ROUTE_CHECKS_FATAL=0 such a
-# layout still gets its GDS, and the extracted report is left out, as the
-# log says.
-top-final: top-route
+# The final steps run on the repaired route (repair-wooler_tlb, in
+# eco/eco.mk), in a results folder of their own, since the stock steps read
+# the route under its own name. The partitions' GDS go into the top's by
+# the stock merge. The stock report writes the final database and DEF
+# before it extracts, and its extraction refuses a layout with shorts: with
+# ROUTE_CHECKS_FATAL=0 such a layout still gets its GDS, and the extracted
+# report is left out, as the log says.
+TOP_FINAL_DIR := $(TOP_BUILD)/final
+top_final_orfs = $(PNR_FLOW) DESIGN_CONFIG=$(FLOW_DIR)/$(TOP)/config.mk \
+                 FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
+                 FLOORPLAN_DIR=$(TOP_BUILD)/floorplan RESULTS_DIR=$(TOP_FINAL_DIR)/results \
+                 LOG_DIR=$(TOP_FINAL_DIR)/logs REPORTS_DIR=$(TOP_FINAL_DIR)/reports \
+                 OBJECTS_DIR=$(TOP_FINAL_DIR)/objects $(PNR_CTS_$(TOP)) $(TOP_CORNERS)
+
+top-final: repair-$(TOP)
 	$(call pnr_stage,$(TOP_BUILD)/stamps/final,$(TOP_FINAL_INPUTS), \
-	  $(call pnr_orfs,$(TOP)) $(TOP_CORNERS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
-	  if $(call pnr_orfs,$(TOP)) $(TOP_CORNERS) do-6_report; then extracted=1; \
-	  elif [ "$(ROUTE_CHECKS_FATAL)" = 0 ] && [ -f $(TOP_BUILD)/results/6_final.def ]; then extracted=0; \
+	  rm -rf $(TOP_FINAL_DIR) && mkdir -p $(TOP_FINAL_DIR)/results && \
+	  cp $(TOP_BUILD)/results/5_route_repaired.odb $(TOP_FINAL_DIR)/results/5_route.odb && \
+	  cp $(TOP_BUILD)/results/5_route.sdc $(TOP_FINAL_DIR)/results/5_route.sdc && \
+	  $(top_final_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
+	  if $(top_final_orfs) do-6_report; then extracted=1; \
+	  elif [ "$(ROUTE_CHECKS_FATAL)" = 0 ] && [ -f $(TOP_FINAL_DIR)/results/6_final.def ]; then extracted=0; \
 	    echo "final: extraction refused the routed layout; GDS without the extracted report"; \
 	  else false; fi && \
-	  $(call pnr_orfs,$(TOP)) $(TOP_CORNERS) do-gds && \
-	  cp $(TOP_BUILD)/results/6_final.def $(TOP_BUILD)/final.def && \
-	  cp $(TOP_BUILD)/results/6_final.gds $(TOP_BUILD)/final.gds && \
-	  if [ $$extracted = 1 ]; then $(call pnr_orfs,$(TOP)) $(TOP_CORNERS) run \
+	  $(top_final_orfs) do-gds && \
+	  cp $(TOP_FINAL_DIR)/results/6_final.def $(TOP_BUILD)/final.def && \
+	  cp $(TOP_FINAL_DIR)/results/6_final.gds $(TOP_BUILD)/final.gds && \
+	  cp $(TOP_FINAL_DIR)/results/6_final.odb $(TOP_BUILD)/results/6_final.odb && \
+	  if [ $$extracted = 1 ]; then $(top_final_orfs) run \
 	    RUN_SCRIPT=$(FLOW_SCRIPTS)/final_report.tcl RUN_LOG_NAME_STEM=final_report; fi, \
 	  $(TOP_BUILD)/results/6_final.odb)
 
