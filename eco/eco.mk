@@ -6,6 +6,7 @@
 ECO_BUILD   := $(abspath $(BUILD))/eco
 ECO_SCRIPT  := $(FLOW_SCRIPTS)/eco_repair.tcl
 ECO_SDC_DIR := $(abspath constraints/eco)
+ECO_MK      := $(abspath eco/eco.mk)
 
 # The repair keeps 1 ps of hold in hand and aims 5 ps under the transition
 # limit, about the spread between its extraction and sign-off's. The top
@@ -37,7 +38,7 @@ eco_orfs = $(PNR_FLOW) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
 define eco_partition
 
 ECO_INPUTS_$(1) = $(PNR_BUILD)/$(1)/results/6_final.odb $(ECO_SDC_DIR)/$(1)_func.sdc \
-  $$(SDC_$(1)) $(ECO_SCRIPT) $(FLOW_SCRIPTS)/stage_report.tcl
+  $$(SDC_$(1)) $(ECO_SCRIPT) $(ECO_MK) $(FLOW_SCRIPTS)/stage_report.tcl
 
 ECO_VIEWS_INPUTS_$(1) = $(ECO_BUILD)/$(1)/stamps/eco $$(SDC_$(1)) $(FLOW_SCRIPTS)/views.tcl \
   $(FLOW_DIR)/lef_pins.py
@@ -77,7 +78,7 @@ $(foreach level,$(PARTITION_LEVELS),$(eval $(call eco_partition,$(level))))
 # ------------------------------------------------------------ A0 top repair --
 
 # The routed top, repaired with the base constraints, beside its route
-TOP_REPAIR_INPUTS = $(TOP_BUILD)/results/5_route.odb $(SDC_wooler_tlb) $(ECO_SCRIPT) \
+TOP_REPAIR_INPUTS = $(TOP_BUILD)/results/5_route.odb $(SDC_wooler_tlb) $(ECO_SCRIPT) $(ECO_MK) \
   $(FLOW_SCRIPTS)/stage_report.tcl
 
 .PHONY: repair-wooler_tlb
@@ -97,7 +98,7 @@ repair-wooler_tlb: top-route
 ECO_TOP_PARTITIONS = VIEW_ROOT=$(ECO_BUILD)/views PNR_ROOT=$(ECO_BUILD)
 
 ECO_INPUTS_$(TOP) = $(TOP_BUILD)/results/5_route_repaired.odb $(ECO_SDC_DIR)/$(TOP)_func.sdc \
-  $(SDC_$(TOP)) $(ECO_SCRIPT) $(FLOW_SCRIPTS)/stage_report.tcl \
+  $(SDC_$(TOP)) $(ECO_SCRIPT) $(ECO_MK) $(FLOW_SCRIPTS)/stage_report.tcl \
   $(foreach level,$(PARTITION_LEVELS),$(ECO_BUILD)/views/$(level)/$(level).lef \
     $(ECO_BUILD)/views/$(level)/$(level)_slow.lib $(ECO_BUILD)/views/$(level)/$(level)_fast.lib \
     $(ECO_BUILD)/$(level)/final.gds)

@@ -221,7 +221,7 @@ proc ::eco_resize_for_slew {} {
     if {[llength $driver] != 1} { continue }
     set inst [get_cells -of_objects $driver]
     set cell [get_property $inst ref_name]
-    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $cell]} { continue }
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $cell] || [[sta::sta_to_db_inst $inst] isDoNotTouch]} { continue }
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     if {![llength $loads]} { continue }
     set faster [::eco_other_cells $cell faster]
@@ -245,7 +245,8 @@ proc ::eco_resize_for_hold {margin floor} {
       if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} { continue }
       set inst [get_cells -of_objects $pin]
       set cell [get_property $inst ref_name]
-      if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $cell] || [get_property $pin slack_max] < $floor} { continue }
+      if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $cell] || [[sta::sta_to_db_inst $inst] isDoNotTouch]} { continue }
+      if {[get_property $pin slack_max] < $floor} { continue }
       set hold [get_property $pin slack_min]
       foreach slower [::eco_other_cells $cell slower] {
         replace_cell $inst [lindex [get_lib_cells */$slower] 0]
