@@ -126,7 +126,8 @@ six ports and checks on port 7 with its own probe, and reports a blocked
 check as an error of its own. With it, ``+test=inval`` passes in RTL at
 seeds 3, 11, 13, 17, 21, 23, 29, 31, 37, 43, 47, 53, 59 and 61, each from
 Verilator's initial states 0, 1 and 2, and every run of the bench's list
-passes. Seed 13 joined the list.
+passes. Seed 13 could not join the bench's list, which sign-off holds to
+twelve runs.
 
 The DRC deck was not run. In top-20's run its windows took 8 to 27 minutes
 each on one core, about 40 core-hours for the top's windows.
