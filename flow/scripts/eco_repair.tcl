@@ -88,8 +88,9 @@ proc ::eco_connections {} {
   return $connections
 }
 
-# Frozen parts: macros in place, clock nets on the same pins, the grid's
-# shapes. An error here stops the repair before anything is written.
+# Frozen parts: macros in place, clock nets on the same pins, the tree's
+# cells unchanged in their places, the grid's shapes. An error here stops
+# the repair before anything is written.
 proc ::eco_frozen {} {
   set block [ord::get_db_block]
   set frozen {}
@@ -100,6 +101,10 @@ proc ::eco_frozen {} {
     if {[$net getSigType] eq "CLOCK"} {
       set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
       dict set frozen clock [$net getName] [lsort $pins]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        dict set frozen tree [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+      }
     }
     if {[$net isSpecial]} {
       set shapes 0
@@ -112,7 +117,7 @@ proc ::eco_frozen {} {
 
 proc ::eco_check_frozen {start} {
   set now [::eco_frozen]
-  foreach part {macro clock grid} {
+  foreach part {macro clock tree grid} {
     dict for {name value} [dict get $start $part] {
       if {![dict exists $now $part $name] || [dict get $now $part $name] ne $value} {
         error "eco: frozen $part $name changed"
@@ -164,7 +169,10 @@ set start_frozen [::eco_frozen]
 stage_report eco_start extracted
 
 # The clock tree is frozen: its nets, the cells that drive them and its
-# sinks, which keep their cells and places
+# sinks, which keep their cells and places. The cells are locked through
+# every step, since the repairs otherwise shift a neighbour a site aside
+# to make room for a larger cell.
+set tree_cells {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} { continue }
   set_dont_touch [get_nets [$net getName]]
@@ -172,8 +180,12 @@ foreach net [$block getNets] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] || [[$inst getMaster] getType] eq "CORE"} {
       set_dont_touch [get_cells [$inst getName]]
+      if {![$inst isFixed]} { dict set tree_cells [$inst getName] $inst }
     }
   }
+}
+dict for {name inst} $tree_cells {
+  $inst setPlacementStatus LOCKED
 }
 
 # ---------------------------------------------------------------- Repairs --
@@ -478,6 +490,9 @@ dict for {name entry} $start_cells {
   if {[$block findInst $name] eq "NULL"} { incr removed }
 }
 
+dict for {name inst} $tree_cells {
+  $inst setPlacementStatus PLACED
+}
 write_db  $output
 write_def ${stem}.def
 
