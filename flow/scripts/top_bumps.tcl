@@ -10,12 +10,15 @@ set block [ord::get_db_block]
 set die   [$block getDieArea]
 set out   [file dirname $::env(RESULTS_DIR)]
 
-# Bumps of each rail stand on every M9 strap of the net, 36 um apart
-# along it. VDD rows count up from the south margin and VSS rows down from
-# the north one, so that both rails reach both edges.
+# Bumps of each rail stand on M9 straps of the net 21.6 um apart, counted
+# from the net's first strap, and 36 um apart along them. The columns keep
+# that pitch when the straps are denser. VDD rows count up from the south
+# margin and VSS rows down from the north one, so that both rails reach
+# both edges.
 # A 16 um pad covers its strap over 16 um, so each bump feeds the strap at
 # three points across the pad.
 set pitch   36.0
+set column  21.6
 set pad     16.0
 set margin  10.0
 set volts   {VDD 0.63 VSS 0.0}
@@ -46,8 +49,9 @@ set index 0
 foreach net {VDD VSS} {
   set points {}
   set vsrc [open $out/bumps_$net.vsrc w]
+  set first [lindex $straps($net) 0]
   foreach x $straps($net) {
-    if {$x < $x_low || $x > $x_high} { continue }
+    if {$x < $x_low || $x > $x_high || ($x - $first) % round($column * 1000) != 0} { continue }
     set x_um [ord::dbu_to_microns $x]
     set rows [expr {int(($y_high - $y_low) / $pitch)}]
     for {set row 0} {$row <= $rows} {incr row} {
