@@ -61,3 +61,7 @@ eco-a1-fill-1,tlb_fill,eco,2.1,0.0,1.7,,0,6822.7,8791109
 repair-top-1,wooler_tlb,eco,5.6,0.0,5.6,,0,4257.2,8791109
 eco-a1-top-1,wooler_tlb,eco,-0.9,,5.3,,0,,0a15dfb
 eco-a1-top-2,wooler_tlb,eco,11.5,0.0,5.3,,0,4286.5,96cbc73
+eco-a1-top-3,wooler_tlb,eco,-23.0,,5.2,,,,96cbc73
+eco-a1-fill-2,tlb_fill,eco,2.7,0.0,2.2,,0,6822.1,d455624
+repair-top-2,wooler_tlb,eco,-0.7,-0.7,5.6,,0,4257.2,d455624
+eco-a1-top-4,wooler_tlb,eco,-4.7,-4.7,5.3,,0,4286.6,d455624
