@@ -61,8 +61,8 @@ layout timed with the A1 constraints.
 ================================ =================== ===================
 Figure                           before (A0)         after (A1)
 ================================ =================== ===================
-setup, sign-off SS               +6.3 ps             WHOLE_SETUP
-hold, sign-off FF                -2.0 ps (1 end)     WHOLE_HOLD
+setup, sign-off SS               +6.3 ps             +3.6 ps
+hold, sign-off FF                -2.0 ps (1 end)     +2.3 ps
 setup, repair's extraction       -3.5 ps (1 end)     +2.7 ps
 hold, repair's extraction        -3.1 ps (5 ends)    +2.2 ps
 data pins over 100 ps, SS        88                  0
@@ -77,7 +77,23 @@ router markers                   0                   0
 4. Whole sign-off run
 =====================
 
-WHOLE_RUN
+The whole run of the second layout (``signoff run signoff/tlb_fill_a1.toml
+--record``, folder ``build/signoff/tlb_fill_a1``, four jobs, 56 minutes)
+signed the A1 fill off::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF PASS tlb_fill_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The worst setup path runs from ``lk_ctx[1]`` to ``u_alloc.ram_addr[1]``
+(+3.6 ps at the slow corner) and the worst hold path from ``pte_data[27]``
+to ``u_pte.g_slot[2].data_q[27]`` (+2.3 ps at the fast corner). The frozen
+check counted 44 cells added, 186 resized and 46 moved, 0.09 % and 0.10 %
+of the 46,627 placed cells. Its figures are in ``runs/signoff.csv`` under
+``tlb_fill_a1``.
 
 5. Notes
 ========

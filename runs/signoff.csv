@@ -43,6 +43,22 @@ tlb_fill,setup_slack_ns,0.006343
 tlb_fill,synth_cells,31998
 tlb_fill,timed_endpoints,32994
 tlb_fill,wire_length_um,543245
+tlb_fill_a1,bench_hit_latency_max,8
+tlb_fill_a1,bench_lookups_per_kcycle,4000
+tlb_fill_a1,cell_area_um2,6824.2
+tlb_fill_a1,cells_added_pct,0.0943659
+tlb_fill_a1,cells_moved_pct,0.0986553
+tlb_fill_a1,core_area_um2,12914.3
+tlb_fill_a1,die_area_um2,13461.1
+tlb_fill_a1,excepted_endpoints,0
+tlb_fill_a1,exceptions,2
+tlb_fill_a1,hold_slack_ns,0.002295
+tlb_fill_a1,period_ns,0.943
+tlb_fill_a1,power_mw,19.8806
+tlb_fill_a1,setup_slack_ns,0.003639
+tlb_fill_a1,synth_cells,31998
+tlb_fill_a1,timed_endpoints,32994
+tlb_fill_a1,wire_length_um,543579
 wooler_tlb,bench_hit_latency_max,8
 wooler_tlb,bench_lookups_per_kcycle,4000
 wooler_tlb,cell_area_um2,4701.82
