@@ -4,7 +4,9 @@ eco-tlb_bank: A1 hold and transition repair of the bank
 
 The A1 repair ran on the routed A0 bank of this build folder (layout of
 commit ``6a626ba``, ``build/pnr/tlb_bank/results/6_final.odb``) with
-``make eco-a1-tlb_bank`` at commit ``8791109``, four threads. It reads
+``make eco-a1-tlb_bank`` at commit ``8791109``, four threads. The script
+of commit ``d455624``, which locks the tree's cells throughout, gives the
+same layout byte for byte. It reads
 ``constraints/eco/tlb_bank_func.sdc`` (hold uncertainty 10 ps, data
 transition 100 ps, clock transition 80 ps), extracts the routed wires,
 and repairs with every clock net, clock driver and register held. The
