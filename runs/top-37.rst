@@ -156,3 +156,37 @@ database. Hold passes by 1.2 ps at the fast corner, within the repair's
 and LVS checks and gate-level simulation were not run on this layout. The
 clock probe reads placement estimates, and its spread came within 2.4 ps
 of sign-off's here.
+
+6. Whole sign-off run of the repaired layout
+============================================
+
+The repaired top-37 (the route of ``949bbe3`` repaired by
+``make repair-wooler_tlb`` at ``8791109``, final steps of ``2309d5a``)
+was signed off whole at ``07cc656`` with ``signoff run
+signoff/wooler_tlb.toml --record`` (eight jobs, 86 minutes, beside other
+runs)::
+
+    FAIL  drc          3 of 4 items passed, 5159 s
+          fail rule/V4.S.1-2-3: 23 of 'Min. spacing between V4 : 33nm' at
+          (134.53, 93.76) in wooler_tlb, (134.72, 95.44) in wooler_tlb, ...
+          note: the deck ran on 161 of the die's 805 windows
+    OPEN  ir           0 of 2 items passed
+    PASS  slack, electrical, clocks, routing, lvs, bench, gatesim,
+          coverage, mutants, equiv, rtl, levels, goals and the rest
+    SIGNOFF FAIL wooler_tlb (not signed off): 27 passed; failed: drc; open: ir
+
+Setup read +10.4 ps and hold +4.4 ps, with no pin over the transition
+limit, the clock pins at 35.7 ps and no LVS fault. Gate-level simulation
+passed every run of the bench of ``6a626ba``, and the mutants and coverage
+checks passed.
+
+Each of the 23 DRC markers is a pair of V4 cuts 24 nm apart on one of the
+fill's M4 pins at its west, south and north edges. The fill sits at
+(134.448, 23.760) um, and the top's router landed a V4 at the outer end
+of the pin, inside the fill's outline, while the fill's own router had
+dropped its V4 on the same pin 24 nm further in. The fill's abstract
+shows the pin and not the via beneath it, so the top's router could not
+keep the 33 nm spacing. The banks' pins show no such pair on the windows
+drawn. An obstruction on V4 over the fill's pin vias in its abstract
+would mend it without a change to the fill's layout. It was not tried in
+this run.
