@@ -3,7 +3,9 @@ eco-wooler_tlb: repair of the routed top, and the A1 top
 =====================================================================
 
 The top of this build folder was routed from the partitions' A0 views
-(``build/pnr/wooler_tlb/results/5_route.odb``, with no router marker).
+(top-37, ``build/pnr/wooler_tlb/results/5_route.odb``, with no router
+marker). It has since been laid out again as top-38, with a denser grid,
+and the repair of top-38 is in its own record.
 Two repairs ran on it with ``flow/scripts/eco_repair.tcl``, four threads.
 The A0 repair (``make repair-wooler_tlb``, commit ``8791109``) keeps the
 base constraints and leaves the clock tree alone. The A1 repair
@@ -63,8 +65,8 @@ router markers                 0                    0
 Under the A1 constraints the first repaired A0 top read +5.6 ps of
 setup, +0.6 ps of hold at the fast corner and 312 data pins over 100 ps
 by the repair's extraction, and the repaired A0 top of ``d455624`` reads
--0.7 ps, +0.6 ps and 315 pins. Four runs were made, each checked by sign-off's
-quick check.
+-0.7 ps, +0.6 ps and 315 pins. Five runs were made, each checked by
+sign-off's quick check.
 
 * Three rounds as for the partitions (commit ``0a15dfb``): the misses fell
   to 31 after the first round and to 23 after the third. Sign-off
@@ -82,10 +84,16 @@ quick check.
   aim was not kept.
 * The second run's settings on the A0 repair of ``d455624`` and the fill's
   second A1 layout, with the tree locked (commit ``d455624``): 37, 18, 15,
-  19 and 22 misses. This is the layout that ``make eco-a1-wooler_tlb`` now
-  builds. Sign-off (``a1_quick_top3``) passed frozen, equivalence and slack
-  (setup +5.2 ps, hold +2.7 ps) and found 27 pins over at the slow corner,
-  the worst ``rebuffer14524/A`` at 147.2 ps.
+  19 and 22 misses. Sign-off (``a1_quick_top3``) passed frozen,
+  equivalence and slack (setup +5.2 ps, hold +2.7 ps) and found 27 pins
+  over at the slow corner, the worst ``rebuffer14524/A`` at 147.2 ps.
+* The same settings on the repaired top-38 (commit ``1f80025``): 507
+  misses at the start, then 46, 35, 18, 18 and 13 after the five rounds,
+  with eight buffers at partition outputs. This is the layout that
+  ``make eco-a1-wooler_tlb`` now builds. Sign-off
+  (``build/signoff/a1_quick_top4``) passed frozen, equivalence and slack
+  (setup +23.5 ps, hold +3.0 ps) and found 14 pins over at the slow
+  corner, the worst ``rebuffer16591/A`` at 150.0 ps.
 
 The misses are on nets of 150 to 190 um between the partitions. The fill
 fills the middle column of the die and the banks the outer ones, so a net
@@ -96,27 +104,30 @@ over a partition, and each round's routing lengthens other nets of the
 same kind, so the count moves between nets instead of falling. The
 router's own repair of routed layouts (three rounds, on the first run's
 result) undid two of its rounds for lost setup and ended with 18 pins over
-by its own reading. The work on the A1 top was stopped there. Stronger
+by its own reading, and was not taken further. Stronger
 output drivers in the partitions for the refill and reply buses, or layer
 and spacing rules for those nets at the top, are the changes that would
 close it, and both reach beyond this ECO.
 
-The table gives the A1 top that make builds now against the A0 top.
+The table gives the A1 top that make builds now against the repaired
+top-38 that it starts from.
 
 ============================== ==================== ====================
-Figure                         A0 top, A1 limits    A1 top (fourth run)
+Figure                         top-38, A1 limits    A1 top (fifth run)
 ============================== ==================== ====================
-setup, repair's extraction     -0.7 ps (1 end)      -4.7 ps (1 end)
-hold, repair's extraction      +0.6 ps              +5.3 ps
-setup, sign-off SS             n/a                  +5.2 ps
-hold, sign-off FF              n/a                  +2.7 ps
-slew pins over 100 ps, SS      315 (repair's)       27 (sign-off)
-instances added                --                   75 (0.23 %)
-instances moved                --                   106 (0.33 %)
-instances resized              --                   286 (0.89 %)
-hold cells, share of area      4.2 %                4.2 %
+setup, repair's extraction     +20.8 ps             +9.5 ps
+hold, repair's extraction      +1.0 ps              +5.3 ps
+setup, sign-off SS             n/a                  +23.5 ps
+hold, sign-off FF              n/a                  +3.0 ps
+slew pins over 100 ps, SS      507 (repair's)       14 (sign-off)
+instances added                --                   126 (0.40 %)
+instances moved                --                   189 (0.60 %)
+instances resized              --                   528 (1.68 %)
+hold cells, share of area      3.7 %                3.9 %
 SLVT cells                     0.0 %                0.0 %
 router markers                 0                    0
 ============================== ==================== ====================
 
-No whole sign-off run was made of either top.
+A whole run of the fourth run's layout was stopped once its frozen check
+had failed against top-38, which had replaced its start in the meantime.
+No whole sign-off run of an A1 top has finished.
