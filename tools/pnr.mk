@@ -26,3 +26,9 @@ PNR_CTS_wooler_tlb := CTS_ARGS="-repair_clock_nets -max_slew 55 -max_skew 85 -ma
 PNR_CTS_tlb_bank   += NUM_CORES=4
 PNR_CTS_tlb_fill   += NUM_CORES=8
 PNR_CTS_wooler_tlb += NUM_CORES=8
+
+# Repair on a routed database (flow/scripts/eco_repair.tcl): laypnr's
+# repair_timing keeps every cell in place and maps no logic, and its hold
+# pass touches only the ends that miss
+export ECO_SETUP_ARGS := -skip_remap -skip_cell_moves
+export ECO_HOLD_ARGS  := -hold_missed_only -skip_cell_moves
