@@ -377,17 +377,17 @@ proc ::eco_round {sdc hold_margin drc_report spef} {
   # Setup by sizes and Vt swaps first, then by buffers where they are not
   # enough
   if {[lindex [::stage_slack max ""] 0] < 0} {
-    repair_timing -setup -skip_buffering -skip_remap -skip_cell_moves -verbose
+    repair_timing -setup -skip_buffering {*}$::env(ECO_SETUP_ARGS) -verbose
   }
   if {[lindex [::stage_slack max ""] 0] < 0} {
-    repair_timing -setup -skip_remap -skip_cell_moves -verbose
+    repair_timing -setup {*}$::env(ECO_SETUP_ARGS) -verbose
   }
 
   # Sizes and Vt swaps ahead of buffers. Setup through a changed cell keeps
   # 5 ps, about the spread between this extraction and sign-off's.
   set setup_floor 5.0
   puts "eco: [::eco_resize_for_hold $hold_margin $setup_floor] cells slowed for hold"
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -verbose
+  repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_HOLD_ARGS) -verbose
   for {set pass 0} {$pass < 3} {incr pass} {
     set inserted [::eco_buffer_for_hold $hold_margin $setup_floor]
     puts "eco: $inserted hold buffers at single load pins"
