@@ -139,9 +139,17 @@ marker.
 ===============
 
 The pending row for IR must be removed. Hold at the fast corner passes by
-2.4 ps on a port register's input. Antenna, DRC and LVS checks, power and
-gate-level simulation were not run on this layout. The denser mesh puts a
-V8 via array at every crossing of M8 and M9 straps of one net, and its
-DRC is unchecked. The bank figures rest on the abstract SRAM models, so
+2.4 ps on a port register's input. Antenna and LVS checks, power and
+gate-level simulation were not run on this layout.
+
+The denser mesh puts a V7 and a V8 via array at every crossing of straps
+of one net. Sign-off's DRC check was started on the final GDS
+(``build/signoff/top38_drc``) and stopped after 20 of its 161 windows,
+since it ran at about one window a minute on a loaded machine, so it gave
+no verdict. In those windows every marker on M7 to M9 and their vias
+(21,581) lies in V7.M8.AUX.2, a rule that stock blocks break too. Markers
+outside the stock rules were seen on layers that this change does not
+touch (GCUT.AUX.1, M4.W.5, M5.W.5 and a few on M2 and V1), at cells in the
+channels and strips. The bank figures rest on the abstract SRAM models, so
 the drop is an estimate, as in top-37. The route was repaired by the
 repair script as it stood at top-37's commit, before its later changes.
