@@ -92,8 +92,8 @@ the final DEF (``build/signoff/top38_quick``)::
          g_port[3].u_register.out_data[42]/D
     routing: 6 of 6 items passed
 
-The IR check failed on a single item: nothing fails now under the pending
-row ``wooler_tlb:ir``, which must be removed. The table below sets the
+The IR check failed on a single item: nothing failed any more under the
+pending row ``wooler_tlb:ir``, which has since been removed. The table below sets the
 drop of top-38 beside that of top-37.
 
 ==================== ========================== ==========================
@@ -138,7 +138,7 @@ marker.
 5. What is open
 ===============
 
-The pending row for IR must be removed. Hold at the fast corner passes by
+Hold at the fast corner passes by
 2.4 ps on a port register's input. Antenna and LVS checks, power and
 gate-level simulation were not run on this layout.
 
