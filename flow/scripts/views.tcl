@@ -69,5 +69,57 @@ if {$corner eq "slow"} {
   if {$high > $low} { odb::dbObstruction_create $block [$tech findLayer M6] $x0 $low $x1 $high }
   # Exact shapes: the default growth merged edge wires over 15 pins
   write_abstract_lef -bloat_factor 0 $out/$level.lef
+
+  # Cuts in the open margin
+  # The abstract holds no via, so the top's router saw the bare pin and
+  # landed its own cut within the cut spacing of ours (top-37: 23 V4
+  # markers at the fill's pins). Every routed cut outside the closed area
+  # is added to the abstract's obstructions.
+  set units [$tech getDbUnitsPerMicron]
+  set y0 [expr {[$die yMin] + $margin}]
+  set y1 [expr {[$die yMax] - $margin}]
+  set cuts {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {![$shape isVia]} { continue }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      lassign [$shape getViaXY] x y
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] ne "CUT"} { continue }
+        set left   [expr {$x + [$box xMin]}]
+        set right  [expr {$x + [$box xMax]}]
+        set bottom [expr {$y + [$box yMin]}]
+        set top    [expr {$y + [$box yMax]}]
+        if {$left >= $x0 && $right <= $x1 && $bottom >= $y0 && $top <= $y1} { continue }
+        dict lappend cuts [$layer getName] [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+          [expr {$left / double($units)}] [expr {$bottom / double($units)}] \
+          [expr {$right / double($units)}] [expr {$top / double($units)}]]
+      }
+    }
+  }
+  if {![dict size $cuts]} { error "views: no routed cut in the margin of $level" }
+
+  set lines {}
+  dict for {layer rects} $cuts {
+    lappend lines "    LAYER $layer ;"
+    lappend lines {*}$rects
+    puts "views: [llength $rects] $layer cuts in the margin"
+  }
+  set stream [open $out/$level.lef]
+  set text [read $stream]
+  close $stream
+  set tail "  END\nEND $level\n"
+  set at [string last $tail $text]
+  if {$at < 0} { error "views: no OBS block at the end of $out/$level.lef" }
+  set stream [open $out/$level.lef w]
+  puts -nonewline $stream "[string range $text 0 [expr {$at - 1}]][join $lines "\n"]\n[string range $text $at end]"
+  close $stream
   puts "views: $out/$level.lef"
 }
