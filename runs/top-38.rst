@@ -153,3 +153,32 @@ touch (GCUT.AUX.1, M4.W.5, M5.W.5 and a few on M2 and V1), at cells in the
 channels and strips. The bank figures rest on the abstract SRAM models, so
 the drop is an estimate, as in top-37. The route was repaired by the
 repair script as it stood at top-37's commit, before its later changes.
+
+6. Whole sign-off run
+=====================
+
+top-38 was laid out again in the main build folder from the committed flow
+(``e699d39``), which gave the same DEF as its own build folder, and was
+signed off whole with ``signoff run signoff/wooler_tlb.toml --record``
+(seven jobs, 88 minutes, beside other runs; folder
+``build/signoff/wooler_tlb_top38``)::
+
+    FAIL  drc          3 of 4 items passed, 5238 s
+          fail rule/V4.S.1-2-3: 18 of 'Min. spacing between V4 : 33nm' at
+          (134.72, 95.44) in wooler_tlb, (189.85, 204.47) in wooler_tlb, ...
+          note: the deck ran on 161 of the die's 805 windows
+          note: 229464 markers lie in 16 rules that stock blocks break too
+    SIGNOFF FAIL wooler_tlb (not signed off): 28 passed; failed: drc
+
+Every other check passed: setup +33.1 ps, hold +2.4 ps, no pin over the
+transition limit, clock pins at 36.4 ps, port-register skew 19.9 ps,
+static drop 1.43 %, no router marker, LVS, gate-level simulation of every
+bench run, coverage (99.5 % of lines, 98.8 % of branches), mutants (29 of
+30, and 85 % of the control mutants) and the levels check on the
+partitions' runs of ``6a626ba``. The whole run found no marker outside the
+stock rules but the 18 V4 pairs, all at the fill's pins, which section 6 of
+the top-37 record explains. The partial run's GCUT, M4.W.5 and M5.W.5
+markers did not appear among the judged rules.
+
+The partitions' abstracts carry their own pin vias as cut obstructions
+from ``ca179ac``, which gives a new layout of the top (top-39).
