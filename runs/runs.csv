@@ -67,3 +67,4 @@ repair-top-2,wooler_tlb,eco,-0.7,-0.7,5.6,,0,4257.2,d455624
 eco-a1-top-4,wooler_tlb,eco,-4.7,-4.7,5.3,,0,4286.6,d455624
 top-38,wooler_tlb,route,31.5,0.0,4.3,26,0,4188.1,3833cad
 eco-a1-top-5,wooler_tlb,eco,9.5,0.0,5.3,,0,4223.3,1f80025
+top-39,wooler_tlb,route,28.7,0.0,4.0,26,0,4188.1,ca179ac
