@@ -25,7 +25,8 @@ y = 0 to 0.084 um, which the fill's router reaches on M4 with a V4 at
       NEW M5 ( 23676 60 ) ( * 12 )
 
 The fill sits at (134.448, 23.760) um, so that cut lies at y = 23.808 to
-23.832 um in the top. The top's router brought its M4 wire in at
+23.832 um in the top. In top-38's final DEF, as at the same place in
+top-37's markers, the top's router brought its M4 wire in at
 y = 23.772 um and dropped a V4 onto the same pin at its outer end, from
 23.760 to 23.784 um::
 
@@ -114,36 +115,41 @@ port-register spread, SS       19.9 ps              18.1 ps
 static drop, VDD / VSS         1.38 / 1.43 %        1.38 / 1.43 %
 ============================== ==================== ====================
 
-The DRC check (``build/signoff/top39_drc``, six jobs) draws the same 161
-windows as top-37's run. The twelve windows that held all 23 of top-37's
-V4.S.1-2-3 markers were finished first, and top-39 has no such marker on
-them. On the 94 windows finished when this was written, no rule was
-broken that top-37's run did not also break and accept as a stock
-block's. The check had not yet given its verdict. The V4 spacing faults
-of the three layouts are counted in the table below.
+The DRC check (``build/signoff/top39_drc``, six jobs, 83 minutes) drew
+the same 161 windows as the runs of top-37 and top-38. It found no
+V4.S.1-2-3 marker, and every other marker lies in a rule that stock
+blocks break too::
+
+    pass gds/wires: 0 wires, vias or pins of the database are missing
+    pass gds/cells: 0 cells differ between the GDS and the database
+    pass deck: ran 258 rules
+    fail pending/*: nothing fails under the pending row wooler_tlb:drc:
+         remove the row
+    note: 229732 markers lie in 16 rules that stock blocks break too
+
+The check fails only on the pending row, which lists the V4 fault and is
+now out of date. The V4 spacing faults of the three layouts are counted
+in the table below.
 
 =============================== ========= ========= =========
 V4 cut spacing                  top-37    top-38    top-39
 =============================== ========= ========= =========
-deck markers, the 12 windows    23        n/a       0
+deck markers, 161 windows       23        18        0
 pairs under 33 nm, whole die    no GDS    22        0
 =============================== ========= ========= =========
 
 4. What is open
 ===============
 
-The DRC check was not complete when this record was written (see
-above). LVS, antennas, power, gate-level simulation and the other checks
-of a whole run were not run on top-39. The repair step ran with the
-repair script as it stood at ``60a379a``, before the router's repair
+The pending row ``wooler_tlb:drc`` must be removed, since nothing fails
+under it. LVS, antennas, power, gate-level simulation and the other
+checks of a whole run were not run on top-39. The repair step ran with
+the repair script as it stood at ``60a379a``, before the router's repair
 options moved into the tool settings.
 
 The main build's views are stale after this change. Only the view step
 of each partition runs again there, and the top must then be laid out
-again before its next whole sign-off run. The pending row
-``wooler_tlb:drc`` names ``flow/lef_pins.py`` as the place of the fix,
-which is ``flow/scripts/views.tcl``. The row must be removed once a
-whole run passes DRC.
+again before its next whole sign-off run.
 
 Only the cuts of signal wires are added. Cuts of the supply nets in the
 margin are left out, and the count found no pair with one of them.
