@@ -155,3 +155,25 @@ Only the cuts of signal wires are added. Cuts of the supply nets in the
 margin are left out, and the count found no pair with one of them.
 ``scripts/cut_spacing.py`` is run by hand and is not yet part of the
 project's own sign-off scripts.
+
+Partial sign-off of the rest
+============================
+
+top-39 was laid out again in the main build folder from the committed flow
+(``ca179ac``), which gave the same DEF as its own build folder, and the
+checks that the layout touches and that the quick checks left out were run
+on it (``signoff run signoff/wooler_tlb.toml --only
+lock,design,size,placement,structure,grid,equiv,crossings,parasitics,corners,macros,power,lvs,gatesim,levels,sdc,constrained,exceptions,goals``,
+twelve jobs, folder ``build/signoff/top39_rest``). All passed but goals,
+whose two bench figures this run did not measure, since bench was left
+out::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        4 of 4 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  levels       2 of 2 items passed
+    ERROR goals        0 of 2 items passed (no bench figure in this run)
+
+The bench, coverage, mutants and RTL checks read the RTL alone, which is
+that of top-38's whole run. top-39 has had no whole run.
