@@ -39,3 +39,12 @@ period_ns = 10.0
 # Every clock in every mode
 [[timing.clock]]
 uncertainty_ns = [0.005, 0.030]
+
+# ------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------
+
+# 100.818 x 84.510 um, core at 52% starting utilization, rounded up
+[[goal]]
+figure = "die_area_um2"
+max    = 8530

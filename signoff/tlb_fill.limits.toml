@@ -38,3 +38,12 @@ period_ns = 10.0
 # Every clock in every mode
 [[timing.clock]]
 uncertainty_ns = [0.005, 0.030]
+
+# ------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------
+
+# 74.412 x 180.900 um, core at 54% starting utilization, rounded up
+[[goal]]
+figure = "die_area_um2"
+max    = 13470

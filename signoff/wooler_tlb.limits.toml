@@ -89,3 +89,13 @@ min    = 4000
 [[goal]]
 figure = "bench_hit_latency_max"
 max    = 8
+
+# ------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------
+
+# Partitions, 12 um channels and edge strips at 1.6:1, 366.8 x 229.2 um,
+# with 1% for row and site snapping
+[[goal]]
+figure = "die_area_um2"
+max    = 85000
