@@ -24,31 +24,33 @@ proc ::free_running {buffer} {
   return 0
 }
 
-# Leaf buffers of the register tree: their output net reaches registers
-# and no other clock cell
-set leaves {}
+# Leaf buffers of the free-running tree: their output net reaches register
+# clock pins. The pins of each one's input net are where a macro's buffer
+# can join the tree at the registers' depth.
+set sources {}
 foreach inst [$block getInsts] {
   if {![string match {*DF*} [[$inst getMaster] getName]]} { continue }
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { continue }
-  set net [$clock_pin getNet]
   set driver ""
-  set registers_only 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {![string match {*DF*} [[[$iterm getInst] getMaster] getName]]} {
-      set registers_only 0
-    }
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
-  if {$driver eq "" || !$registers_only || ![::free_running $driver]} { continue }
-  dict set leaves [$driver getName] [$driver getLocation]
+  if {$driver eq "" || ![::free_running $driver]} { continue }
+  set parent [[$driver findITerm A] getNet]
+  if {[dict exists $sources [$parent getName]]} { continue }
+  set places {}
+  foreach iterm [$parent getITerms] { lappend places [[$iterm getInst] getLocation] }
+  dict set sources [$parent getName] $places
 }
-if {![dict size $leaves]} { error "cts: no leaf buffers on the register tree" }
+if {![dict size $sources]} { error "cts: no leaf buffers on the free-running tree" }
 
 # A macro clock pin loads as much as 40 register pins, so each macro gets a
-# buffer of its own beside the leaf buffer nearest to it, driven from the
-# same net. Its pins then see about the registers' latency.
+# buffer of its own. It stands beside the macro's clock pins, outside the
+# halo, and joins the tree net that passes closest. Beside the nearest
+# register-only leaf instead, the buffers drove up to 88 um of wire into
+# the pins (104 to 114 ps at the slow corner), and at the pins but all on
+# that leaf's input net, they read 96 ps at their own inputs.
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set macros {}
 foreach entry $::macro_clock_pins {
@@ -60,29 +62,56 @@ dict for {name pins} $macros {
   set box  [[$inst findITerm [lindex $pins 0]] getBBox]
   set px   [expr {([$box xMin] + [$box xMax]) / 2}]
   set py   [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # Out of the macro and its halo, across the edge nearest to its clock pin
+  set outline [$inst getBBox]
+  set halo    $dbu
+  if {[$inst getHalo] ne "NULL"} { set halo [expr {$dbu + [[$inst getHalo] xMin]}] }
+  set edges [list \
+    [list [expr {$px - [$outline xMin]}] [expr {[$outline xMin] - $halo - [$buffer_master getWidth]}] $py] \
+    [list [expr {[$outline xMax] - $px}] [expr {[$outline xMax] + $halo}] $py] \
+    [list [expr {$py - [$outline yMin]}] $px [expr {[$outline yMin] - $halo - [$buffer_master getHeight]}]] \
+    [list [expr {[$outline yMax] - $py}] $px [expr {[$outline yMax] + $halo}]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] gap x y
+
   set best ""
-  dict for {leaf place} $leaves {
-    lassign $place x y
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+  dict for {source places} $sources {
+    foreach place $places {
+      lassign $place sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $source
+        set best_distance $distance
+        set best_place $place
+      }
     }
   }
-  set leaf   [$block findInst $best]
-  set parent [[$leaf findITerm A] getNet]
   set stem   [string map {/ _ . _ [ _ ] _ \\ {}} $name]
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$stem]
   set net    [odb::dbNet_create $block clknet_macro_$stem]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
+
+  # A repeater halfway carries the clock over a reach longer than 40 um,
+  # where one buffer's input read 96 ps at the slow corner
+  set feed [$block findNet $best]
+  if {$best_distance > 40 * $dbu} {
+    lassign $best_place sx sy
+    set repeater [odb::dbInst_create $block $buffer_master clkbuf_macro_feed_$stem]
+    set feed_net [odb::dbNet_create $block clknet_macro_feed_$stem]
+    $feed_net setSigType CLOCK
+    [$repeater findITerm A] connect $feed
+    [$repeater findITerm Y] connect $feed_net
+    $repeater setLocation [expr {($sx + $x) / 2}] [expr {($sy + $y) / 2}]
+    $repeater setPlacementStatus PLACED
+    set feed $feed_net
+  }
+  [$buffer findITerm A] connect $feed
   foreach pin $pins { [$inst findITerm $pin] connect $net }
-  lassign [dict get $leaves $best] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked by %s, beside %s, %.1f um away" $name [$buffer getName] $best \
-    [expr {$best_distance / double($dbu)}]]
+  puts [format "cts: %s clocked by %s at its clock pin, from %s, %.1f um away" \
+    $name [$buffer getName] $best [expr {$best_distance / double($dbu)}]]
 }
 detailed_placement
 

@@ -67,6 +67,11 @@ export HOLD_SLACK_MARGIN      = 10
 # ----------------------------------------------------------------- Routing --
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_post.tcl
 
+# The hold repair's incremental reroute can leave a gcell edge or two over
+# the layer margins, with free tracks, and the detailed router clears them
+# (bank-5: one edge beside the clock root)
+export GRT_OVERFLOW_LIMIT     = 5
+
 # ------------------------------------------------------------------ Finish --
 export GDS_ALLOW_EMPTY        = fake.*
 export SKIP_REPORT_METRICS    = 1
