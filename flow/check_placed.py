@@ -14,7 +14,7 @@ from pathlib import Path
 # Targets
 UTILIZATION_START = 0.5
 UTILIZATION_PLACED = 70.0
-TOP_ASPECT = (1.45, 1.75)
+TOP_ASPECT = (1.55, 1.65)
 CHANNEL_MAX = 12.0
 FRONT_DEPTH = 8.0
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -207,7 +207,7 @@ def run_checks(level, lefs, units, die, sections, rows, config, plan, figure):
     # Die shape at the top: aspect and channels
     if level == "wooler_tlb":
         aspect = (die_x1 - die_x0) / (die_y1 - die_y0)
-        figure("aspect", f"{aspect:.2f}", TOP_ASPECT[0] <= aspect <= TOP_ASPECT[1], "about 1.6:1")
+        figure("aspect", f"{aspect:.2f}", TOP_ASPECT[0] <= aspect <= TOP_ASPECT[1], "1.6:1 within 3%")
         gaps = []
         names = sorted(blocks)
         for a in names:

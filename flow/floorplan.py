@@ -23,10 +23,11 @@ DBU = 1000
 UTILIZATION = {"tlb_bank": 0.52, "tlb_fill": 0.54}
 BANK_ASPECT = 116.0 / 83.5
 TOP_ASPECT = 1.6
-# The top's die itself is a little squarer than the plan's: its north and
-# south strips grew for the routes and its west and east strips kept their
-# width (see EDGE_STRIP)
-TOP_DIE_ASPECT = 1.5
+# The partitions were fitted to the top's power grid with their west edge
+# at 21.708 um. Wider west and east strips move them by whole pitches of
+# that grid, so that the partitions' pins and the straps keep their places.
+GRID_PITCH = 5.4
+GRID_ANCHOR = 21.708
 CHANNEL = 12.0
 STRIP = 10.0
 # The north and south strips hold the port registers and the response
@@ -370,10 +371,11 @@ def main():
         # The north and south strips carry the response words and the
         # request heads along the edges and over the spine, so they are wider
         # than the strips the bank was shaped for. The west and east strips
-        # take up the width that keeps the aspect.
+        # take up the width that gives the aspect.
         height = 2 * EDGE_STRIP + 2 * bank_h + CHANNEL
         inner_w = 2 * (bank_w + CHANNEL) + fill_w
-        side = max(STRIP, (TOP_DIE_ASPECT * height - inner_w) / 2)
+        side = max(STRIP, (TOP_ASPECT * height - inner_w) / 2)
+        side = GRID_ANCHOR + round((side - GRID_ANCHOR) / GRID_PITCH) * GRID_PITCH
         die_w = snap(inner_w + 2 * side, SITE_W, up=True)
         die_h = snap(max(height, fill_h + 2 * EDGE_STRIP), ROW_H, up=True)
         die = (0.0, 0.0, die_w, die_h)
