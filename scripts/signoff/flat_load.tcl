@@ -78,5 +78,51 @@ if {![file readable $::env(FLAT_SDC)]} {
   puts "flat: cannot read $::env(FLAT_SDC)"
   exit 2
 }
+
+# The top's sign-off times each partition by its timing view, so the port
+# budgets count from the mean clock arrival over the top's own registers.
+# Every partition input is cut while the SDC picks its reference register,
+# and joined again after. Over the whole hierarchy the reference fell 36 ps
+# before the port registers' clock.
+set cut {}
+if {$::flat_tree} {
+  dict for {module names} $::flat_instances {
+    foreach name $names {
+      foreach pin [get_pins $name/*] {
+        if {[get_property $pin direction] ne "input"} { continue }
+        set net [get_nets -quiet $name/[get_name $pin]]
+        if {[llength $net] != 1} {
+          puts "flat: no net inside $name for its input [get_name $pin]"
+          exit 2
+        }
+        lappend cut {*}[get_pins -quiet -of_objects $net]
+      }
+    }
+  }
+  set_disable_timing $cut
+}
 read_sdc $::env(FLAT_SDC)
 if {$::flat_tree} { set_propagated_clock [all_clocks] }
+
+# Registers that the reference was taken from, by clock; none may lie in a
+# partition
+set ::flat_reference {}
+if {$::flat_tree} {
+  foreach clock [all_clocks] {
+    set own 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set name [get_full_name $pin]
+      dict for {module names} $::flat_instances {
+        foreach inst $names {
+          if {[string match "$inst/*" $name]} {
+            puts "flat: $name inside $inst reached by [get_name $clock] while the SDC was read"
+            exit 2
+          }
+        }
+      }
+      incr own
+    }
+    dict set ::flat_reference [get_name $clock] $own
+  }
+  unset_disable_timing $cut
+}

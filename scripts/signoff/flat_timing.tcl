@@ -72,6 +72,10 @@ close $report
 puts "flat_timing: $::flat_top, mode $mode, corner $corner, clocks [expr {$::flat_tree ? {propagated} : {ideal}}]"
 puts "  parasitics: [join $::flat_sources {, }]"
 puts "  uncertainty: setup $setup_ps ps, hold $hold_ps ps"
+if {[dict size $::flat_reference]} {
+  puts "  port budgets from the mean clock arrival over the top's own registers:\
+[join [lmap {clock count} $::flat_reference {list $clock $count}] {, }]"
+}
 puts [join $figures "\n"]
 puts "  worst paths through partition boundaries:"
 puts [join $boundary "\n"]
