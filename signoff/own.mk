@@ -21,6 +21,9 @@ OWN_ODB_wooler_tlb ?= $(call own_odb,wooler_tlb)
 OWN_SETUP_UNCERTAINTY ?= 30
 OWN_HOLD_UNCERTAINTY  ?= 5
 
+# Clock-net transition at the slow corner
+OWN_CLOCK_LIMIT ?= 80
+
 # ------------------------------------------------------------------ Views --
 
 OWN_LEFS := $(FLOORPLAN_LEFS) $(PARTITION_LEFS)
@@ -37,6 +40,7 @@ OWN_MACRO_LIBS := $(OWN_PLATFORM)/lib/NLDM/fakeram7_128x64.lib \
 OWN_LIBS_slow  := $(call own_libs,SS) $(OWN_MACRO_LIBS)
 OWN_LIBS_fast  := $(call own_libs,FF) $(OWN_MACRO_LIBS)
 OWN_LIBS_cells := $(call own_libs,TT)
+OWN_VIEWS_slow := $(foreach level,$(PARTITION_LEVELS),$(VIEWS_BUILD)/$(level)/$(level)_slow.lib)
 OWN_MODELS     := $(abspath $(wildcard sim/macros/*.sv))
 
 # Scan chains of each level's own and the clocks that shift them
@@ -48,7 +52,7 @@ OWN_CLOCKS_tlb_fill   := clk
 OWN_CLOCKS_wooler_tlb := clk hclk
 
 # Checks of every level, and those of the whole design at the top
-OWN_CHECKS            := scan_shift slvt_share hold_buffers cell_counts floorplan
+OWN_CHECKS            := scan_shift slvt_share hold_buffers cell_counts floorplan clock_transition
 OWN_CHECKS_wooler_tlb := $(OWN_CHECKS) slvt_design cell_totals \
                          flat_slow_func flat_slow_shift flat_fast_func flat_fast_shift \
                          clock_slow clock_fast
@@ -76,7 +80,7 @@ define own_level
 # Netlist, DEF and parasitics, again whenever the database changes
 $(call own_db,$(1))/source.txt: $$(OWN_ODB_$(1)) $(OWN_SCRIPTS)/export_level.tcl $$(call own_stale,$(1))
 	mkdir -p $(OWN_BUILD)/$(1)/logs
-	$$(call pnr_orfs,$(1)) run RUN_SCRIPT=$(OWN_SCRIPTS)/export_level.tcl \
+	$$(call pnr_orfs,$(1)) NUM_CORES=$(OWN_THREADS) run RUN_SCRIPT=$(OWN_SCRIPTS)/export_level.tcl \
 	  OWN_ODB=$$(OWN_ODB_$(1)) OWN_OUT=$(call own_db,$(1)) \
 	  LOG_DIR=$(OWN_BUILD)/$(1)/logs RUN_LOG_NAME_STEM=export
 
@@ -108,6 +112,16 @@ own-floorplan-$(1): $(call own_db,$(1))/source.txt
 	  --def $(call own_db,$(1))/$(1).def --config $(FLOW_DIR)/$(1)/config.mk \
 	  --floorplan $(PNR_BUILD)/$(1)/floorplan/floorplan.json \
 	  --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(OWN_LEFS))
+
+# Every pin of every clock net at the slow corner. At the top each partition
+# is its timing view, and the pins inside it are judged at its own level.
+own-clock_transition-$(1): $(call own_db,$(1))/source.txt
+	@$$(call own_run,$(1),clock_transition,FLAT_TOP=$(1) FLAT_TOP_DIR=$(call own_db,$(1)) \
+	  FLAT_PARTITIONS= FLAT_OUT=$(OWN_BUILD)/$(1)/clock FLAT_CORNER=slow \
+	  FLAT_SDC=$(abspath constraints/$(1)_func.sdc) \
+	  FLAT_LIBS="$$(OWN_LIBS_slow) $(if $(filter $(1),$(PARTITION_LEVELS)),,$(OWN_VIEWS_slow))" \
+	  CLOCK_LIMIT=$(OWN_CLOCK_LIMIT) CLOCK_PARTITIONS="$(if $(filter $(1),$(PARTITION_LEVELS)),,$(PARTITION_LEVELS))" \
+	  $$(PNR_EXE) -threads $(OWN_THREADS) -exit -no_splash $(OWN_SCRIPTS)/clock_transition.tcl)
 
 # Every check of the level, on past a failure; the summary lists each exit code
 own-$(1): $(call own_db,$(1))/source.txt $(if $(filter wooler_tlb,$(1)),$(OWN_ALL))
@@ -155,7 +169,7 @@ own-flat_$(1)_$(2)-wooler_tlb: $(OWN_ALL)
 	@$$(call own_run,wooler_tlb,flat_$(1)_$(2),$$(OWN_FLAT) FLAT_CORNER=$(1) FLAT_MODE=$(2) \
 	  FLAT_LIBS="$$(OWN_LIBS_$(1))" FLAT_SDC=$(abspath constraints/wooler_tlb_$(2).sdc) \
 	  FLAT_SETUP_UNCERTAINTY=$$(OWN_SETUP_UNCERTAINTY) FLAT_HOLD_UNCERTAINTY=$$(OWN_HOLD_UNCERTAINTY) \
-	  $$(PNR_EXE) -exit -no_splash $(OWN_SCRIPTS)/flat_timing.tcl)
+	  $$(PNR_EXE) -threads $(OWN_THREADS) -exit -no_splash $(OWN_SCRIPTS)/flat_timing.tcl)
 endef
 
 define own_clock
@@ -164,7 +178,7 @@ own-clock_$(1)-wooler_tlb: $(OWN_ALL)
 	@mkdir -p $(OWN_BUILD)/wooler_tlb/flat
 	@$$(call own_run,wooler_tlb,clock_$(1),$$(OWN_FLAT) FLAT_CORNER=$(1) \
 	  FLAT_LIBS="$$(OWN_LIBS_$(1))" FLAT_SDC=$(abspath constraints/wooler_tlb_func.sdc) \
-	  $$(PNR_EXE) -exit -no_splash $(OWN_SCRIPTS)/top_clock.tcl)
+	  $$(PNR_EXE) -threads $(OWN_THREADS) -exit -no_splash $(OWN_SCRIPTS)/top_clock.tcl)
 endef
 
 $(foreach corner,slow fast,$(foreach mode,func shift,$(eval $(call own_flat,$(corner),$(mode)))))
