@@ -31,10 +31,16 @@ def read_summary(path):
     return checks
 
 
+def level_folder(own, level, stepping):
+    """A0 checks a level under its own name, another stepping under LEVEL_STEPPING."""
+    return own / (level if stepping == "A0" else f"{level}_{stepping.lower()}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--own", required=True, type=Path, help="own checks' build folder")
     parser.add_argument("--levels", required=True, nargs="+")
+    parser.add_argument("--steppings", nargs="+", default=["A0", "A1"])
     parser.add_argument("--commit", required=True)
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
@@ -45,40 +51,50 @@ def main():
              f"commit ``{args.commit}`` ({datetime.date.today().isoformat()}). Each level's checks ran on",
              "the database named in its export line. Do not edit by hand.", ""]
     failed = 0
-    tables = []
-    for number, level in enumerate(args.levels, start=1):
-        summary = args.own / level / "summary.txt"
-        if not summary.is_file():
-            print(f"own_record: {summary} is missing", file=sys.stderr)
-            return 2
-        try:
-            checks = read_summary(summary)
-        except ValueError as error:
-            print(f"own_record: {error}", file=sys.stderr)
-            return 2
-        source = args.own / level / "db" / "source.txt"
-        database = source.read_text().split()[1] if source.is_file() else "unknown"
-        heading = f"{number}. {level}"
-        tables.append((heading, database, checks))
-        failed += sum(1 for _, verdict, _ in checks if verdict != "pass")
+    sections = []
+    for stepping in args.steppings:
+        tables = []
+        for level in args.levels:
+            folder = level_folder(args.own, level, stepping)
+            summary = folder / "summary.txt"
+            if not summary.is_file():
+                print(f"own_record: {summary} is missing", file=sys.stderr)
+                return 2
+            try:
+                checks = read_summary(summary)
+            except ValueError as error:
+                print(f"own_record: {error}", file=sys.stderr)
+                return 2
+            source = folder / "db" / "source.txt"
+            database = source.read_text().split()[1] if source.is_file() else "unknown"
+            parts = Path(database).parts
+            if "build" in parts:
+                database = "/".join(parts[len(parts) - 1 - parts[::-1].index("build"):])
+            tables.append((level, database, checks))
+            failed += sum(1 for _, verdict, _ in checks if verdict != "pass")
+        sections.append((stepping, tables))
 
     lines += ["The table lists every check and its verdict.", "",
-              "============ ================== ==========",
-              "Level        Check              Verdict",
-              "============ ================== =========="]
-    for heading, _, checks in tables:
-        level = heading.split()[1]
-        for name, verdict, _ in checks:
-            lines.append(f"{level:<12} {name:<18} {verdict}")
-    lines += ["============ ================== ==========", ""]
+              "======== ============ ================== ==========",
+              "Stepping Level        Check              Verdict",
+              "======== ============ ================== =========="]
+    for stepping, tables in sections:
+        for level, _, checks in tables:
+            for name, verdict, _ in checks:
+                lines.append(f"{stepping:<8} {level:<12} {name:<18} {verdict}")
+    lines += ["======== ============ ================== ==========", ""]
 
-    for heading, database, checks in tables:
-        lines += [heading, "=" * len(heading), "",
-                  f"Database: ``{Path(database).name}``.", ""]
-        for name, verdict, figures in checks:
-            lines += [f"``{name}``: {verdict}", ""]
-            if figures:
-                lines += ["::", ""] + [f"    {figure}" for figure in figures] + [""]
+    for number, (stepping, tables) in enumerate(sections, start=1):
+        heading = f"{number}. {stepping}"
+        lines += [heading, "=" * len(heading), ""]
+        for part, (level, database, checks) in enumerate(tables, start=1):
+            heading = f"{number}.{part} {level}"
+            lines += [heading, "-" * len(heading), "",
+                      f"Database: ``{database}``.", ""]
+            for name, verdict, figures in checks:
+                lines += [f"``{name}``: {verdict}", ""]
+                if figures:
+                    lines += ["::", ""] + [f"    {figure}" for figure in figures] + [""]
     args.out.write_text("\n".join(lines))
     print(f"own_record: {args.out}, {failed} checks not passed")
     return 0
