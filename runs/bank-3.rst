@@ -15,8 +15,9 @@ the last route had none. An incremental route that leaves no overflow keeps
 the markers of an earlier route in its report::
 
     global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
-    [WARNING GRT-1279] This global route stored no congestion markers. The 1 markers in
-    category "Global route" are from an earlier global route
+
+(the router's warning that the markers came from an earlier route; the
+line is kept with the tools' log excerpts)
 
 The check now clears the markers and judges every gcell edge afresh with an
 empty incremental route, writing ``congestion_final.rpt``. On the fill's

@@ -10,8 +10,9 @@ slow corner is not met, and global routing ended with overflow, which the
 stage did not yet judge::
 
     Total          1391385        873495           62.78%             4 /  7 / 4625
-    [INFO GRT-9011] Tightest area (58.1, 61.6) (60.4, 63.8) um: 115% of what
-    detailed routing can fill; 26.8% of the die is above 100%.
+
+The router named the tightest area (58.1, 61.6) to (60.4, 63.8) um at 115%
+of what detailed routing can fill, with 26.8% of the die above 100%.
 
 The global-route stage now fails on any congested gcell left after its last
 incremental route (3759 in this run's report, 0 in the bank's).

@@ -11,7 +11,9 @@ route ended with an overflow of 81,941 tracks and 17% of the die above
   M6   514593   205805   39.99%   6 / 0 / 24617
   M7  1021948   228601   22.37%   0 / 4 / 11803
   Total  3551159  1157033  32.58%  21 / 12 / 81941
-  [INFO GRT-9011] Tightest area (124.3, 75.2) (126.5, 77.5) um: 417% ...
+
+The router named the tightest area (124.3, 75.2) to (126.5, 77.5) um, at
+417% of what detailed routing can fill.
 
 1. Method
 =========

@@ -53,7 +53,7 @@ The placement abstracts leave each partition's outer 1 um open on M1 to
 M5, and the top ran 27.6 mm of its M2 to M5 wire there (4.4, 10.5, 4.8
 and 7.9 mm), where the routed partitions have shapes of their own. The
 merged GDS is therefore not clean at the partition edges. The routed views
-close that margin but grow its shapes over 15 pins (DRT-0073). Abstracts
+close that margin but grow its shapes over 15 pins, which the detailed router then finds no access to. Abstracts
 written from the routed partitions with ``-bloat_factor 0`` show the exact
 shapes: on top-10's placement every pin then has access points and global
 route leaves one gcell edge short of tracks.

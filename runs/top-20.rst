@@ -30,7 +30,7 @@ router markers                    n/a          215
 
 The markers are mostly M6 shorts over the fill (311 after the fifth pass),
 where the crossbar buses cross the spine. The stock final report's
-extraction refuses the layout (``RCX-0577``, 164 faults), so the merged
+extraction refuses the layout (164 faults), so the merged
 GDS was written by the flow's merge step by hand and the final report was
 not made. The router's timing extraction of the routed database gave the
 figures above.

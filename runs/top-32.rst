@@ -45,7 +45,7 @@ about eight minutes but left setup at -620.2 ps, hold at -274.5 ps and
 17,723 overflowing edges, so they stay off.
 
 The 29 markers include shorts, so the final report's extraction refused
-the layout (``RCX-0577``, 23 faults) and no GDS was written from this run.
+the layout (23 faults) and no GDS was written from this run.
 
 3. top-34
 =========

@@ -25,12 +25,13 @@ corners of the X cluster's strip (y = 69 and 160 um), while their
 registers sat at (60, 115) um. The builder also reported that its skew
 limit was used up by its own reserve::
 
-    [INFO CTS-0911] The tree is balanced: 68 ps are kept back for what cells,
-    legalizing and routing may add to a tree with skew on purpose (they
-    mostly add less), which takes up the limit of 60 ps. A limit of about
-    85 ps leaves room.
-    [INFO LPN-0154] ... leaves of the tree aim at a slew of 72.0 ps at the
-    registers ... and drive 64 pin(s) at most
+    68 ps kept back for what cells, legalizing and routing may add to a
+    tree with skew on purpose, which takes up the limit of 60 ps
+    leaves aimed at a slew of 72.0 ps at the registers, driving 64 pins
+    at most
+
+(paraphrased; the tree builder's own lines are kept with the tools' log
+excerpts)
 
 2. Changes
 ==========

@@ -276,7 +276,7 @@ proc ::eco_resize_for_hold {margin floor} {
 # A hold buffer in front of a load pin of each path that the repair left,
 # tried at the pins with the most setup slack first and taken out again
 # where setup through it falls below the floor. It mends ends behind port
-# buffers, which the repair leaves alone (RSZ-0064).
+# buffers, which the repair leaves alone.
 proc ::eco_buffer_for_hold {margin floor} {
   set inserted 0
   foreach end [::eco_hold_ends $margin] {
