@@ -151,8 +151,14 @@ VIEWS_BUILD       := $(abspath $(BUILD))/views
 
 define pnr_partition
 
+# The tree builder's options join the inputs as a file, rewritten only when
+# they change
+CTS_ARGS_FILE_$(1) := $(PNR_BUILD)/$(1)/stamps/cts_args.txt
+$$(shell mkdir -p $(PNR_BUILD)/$(1)/stamps && printf '%s\n' '$(PNR_CTS_$(1))' | \
+  cmp -s - $$(CTS_ARGS_FILE_$(1)) || printf '%s\n' '$(PNR_CTS_$(1))' > $$(CTS_ARGS_FILE_$(1)))
+
 CTS_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/place $$(SDC_$(1)) $(FLOW_SCRIPTS)/cts_pre.tcl \
-  $(FLOW_SCRIPTS)/cts_post.tcl $(FLOW_SCRIPTS)/stage_report.tcl
+  $(FLOW_SCRIPTS)/cts_post.tcl $(FLOW_SCRIPTS)/stage_report.tcl $$(CTS_ARGS_FILE_$(1))
 
 GRT_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/cts $(FLOW_SCRIPTS)/grt_post.tcl $(FLOW_SCRIPTS)/stage_report.tcl
 
