@@ -11,11 +11,13 @@ ECO_MK      := $(abspath eco/eco.mk)
 # The repair keeps 1 ps of hold in hand and aims 5 ps under the transition
 # limit, about the spread between its extraction and sign-off's. The top
 # keeps 5 ps, because sign-off times it on the partitions' Liberty views,
-# and flat timing across them reads hold a few ps worse.
+# and flat timing across them reads hold a few ps worse. The routed A0 top
+# is repaired to A1's transition limit already, so that the A1 repair of
+# its nets between partitions needs sizing alone.
 ECO_A1_HOLD_MARGIN  := 1
 ECO_A1_SLEW_LIMIT   := 95
 ECO_TOP_HOLD_MARGIN := 5
-ECO_A0_SLEW_LIMIT   := 145
+ECO_A0_SLEW_LIMIT   := 95
 ECO_ROUNDS          := 3
 
 # The A1 top buffers the partitions' outputs that still miss, and takes

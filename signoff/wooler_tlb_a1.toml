@@ -242,7 +242,11 @@ sources.VDD = [
   ["M9", 331.680, 46.000], ["M9", 331.680, 53.000], ["M9", 331.680, 75.000], ["M9", 331.680, 82.000],
   ["M9", 331.680, 89.000], ["M9", 331.680, 111.000], ["M9", 331.680, 118.000], ["M9", 331.680, 125.000],
   ["M9", 331.680, 147.000], ["M9", 331.680, 154.000], ["M9", 331.680, 161.000], ["M9", 331.680, 183.000],
-  ["M9", 331.680, 190.000], ["M9", 331.680, 197.000],
+  ["M9", 331.680, 190.000], ["M9", 331.680, 197.000], ["M9", 353.280, 3.000], ["M9", 353.280, 10.000],
+  ["M9", 353.280, 17.000], ["M9", 353.280, 39.000], ["M9", 353.280, 46.000], ["M9", 353.280, 53.000],
+  ["M9", 353.280, 75.000], ["M9", 353.280, 82.000], ["M9", 353.280, 89.000], ["M9", 353.280, 111.000],
+  ["M9", 353.280, 118.000], ["M9", 353.280, 125.000], ["M9", 353.280, 147.000], ["M9", 353.280, 154.000],
+  ["M9", 353.280, 161.000], ["M9", 353.280, 183.000], ["M9", 353.280, 190.000], ["M9", 353.280, 197.000],
 ]
 sources.VSS = [
   ["M9", 26.680, 212.230], ["M9", 26.680, 219.230], ["M9", 26.680, 226.230], ["M9", 26.680, 176.230],
@@ -312,7 +316,11 @@ sources.VSS = [
   ["M9", 329.080, 183.230], ["M9", 329.080, 190.230], ["M9", 329.080, 140.230], ["M9", 329.080, 147.230],
   ["M9", 329.080, 154.230], ["M9", 329.080, 104.230], ["M9", 329.080, 111.230], ["M9", 329.080, 118.230],
   ["M9", 329.080, 68.230], ["M9", 329.080, 75.230], ["M9", 329.080, 82.230], ["M9", 329.080, 32.230],
-  ["M9", 329.080, 39.230], ["M9", 329.080, 46.230],
+  ["M9", 329.080, 39.230], ["M9", 329.080, 46.230], ["M9", 350.680, 212.230], ["M9", 350.680, 219.230],
+  ["M9", 350.680, 226.230], ["M9", 350.680, 176.230], ["M9", 350.680, 183.230], ["M9", 350.680, 190.230],
+  ["M9", 350.680, 140.230], ["M9", 350.680, 147.230], ["M9", 350.680, 154.230], ["M9", 350.680, 104.230],
+  ["M9", 350.680, 111.230], ["M9", 350.680, 118.230], ["M9", 350.680, 68.230], ["M9", 350.680, 75.230],
+  ["M9", 350.680, 82.230], ["M9", 350.680, 32.230], ["M9", 350.680, 39.230], ["M9", 350.680, 46.230],
 ]
 
 # ------------------------------------------------------------------------

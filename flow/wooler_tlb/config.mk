@@ -90,8 +90,11 @@ export PRE_DETAIL_PLACE_TCL              = $(FLOW_SCRIPTS)/top_join_regions.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/top_join_regions.tcl
 
 # Long crossbar nets grow at global route, where repair is skipped: 161
-# nets passed the 150 ps slew limit in top-10 after meeting it here
-export SLEW_MARGIN                    = 20
+# nets passed the 150 ps slew limit in top-10 after meeting it here. The
+# repair aims at 90 ps, so that A1's 100 ps limit needs no more than sizing
+# on the nets between partitions: aimed at 120 ps, the repaired top-38 had
+# 507 pins over 100 ps, and the A1 repair, which may add few cells, left 14.
+export SLEW_MARGIN                    = 40
 
 # ----------------------------------------------------------------- Corners --
 # CORNERS is given by the stage targets from the clock tree on
