@@ -149,6 +149,16 @@ STAGE_CORNERS     := CORNERS="slow fast"
 VIEW_CORNERS      := slow typical fast
 VIEWS_BUILD       := $(abspath $(BUILD))/views
 
+# Partitions whose routed database gets the scripted repair before the final
+# step. The fill's tree leaves an input path of its reply queue 1.4 ps short
+# of setup behind three hold buffers (fill-11), which the flow's repairs
+# before routing can't see and sizing on the routed database mends. It keeps
+# 5 ps of hold, as the top's repair does.
+ROUTE_REPAIR_LEVELS      := tlb_fill
+ROUTE_REPAIR_HOLD_MARGIN := 5
+ROUTE_REPAIR_SLEW_LIMIT  := 145
+ROUTE_REPAIR_ROUNDS      := 3
+
 define pnr_partition
 
 # The tree builder's options join the inputs as a file, rewritten only when
@@ -162,7 +172,8 @@ CTS_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/place $$(SDC_$(1)) $(FLOW_SCRIPTS)/ct
 
 GRT_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/cts $(FLOW_SCRIPTS)/grt_post.tcl $(FLOW_SCRIPTS)/stage_report.tcl
 
-ROUTE_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/grt $(FLOW_SCRIPTS)/route_check.tcl
+ROUTE_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/grt $(FLOW_SCRIPTS)/route_check.tcl \
+  $$(if $$(filter $(1),$(ROUTE_REPAIR_LEVELS)),$(FLOW_SCRIPTS)/eco_repair.tcl)
 
 FINAL_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/route $(FLOW_SCRIPTS)/final_report.tcl
 
@@ -189,7 +200,13 @@ route-$(1): grt-$(1)
 	$$(call pnr_stage,$(PNR_BUILD)/$(1)/stamps/route,$$(ROUTE_INPUTS_$(1)), \
 	  $$(call pnr_orfs,$(1)) $(STAGE_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  $$(call pnr_orfs,$(1)) $(STAGE_CORNERS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_check.tcl ROUTE_CHECKS_FATAL=$(ROUTE_CHECKS_FATAL) \
-	    RUN_LOG_NAME_STEM=route_check, \
+	    RUN_LOG_NAME_STEM=route_check && \
+	  $$(if $$(filter $(1),$(ROUTE_REPAIR_LEVELS)),$$(call pnr_orfs,$(1)) $(STAGE_CORNERS) run \
+	    RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=repair \
+	    ECO_INPUT_ODB=$(PNR_BUILD)/$(1)/results/5_route.odb ECO_SDC=$$(SDC_$(1)) \
+	    ECO_HOLD_MARGIN=$(ROUTE_REPAIR_HOLD_MARGIN) ECO_SLEW_LIMIT=$(ROUTE_REPAIR_SLEW_LIMIT) \
+	    ECO_THREADS=$(PNR_THREADS) ECO_ROUNDS=$(ROUTE_REPAIR_ROUNDS) \
+	    ECO_OUTPUT_ODB=$(PNR_BUILD)/$(1)/results/5_route.odb ROUTE_CHECKS_FATAL=$(ROUTE_CHECKS_FATAL),true), \
 	  $(PNR_BUILD)/$(1)/results/5_route.odb)
 
 # The stock final step writes the DEF ahead of its extraction
