@@ -15,7 +15,7 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # otherwise spends skew on timing), useful skew in the partitions, and the
 # clock slew limit at the top
 PNR_CTS_tlb_bank   := CTS_ARGS="-repair_clock_nets -max_skew 70 -useful_skew 60"
-PNR_CTS_tlb_fill   := CTS_ARGS="-repair_clock_nets -max_skew 70 -useful_skew 60 -max_slew 55"
+PNR_CTS_tlb_fill   := CTS_ARGS="-repair_clock_nets -max_skew 70 -useful_skew 60 -max_slew 55 -distance_between_buffers 40"
 
 # At the top, laypnr's CTS-0911 reserve used up a 60 ps skew limit, and
 # leaves of 64 pins missed the 60 ps clock slew: top-35 set a lower slew aim,
