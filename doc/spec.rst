@@ -918,6 +918,12 @@ SLVT cells                     at most 28%   at most 28%
 Hold buffers, share of area    below 10%     below 10%
 ============================== ============= =============
 
+The clock-net limit holds at the SS corner on every pin of every clock net:
+register and clock-gate pins, tree buffers, macro clock pins and, at the top,
+the partitions' clock pins. Sign-off's clock slew check judges register clock
+pins at the typical corner, so the project's own clock-transition check
+measures this limit at every level and in both revisions.
+
 The macros have a timing view at the typical corner only, and it is used at
 every corner. Their cells are therefore derated by 10% instead of 5%, and
 every slack on a path into or out of a macro, stage C above all, is an
@@ -938,6 +944,11 @@ wlk_*        clk       40%             377.2 ps              565.8 ps
 ahb_*        hclk      45%             1,125 ps              1,375 ps
 scan_*       shift     40%             4,000 ps              6,000 ps
 ============ ========= =============== ===================== =================
+
+The mean clock arrival is taken over the top's own registers, which are the
+registers that the top's sign-off averages while the partitions are timing
+views. The flat timing of the whole hierarchy counts the budgets from the
+same registers, so its port paths see the same reference as sign-off.
 
 The minimum input and output delays are zero, and the inside share still
 pays the setup uncertainty. The GPCs are far away and take half the period.
@@ -969,8 +980,12 @@ both      ``rst_n`` in                            50%     471.5 ps  471.5 ps
 both      ``scan_en``, ``scan_in``, ``scan_out``  50%     471.5 ps  471.5 ps
 ========= ======================================= ======= ========= =========
 
-The inside share still pays the 30 ps setup uncertainty. The reasons for the
-figures are these.
+The inside share still pays the 30 ps setup uncertainty. The fill's refill
+outputs (``rf_*``) drive 30 fF instead of 8 fF. They leave the spine's east
+edge for both bank columns, so each of their nets at the top crosses the fill
+to the west channel, about 100 um of wire and two buffers, and a driver sized
+for 8 fF left such a net at 220.7 ps. The reasons for the budget figures are
+these.
 
 - Lookups, invalidate steps and refills enter a bank from the request
   crossbar's T register or the fill's refill register, both within a channel
@@ -1027,7 +1042,11 @@ Function                            Proved equivalent to the unchanged RTL
 
 The RTL and scripts of A0 stay as they are, so that make rebuilds the A0
 database, and A1 has its own sign-off configuration with the same limits and
-a frozen table. Once the hold margin doubles, hold binds on the short
+a frozen table. The included limits give the A0 transition bar of 150 ps,
+which a configuration can't loosen or set again, so the 100 ps limit reaches
+sign-off through the A1 constraints. Each A1 constraint file sets
+``set_max_transition 100`` on the design, and sign-off's electrical check
+holds every pin to the tighter of Liberty's limit and the constraints'. Once the hold margin doubles, hold binds on the short
 partition-to-partition paths at FF, from a register near one partition's pin
 to a register near the other's. The ECO fixes those paths with delay cells
 and resizing in the top first, where the channels leave room. Every level

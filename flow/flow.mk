@@ -153,11 +153,13 @@ VIEWS_BUILD       := $(abspath $(BUILD))/views
 # step. The fill's tree leaves an input path of its reply queue 1.4 ps short
 # of setup behind three hold buffers (fill-11), which the flow's repairs
 # before routing can't see and sizing on the routed database mends. It keeps
-# 5 ps of hold, as the top's repair does.
+# 5 ps of hold, as the top's repair does, and 3 ps of setup for the final
+# step's extraction.
 ROUTE_REPAIR_LEVELS      := tlb_fill
 ROUTE_REPAIR_HOLD_MARGIN := 5
 ROUTE_REPAIR_SLEW_LIMIT  := 145
 ROUTE_REPAIR_ROUNDS      := 3
+ROUTE_REPAIR_SETUP_MARGIN := 3
 
 define pnr_partition
 
@@ -205,7 +207,7 @@ route-$(1): grt-$(1)
 	    RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=repair \
 	    ECO_INPUT_ODB=$(PNR_BUILD)/$(1)/results/5_route.odb ECO_SDC=$$(SDC_$(1)) \
 	    ECO_HOLD_MARGIN=$(ROUTE_REPAIR_HOLD_MARGIN) ECO_SLEW_LIMIT=$(ROUTE_REPAIR_SLEW_LIMIT) \
-	    ECO_THREADS=$(PNR_THREADS) ECO_ROUNDS=$(ROUTE_REPAIR_ROUNDS) \
+	    ECO_THREADS=$(PNR_THREADS) ECO_ROUNDS=$(ROUTE_REPAIR_ROUNDS) ECO_SETUP_MARGIN=$(ROUTE_REPAIR_SETUP_MARGIN) \
 	    ECO_OUTPUT_ODB=$(PNR_BUILD)/$(1)/results/5_route.odb ROUTE_CHECKS_FATAL=$(ROUTE_CHECKS_FATAL),true), \
 	  $(PNR_BUILD)/$(1)/results/5_route.odb)
 

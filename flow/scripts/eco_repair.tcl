@@ -375,12 +375,15 @@ proc ::eco_round {sdc hold_margin drc_report spef} {
   puts "eco: [::eco_buffer_block_outputs] buffers at the output pins of blocks"
 
   # Setup by sizes and Vt swaps first, then by buffers where they are not
-  # enough
-  if {[lindex [::stage_slack max ""] 0] < 0} {
-    repair_timing -setup -skip_buffering {*}$::env(ECO_SETUP_ARGS) -verbose
+  # enough. A margin, where one is given, covers the final step's own
+  # extraction: the fill's repair met setup at 0.0 ps and its final report
+  # read -1.2 ps.
+  set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0}]
+  if {[lindex [::stage_slack max ""] 0] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering {*}$::env(ECO_SETUP_ARGS) -verbose
   }
-  if {[lindex [::stage_slack max ""] 0] < 0} {
-    repair_timing -setup {*}$::env(ECO_SETUP_ARGS) -verbose
+  if {[lindex [::stage_slack max ""] 0] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin {*}$::env(ECO_SETUP_ARGS) -verbose
   }
 
   # Sizes and Vt swaps ahead of buffers. Setup through a changed cell keeps
@@ -455,7 +458,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set hold  [lindex [::stage_slack min ""] 0]
   puts [format "eco: round %d, setup %.1f ps, hold %.1f ps, %d data pins over the slew limit" \
     $round $setup $hold [llength [dict get $slew data]]]
-  if {$setup >= 0 && $hold >= 0 && ![llength [dict get $slew data]]} { break }
+  set margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0}]
+  if {$setup >= $margin && $hold >= 0 && ![llength [dict get $slew data]]} { break }
 }
 
 # ----------------------------------------------------------------- Result --
