@@ -37,6 +37,9 @@ STRIP = 10.0
 EDGE_STRIP = 24.0
 CORE_INSET = 1.08
 
+# Share of each slice of the fill's height kept free on M6 for the top
+FILL_BAND_SHARE = 0.5
+
 # Macro spacing inside a partition
 PIN_CHANNEL = 10.0
 BACK_GAP = 6.0
@@ -122,10 +125,10 @@ def bank_height_for_top(bank_core, fill_core):
     return core_h
 
 
-def m6_bands(y0, height, count=3):
-    # One third of the height, in bands centred on equal slices
+def m6_bands(y0, height, count=3, share=1.0 / 3.0):
+    # A share of the height, in bands centred on equal slices
     slice_h = height / count
-    band_h = slice_h / 3.0
+    band_h = slice_h * share
     bands = []
     for index in range(count):
         centre = y0 + slice_h * (index + 0.5)
@@ -347,11 +350,15 @@ def main():
         else:
             places = fill_macros(core, sizes, bank_h if bank else 83.5)
             write_fill_macros(out / "macros.tcl", places)
-            # The banks' bands continue across the spine, and a third of the
-            # span beside the channel between the banks is kept as well
+            # The banks' bands continue across the spine, widened to half of
+            # each slice, and a third of the span beside the channel between
+            # the banks is kept as well. At a third, the buses that cross the
+            # spine wove between the bands on M7 and ran up to 216 um for
+            # 80 um across (top-41).
             half = (die[3] - CHANNEL) / 2
             middle = (round(half + CHANNEL / 3, 3), round(half + 2 * CHANNEL / 3, 3))
-            bands = m6_bands(0.0, half) + [middle] + m6_bands(half + CHANNEL, half)
+            bands = (m6_bands(0.0, half, share=FILL_BAND_SHARE) + [middle]
+                     + m6_bands(half + CHANNEL, half, share=FILL_BAND_SHARE))
         write_bands_tcl(out / "bands.tcl", args.level, die[0], die[2], bands)
         utilization = (std_area + macro_area) / (core_w * core_h)
         report += ["  core           %7.3f x %7.3f um, %.1f um2" % (core_w, core_h, core_w * core_h),

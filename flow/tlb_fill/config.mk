@@ -72,9 +72,10 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_post.tcl
 # About ten gcell edges stay over the layer margins after the repairs, each
 # with free tracks, and the detailed router clears them (fill-10). With the
 # refill pins' stronger drivers, 40 edges stayed, scattered and mostly
-# vertical, each over by one track (fill-12). The route check after detailed
-# routing admits no marker.
-export GRT_OVERFLOW_LIMIT     = 60
+# vertical, each over by one track (fill-12), and 125 with half of the
+# height kept free on M6 (fill-13). The route check after detailed routing
+# admits no marker.
+export GRT_OVERFLOW_LIMIT     = 200
 
 # ------------------------------------------------------------------ Finish --
 export GDS_ALLOW_EMPTY        = fake.*
