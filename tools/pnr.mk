@@ -7,8 +7,8 @@
 PNR_EXE     := $(shell command -v laypnr)
 PNR_THREADS := 4
 
-# Stock flow driven by the router
-PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Stock flow driven by the router, one step at a time even under make -j
+PNR_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
            OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
 
 # Tree builder options of the router, per level: a skew bound (the builder
