@@ -6,7 +6,8 @@ The plan was worked through case by case before design work, with its
 budgets recomputed. Rows R1 to R9 come from the review of the first plan,
 rows S1 and S2 from a second pass over the pipeline and the fault bit, and
 rows B1 to B3 from faults that the layout and the testbench found in the
-built design. The Wooler-TLB specification carries every fix, and each fault
+built design, and rows C1 to C7 from a reading of the A0 and A1 records
+before the closing layouts. The Wooler-TLB specification carries every fix, and each fault
 is listed below with the testbench run (``+test=NAME``) or the check that
 covers it.
 
@@ -197,3 +198,86 @@ covers it.
        most 8), ``+test=stream`` and ``+test=random``, whose ports stall
        behind busy banks and held replies, the top's unit test (latency exactly 8), and the
        top's layout runs from top-22 on
+   * - C1
+     - No check held every clock net to the 80 ps clock-net limit at the
+       slow corner. Sign-off's clock slew check judges register clock pins
+       at the typical corner against 60 ps, and the SRAM clock pins only
+       against the data limit. The bank's tag register file clock pins
+       (``rclk``, ``wclk``) read 114.2 and 113.3 ps and a data macro's
+       ``clk`` 104.0 ps at the slow corner, because each macro's clock
+       buffer stood beside the nearest register leaf, up to 88 um away, and
+       13 leaf buffer inputs of the fill's gated trees read up to 88.3 ps.
+     - High
+     - An own check holds every pin of every clock net (register, clock
+       gate, tree buffer, macro and partition clock pins) to 80 ps at the
+       slow corner, at every level and in both revisions. Each macro's
+       clock buffer now stands beside its clock pins and joins the
+       free-running tree net that passes closest, with a repeater halfway
+       beyond 40 um. The fill's tree aims at 55 ps and keeps at most 40 um
+       between its cells. Worst clock pin: bank 75.9 ps, fill 73.3 ps.
+     - Own check ``clock_transition`` (``make own``, ``make own-a1``),
+       seen to fail on the earlier bank and fill; bank and fill sign-off
+   * - C2
+     - The top was 1.50:1 against the specification's "about 1.6:1", and
+       the placed-design check passed anything from 1.45 to 1.75.
+     - Medium
+     - The band is 1.6:1 within 3% (1.55 to 1.65). The west and east
+       strips grow by two pitches of the top's power grid (10.8 um), so
+       the partitions keep their places against its straps: the die is
+       365.094 by 229.230 um, 1.59:1, 83,690 um2.
+     - Placed-design check (``check-wooler_tlb``), seen to fail on the
+       1.50:1 top; the top's layout runs from top-40 on
+   * - C3
+     - The A1 top kept 14 pins over 100 ps on nets of 150 to 190 um between
+       partitions. The A0 repairs aimed at 120 and 145 ps, and the buses
+       that cross the spine (the refill bus among them) wove between the
+       fill's M6 bands on M7, up to 216 um for 80 um across, because the
+       bands held fewer tracks than the signals that cross. No buffer can
+       stand over the fill, so the A1 repair, which may only size and add a
+       few cells, cannot mend them.
+     - High
+     - The fill keeps half of each slice of its height free on M6 (1,382
+       tracks for the 984 signals that the floorplan step counts). The fill's refill outputs
+       drive 30 fF. The top's placement repair aims at 90 ps and its routed
+       repair at 95 ps, so that A1's limit needs sizing alone.
+     - Sign-off of the A0 top under the A1 constraints (section 2 of the
+       top's run record)
+   * - C4
+     - The own flat timing missed hold by 2.6 ps at the fast corner on 22
+       client inputs, because it counted the port budgets from the mean
+       clock arrival over every register of the hierarchy, 36 ps before the
+       port registers' clock, while the top's sign-off averages the top's
+       own registers.
+     - Medium
+     - The flat session takes the reference from the top's own registers
+       and stops if a partition register was clocked while the constraints
+       were read. The budgets section of the specification states it.
+       The A1 hierarchy is timed flat as well, with 10 ps of hold.
+     - Own checks ``flat_slow_*`` and ``flat_fast_*`` at A0 and A1, seen to
+       fail with the earlier reference
+   * - C5
+     - The hold-buffer check counted instances named ``hold`` and digits,
+       so the routed repair's ``hold_eco`` buffers were left out of the
+       share.
+     - Low
+     - Both names count, any other instance named ``hold`` stops the check,
+       and the check runs on every A1 level.
+     - Own check ``hold_buffers``, seen to fail on 400 planted
+       ``hold_eco`` buffers (10.75%)
+   * - C6
+     - The pending row ``a1_transition_limit`` named no check, while the A1
+       bank's electrical failure at 114.2 ps showed that sign-off already
+       applies the A1 constraints' 100 ps.
+     - Low
+     - The row is removed. The revisions section of the specification says
+       how the 100 ps limit reaches sign-off.
+     - Sign-off's electrical check of each A1 level
+   * - C7
+     - Four mutants survived the bench at the top: a constant bit of the
+       allocator's RAM data, the PTE skid buffer's accept, a reset term of
+       the allocator and a PLRU touch term in the bank sets.
+     - Medium
+     - Bench tests that observe each at the ports (see the testbench
+       section of the run records). The design is unchanged.
+     - Sign-off's mutant check at the top
+

@@ -751,17 +751,17 @@ Item                         Bank              Fill
 Standard-cell area           1,936 um2         5,534 um2
 Macro area                   2,287 um2         1,404 um2
 Starting utilization         52.0%             54.0%
-Core                         98.982 x 82.08 um 72.144 x 178.2 um
-Die                          101.142 x 84.24   74.304 x 180.36
+Core                         98.658 x 82.35 um 72.252 x 178.74 um
+Die                          100.818 x 84.51   74.412 x 180.9
                              um                um
 Utilization after layout     56.7%             64.4%
 ============================ ================= =================
 
-The fill grew from 40 to 74.3 um wide because its standard-cell area is 2.3
+The fill grew from 40 to 74.4 um wide because its standard-cell area is 2.3
 times the estimate. Its miss-queue entries and walk records can each be
 written from any of the four banks, and those write selectors and the merge
 compare were not in the plan's count (section 1.2). The bank shrank from
-116 to 101.1 um wide, because its 512 valid flops and large-page entries
+116 to 100.8 um wide, because its 512 valid flops and large-page entries
 take fewer cells than the plan's estimate per register, and its cell area
 is 1,936 um2 against the 2,743 um2 estimated. Its height stays close to the
 estimate, since the aspect of the top sets it.
@@ -783,18 +783,22 @@ strips from 10 to 16 um cut the share of the strips and the fill in the
 overflow from 66% to 38%. Once the port registers (stage P) joined the
 response regions in the strips, 16 um overflowed again, and at 24 um the
 strips' share of the overflow fell from 47% to 9% (runs top-24 and top-28).
-The west and east strips keep about 21.7 um, so the die is squarer than
-the plan's: 343.548 by 229.230 um (78,751 um2), 1.50:1. Positions snap to
-the rows and sites, so all three channels are 11.88 um.
+The west and east strips were first kept at about 21.7 um, which made
+the die 1.50:1. They are now two pitches of the top's power grid wider
+(10.8 um), so that the partitions keep their places against its straps
+and the die comes to 365.094 by 229.230 um (83,690 um2), 1.59:1, inside
+the band of 1.6:1 within 3% (1.55 to 1.65) that the placed-design check
+holds. Positions snap to the rows and sites, so all three channels are
+11.88 um.
 
 ============================= ===================================================
 Dimension                     Sum
 ============================= ===================================================
-Width                         21.708 + 100.818 + 11.880 + 74.412 + 11.880
-                              + 100.818 + 22.032 = 343.548 um
+Width                         32.508 + 100.818 + 11.880 + 74.412 + 11.880
+                              + 100.818 + 32.778 = 365.094 um
 Height                        23.760 + 84.510 + 11.880 + 84.510 + 24.570
                               = 229.230 um
-Ratio                         1.50 : 1
+Ratio                         1.59 : 1
 ============================= ===================================================
 
 The partitions are placed as follows, with the origin of each at its lower
@@ -803,15 +807,15 @@ left corner.
 ========== ===================== ===========
 Instance   Origin (um)           Orientation
 ========== ===================== ===========
-u_bank0    (21.708, 120.150)     R0
-u_bank1    (220.698, 120.150)    MY
-u_bank2    (21.708, 23.760)      MX
-u_bank3    (220.698, 23.760)     R180
-u_fill     (134.406, 23.760)     R0
+u_bank0    (32.508, 120.150)     R0
+u_bank1    (231.498, 120.150)    MY
+u_bank2    (32.508, 23.760)      MX
+u_bank3    (231.498, 23.760)     R180
+u_fill     (145.206, 23.760)     R0
 ========== ===================== ===========
 
-The strips and channels hold 29,977 um2, of which the top's own cells take
-2,709 um2 (9.0%) at the floorplan, counting every register as a scan flop.
+The strips and channels hold 34,870 um2, of which the top's own cells take
+2,709 um2 (7.8%) at the floorplan, counting every register as a scan flop.
 The request crossbar, that is the port queues and the X stage, is bound to
 one placement region: the channel between banks 0 and 2 with the west
 strip beside it, and 30 um up and down the west channel from the crossing.
@@ -848,12 +852,15 @@ peer.
 9.6 Routing layers and the crossbar reserve
 -------------------------------------------
 
-Partitions route M1 to M6, and the top routes up to M7. Each partition
-leaves a third of its height free on M6, in horizontal bands, for the top's
-buses that cross the banks and the spine. The bank has three bands of
-9.36 um (28.1 um of 84.24). The fill continues the banks' bands across the
-spine and adds a 4 um band beside the channel between the banks, 60.1 um of
-180.36 in all. M7 runs vertically, so a signal that crosses the spine from
+Partitions route M1 to M6, and the top routes up to M7. Each bank leaves
+a third of its height free on M6, in three horizontal bands of 9.39 um
+(28.2 um of 84.51), for the top's buses that cross it. The fill continues
+the banks' bands across the spine, widened to half of each slice of its
+height, and adds a 4 um band beside the channel between the banks, 88.4 um
+of 180.9 in all. With a third, as in the banks, the bands over the fill
+held fewer tracks than the signals that cross the spine, and the refill
+bus and the crossbar words wove between them on M7, up to 216 um for 80 um
+across (run top-41). M7 runs vertically, so a signal that crosses the spine from
 east to west takes an M6 band or an edge strip.
 
 The floorplan step counts the crossbar signals that cross the spine as the
@@ -866,10 +873,10 @@ with the M6 pitch of 0.064 um and the M4 pitch of 0.048 um.
 ================================== ============ ===========================
 Route                              Tracks       Note
 ================================== ============ ===========================
-M6 bands over the fill             942          60.3 um
+M6 bands over the fill             1,382        88.4 um
 M4 and M6 in the north strip       875          24 um of each layer
 M4 and M6 in the south strip       875          24 um of each layer
-Total                              2,692        37% used by 984 signals
+Total                              3,132        31% used by 984 signals
 ================================== ============ ===========================
 
 The plan's estimate was about 920 signals against 1,613 tracks with 10 um
