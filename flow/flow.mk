@@ -364,21 +364,7 @@ $(addprefix ir-,$(PNR_LEVELS)): ir-%: place-%
 
 # --------------------------------------------------------------- Hand-off --
 
-# The routed top for integration: abstract, netlist, constraints, GDS, and
-# timing view and parasitics of each corner, each corner in its own session
-HANDOFF_BUILD := $(abspath $(BUILD))/handoff
-
-.PHONY: handoff
-handoff: top-final
-	$(call pnr_stage,$(TOP_BUILD)/stamps/handoff, \
-	  $(TOP_BUILD)/stamps/final $(SDC_wooler_tlb) $(FLOW_SCRIPTS)/handoff_views.tcl, \
-	  mkdir -p $(HANDOFF_BUILD) && \
-	  for corner in $(VIEW_CORNERS); do \
-	    $(call pnr_orfs,$(TOP)) CORNERS=$$corner run RUN_SCRIPT=$(FLOW_SCRIPTS)/handoff_views.tcl \
-	      RUN_LOG_NAME_STEM=handoff_$$corner VIEW_SDC=$(SDC_wooler_tlb) VIEW_DIR=$(HANDOFF_BUILD) || exit 1; \
-	  done && \
-	  cp $(TOP_BUILD)/final.gds $(HANDOFF_BUILD)/$(TOP).gds, \
-	  $(HANDOFF_BUILD)/$(TOP).lef)
+include $(FLOW_DIR)/handoff.mk
 
 # ------------------------------------------------------------------- CI --
 

@@ -1,44 +1,84 @@
 # ---------------------------------------------------------------------------
 # handoff_views.tcl
-# Top abstract, netlist, parasitics and timing view of one corner
+# Hand-off views of one level and stepping
 # ---------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(HANDOFF_ODB)
 
-set level  $::env(DESIGN_NAME)
-set corner $::env(CORNERS)
-set out    $::env(VIEW_DIR)
-if {[llength $corner] != 1} { error "handoff: one corner a session, not $corner" }
-
-# Functional constraints without set_driving_cell, which the model would
-# count into every arc of the clock ports
-set stream [open $::env(VIEW_SDC)]
-set kept [lsearch -all -inline -not -regexp [split [read $stream] "\n"] {^\s*set_driving_cell\s}]
-close $stream
-set sdc $::env(OBJECTS_DIR)/handoff_$corner.sdc
-set stream [open $sdc w]
-puts $stream [join $kept "\n"]
-close $stream
-
+set level   $::env(DESIGN_NAME)
+set corners $::env(CORNERS)
+set views   $::env(HANDOFF_VIEWS)
+set out     $::env(HANDOFF_DIR)
 set ::clock_tree_built 1
-source $sdc
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 
-write_timing_model -scene $corner -library_name ${level}_$corner $out/${level}_$corner.lib
-write_spef $out/${level}_$corner.spef
-puts "handoff: $out/${level}_$corner.lib"
+# ------------------------------------------------------- One corner --
 
-# Netlist, constraints and abstract are the same at every corner
-if {$corner eq "slow"} {
-  write_verilog $out/$level.v
-  file copy -force $::env(VIEW_SDC) $out/$level.sdc
-  # Each layer in use is closed over the die, which keeps the abstract small
+if {"parasitics" in $views || "model" in $views} {
+  if {[llength $corners] != 1} { error "handoff: parasitics and models take one corner a session, not $corners" }
+  set corner $corners
+}
+
+if {"parasitics" in $views} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out/${level}_$corner.spef
+  puts "handoff: $out/${level}_$corner.spef"
+}
+
+# With several corners loaded, the fast model took the slow corner's clock
+# to output, so each model is written in a session of its own corner.
+# Driving cells are dropped while the constraints are read, because the
+# model would count the clock port's driver into every arc.
+if {"model" in $views} {
+  read_spef $out/${level}_$corner.spef
+  rename set_driving_cell handoff_set_driving_cell
+  proc set_driving_cell {args} {}
+  source $::env(HANDOFF_MODEL_SDC)
+  rename set_driving_cell {}
+  rename handoff_set_driving_cell set_driving_cell
+  set_propagated_clock [all_clocks]
+
+  # Scan enable stays free, so that the model holds the shift arcs as well
+  # as the functional ones
+  unset_case_analysis [get_ports scan_en]
+
+  # The port budgets above took the mean clock arrival before the wires
+  # were timed. Reading the parasitics again times the SDC's loads too.
+  read_spef $out/${level}_$corner.spef
+  write_timing_model -scene $corner -library_name ${level}_$corner $out/${level}_$corner.lib
+  puts "handoff: $out/${level}_$corner.lib"
+}
+
+# ------------------------------------------------------ Every corner --
+
+if {"netlist" in $views} {
+  write_verilog -remove_cells [find_physical_only_masters] $out/$level.v
+  puts "handoff: $out/$level.v"
+}
+
+# The constraints are written as the timer holds them, with each port
+# budget's reference pin resolved over every corner, as sign-off picks it.
+# The files then need neither the sign-off helper nor the base files that
+# the A1 constraints source.
+if {"constraints" in $views} {
+  foreach corner $corners {
+    read_spef -corner $corner $out/${level}_$corner.spef
+  }
+  # Only the first mode has scenes. The others take their clock arrivals
+  # from those scenes, which run the same tree.
+  foreach mode $::env(HANDOFF_MODES) {
+    set_mode $mode
+    source $::env(HANDOFF_SDC_DIR)/${level}_$mode.sdc
+    write_sdc -mode $mode $out/${level}_$mode.sdc
+    puts "handoff: $out/${level}_$mode.sdc"
+  }
+}
+
+# Each layer in use is closed over the die, which keeps the abstract small
+if {"abstract" in $views} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
   puts "handoff: $out/$level.lef"
 }
