@@ -3,7 +3,8 @@ Partition interfaces
 ======================
 
 The top instantiates four banks (``u_bank0`` to ``u_bank3``) and one fill
-partition (``u_fill``). Every partition input is registered within a few
+partition (``u_fill``), whose sizes and places are listed in the Wooler-TLB
+integration notes, section 7.3. Every partition input is registered within a few
 cells of its pin and every partition output is driven by a register. The
 only path that crosses the top without a register of the top is the comptag
 adder's input, from a bank's stage-C register to the fill's stage-A register.
@@ -189,3 +190,58 @@ response or presented its miss to the queue.
 
 The core reset is synchronized in the top and sent to every partition from a
 register, so ``rst_n`` of a partition is synchronous to ``clk``.
+
+6. Port budgets
+===============
+
+Each group of partition ports gives a share of the clock period to the logic
+outside the partition, counted from the mean clock arrival over the
+partition's registers, and keeps the rest inside. The minimum input and
+output delays are zero. The shares hold in functional and shift mode alike.
+At the 943 ps core period, 75% is 707.3 ps, 50% is 471.5 ps and 35% is
+330.1 ps. Every input, ``clk`` included, is driven by a
+``BUFx4f_ASAP7_75t_L``, and each output drives the load given.
+
+The groups are set in the port budgets section of each partition's
+functional and shift constraints (tlb_bank_func.sdc, tlb_bank_shift.sdc,
+tlb_fill_func.sdc and tlb_fill_shift.sdc), under the names in the first
+column. The A1 constraints source them unchanged, and each partition's
+sign-off configuration holds the same shares. The reasons for the figures
+are given in the Wooler-TLB specification, section 10.3.
+
+The bank's budgets are given below.
+
+============== ===== ================================= ======= ====== ===================
+Group          Dir   Ports                             Outside Inside Driver or load
+============== ===== ================================= ======= ====== ===================
+stage_in       in    ``lk_*``, ``inv_*``, ``rf_*``     75%     25%    BUFx4f_ASAP7_75t_L
+reset_in       in    ``rst_n``                         50%     50%    BUFx4f_ASAP7_75t_L
+scan_in        in    ``scan_en``, ``scan_in``          50%     50%    BUFx4f_ASAP7_75t_L
+response_out   out   ``a_*``                           75%     25%    8 fF
+result_out     out   ``c_*``                           75%     25%    8 fF
+scan_out       out   ``scan_out``                      50%     50%    8 fF
+============== ===== ================================= ======= ====== ===================
+
+The fill's budgets are given below. Its refill outputs drive 30 fF, because
+each of their nets crosses the spine at the top.
+
+============== ===== ================================= ======= ====== ===================
+Group          Dir   Ports                             Outside Inside Driver or load
+============== ===== ================================= ======= ====== ===================
+stage_in       in    ``lk_*``, ``reply_take``,         75%     25%    BUFx4f_ASAP7_75t_L
+                     ``wq_credit``, ``pte_valid``,
+                     ``pte_data``, ``inv_accept``,
+                     ``alloc_req``, ``alloc_index``,
+                     ``alloc_data``
+result_in      in    ``c_*``                           35%     65%    BUFx4f_ASAP7_75t_L
+reset_in       in    ``rst_n``                         50%     50%    BUFx4f_ASAP7_75t_L
+scan_in        in    ``scan_en``, ``scan_in``          50%     50%    BUFx4f_ASAP7_75t_L
+stage_out      out   ``rf_*``                          75%     25%    30 fF
+stage_out      out   ``ready``, ``a_line``,            75%     25%    8 fF
+                     ``slot_take``, ``alloc_take``,
+                     ``reply_valid``, ``reply_data``,
+                     ``wq_valid``, ``wq_data``,
+                     ``pte_credit``, ``poison_busy``,
+                     ``alloc_done``, ``drop_count``
+scan_out       out   ``scan_out``                      50%     50%    8 fF
+============== ===== ================================= ======= ====== ===================
