@@ -6,18 +6,20 @@ Wooler-TLB integration notes
 ========
 
 Wooler-TLB is delivered as one hardened block, ``wooler_tlb``, with four bank
-partitions and one fill partition inside it. Its outline is 339.984 by
-212.49 um (1.60:1), derived in the Wooler-TLB specification, section 9.4. Eight GPC-side L1 TLBs
-connect to its client ports, the page walker to its walker link, and the
-fabric to its AHB-Lite slave. The ports, formats and registers are specified
-in the Wooler-TLB interface document, and the design in the Wooler-TLB
-specification.
+partitions and one fill partition inside it. Its outline is 365.094 by
+229.230 um (1.59:1), derived in the Wooler-TLB specification, section 9.4.
+Eight GPC-side L1 TLBs connect to its client ports, the page walker to its
+walker link, and the fabric to its AHB-Lite slave. The ports, formats and
+registers are specified in the Wooler-TLB interface document, and the
+design in the Wooler-TLB specification.
 
 The client ports run along the north edge (ports 0 to 3, west to east) and
 the south edge (ports 4 to 7), each port's request and response pins
 together. The walker link is on the west edge, in its lower half, and
-AHB-Lite on the east edge. Scan ports are on the west edge, except those of chains 4 to 7,
-12 to 15 and 24, which are on the east edge.
+AHB-Lite on the east edge. Scan ports are on the west edge, except those of
+chains 4 to 7, 12 to 15 and 24, which are on the east edge. Signal pins
+stand on M4 on the west and east edges and on M5 on the north and south
+edges.
 
 2. Clocks
 =========
@@ -35,6 +37,11 @@ hclk     400 MHz      100 MHz    ahb_*, scan chain 24
 Both clocks must run while either reset is asserted, because every register
 in the block is reset synchronously and the resets take effect only at clock
 edges. Both clocks also run in shift mode.
+
+Only ``clk`` enters the partitions. Each bank and the fill take it at a pin
+of their own, and the top's clock tree balances those pins against its own
+registers by the insertion delay that each partition's timing model gives.
+``hclk`` clocks the top's fabric logic alone.
 
 3. Resets
 =========
@@ -85,6 +92,16 @@ Software must therefore wait for STATUS.core_ready before it writes the
 allocator table, and must write the table again after every core reset. The
 exact figures are in the Wooler-TLB interface, section 6.
 
+3.3 Partition resets
+--------------------
+
+Neither reset reaches a partition from the block's ports. ``rst_n`` is
+synchronized in the top, and every partition's ``rst_n`` is driven by a
+register of the top on ``clk``. It is therefore timed as a data input of
+the partition, with half of the period left to the reset tree inside (the
+Partition interfaces document, section 6). ``hresetn`` stays in the top's
+fabric logic.
+
 4. Scan
 =======
 
@@ -101,16 +118,23 @@ Wooler-TLB specification, section 8.
 ========
 
 The supplies are VDD and VSS. The block's grid runs on M8 and M9 at the top
-level, and its supply pins stand on M9, where the GPU's grid connects to
-them from bump points on a regular pitch. The partitions inside keep their
-grids at or below M6. The block routes signals up to M7, so M8 and M9 over
-the block carry only power.
+level, in straps 1.6 um wide, with one strap of each rail every 5.4 um on
+both layers. The M9 straps run north to south over the height of the
+outline and are the block's supply pins. The GPU's grid connects to them
+from bump points on a regular pitch. The block's IR drop was analyzed with
+the bumps of each rail 21.6 um apart across the straps and 36 um apart
+along them, and a sparser pitch must be analyzed again.
+
+The partitions inside keep their grids at or below M6, where their supply
+pins stand as horizontal straps at a 5.4 um pitch. The top joins them with
+M7 straps over each partition, through M6 to M7 vias. The block routes
+signals up to M7, so M8 and M9 over the block carry only power.
 
 The block is designed for a static IR drop of 3% per rail, shared as 2% for
 its top grid and 1% inside each partition. The drop of the GPU's own grid
 comes on top of that figure and must be budgeted by the GPU. The figures for
 macro power and the grid are given in the Wooler-TLB specification, section
-9.5.
+9.7.
 
 6. Timing at the boundary
 =========================
@@ -134,8 +158,9 @@ Every client and walker input is registered near its pin and every client
 and walker output comes from a register, so the GPC side can take half of
 the core period. The derivation is in the Wooler-TLB specification,
 section 10.2. The budgets of the partition ports inside the block (section
-10.3 there) are internal. They are met inside the hardened block and place
-no demand on the integrator.
+10.3 there, and the Partition interfaces document, section 6) are internal.
+They are met inside the hardened block and place no demand on the
+integrator.
 
 The client response ports have no ready. Every L1 TLB must reserve a
 response slot for each miss that it sends, as the Wooler-TLB interface
@@ -144,27 +169,126 @@ states in section 1.2.
 7. Hand-off views
 =================
 
-Each revision (A0 and A1) is handed off as the views below, all named after
-the block.
+7.1 Folders
+-----------
+
+Each revision (A0 and A1) is handed off at every level, the block and each
+partition, in a folder of its own (for example build/handoff/a0/wooler_tlb
+or build/handoff/a1/tlb_bank). ``make handoff`` builds all six folders, and
+``make handoff-a0`` or ``make handoff-a1-tlb_fill`` builds a part of them.
+Every folder is complete on its own and holds the views below, named after
+its level. The target fails when any of them is missing or empty.
 
 ======================== =====================================================
 View                     Contents
 ======================== =====================================================
-wooler_tlb.gds           The merged layout of the top and its partitions
-wooler_tlb.lef           The abstract: outline, pins, M8 and M9 grid,
+LEVEL.gds                The layout. The block's is merged with the layouts
+                         of its partitions.
+LEVEL.lef                The abstract: outline, signal and supply pins,
                          blockages
-wooler_tlb_slow.lib      Timing model at the slow corner (SS, setup)
-wooler_tlb_typical.lib   Timing model at the typical corner
-wooler_tlb_fast.lib      Timing model at the fast corner (FF, hold)
-wooler_tlb.v             The final Verilog netlist, partitions included
-wooler_tlb.spef          Extracted parasitics of the top and partitions
-wooler_tlb_func.sdc      Functional constraints of the block
-wooler_tlb_shift.sdc     Scan shift constraints of the block
+LEVEL.v                  The routed netlist without physical-only cells. The
+                         block's carries the partitions' modules after its
+                         own.
+LEVEL_slow.lib           Timing model at the slow corner (SS, 0.63 V, 100 C)
+LEVEL_typical.lib        Timing model at the typical corner (TT, 0.70 V,
+                         25 C)
+LEVEL_fast.lib           Timing model at the fast corner (FF, 0.77 V, 0 C)
+LEVEL_slow.spef          Extracted parasitics of the level's own nets, slow
+                         corner
+LEVEL_typical.spef       The same, typical corner
+LEVEL_fast.spef          The same, fast corner
+LEVEL_func.sdc           Functional constraints of the revision
+LEVEL_shift.sdc          Scan shift constraints of the revision
 ======================== =====================================================
 
-A1 differs from A0 only by the ECO of the Wooler-TLB
-specification, section 11. Its pins, outline, macros and grid are those of
-A0, so the abstract keeps its pins and outline.
+Setup is judged at the slow corner and hold at the slow and fast corners, as
+in the Wooler-TLB specification, section 10.1.
+
+7.2 Sources
+-----------
+
+Every view of a folder comes from the routed database of its level and
+revision. For A0 that is the final database of the layout flow, and for A1
+the database that the ECO of the Wooler-TLB specification, section 11,
+leaves. A1 differs from A0 only by that ECO. Its pins, outline, macros and
+grid are those of A0, so the abstracts keep their pins and outlines.
+
+The parasitics and the timing model of each corner are written in a session
+that loads that corner's libraries alone. With several corners loaded, the
+fast model took the slow corner's clock-to-output and hid hold misses at the
+parent. The kit has one set of extraction rules, so the three parasitics
+files of a level hold the same values, and the corners differ in their cell
+libraries only.
+
+Each timing model holds the level's port checks and arcs, the insertion
+delay of each clock and the pin limits. It is written from the level's base
+functional constraints with their driving cells left out, because the model
+would otherwise count the clock port's driver into every arc. Scan enable
+is left free, so that the model holds the shift arcs beside the functional
+ones. The A1 models are written from the same base constraints, and the
+parent applies A1's 10 ps hold uncertainty and 100 ps transition limit,
+which the A1 constraint files carry.
+
+The constraint files hold the revision's constraints as the timer reads
+them on the routed layout and its parasitics. Each port budget counts from
+the register clock pin nearest the mean clock arrival over all three
+corners, and the file names that pin. The files therefore read on the
+level's netlist without any other file.
+
+The block's abstract closes M1 to M9 over its whole outline, so the parent
+routes nothing across the block. A partition's abstract closes M1 to M5,
+and M6 except for the reserve bands of the Wooler-TLB specification,
+section 9.6. It leaves a 1 um margin open at the edge, where its pins stand,
+and lists the routed cuts in that margin as blockages.
+
+7.3 Partitions in the block
+---------------------------
+
+The bank's die is 100.818 by 84.51 um and the fill's 74.412 by 180.9 um.
+The partitions are placed in the block as listed below, with the origin of
+each at its lower left corner.
+
+========== ========== ===================== ===========
+Instance   Level      Origin (um)           Orientation
+========== ========== ===================== ===========
+u_bank0    tlb_bank   (32.508, 120.150)     R0
+u_bank1    tlb_bank   (231.498, 120.150)    MY
+u_bank2    tlb_bank   (32.508, 23.760)      MX
+u_bank3    tlb_bank   (231.498, 23.760)     R180
+u_fill     tlb_fill   (145.206, 23.760)     R0
+========== ========== ===================== ===========
+
+The partitions' abstracts and timing views in their folders are the ones on
+which the top of the same revision was laid out and timed, and the block's
+folder is written on them. At each corner the top is timed with the
+partitions' models of that corner. The clock tree and the grid reach the
+partitions as sections 2 and 5 describe, and the partitions' layouts are
+merged into the block's GDS. The A1 top takes the partitions' A1 views and
+layouts.
+
+The block's netlist instantiates the partitions by their module names,
+``tlb_bank`` and ``tlb_fill``. Its parasitics cover the top's own nets, so
+a flat analysis of the block reads each partition's parasitics from that
+partition's folder onto each of its instances.
+
+7.4 Open items
+--------------
+
+The macros have a typical timing view only, which is used at every corner.
+Every arc into or out of a macro in the slow and fast models is therefore an
+estimate (the Wooler-TLB specification, section 10.1).
+
+The block's model leaves out the exceptions that name an end point, such as
+the bounds on the crossings between ``clk`` and ``hclk``. A path that such an
+exception relaxes is held to the full clock relation in the model, which
+can only make the model tighter than the block's own timing.
+
+The netlists carry no supply connections and no physical-only cells. They
+serve simulation and timing. A parent's layout-versus-schematic check needs
+a netlist with supplies, which the hand-off does not include yet.
+
+The hand-off target checks that every view is present and not empty. It
+does not time the parent on the views against the block's flat timing.
 
 8. Two copies per GPU
 =====================
