@@ -47,6 +47,7 @@ handoff_files = $(addprefix $(HANDOFF_BUILD)/$(1)/$(2)/$(2), .gds .lef .v \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
+# Fails on a view that is missing or empty
 handoff_check = missing=0; \
   for file in $(call handoff_files,$(1),$(2)); do \
     [ -s $$file ] || { echo "handoff: $$file is missing or empty"; missing=1; }; \
@@ -68,10 +69,10 @@ handoff_orfs = $(PNR_FLOW) DESIGN_CONFIG=$(FLOW_DIR)/$(2)/config.mk \
 # with every corner for the netlist, constraints and views $(4)
 handoff_sessions = \
   for corner in $(HANDOFF_CORNERS); do \
-    $(call handoff_orfs,$(1),$(2)) CORNERS=$$corner HANDOFF_VIEWS="parasitics $(3)" \
+    $(call handoff_orfs,$(1),$(2)) CORNERS=$$corner HANDOFF_WRITE="parasitics $(3)" \
       RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
   done && \
-  $(call handoff_orfs,$(1),$(2)) CORNERS="$(HANDOFF_CORNERS)" HANDOFF_VIEWS="netlist constraints $(4)" \
+  $(call handoff_orfs,$(1),$(2)) CORNERS="$(HANDOFF_CORNERS)" HANDOFF_WRITE="netlist constraints $(4)" \
     RUN_LOG_NAME_STEM=handoff_design
 
 handoff_inputs = $(HANDOFF_ODB_$(1)_$(2)) $(HANDOFF_GDS_$(1)_$(2)) $(HANDOFF_SCRIPT) \

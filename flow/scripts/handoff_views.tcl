@@ -10,18 +10,18 @@ read_db $::env(HANDOFF_ODB)
 
 set level   $::env(DESIGN_NAME)
 set corners $::env(CORNERS)
-set views   $::env(HANDOFF_VIEWS)
+set write   $::env(HANDOFF_WRITE)
 set out     $::env(HANDOFF_DIR)
 set ::clock_tree_built 1
 
 # ------------------------------------------------------- One corner --
 
-if {"parasitics" in $views || "model" in $views} {
+if {"parasitics" in $write || "model" in $write} {
   if {[llength $corners] != 1} { error "handoff: parasitics and models take one corner a session, not $corners" }
   set corner $corners
 }
 
-if {"parasitics" in $views} {
+if {"parasitics" in $write} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $out/${level}_$corner.spef
@@ -32,7 +32,7 @@ if {"parasitics" in $views} {
 # to output, so each model is written in a session of its own corner.
 # Driving cells are dropped while the constraints are read, because the
 # model would count the clock port's driver into every arc.
-if {"model" in $views} {
+if {"model" in $write} {
   read_spef $out/${level}_$corner.spef
   rename set_driving_cell handoff_set_driving_cell
   proc set_driving_cell {args} {}
@@ -54,7 +54,7 @@ if {"model" in $views} {
 
 # ------------------------------------------------------ Every corner --
 
-if {"netlist" in $views} {
+if {"netlist" in $write} {
   write_verilog -remove_cells [find_physical_only_masters] $out/$level.v
   puts "handoff: $out/$level.v"
 }
@@ -63,7 +63,7 @@ if {"netlist" in $views} {
 # budget's reference pin resolved over every corner, as sign-off picks it.
 # The files then need neither the sign-off helper nor the base files that
 # the A1 constraints source.
-if {"constraints" in $views} {
+if {"constraints" in $write} {
   foreach corner $corners {
     read_spef -corner $corner $out/${level}_$corner.spef
   }
@@ -78,7 +78,7 @@ if {"constraints" in $views} {
 }
 
 # Each layer in use is closed over the die, which keeps the abstract small
-if {"abstract" in $views} {
+if {"abstract" in $write} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
   puts "handoff: $out/$level.lef"
 }
