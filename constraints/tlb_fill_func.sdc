@@ -29,9 +29,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [all_inputs]
 set_load         8                                  [all_outputs]
 
-# The refill bus leaves the spine's east edge for both bank columns, so at
-# the top each of its nets crosses the fill. Its pins drive 30 fF, about
-# 100 um of wire and two buffers: at 8 fF, rf_ofs[4] reached 220.7 ps there.
+# Each refill copy runs from the spine's edge along a whole channel to two
+# banks. Its pins drive 30 fF, about 100 um of wire and two buffers: at
+# 8 fF, rf_ofs[4] reached 220.7 ps at the top.
 set_load         30                                 [get_ports rf_*]
 set_max_transition 150 [current_design]
 

@@ -237,11 +237,14 @@ covers it.
        few cells, cannot mend them.
      - High
      - The fill keeps half of each slice of its height free on M6 (1,382
-       tracks for the 984 signals that the floorplan step counts). The fill's refill outputs
-       drive 30 fF. The top's placement repair aims at 90 ps and its routed
+       tracks for the 984 signals that the floorplan step counts). The
+       fill drives its refill broadcast twice from one register, on its
+       west edge for banks 0 and 2 and on its east edge for banks 1 and 3,
+       so that no refill net crosses the spine, and each copy drives
+       30 fF. The top's placement repair aims at 90 ps and its routed
        repair at 95 ps, so that A1's limit needs sizing alone.
-     - Sign-off of the A0 top under the A1 constraints (section 2 of the
-       top's run record)
+     - Sign-off's slack and electrical checks of the A0 top under the A1
+       constraints (runs top-43 and top-44)
    * - C4
      - The own flat timing missed hold by 2.6 ps at the fast corner on 22
        client inputs, because it counted the port budgets from the mean

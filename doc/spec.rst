@@ -987,12 +987,15 @@ both      ``rst_n`` in                            50%     471.5 ps  471.5 ps
 both      ``scan_en``, ``scan_in``, ``scan_out``  50%     471.5 ps  471.5 ps
 ========= ======================================= ======= ========= =========
 
-The inside share still pays the 30 ps setup uncertainty. The fill's refill
-outputs (``rf_*``) drive 30 fF instead of 8 fF. They leave the spine's east
-edge for both bank columns, so each of their nets at the top crosses the fill
-to the west channel, about 100 um of wire and two buffers, and a driver sized
-for 8 fF left such a net at 220.7 ps. The reasons for the budget figures are
-these.
+The inside share still pays the 30 ps setup uncertainty. The fill drives
+its refill broadcast twice, from one register: ``rf_west_*`` on its west edge
+for banks 0 and 2, and ``rf_east_*`` on its east edge for banks 1 and 3. A
+single copy on the east edge had to cross the fill at the top, where no
+buffer can stand, and wove between the M6 bands for up to 219 um, which left
+nine of its nets between 102 and 141 ps at the slow corner against A1's
+100 ps (top-43). Each copy drives 30 fF instead of 8 fF, about 100 um of
+wire down a channel and two buffers, since a driver sized for 8 fF left such
+a net at 220.7 ps. The reasons for the budget figures are these.
 
 - Lookups, invalidate steps and refills enter a bank from the request
   crossbar's T register or the fill's refill register, both within a channel

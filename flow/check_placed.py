@@ -36,8 +36,7 @@ PIN_SIDES = {
     "tlb_bank": [("*", "E")],
     "tlb_fill": [
         ("wq_*", "W"), ("pte_*", "W"), ("clk", "W"), ("rst_n", "W"), ("scan_*", "W"),
-        ("rf_lp_valid", "E"), ("rf_ctx*", "E"), ("rf_va[[]*", "E"), ("rf_ppn*", "E"), ("rf_kind*", "E"),
-        ("rf_perm*", "E"), ("rf_fault", "E"), ("rf_ofs*", "E"), ("inv_accept", "E"), ("poison_busy", "E"),
+        ("rf_west_*", "W"), ("rf_east_*", "E"), ("inv_accept", "E"), ("poison_busy", "E"),
         ("alloc_*", "E"), ("drop_count*", "E"), ("ready", "E"),
     ],
     "wooler_tlb": [

@@ -35,16 +35,24 @@ module tlb_fill
   output logic [NUM_BANKS-1:0]           slot_take,
   output logic                           alloc_take,
 
-  // Refill broadcast
+  // Refill broadcast, one copy for each bank column
   output logic [NUM_BANKS-1:0]           rf_valid,
-  output logic                           rf_lp_valid,
-  output logic [CTX_W-1:0]               rf_ctx,
-  output logic [VA_W-1:16]               rf_va,
-  output logic [PPN_W-1:0]               rf_ppn,
-  output logic [KIND_W-1:0]              rf_kind,
-  output logic [PERM_W-1:0]              rf_perm,
-  output logic                           rf_fault,
-  output logic [OFS_W-1:0]               rf_ofs,
+  output logic                           rf_west_lp_valid,
+  output logic [CTX_W-1:0]               rf_west_ctx,
+  output logic [VA_W-1:16]               rf_west_va,
+  output logic [PPN_W-1:0]               rf_west_ppn,
+  output logic [KIND_W-1:0]              rf_west_kind,
+  output logic [PERM_W-1:0]              rf_west_perm,
+  output logic                           rf_west_fault,
+  output logic [OFS_W-1:0]               rf_west_ofs,
+  output logic                           rf_east_lp_valid,
+  output logic [CTX_W-1:0]               rf_east_ctx,
+  output logic [VA_W-1:16]               rf_east_va,
+  output logic [PPN_W-1:0]               rf_east_ppn,
+  output logic [KIND_W-1:0]              rf_east_kind,
+  output logic [PERM_W-1:0]              rf_east_perm,
+  output logic                           rf_east_fault,
+  output logic [OFS_W-1:0]               rf_east_ofs,
 
   // Miss replies, per client port
   output logic [NUM_PORTS-1:0]           reply_valid,
@@ -161,6 +169,15 @@ module tlb_fill
   // Walks, PTEs and refills
   // =========================================================================
 
+  logic                          rf_lp_valid;
+  logic [CTX_W-1:0]              rf_ctx;
+  logic [VA_W-1:16]              rf_va;
+  logic [PPN_W-1:0]              rf_ppn;
+  logic [KIND_W-1:0]             rf_kind;
+  logic [PERM_W-1:0]             rf_perm;
+  logic                          rf_fault;
+  logic [OFS_W-1:0]              rf_ofs;
+
   logic             head_valid;
   logic [64:0]      head_data;
   logic             head_pop;
@@ -220,6 +237,25 @@ module tlb_fill
     .poison_busy   (poison_busy),
     .drop_count    (drop_count)
   );
+
+  // The west copy leaves on the west edge for banks 0 and 2, the east copy
+  // on the east edge for banks 1 and 3, so that no top net crosses the spine
+  assign rf_west_lp_valid  = rf_lp_valid;
+  assign rf_west_ctx       = rf_ctx;
+  assign rf_west_va        = rf_va;
+  assign rf_west_ppn       = rf_ppn;
+  assign rf_west_kind      = rf_kind;
+  assign rf_west_perm      = rf_perm;
+  assign rf_west_fault     = rf_fault;
+  assign rf_west_ofs       = rf_ofs;
+  assign rf_east_lp_valid  = rf_lp_valid;
+  assign rf_east_ctx       = rf_ctx;
+  assign rf_east_va        = rf_va;
+  assign rf_east_ppn       = rf_ppn;
+  assign rf_east_kind      = rf_kind;
+  assign rf_east_perm      = rf_perm;
+  assign rf_east_fault     = rf_fault;
+  assign rf_east_ofs       = rf_ofs;
 
   // =========================================================================
   // Queue entries and replies

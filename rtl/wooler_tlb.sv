@@ -210,14 +210,22 @@ module wooler_tlb
   logic [NUM_BANKS-1:0]          slot_take;
   logic                          alloc_take;
   logic [NUM_BANKS-1:0]          rf_valid;
-  logic                          rf_lp_valid;
-  logic [CTX_W-1:0]              rf_ctx;
-  logic [VA_W-1:16]              rf_va;
-  logic [PPN_W-1:0]              rf_ppn;
-  logic [KIND_W-1:0]             rf_kind;
-  logic [PERM_W-1:0]             rf_perm;
-  logic                          rf_fault;
-  logic [OFS_W-1:0]              rf_ofs;
+  logic                          rf_west_lp_valid;
+  logic [CTX_W-1:0]              rf_west_ctx;
+  logic [VA_W-1:16]              rf_west_va;
+  logic [PPN_W-1:0]              rf_west_ppn;
+  logic [KIND_W-1:0]             rf_west_kind;
+  logic [PERM_W-1:0]             rf_west_perm;
+  logic                          rf_west_fault;
+  logic [OFS_W-1:0]              rf_west_ofs;
+  logic                          rf_east_lp_valid;
+  logic [CTX_W-1:0]              rf_east_ctx;
+  logic [VA_W-1:16]              rf_east_va;
+  logic [PPN_W-1:0]              rf_east_ppn;
+  logic [KIND_W-1:0]             rf_east_kind;
+  logic [PERM_W-1:0]             rf_east_perm;
+  logic                          rf_east_fault;
+  logic [OFS_W-1:0]              rf_east_ofs;
   logic [NUM_PORTS-1:0]          reply_valid;
   logic [NUM_PORTS*RSP_W-1:0]    reply_data;
   logic [NUM_PORTS-1:0]          reply_take;
@@ -432,14 +440,14 @@ module wooler_tlb
     .inv_ctx     (bank_inv_ctx[0*CTX_W +: CTX_W]),
     .inv_va      (bank_inv_va[0*(VA_W-16) +: VA_W-16]),
     .rf_valid    (rf_valid[0]),
-    .rf_lp_valid (rf_lp_valid),
-    .rf_ctx      (rf_ctx),
-    .rf_va       (rf_va),
-    .rf_ppn      (rf_ppn),
-    .rf_kind     (rf_kind),
-    .rf_perm     (rf_perm),
-    .rf_fault    (rf_fault),
-    .rf_ofs      (rf_ofs),
+    .rf_lp_valid (rf_west_lp_valid),
+    .rf_ctx      (rf_west_ctx),
+    .rf_va       (rf_west_va),
+    .rf_ppn      (rf_west_ppn),
+    .rf_kind     (rf_west_kind),
+    .rf_perm     (rf_west_perm),
+    .rf_fault    (rf_west_fault),
+    .rf_ofs      (rf_west_ofs),
     .c_valid     (c_valid[0]),
     .c_hit       (c_hit[0]),
     .c_port      (c_port[0*PORT_W +: PORT_W]),
@@ -468,14 +476,14 @@ module wooler_tlb
     .inv_ctx     (bank_inv_ctx[1*CTX_W +: CTX_W]),
     .inv_va      (bank_inv_va[1*(VA_W-16) +: VA_W-16]),
     .rf_valid    (rf_valid[1]),
-    .rf_lp_valid (rf_lp_valid),
-    .rf_ctx      (rf_ctx),
-    .rf_va       (rf_va),
-    .rf_ppn      (rf_ppn),
-    .rf_kind     (rf_kind),
-    .rf_perm     (rf_perm),
-    .rf_fault    (rf_fault),
-    .rf_ofs      (rf_ofs),
+    .rf_lp_valid (rf_east_lp_valid),
+    .rf_ctx      (rf_east_ctx),
+    .rf_va       (rf_east_va),
+    .rf_ppn      (rf_east_ppn),
+    .rf_kind     (rf_east_kind),
+    .rf_perm     (rf_east_perm),
+    .rf_fault    (rf_east_fault),
+    .rf_ofs      (rf_east_ofs),
     .c_valid     (c_valid[1]),
     .c_hit       (c_hit[1]),
     .c_port      (c_port[1*PORT_W +: PORT_W]),
@@ -504,14 +512,14 @@ module wooler_tlb
     .inv_ctx     (bank_inv_ctx[2*CTX_W +: CTX_W]),
     .inv_va      (bank_inv_va[2*(VA_W-16) +: VA_W-16]),
     .rf_valid    (rf_valid[2]),
-    .rf_lp_valid (rf_lp_valid),
-    .rf_ctx      (rf_ctx),
-    .rf_va       (rf_va),
-    .rf_ppn      (rf_ppn),
-    .rf_kind     (rf_kind),
-    .rf_perm     (rf_perm),
-    .rf_fault    (rf_fault),
-    .rf_ofs      (rf_ofs),
+    .rf_lp_valid (rf_west_lp_valid),
+    .rf_ctx      (rf_west_ctx),
+    .rf_va       (rf_west_va),
+    .rf_ppn      (rf_west_ppn),
+    .rf_kind     (rf_west_kind),
+    .rf_perm     (rf_west_perm),
+    .rf_fault    (rf_west_fault),
+    .rf_ofs      (rf_west_ofs),
     .c_valid     (c_valid[2]),
     .c_hit       (c_hit[2]),
     .c_port      (c_port[2*PORT_W +: PORT_W]),
@@ -540,14 +548,14 @@ module wooler_tlb
     .inv_ctx     (bank_inv_ctx[3*CTX_W +: CTX_W]),
     .inv_va      (bank_inv_va[3*(VA_W-16) +: VA_W-16]),
     .rf_valid    (rf_valid[3]),
-    .rf_lp_valid (rf_lp_valid),
-    .rf_ctx      (rf_ctx),
-    .rf_va       (rf_va),
-    .rf_ppn      (rf_ppn),
-    .rf_kind     (rf_kind),
-    .rf_perm     (rf_perm),
-    .rf_fault    (rf_fault),
-    .rf_ofs      (rf_ofs),
+    .rf_lp_valid (rf_east_lp_valid),
+    .rf_ctx      (rf_east_ctx),
+    .rf_va       (rf_east_va),
+    .rf_ppn      (rf_east_ppn),
+    .rf_kind     (rf_east_kind),
+    .rf_perm     (rf_east_perm),
+    .rf_fault    (rf_east_fault),
+    .rf_ofs      (rf_east_ofs),
     .c_valid     (c_valid[3]),
     .c_hit       (c_hit[3]),
     .c_port      (c_port[3*PORT_W +: PORT_W]),
@@ -584,14 +592,22 @@ module wooler_tlb
     .slot_take   (slot_take),
     .alloc_take  (alloc_take),
     .rf_valid    (rf_valid),
-    .rf_lp_valid (rf_lp_valid),
-    .rf_ctx      (rf_ctx),
-    .rf_va       (rf_va),
-    .rf_ppn      (rf_ppn),
-    .rf_kind     (rf_kind),
-    .rf_perm     (rf_perm),
-    .rf_fault    (rf_fault),
-    .rf_ofs      (rf_ofs),
+    .rf_west_lp_valid (rf_west_lp_valid),
+    .rf_west_ctx      (rf_west_ctx),
+    .rf_west_va       (rf_west_va),
+    .rf_west_ppn      (rf_west_ppn),
+    .rf_west_kind     (rf_west_kind),
+    .rf_west_perm     (rf_west_perm),
+    .rf_west_fault    (rf_west_fault),
+    .rf_west_ofs      (rf_west_ofs),
+    .rf_east_lp_valid (rf_east_lp_valid),
+    .rf_east_ctx      (rf_east_ctx),
+    .rf_east_va       (rf_east_va),
+    .rf_east_ppn      (rf_east_ppn),
+    .rf_east_kind     (rf_east_kind),
+    .rf_east_perm     (rf_east_perm),
+    .rf_east_fault    (rf_east_fault),
+    .rf_east_ofs      (rf_east_ofs),
     .reply_valid (reply_valid),
     .reply_data  (reply_data),
     .reply_take  (reply_take),

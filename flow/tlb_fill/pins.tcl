@@ -91,20 +91,20 @@ foreach inst [$block getInsts] {
 if {$members < 8 * 96} { error "fill pins: only $members reply registers found for the strips" }
 puts "fill pins: $members reply registers and gates in strips along their slots"
 
-# Walker link, clock, reset and scan toward the west channel. The pins keep
+# Walker link, clock, reset, scan and the west refill copy toward the west
+# channel. The pins keep
 # 4 um from the allocator copies, since wires from pins at a macro's corner
 # crossed it on M5 alone and overfilled the tracks there.
 set middle [format "%.3f-%.3f" [expr {$south_high + 4.0}] [expr {$north_low - 4.0}]]
 set west {}
-foreach pattern {wq_* pte_* clk rst_n scan_*} {
+foreach pattern {wq_* pte_* clk rst_n scan_* rf_west_*} {
   foreach port [get_ports $pattern] { lappend west [get_full_name $port] }
 }
 set_io_pin_constraint -pin_names $west -region "left:$middle"
 
-# Refill broadcast and the command path toward the east channel, alike
+# East refill copy and the command path toward the east channel
 set east {}
-foreach pattern {rf_lp_valid rf_ctx* rf_va[*] rf_ppn* rf_kind* rf_perm* rf_fault rf_ofs*
-                 alloc_* inv_accept poison_busy drop_count* ready} {
+foreach pattern {rf_east_* alloc_* inv_accept poison_busy drop_count* ready} {
   foreach port [get_ports $pattern] { lappend east [get_full_name $port] }
 }
 set_io_pin_constraint -pin_names $east -region "right:$middle"

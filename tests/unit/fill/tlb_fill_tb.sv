@@ -37,6 +37,14 @@ module tlb_fill_tb;
   logic [PERM_W-1:0]            rf_perm;
   logic                         rf_fault;
   logic [OFS_W-1:0]             rf_ofs;
+  logic                         rf_west_lp_valid;
+  logic [CTX_W-1:0]             rf_west_ctx;
+  logic [VA_W-1:16]             rf_west_va;
+  logic [PPN_W-1:0]             rf_west_ppn;
+  logic [KIND_W-1:0]            rf_west_kind;
+  logic [PERM_W-1:0]            rf_west_perm;
+  logic                         rf_west_fault;
+  logic [OFS_W-1:0]             rf_west_ofs;
   logic [NUM_PORTS-1:0]         reply_valid;
   logic [NUM_PORTS*RSP_W-1:0]   reply_data;
   logic [NUM_PORTS-1:0]         reply_take;
@@ -76,14 +84,22 @@ module tlb_fill_tb;
     .slot_take  (slot_take),
     .alloc_take (alloc_take),
     .rf_valid   (rf_valid),
-    .rf_lp_valid(rf_lp_valid),
-    .rf_ctx     (rf_ctx),
-    .rf_va      (rf_va),
-    .rf_ppn     (rf_ppn),
-    .rf_kind    (rf_kind),
-    .rf_perm    (rf_perm),
-    .rf_fault   (rf_fault),
-    .rf_ofs     (rf_ofs),
+    .rf_east_lp_valid (rf_lp_valid),
+    .rf_west_lp_valid (rf_west_lp_valid),
+    .rf_east_ctx (rf_ctx),
+    .rf_west_ctx (rf_west_ctx),
+    .rf_east_va (rf_va),
+    .rf_west_va (rf_west_va),
+    .rf_east_ppn (rf_ppn),
+    .rf_west_ppn (rf_west_ppn),
+    .rf_east_kind (rf_kind),
+    .rf_west_kind (rf_west_kind),
+    .rf_east_perm (rf_perm),
+    .rf_west_perm (rf_west_perm),
+    .rf_east_fault (rf_fault),
+    .rf_west_fault (rf_west_fault),
+    .rf_east_ofs (rf_ofs),
+    .rf_west_ofs (rf_west_ofs),
     .reply_valid(reply_valid),
     .reply_data (reply_data),
     .reply_take (reply_take),
@@ -174,6 +190,15 @@ module tlb_fill_tb;
   // Slots and refills
   int          slot_history [NUM_BANKS][$];
   int          slot_total;
+  // Both refill copies carry the same word
+  always @(posedge clk) begin
+    if ({rf_west_lp_valid, rf_west_ctx, rf_west_va, rf_west_ppn, rf_west_kind, rf_west_perm,
+         rf_west_fault, rf_west_ofs} !== {rf_lp_valid, rf_ctx, rf_va, rf_ppn, rf_kind, rf_perm,
+         rf_fault, rf_ofs}) begin
+      fail("west and east refill copies differ");
+    end
+  end
+
   int          rf_total;
   int          lp_total;
   int          poisoned_slots;

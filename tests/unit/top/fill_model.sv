@@ -28,14 +28,22 @@ module tlb_fill
   output logic [NUM_BANKS-1:0]           slot_take,
   output logic                           alloc_take,
   output logic [NUM_BANKS-1:0]           rf_valid,
-  output logic                           rf_lp_valid,
-  output logic [CTX_W-1:0]               rf_ctx,
-  output logic [VA_W-1:16]               rf_va,
-  output logic [PPN_W-1:0]               rf_ppn,
-  output logic [KIND_W-1:0]              rf_kind,
-  output logic [PERM_W-1:0]              rf_perm,
-  output logic                           rf_fault,
-  output logic [OFS_W-1:0]               rf_ofs,
+  output logic                           rf_west_lp_valid,
+  output logic                           rf_east_lp_valid,
+  output logic [CTX_W-1:0]               rf_west_ctx,
+  output logic [CTX_W-1:0]               rf_east_ctx,
+  output logic [VA_W-1:16]               rf_west_va,
+  output logic [VA_W-1:16]               rf_east_va,
+  output logic [PPN_W-1:0]               rf_west_ppn,
+  output logic [PPN_W-1:0]               rf_east_ppn,
+  output logic [KIND_W-1:0]              rf_west_kind,
+  output logic [KIND_W-1:0]              rf_east_kind,
+  output logic [PERM_W-1:0]              rf_west_perm,
+  output logic [PERM_W-1:0]              rf_east_perm,
+  output logic                           rf_west_fault,
+  output logic                           rf_east_fault,
+  output logic [OFS_W-1:0]               rf_west_ofs,
+  output logic [OFS_W-1:0]               rf_east_ofs,
   output logic [NUM_PORTS-1:0]           reply_valid,
   output logic [NUM_PORTS*RSP_W-1:0]     reply_data,
   input  logic [NUM_PORTS-1:0]           reply_take,
@@ -106,14 +114,22 @@ module tlb_fill
   end
 
   assign scan_out    = '0;
-  assign rf_lp_valid = 1'b0;
-  assign rf_ctx      = '0;
-  assign rf_va       = '0;
-  assign rf_ppn      = '0;
-  assign rf_kind     = '0;
-  assign rf_perm     = '0;
-  assign rf_fault    = 1'b0;
-  assign rf_ofs      = '0;
+  assign rf_west_lp_valid  = 1'b0;
+  assign rf_east_lp_valid  = 1'b0;
+  assign rf_west_ctx       = '0;
+  assign rf_east_ctx       = '0;
+  assign rf_west_va        = '0;
+  assign rf_east_va        = '0;
+  assign rf_west_ppn       = '0;
+  assign rf_east_ppn       = '0;
+  assign rf_west_kind      = '0;
+  assign rf_east_kind      = '0;
+  assign rf_west_perm      = '0;
+  assign rf_east_perm      = '0;
+  assign rf_west_fault     = 1'b0;
+  assign rf_east_fault     = 1'b0;
+  assign rf_west_ofs       = '0;
+  assign rf_east_ofs       = '0;
 
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;

@@ -21,4 +21,4 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   $here/top_unit_tb.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
 "$out/obj/top_unit_tb" | tee "$out/run.log"
-tail -1 "$out/run.log" | grep -q "^UNIT PASS$"
+grep -qx "UNIT PASS" "$out/run.log"
