@@ -132,5 +132,6 @@ layout-a1:
 	$(MAKE) views-a1-tlb_bank
 	$(MAKE) views-a1-tlb_fill
 	$(MAKE) eco-a1-$(TOP)
+	$(MAKE) handoff-a1
 
 signoff-levels: layout-a1

@@ -18,7 +18,7 @@ layout:
 	$(MAKE) views-tlb_bank
 	$(MAKE) views-tlb_fill
 	$(MAKE) top-final
-	$(MAKE) handoff
+	$(MAKE) handoff-a0
 
 # ---------------------------------------------------------------- Sign-off --
 
