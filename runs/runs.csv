@@ -68,3 +68,4 @@ eco-a1-top-4,wooler_tlb,eco,-4.7,-4.7,5.3,,0,4286.6,d455624
 top-38,wooler_tlb,route,31.5,0.0,4.3,26,0,4188.1,3833cad
 eco-a1-top-5,wooler_tlb,eco,9.5,0.0,5.3,,0,4223.3,1f80025
 top-39,wooler_tlb,route,28.7,0.0,4.0,26,0,4188.1,ca179ac
+bank-5,tlb_bank,signoff,16.0,0.0,4.4,0,0,2254.3,3a4212c

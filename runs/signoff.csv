@@ -1,18 +1,18 @@
 name,figure,value
 tlb_bank,bench_hit_latency_max,8
 tlb_bank,bench_lookups_per_kcycle,4000
-tlb_bank,cell_area_um2,2259
+tlb_bank,cell_area_um2,2254.27
 tlb_bank,core_area_um2,8124.49
 tlb_bank,die_area_um2,8520.13
 tlb_bank,excepted_endpoints,0
 tlb_bank,exceptions,2
-tlb_bank,hold_slack_ns,0.006357
+tlb_bank,hold_slack_ns,0.00441
 tlb_bank,period_ns,0.943
-tlb_bank,power_mw,45.5019
-tlb_bank,setup_slack_ns,0.005184
+tlb_bank,power_mw,45.5093
+tlb_bank,setup_slack_ns,0.015964
 tlb_bank,synth_cells,11533
 tlb_bank,timed_endpoints,13548
-tlb_bank,wire_length_um,110417
+tlb_bank,wire_length_um,110938
 tlb_bank_a1,bench_hit_latency_max,8
 tlb_bank_a1,bench_lookups_per_kcycle,4000
 tlb_bank_a1,cell_area_um2,2259.05
