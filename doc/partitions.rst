@@ -222,8 +222,11 @@ result_out     out   ``c_*``                           75%     25%    8 fF
 scan_out       out   ``scan_out``                      50%     50%    8 fF
 ============== ===== ================================= ======= ====== ===================
 
-The fill's budgets are given below. Its refill outputs drive 30 fF, because
-each of their nets crosses the spine at the top.
+The fill's budgets are given below. The fill drives its refill broadcast
+twice from one register, ``rf_west_*`` on its west edge for banks 0 and 2
+and ``rf_east_*`` on its east edge for banks 1 and 3, with ``rf_valid``
+beside each bank's other pins. Its refill outputs drive 30 fF, because
+each of their nets runs the length of a channel to two banks at the top.
 
 ============== ===== ================================= ======= ====== ===================
 Group          Dir   Ports                             Outside Inside Driver or load
