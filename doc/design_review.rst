@@ -224,7 +224,7 @@ covers it.
      - The band is 1.6:1 within 3% (1.55 to 1.65). The west and east
        strips grow by two pitches of the top's power grid (10.8 um), so
        the partitions keep their places against its straps: the die is
-       365.094 by 229.230 um, 1.59:1, 83,690 um2.
+       364.986 by 229.230 um, 1.59:1, 83,666 um2.
      - Placed-design check (``check-wooler_tlb``), seen to fail on the
        1.50:1 top; the top's layout runs from top-40 on
    * - C3

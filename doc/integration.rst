@@ -6,7 +6,7 @@ Wooler-TLB integration notes
 ========
 
 Wooler-TLB is delivered as one hardened block, ``wooler_tlb``, with four bank
-partitions and one fill partition inside it. Its outline is 365.094 by
+partitions and one fill partition inside it. Its outline is 364.986 by
 229.230 um (1.59:1), derived in the Wooler-TLB specification, section 9.4.
 Eight GPC-side L1 TLBs connect to its client ports, the page walker to its
 walker link, and the fabric to its AHB-Lite slave. The ports, formats and
@@ -244,7 +244,7 @@ and lists the routed cuts in that margin as blockages.
 7.3 Partitions in the block
 ---------------------------
 
-The bank's die is 100.818 by 84.51 um and the fill's 74.412 by 180.9 um.
+The bank's die is 100.764 by 84.51 um and the fill's 74.412 by 180.9 um.
 The partitions are placed in the block as listed below, with the origin of
 each at its lower left corner.
 
@@ -252,10 +252,10 @@ each at its lower left corner.
 Instance   Level      Origin (um)           Orientation
 ========== ========== ===================== ===========
 u_bank0    tlb_bank   (32.508, 120.150)     R0
-u_bank1    tlb_bank   (231.498, 120.150)    MY
+u_bank1    tlb_bank   (231.444, 120.150)    MY
 u_bank2    tlb_bank   (32.508, 23.760)      MX
-u_bank3    tlb_bank   (231.498, 23.760)     R180
-u_fill     tlb_fill   (145.206, 23.760)     R0
+u_bank3    tlb_bank   (231.444, 23.760)     R180
+u_fill     tlb_fill   (145.152, 23.760)     R0
 ========== ========== ===================== ===========
 
 The partitions' abstracts and timing views in their folders are the ones on

@@ -742,7 +742,9 @@ divides by the starting utilization. Cores are built on the 0.27 um rows and
 0.054 um sites, with a 1.08 um margin to the die edge. The bank's height is
 chosen so that a top with 10 um strips, and with its fill sized in the same
 way to span two banks and the channel between them, comes to 1.6:1. The fill's height
-follows from the bank's, and its width from its area. The results are given
+follows from the bank's, and its width from its area. Each core width is
+rounded to the nearest site, so that the utilization stays within half a
+site column of its target. The results are given
 below.
 
 ============================ ================= =================
@@ -751,8 +753,8 @@ Item                         Bank              Fill
 Standard-cell area           1,936 um2         5,534 um2
 Macro area                   2,287 um2         1,404 um2
 Starting utilization         52.0%             54.0%
-Core                         98.658 x 82.35 um 72.252 x 178.74 um
-Die                          100.818 x 84.51   74.412 x 180.9
+Core                         98.604 x 82.35 um 72.252 x 178.74 um
+Die                          100.764 x 84.51   74.412 x 180.9
                              um                um
 Utilization after layout     56.7%             64.4%
 ============================ ================= =================
@@ -786,7 +788,7 @@ strips' share of the overflow fell from 47% to 9% (runs top-24 and top-28).
 The west and east strips were first kept at about 21.7 um, which made
 the die 1.50:1. They are now two pitches of the top's power grid wider
 (10.8 um), so that the partitions keep their places against its straps
-and the die comes to 365.094 by 229.230 um (83,690 um2), 1.59:1, inside
+and the die comes to 364.986 by 229.230 um (83,666 um2), 1.59:1, inside
 the band of 1.6:1 within 3% (1.55 to 1.65) that the placed-design check
 holds. Positions snap to the rows and sites, so all three channels are
 11.88 um.
@@ -794,8 +796,8 @@ holds. Positions snap to the rows and sites, so all three channels are
 ============================= ===================================================
 Dimension                     Sum
 ============================= ===================================================
-Width                         32.508 + 100.818 + 11.880 + 74.412 + 11.880
-                              + 100.818 + 32.778 = 365.094 um
+Width                         32.508 + 100.764 + 11.880 + 74.412 + 11.880
+                              + 100.764 + 32.778 = 364.986 um
 Height                        23.760 + 84.510 + 11.880 + 84.510 + 24.570
                               = 229.230 um
 Ratio                         1.59 : 1
@@ -808,14 +810,14 @@ left corner.
 Instance   Origin (um)           Orientation
 ========== ===================== ===========
 u_bank0    (32.508, 120.150)     R0
-u_bank1    (231.498, 120.150)    MY
+u_bank1    (231.444, 120.150)    MY
 u_bank2    (32.508, 23.760)      MX
-u_bank3    (231.498, 23.760)     R180
-u_fill     (145.206, 23.760)     R0
+u_bank3    (231.444, 23.760)     R180
+u_fill     (145.152, 23.760)     R0
 ========== ===================== ===========
 
-The strips and channels hold 34,870 um2, of which the top's own cells take
-2,709 um2 (7.8%) at the floorplan, counting every register as a scan flop.
+The strips and channels hold 34,864 um2, of which the top's own cells take
+2,712 um2 (7.8%) at the floorplan, counting every register as a scan flop.
 The request crossbar, that is the port queues and the X stage, is bound to
 one placement region: the channel between banks 0 and 2 with the west
 strip beside it, and 30 um up and down the west channel from the crossing.

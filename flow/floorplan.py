@@ -340,7 +340,10 @@ def main():
             bank = json.loads(Path(args.bank).read_text()) if args.bank else None
             bank_h = bank["die"][3] if bank else 83.5
             core_h = snap(2 * bank_h + CHANNEL - 2 * CORE_INSET, ROW_H)
-        core_w = snap(core_area / core_h, SITE_W, up=True)
+        # Nearest site column, so that the utilization lands within half a
+        # column of its target. Rounded up, the refill copies' 2 um2 of
+        # cells cost the fill a whole column (top-44).
+        core_w = round(round(core_area / core_h / SITE_W) * SITE_W, 4)
         core = (CORE_INSET, CORE_INSET, CORE_INSET + core_w, CORE_INSET + core_h)
         die = (0.0, 0.0, round(core_w + 2 * CORE_INSET, 3), round(core_h + 2 * CORE_INSET, 3))
         if args.level == "tlb_bank":

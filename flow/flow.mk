@@ -154,11 +154,13 @@ VIEWS_BUILD       := $(abspath $(BUILD))/views
 # of setup behind three hold buffers (fill-11), which the flow's repairs
 # before routing can't see and sizing on the routed database mends. It keeps
 # 5 ps of hold, as the top's repair does, and 3 ps of setup for the final
-# step's extraction.
+# step's extraction. One round is enough: the later rounds of fill-13 traded
+# setup for hold buffers on the fill's input paths (-10.3, -10.7, -14.3 ps
+# by the repair's own extraction) and left a pin at 157.8 ps.
 ROUTE_REPAIR_LEVELS      := tlb_fill
 ROUTE_REPAIR_HOLD_MARGIN := 5
 ROUTE_REPAIR_SLEW_LIMIT  := 145
-ROUTE_REPAIR_ROUNDS      := 3
+ROUTE_REPAIR_ROUNDS      := 1
 ROUTE_REPAIR_SETUP_MARGIN := 3
 
 define pnr_partition
@@ -174,8 +176,15 @@ CTS_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/place $$(SDC_$(1)) $(FLOW_SCRIPTS)/ct
 
 GRT_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/cts $(FLOW_SCRIPTS)/grt_post.tcl $(FLOW_SCRIPTS)/stage_report.tcl
 
+# The routed repair's settings join the inputs in the same way
+ROUTE_ARGS_FILE_$(1) := $(PNR_BUILD)/$(1)/stamps/route_args.txt
+ROUTE_ARGS_$(1) := hold $(ROUTE_REPAIR_HOLD_MARGIN) slew $(ROUTE_REPAIR_SLEW_LIMIT) \
+  rounds $(ROUTE_REPAIR_ROUNDS) setup $(ROUTE_REPAIR_SETUP_MARGIN)
+$$(shell printf '%s\n' '$$(ROUTE_ARGS_$(1))' | cmp -s - $$(ROUTE_ARGS_FILE_$(1)) || \
+  printf '%s\n' '$$(ROUTE_ARGS_$(1))' > $$(ROUTE_ARGS_FILE_$(1)))
+
 ROUTE_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/grt $(FLOW_SCRIPTS)/route_check.tcl \
-  $$(if $$(filter $(1),$(ROUTE_REPAIR_LEVELS)),$(FLOW_SCRIPTS)/eco_repair.tcl)
+  $$(if $$(filter $(1),$(ROUTE_REPAIR_LEVELS)),$(FLOW_SCRIPTS)/eco_repair.tcl $$(ROUTE_ARGS_FILE_$(1)))
 
 FINAL_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/route $(FLOW_SCRIPTS)/final_report.tcl
 

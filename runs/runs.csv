@@ -69,3 +69,5 @@ top-38,wooler_tlb,route,31.5,0.0,4.3,26,0,4188.1,3833cad
 eco-a1-top-5,wooler_tlb,eco,9.5,0.0,5.3,,0,4223.3,1f80025
 top-39,wooler_tlb,route,28.7,0.0,4.0,26,0,4188.1,ca179ac
 bank-5,tlb_bank,signoff,16.0,0.0,4.4,0,0,2254.3,3a4212c
+fill-12,tlb_fill,signoff,0.9,0.0,6.5,0,0,6809.9,50e4cf5
+fill-13,tlb_fill,signoff,1.3,0.0,5.2,0,,6809.9,

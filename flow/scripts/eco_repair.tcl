@@ -453,13 +453,27 @@ set rerouted 0
 set rounds $::env(ECO_ROUNDS)
 for {set round 1} {$round <= $rounds} {incr round} {
   incr rerouted [::eco_round $sdc $hold_margin $drc_report ${stem}.spef]
+
+  # A round ends on the repair's own aim, not the SDC's limit: the fill's
+  # repair stopped with a pin at 149.6 ps, which sign-off read at 150.1
+  if {[env_var_exists_and_non_empty ECO_SLEW_LIMIT]} {
+    set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  }
   set slew [::eco_slew_misses]
+  ::eco_constrain $sdc
   set setup [lindex [::stage_slack max ""] 0]
   set hold  [lindex [::stage_slack min ""] 0]
   puts [format "eco: round %d, setup %.1f ps, hold %.1f ps, %d data pins over the slew limit" \
     $round $setup $hold [llength [dict get $slew data]]]
   set margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0}]
-  if {$setup >= $margin && $hold >= 0 && ![llength [dict get $slew data]]} { break }
+  set clean [expr {$hold >= 0 && ![llength [dict get $slew data]]}]
+  if {$clean && $setup >= $margin} { break }
+
+  # A round that leaves hold and slew clean and gains no setup ends the
+  # repair: the fill's third round took setup from -10.7 to -14.3 ps and
+  # left a pin at 157.8 ps
+  if {$clean && [info exists last_setup] && $setup < $last_setup + 0.5} { break }
+  set last_setup $setup
 }
 
 # ----------------------------------------------------------------- Result --
