@@ -290,8 +290,8 @@ module wooler_tlb_tb;
 
   int          rp_bank [RP_MAX];
   int          rp_set  [RP_MAX];
-  logic [7:0]  rp_ctx  [RP_MAX][8];
-  logic [48:0] rp_va   [RP_MAX][8];
+  logic [7:0]  rp_ctx  [RP_MAX][11];
+  logic [48:0] rp_va   [RP_MAX][11];
   int          rp_way  [RP_MAX][4];
   logic [2:0]  rp_bits [RP_MAX];
   int          lp_ptr;
@@ -2716,8 +2716,115 @@ module wooler_tlb_tb;
         settle_walks($sformatf("%s, eviction round %0d", what, r), mark, keys, 0, 0);
         if (sent == 0) break;
       end
+      half_bit_rounds(nt, 101 + half);
     end
     $display("%s: %0d sets checked", what, nt);
+  endtask
+
+  // A refill changes only the tree bits on its own way's path, whatever the
+  // bank's last hit was. Every target is hit on way 0 and then on upper way
+  // u, so page 8 goes to way 1. Its refill is held until the bank's last
+  // lookup has hit way u^1 in a marker set outside the pass, and page 9 must
+  // then evict way u^1, as the hit on u left the upper bit. Page 9 is written
+  // while the banks see only misses, and page 10 must evict way 0, as page 8
+  // left the lower bit.
+  task automatic half_bit_rounds(int nt, int marker_set);
+    localparam int BATCH = 7;
+    logic [7:0]  cm;
+    logic [48:0] marker_va [4][4];
+    int          upper [4];
+    int          mark;
+    longint      keys [$];
+    string       what;
+    cm   = 8'hE7;
+    what = "tree bit kept by a refill of the other half";
+
+    // Marker sets, empty since the pass's invalidate-all, page w in way w
+    for (int w = 0; w < 4; w++) begin
+      for (int b = 0; b < 4; b++) begin
+        marker_va[b][w] = make_va({8'hC7, 4'(w), 12'(b)}, 7'(marker_set), 2'(b));
+        ovr_g[granule_key(cm, marker_va[b][w])] = random_pte(0, rnd(0, 1));
+        push_req(b, cm, marker_va[b][w], 3'b001);
+      end
+      wait_outstanding(0, 500, what);
+    end
+
+    // Pages 8 to 10 refill the lower, upper and lower halves
+    for (int t = 0; t < nt; t++) begin
+      for (int k = 8; k < 11; k++) begin
+        rp_ctx[t][k] = cm;
+        rp_va[t][k]  = make_va({8'hC8, 4'(k), 12'(urand())}, 7'(rp_set[t]), 2'(rp_bank[t]));
+        ovr_g[granule_key(cm, rp_va[t][k])] = random_pte(0, rnd(0, 1));
+      end
+    end
+
+    // Batches of seven sets per bank, so that the held misses leave a
+    // queue credit for each bank's marker hit
+    for (int j = 0; j * BATCH < nt / 4; j++) begin
+      int batch [$];
+      batch = {};
+      for (int i = j * BATCH; i < (j + 1) * BATCH && i < nt / 4; i++) begin
+        for (int b = 0; b < 4; b++) batch.push_back(4 * i + b);
+      end
+      for (int b = 0; b < 4; b++) upper[b] = rnd(2, 3);
+
+      // Way 0, then the bank's upper way
+      foreach (batch[x]) begin
+        int t;
+        t = batch[x];
+        rp_send(t, rp_way[t][0]);
+        rp_bits[t] = plru_touch(rp_bits[t], 0);
+        rp_send(t, rp_way[t][upper[rp_bank[t]]]);
+        rp_bits[t] = plru_touch(rp_bits[t], upper[rp_bank[t]]);
+      end
+      wait_outstanding(0, 1000, what);
+
+      // Lower refills, held until the marker hits are answered
+      keys = {};
+      mark = walks.size();
+      foreach (batch[x]) begin
+        int t;
+        t = batch[x];
+        hold_g[granule_key(cm, rp_va[t][8])] = 1;
+        rp_send(t, 8);
+        void'(rp_refill(t, 8));
+        keys.push_back(granule_key(cm, rp_va[t][8]));
+      end
+      for (int c = 0; c < 1000 && walks.size() - mark < batch.size(); c++) @(ev_cycle);
+      settle_walks(what, mark, keys, 0, batch.size(), 1);
+      for (int b = 0; b < 4; b++) push_req(b, cm, marker_va[b][upper[b] ^ 1], 3'b001);
+      wait_outstanding(batch.size(), 500, what);
+      release_all();
+      wait_outstanding(0, 1000, what);
+    end
+
+    // Upper refills, then lower refills, with misses alone in the banks
+    for (int k = 9; k < 11; k++) begin
+      keys = {};
+      mark = walks.size();
+      for (int t = 0; t < nt; t++) begin
+        rp_send(t, k);
+        void'(rp_refill(t, k));
+        keys.push_back(granule_key(cm, rp_va[t][k]));
+      end
+      wait_outstanding(0, 6000, what);
+      settle_walks(what, mark, keys, 0, 0);
+    end
+
+    // Every resident page hits
+    keys = {};
+    mark = walks.size();
+    for (int t = 0; t < nt; t++) begin
+      int order [$];
+      order = {0, 1, 2, 3};
+      order.shuffle();
+      foreach (order[i]) begin
+        rp_send(t, rp_way[t][order[i]]);
+        rp_bits[t] = plru_touch(rp_bits[t], order[i]);
+      end
+    end
+    wait_outstanding(0, 6000, what);
+    settle_walks(what, mark, keys, 0, 0);
   endtask
 
   // Large-page tags: 16 pages in pairs that differ in one tag bit, then the
