@@ -23,10 +23,11 @@ DBU = 1000
 UTILIZATION = {"tlb_bank": 0.52, "tlb_fill": 0.54}
 BANK_ASPECT = 116.0 / 83.5
 TOP_ASPECT = 1.6
-# The top's die itself is a little squarer than the plan's: its north and
-# south strips grew for the routes and its west and east strips kept their
-# width (see EDGE_STRIP)
-TOP_DIE_ASPECT = 1.5
+# The partitions were fitted to the top's power grid with their west edge
+# at 21.708 um. Wider west and east strips move them by whole pitches of
+# that grid, so that the partitions' pins and the straps keep their places.
+GRID_PITCH = 5.4
+GRID_ANCHOR = 21.708
 CHANNEL = 12.0
 STRIP = 10.0
 # The north and south strips hold the port registers and the response
@@ -35,6 +36,9 @@ STRIP = 10.0
 # joined them (1,995 and 3,028 gcell edges)
 EDGE_STRIP = 24.0
 CORE_INSET = 1.08
+
+# Share of each slice of the fill's height kept free on M6 for the top
+FILL_BAND_SHARE = 0.5
 
 # Macro spacing inside a partition
 PIN_CHANNEL = 10.0
@@ -121,10 +125,10 @@ def bank_height_for_top(bank_core, fill_core):
     return core_h
 
 
-def m6_bands(y0, height, count=3):
-    # One third of the height, in bands centred on equal slices
+def m6_bands(y0, height, count=3, share=1.0 / 3.0):
+    # A share of the height, in bands centred on equal slices
     slice_h = height / count
-    band_h = slice_h / 3.0
+    band_h = slice_h * share
     bands = []
     for index in range(count):
         centre = y0 + slice_h * (index + 0.5)
@@ -346,11 +350,15 @@ def main():
         else:
             places = fill_macros(core, sizes, bank_h if bank else 83.5)
             write_fill_macros(out / "macros.tcl", places)
-            # The banks' bands continue across the spine, and a third of the
-            # span beside the channel between the banks is kept as well
+            # The banks' bands continue across the spine, widened to half of
+            # each slice, and a third of the span beside the channel between
+            # the banks is kept as well. At a third, the buses that cross the
+            # spine wove between the bands on M7 and ran up to 216 um for
+            # 80 um across (top-41).
             half = (die[3] - CHANNEL) / 2
             middle = (round(half + CHANNEL / 3, 3), round(half + 2 * CHANNEL / 3, 3))
-            bands = m6_bands(0.0, half) + [middle] + m6_bands(half + CHANNEL, half)
+            bands = (m6_bands(0.0, half, share=FILL_BAND_SHARE) + [middle]
+                     + m6_bands(half + CHANNEL, half, share=FILL_BAND_SHARE))
         write_bands_tcl(out / "bands.tcl", args.level, die[0], die[2], bands)
         utilization = (std_area + macro_area) / (core_w * core_h)
         report += ["  core           %7.3f x %7.3f um, %.1f um2" % (core_w, core_h, core_w * core_h),
@@ -370,10 +378,11 @@ def main():
         # The north and south strips carry the response words and the
         # request heads along the edges and over the spine, so they are wider
         # than the strips the bank was shaped for. The west and east strips
-        # take up the width that keeps the aspect.
+        # take up the width that gives the aspect.
         height = 2 * EDGE_STRIP + 2 * bank_h + CHANNEL
         inner_w = 2 * (bank_w + CHANNEL) + fill_w
-        side = max(STRIP, (TOP_DIE_ASPECT * height - inner_w) / 2)
+        side = max(STRIP, (TOP_ASPECT * height - inner_w) / 2)
+        side = GRID_ANCHOR + round((side - GRID_ANCHOR) / GRID_PITCH) * GRID_PITCH
         die_w = snap(inner_w + 2 * side, SITE_W, up=True)
         die_h = snap(max(height, fill_h + 2 * EDGE_STRIP), ROW_H, up=True)
         die = (0.0, 0.0, die_w, die_h)
