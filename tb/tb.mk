@@ -18,7 +18,7 @@ TB_BIN     := $(TB_DIR)/verilator/$(TB_TOP)
 # The tool include sets it.
 SIM_4STATE ?=
 
-.PHONY: tb-build sim sim-verilator sim-4state xcheck
+.PHONY: tb-build sim sim-verilator sim-4state xcheck mutant-proofs
 
 # ---------------------------------------------------------------------------
 # Verilator
@@ -60,6 +60,14 @@ xcheck: $(TB_DIR)/files.f
 	  | tee $(TB_DIR)/logs/xcheck.log
 	grep '^BENCH' $(TB_DIR)/logs/xcheck.log | tail -n 1 | grep -qx 'BENCH PASS'
 	! grep -q 'BENCH FAIL' $(TB_DIR)/logs/xcheck.log
+
+# ---------------------------------------------------------------------------
+# Mutant proofs
+# ---------------------------------------------------------------------------
+
+# Equivalence of the mutants that the bench leaves, outside ci (about 20 minutes)
+mutant-proofs:
+	python3 tb/proofs/run_proofs.py --out $(BUILD)/proofs
 
 .PHONY: FORCE
 FORCE:

@@ -1,0 +1,142 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# run_proofs.py
+# Equivalence proofs of the mutants that the bench leaves
+# ---------------------------------------------------------------------------
+
+import argparse
+import pathlib
+import re
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+HERE = pathlib.Path(__file__).resolve().parent
+
+COMMON = ["rtl/tlb_pkg.sv", "rtl/tlb_clock_gate.sv", "sim/cells/ICGx1_ASAP7_75t_R.sv",
+          "rtl/tlb_ram_256x32.sv", "sim/macros/fakeram7_256x32.sv", "rtl/tlb_fill_alloc.sv"]
+
+# ---------------------------------------------------------------------------
+# Mutants, as sign-off's mutants check numbers them
+# ---------------------------------------------------------------------------
+
+ALLOC_ZERO_DATA = [("rtl/tlb_fill_alloc.sv", "tlb_fill_alloc", [
+    ("      ram_data <= '0;\n", "      ram_data <= 25'h0004000;\n"),
+])]
+
+SKID_ACCEPT = [
+    ("rtl/tlb_skid_buffer.sv", "tlb_skid_buffer", [
+        ("assign spare_load       = accept & head_valid;", "assign spare_load       = head_valid;"),
+    ]),
+    ("rtl/tlb_walker_link.sv", "tlb_walker_link", [
+        ("  tlb_skid_buffer #(", "  tlb_skid_buffer_mutant #("),
+    ]),
+]
+
+ALLOC_DONE_RESET = [("rtl/tlb_fill_alloc.sv", "tlb_fill_alloc", [
+    ("      alloc_done      <= 1'b0;\n", ""),
+    ("      alloc_done      <= taking & ~zeroing;\n", ""),
+    ("  // =========================================================================\n  // Copy addresses",
+     "  always_ff @(posedge clk) alloc_done <= taking & ~zeroing;\n\n"
+     "  // =========================================================================\n  // Copy addresses"),
+])]
+
+MUTANT_6 = {"harness": "mutant_6_pair.sv",
+            "files": [path for path in COMMON if not path.startswith("sim/macros/")],
+            "edits": ALLOC_ZERO_DATA,
+            "cut": "sim/macros/fakeram7_256x32.sv",
+            "checker": "mutant_6_proof.sv"}
+MUTANT_97 = {"harness": "mutant_97_proof.sv",
+             "files": COMMON + ["rtl/tlb_sync.sv", "rtl/tlb_reset_sync.sv", "rtl/tlb_skid_buffer.sv",
+                                "rtl/tlb_walker_link.sv", "rtl/tlb_fill_pte.sv"],
+             "edits": SKID_ACCEPT}
+MUTANT_100 = {"harness": "mutant_100_proof.sv", "files": COMMON + ["rtl/tlb_inval_seq.sv"],
+              "edits": ALLOC_DONE_RESET}
+
+# Each proof has a check variant, which must fail
+JOBS = [
+    ("mutant_6", MUTANT_6, [], "abc pdr", "PASS"),
+    ("mutant_6_check", MUTANT_6, ["SEE_BASE"], "abc pdr", "FAIL"),
+    ("mutant_97", MUTANT_97, [], "abc pdr", "PASS"),
+    ("mutant_97_check", MUTANT_97, ["ANY_TAKE"], "abc bmc3", "FAIL"),
+    ("mutant_100", MUTANT_100, [], "abc pdr", "PASS"),
+    ("mutant_100_check", MUTANT_100, ["SEE_DONE"], "abc bmc3", "FAIL"),
+]
+
+# ---------------------------------------------------------------------------
+# Mutant sources and job files
+# ---------------------------------------------------------------------------
+
+
+def write_mutant(folder, path, module, edits):
+    text = (ROOT / path).read_text()
+    for old, new in edits:
+        if text.count(old) != 1:
+            raise SystemExit(f"{path}: expected one match of {old!r}")
+        text = text.replace(old, new)
+    text, count = re.subn(rf"^module {module}\b", f"module {module}_mutant", text, flags=re.M)
+    if count != 1:
+        raise SystemExit(f"{path}: module {module} not found")
+    target = folder / (pathlib.Path(path).stem + "_mutant.sv")
+    target.write_text(text)
+    return target
+
+
+def write_job(folder, name, spec, defines, engine):
+    folder.mkdir(parents=True, exist_ok=True)
+    mutants = [write_mutant(folder, path, module, edits) for path, module, edits in spec["edits"]]
+    files = [str(ROOT / path) for path in spec["files"]] + [str(path) for path in mutants]
+    files.append(str(HERE / spec["harness"]))
+    top = pathlib.Path(spec["harness"]).stem
+    flags = " ".join(f"-D{define}" for define in defines)
+    script = [f"read_slang --top {top} --single-unit {flags} {' '.join(files)}",
+              f"prep -top {top}", "flatten", "memory_map"]
+
+    # A cut macro is read as a box, and its instances become ports of the
+    # pair, which the checker then reads with the pair's names
+    if "cut" in spec:
+        checker = HERE / spec["checker"]
+        script = [f"read_verilog -sv -lib {ROOT / spec['cut']}"] + script[:1] + [
+            f"hierarchy -top {top}", "proc", "flatten", "expose -evert c:*u_macro",
+            f"read_verilog -sv -formal {flags} {checker}",
+            f"prep -top {checker.stem}", "flatten"]
+
+        # Registers without a reset start at zero in both copies, as in
+        # sign-off's own proofs
+        script.append("setundef -zero -init")
+    mode = "prove" if "pdr" in engine else "bmc\ndepth 60"
+    job = folder / f"{name}.sby"
+    job.write_text(f"[options]\nmode {mode}\nmulticlock on\n\n[engines]\n{engine}\n\n"
+                   f"[script]\n" + "\n".join(script) + "\n")
+    return job
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="build/proofs")
+    parser.add_argument("--only", default="", help="run only jobs whose name contains this text")
+    args = parser.parse_args()
+    out = pathlib.Path(args.out).resolve()
+
+    failed = 0
+    jobs = [job for job in JOBS if args.only in job[0]]
+    for name, spec, defines, engine, expect in jobs:
+        folder = out / name
+        job = write_job(folder, name, spec, defines, engine)
+        start = time.monotonic()
+        result = subprocess.run(["sby", "-f", job.name], cwd=folder, stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, text=True)
+        seconds = time.monotonic() - start
+        (folder / f"{name}.log").write_text(result.stdout)
+        status = re.findall(r"DONE \((\w+), rc=", result.stdout)
+        status = status[-1] if status else "ERROR"
+        good = status == expect
+        failed += not good
+        print(f"{'PASS' if good else 'FAIL'}  {seconds:7.1f} s  {name}: {status}, expected {expect}")
+    print(f"{len(jobs) - failed} of {len(jobs)} jobs as expected")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
