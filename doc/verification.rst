@@ -1,0 +1,135 @@
+=========================
+Wooler-TLB verification
+=========================
+
+Wooler-TLB is verified at the top level by one self-checking testbench,
+``tb/wooler_tlb_tb.sv``, which drives the eight client ports, the walker
+link and the AHB-Lite slave and judges every response against the Wooler-TLB
+interface. Sign-off's function checks build it in Verilator for every level,
+measure the line and branch coverage of its runs and plant mutants in the
+RTL to see whether the runs catch them. Mutants that survive the bench are
+either answered with a better test or proved to change no output, and the
+proofs are kept in ``tb/proofs``.
+
+1. Bench runs
+=============
+
+The runs are listed in ``design.json``, and sign-off allows them 40 s
+together. The times below were measured by sign-off's bench check at this
+revision, 28.5 s in all.
+
+================================ ====== ======================================
+Run                              Time   Main subject
+================================ ====== ======================================
+test=workload                    0.2 s  Throughput and hit latency figures
+test=random,seed=1,pool=compact  2.0 s  Random traffic over a small page pool
+test=random,seed=2,pool=wide     1.9 s  Random traffic over a wide page pool
+test=inval,seed=3                3.6 s  Invalidates against traffic and walks
+test=refill,seed=4               4.2 s  Refill, pseudo-LRU and large pages
+test=core_reset,seed=5           3.2 s  Core reset and allocator zeroing
+test=fabric_reset,seed=6         0.8 s  Fabric reset beside traffic
+test=stream,seed=7               4.6 s  Streams, merges and the miss queue
+test=regs,seed=8                 0.3 s  Register map and command errors
+test=core_reset,seed=9           2.9 s  Core reset, second seed
+test=fabric_reset,seed=10        0.8 s  Fabric reset, second seed
+test=inval,seed=11               3.7 s  Invalidates, second seed
+================================ ====== ======================================
+
+2. Mutants
+==========
+
+Sign-off's mutants check at the top draws 30 mutants over all modules and 20
+in control logic. The bench catches 29 of the 30 and 18 of the 20, against
+bars of 26 and 14. Mutant 103 (the allocator-write decode of the sequencer)
+is set aside by sign-off's own rule, without a proof.
+
+The three survivors are given in the table below. Each is proved to change
+no output of the block, so no bench run can catch it.
+
+====== ============================ ===================================== =============
+Number Place                        Change                                Status
+====== ============================ ===================================== =============
+6      rtl/tlb_fill_alloc.sv:141    Zeroing writes base bit 14 as 1       Equivalent
+97     rtl/tlb_skid_buffer.sv:37    ``spare_load`` is ``head_valid``,     Equivalent
+                                    without ``accept``
+100    rtl/tlb_fill_alloc.sv:65     ``alloc_done`` has no reset           Equivalent
+====== ============================ ===================================== =============
+
+2.1 Mutant 6
+------------
+
+Zeroing writes each allocator entry with its enable bit low, and the mutant
+writes base bit 14 of that entry as 1. A command write rewrites the whole
+entry, so an entry whose base differs always has its enable low. The base
+reaches an output only through the line adder of the allocator and the line
+of the walk stage (``tlb_fill_walks``), and both give a line of zero when
+the entry's enable is low. The base registers themselves do differ after a
+lookup of a zeroed entry, which the check variant of the proof shows.
+
+2.2 Mutant 97
+-------------
+
+The mutant loads the spare entry of the PTE skid buffer in every cycle with
+a valid head. The spare is read only while it is valid, and a word accepted
+into it is loaded alike by both. The two differ only if the spare stays valid
+across a cycle with no pop, that is when the buffer is full and the walker
+link holds no credit for the fill's PTE buffer. The fill's buffer can pop in
+every cycle except the one after an allocator take, and takes come at most
+once in four cycles (``taking``, ``alloc_done`` and ``done_delayed`` each
+hold off the next). The proof shows that the skid buffer is then never full
+in a cycle without a pop. In its check variant a take may come in any cycle,
+and the mutant passes the fill a different PTE word after about 18 core
+cycles.
+
+2.3 Mutant 100
+--------------
+
+Without its reset, ``alloc_done`` takes ``taking & ~zeroing`` at a reset
+edge, which is high only when the reset catches a command write in its take
+cycle. From the next edge on ``taking`` is low and ``zeroing`` high, so the
+difference lasts one cycle, and ``done_delayed`` follows it one cycle later.
+In those cycles the sequencer is in reset or idle, where it ignores
+``alloc_done``, and a take needs ``ready``, which stays low until zeroing has
+ended 256 cycles later. ``alloc_done`` goes nowhere else.
+
+3. Proofs
+=========
+
+``make mutant-proofs`` writes a mutated copy of the RTL for each survivor and
+proves it against the unchanged RTL with SymbiYosys and ABC's PDR. Both copies
+take the same inputs from a common reset, and registers without a reset
+start at zero in both for mutant 6. Each proof has a check variant, which
+must fail and shows that the property can see the mutant.
+
+The proofs cover the parts of the block below. Their inputs are free but
+for the constraints given.
+
+======== ========================================== =================================
+Mutant   Scope                                      Constraints
+======== ========================================== =================================
+6        ``tlb_fill_alloc``, each copy RAM cut to   Lookups and refills read only
+         its pins                                   after core ready
+97       ``tlb_walker_link``, ``tlb_fill_pte``,     None (each PTE may be answered
+         ``tlb_fill_alloc`` and the reset           or stray in any cycle)
+         synchronizer, with the PTE slot equations
+         of ``tlb_fill_walks``
+100      ``tlb_fill_alloc`` and ``tlb_inval_seq``   None, the reset included
+======== ========================================== =================================
+
+For mutant 6 a RAM pair is replaced by its pins. Its enables and addresses
+must agree, its written words must be equal or zero against 0x4000, and its
+read words are free under the same relation, which is what a RAM pair returns
+when its writes keep the relation.
+
+The results below were measured on this machine.
+
+================= ======== ======== ===========================================
+Job               Expected Result   Time
+================= ======== ======== ===========================================
+mutant_6          PASS     PASS     209 s
+mutant_6_check    FAIL     FAIL     332 s, base bit 14 after zeroing
+mutant_97         PASS     PASS     552 s
+mutant_97_check   FAIL     FAIL     62 s, PTE word after 18 cycles
+mutant_100        PASS     PASS     89 s
+mutant_100_check  FAIL     FAIL     1 s, ``alloc_done`` after a reset edge
+================= ======== ======== ===========================================
