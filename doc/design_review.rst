@@ -280,7 +280,13 @@ covers it.
        allocator's RAM data, the PTE skid buffer's accept, a reset term of
        the allocator and a PLRU touch term in the bank sets.
      - Medium
-     - Bench tests that observe each at the ports (see the testbench
-       section of the run records). The design is unchanged.
-     - Sign-off's mutant check at the top
-
+     - The refill run now judges each tree bit against a hit in another
+       set, which kills the PLRU term (mutant 104). The other three change
+       no output of the block, and a formal proof of each mutated RTL
+       against the original shows it: a zeroed entry's base is never read
+       while its enable is low, the skid buffer is never full without a
+       pop under the fill's credits, and the allocator's done pulse is
+       ignored in the cycle after a reset. The design is unchanged.
+     - Sign-off's mutant check at the top (29 of 30 caught); ``make
+       mutant-proofs``, each proof with a variant that must fail and was
+       seen to fail (Wooler-TLB verification, sections 2 and 3)

@@ -72,3 +72,23 @@ at 58.2 ps::
 
 The flow's own final report read setup +14.8 ps and hold +3.9 ps, a little
 below sign-off's, from its own extraction.
+
+4. bank-6: one site column narrower
+===================================
+
+The floorplan step now rounds each core width to the nearest site (see
+the record of fill-11 to fill-14), which takes the bank from 100.818 to
+100.764 um at 52.0 % starting utilization. bank-6 is that layout, built
+at ``8596720``. Its whole sign-off run (four jobs, 23 minutes, folder
+``build/signoff/tlb_bank``) passed the same 28 checks::
+
+    setup/func/SS   0.011369 ns (at least 0), inv_op[1] to x_inv_page$_SDFF_PP0_/D
+    hold/func/FF    0.004711 ns (at least 0), inv_set[4] to x_set[4]$_DFF_P_/D
+    drop/VSS        0.50886 % (at most 1), 3.56 mV at clkbuf_macro_tag_half_0__u_rf_u_macro
+    die_area_um2    8515.6 (at most 8530)
+
+Clock slew at the typical corner was 38.5 ps and port-register skew
+16.5 ps, 29 of 30 mutants were caught, and no data pin passed 108.3 ps.
+The own checks passed again: the worst clock-net pin reads 75.6 ps at the
+slow corner (a macro clock buffer), hold buffers take 4.90 % of the cell
+area, and placed utilization is 55.7 %.

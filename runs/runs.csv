@@ -71,3 +71,4 @@ top-39,wooler_tlb,route,28.7,0.0,4.0,26,0,4188.1,ca179ac
 bank-5,tlb_bank,signoff,16.0,0.0,4.4,0,0,2254.3,3a4212c
 fill-12,tlb_fill,signoff,0.9,0.0,6.5,0,0,6809.9,50e4cf5
 fill-13,tlb_fill,signoff,1.3,0.0,5.2,0,,6809.9,
+bank-6,tlb_bank,signoff,11.4,0.0,4.7,0,0,2252.1,8596720
