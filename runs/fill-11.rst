@@ -97,3 +97,33 @@ a round's slew misses against its own aim rather than the SDC's limit,
 and stops once a round leaves hold and slew clean and gains no setup.
 fill-14's final report reads setup -7.9 ps and hold +8.8 ps (fast), with
 no pin over the limit.
+
+5. Whole sign-off of fill-14
+============================
+
+fill-14, the fill of ``8596720``, passed its whole run (four jobs, 46
+minutes, folder ``build/signoff/tlb_fill``), 28 checks::
+
+    setup/func/SS  0.002325 ns (at least 0), pte_data[55] to u_pte.g_slot[1].data_q[55]$_DFF_P_/D
+    hold/func/FF   0.003426 ns (at least 0), pte_data[22] to u_pte.g_slot[3].data_q[22]$_DFF_P_/D
+    slew/func/SS   0 pins over; worst rebuffer15804/A 0.1374 ns (at most 0.15)
+    drop/VDD       0.26957 % (at most 1)
+    die_area_um2   13461 (at most 13470)
+
+Port-register skew was 21.5 ps, lines and branches were all covered, and
+27 of 30 mutants were caught (19 of 20 in control logic). The own checks
+passed: the worst clock-net pin reads 69.5 ps at the slow corner, hold
+buffers take 2.32 % of the cell area, and placed utilization is 64.4 %.
+The figures of the four layouts are given below.
+
+=========================== ========= ========= ========= =========
+Figure                      fill-11   fill-12   fill-13   fill-14
+=========================== ========= ========= ========= =========
+width (um)                  74.412    74.466    74.412    74.412
+refill copies               one       two       two       two
+repair rounds               3         3         3         1
+setup, sign-off (ps)        +1.0      +0.9      +1.3      +2.3
+hold, sign-off (ps)         +7.8      +6.5      +5.2      +3.4
+worst data pin (ps)         n/a       133.6     150.1     137.4
+verdict                     quick     goal      slew      PASS
+=========================== ========= ========= ========= =========

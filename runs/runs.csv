@@ -72,3 +72,5 @@ bank-5,tlb_bank,signoff,16.0,0.0,4.4,0,0,2254.3,3a4212c
 fill-12,tlb_fill,signoff,0.9,0.0,6.5,0,0,6809.9,50e4cf5
 fill-13,tlb_fill,signoff,1.3,0.0,5.2,0,,6809.9,
 bank-6,tlb_bank,signoff,11.4,0.0,4.7,0,0,2252.1,8596720
+fill-14,tlb_fill,signoff,2.3,0.0,3.4,0,0,7008.6,8596720
+eco-a1-bank-2,tlb_bank,signoff,8.4,0.0,3.9,,0,,8596720

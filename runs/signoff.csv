@@ -1,48 +1,48 @@
 name,figure,value
 tlb_bank,bench_hit_latency_max,8
 tlb_bank,bench_lookups_per_kcycle,4000
-tlb_bank,cell_area_um2,2254.27
-tlb_bank,core_area_um2,8124.49
-tlb_bank,die_area_um2,8520.13
+tlb_bank,cell_area_um2,2252.11
+tlb_bank,core_area_um2,8120.04
+tlb_bank,die_area_um2,8515.57
 tlb_bank,excepted_endpoints,0
 tlb_bank,exceptions,2
-tlb_bank,hold_slack_ns,0.00441
+tlb_bank,hold_slack_ns,0.004711
 tlb_bank,period_ns,0.943
-tlb_bank,power_mw,45.5093
-tlb_bank,setup_slack_ns,0.015964
+tlb_bank,power_mw,45.5644
+tlb_bank,setup_slack_ns,0.011369
 tlb_bank,synth_cells,11533
 tlb_bank,timed_endpoints,13548
-tlb_bank,wire_length_um,110938
+tlb_bank,wire_length_um,110071
 tlb_bank_a1,bench_hit_latency_max,8
 tlb_bank_a1,bench_lookups_per_kcycle,4000
-tlb_bank_a1,cell_area_um2,2259.05
+tlb_bank_a1,cell_area_um2,2252.11
 tlb_bank_a1,cells_added_pct,0
-tlb_bank_a1,cells_moved_pct,0.0321234
-tlb_bank_a1,core_area_um2,8124.49
-tlb_bank_a1,die_area_um2,8520.13
+tlb_bank_a1,cells_moved_pct,0
+tlb_bank_a1,core_area_um2,8120.04
+tlb_bank_a1,die_area_um2,8515.57
 tlb_bank_a1,excepted_endpoints,0
 tlb_bank_a1,exceptions,2
-tlb_bank_a1,hold_slack_ns,0.003579
+tlb_bank_a1,hold_slack_ns,0.003852
 tlb_bank_a1,period_ns,0.943
-tlb_bank_a1,power_mw,45.5022
-tlb_bank_a1,setup_slack_ns,0.004891
+tlb_bank_a1,power_mw,45.5644
+tlb_bank_a1,setup_slack_ns,0.008436
 tlb_bank_a1,synth_cells,11533
 tlb_bank_a1,timed_endpoints,13548
-tlb_bank_a1,wire_length_um,110415
+tlb_bank_a1,wire_length_um,110071
 tlb_fill,bench_hit_latency_max,8
 tlb_fill,bench_lookups_per_kcycle,4000
-tlb_fill,cell_area_um2,6818.93
+tlb_fill,cell_area_um2,7008.62
 tlb_fill,core_area_um2,12914.3
 tlb_fill,die_area_um2,13461.1
 tlb_fill,excepted_endpoints,0
 tlb_fill,exceptions,2
-tlb_fill,hold_slack_ns,0.002999
+tlb_fill,hold_slack_ns,0.003426
 tlb_fill,period_ns,0.943
-tlb_fill,power_mw,19.8789
-tlb_fill,setup_slack_ns,0.006343
-tlb_fill,synth_cells,31998
-tlb_fill,timed_endpoints,32994
-tlb_fill,wire_length_um,543245
+tlb_fill,power_mw,20.0474
+tlb_fill,setup_slack_ns,0.002325
+tlb_fill,synth_cells,31955
+tlb_fill,timed_endpoints,33196
+tlb_fill,wire_length_um,570695
 tlb_fill_a1,bench_hit_latency_max,8
 tlb_fill_a1,bench_lookups_per_kcycle,4000
 tlb_fill_a1,cell_area_um2,6824.2
