@@ -2,92 +2,60 @@
 eco-tlb_bank: A1 hold and transition repair of the bank
 =========================================================
 
-The A1 repair ran on the routed A0 bank of this build folder (layout of
-commit ``6a626ba``, ``build/pnr/tlb_bank/results/6_final.odb``) with
-``make eco-a1-tlb_bank`` at commit ``8791109``, four threads. The script
-of commit ``d455624``, which locks the tree's cells throughout, gives the
-same layout byte for byte. It reads
+The A1 repair ran on the routed A0 bank of bank-6 (the layout of commit
+``8596720``, ``build/pnr/tlb_bank/results/6_final.odb``, signed off whole)
+with ``make views-a1-tlb_bank`` at the same commit, four threads. It reads
 ``constraints/eco/tlb_bank_func.sdc`` (hold uncertainty 10 ps, data
-transition 100 ps, clock transition 80 ps), extracts the routed wires,
-and repairs with every clock net, clock driver and register held. The
-result is ``build/eco/tlb_bank/final.odb`` with its DEF and GDS.
+transition 100 ps, clock transition 80 ps), extracts the routed wires, and
+repairs with every clock net, clock driver and register held. The result
+is ``build/eco/tlb_bank/final.odb`` with its DEF and GDS.
 
-1. Cause
-========
+1. Cause and repair
+===================
 
-Under the A1 constraints the A0 bank missed hold at one end and the data
-transition limit on four pins. The hold end is an input port path,
-``lk_req[23]`` through the port buffer and one AO332 into
-``x_set[5]$_DFF_P_/D`` (-1.1 ps at the fast corner by the repair's own
-extraction, +1.4 ps at sign-off). The four slew pins are the inputs of two
-repeaters behind hold buffers (``rebuffer2410/A`` 107.5 ps from
-``hold4000``, ``rebuffer2941/A`` 104.1 ps from ``hold4035``).
+Under the A1 constraints the A0 bank missed hold at one end by 0.1 ps at
+the fast corner (the repair's own extraction) and the data transition
+limit on one pin. The SRAM clock pins, which missed A1's 100 ps in the
+earlier bank at 114.2 ps, read at most 58 ps now that each macro's clock
+buffer stands beside it (bank-5), so A1 needs no change of the tree. One
+round was enough: three drivers took a larger size, no buffer was added
+and nothing moved. The 11 nets that the changes touched were routed again
+and the router ended with no marker.
 
-2. Repair
-=========
-
-One round was enough. Nine drivers took a larger size for slew, two cells
-on the hold path took slower forms (their setup stayed above 5 ps), and
-no buffer was added. The 27 nets that the changes touched were routed
-again and the router ended with no marker.
+2. Results
+==========
 
 The table gives the bank before and after the repair. Before is the A0
-layout timed with the A1 constraints.
+layout timed with the A1 constraints, by the repair's extraction, and by
+the whole sign-off runs of A0 (``build/signoff/tlb_bank``) and A1
+(``build/signoff/tlb_bank_a1``), both at ``8596720``.
 
 ================================ =================== ===================
 Figure                           before (A0)         after (A1)
 ================================ =================== ===================
-setup, sign-off SS               +5.2 ps             +4.9 ps
-hold, sign-off FF                +1.4 ps             +3.6 ps
-setup, repair's extraction       +4.9 ps             +3.8 ps
-hold, repair's extraction        -1.1 ps (1 end)     +2.0 ps
-data pins over 100 ps, SS        4                   0
-SRAM clock pins over 100 ps, SS  3                   3
+setup, sign-off SS               +11.4 ps            +8.4 ps
+hold, sign-off FF                +4.7 ps (5 ps)      +3.9 ps (10 ps)
+setup, repair's extraction       +10.2 ps            +9.4 ps
+hold, repair's extraction        -0.1 ps (1 end)     +1.8 ps
+data pins over 100 ps, SS        1                   0 (worst 92.7 ps)
 instances added                  --                  0 (0.00 %)
-instances moved                  --                  5 (0.03 %)
-instances resized                --                  11 (0.07 %)
-hold cells, share of cell area   5.7 %               5.7 %
+instances moved                  --                  0 (0.00 %)
+instances resized                --                  3 (0.02 %)
+hold cells, share of cell area   4.90 %              4.91 %
 SLVT cells                       0.0 %               0.0 %
 router markers                   0                   0
 ================================ =================== ===================
 
-Sign-off's quick check (``--only slack,electrical``, folder
-``build/signoff/a1_quick_bank``) passed slack in both modes at every
-corner and failed electrical on three SRAM clock pins::
+The whole A1 run passed 29 checks, the frozen check among them (ports,
+pins, pin order, outline, clock tree and logic unchanged), with the goals
+of at most 3 % added and 5 % moved cells::
 
-    fail slew/func/SS: 3 pins over; worst tag_half[0].u_rf.u_macro/rclk 0.1142 ns (at most 0.1),
-         tag_half[0].u_rf.u_macro/wclk 0.1133 ns (at most 0.1)
-    fail slew/func/TT: 1 pins over; worst tag_half[0].u_rf.u_macro/rclk 0.1007 ns (at most 0.1)
+    setup/func/SS   0.008436 ns (at least 0), rf_valid to x_set[4]$_DFF_P_/D
+    hold/func/FF    0.003852 ns (at least 0), rf_va[39] to x_rf_va[39]$_DFF_P_/D
+    slew/func/SS    0 pins over; worst x_set[4]$_DFF_P_/D 0.09272 ns (at most 0.1)
+    cells_added_pct 0 (at most 3)
+    cells_moved_pct 0 (at most 5)
 
-3. What stays open
-==================
-
-The SRAM clock pins belong to the frozen tree. The register file's
-``rclk`` and ``wclk`` share one net from ``clkbuf_macro_tag_half_0__u_rf_u_macro``,
-a BUFx12f (the largest clock buffer) about 45 um away on M5 and M6, and
-its output already reads 87 ps. The A0 layout has the same figures, since
-its sign-off holds these pins to the 150 ps data limit and not to the
-80 ps clock limit. A trial that routed the three nets again with twice the
-width and spacing on M2 to M6 made them worse (113.1 to 120.2 ps at
-``rclk``), so only a change of the tree (a buffer beside the macro, or one
-buffer for each clock pin) mends them.
-
-4. Whole sign-off run
-=====================
-
-The whole run (``signoff run signoff/tlb_bank_a1.toml --record``, folder
-``build/signoff/tlb_bank_a1``, four jobs, 33 minutes) passed 28 checks and
-failed electrical alone, on the three SRAM clock pins above::
-
-    PASS  frozen       6 of 6 items passed
-    PASS  equiv        6 of 6 items passed
-    PASS  rtl          6 of 6 items passed
-    PASS  slack        36 of 36 items passed
-    FAIL  electrical   9 of 13 items passed
-    PASS  goals        2 of 2 items passed
-    SIGNOFF FAIL tlb_bank_a1 (not signed off): 28 passed; failed: electrical
-
-Its frozen check found no change of ports, pins, outline, clock tree or
-logic, and counted 0 cells added, 11 resized, 5 moved and 47 nets routed
-again (``cells_moved_pct`` 0.03 against 5). Its figures are in
-``runs/signoff.csv`` under ``tlb_bank_a1``.
+The own A1 checks of the bank (``make own-a1``) passed: clock-net
+transition at most 75.6 ps at the slow corner, hold buffers 4.91 % and
+SLVT 0 %.

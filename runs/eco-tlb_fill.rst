@@ -2,105 +2,70 @@
 eco-tlb_fill: A1 hold and transition repair of the fill
 =========================================================
 
-The A1 repair ran on the routed A0 fill of this build folder (layout of
-commit ``6a626ba``, ``build/pnr/tlb_fill/results/6_final.odb``) with
-``make eco-a1-tlb_fill``, four threads. It reads
-``constraints/eco/tlb_fill_func.sdc`` (hold uncertainty 10 ps, data
-transition 100 ps, clock transition 80 ps), extracts the routed wires,
-and repairs with every clock net, clock driver and register held. The
-result is ``build/eco/tlb_fill/final.odb`` with its DEF and GDS.
+The A1 repair ran on the routed A0 fill of fill-14 (the layout of commit
+``8596720``, signed off whole) with ``make views-a1-tlb_fill`` at
+``324b7e6``, four threads, reading ``constraints/eco/tlb_fill_func.sdc``
+(hold uncertainty 10 ps, data transition 100 ps, clock transition 80 ps).
+The A1 fill does not sign off: four data pins stay over 100 ps and one
+input path misses setup by 0.8 ps.
 
 1. Cause
 ========
 
-Under the A1 constraints the A0 fill misses the data transition limit on
-88 pins at the slow corner (sign-off; the worst ``_47806_/A`` at
-145.3 ps, behind the remapped driver ``remap17887``) and hold on one shift
-path, ``u_alloc.g_bank[3].line_q[9]`` into the scan input of
-``u_walks.slot_ppn[30]`` (-2.0 ps at the fast corner). The repair's own
-extraction also read -3.5 ps of setup on one end, which sign-off reads
-as +6.3 ps.
+The A0 fill was repaired to its own limit of 150 ps, and 570 data pins lie
+between 100 and 150 ps. The A1 repair may size cells and add a few, and it
+brought 570 pins down to 9 in three rounds (by its own extraction), but
+each round also rerouted the nets that it touched, and in the fill's
+crowded middle several of them came back longer. Four two-pin nets of 50
+to 80 um stay over the limit. The driver of ``_33054_/A`` was an INVx4
+with 80.7 um of wire at A0 and is an INVx6 with 70.1 um at A1, still at
+144.4 ps. The scan input ``u_walks.slot_ppn[16]$_DFF_P_/SI`` lies 61.4 um
+from its driver at A0 and 78.8 um at A1. The repair's setup fell from
+-10.3 to -14.0 ps by its own extraction, which left one input path 0.8 ps
+short at sign-off.
 
-2. First layout
-===============
+A test of six rounds in a scratch folder (not committed) did not converge:
+the misses went from 26 to 11, 11 and 5 pins over the repair's aim, and
+setup fell to -35.5 ps, with a pin at 166.2 ps.
 
-The first run (commit ``8791109``) sized 161 drivers up and buffered 38
-nets in its first round, swapped two cells to LVT for setup and added one
-hold buffer, and closed the last slew misses in two more rounds. Its
-quick check (``build/signoff/a1_quick_fill``) passed slack and
-electrical, with setup +3.9 ps and hold +2.3 ps. The whole run then
-failed the frozen check on one cell of the tree::
-
-    fail clock_tree: 1 changes: clkbuf_leaf_4__07754_ (was BUFx3_ASAP7_75t_L on
-         clkbuf_2_1__f__07754_.Y at 54.648 75.33 MX, is BUFx3_ASAP7_75t_L on
-         clkbuf_2_1__f__07754_.Y at 54.756 75.33 MX)
-
-The leaf buffer had moved one site. The repair locked unchanged cells only
-around its own legalization, and a repair step shifted the buffer aside to
-make room for a larger neighbour. The whole run was stopped there.
-
-3. Fix and second layout
-========================
-
-The tree's drivers and sinks are now locked from the start of the repair
-to its end, and the repair's own frozen check compares the master and
-place of every cell on a clock net, so that such a move stops the repair
-before anything is written. The bank's layout came out the same byte for
-byte under the new script.
-
-The second run (commit ``d455624``) sized 161 drivers up and buffered 36
-nets (39 buffers) in its first round, swapped two cells to LVT for setup
-and added one hold buffer. Routing the new buffers left 17 pins over
-95 ps, and two more rounds sized 24 drivers and buffered four nets. The
-router ended each round with no marker, and 604 nets were routed again
-in all.
+2. Results
+==========
 
 The table gives the fill before and after the repair. Before is the A0
-layout timed with the A1 constraints.
+layout timed with the A1 constraints by the repair's own extraction.
+Sign-off's figures are those of the whole runs of A0
+(``build/signoff/tlb_fill``) and A1 (``build/signoff/tlb_fill_a1``).
 
 ================================ =================== ===================
 Figure                           before (A0)         after (A1)
 ================================ =================== ===================
-setup, sign-off SS               +6.3 ps             +3.6 ps
-hold, sign-off FF                -2.0 ps (1 end)     +2.3 ps
-setup, repair's extraction       -3.5 ps (1 end)     +2.7 ps
-hold, repair's extraction        -3.1 ps (5 ends)    +2.2 ps
-data pins over 100 ps, SS        88                  0
-instances added                  --                  44 (0.09 %)
-instances moved                  --                  46 (0.10 %)
-instances resized                --                  186 (0.40 %)
-hold cells, share of cell area   2.2 %               2.2 %
+setup, sign-off SS               +2.3 ps             -0.8 ps (1 end)
+hold, sign-off FF                +3.4 ps (5 ps)      see below
+setup, repair's extraction       -10.3 ps            -14.0 ps
+hold, repair's extraction        -0.1 ps             +0.7 ps
+data pins over 100 ps, repair    570                 9
+data pins over 100 ps, sign-off  n/a                 4 (worst 144.4 ps)
+instances added                  --                  77 (0.16 %)
+instances moved                  --                  144 (0.29 %)
+instances resized                --                  477 (0.97 %)
+hold cells, share of cell area   2.32 %              2.32 %
 SLVT cells                       0.0 %               0.0 %
 router markers                   0                   0
 ================================ =================== ===================
 
-4. Whole sign-off run
-=====================
+Sign-off's lines for the misses are::
 
-The whole run of the second layout (``signoff run signoff/tlb_fill_a1.toml
---record``, folder ``build/signoff/tlb_fill_a1``, four jobs, 56 minutes)
-signed the A1 fill off::
+    slew/func/SS   4 pins over; worst _33054_/A 0.1444 ns (at most 0.1),
+                   u_walks.slot_ppn[16]$_DFF_P_/SI 0.1203 ns (at most 0.1)
+    setup/func/SS  -0.000839 ns (at least 0), pte_data[55] to
+                   u_pte.g_slot[1].data_q[55]$_DFF_P_/D; 1 of 15434 endpoints miss
 
-    PASS  frozen       6 of 6 items passed
-    PASS  equiv        6 of 6 items passed
-    PASS  slack        36 of 36 items passed
-    PASS  electrical   13 of 13 items passed
-    PASS  goals        2 of 2 items passed
-    SIGNOFF PASS tlb_fill_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+3. Next step
+============
 
-The worst setup path runs from ``lk_ctx[1]`` to ``u_alloc.ram_addr[1]``
-(+3.6 ps at the slow corner) and the worst hold path from ``pte_data[27]``
-to ``u_pte.g_slot[2].data_q[27]`` (+2.3 ps at the fast corner). The frozen
-check counted 44 cells added, 186 resized and 46 moved, 0.09 % and 0.10 %
-of the 46,627 placed cells. Its figures are in ``runs/signoff.csv`` under
-``tlb_fill_a1``.
-
-5. Notes
-========
-
-The tree was not changed, but the repair's timer reads its worst clock
-input slew 87.8 ps after the repair against 82.4 ps before (16 leaf
-buffer inputs over 80 ps, 13 before), most likely through the neighbours
-that were routed again beside the clock wires. Sign-off holds clock pins
-to the 100 ps data limit and passes them; the 80 ps clock limit itself
-is not judged by it, at A0 or A1.
+The A1 repair cannot take 570 pins from up to 150 ps to under 100 ps
+with sizing and a few buffers in a fill at 64 % utilization. The A0 fill
+must be built with A1's transition in view, as the top already is: its
+placement, tree and routed repairs aim under 100 ps, so that A1 is left
+with hold alone. That changes the A0 fill, and with it the top, and both
+need their whole sign-off runs again.

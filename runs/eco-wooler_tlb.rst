@@ -1,133 +1,66 @@
-=====================================================================
-eco-wooler_tlb: repair of the routed top, and the A1 top
-=====================================================================
+=========================================================
+eco-wooler_tlb: A1 hold and transition repair of the top
+=========================================================
 
-The top of this build folder was routed from the partitions' A0 views
-(top-37, ``build/pnr/wooler_tlb/results/5_route.odb``, with no router
-marker). It has since been laid out again as top-38, with a denser grid,
-and the repair of top-38 is in its own record.
-Two repairs ran on it with ``flow/scripts/eco_repair.tcl``, four threads.
-The A0 repair (``make repair-wooler_tlb``, commit ``8791109``) keeps the
-base constraints and leaves the clock tree alone. The A1 repair
-(``make eco-a1-wooler_tlb``) starts from the repaired A0 top, times the
-partitions by their A1 views and merges their A1 layouts.
+The A1 repair ran on the repaired A0 top of top-45 (the layout of commit
+``8596720``, ``build/pnr/wooler_tlb/results/5_route_repaired.odb``) with
+``make eco-a1-wooler_tlb`` at ``324b7e6``, eight threads. It reads
+``constraints/eco/wooler_tlb_func.sdc`` (hold uncertainty 10 ps on clk and
+hclk, data transition 100 ps, clock transition 80 ps) and times the
+partitions by their A1 views (bank of eco-tlb_bank, fill of
+eco-tlb_fill). Its GDS holds the A1 partitions' layouts.
 
-1. A0 repair
-============
+1. Cause and repair
+===================
 
-Before the repair the top missed setup by 11.3 ps on one end and had 15
-data pins over 150 ps, by the repair's own extraction. The first run
-(commit ``8791109``) sized 33 cells, added 9 buffers and routed 103 nets
-again in three rounds. The run that ``make repair-wooler_tlb`` now
-makes (commit ``d455624``, with the tree's cells locked throughout) sized
-7 cells, added 8 buffers and routed 37 nets again. Its own extraction
-ends at -0.7 ps of setup on one end, and sign-off reads +11.8 ps there.
-Neither run left a router marker.
+The A0 top was built to leave A1 little to do. Its placement repair aims
+at 90 ps and its routed repair at 95 ps, and the fill drives its refill
+broadcast from both long edges, so that no net between partitions crosses
+the spine (top-43 to top-45). Timed under the A1 constraints, the A0 top
+had no pin over 100 ps (worst 96.1 ps) and one client input 1.0 ps short
+of hold (``build/signoff/a0_under_a1_top45``). One round of the repair
+added one hold buffer and routed two nets again::
 
-Sign-off's quick check reads the layout from
-``build/pnr/wooler_tlb/final.def``, the path that
-``signoff/wooler_tlb.toml`` names. That path belongs to the top's final
-step, which starts from the route before the repair, so each check ran in
-a scratch copy of the project whose ``build/pnr/wooler_tlb/final.def`` was
-the repaired DEF (``5_route_repaired.def``). The second run passed slack
-and electrical (folder ``top_repair_quick2``)::
+    corner      setup              hold
+               before    after   before    after
+    slow         47.3     47.3      6.8     12.3
+    fast        223.8    223.8      3.1      5.4
+    added               1 (0.00 %)
+    moved               0 (0.00 %)
+    resized             0 (0.00 %)
 
-    pass setup/func/SS 0.011835 ns (at least 0), u_reply_slot.valid_q[3]$_DFF_P_/QN to g_stage[1].lk_req_q[34]$_DFF_P_/D
-    pass hold/func/FF 0.004398 ns (at least 0), g_stage[0].lk_req_q[14]$_DFF_P_/QN to g_stage[0].lk_req_q[25]$_DFF_P_/SI
-    pass slew/func/SS 0 pins over; worst rebuffer9973/A 0.1469 ns (at most 0.15)
+The figures are the repair's own, with the 5 ps of hold margin that the
+top keeps for the partitions' views.
 
-The first run had passed them too (setup +10.4 ps, hold +4.4 ps, folder
-``top_repair_quick``). The same check on the unrepaired layout (the top's
-own ``final.def``, folder ``build/signoff/top_route_quick``) missed setup
-by 7.2 ps on a path from the same register and had 16 pins over the
-limit. The table gives the top before and after the A0 repair of
-``d455624``.
+2. Sign-off
+===========
 
-============================== ==================== ====================
-Figure                         route                repaired
-============================== ==================== ====================
-setup, repair's extraction     -11.3 ps (1 end)     -0.7 ps (1 end)
-hold, repair's extraction      +4.1 ps              +5.6 ps
-data pins over 150 ps          15                   0
-setup, sign-off SS             -7.2 ps (1 end)      +11.8 ps
-hold, sign-off FF              +1.2 ps              +4.4 ps
-slew pins over, sign-off SS    16 (worst 217.7 ps)  0
-instances added, moved         --                   8, 2 (of 32,215)
-instances resized              --                   7
-hold cells, share of area      4.2 %                4.2 %
-SLVT cells                     0.0 %                0.0 %
-router markers                 0                    0
-============================== ==================== ====================
+A whole run of the A1 configuration (``build/signoff/wooler_tlb_a1``, six
+jobs) was stopped after 16 of its checks, since two had failed on a cause
+outside the top's repair and the runs of A0 needed the cores. Frozen,
+equivalence, bench, coverage, gate-level simulation and the design checks
+passed. Routing and LVS failed at the fill's edges::
 
-2. A1 top
-=========
+    routing  opens: 4 of 35343 signal nets open: _04509_ (u_fill/wq_data[25] on M4
+             at 145.266 99.372 um does not reach rebuffer15212/A), ...
+    routing  rules: 25 markers (corner spacing on M3 to M5, cut spacing and cut
+             shorts on V3 to V5), each within 1 um of the fill's west or east edge
+    lvs      shorts: 14 shorts, opens: 4 nets
 
-Under the A1 constraints the first repaired A0 top read +5.6 ps of
-setup, +0.6 ps of hold at the fast corner and 312 data pins over 100 ps
-by the repair's extraction, and the repaired A0 top of ``d455624`` reads
--0.7 ps, +0.6 ps and 315 pins. Five runs were made, each checked by
-sign-off's quick check.
+The A1 top keeps the A0 top's wires, which were routed against the A0
+fill's abstract, and takes the A1 fill's layout into its GDS. The A1
+fill's repair rerouted nets of its own in the 1 um margin along its
+edges, where the top's wires reach the fill's pins, so the two now touch.
+The A1 fill does not sign off on its own either (eco-tlb_fill).
 
-* Three rounds as for the partitions (commit ``0a15dfb``): the misses fell
-  to 31 after the first round and to 23 after the third. Sign-off
-  (``build/signoff/a1_quick_top``) read setup -1.3 ps on one end
-  (``u_reply_slot.valid_q[3]`` to ``g_stage[1].lk_req_q[50]``), hold
-  +2.7 ps, and 26 pins over at the slow corner, the worst 159.9 ps.
-* Five rounds, with a BUFx12f put at each partition output pin that still
-  missed (nine in all, commit ``96cbc73``): 31, 26, 21, 19 and again 26
-  misses after the five rounds. Sign-off (``a1_quick_top2``) passed slack
-  (setup +12.3 ps, hold +2.3 ps) and found 33 pins over at the slow
-  corner, the worst ``rebuffer21365/A`` at 158.6 ps.
-* Five rounds aiming at 85 ps instead of 95 ps: 39, 28 and 20 misses after
-  three rounds, but setup went to -23.0 ps, and the fourth round stopped
-  on a resize of a scan enable buffer under dont_touch (now skipped). The
-  aim was not kept.
-* The second run's settings on the A0 repair of ``d455624`` and the fill's
-  second A1 layout, with the tree locked (commit ``d455624``): 37, 18, 15,
-  19 and 22 misses. Sign-off (``a1_quick_top3``) passed frozen,
-  equivalence and slack (setup +5.2 ps, hold +2.7 ps) and found 27 pins
-  over at the slow corner, the worst ``rebuffer14524/A`` at 147.2 ps.
-* The same settings on the repaired top-38 (commit ``1f80025``): 507
-  misses at the start, then 46, 35, 18, 18 and 13 after the five rounds,
-  with eight buffers at partition outputs. This is the layout that
-  ``make eco-a1-wooler_tlb`` now builds. Sign-off
-  (``build/signoff/a1_quick_top4``) passed frozen, equivalence and slack
-  (setup +23.5 ps, hold +3.0 ps) and found 14 pins over at the slow
-  corner, the worst ``rebuffer16591/A`` at 150.0 ps.
+3. Open
+=======
 
-The misses are on nets of 150 to 190 um between the partitions. The fill
-fills the middle column of the die and the banks the outer ones, so a net
-from a fill pin to loads in both channels crosses the fill's 74 um on M6
-or M7, and some nets between the channels detour (``rebuffer10243``, a
-BUFx24, drove 190 um of wire to a load 87 um away). No buffer can stand
-over a partition, and each round's routing lengthens other nets of the
-same kind, so the count moves between nets instead of falling. The
-router's own repair of routed layouts (three rounds, on the first run's
-result) undid two of its rounds for lost setup and ended with 18 pins over
-by its own reading, and was not taken further. Stronger
-output drivers in the partitions for the refill and reply buses, or layer
-and spacing rules for those nets at the top, are the changes that would
-close it, and both reach beyond this ECO.
-
-The table gives the A1 top that make builds now against the repaired
-top-38 that it starts from.
-
-============================== ==================== ====================
-Figure                         top-38, A1 limits    A1 top (fifth run)
-============================== ==================== ====================
-setup, repair's extraction     +20.8 ps             +9.5 ps
-hold, repair's extraction      +1.0 ps              +5.3 ps
-setup, sign-off SS             n/a                  +23.5 ps
-hold, sign-off FF              n/a                  +3.0 ps
-slew pins over 100 ps, SS      507 (repair's)       14 (sign-off)
-instances added                --                   126 (0.40 %)
-instances moved                --                   189 (0.60 %)
-instances resized              --                   528 (1.68 %)
-hold cells, share of area      3.7 %                3.9 %
-SLVT cells                     0.0 %                0.0 %
-router markers                 0                    0
-============================== ==================== ====================
-
-A whole run of the fourth run's layout was stopped once its frozen check
-had failed against top-38, which had replaced its start in the meantime.
-No whole sign-off run of an A1 top has finished.
+- The partitions' A1 repair must leave their wires inside the edge
+  margin as they are, or the A1 top's repair must route its nets at the
+  partitions' edges again against the A1 abstracts.
+- The own flat timing of the A1 hierarchy (``make own-a1``) misses setup
+  by 6.4 ps at the slow corner on three endpoints in func mode, on the A1
+  fill's paths. Hold passes at both corners with 10 ps of uncertainty
+  (slow +12.3 ps).
+- No whole A1 run of the top has finished.

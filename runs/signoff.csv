@@ -61,16 +61,16 @@ tlb_fill_a1,timed_endpoints,32994
 tlb_fill_a1,wire_length_um,543579
 wooler_tlb,bench_hit_latency_max,8
 wooler_tlb,bench_lookups_per_kcycle,4000
-wooler_tlb,cell_area_um2,4193.22
-wooler_tlb,core_area_um2,77519
-wooler_tlb,die_area_um2,78751.5
+wooler_tlb,cell_area_um2,4259.62
+wooler_tlb,core_area_um2,82386.9
+wooler_tlb,die_area_um2,83665.7
 wooler_tlb,excepted_endpoints,336
 wooler_tlb,exceptions,14
-wooler_tlb,hold_slack_ns,0.002413
+wooler_tlb,hold_slack_ns,0.003674
 wooler_tlb,max_delays_ns,10.943
 wooler_tlb,period_ns,0.943
-wooler_tlb,power_mw,215.921
-wooler_tlb,setup_slack_ns,0.033118
-wooler_tlb,synth_cells,15002
+wooler_tlb,power_mw,196.725
+wooler_tlb,setup_slack_ns,0.05852
+wooler_tlb,synth_cells,15077
 wooler_tlb,timed_endpoints,22598
-wooler_tlb,wire_length_um,686829
+wooler_tlb,wire_length_um,695342
