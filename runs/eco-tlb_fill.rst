@@ -6,8 +6,10 @@ The A1 repair ran on the routed A0 fill of fill-14 (the layout of commit
 ``8596720``, signed off whole) with ``make views-a1-tlb_fill`` at
 ``324b7e6``, four threads, reading ``constraints/eco/tlb_fill_func.sdc``
 (hold uncertainty 10 ps, data transition 100 ps, clock transition 80 ps).
-The A1 fill does not sign off: four data pins stay over 100 ps and one
-input path misses setup by 0.8 ps.
+The A1 fill does not sign off: its whole run (``build/signoff/tlb_fill_a1``,
+four jobs) passed 27 checks, the frozen check and the goals on added and
+moved cells among them, and failed slack and electrical. Four data pins
+stay over 100 ps and one input path misses setup by 0.8 ps.
 
 1. Cause
 ========
@@ -40,7 +42,7 @@ Sign-off's figures are those of the whole runs of A0
 Figure                           before (A0)         after (A1)
 ================================ =================== ===================
 setup, sign-off SS               +2.3 ps             -0.8 ps (1 end)
-hold, sign-off FF                +3.4 ps (5 ps)      see below
+hold, sign-off FF                +3.4 ps (5 ps)      +0.3 ps (10 ps)
 setup, repair's extraction       -10.3 ps            -14.0 ps
 hold, repair's extraction        -0.1 ps             +0.7 ps
 data pins over 100 ps, repair    570                 9

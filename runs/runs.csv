@@ -74,3 +74,6 @@ fill-13,tlb_fill,signoff,1.3,0.0,5.2,0,,6809.9,
 bank-6,tlb_bank,signoff,11.4,0.0,4.7,0,0,2252.1,8596720
 fill-14,tlb_fill,signoff,2.3,0.0,3.4,0,0,7008.6,8596720
 eco-a1-bank-2,tlb_bank,signoff,8.4,0.0,3.9,,0,,8596720
+eco-a1-fill-3,tlb_fill,signoff,-0.8,-0.8,0.3,,0,,324b7e6
+eco-a1-top-6,wooler_tlb,eco,47.3,0.0,5.4,,,4255.9,324b7e6
+top-45,wooler_tlb,signoff,58.5,0.0,4.0,0,0,4259.6,8596720

@@ -45,20 +45,20 @@ tlb_fill,timed_endpoints,33196
 tlb_fill,wire_length_um,570695
 tlb_fill_a1,bench_hit_latency_max,8
 tlb_fill_a1,bench_lookups_per_kcycle,4000
-tlb_fill_a1,cell_area_um2,6824.2
-tlb_fill_a1,cells_added_pct,0.0943659
-tlb_fill_a1,cells_moved_pct,0.0986553
+tlb_fill_a1,cell_area_um2,7023.13
+tlb_fill_a1,cells_added_pct,0.155968
+tlb_fill_a1,cells_moved_pct,0.291681
 tlb_fill_a1,core_area_um2,12914.3
 tlb_fill_a1,die_area_um2,13461.1
 tlb_fill_a1,excepted_endpoints,0
 tlb_fill_a1,exceptions,2
-tlb_fill_a1,hold_slack_ns,0.002295
+tlb_fill_a1,hold_slack_ns,0.000304
 tlb_fill_a1,period_ns,0.943
-tlb_fill_a1,power_mw,19.8806
-tlb_fill_a1,setup_slack_ns,0.003639
-tlb_fill_a1,synth_cells,31998
-tlb_fill_a1,timed_endpoints,32994
-tlb_fill_a1,wire_length_um,543579
+tlb_fill_a1,power_mw,20.0559
+tlb_fill_a1,setup_slack_ns,-0.000839
+tlb_fill_a1,synth_cells,31955
+tlb_fill_a1,timed_endpoints,33196
+tlb_fill_a1,wire_length_um,571145
 wooler_tlb,bench_hit_latency_max,8
 wooler_tlb,bench_lookups_per_kcycle,4000
 wooler_tlb,cell_area_um2,4259.62
@@ -69,7 +69,7 @@ wooler_tlb,exceptions,14
 wooler_tlb,hold_slack_ns,0.003674
 wooler_tlb,max_delays_ns,10.943
 wooler_tlb,period_ns,0.943
-wooler_tlb,power_mw,196.725
+wooler_tlb,power_mw,216.772
 wooler_tlb,setup_slack_ns,0.05852
 wooler_tlb,synth_cells,15077
 wooler_tlb,timed_endpoints,22598

@@ -98,7 +98,8 @@ and ended with no pin over it. The flow's final report read setup
 mends. So no net between partitions needs more than sizing at A1.
 
 The first whole run (``signoff run signoff/wooler_tlb.toml --record``,
-eight jobs, 85 minutes, started while the fill's own run was still going)
+eight jobs, 85 minutes, at ``8596720``, started while the fill's own run
+was still going)
 passed 28 checks and failed the levels check alone::
 
     levels         tlb_fill: no run of its own has judged this GDS
@@ -121,3 +122,10 @@ hierarchy at the slow corner (setup +27.4 ps) and the fast corner (hold
 +7.8 ps) in both modes, clock-net transition at most 68.6 ps, hold buffers
 4.52 %, aspect 1.59 and channels of 11.88 um.
 
+The second whole run (eight jobs, 80 minutes, at ``324b7e6``, folder
+``build/signoff/wooler_tlb``), started once the partitions' runs had
+passed, gave SIGNOFF PASS with 29 checks passed, the levels check among
+them (both partitions' runs say PASS on the same GDS), and the figures of
+the first run. The DRC deck ran 258 rules on 171 of the die's 851 windows
+with no judged marker, and LVS, routing, IR, gate-level simulation and
+mutants passed as before.

@@ -13,101 +13,88 @@ and a top level. Two copies sit on each GPU.
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure and the run that made it. The partitions' figures come
-from their whole sign-off runs at `6a626ba`
-([runs/partition_signoff.rst](runs/partition_signoff.rst)), and the top's
-from the whole sign-off run of top-38, the layout of `3833cad` signed off
-at `e699d39` ([runs/top-38.rst](runs/top-38.rst), section 6). The A1
-figures are in the ECO records
-([runs/eco-tlb_bank.rst](runs/eco-tlb_bank.rst),
+measured figure and the run that made it. Every A0 figure comes from a
+whole sign-off run of the layout that the committed flow makes: the bank
+of bank-6 and the fill of fill-14 at `8596720`, and the top of top-45 at
+`8596720`, signed off at `324b7e6`
+([runs/bank-5.rst](runs/bank-5.rst), [runs/fill-11.rst](runs/fill-11.rst),
+[runs/top-43.rst](runs/top-43.rst)). The A1 figures are in the ECO
+records ([runs/eco-tlb_bank.rst](runs/eco-tlb_bank.rst),
 [runs/eco-tlb_fill.rst](runs/eco-tlb_fill.rst),
-[runs/eco-wooler_tlb.rst](runs/eco-wooler_tlb.rst)). Sign-off figures
-are in [runs/signoff.csv](runs/signoff.csv), and the commits of every run
-in [runs/runs.csv](runs/runs.csv).
+[runs/eco-wooler_tlb.rst](runs/eco-wooler_tlb.rst)), and the own checks in
+[runs/own_checks.rst](runs/own_checks.rst). Sign-off figures are in
+[runs/signoff.csv](runs/signoff.csv), and the commits of every run in
+[runs/runs.csv](runs/runs.csv).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured, bank / fill / top | Run |
 |---|---|---|---|
-| Lookups per 1000 core cycles | at least 4000 | 4000 | bench `+test=workload`, top-38 sign-off |
-| Hit latency, request to response | at most 8 cycles | 8 | bench `+test=workload`, top-38 sign-off |
-| Bench runs passing, RTL and gate level | 12 of 12 | 12 of 12 at every level | top-38, bank and fill sign-off |
-| Line and branch coverage, bank / fill / top | 90% | 100% / 100% / 99.5% and 98.8% | bank, fill, top-38 sign-off |
-| Mutants caught, bank / fill / top | 85% of 30 | 97% / 90% / 97% | bank, fill, top-38 sign-off |
-| Setup WNS, func, slow corner, bank / fill / top | at least 0 | +5.2 / +6.3 / +33.1 ps | bank, fill, top-38 sign-off |
-| Hold WNS, 5 ps uncertainty, bank / fill / top | at least 0 | +6.4 / +3.0 / +2.4 ps | bank, fill, top-38 sign-off |
-| Data transition | 150 ps | met at every level (top worst 149.0 ps) | bank, fill, top-38 sign-off |
-| Clock transition at TT, bank / fill / top | 60 ps | 39.3 / 47.2 / 36.4 ps | bank, fill, top-38 sign-off |
-| Port-register skew at the top | 47.2 ps | 19.9 ps | top-38 sign-off |
-| Static IR drop, bank / fill / top grid | 1% / 1% / 2% | 0.42% / 0.27% / 1.43% (VSS) | bank, fill, top-38 sign-off |
-| Router markers | 0 | 0 at every level | bank, fill, top-38 sign-off |
-| DRC and LVS | no marker, no fault | bank and fill pass; top LVS passes; top DRC 18 V4 spacing markers in top-38, none in top-39 | bank, fill, top-38 sign-off, top-39 DRC |
+| Lookups per 1000 core cycles | at least 4000 | 4000 | bench `+test=workload`, sign-off of each level |
+| Hit latency, request to response | at most 8 cycles | 8 | bench `+test=workload`, sign-off of each level |
+| Bench runs passing, RTL and gate level | 12 of 12 | 12 of 12 at every level | sign-off of each level |
+| Line and branch coverage | 90% | 100% / 100% / 99.5% and 98.8% | sign-off of each level |
+| Mutants caught | 85% of 30 | 97% / 90% / 97% | sign-off of each level; the three top survivors are proved to change no output (`make mutant-proofs`) |
+| Setup WNS, func, slow corner | at least 0 | +11.4 / +2.3 / +58.5 ps | bank-6, fill-14, top-45 sign-off |
+| Hold WNS, fast corner, 5 ps uncertainty | at least 0 | +4.7 / +3.4 / +4.0 ps | bank-6, fill-14, top-45 sign-off |
+| Data transition, slow corner | 150 ps | 108.3 / 137.4 ps / no pin over its limit | bank-6, fill-14, top-45 sign-off |
+| Clock-net transition, slow corner, every clock pin | 80 ps | 75.6 / 69.5 / 68.6 ps | `make own` (`clock_transition`) |
+| Clock transition at TT, register clock pins | 60 ps | 38.5 / 50.4 / 36.4 ps | sign-off of each level |
+| Port-register skew | 47.2 ps | 16.5 / 21.5 / 14.1 ps | sign-off of each level |
+| Static IR drop | 1% / 1% / 2% | 0.51% / 0.27% / 1.50% | sign-off of each level |
+| Router markers, DRC and LVS | none | no router marker, no judged DRC marker and LVS clean at every level | sign-off of each level |
+| Die area goal | 8,530 / 13,470 / 85,000 um2 | 8,515.6 / 13,461 / 83,666 um2 | sign-off of each level |
 | SLVT share of cells | at most 28% | 0% at every level | `make own` |
-| Hold buffers, share of cell area | under 10% | 5.7% bank, 2.2% fill, 3.7% top | `make own`, top-38 flow report |
+| Hold buffers, share of cell area | under 10% | 4.90% / 2.32% / 4.52% | `make own` |
 | Starting utilization, bank / fill | 52% / 54% | 52.0% / 54.0% | floorplan reports |
 | Channels between partitions | at most 12 um | 11.88 um | top floorplan |
-| Top aspect ratio | about 1.6:1 | 1.50:1 (343.5 x 229.2 um) | top floorplan |
-| A1: hold with 10 ps, data transition 100 ps | at least 0, 100 ps | bank: met but three SRAM clock pins (114.2 ps); fill: signed off; top: setup +23.5 ps, hold +3.0 ps, 14 pins over 100 ps (quick check) | ECO records |
-| A1: instances added / moved | at most 3% / 5% | bank 0 / 0.03%, fill 0.09% / 0.10%, top 0.40% / 0.60% | ECO records |
+| Top aspect ratio | 1.6:1 within 3% | 1.59:1 (364.986 x 229.230 um) | top floorplan, `make own` |
+| Flat timing of the hierarchy, both modes | at least 0 | slow setup +27.4 ps, fast hold +7.8 ps | `make own` (top-45) |
+| A1: setup, hold with 10 ps, transition 100 ps | at least 0, 100 ps | bank signed off (+8.4, +3.9 ps, 92.7 ps); fill misses (-0.8 ps, 4 pins up to 144.4 ps); top repaired (+47.3, +5.4 ps by the repair), fails routing and LVS at the fill's edges | ECO records |
+| A1: instances added / moved | at most 3% / 5% | bank 0 / 0%, fill 0.16% / 0.29%, top 0.00% / 0% | ECO records |
 
 ## Status
 
-Closed: the RTL of every level at full size; the specification, interface
-and partition documents; the protocol models and the Python reference
-model; the self-checking testbench with twelve runs; constraints in both
-modes; synthesis and equivalence at every level; the floorplan, power grid,
-scan stitching, placement, clock tree, routing, GDS and views of every
-level, and a scripted repair of the routed top. Both partitions pass their
-whole sign-off runs in every check, laid out again from a clean build
-folder at `6a626ba`
-([runs/partition_signoff.rst](runs/partition_signoff.rst)). The A1 fill
-signs off whole.
+Closed: the RTL of every level at full size; the specification,
+interface, partition, integration and verification documents; the
+protocol models and the Python reference model; the self-checking
+testbench with twelve runs; constraints in both modes; synthesis and
+equivalence at every level; the floorplan, power grid, scan stitching,
+placement, clock tree, routing, GDS and views of every level, with a
+scripted repair of the routed fill and top; the hand-off views of both
+steppings at every level (`make handoff`). At A0, every level signs off
+whole on the layout that the committed flow makes: the bank (bank-6), the
+fill (fill-14) and the top (top-45), each with SIGNOFF PASS. The own
+checks pass at every level at A0, and at A1 all but the flat timing of
+the hierarchy. No A0 row is left in [signoff/pending](signoff/pending). The
+A1 bank signs off whole.
 
-RTL freeze: the RTL of every level is frozen at commit `a584c20`. The
-partitions' RTL (`rtl/tlb_bank*.sv`, `rtl/tlb_fill*.sv`, `rtl/tlb_pkg.sv`
-and the wrappers they use) has not changed since `b4d72a3`, and the top's
-last changes are those of design review B3 (`a0f1ae4`, `64b1771` and
-`a584c20`, hit latency 8). From here a change to the RTL needs a reason
-from a report, a review or a failing test. The `+test=inval` failures that
-held the freeze back were the bench's own, fixed in `6a626ba`
-([runs/top-32.rst](runs/top-32.rst)).
+RTL freeze: the RTL of every level was frozen at commit `a584c20`. One
+change followed, with its report as the reason: the fill drives its
+refill broadcast twice, on its west and east edges (`50e4cf5`), because
+the A0 top timed under A1's 100 ps left nine refill nets of up to 219 um
+across the fill at up to 141.5 ps, where no buffer can stand
+([runs/top-43.rst](runs/top-43.rst)). It passed the bench, coverage,
+mutants and equivalence at the fill and the top in their whole sign-off
+runs.
 
 Open:
-- The top is not signed off yet. The latest whole run judged top-38 (the
-  layout of `3833cad`, signed off at `e699d39`), which passed every check
-  but DRC: setup +33.1 ps, hold +2.4 ps, no transition miss, clock pins at
-  36.4 ps, port-register skew 19.9 ps, IR drop 1.43 %, routing, LVS,
-  gate-level simulation, coverage, mutants and the levels check. Its DRC
-  failed on 18 V4 spacing markers, each a top via 24 nm from a via of the
-  fill's own on one of the fill's pins, which the fill's abstract did not
-  show ([runs/top-37.rst](runs/top-37.rst), section 6). The abstracts
-  carry those vias from `ca179ac`, and the top laid out on them, top-39
-  (the layout that the committed flow makes, DEF
-  `build/pnr/wooler_tlb/final.def`), has no such pair on the whole die and
-  no judged DRC marker on the deck's 161 windows of 805, and passes
-  slack (+31.9 ps), transition, clocks, routing and IR by sign-off's own
-  checks ([runs/top-39.rst](runs/top-39.rst)). The other checks that the
-  layout touches (LVS, gate-level simulation, power, equivalence, levels,
-  constraints) passed on top-39 in a partial run. top-39 has had no whole
-  run yet.
-- The A1 top (`make eco-a1-wooler_tlb`, on the repaired top-38) leaves 14
-  pins over 100 ps on long nets between partitions that pass over the fill
-  or the banks, and has had no whole run. The A1 bank fails sign-off on the
-  three SRAM clock pins below alone; the A1 fill signs off.
-- Surviving mutants at the top: one constant bit of the allocator's RAM
-  data (`rtl/tlb_fill_alloc.sv:141`) and three control mutants (the PTE
-  skid buffer's accept, a reset term of the allocator and a PLRU touch
-  term in the bank sets) survive the bench; each needs a better test.
-- The own flat timing of the top misses hold by 2.6 ps at the fast corner
-  on 22 client inputs into the port registers
-  ([signoff/pending](signoff/pending), `wooler_tlb_flat_hold`).
-- The bank's SRAM clock pins (the tag register file's `rclk` and `wclk`)
-  reach 114.2 ps at the slow corner from a leaf buffer 45 um away. Sign-off
-  holds them to the data limit, which A0 meets (150 ps) and A1 misses
-  (100 ps), but the clock-net target is 80 ps at both steppings. The A1
-  repair must keep the tree, so the A0 bank's tree needs a buffer beside
-  the macro, and the bank, the top and both A1 levels then follow.
-- `make signoff` (every level to GDS, the ECOs, the top's hand-off views,
-  sign-off of every level and the own checks) has run in parts, not from
-  one clean checkout in one go.
+- The A1 fill does not sign off. Its repair brought 570 data pins of the
+  A0 fill between 100 and 150 ps down to four, the worst at 144.4 ps, and
+  left one input path 0.8 ps short of setup
+  ([runs/eco-tlb_fill.rst](runs/eco-tlb_fill.rst),
+  [signoff/pending](signoff/pending)). The A0 fill must be repaired to
+  A1's transition in view, as the top is, and the fill and top then signed
+  off again.
+- The A1 top is not signed off. Its repair needed one hold buffer, but its
+  wires at the fill's edges touch the A1 fill's own wiring, which the
+  fill's repair rerouted inside the edge margin: 4 opens and 25 spacing
+  markers in routing, 14 shorts in LVS, in a whole run that was stopped
+  after 16 checks ([runs/eco-wooler_tlb.rst](runs/eco-wooler_tlb.rst)).
+  The own flat timing of the A1 hierarchy misses setup by 6.4 ps inside
+  the A1 fill.
+- `make signoff` (every level to GDS, the ECOs, the hand-off views,
+  sign-off of every A0 and A1 configuration and the own checks) has run in
+  parts in one build folder, not from one clean checkout in one go, and
+  release 1.0 is not declared.
 
 ## Using the repository
 
@@ -118,8 +105,9 @@ synthesis of the bank and fill, the bank through global placement with its
 floorplan and scan check, the equivalence of the placed bank netlist to its
 RTL, and the early sign-off run of every level. It ends with a line `N
 passed, N failed`, and took 20 minutes on 15 cores at commit `8ea89c5` in a
-clean clone. At `7be98e9` all ten checks passed in a clean clone in 40
-minutes, at low priority beside two sign-off runs and a layout.
+clean clone. At `324b7e6` all ten checks passed in a clean clone with an
+empty home folder in 61 minutes, at the lowest priority beside three
+sign-off runs.
 
 Other targets: `make sim` (every bench run in Verilator and the four-state
 simulator), `make synth` and `make equiv` (every level), `make
@@ -128,16 +116,20 @@ place-LEVEL`, `make final-LEVEL`, `make picture-LEVEL`, `make check-LEVEL`,
 top-final` (the top to its merged GDS, after `make repair-wooler_tlb`, the
 scripted repair of the routed top), `make eco-a1-LEVEL` and `make
 views-a1-LEVEL` (the A1 ECO of each level and its views, under
-`build/eco/LEVEL`, with the A1 GDS in `final.gds` there), `make handoff` (the top's abstract,
-netlist, constraints, GDS, and Liberty and SPEF for each corner), `make
-model` (the Murphi models, outside CI), `make own` (the project's own
+`build/eco/LEVEL`, with the A1 GDS in `final.gds` there), `make handoff`
+(for A0 and A1 at every level: GDS, abstract, netlist, constraints of
+each mode, and Liberty and SPEF of each corner, under
+`build/handoff/STEPPING/LEVEL`), `make model` (the Murphi models, outside
+CI), `make mutant-proofs` (the proofs that three mutants change no
+output, outside CI), `make own` (the project's own
 sign-off scripts) and `make signoff` (every level from synthesis to GDS,
 the top's hand-off views, a recorded sign-off run of every level and the
 own checks, outside CI). `build/` is a working folder and is never committed.
 
 The project needs the `signoff` command, which signs off every level,
 Verilator, OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, KLayout,
-Python 3 with pytest, and rumur for the protocol models. The synthesis,
+Python 3 with pytest, rumur for the protocol models, and SymbiYosys with
+Yosys for the mutant proofs. The synthesis,
 place-and-route, simulation and equivalence tools, their versions and the
 step that each one runs are listed in [tools/README.rst](tools/README.rst).
 
@@ -151,6 +143,7 @@ step that each one runs are listed in [tools/README.rst](tools/README.rst).
   contract.
 - [Integration notes](doc/integration.rst).
 - [Design review](doc/design_review.rst).
+- [Verification](doc/verification.rst): bench runs, mutants and proofs.
 - [Protocol models](doc/protocol_models.rst).
 - [Runs](runs/): the table of runs and a record of each run that decided
   something.
