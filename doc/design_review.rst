@@ -214,7 +214,7 @@ covers it.
        clock buffer now stands beside its clock pins and joins the
        free-running tree net that passes closest, with a repeater halfway
        beyond 40 um. The fill's tree aims at 55 ps and keeps at most 40 um
-       between its cells. Worst clock pin: bank 75.9 ps, fill 73.3 ps.
+       between its cells. Worst clock pin: bank 75.6 ps, fill 69.5 ps (bank-6, fill-14).
      - Own check ``clock_transition`` (``make own``, ``make own-a1``),
        seen to fail on the earlier bank and fill; bank and fill sign-off
    * - C2
@@ -244,7 +244,7 @@ covers it.
        30 fF. The top's placement repair aims at 90 ps and its routed
        repair at 95 ps, so that A1's limit needs sizing alone.
      - Sign-off's slack and electrical checks of the A0 top under the A1
-       constraints (runs top-43 and top-44)
+       constraints (runs top-43 to top-45)
    * - C4
      - The own flat timing missed hold by 2.6 ps at the fast corner on 22
        client inputs, because it counted the port budgets from the mean
