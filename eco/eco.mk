@@ -26,6 +26,11 @@ ECO_ROUNDS          := 3
 ECO_TOP_ROUNDS      := 5
 ECO_PORT_BUFFER     := BUFx12f_ASAP7_75t_R
 
+# A partition's long net that stays over the limit gets a repeater halfway,
+# and the pins that the full rounds leave get rounds of sizes and repeaters
+ECO_REPEATER        := BUFx4f_ASAP7_75t_L
+ECO_SLEW_ROUNDS     := 1
+
 # Stock flow on a level's settings, with its results under folder $(2)
 eco_orfs = $(PNR_FLOW) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
            FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
@@ -53,7 +58,9 @@ eco-a1-$(1): final-$(1)
 	    RUN_LOG_NAME_STEM=eco_repair ECO_INPUT_ODB=$(PNR_BUILD)/$(1)/results/6_final.odb \
 	    ECO_SDC=$(ECO_SDC_DIR)/$(1)_func.sdc ECO_HOLD_MARGIN=$(ECO_A1_HOLD_MARGIN) \
 	    ECO_SLEW_LIMIT=$(ECO_A1_SLEW_LIMIT) ECO_THREADS=$(PNR_THREADS) ECO_ROUNDS=$(ECO_ROUNDS) \
-	    ECO_OUTPUT_ODB=$(ECO_BUILD)/$(1)/results/6_final.odb ROUTE_CHECKS_FATAL=$(ROUTE_CHECKS_FATAL) && \
+	    ECO_KEEP_PORTS=1 ECO_REPEATER=$(ECO_REPEATER) ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) \
+	    ECO_OUTPUT_ODB=$(ECO_BUILD)/$(1)/results/6_final.odb \
+	    ROUTE_CHECKS_FATAL=$(ROUTE_CHECKS_FATAL) && \
 	  $$(call eco_orfs,$(1),$(ECO_BUILD)/$(1)) do-gds && \
 	  for kind in odb def gds; do \
 	    cp $(ECO_BUILD)/$(1)/results/6_final.$$$$kind $(ECO_BUILD)/$(1)/final.$$$$kind || exit 1; \
@@ -99,9 +106,15 @@ repair-wooler_tlb: top-route
 # time it, and their A1 layouts go into its GDS.
 ECO_TOP_PARTITIONS = VIEW_ROOT=$(ECO_BUILD)/views PNR_ROOT=$(ECO_BUILD)
 
+# Each partition's A0 and A1 abstracts: the top's nets near the shapes that
+# only the A1 abstract has are routed again
+ECO_ABSTRACTS = $(foreach level,$(PARTITION_LEVELS),$(level) \
+  $(VIEWS_BUILD)/$(level)/$(level).lef $(ECO_BUILD)/views/$(level)/$(level).lef)
+
 ECO_INPUTS_$(TOP) = $(TOP_BUILD)/results/5_route_repaired.odb $(ECO_SDC_DIR)/$(TOP)_func.sdc \
   $(SDC_$(TOP)) $(ECO_SCRIPT) $(ECO_MK) $(FLOW_SCRIPTS)/stage_report.tcl \
-  $(foreach level,$(PARTITION_LEVELS),$(ECO_BUILD)/views/$(level)/$(level).lef \
+  $(foreach level,$(PARTITION_LEVELS),$(VIEWS_BUILD)/$(level)/$(level).lef \
+    $(ECO_BUILD)/views/$(level)/$(level).lef \
     $(ECO_BUILD)/views/$(level)/$(level)_slow.lib $(ECO_BUILD)/views/$(level)/$(level)_fast.lib \
     $(ECO_BUILD)/$(level)/final.gds)
 
@@ -113,7 +126,7 @@ eco-a1-$(TOP): repair-$(TOP) $(foreach level,$(PARTITION_LEVELS),views-a1-$(leve
 	    ECO_INPUT_ODB=$(TOP_BUILD)/results/5_route_repaired.odb \
 	    ECO_SDC=$(ECO_SDC_DIR)/$(TOP)_func.sdc ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) \
 	    ECO_SLEW_LIMIT=$(ECO_A1_SLEW_LIMIT) ECO_THREADS=$(PNR_THREADS) \
-	    ECO_ROUNDS=$(ECO_TOP_ROUNDS) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
+	    ECO_ROUNDS=$(ECO_TOP_ROUNDS) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_ABSTRACTS="$(ECO_ABSTRACTS)" \
 	    ECO_OUTPUT_ODB=$(ECO_BUILD)/$(TOP)/results/6_final.odb ROUTE_CHECKS_FATAL=$(ROUTE_CHECKS_FATAL) && \
 	  $(call eco_orfs,$(TOP),$(ECO_BUILD)/$(TOP)) $(ECO_TOP_PARTITIONS) do-gds && \
 	  for kind in odb def gds; do \

@@ -129,6 +129,356 @@ proc ::eco_check_frozen {start} {
   }
 }
 
+# Nets under the markers of a router report
+proc ::eco_marked_nets {report} {
+  set marked {}
+  if {![file exists $report]} { return $marked }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  foreach {_ name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { set net [[ord::get_db_block] findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} { error "eco: router marker on unknown net $name" }
+    if {![$net isSpecial]} { dict set marked $name $net }
+  }
+  return $marked
+}
+
+# The nets under a router report's markers routed again, twice at most;
+# returns how many were
+proc ::eco_route_marked {report} {
+  set count 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set marked [::eco_marked_nets $report]
+    if {![dict size $marked]} { break }
+    puts "eco: [dict size $marked] nets under router markers routed again: [dict keys $marked]"
+    remove_fillers
+    global_route -start_incremental
+    dict for {name net} $marked {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    incr count [dict size $marked]
+  }
+  return $count
+}
+
+# The shapes of a net, as {layer x0 y0 x1 y1}: its routed wire with each
+# via's boxes on their layers, and its special wires, whose vias count on
+# the two metal layers they join
+proc ::eco_net_boxes {net} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+          lappend boxes [list [$layer getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      } else {
+        lappend boxes [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return $boxes }
+  set shape  [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      lassign [$shape getViaXY] x y
+      foreach vbox [$via getBoxes] {
+        lappend boxes [list [[$vbox getTechLayer] getName] [expr {$x + [$vbox xMin]}] \
+          [expr {$y + [$vbox yMin]}] [expr {$x + [$vbox xMax]}] [expr {$y + [$vbox yMax]}]]
+      }
+    } else {
+      lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] \
+        [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $boxes
+}
+
+# ----------------------------------------------------------- Edge margin --
+
+# Free rectangles of box {x0 y0 x1 y1} outside the given boxes, slab by slab
+# along y
+proc ::eco_free {band boxes} {
+  lassign $band bx0 by0 bx1 by1
+  set cuts [list $by0 $by1]
+  set inside {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x1 <= $bx0 || $x0 >= $bx1 || $y1 <= $by0 || $y0 >= $by1} { continue }
+    set box [list [expr {max($x0, $bx0)}] [expr {max($y0, $by0)}] [expr {min($x1, $bx1)}] [expr {min($y1, $by1)}]]
+    lappend inside $box
+    lappend cuts [lindex $box 1] [lindex $box 3]
+  }
+  set cuts [lsort -integer -unique $cuts]
+  set free {}
+  for {set i 0} {$i < [llength $cuts] - 1} {incr i} {
+    set ya [lindex $cuts $i]
+    set yb [lindex $cuts [expr {$i + 1}]]
+    set taken {}
+    foreach box $inside {
+      lassign $box x0 y0 x1 y1
+      if {$y0 <= $ya && $y1 >= $yb} { lappend taken [list $x0 $x1] }
+    }
+    set x $bx0
+    foreach span [lsort -integer -index 0 $taken] {
+      lassign $span x0 x1
+      if {$x0 > $x} { lappend free [list $x $ya $x0 $yb] }
+      set x [expr {max($x, $x1)}]
+    }
+    if {$x < $bx1} { lappend free [list $x $ya $bx1 $yb] }
+  }
+  return $free
+}
+
+# A partition's edge margin is the part of its abstract that stays open:
+# the parent routes there to reach the pins, against the A0 abstract, which
+# holds the partition's own wires in the margin exactly. Through the
+# repair, obstructions close the free space of the margin on each routing
+# layer, so that new routes stay out and the router, which also moves wires
+# it did not open, finds no other way through for those it does move. They
+# stand clear of the shapes already there by the layer's spacing to a wide
+# shape (0.072 um on M4 to M7, 0.031 um end to end on M2 and M3), and
+# closer than one track more: 0.1 um let the bank's repair lay a new M3
+# wire beside an old one in the margin.
+proc ::eco_close_margin {} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set units [$tech getDbUnitsPerMicron]
+  set width $units
+  set die   [$block getDieArea]
+  lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] dx0 dy0 dx1 dy1
+  set low  [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set high [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+
+  # Shapes within reach of the margin, by layer
+  set taken {}
+  proc ::eco_take {name x0 y0 x1 y1} {
+    upvar 1 taken taken width width dx0 dx0 dy0 dy0 dx1 dx1 dy1 dy1
+    set reach [expr {2 * $width}]
+    if {$x0 > $dx0 + $reach && $x1 < $dx1 - $reach && $y0 > $dy0 + $reach && $y1 < $dy1 - $reach} { return }
+    dict lappend taken $name [list $x0 $y0 $x1 $y1]
+  }
+  foreach net [$block getNets] {
+    foreach box [::eco_net_boxes $net] {
+      ::eco_take {*}$box
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        ::eco_take [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+
+  # The four strips, the horizontal ones turned on their side for the
+  # slab sweep
+  set obstructions {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} { continue }
+    set level [$layer getRoutingLevel]
+    if {$level < $low || $level > $high} { continue }
+    set name  [$layer getName]
+    set gap   [expr {round(([$layer getPitch] < 0.04 * $units ? 0.04 : 0.08) * $units)}]
+    set boxes {}
+    if {[dict exists $taken $name]} {
+      foreach box [dict get $taken $name] {
+        lassign $box x0 y0 x1 y1
+        lappend boxes [list [expr {$x0 - $gap}] [expr {$y0 - $gap}] [expr {$x1 + $gap}] [expr {$y1 + $gap}]]
+      }
+    }
+    set turned [lmap box $boxes { lassign $box x0 y0 x1 y1; list $y0 $x0 $y1 $x1 }]
+    set free {}
+    foreach band [list [list $dx0 $dy0 [expr {$dx0 + $width}] $dy1] [list [expr {$dx1 - $width}] $dy0 $dx1 $dy1]] {
+      lappend free {*}[::eco_free $band $boxes]
+    }
+    foreach band [list [list $dy0 $dx0 [expr {$dy0 + $width}] $dx1] [list [expr {$dy1 - $width}] $dx0 $dy1 $dx1]] {
+      foreach box [::eco_free $band $turned] {
+        lassign $box y0 x0 y1 x1
+        lappend free [list $x0 $y0 $x1 $y1]
+      }
+    }
+    foreach box $free {
+      lassign $box x0 y0 x1 y1
+      if {$x1 <= $x0 || $y1 <= $y0} { continue }
+      lappend obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+    }
+  }
+  if {![llength $obstructions]} { error "eco: no free space in the edge margin" }
+  puts "eco: edge margin closed by [llength $obstructions] obstructions on\
+    $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+  return $obstructions
+}
+
+set margin_obstructions {}
+if {[env_var_equals ECO_KEEP_PORTS 1]} {
+  set margin_obstructions [::eco_close_margin]
+}
+
+# ------------------------------------------------------------ Abstracts --
+
+# Obstruction shapes of an abstract, as {layer x0 y0 x1 y1} in microns
+proc ::eco_abstract_shapes {lef} {
+  set shapes {}
+  set inside 0
+  set layer ""
+  set stream [open $lef]
+  while {[gets $stream line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      OBS   { set inside 1 }
+      LAYER { if {$inside} { set layer [lindex $words 1] } }
+      RECT  { if {$inside} { dict set shapes [list $layer {*}[lrange $words 1 4]] 1 } }
+      END   { set inside 0 }
+    }
+  }
+  close $stream
+  if {![dict size $shapes]} { error "eco: no obstruction in $lef" }
+  return $shapes
+}
+
+# A box of a block's master in the top's units, by the instance's place
+proc ::eco_place_box {inst x0 y0 x1 y1} {
+  set box   [$inst getBBox]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  lassign [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $units)} }] x0 y0 x1 y1
+  switch -- [$inst getOrient] {
+    R0   { }
+    MX   { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+    MY   { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+    R180 {
+      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+    }
+    default { error "eco: [$inst getName] has orientation [$inst getOrient]" }
+  }
+  list [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] \
+    [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]
+}
+
+# The A1 top keeps the A0 top's wires, which were routed against the
+# partitions' A0 abstracts. Wiring that a partition's A1 repair added
+# outside its closed area (the edge margin and the M6 bands) reached the
+# top's wires there: 14 shorts in the A1 top's LVS. Each new shape of an
+# A1 abstract becomes an obstruction of the top, the top's nets within
+# reach of one are routed again around it, and the obstructions go once
+# routed, since the partitions' views hold the shapes.
+set ::eco_clock_rerouted {}
+set abstract_rerouted 0
+if {[env_var_exists_and_non_empty ECO_ABSTRACTS]} {
+  set tech  [ord::get_db_tech]
+  set units [$tech getDbUnitsPerMicron]
+  set reach [expr {round(0.2 * $units)}]
+  set bucket [expr {5 * $units}]
+  set obstructions {}
+  set near {}
+  foreach {master before after} $::env(ECO_ABSTRACTS) {
+    set old [::eco_abstract_shapes $before]
+    set new {}
+    dict for {shape _} [::eco_abstract_shapes $after] {
+      if {[dict exists $old $shape]} { continue }
+      set layer [$tech findLayer [lindex $shape 0]]
+      if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} { continue }
+      lappend new $shape
+    }
+    set insts [lmap inst [$block getInsts] {
+      expr {[[$inst getMaster] getName] eq $master ? $inst : [continue]}
+    }]
+    if {![llength $insts]} { error "eco: no instance of $master" }
+    puts "eco: $master has [llength $new] new routing and cut shapes in its A1 abstract"
+    foreach inst $insts {
+      foreach shape $new {
+        set layer [$tech findLayer [lindex $shape 0]]
+        lassign [::eco_place_box $inst {*}[lrange $shape 1 4]] x0 y0 x1 y1
+        lappend obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+        set box [list [lindex $shape 0] [expr {$x0 - $reach}] [expr {$y0 - $reach}] \
+          [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+        for {set bx [expr {($x0 - $reach) / $bucket}]} {$bx <= ($x1 + $reach) / $bucket} {incr bx} {
+          for {set by [expr {($y0 - $reach) / $bucket}]} {$by <= ($y1 + $reach) / $bucket} {incr by} {
+            dict lappend near "$bx,$by" $box
+          }
+        }
+      }
+    }
+  }
+
+  # The top's nets with a wire or cut within reach of a new shape on its
+  # layer
+  proc ::eco_near {near bucket layer x0 y0 x1 y1} {
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+      for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+        if {![dict exists $near "$bx,$by"]} { continue }
+        foreach box [dict get $near "$bx,$by"] {
+          lassign $box name left bottom right top
+          if {$name eq $layer && $x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} { return 1 }
+        }
+      }
+    }
+    return 0
+  }
+  set hit {}
+  set held {}
+  foreach net [$block getNets] {
+    set boxes [::eco_net_boxes $net]
+    foreach box $boxes {
+      if {[::eco_near $near $bucket {*}$box]} {
+        if {[$net isSpecial]} {
+          dict set held [$net getName] 1
+        } else {
+          dict set hit [$net getName] $net
+          if {[$net getSigType] eq "CLOCK"} { lappend ::eco_clock_rerouted [$net getName] }
+        }
+        break
+      }
+    }
+  }
+  if {[dict size $held]} {
+    error "eco: the grid's [dict keys $held] within reach of new partition shapes"
+  }
+  # A clock net there is routed again too, since a short is worse than a
+  # changed wire; the report names it, and sign-off judges its slew and skew
+  if {[llength $::eco_clock_rerouted]} {
+    puts "eco: clock nets within reach of new partition shapes routed again: $::eco_clock_rerouted"
+  }
+  puts "eco: [dict size $hit] top nets within reach of new partition shapes routed again: [lrange [dict keys $hit] 0 19]"
+  set abstract_rerouted [dict size $hit]
+  if {[dict size $hit]} {
+    global_route -start_incremental
+    dict for {name net} $hit {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    set abstract_drc $::env(REPORTS_DIR)/[file tail $stem]_abstract_drc.rpt
+    detailed_route -output_drc $abstract_drc -verbose 1
+    ::eco_route_marked $abstract_drc
+    set stream [open $abstract_drc]
+    set markers [regexp -all -nocase -line {violation\s*type} [read $stream]]
+    close $stream
+    puts "eco: $markers router markers after routing around the new partition shapes"
+    if {$markers} { error "eco: $markers router markers around the new partition shapes, see $abstract_drc" }
+  }
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 # Nets under the router's markers are routed again first, since the
 # extraction refuses a layout with shorts
 set marked {}
@@ -186,6 +536,34 @@ foreach net [$block getNets] {
 }
 dict for {name inst} $tree_cells {
   $inst setPlacementStatus LOCKED
+}
+
+# The shapes of a net's wire, as a list to compare
+proc ::eco_wire_shapes {net} {
+  lsort [::eco_net_boxes $net]
+}
+
+# A partition's ports keep their nets and the cells on them. The parent's
+# wires reach the pins through the edge margin, routed against the A0
+# abstract: the fill's A1 repair slowed its port buffers for hold and
+# rerouted 162 nets in the margin, which touched the top's wires there.
+# With the cells free to change size, a test of the fill's repair rerouted
+# 134 port nets against 60 with them held, and ended no better.
+set port_wires {}
+if {[env_var_equals ECO_KEEP_PORTS 1]} {
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} { continue }
+    if {[dict exists $port_wires [$net getName]]} { continue }
+    set_dont_touch [get_nets [$net getName]]
+    foreach iterm [$net getITerms] {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+      incr kept
+    }
+    dict set port_wires [$net getName] [::eco_wire_shapes $net]
+  }
+  puts "eco: [dict size $port_wires] port nets and $kept cells on them kept"
 }
 
 # ---------------------------------------------------------------- Repairs --
@@ -333,26 +711,61 @@ proc ::eco_buffer_block_outputs {} {
   return $inserted
 }
 
-# One round: repairs on the extracted wires, the changed cells legalized
-# around the others, their nets routed again, and a new extraction.
-# Returns the number of nets routed again.
-proc ::eco_round {sdc hold_margin drc_report spef} {
-  set block       [ord::get_db_block]
-  set before      [::eco_cells]
-  set connections [::eco_connections]
+# A net over the limit that the sizes and repair_design left is most often
+# a long one with a few loads close together: repair_design prices its new
+# wire by the estimate, which is lower than the routed wire on M2 and M3
+# reads (the fill's rebuffer nets of 51 um left at 101 to 123 ps after three
+# rounds). Such a net gets a repeater halfway from its driver to its loads.
+proc ::eco_pin_xy {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
 
-  remove_fillers
-  global_route -start_incremental
-
-  # Repairs aim below the SDC's transition limit where a lower one is
-  # given, because routing the new buffers adds a few ps
-  if {[env_var_exists_and_non_empty ECO_SLEW_LIMIT]} {
-    set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+proc ::eco_split_long_nets {} {
+  set inserted 0
+  set done {}
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  foreach miss [dict get [::eco_slew_misses] data] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet [lindex $miss 0]]]
+    if {$net eq "" || [dict exists $done [get_full_name $net]]} { continue }
+    dict set done [get_full_name $net] 1
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net isDoNotTouch] || [llength [$db_net getBTerms]]} { continue }
+    set driver ""
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || ![llength $loads] || [llength $loads] > 3} { continue }
+    if {[[$driver getInst] isDoNotTouch]} { continue }
+    lassign [::eco_pin_xy $driver] dx dy
+    set lx 0.0
+    set ly 0.0
+    set spread 0
+    foreach load $loads {
+      lassign [::eco_pin_xy $load] x y
+      set lx [expr {$lx + $x / double([llength $loads])}]
+      set ly [expr {$ly + $y / double([llength $loads])}]
+    }
+    foreach load $loads {
+      lassign [::eco_pin_xy $load] x y
+      set spread [expr {max($spread, abs($x - $lx) + abs($y - $ly))}]
+    }
+    set reach [expr {abs($dx - $lx) + abs($dy - $ly)}]
+    if {$reach < 25 * $units || $spread > 10 * $units} { continue }
+    insert_buffer -buffer_cell $::env(ECO_REPEATER) -net [get_full_name $net] \
+      -location [list [expr {($dx + $lx) / 2.0 / $units}] [expr {($dy + $ly) / 2.0 / $units}]] \
+      -buffer_name long_net -net_name long_net
+    incr inserted
   }
+  return $inserted
+}
 
-  # Sizes first. Then only the nets still over the limit are open to the
-  # repair, and the others keep their buffering and wires.
-  puts "eco: [::eco_resize_for_slew] drivers sized up for slew"
+# The repairs of a full round after the sizes: repair_design on the nets
+# still over the limit, buffers at block outputs, setup, then hold
+proc ::eco_full_repairs {hold_margin} {
+  set block [ord::get_db_block]
   set open {}
   foreach miss [dict get [::eco_slew_misses] data] {
     set object [get_pins -quiet [lindex $miss 0]]
@@ -396,6 +809,32 @@ proc ::eco_round {sdc hold_margin drc_report spef} {
     puts "eco: $inserted hold buffers at single load pins"
     if {!$inserted} { break }
   }
+}
+
+# One round: repairs on the extracted wires, the changed cells legalized
+# around the others, their nets routed again, and a new extraction.
+# Returns the number of nets routed again.
+proc ::eco_round {sdc hold_margin drc_report spef {mode full}} {
+  set block       [ord::get_db_block]
+  set before      [::eco_cells]
+  set connections [::eco_connections]
+
+  remove_fillers
+  global_route -start_incremental
+
+  # Repairs aim below the SDC's transition limit where a lower one is
+  # given, because routing the new buffers adds a few ps
+  if {[env_var_exists_and_non_empty ECO_SLEW_LIMIT]} {
+    set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  }
+
+  # Sizes first. Then only the nets still over the limit are open to the
+  # repair, and the others keep their buffering and wires.
+  puts "eco: [::eco_resize_for_slew] drivers sized up for slew"
+  if {[env_var_exists_and_non_empty ECO_REPEATER]} {
+    puts "eco: [::eco_split_long_nets] repeaters halfway along long nets"
+  }
+  if {$mode eq "full"} { ::eco_full_repairs $hold_margin }
 
   # Legalize: cells that kept their master and place are locked, so that
   # only new and resized cells move
@@ -476,6 +915,41 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set last_setup $setup
 }
 
+# Markers that the last round left: the nets under them are routed again,
+# twice at most. The fill's A1 repair ended once on one cut-spacing marker
+# in the middle of the block, on a net that its last round had not opened.
+set marked_count [::eco_route_marked $drc_report]
+if {$marked_count} {
+  ::eco_extract ${stem}.spef
+  ::eco_constrain $sdc
+  incr rerouted $marked_count
+}
+
+# Rounds of sizes and repeaters alone on the pins that the last round left
+# over the aim. Each full round opens some 500 nets, and the router takes
+# a few of them, and of their neighbours, round the crowded middle of the
+# fill, so that every full round leaves new misses: three left 14 to 26
+# pins over 95 ps. These rounds open only the nets of the misses. Even so
+# the router moves some neighbours: in a test on the fill one such round
+# took 35 pins to 22, and a second took them back to 41.
+set slew_rounds [expr {[env_var_exists_and_non_empty ECO_SLEW_ROUNDS] ? $::env(ECO_SLEW_ROUNDS) : 0}]
+for {set pass 1} {$pass <= $slew_rounds} {incr pass} {
+  if {[env_var_exists_and_non_empty ECO_SLEW_LIMIT]} {
+    set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  }
+  set slew [::eco_slew_misses]
+  ::eco_constrain $sdc
+  if {![llength [dict get $slew data]]} { break }
+  incr rerouted [::eco_round $sdc $hold_margin $drc_report ${stem}.spef slew]
+  if {[env_var_exists_and_non_empty ECO_SLEW_LIMIT]} {
+    set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  }
+  set slew [::eco_slew_misses]
+  ::eco_constrain $sdc
+  puts [format "eco: slew round %d, setup %.1f ps, hold %.1f ps, %d data pins over the slew limit" \
+    $pass [lindex [::stage_slack max ""] 0] [lindex [::stage_slack min ""] 0] [llength [dict get $slew data]]]
+}
+
 # ----------------------------------------------------------------- Result --
 
 ::eco_check_frozen $start_frozen
@@ -510,6 +984,9 @@ dict for {name entry} $start_cells {
 
 dict for {name inst} $tree_cells {
   $inst setPlacementStatus PLACED
+}
+foreach obstruction $margin_obstructions {
+  odb::dbObstruction_destroy $obstruction
 }
 write_db  $output
 write_def ${stem}.def
@@ -553,6 +1030,21 @@ foreach kind {data clock} {
   foreach miss [dict get $end_slew $kind] {
     lappend lines [format "  over the limit, %-5s %s %.1f ps (%.1f)" $kind {*}$miss]
   }
+}
+
+if {[env_var_exists_and_non_empty ECO_ABSTRACTS]} {
+  lappend lines [format "  near new partition shapes  %d nets routed again, clock nets among them: %s" \
+    $abstract_rerouted [expr {[llength $::eco_clock_rerouted] ? $::eco_clock_rerouted : "none"}]]
+}
+
+# Port nets whose wires the router moved all the same
+if {[dict size $port_wires]} {
+  set moved_wires {}
+  dict for {name shapes} $port_wires {
+    if {[::eco_wire_shapes [$block findNet $name]] ne $shapes} { lappend moved_wires $name }
+  }
+  lappend lines [format "  port nets rerouted  %d of %d kept: %s" [llength $moved_wires] \
+    [dict size $port_wires] [lrange $moved_wires 0 9]]
 }
 
 # Markers the router left, one "violation type" line each
