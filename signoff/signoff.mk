@@ -4,8 +4,12 @@
 # ---------------------------------------------------------------------------
 
 SIGNOFF_LEVELS := tlb_bank tlb_fill wooler_tlb
-SIGNOFF_JOBS   ?= 4
 SIGNOFF_BUILD  := $(BUILD)/signoff
+
+# Jobs of each run. make signoff runs up to four partition runs side by
+# side with the layout steps, and then the two tops side by side.
+SIGNOFF_JOBS     ?= 3
+SIGNOFF_TOP_JOBS ?= 7
 
 .PHONY: layout signoff signoff-levels own-record
 
@@ -30,7 +34,7 @@ signoff-levels:
 	  signoff run signoff/$$level.toml --record --out $(SIGNOFF_BUILD)/$$level -j $(SIGNOFF_JOBS) \
 	    > $(SIGNOFF_BUILD)/$$level.log 2>&1; \
 	  rc=$$?; \
-	  verdict=$$(grep -E '^SIGNOFF (PASS|FAIL)' $(SIGNOFF_BUILD)/$$level.log | tail -n 1); \
+	  verdict=$$(grep -E '^SIGNOFF (PASS|FAIL|OPEN)' $(SIGNOFF_BUILD)/$$level.log | tail -n 1); \
 	  echo "$$level: $${verdict:-no verdict, exit $$rc}"; \
 	  [ $$rc -eq 0 ] || failed=$$((failed + 1)); \
 	done; \
@@ -43,9 +47,13 @@ own-record:
 	python3 scripts/signoff/own_record.py --own $(OWN_BUILD) --levels $(OWN_LEVELS) \
 	  --commit $$(git rev-parse --short HEAD) --out runs/own_checks.rst
 
-signoff: layout
+# Every level of both steppings to GDS and through a recorded whole run, the
+# runs side by side as far as each top's wait on its partitions allows,
+# then the own checks. It fails if any configuration or own check did.
+signoff:
 	@mkdir -p $(SIGNOFF_BUILD)
-	-$(MAKE) --no-print-directory signoff-levels
+	-MAKE="$(MAKE)" scripts/signoff/signoff_all.sh $(SIGNOFF_BUILD) $(SIGNOFF_JOBS) $(SIGNOFF_TOP_JOBS) \
+	  2>&1 | tee $(SIGNOFF_BUILD)/signoff_all.log
 	$(MAKE) --no-print-directory own-record
 	@! grep -qE '^[a-z_]+ +(FAIL|CANNOT RUN)$$' $(OWN_BUILD)/*/summary.txt
 	@for level in $(SIGNOFF_LEVELS); do grep -qE '^SIGNOFF PASS' $(SIGNOFF_BUILD)/$$level.log || exit 1; done
