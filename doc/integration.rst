@@ -241,6 +241,17 @@ and M6 except for the reserve bands of the Wooler-TLB specification,
 section 9.6. It leaves a 1 um margin open at the edge, where its pins stand,
 and lists the routed cuts in that margin as blockages.
 
+The A1 stepping keeps each partition's edge margin as A0 left it, since
+the parent's A0 wires reach the pins there. The partitions' A1 repair
+splits no port net, and closes the free space of the margin with routing
+blockages while it routes, so that its new wires stay inside. Where the
+router still moves a wire within the margin, the A1 abstract holds a shape
+that the A0 abstract did not, and the A1 top routes each of its own nets
+that comes within 0.2 um of such a shape again, around it, before its own
+repair. A parent that reuses its A0 routing with the A1 partitions needs
+the same step: compare the two abstracts' obstructions, and route again the
+nets near the new ones.
+
 7.3 Partitions in the block
 ---------------------------
 

@@ -2,13 +2,18 @@
 eco-tlb_bank: A1 hold and transition repair of the bank
 =========================================================
 
-The A1 repair ran on the routed A0 bank of bank-6 (the layout of commit
-``8596720``, ``build/pnr/tlb_bank/results/6_final.odb``, signed off whole)
-with ``make views-a1-tlb_bank`` at the same commit, four threads. It reads
-``constraints/eco/tlb_bank_func.sdc`` (hold uncertainty 10 ps, data
-transition 100 ps, clock transition 80 ps), extracts the routed wires, and
-repairs with every clock net, clock driver and register held. The result
-is ``build/eco/tlb_bank/final.odb`` with its DEF and GDS.
+The A1 repair ran on the routed A0 bank of bank-6 (signed off whole) in the
+``make signoff`` run of release 1.0, at commit ``035c1f2`` in a clean clone,
+four threads (record release-1.0). The A0 bank that this run built is bank-6
+bit for bit: its sign-off figures match those of the run at ``8596720``.
+The repair reads ``constraints/eco/tlb_bank_func.sdc`` (hold uncertainty
+10 ps, data transition 100 ps, clock transition 80 ps), extracts the routed
+wires, and repairs with every clock net, clock driver and register held.
+Since ``ccbe139`` it also keeps the bank's port nets and the cells on them,
+and closes the free space of the 1 um edge margin with routing obstructions
+while it routes (5,726 of them), so that the A1 abstract's margin is the
+A0 abstract's and the top's wires there still fit. The result is
+``build/eco/tlb_bank/final.odb`` with its DEF and GDS.
 
 1. Cause and repair
 ===================
@@ -18,17 +23,20 @@ the fast corner (the repair's own extraction) and the data transition
 limit on one pin. The SRAM clock pins, which missed A1's 100 ps in the
 earlier bank at 114.2 ps, read at most 58 ps now that each macro's clock
 buffer stands beside it (bank-5), so A1 needs no change of the tree. One
-round was enough: three drivers took a larger size, no buffer was added
-and nothing moved. The 11 nets that the changes touched were routed again
-and the router ended with no marker.
+round was enough: two drivers took a larger size, no buffer was added and
+nothing moved. The 10 nets that the changes touched were routed again, the
+router ended with no marker, and no port net's wire changed. (Before the
+ports were kept, at ``8596720``, three drivers took a larger size, one of
+them on a port net.)
 
 2. Results
 ==========
 
 The table gives the bank before and after the repair. Before is the A0
 layout timed with the A1 constraints, by the repair's extraction, and by
-the whole sign-off runs of A0 (``build/signoff/tlb_bank``) and A1
-(``build/signoff/tlb_bank_a1``), both at ``8596720``.
+the whole sign-off runs of A0 and A1 in the run of release 1.0
+(``build/signoff/tlb_bank`` and ``tlb_bank_a1`` of that run's build folder),
+at ``035c1f2``.
 
 ================================ =================== ===================
 Figure                           before (A0)         after (A1)
@@ -40,7 +48,7 @@ hold, repair's extraction        -0.1 ps (1 end)     +1.8 ps
 data pins over 100 ps, SS        1                   0 (worst 92.7 ps)
 instances added                  --                  0 (0.00 %)
 instances moved                  --                  0 (0.00 %)
-instances resized                --                  3 (0.02 %)
+instances resized                --                  2 (0.01 %)
 hold cells, share of cell area   4.90 %              4.91 %
 SLVT cells                       0.0 %               0.0 %
 router markers                   0                   0
@@ -56,6 +64,5 @@ of at most 3 % added and 5 % moved cells::
     cells_added_pct 0 (at most 3)
     cells_moved_pct 0 (at most 5)
 
-The own A1 checks of the bank (``make own-a1``) passed: clock-net
-transition at most 75.6 ps at the slow corner, hold buffers 4.91 % and
-SLVT 0 %.
+The own A1 checks of the bank are in runs/own_checks.rst, from the same
+run.

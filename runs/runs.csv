@@ -77,3 +77,10 @@ eco-a1-bank-2,tlb_bank,signoff,8.4,0.0,3.9,,0,,8596720
 eco-a1-fill-3,tlb_fill,signoff,-0.8,-0.8,0.3,,0,,324b7e6
 eco-a1-top-6,wooler_tlb,eco,47.3,0.0,5.4,,,4255.9,324b7e6
 top-45,wooler_tlb,signoff,58.5,0.0,4.0,0,0,4259.6,8596720
+fill-15,tlb_fill,final,-11.0,-52.3,3.6,68,0,6954.3,56550f0
+bank-6,tlb_bank,signoff,11.4,0.0,4.7,0,0,2252.1,035c1f2
+fill-14,tlb_fill,signoff,2.3,0.0,3.4,0,0,7008.6,035c1f2
+top-45,wooler_tlb,signoff,58.5,0.0,4.0,0,0,4259.6,035c1f2
+eco-a1-bank-3,tlb_bank,signoff,8.4,0.0,3.9,,0,2252.1,035c1f2
+eco-a1-fill-4,tlb_fill,signoff,-2.9,-3.8,1.0,,0,7035.2,035c1f2
+eco-a1-top-7,wooler_tlb,signoff,58.5,0.0,3.1,,0,4259.7,035c1f2

@@ -22,7 +22,7 @@ tlb_bank_a1,core_area_um2,8120.04
 tlb_bank_a1,die_area_um2,8515.57
 tlb_bank_a1,excepted_endpoints,0
 tlb_bank_a1,exceptions,2
-tlb_bank_a1,hold_slack_ns,0.003852
+tlb_bank_a1,hold_slack_ns,0.003853
 tlb_bank_a1,period_ns,0.943
 tlb_bank_a1,power_mw,45.5644
 tlb_bank_a1,setup_slack_ns,0.008436
@@ -45,20 +45,20 @@ tlb_fill,timed_endpoints,33196
 tlb_fill,wire_length_um,570695
 tlb_fill_a1,bench_hit_latency_max,8
 tlb_fill_a1,bench_lookups_per_kcycle,4000
-tlb_fill_a1,cell_area_um2,7023.13
-tlb_fill_a1,cells_added_pct,0.155968
-tlb_fill_a1,cells_moved_pct,0.291681
+tlb_fill_a1,cell_area_um2,7035.24
+tlb_fill_a1,cells_added_pct,0.23478
+tlb_fill_a1,cells_moved_pct,0.261091
 tlb_fill_a1,core_area_um2,12914.3
 tlb_fill_a1,die_area_um2,13461.1
 tlb_fill_a1,excepted_endpoints,0
 tlb_fill_a1,exceptions,2
-tlb_fill_a1,hold_slack_ns,0.000304
+tlb_fill_a1,hold_slack_ns,0.001033
 tlb_fill_a1,period_ns,0.943
-tlb_fill_a1,power_mw,20.0559
-tlb_fill_a1,setup_slack_ns,-0.000839
+tlb_fill_a1,power_mw,20.0602
+tlb_fill_a1,setup_slack_ns,-0.002895
 tlb_fill_a1,synth_cells,31955
 tlb_fill_a1,timed_endpoints,33196
-tlb_fill_a1,wire_length_um,571145
+tlb_fill_a1,wire_length_um,571433
 wooler_tlb,bench_hit_latency_max,8
 wooler_tlb,bench_lookups_per_kcycle,4000
 wooler_tlb,cell_area_um2,4259.62
@@ -74,3 +74,20 @@ wooler_tlb,setup_slack_ns,0.05852
 wooler_tlb,synth_cells,15077
 wooler_tlb,timed_endpoints,22598
 wooler_tlb,wire_length_um,695342
+wooler_tlb_a1,bench_hit_latency_max,8
+wooler_tlb_a1,bench_lookups_per_kcycle,4000
+wooler_tlb_a1,cell_area_um2,4259.69
+wooler_tlb_a1,cells_added_pct,0.00307295
+wooler_tlb_a1,cells_moved_pct,0
+wooler_tlb_a1,core_area_um2,82386.9
+wooler_tlb_a1,die_area_um2,83665.7
+wooler_tlb_a1,excepted_endpoints,336
+wooler_tlb_a1,exceptions,14
+wooler_tlb_a1,hold_slack_ns,0.003104
+wooler_tlb_a1,max_delays_ns,10.943
+wooler_tlb_a1,period_ns,0.943
+wooler_tlb_a1,power_mw,216.785
+wooler_tlb_a1,setup_slack_ns,0.058531
+wooler_tlb_a1,synth_cells,15077
+wooler_tlb_a1,timed_endpoints,22598
+wooler_tlb_a1,wire_length_um,695303

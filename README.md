@@ -10,20 +10,40 @@ and a top level. Two copies sit on each GPU.
 
 ![Top level: four banks around the fill spine](doc/img/wooler_tlb.png)
 
+## Release 1.0
+
+Release 1.0 is the design at commit `035c1f2`, as one `make signoff` run
+built and signed it off in a clean clone with an empty build folder, in
+an hour and 27 minutes ([runs/release-1.0.rst](runs/release-1.0.rst)). The hand-off
+views of both steppings are the ones that run built (`make handoff`, under
+`build/handoff/a0` and `build/handoff/a1`). Later commits change records
+and documents only, and the scripts named in the release record.
+
+| Stepping | Level | Verdict | Misses |
+|---|---|---|---|
+| A0 | tlb_bank | SIGNOFF PASS | none |
+| A0 | tlb_fill | SIGNOFF PASS | none |
+| A0 | wooler_tlb | SIGNOFF PASS | none |
+| A1 | tlb_bank | SIGNOFF PASS | none |
+| A1 | tlb_fill | not signed off (OPEN) | setup -2.9 ps on one input path; 4 data pins over 100 ps, worst 116.0 ps |
+| A1 | wooler_tlb | not signed off (OPEN) | the fill's setup miss, carried by its model as a minimum period of -3.9 ps on `u_fill/clk`; the fill's report open |
+
+A0 is signed off at every level. A1 is signed off for the bank; the A1
+fill misses and the A1 top misses only through the fill. Each miss stands
+in [signoff/pending](signoff/pending) with its figure and cause.
+
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measured figure and the run that made it. Every A0 figure comes from a
-whole sign-off run of the layout that the committed flow makes: the bank
-of bank-6 and the fill of fill-14 at `8596720`, and the top of top-45 at
-`8596720`, signed off at `324b7e6`
-([runs/bank-5.rst](runs/bank-5.rst), [runs/fill-11.rst](runs/fill-11.rst),
-[runs/top-43.rst](runs/top-43.rst)). The A1 figures are in the ECO
-records ([runs/eco-tlb_bank.rst](runs/eco-tlb_bank.rst),
+The table gives each target of the specification against the figure of
+the release run at `035c1f2` (sign-off's reports, and the own checks in
+[runs/own_checks.rst](runs/own_checks.rst)). The layouts are bank-6,
+fill-14 and top-45 ([runs/bank-5.rst](runs/bank-5.rst),
+[runs/fill-11.rst](runs/fill-11.rst), [runs/top-43.rst](runs/top-43.rst)),
+which the flow rebuilt bit for bit; the A1 figures are in the ECO records
+([runs/eco-tlb_bank.rst](runs/eco-tlb_bank.rst),
 [runs/eco-tlb_fill.rst](runs/eco-tlb_fill.rst),
-[runs/eco-wooler_tlb.rst](runs/eco-wooler_tlb.rst)), and the own checks in
-[runs/own_checks.rst](runs/own_checks.rst). Sign-off figures are in
-[runs/signoff.csv](runs/signoff.csv), and the commits of every run in
+[runs/eco-wooler_tlb.rst](runs/eco-wooler_tlb.rst)). Sign-off figures are
+in [runs/signoff.csv](runs/signoff.csv), and the commits of every run in
 [runs/runs.csv](runs/runs.csv).
 
 | Target | Limit | Measured, bank / fill / top | Run |
@@ -33,23 +53,27 @@ records ([runs/eco-tlb_bank.rst](runs/eco-tlb_bank.rst),
 | Bench runs passing, RTL and gate level | 12 of 12 | 12 of 12 at every level | sign-off of each level |
 | Line and branch coverage | 90% | 100% / 100% / 99.5% and 98.8% | sign-off of each level |
 | Mutants caught | 85% of 30 | 97% / 90% / 97% | sign-off of each level; the three top survivors are proved to change no output (`make mutant-proofs`) |
-| Setup WNS, func, slow corner | at least 0 | +11.4 / +2.3 / +58.5 ps | bank-6, fill-14, top-45 sign-off |
-| Hold WNS, fast corner, 5 ps uncertainty | at least 0 | +4.7 / +3.4 / +4.0 ps | bank-6, fill-14, top-45 sign-off |
-| Data transition, slow corner | 150 ps | 108.3 / 137.4 ps / no pin over its limit | bank-6, fill-14, top-45 sign-off |
-| Clock-net transition, slow corner, every clock pin | 80 ps | 75.6 / 69.5 / 68.6 ps | `make own` (`clock_transition`) |
-| Clock transition at TT, register clock pins | 60 ps | 38.5 / 50.4 / 36.4 ps | sign-off of each level |
-| Port-register skew | 47.2 ps | 16.5 / 21.5 / 14.1 ps | sign-off of each level |
-| Static IR drop | 1% / 1% / 2% | 0.51% / 0.27% / 1.50% | sign-off of each level |
-| Router markers, DRC and LVS | none | no router marker, no judged DRC marker and LVS clean at every level | sign-off of each level |
-| Die area goal | 8,530 / 13,470 / 85,000 um2 | 8,515.6 / 13,461 / 83,666 um2 | sign-off of each level |
-| SLVT share of cells | at most 28% | 0% at every level | `make own` |
-| Hold buffers, share of cell area | under 10% | 4.90% / 2.32% / 4.52% | `make own` |
+| Setup WNS, func, slow corner | at least 0 | +11.4 / +2.3 / +58.5 ps | release, A0 |
+| Hold WNS, fast corner, 5 ps uncertainty | at least 0 | +4.7 / +3.4 / +4.0 ps | release, A0 |
+| Data transition, slow corner | 150 ps | 108.3 / 137.4 / 58.6 ps | release, A0 |
+| Clock-net transition, slow corner, every clock pin | 80 ps | at most 75.6 ps at every level | release, `make own` (`clock_transition`) |
+| Clock transition at TT, register clock pins | 60 ps | 38.5 / 50.4 / 36.4 ps | release, A0 |
+| Port-register skew | 47.2 ps | 16.5 / 21.5 / 14.1 ps | release, A0 |
+| Static IR drop | 1% / 1% / 2% | 0.51% / 0.27% / 1.50% | release, A0 |
+| Router markers, DRC and LVS | none | no router marker, no judged DRC marker and LVS clean at every level and stepping | release |
+| Die area goal | 8,530 / 13,470 / 85,000 um2 | 8,515.6 / 13,461 / 83,666 um2 | release |
+| SLVT share of cells | at most 28% | 0% at every level and stepping | release, `make own` |
+| Hold buffers, share of cell area | under 10% | 4.90% / 2.32% / 4.52% | release, `make own` |
 | Starting utilization, bank / fill | 52% / 54% | 52.0% / 54.0% | floorplan reports |
 | Channels between partitions | at most 12 um | 11.88 um | top floorplan |
 | Top aspect ratio | 1.6:1 within 3% | 1.59:1 (364.986 x 229.230 um) | top floorplan, `make own` |
-| Flat timing of the hierarchy, both modes | at least 0 | slow setup +27.4 ps, fast hold +7.8 ps | `make own` (top-45) |
-| A1: setup, hold with 10 ps, transition 100 ps | at least 0, 100 ps | bank signed off (+8.4, +3.9 ps, 92.7 ps); fill misses (-0.8 ps, 4 pins up to 144.4 ps); top repaired (+47.3, +5.4 ps by the repair), fails routing and LVS at the fill's edges | ECO records |
-| A1: instances added / moved | at most 3% / 5% | bank 0 / 0%, fill 0.16% / 0.29%, top 0.00% / 0% | ECO records |
+| Flat timing of the hierarchy, both modes, A0 | at least 0 | slow setup +27.4 ps, fast hold +7.8 ps | release, `make own` |
+| A1 setup WNS, slow corner | at least 0 | +8.4 / **-2.9** / +58.5 ps (top: **-3.9 ps** minimum period from the fill's model) | release, A1 |
+| A1 hold WNS, fast corner, 10 ps uncertainty | at least 0 | +3.9 / +1.0 / +3.1 ps | release, A1 |
+| A1 data transition, slow corner | 100 ps | 92.7 / **116.0 ps (4 pins over)** / 96.1 ps | release, A1 |
+| A1 instances added / moved | at most 3% / 5% | 0 / 0%, 0.23 / 0.26%, 0.003 / 0% | release, A1 |
+| A1 frozen tree, macros, pins, grid; equivalence to RTL | unchanged, equal | passed at every level | release, A1 |
+| A1 flat timing of the hierarchy, 10 ps hold uncertainty | at least 0 | slow setup **-3.8 ps** (one path inside the fill), fast hold +3.9 ps | release, `make own` |
 
 ## Status
 
@@ -59,13 +83,12 @@ protocol models and the Python reference model; the self-checking
 testbench with twelve runs; constraints in both modes; synthesis and
 equivalence at every level; the floorplan, power grid, scan stitching,
 placement, clock tree, routing, GDS and views of every level, with a
-scripted repair of the routed fill and top; the hand-off views of both
-steppings at every level (`make handoff`). At A0, every level signs off
-whole on the layout that the committed flow makes: the bank (bank-6), the
-fill (fill-14) and the top (top-45), each with SIGNOFF PASS. The own
-checks pass at every level at A0, and at A1 all but the flat timing of
-the hierarchy. No A0 row is left in [signoff/pending](signoff/pending). The
-A1 bank signs off whole.
+scripted repair of the routed fill and top; the A1 repair of every level,
+which holds the partitions' edge margins and routes the top around any
+new partition shape; the hand-off views of both steppings at every level;
+`make signoff` from a clean checkout (release 1.0). A0 signs off whole at
+every level, and the A1 bank signs off whole. The own checks pass at
+every level at A0, and at A1 all but the flat setup of the hierarchy.
 
 RTL freeze: the RTL of every level was frozen at commit `a584c20`. One
 change followed, with its report as the reason: the fill drives its
@@ -76,25 +99,21 @@ across the fill at up to 141.5 ps, where no buffer can stand
 mutants and equivalence at the fill and the top in their whole sign-off
 runs.
 
-Open:
-- The A1 fill does not sign off. Its repair brought 570 data pins of the
-  A0 fill between 100 and 150 ps down to four, the worst at 144.4 ps, and
-  left one input path 0.8 ps short of setup
-  ([runs/eco-tlb_fill.rst](runs/eco-tlb_fill.rst),
-  [signoff/pending](signoff/pending)). The A0 fill must be repaired to
-  A1's transition in view, as the top is, and the fill and top then signed
-  off again.
-- The A1 top is not signed off. Its repair needed one hold buffer, but its
-  wires at the fill's edges touch the A1 fill's own wiring, which the
-  fill's repair rerouted inside the edge margin: 4 opens and 25 spacing
-  markers in routing, 14 shorts in LVS, in a whole run that was stopped
-  after 16 checks ([runs/eco-wooler_tlb.rst](runs/eco-wooler_tlb.rst)).
-  The own flat timing of the A1 hierarchy misses setup by 6.4 ps inside
-  the A1 fill.
-- `make signoff` (every level to GDS, the ECOs, the hand-off views,
-  sign-off of every A0 and A1 configuration and the own checks) has run in
-  parts in one build folder, not from one clean checkout in one go, and
-  release 1.0 is not declared.
+Open (each in [signoff/pending](signoff/pending)):
+- The A1 fill does not sign off: 4 data pins over 100 ps (worst 116.0 ps,
+  long nets that the router takes round the fill's crowded middle) and
+  setup -2.9 ps on the input path `pte_data[55]`, whose two hold buffers
+  A1's 10 ps of hold uncertainty will not release. Three attempts each
+  left four pins: the A1 repair of `324b7e6` (worst 144.4 ps, setup
+  -0.8 ps), the A0 fill aimed at A1's limit (fill-15, which missed A0
+  itself, [runs/fill-15.rst](runs/fill-15.rst)), and the release's repair
+  with repeaters on long nets ([runs/eco-tlb_fill.rst](runs/eco-tlb_fill.rst)).
+- The A1 top does not sign off, through the fill alone: the fill's model
+  carries its setup miss as a minimum period of -3.9 ps on `u_fill/clk`,
+  and the fill's report is open. Its own paths, routing and LVS pass
+  ([runs/eco-wooler_tlb.rst](runs/eco-wooler_tlb.rst)).
+- The own flat timing of the A1 hierarchy misses setup by 3.8 ps at the
+  slow corner on one path inside the fill.
 
 ## Using the repository
 
@@ -122,9 +141,11 @@ each mode, and Liberty and SPEF of each corner, under
 `build/handoff/STEPPING/LEVEL`), `make model` (the Murphi models, outside
 CI), `make mutant-proofs` (the proofs that three mutants change no
 output, outside CI), `make own` (the project's own
-sign-off scripts) and `make signoff` (every level from synthesis to GDS,
-the top's hand-off views, a recorded sign-off run of every level and the
-own checks, outside CI). `build/` is a working folder and is never committed.
+sign-off scripts) and `make signoff` (every level of both steppings from
+synthesis to GDS, the ECOs, the hand-off views, a recorded whole sign-off
+run of all six configurations side by side where they do not wait on each
+other, and the own checks; an hour and a half on 15 cores, outside CI). `build/`
+is a working folder and is never committed.
 
 The project needs the `signoff` command, which signs off every level,
 Verilator, OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, KLayout,
