@@ -116,3 +116,19 @@ moved cells among them. Both misses stand in signoff/pending.
 - The input path needs a port budget that leaves the fill's side room for
   A1's hold uncertainty, or port cells that the repair may size; neither
   was changed for the release.
+- Threshold-voltage swaps on the routed A1 fill (``flow/scripts/eco_swap.tcl``):
+  each cell on a path under +3 ps, and each driver of a pin over 95 ps,
+  takes its faster twin of the same outline and pins (RVT to LVT, LVT to
+  SLVT), kept only where it gains and leaves hold through the cell at
+  3 ps or more. No cell moves and no wire changes, so the router cannot
+  move a neighbour. Run once by hand on this run's A1 fill database
+  (11 seconds, four threads), by the repair's own extraction: setup from
+  -11.0 to -1.5 ps (the one end left is the output ``rf_east_ofs[2]``
+  under the SDC's 30 fF load), ``pte_data[55]`` to
+  ``u_pte.g_slot[1].data_q[55]`` from -3.2 to +4.8 ps, the flat-timing
+  path ``walk_valid[22]`` to ``slot_va[34]`` from -3.8 to +6.0 ps, hold
+  unchanged at +1.4 ps, pins over 95 ps from 22 to 4 (worst
+  ``rebuffer18472/A`` at 100.4 ps), 161 cells swapped (158 to SLVT,
+  0.32 % of cells). The script is not yet a step of the flow, and no
+  sign-off run has read its result.
+
