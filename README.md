@@ -108,6 +108,10 @@ Open (each in [signoff/pending](signoff/pending)):
   -0.8 ps), the A0 fill aimed at A1's limit (fill-15, which missed A0
   itself, [runs/fill-15.rst](runs/fill-15.rst)), and the release's repair
   with repeaters on long nets ([runs/eco-tlb_fill.rst](runs/eco-tlb_fill.rst)).
+  Threshold-voltage swaps that move no cell or wire (`flow/scripts/eco_swap.tcl`),
+  tried by hand on the release's A1 fill, cleared both misses by the
+  repair's own extraction (worst pin 100.4 ps left); they are not yet a
+  flow step and no sign-off run has judged them.
 - The A1 top does not sign off, through the fill alone: the fill's model
   carries its setup miss as a minimum period of -3.9 ps on `u_fill/clk`,
   and the fill's report is open. Its own paths, routing and LVS pass
