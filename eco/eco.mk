@@ -31,6 +31,19 @@ ECO_PORT_BUFFER     := BUFx12f_ASAP7_75t_R
 ECO_REPEATER        := BUFx4f_ASAP7_75t_L
 ECO_SLEW_ROUNDS     := 1
 
+# The routed A1 partition then takes threshold-voltage swaps alone, RVT to
+# LVT to SLVT on the same outline: the repair's routing passes move wires
+# next to the nets that they open and leave a few ps of setup and a few pins
+# over the transition aim, and a swap changes neither cell place nor wire.
+# The swap keeps 3 ps of hold through each cell it changes and aims at 3 ps
+# of setup. Its sessions, the GDS and the views name the SLVT flavor too,
+# so that they read its outlines, layouts and timing.
+ECO_SWAP              := $(FLOW_SCRIPTS)/eco_swap.tcl
+ECO_SWAP_VT           := ASAP7_USE_VT="RVT LVT SLVT"
+ECO_SWAP_SETUP_TARGET := 3
+ECO_SWAP_HOLD_FLOOR   := 3
+ECO_SWAP_PASSES       := 3
+
 # Stock flow on a level's settings, with its results under folder $(2)
 eco_orfs = $(PNR_FLOW) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
            FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
@@ -45,7 +58,7 @@ eco_orfs = $(PNR_FLOW) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
 define eco_partition
 
 ECO_INPUTS_$(1) = $(PNR_BUILD)/$(1)/results/6_final.odb $(ECO_SDC_DIR)/$(1)_func.sdc \
-  $$(SDC_$(1)) $(ECO_SCRIPT) $(ECO_MK) $(FLOW_SCRIPTS)/stage_report.tcl
+  $$(SDC_$(1)) $(ECO_SCRIPT) $(ECO_SWAP) $(ECO_MK) $(FLOW_SCRIPTS)/stage_report.tcl
 
 ECO_VIEWS_INPUTS_$(1) = $(ECO_BUILD)/$(1)/stamps/eco $$(SDC_$(1)) $(FLOW_SCRIPTS)/views.tcl \
   $(FLOW_DIR)/lef_pins.py
@@ -61,7 +74,13 @@ eco-a1-$(1): final-$(1)
 	    ECO_KEEP_PORTS=1 ECO_REPEATER=$(ECO_REPEATER) ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) \
 	    ECO_OUTPUT_ODB=$(ECO_BUILD)/$(1)/results/6_final.odb \
 	    ROUTE_CHECKS_FATAL=$(ROUTE_CHECKS_FATAL) && \
-	  $$(call eco_orfs,$(1),$(ECO_BUILD)/$(1)) do-gds && \
+	  $$(call eco_orfs,$(1),$(ECO_BUILD)/$(1)) $(STAGE_CORNERS) $(ECO_SWAP_VT) run RUN_SCRIPT=$(ECO_SWAP) \
+	    RUN_LOG_NAME_STEM=eco_swap ECO_SWAP_INPUT=$(ECO_BUILD)/$(1)/results/6_final.odb \
+	    ECO_SWAP_OUTPUT=$(ECO_BUILD)/$(1)/results/6_final.odb ECO_SDC=$(ECO_SDC_DIR)/$(1)_func.sdc \
+	    ECO_SWAP_HOLD_FLOOR=$(ECO_SWAP_HOLD_FLOOR) ECO_SWAP_SETUP_TARGET=$(ECO_SWAP_SETUP_TARGET) \
+	    ECO_SLEW_LIMIT=$(ECO_A1_SLEW_LIMIT) ECO_SWAP_PASSES=$(ECO_SWAP_PASSES) \
+	    ECO_THREADS=$(PNR_THREADS) && \
+	  $$(call eco_orfs,$(1),$(ECO_BUILD)/$(1)) $(ECO_SWAP_VT) do-gds && \
 	  for kind in odb def gds; do \
 	    cp $(ECO_BUILD)/$(1)/results/6_final.$$$$kind $(ECO_BUILD)/$(1)/final.$$$$kind || exit 1; \
 	  done, \
@@ -74,7 +93,7 @@ views-a1-$(1): eco-a1-$(1)
 	$$(call pnr_stage,$(ECO_BUILD)/$(1)/stamps/views,$$(ECO_VIEWS_INPUTS_$(1)), \
 	  mkdir -p $(ECO_BUILD)/views/$(1) && \
 	  for corner in $(VIEW_CORNERS); do \
-	    $$(call eco_orfs,$(1),$(ECO_BUILD)/$(1)) CORNERS=$$$$corner run RUN_SCRIPT=$(FLOW_SCRIPTS)/views.tcl \
+	    $$(call eco_orfs,$(1),$(ECO_BUILD)/$(1)) CORNERS=$$$$corner $(ECO_SWAP_VT) run RUN_SCRIPT=$(FLOW_SCRIPTS)/views.tcl \
 	      RUN_LOG_NAME_STEM=views_$$$$corner VIEW_SDC=$$(SDC_$(1)) VIEW_DIR=$(ECO_BUILD)/views/$(1) || exit 1; \
 	  done && \
 	  python3 $(FLOW_DIR)/lef_pins.py $(ECO_BUILD)/views/$(1)/$(1).lef, \

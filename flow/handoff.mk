@@ -32,6 +32,11 @@ HANDOFF_GDS_a1_$(1) ?= $(HANDOFF_ECO)/$(1)/final.gds
 endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call handoff_sources,$(level))))
 
+# Flavors that the sessions read: the A1 partitions hold SLVT cells from
+# their swaps (ECO_SWAP_VT, set in eco.mk, which is read later)
+HANDOFF_VT_a0 :=
+HANDOFF_VT_a1 = $(ECO_SWAP_VT)
+
 # Targets that make them
 HANDOFF_AFTER_a0_tlb_bank   := views-tlb_bank
 HANDOFF_AFTER_a0_tlb_fill   := views-tlb_fill
@@ -60,7 +65,7 @@ handoff_orfs = $(PNR_FLOW) DESIGN_CONFIG=$(FLOW_DIR)/$(2)/config.mk \
   FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOORPLAN_DIR=$(PNR_BUILD)/$(2)/floorplan \
   RESULTS_DIR=$(HANDOFF_BUILD)/run/$(1)/$(2) OBJECTS_DIR=$(HANDOFF_BUILD)/run/$(1)/$(2) \
   REPORTS_DIR=$(HANDOFF_BUILD)/run/$(1)/$(2) LOG_DIR=$(HANDOFF_BUILD)/run/$(1)/$(2) \
-  VIEW_ROOT=$(HANDOFF_BUILD)/$(1) run RUN_SCRIPT=$(HANDOFF_SCRIPT) \
+  VIEW_ROOT=$(HANDOFF_BUILD)/$(1) $(HANDOFF_VT_$(1)) run RUN_SCRIPT=$(HANDOFF_SCRIPT) \
   HANDOFF_ODB=$(HANDOFF_ODB_$(1)_$(2)) HANDOFF_DIR=$(HANDOFF_BUILD)/$(1)/$(2) \
   HANDOFF_MODEL_SDC=$(HANDOFF_SDC_a0)/$(2)_func.sdc HANDOFF_SDC_DIR=$(HANDOFF_SDC_$(1)) \
   HANDOFF_MODES="$(HANDOFF_MODES)"
