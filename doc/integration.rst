@@ -213,6 +213,15 @@ the database that the ECO of the Wooler-TLB specification, section 11,
 leaves. A1 differs from A0 only by that ECO. Its pins, outline, macros and
 grid are those of A0, so the abstracts keep their pins and outlines.
 
+After their repair, the A1 partitions take threshold-voltage swaps: a
+cell on a path short of setup, or driving a pin near the transition limit,
+takes its faster twin of the same outline and pins (RVT to LVT, LVT to
+SLVT). The A1 fill holds 158 SLVT cells (0.32 % of its cells) and the A1
+bank none. The A1 netlists and GDS therefore name SLVT cells of the
+kit's 7.5-track library, and a parent that reads them, for simulation,
+flat timing or its own layout checks, loads the SLVT libraries and
+layouts beside the RVT and LVT ones.
+
 The parasitics and the timing model of each corner are written in a session
 that loads that corner's libraries alone. With several corners loaded, the
 fast model took the slow corner's clock-to-output and hid hold misses at the

@@ -3,7 +3,7 @@ eco-tlb_bank: A1 hold and transition repair of the bank
 =========================================================
 
 The A1 repair ran on the routed A0 bank of bank-6 (signed off whole) in the
-``make signoff`` run of release 1.0, at commit ``035c1f2`` in a clean clone,
+``make signoff`` run of release 1.0, at commit ``48455d7`` in a clean clone,
 four threads (record release-1.0). The A0 bank that this run built is bank-6
 bit for bit: its sign-off figures match those of the run at ``8596720``.
 The repair reads ``constraints/eco/tlb_bank_func.sdc`` (hold uncertainty
@@ -12,7 +12,10 @@ wires, and repairs with every clock net, clock driver and register held.
 Since ``ccbe139`` it also keeps the bank's port nets and the cells on them,
 and closes the free space of the 1 um edge margin with routing obstructions
 while it routes (5,726 of them), so that the A1 abstract's margin is the
-A0 abstract's and the top's wires there still fit. The result is
+A0 abstract's and the top's wires there still fit. Since ``4381acf`` the
+threshold-voltage swap step follows the repair (record eco-tlb_fill); on
+the bank it found no path under its 3 ps target and no pin over 95 ps,
+and swapped nothing. The result is
 ``build/eco/tlb_bank/final.odb`` with its DEF and GDS.
 
 1. Cause and repair
@@ -36,7 +39,7 @@ The table gives the bank before and after the repair. Before is the A0
 layout timed with the A1 constraints, by the repair's extraction, and by
 the whole sign-off runs of A0 and A1 in the run of release 1.0
 (``build/signoff/tlb_bank`` and ``tlb_bank_a1`` of that run's build folder),
-at ``035c1f2``.
+at ``48455d7``.
 
 ================================ =================== ===================
 Figure                           before (A0)         after (A1)
@@ -59,7 +62,7 @@ pins, pin order, outline, clock tree and logic unchanged), with the goals
 of at most 3 % added and 5 % moved cells::
 
     setup/func/SS   0.008436 ns (at least 0), rf_valid to x_set[4]$_DFF_P_/D
-    hold/func/FF    0.003852 ns (at least 0), rf_va[39] to x_rf_va[39]$_DFF_P_/D
+    hold/func/FF    0.003853 ns (at least 0), rf_va[39] to x_rf_va[39]$_DFF_P_/D
     slew/func/SS    0 pins over; worst x_set[4]$_DFF_P_/D 0.09272 ns (at most 0.1)
     cells_added_pct 0 (at most 3)
     cells_moved_pct 0 (at most 5)

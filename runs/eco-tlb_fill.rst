@@ -4,11 +4,15 @@ eco-tlb_fill: A1 hold and transition repair of the fill
 
 The A1 repair starts from the routed A0 fill of fill-14 (signed off whole)
 and reads ``constraints/eco/tlb_fill_func.sdc`` (hold uncertainty 10 ps,
-data transition 100 ps, clock transition 80 ps). The A1 fill does not sign
-off. Three attempts, each on its own cause, left it short on two checks:
-a few data pins over 100 ps at the slow corner, and setup by a few ps on
-one input path. The figures of release 1.0 come from the third, in the
-``make signoff`` run at ``035c1f2`` (record release-1.0).
+data transition 100 ps, clock transition 80 ps). Three attempts, each on
+its own cause, left it short on two checks: a few data pins over 100 ps at
+the slow corner, and setup by a few ps on one input path. The fourth, the
+repair of the third followed by threshold-voltage swaps on the routed
+database (``4381acf``), signs off whole: SIGNOFF PASS, with setup +4.9 ps,
+hold +1.0 ps and the worst data pin at 97.0 ps. The figures below come from
+the ``make signoff`` run of release 1.0 at ``48455d7`` in a clean clone
+(record release-1.0), whose figures equal the first whole runs of this
+layout at ``4381acf``.
 
 1. Cause
 ========
@@ -53,55 +57,81 @@ of hold uncertainty leaves no room to take a buffer out.
    ``rebuffer2730/A`` at 116.0 ps; setup -2.9 ps on the same input path
    (two endpoints, 3.8 ps in all); hold +1.0 ps.
 
-The best figures are thus 116.0 ps (attempt 3) and -0.8 ps (attempt 1).
-The repeaters took the worst pin from 144.4 to 116.0 ps. Keeping the
-port cells cost the input path: attempt 1 could still size the port's
-hold buffers.
+4. The repair of attempt 3, then threshold-voltage swaps on the routed
+   database (``flow/scripts/eco_swap.tcl``, a step of the A1 partition
+   since ``4381acf``): each cell on a path under +3 ps, and each driver of
+   a pin over 95 ps, takes its faster twin of the same outline and pins
+   (RVT to LVT, LVT to SLVT), kept only where it gains and leaves hold
+   through the cell at 3 ps or more. No cell moves and no wire changes, so
+   the router cannot move a neighbour, which is what undid each further
+   round of attempts 1 to 3. One pass of 145 swaps and a second with none
+   (161 cells in all: 158 to SLVT, 3 to LVT, 0.32 % of cells). Sign-off:
+   SIGNOFF PASS, no pin over 100 ps (worst 97.0 ps), setup +4.9 ps on the
+   same input path, hold +1.0 ps.
 
-3. Results of release 1.0
-=========================
+The repeaters of attempt 3 took the worst pin from 144.4 to 116.0 ps, and
+the swaps took the rest. Keeping the port cells had cost the input path
+(attempt 1 could still size the port's hold buffers); the swaps on the
+path's other cells gave it back.
 
-The table gives the fill before and after the repair of the release run.
-Before is the A0 layout, by sign-off's A0 run and by the repair's own
-extraction under the A1 constraints; after is the A1 layout.
+3. Results
+==========
 
-================================ =================== ===================
-Figure                           before (A0)         after (A1)
-================================ =================== ===================
-setup, sign-off SS               +2.3 ps             -2.9 ps (2 ends)
-hold, sign-off FF                +3.4 ps (5 ps)      +1.0 ps (10 ps)
-setup, repair's extraction       -10.3 ps            -11.0 ps
-hold, repair's extraction        -0.1 ps             +1.4 ps
-data pins over 100 ps, repair    570                 9 (worst 127.1 ps)
-data pins over 100 ps, sign-off  n/a                 4 (worst 116.0 ps)
-instances added                  --                  116 (0.24 %)
-instances moved                  --                  129 (0.26 %)
-instances resized                --                  421 (0.85 %)
-hold cells, share of cell area   2.32 %              2.32 %
-SLVT cells                       0.0 %               0.0 %
-router markers                   0                   0
-port nets whose wires moved      --                  59 of 1,766
-new shapes in the A1 abstract    --                  20 (routing and cut)
-================================ =================== ===================
+The table gives the fill before and after A1. Before is the A0 layout, by
+sign-off's A0 run and by the repair's own extraction under the A1
+constraints; then the repaired layout by the repair's extraction; after is
+the A1 layout, swaps included.
 
-The repair's rounds, by its own extraction (pins over its aim of 95 ps)::
+================================ ============== ============== ==============
+Figure                           before (A0)    after repair   after (A1)
+================================ ============== ============== ==============
+setup, sign-off SS               +2.3 ps        --             +4.9 ps
+hold, sign-off FF                +3.4 ps (5 ps) --             +1.0 ps (10 ps)
+setup, repair's extraction       -10.3 ps       -11.0 ps       -1.5 ps
+hold, repair's extraction        -0.1 ps        +1.4 ps        +1.4 ps
+data pins over 100 ps, repair    570            9              1 (100.4 ps)
+data pins over 100 ps, sign-off  n/a            --             0 (worst 97.0 ps)
+instances added                  --             116 (0.24 %)   116 (0.24 %)
+instances moved                  --             129 (0.26 %)   129 (0.26 %)
+instances resized                --             421 (0.85 %)   421 (0.85 %)
+instances swapped in Vt          --             0              161 (0.33 %)
+hold cells, share of cell area   2.32 %         2.32 %         2.32 %
+SLVT cells                       0.0 %          0.0 %          0.32 %
+router markers                   0              0              0
+port nets whose wires moved      --             59 of 1,766    59 of 1,766
+new shapes in the A1 abstract    --             20             20
+================================ ============== ============== ==============
+
+The repair's rounds and the swaps, by the repair's own extraction (pins
+over its aim of 95 ps)::
 
     round 1        setup -14.8 ps, hold  1.2 ps, 130 pins
     round 2        setup -16.6 ps, hold -1.4 ps,  49 pins
     round 3        setup -14.5 ps, hold  1.5 ps,  35 pins
     slew round 1   setup -11.0 ps, hold  1.4 ps,  22 pins
+    swap pass 1    setup  -1.5 ps, hold  1.4 ps,   4 pins, 145 swaps
+    swap pass 2    no swap that gains
 
-Sign-off's lines for the misses (``signoff run signoff/tlb_fill_a1.toml``,
-three jobs, 36 minutes)::
+The one end that the swaps leave under 0 by that extraction is the
+output ``rf_east_ofs[2]`` under the SDC's 30 fF load; sign-off prices the
+port by its budget and passes it.
 
-    slew/func/SS   4 pins over; worst rebuffer2730/A 0.116 ns (at most 0.1),
-                   _31159_/A 0.1071 ns (at most 0.1)
-    setup/func/SS  -0.002895 ns (at least 0), pte_data[55] to
-                   u_pte.g_slot[1].data_q[55]$_DFF_P_/D; 2 of 15434 endpoints
-                   miss, by 0.003803 ns in all
+Sign-off's lines (``signoff run signoff/tlb_fill_a1.toml --record``, three
+jobs, 23 minutes, in the release run)::
 
-Every other check passed, the frozen check and the goals on added and
-moved cells among them. Both misses stand in signoff/pending.
+    setup/func/SS   0.004938 ns (at least 0), pte_data[55] to
+                    u_pte.g_slot[1].data_q[55]$_DFF_P_/D
+    hold/func/FF    0.001033 ns (at least 0), lk_ctx[26] to u_alloc.ram_addr[26]$_DFF_P_/D
+    slew/func/SS    0 pins over; worst u_alloc.g_bank[3].line_q[17]$_DFF_P_/SI
+                    0.09699 ns (at most 0.1)
+    cells_added_pct 0.23478 (at most 3)
+    cells_moved_pct 0.26109 (at most 5)
+    SIGNOFF PASS tlb_fill_a1: 29 passed; not applicable: antenna, rebuilt,
+                    levels, faults, record
+
+Every check passed, the frozen check (ports, pins, pin order, outline,
+clock tree and logic unchanged), equivalence, LVS and DRC with the SLVT
+cells among them.
 
 4. What was not done
 ====================
@@ -112,23 +142,10 @@ moved cells among them. Both misses stand in signoff/pending.
 - Holding every untouched net as it is while the repair routes (as
   special wiring in a scratch database, spliced back) would stop the
   router's moves of neighbours, the cause of most new misses. It was not
-  built.
-- The input path needs a port budget that leaves the fill's side room for
-  A1's hold uncertainty, or port cells that the repair may size; neither
-  was changed for the release.
-- Threshold-voltage swaps on the routed A1 fill (``flow/scripts/eco_swap.tcl``):
-  each cell on a path under +3 ps, and each driver of a pin over 95 ps,
-  takes its faster twin of the same outline and pins (RVT to LVT, LVT to
-  SLVT), kept only where it gains and leaves hold through the cell at
-  3 ps or more. No cell moves and no wire changes, so the router cannot
-  move a neighbour. Run once by hand on this run's A1 fill database
-  (11 seconds, four threads), by the repair's own extraction: setup from
-  -11.0 to -1.5 ps (the one end left is the output ``rf_east_ofs[2]``
-  under the SDC's 30 fF load), ``pte_data[55]`` to
-  ``u_pte.g_slot[1].data_q[55]`` from -3.2 to +4.8 ps, the flat-timing
-  path ``walk_valid[22]`` to ``slot_va[34]`` from -3.8 to +6.0 ps, hold
-  unchanged at +1.4 ps, pins over 95 ps from 22 to 4 (worst
-  ``rebuffer18472/A`` at 100.4 ps), 161 cells swapped (158 to SLVT,
-  0.32 % of cells). The script is not yet a step of the flow, and no
-  sign-off run has read its result.
-
+  built; the swaps made it unneeded here.
+- The input path ``pte_data[55]`` keeps the two hold buffers of the A0
+  repair and passes by 4.9 ps. A port budget that leaves the fill's side
+  room for A1's hold uncertainty was not tried.
+- The swaps aim at 3 ps of setup by the repair's extraction and keep
+  3 ps of hold through each cell they change; they were not tried with
+  other aims.

@@ -3,7 +3,7 @@ eco-wooler_tlb: A1 hold and transition repair of the top
 =========================================================
 
 The A1 repair of the top ran on the repaired A0 top of top-45 in the
-``make signoff`` run of release 1.0, at commit ``035c1f2`` in a clean clone,
+``make signoff`` run of release 1.0, at commit ``48455d7`` in a clean clone,
 four threads (record release-1.0). It reads
 ``constraints/eco/wooler_tlb_func.sdc`` (hold uncertainty 10 ps on clk and
 hclk, data transition 100 ps, clock transition 80 ps), times the
@@ -61,18 +61,27 @@ top keeps for the partitions' views.
 ===========
 
 The whole A1 run (``signoff run signoff/wooler_tlb_a1.toml --record``,
-seven jobs, 35 minutes) passed 28 checks, among them frozen (ports, pins,
-pin order, outline, clock tree and logic unchanged), electrical, clocks,
-routing, DRC, LVS, gate-level simulation, mutants and the goals (0.003 %
-added, 0 % moved). It ends SIGNOFF OPEN, not signed off, on two checks
-whose misses stand in signoff/pending:
+seven jobs) gives SIGNOFF PASS with 30 checks passed, among them frozen
+(ports, pins, pin order, outline, clock tree and logic unchanged),
+electrical, clocks, routing, DRC, LVS, gate-level simulation, mutants,
+levels (both partitions' A1 runs say PASS) and the goals (0.003 % added,
+0 % moved)::
 
-    slack   min_period/func/SS: -0.003893 ns (at least 0), u_fill/clk
-    levels  tlb_fill: build/signoff/tlb_fill_a1/report.json says OPEN
+    setup/func/SS       0.058531 ns (at least 0), u_reply_slot.valid_q[5]$_DFF_P_/QN
+                        to g_stage[1].lk_req_q[33]$_DFF_P_/D
+    min_period/func/SS  0.005918 ns (at least 0), u_fill/clk
+    hold/func/FF        0.003104 ns (at least 0)
+    slew/func/SS        0 pins over; worst load_slew22222/A 0.09609 ns (at most 0.1)
+    SIGNOFF PASS wooler_tlb_a1: 30 passed; not applicable: antenna, rebuilt,
+                        faults, record
 
-The minimum period is the A1 fill's own setup miss (-2.9 ps on its input
-path, record eco-tlb_fill), which its timing model carries as a minimum
-period on its clock pin. The top's own paths pass:
+The minimum period on ``u_fill/clk`` is the A1 fill's own setup slack as
+its timing model carries it. In the earlier release run at ``035c1f2``
+it read -3.9 ps, from the fill's setup miss of -2.9 ps, and the run ended
+SIGNOFF OPEN on it and on the fill's open report; the fill's
+threshold-voltage swaps (record eco-tlb_fill) closed both. The top itself
+is the same layout in both runs: 26 nets routed again near the 20 new
+shapes of the fill's A1 abstract, no router marker, one hold buffer.
 
 ================================ =================== ===================
 Figure                           before (A0)         after (A1)
@@ -86,18 +95,20 @@ static IR drop, VDD              1.50 %              1.50 %
 instances added                  --                  1 (0.003 %)
 instances moved                  --                  0 (0.00 %)
 hold cells, share of cell area   4.52 %              4.52 %
-SLVT cells                       0.0 %               0.0 %
+SLVT cells, top's own            0.0 %               0.0 %
 ================================ =================== ===================
 
-The own flat timing of the A1 hierarchy (runs/own_checks.rst) misses
-setup by 3.8 ps at the slow corner on one path inside the fill
-(``u_fill/u_walks.walk_valid[22]`` to ``u_fill/u_walks.slot_va[34]``);
-every path through a partition boundary meets setup by 58.3 ps or more
-and hold by 17.7 ps or more, and hold passes at both corners with 10 ps of
-uncertainty (slow +12.3 ps, fast +3.9 ps).
+The own flat timing of the A1 hierarchy (runs/own_checks.rst) passes at
+both corners in both modes with 10 ps of hold uncertainty: slow setup
++6.0 ps (a path inside the fill), fast hold +3.9 ps; every path through a
+partition boundary meets setup by 58.2 ps or more and hold by 17.2 ps or
+more.
 
 3. Open
 =======
 
-- The A1 top signs off once the A1 fill does: its only misses are the
-  fill's.
+- Nothing of the A1 top stands in signoff/pending.
+- The top keeps the A0 top's wires and routes again only its nets near
+  new partition shapes; a partition repair that moved many wires in its
+  edge margin would reroute clock nets of the top, as the scratch test on
+  the A1 fill of ``324b7e6`` showed (section 1).

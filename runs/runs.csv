@@ -84,3 +84,9 @@ top-45,wooler_tlb,signoff,58.5,0.0,4.0,0,0,4259.6,035c1f2
 eco-a1-bank-3,tlb_bank,signoff,8.4,0.0,3.9,,0,2252.1,035c1f2
 eco-a1-fill-4,tlb_fill,signoff,-2.9,-3.8,1.0,,0,7035.2,035c1f2
 eco-a1-top-7,wooler_tlb,signoff,58.5,0.0,3.1,,0,4259.7,035c1f2
+bank-6,tlb_bank,signoff,11.4,0.0,4.7,0,0,2252.1,48455d7
+fill-14,tlb_fill,signoff,2.3,0.0,3.4,0,0,7008.6,48455d7
+top-45,wooler_tlb,signoff,58.5,0.0,4.0,0,0,4259.6,48455d7
+eco-a1-bank-3,tlb_bank,signoff,8.4,0.0,3.9,,0,2252.1,48455d7
+eco-a1-fill-5,tlb_fill,signoff,4.9,0.0,1.0,,0,7035.2,48455d7
+eco-a1-top-8,wooler_tlb,signoff,58.5,0.0,3.1,,0,4259.7,48455d7

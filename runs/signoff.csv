@@ -54,8 +54,8 @@ tlb_fill_a1,excepted_endpoints,0
 tlb_fill_a1,exceptions,2
 tlb_fill_a1,hold_slack_ns,0.001033
 tlb_fill_a1,period_ns,0.943
-tlb_fill_a1,power_mw,20.0602
-tlb_fill_a1,setup_slack_ns,-0.002895
+tlb_fill_a1,power_mw,20.0658
+tlb_fill_a1,setup_slack_ns,0.004938
 tlb_fill_a1,synth_cells,31955
 tlb_fill_a1,timed_endpoints,33196
 tlb_fill_a1,wire_length_um,571433
@@ -86,7 +86,7 @@ wooler_tlb_a1,exceptions,14
 wooler_tlb_a1,hold_slack_ns,0.003104
 wooler_tlb_a1,max_delays_ns,10.943
 wooler_tlb_a1,period_ns,0.943
-wooler_tlb_a1,power_mw,216.785
+wooler_tlb_a1,power_mw,216.791
 wooler_tlb_a1,setup_slack_ns,0.058531
 wooler_tlb_a1,synth_cells,15077
 wooler_tlb_a1,timed_endpoints,22598

@@ -12,12 +12,12 @@ and a top level. Two copies sit on each GPU.
 
 ## Release 1.0
 
-Release 1.0 is the design at commit `035c1f2`, as one `make signoff` run
+Release 1.0 is the design at commit `48455d7`, as one `make signoff` run
 built and signed it off in a clean clone with an empty build folder, in
-an hour and 27 minutes ([runs/release-1.0.rst](runs/release-1.0.rst)). The hand-off
+57 minutes ([runs/release-1.0.rst](runs/release-1.0.rst)). The hand-off
 views of both steppings are the ones that run built (`make handoff`, under
 `build/handoff/a0` and `build/handoff/a1`). Later commits change records
-and documents only, and the scripts named in the release record.
+and documents only.
 
 | Stepping | Level | Verdict | Misses |
 |---|---|---|---|
@@ -25,17 +25,20 @@ and documents only, and the scripts named in the release record.
 | A0 | tlb_fill | SIGNOFF PASS | none |
 | A0 | wooler_tlb | SIGNOFF PASS | none |
 | A1 | tlb_bank | SIGNOFF PASS | none |
-| A1 | tlb_fill | not signed off (OPEN) | setup -2.9 ps on one input path; 4 data pins over 100 ps, worst 116.0 ps |
-| A1 | wooler_tlb | not signed off (OPEN) | the fill's setup miss, carried by its model as a minimum period of -3.9 ps on `u_fill/clk`; the fill's report open |
+| A1 | tlb_fill | SIGNOFF PASS | none |
+| A1 | wooler_tlb | SIGNOFF PASS | none |
 
-A0 is signed off at every level. A1 is signed off for the bank; the A1
-fill misses and the A1 top misses only through the fill. Each miss stands
-in [signoff/pending](signoff/pending) with its figure and cause.
+Both steppings are signed off at every level, and
+[signoff/pending](signoff/pending) is empty. An earlier `make signoff` at
+`035c1f2` left the A1 fill and the A1 top open (setup -2.9 ps on one fill
+input path, four fill pins over 100 ps up to 116.0 ps); the
+threshold-voltage swaps that the A1 partitions take after their repair
+since `4381acf` closed both ([runs/eco-tlb_fill.rst](runs/eco-tlb_fill.rst)).
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-the release run at `035c1f2` (sign-off's reports, and the own checks in
+the release run at `48455d7` (sign-off's reports, and the own checks in
 [runs/own_checks.rst](runs/own_checks.rst)). The layouts are bank-6,
 fill-14 and top-45 ([runs/bank-5.rst](runs/bank-5.rst),
 [runs/fill-11.rst](runs/fill-11.rst), [runs/top-43.rst](runs/top-43.rst)),
@@ -62,18 +65,18 @@ in [runs/signoff.csv](runs/signoff.csv), and the commits of every run in
 | Static IR drop | 1% / 1% / 2% | 0.51% / 0.27% / 1.50% | release, A0 |
 | Router markers, DRC and LVS | none | no router marker, no judged DRC marker and LVS clean at every level and stepping | release |
 | Die area goal | 8,530 / 13,470 / 85,000 um2 | 8,515.6 / 13,461 / 83,666 um2 | release |
-| SLVT share of cells | at most 28% | 0% at every level and stepping | release, `make own` |
+| SLVT share of cells | at most 28% | 0% at every level of A0 and in the A1 bank and top; 0.32% in the A1 fill | release, `make own` |
 | Hold buffers, share of cell area | under 10% | 4.90% / 2.32% / 4.52% | release, `make own` |
 | Starting utilization, bank / fill | 52% / 54% | 52.0% / 54.0% | floorplan reports |
 | Channels between partitions | at most 12 um | 11.88 um | top floorplan |
 | Top aspect ratio | 1.6:1 within 3% | 1.59:1 (364.986 x 229.230 um) | top floorplan, `make own` |
 | Flat timing of the hierarchy, both modes, A0 | at least 0 | slow setup +27.4 ps, fast hold +7.8 ps | release, `make own` |
-| A1 setup WNS, slow corner | at least 0 | +8.4 / **-2.9** / +58.5 ps (top: **-3.9 ps** minimum period from the fill's model) | release, A1 |
+| A1 setup WNS, slow corner | at least 0 | +8.4 / +4.9 / +58.5 ps | release, A1 |
 | A1 hold WNS, fast corner, 10 ps uncertainty | at least 0 | +3.9 / +1.0 / +3.1 ps | release, A1 |
-| A1 data transition, slow corner | 100 ps | 92.7 / **116.0 ps (4 pins over)** / 96.1 ps | release, A1 |
+| A1 data transition, slow corner | 100 ps | 92.7 / 97.0 / 96.1 ps | release, A1 |
 | A1 instances added / moved | at most 3% / 5% | 0 / 0%, 0.23 / 0.26%, 0.003 / 0% | release, A1 |
 | A1 frozen tree, macros, pins, grid; equivalence to RTL | unchanged, equal | passed at every level | release, A1 |
-| A1 flat timing of the hierarchy, 10 ps hold uncertainty | at least 0 | slow setup **-3.8 ps** (one path inside the fill), fast hold +3.9 ps | release, `make own` |
+| A1 flat timing of the hierarchy, 10 ps hold uncertainty | at least 0 | slow setup +6.0 ps, fast hold +3.9 ps | release, `make own` |
 
 ## Status
 
@@ -84,11 +87,11 @@ testbench with twelve runs; constraints in both modes; synthesis and
 equivalence at every level; the floorplan, power grid, scan stitching,
 placement, clock tree, routing, GDS and views of every level, with a
 scripted repair of the routed fill and top; the A1 repair of every level,
-which holds the partitions' edge margins and routes the top around any
-new partition shape; the hand-off views of both steppings at every level;
-`make signoff` from a clean checkout (release 1.0). A0 signs off whole at
-every level, and the A1 bank signs off whole. The own checks pass at
-every level at A0, and at A1 all but the flat setup of the hierarchy.
+which holds the partitions' edge margins, takes threshold-voltage swaps
+in the partitions and routes the top around any new partition shape; the
+hand-off views of both steppings at every level; `make signoff` from a
+clean checkout (release 1.0). Both steppings sign off whole at every
+level, and the own checks pass at every level and stepping.
 
 RTL freeze: the RTL of every level was frozen at commit `a584c20`. One
 change followed, with its report as the reason: the fill drives its
@@ -99,25 +102,20 @@ across the fill at up to 141.5 ps, where no buffer can stand
 mutants and equivalence at the fill and the top in their whole sign-off
 runs.
 
-Open (each in [signoff/pending](signoff/pending)):
-- The A1 fill does not sign off: 4 data pins over 100 ps (worst 116.0 ps,
-  long nets that the router takes round the fill's crowded middle) and
-  setup -2.9 ps on the input path `pte_data[55]`, whose two hold buffers
-  A1's 10 ps of hold uncertainty will not release. Three attempts each
-  left four pins: the A1 repair of `324b7e6` (worst 144.4 ps, setup
-  -0.8 ps), the A0 fill aimed at A1's limit (fill-15, which missed A0
-  itself, [runs/fill-15.rst](runs/fill-15.rst)), and the release's repair
-  with repeaters on long nets ([runs/eco-tlb_fill.rst](runs/eco-tlb_fill.rst)).
-  Threshold-voltage swaps that move no cell or wire (`flow/scripts/eco_swap.tcl`),
-  tried by hand on the release's A1 fill, cleared both misses by the
-  repair's own extraction (worst pin 100.4 ps left); they are not yet a
-  flow step and no sign-off run has judged them.
-- The A1 top does not sign off, through the fill alone: the fill's model
-  carries its setup miss as a minimum period of -3.9 ps on `u_fill/clk`,
-  and the fill's report is open. Its own paths, routing and LVS pass
-  ([runs/eco-wooler_tlb.rst](runs/eco-wooler_tlb.rst)).
-- The own flat timing of the A1 hierarchy misses setup by 3.8 ps at the
-  slow corner on one path inside the fill.
+Open: nothing stands in [signoff/pending](signoff/pending). What the
+release leaves unchecked or open for integration:
+- The macros have a typical timing view only, used at every corner, so
+  every arc into or out of an SRAM at the slow and fast corners is an
+  estimate (sign-off notes it on each level).
+- The hand-off netlists carry no supply connections, so a parent's
+  layout-versus-schematic check needs a netlist that the hand-off does not
+  yet include, and the hand-off target checks that each view is present,
+  not that a parent timed on the views matches the flat timing
+  ([doc/integration.rst](doc/integration.rst), section 7.4).
+- The fill's A1 input path `pte_data[55]` passes by 4.9 ps and keeps two
+  hold buffers of the A0 repair; the swaps' aims (3 ps of setup and of
+  hold through each swapped cell) were not varied
+  ([runs/eco-tlb_fill.rst](runs/eco-tlb_fill.rst)).
 
 ## Using the repository
 
@@ -127,10 +125,8 @@ bench and coverage, with mutants at the top), the four-state reset check,
 synthesis of the bank and fill, the bank through global placement with its
 floorplan and scan check, the equivalence of the placed bank netlist to its
 RTL, and the early sign-off run of every level. It ends with a line `N
-passed, N failed`, and took 20 minutes on 15 cores at commit `8ea89c5` in a
-clean clone. At `324b7e6` all ten checks passed in a clean clone with an
-empty home folder in 61 minutes, at the lowest priority beside three
-sign-off runs.
+passed, N failed`. At `9672752` all ten checks passed through `.ci/run`
+in a clean clone with an empty home folder in 12 minutes on 15 cores.
 
 Other targets: `make sim` (every bench run in Verilator and the four-state
 simulator), `make synth` and `make equiv` (every level), `make
@@ -148,7 +144,7 @@ output, outside CI), `make own` (the project's own
 sign-off scripts) and `make signoff` (every level of both steppings from
 synthesis to GDS, the ECOs, the hand-off views, a recorded whole sign-off
 run of all six configurations side by side where they do not wait on each
-other, and the own checks; an hour and a half on 15 cores, outside CI). `build/`
+other, and the own checks; under an hour on 15 cores at `48455d7`, outside CI). `build/`
 is a working folder and is never committed.
 
 The project needs the `signoff` command, which signs off every level,
