@@ -52,6 +52,7 @@ data pins over 100 ps, SS        1                   0 (worst 92.7 ps)
 instances added                  --                  0 (0.00 %)
 instances moved                  --                  0 (0.00 %)
 instances resized                --                  2 (0.01 %)
+instances swapped in Vt          --                  0 (0.00 %)
 hold cells, share of cell area   4.90 %              4.91 %
 SLVT cells                       0.0 %               0.0 %
 router markers                   0                   0

@@ -94,6 +94,8 @@ port skew, SS, clk               14.1 ps             14.1 ps
 static IR drop, VDD              1.50 %              1.50 %
 instances added                  --                  1 (0.003 %)
 instances moved                  --                  0 (0.00 %)
+instances resized                --                  0 (0.00 %)
+instances swapped in Vt          --                  0 (0.00 %)
 hold cells, share of cell area   4.52 %              4.52 %
 SLVT cells, top's own            0.0 %               0.0 %
 ================================ =================== ===================
