@@ -48,3 +48,12 @@ uncertainty_ns = [0.005, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max    = 8530
+
+# ------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------
+
+# Total power under the bench's sustained workload (45.6 mW at release 1.0)
+[[goal]]
+figure = "power_mw"
+max    = 32.0

@@ -47,3 +47,12 @@ uncertainty_ns = [0.005, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max    = 13470
+
+# ------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------
+
+# Total power under the bench's sustained workload (20.0 mW at release 1.0)
+[[goal]]
+figure = "power_mw"
+max    = 18.5

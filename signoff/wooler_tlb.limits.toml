@@ -99,3 +99,13 @@ max    = 8
 [[goal]]
 figure = "die_area_um2"
 max    = 85000
+
+# ------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------
+
+# Total power of the block, every partition copy included, under the
+# bench's sustained workload (216.8 mW at release 1.0)
+[[goal]]
+figure = "power_mw"
+max    = 150.0

@@ -28,8 +28,13 @@ and documents only.
 | A1 | tlb_fill | SIGNOFF PASS | none |
 | A1 | wooler_tlb | SIGNOFF PASS | none |
 
-Both steppings are signed off at every level, and
-[signoff/pending](signoff/pending) is empty. An earlier `make signoff` at
+Under the limits of that run both steppings were signed off at every
+level. The locked limits now also carry a power goal at each level
+(tlb_bank 32.0 mW, tlb_fill 18.5 mW, wooler_tlb 150.0 mW), which release
+1.0 misses at 45.6, 20.0 and 216.8 mW because no SRAM clock is gated.
+Each goal stands as a row of [signoff/pending](signoff/pending) for both
+steppings, and **the design is not signed off while those rows stand**:
+a run under the present limits ends SIGNOFF OPEN at every level. An earlier `make signoff` at
 `035c1f2` left the A1 fill and the A1 top open (setup -2.9 ps on one fill
 input path, four fill pins over 100 ps up to 116.0 ps); the
 threshold-voltage swaps that the A1 partitions take after their repair
@@ -102,8 +107,9 @@ across the fill at up to 141.5 ps, where no buffer can stand
 mutants and equivalence at the fill and the top in their whole sign-off
 runs.
 
-Open: nothing stands in [signoff/pending](signoff/pending). What the
-release leaves unchecked or open for integration:
+Open: the power goal of every level and stepping stands in
+[signoff/pending](signoff/pending), so the design is not signed off. What
+the release also leaves unchecked or open for integration:
 - The macros have a typical timing view only, used at every corner, so
   every arc into or out of an SRAM at the slow and fast corners is an
   estimate (sign-off notes it on each level).
