@@ -29,8 +29,8 @@ covers it.
      - High
      - When the fill holds a reply for port P, the X stage issues nothing
        from P for one cycle, which frees P's response cycle five cycles
-       later. The fill offers at most one reply per port per cycle, oldest
-       first.
+       later. The fill offers each port one reply at a time, the oldest
+       answered request first.
      - ``+test=stream``, a streaming port with pending replies and a reply
        meeting a hit, checking the bound on reply wait
    * - R2

@@ -34,6 +34,11 @@ clk      1.06 GHz     100 MHz    cli*, wlk_*, scan chains 0 to 23
 hclk     400 MHz      100 MHz    ahb_*, scan chain 24
 ======== ============ ========== ================================================
 
+The reset width of section 3.2 and the ``hclk`` cycle counts of the
+Wooler-TLB interface, section 6, hold at the functional frequencies in the
+table. Either clock may run slower, in any ratio, if each reset is held for
+four cycles of the slower clock.
+
 Both clocks must run while either reset is asserted, because every register
 in the block is reset synchronously and the resets take effect only at clock
 edges. Both clocks also run in shift mode.
@@ -84,8 +89,9 @@ STATUS.core_ready low              CMD and DROPPED answer ERROR. ID, STATUS and
                                    command is abandoned. Software must rewrite
                                    the allocator table after the zeroing.
 ``hresetn`` asserted alone         The fabric registers return to their reset
-                                   values. A command already taken by the core
-                                   is carried out, unreported.
+                                   values. A command written shortly before
+                                   the reset may be dropped. An earlier one is
+                                   carried out, unreported.
 ================================== =============================================
 
 Software must therefore wait for STATUS.core_ready before it writes the

@@ -212,7 +212,7 @@ refilled. A large-page refill replaces an entry that holds the same page,
 else the lowest-numbered invalid entry, else the entry that a round-robin
 pointer names. The pointer starts at entry 0 after a core reset and
 advances by one, modulo the 16 entries, for every large-page refill that
-finds the array full. A 2 MB page is
+replaces the entry that the pointer names. A 2 MB page is
 written into the large-page array of all four banks at once, and replaces an
 entry that holds the same 2 MB page. Each 64 KB granule of a 2 MB page that
 misses walks once, so one 2 MB page can be walked several times. A PTE with
@@ -267,7 +267,8 @@ Offset   Name         Type  Description
 ID, STATUS and the four argument registers are fabric registers. They are
 reset by ``hresetn`` to zero (ID excepted) and are accessible at any time.
 CMD and DROPPED are core registers. An access to either gets an ERROR response
-while STATUS.core_ready is 0. A read of CMD gets an ERROR response.
+while STATUS.core_ready is 0. A read of CMD gets an ERROR response. Bits that
+a register does not define read as zero and are ignored on write.
 
 STATUS.core_ready is 1 when the core is out of reset and the allocator table
 has been zeroed (section 6). STATUS.busy is 1 from a write to CMD that starts
@@ -353,9 +354,8 @@ A miss reply is never held back without bound by the port's own hits. With
 ``wlk_req_ready`` and ``wlk_pte_valid`` prompt and no allocator write
 pending, a reply leaves its port within 26 + 8k cycles of the acceptance of
 its PTE, where k is the number of other miss replies that leave the same port
-in that time. Answered requests of one port leave in the order in which the
-port accepted them, so a reply can wait behind an older request whose PTE
-came later.
+in that time. A port's miss replies leave one at a time, the oldest answered
+request first.
 The 26 cycles are the PTE buffers (2), decode and the bank slot (3), the
 refill broadcast register (1), the allocator read and line adder (3),
 building up to eight replies of one PTE one port per cycle (8), the reply
@@ -380,15 +380,17 @@ zeroed after it, every ``cliP_req_ready`` is low, ``wlk_pte_ready`` is low, and 
 from before the reset are forgotten: the walker and the L1 TLBs share this
 reset, so none of them is answered. Every TLB entry is invalid afterwards and
 every allocator entry is zero. The zeroing takes 256 core cycles and ends no
-later than 300 core cycles after ``rst_n`` rises. The fabric registers keep
-their values. STATUS.core_ready falls within 4 ``hclk`` cycles of ``rst_n``
-falling, and a command that was busy is abandoned (STATUS.busy falls) within
-8 ``hclk`` cycles.
+later than 300 core cycles after ``rst_n`` rises. DROPPED returns to 0, and
+the fabric registers keep their values. STATUS.core_ready falls within 4
+``hclk`` cycles of ``rst_n`` falling and rises within 4 ``hclk`` cycles of
+the client readies rising. A command that was busy is abandoned
+(STATUS.busy falls) within 8 ``hclk`` cycles.
 
 While the fabric reset is in effect, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
 The fabric registers return to their reset values. Lookups, walks and
-replies go on unchanged. A command that the core has already taken is
-carried out in full, and only its completion is not reported.
+replies go on unchanged. A command whose CMD write completed at least one
+``hclk`` cycle before ``hresetn`` falls is carried out in full, and only its
+completion is not reported. One written later may be dropped.
 
 In the first cycle after either reset ends, an access is handled normally: a
 client request waits for ``cliP_req_ready``, and an AHB-Lite transfer gets
@@ -399,14 +401,16 @@ its normal response.
 
 The four banks each take one lookup per cycle, so the block answers four
 lookups per cycle when requests are spread over the banks. A hit with no
-other request to its bank is answered eight cycles after its acceptance:
-accepted at the edge that ends cycle 0, ``cliP_rsp_valid`` is high in cycle
-8.
+other request to its bank and none ahead of it at its port is answered eight
+cycles after its acceptance when a miss-queue credit is free for it and no
+walk reply, invalidate step, allocator write or due miss reply of its port
+takes its issue cycle. Accepted at the edge that ends cycle 0, such a hit is
+issued to its bank in cycle 2 and has ``cliP_rsp_valid`` high in cycle 8.
 
 The testbench's workload run measures both. Its measured phase holds a valid
 request on all eight ports in every cycle, two ports stream to each bank, and
 every lookup hits. It prints ``FIGURE lookups_per_kcycle N``, the responses
 delivered per 1000 core cycles over a fixed window of that phase, and
 ``FIGURE hit_latency_max N``, the largest count of cycles from acceptance to
-response for a hit with no other request to its bank. The specification's
+response for a hit that meets the conditions above. The specification's
 limits are at least 4000 and at most 8.

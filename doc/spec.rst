@@ -408,8 +408,8 @@ same PTE fault bit.
 Every request that waits on an answered walk gets its own reply on its own
 port: the full response word, with its own client tag, the comptag line
 computed from the allocator entry read in the walk's slot, and its own fault
-bit. Each port's replies leave oldest first, and the fill offers at most one
-reply per port per cycle.
+bit. The fill offers each port one reply at a time, the oldest answered
+request of the port first.
 
 The PTE's fault bit does not depend on the access type. The response's fault
 bit is computed for every request from its own access type::
@@ -553,13 +553,14 @@ again. A command that was busy is abandoned and the handshake returns to idle
 ----------------------
 
 While ``hresetn`` is in effect, lookups, walks and replies go on. The fabric
-registers return to their reset values. A command that the core has already
-taken is carried out in full, and only its completion is not reported. The
-held command word keeps its value, so a command that the core is capturing is
-never changed under it.
+registers return to their reset values. A command written shortly before
+the reset may be dropped. One written earlier is carried out in full, and
+only its completion is not reported. The held command word keeps its value,
+so a command that the core is capturing is never changed under it.
 
-The figures seen at the ports for both resets, such as when ready rises and
-STATUS.core_ready falls, are given in the Wooler-TLB interface, section 6.
+The figures seen at the ports for both resets, such as when ready rises,
+when STATUS.core_ready falls and how early a command must be written to
+outlast a fabric reset, are given in the Wooler-TLB interface, section 6.
 
 7. Clocks and crossings
 =======================
@@ -1076,4 +1077,5 @@ The design has the limits below. None breaks the Wooler-TLB interface.
 - Invalidate by page clears all four ways of its set in its bank, whatever
   their page or context, so it removes more entries than it names.
 - Responses to one port can return out of order, because a miss reply and a
-  hit take different paths. The client tag identifies them.
+  hit take different paths and the walker may answer a later miss first. The
+  client tag identifies them.
