@@ -75,10 +75,10 @@ items of each run's report)::
 
                       bank     fill     top      bank A1  fill A1  top A1
     setup SS, ps      +11.4    +2.3     +58.5    +8.4     +4.9     +58.5
-    hold FF, ps       +4.7     +3.4     +4.0     +3.9     +1.0     +3.1
+    hold FF, ps       +4.7     +3.4     +3.7     +3.9     +1.0     +3.1
     hold uncert., ps  5        5        5        10       10       10
-    worst data, ps    108.3    137.4    58.6     92.7     97.0     96.1
-    data limit, ps    150      150      *        100      100      100
+    worst data, ps    108.3    137.4    96.1 *   92.7     97.0     96.1
+    data limit, ps    150      150      150      100      100      100
     clock TT, ps      38.5     50.4     36.4     38.5     51.8     36.4
     port skew SS, ps  16.5     21.5     14.1     16.5     22.8     14.1
     IR drop, %        0.51     0.27     1.50     0.51     0.27     1.50
@@ -86,7 +86,7 @@ items of each run's report)::
     added / moved, %  --       --       --       0 / 0    0.23 /   0.003 /
                                                           0.26     0
 
-    * the top's worst pin is a fill input, held to its model's 99.7 ps
+    * the A0 top timed under the A1 constraints (record eco-wooler_tlb)
 
 Own checks (``runs/own_checks.rst``): flat timing of the A0 hierarchy,
 slow setup +27.4 ps and fast hold +7.8 ps; of the A1 hierarchy, slow setup

@@ -62,8 +62,8 @@ in [runs/signoff.csv](runs/signoff.csv), and the commits of every run in
 | Line and branch coverage | 90% | 100% / 100% / 99.5% and 98.8% | sign-off of each level |
 | Mutants caught | 85% of 30 | 97% / 90% / 97% | sign-off of each level; the three top survivors are proved to change no output (`make mutant-proofs`) |
 | Setup WNS, func, slow corner | at least 0 | +11.4 / +2.3 / +58.5 ps | release, A0 |
-| Hold WNS, fast corner, 5 ps uncertainty | at least 0 | +4.7 / +3.4 / +4.0 ps | release, A0 |
-| Data transition, slow corner | 150 ps | 108.3 / 137.4 / 58.6 ps | release, A0 |
+| Hold WNS, fast corner, 5 ps uncertainty | at least 0 | +4.7 / +3.4 / +3.7 ps | release, A0 |
+| Data transition, slow corner | 150 ps | 108.3 / 137.4 / 96.1 ps | release, A0; the top's A0 layout timed under the A1 constraints |
 | Clock-net transition, slow corner, every clock pin | 80 ps | at most 75.6 ps at every level | release, `make own` (`clock_transition`) |
 | Clock transition at TT, register clock pins | 60 ps | 38.5 / 50.4 / 36.4 ps | release, A0 |
 | Port-register skew | 47.2 ps | 16.5 / 21.5 / 14.1 ps | release, A0 |
