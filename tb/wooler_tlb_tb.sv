@@ -275,6 +275,13 @@ module wooler_tlb_tb;
   int          d_id;
   bit          d_read;
   bit          err_first;
+  bit          a_early;
+  bit          d_early;
+  int          d_waits;
+  bit          ahb_early;
+  longint      ahb_start_hcyc;
+  bit          pin_low_seen;
+  int          early_waits [int];
   bit          res_done [int];
   bit          res_err [int];
   logic [31:0] res_data [int];
@@ -943,13 +950,21 @@ module wooler_tlb_tb;
     if (fab_known && $isunknown({ahb_hreadyout, ahb_hresp})) begin
       err($sformatf("AHB control output unknown: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
     end
-    if (fph == 2 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+    if (fph == 2 && d_id < 0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
       err($sformatf("fabric reset in effect but hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+    end else if (fab_known && pin_low_seen && hresetn === 1'b0 && d_id < 0 &&
+                 (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      err($sformatf("hresetn low but hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+    end else if (fab_known && d_id < 0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      err($sformatf("no transfer in its data phase but hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
     end
+    pin_low_seen = (hresetn === 1'b0);
 
-    // Data phase
-    if (fph != 2 && d_id >= 0) begin
+    // Data phase; a transfer that the master drove while the block's fabric
+    // reset was in effect may wait until the registers are out of reset
+    if (d_id >= 0) begin
       if (ahb_hreadyout === 1'b1) begin
+        if (d_early) early_waits[d_id] = d_waits;
         res_err[d_id]  = (ahb_hresp === 1'b1);
         res_data[d_id] = ahb_hrdata;
         res_cyc[d_id]  = cyc;
@@ -962,7 +977,11 @@ module wooler_tlb_tb;
       end else if (ahb_hreadyout === 1'b0) begin
         if (ahb_hresp === 1'b1 && !err_first) err_first = 1;
         else if (err_first) err("ERROR response longer than two cycles");
-        else err("wait state on an OKAY response");
+        else if (!d_early) err("wait state on an OKAY response");
+        else begin
+          d_waits++;
+          if (d_waits == 17) err("transfer driven in fabric reset held by more than 16 wait states");
+        end
       end else begin
         err("hreadyout unknown in a data phase");
       end
@@ -992,7 +1011,7 @@ module wooler_tlb_tb;
     end
 
     // Address phase
-    if (fab_phase == 2) begin
+    if (fab_phase == 2 && !(ahb_early && hcyc >= ahb_start_hcyc)) begin
       ahb_idle();
     end else if (ahb_hreadyout === 1'b1) begin
       if (a_id >= 0) begin
@@ -1000,6 +1019,8 @@ module wooler_tlb_tb;
         junk    = urand();
         d_id    = a_id;
         d_read  = a_read;
+        d_early = a_early;
+        d_waits = 0;
         ahb_hwdata <= a_write ? a_wdata : junk;
         a_id = -1;
       end
@@ -1010,6 +1031,7 @@ module wooler_tlb_tb;
         a_write = op.write && op.sel && op.trans[1];
         a_read  = !op.write && op.sel && op.trans[1];
         a_wdata = op.wdata;
+        a_early = (fab_phase == 2);
         ahb_hsel   <= op.sel;
         ahb_htrans <= op.trans;
         ahb_hwrite <= op.write;
@@ -2122,6 +2144,55 @@ module wooler_tlb_tb;
       check_alloc_all_banks(8'h00, alloc_now(8'h00), "other allocator entry after fabric reset");
     end
     drain("fabric reset run");
+
+    // Master out of reset with the pin
+    for (int n = 1; n <= 3; n++) begin
+      early_transfer(n, 1);
+      early_transfer(n, 0);
+    end
+  endtask
+
+  // A master that shares hresetn leaves reset at the edge at which it sees
+  // the pin high and drives its first transfer in the next cycle, while the
+  // block's synchronizer still holds the fabric registers in reset. The pin
+  // is low for five edges and rises between edges E0 and E1, and the one
+  // transfer's address phase is sampled at edge E1, E2 or E3. It may be held
+  // with wait states, but it must be carried out.
+  task automatic early_transfer(int edge_number, bit write);
+    logic [31:0] d;
+    bit          e;
+    int          id;
+    string       what;
+    if (write) what = $sformatf("CMD_CTX write sampled at edge E%0d", edge_number);
+    else what = $sformatf("STATUS read sampled at edge E%0d", edge_number);
+    while (ahb_q.size() > 0 || a_id >= 0 || d_id >= 0) @(ev_hcycle);
+    @(ev_hcycle);
+    #(reset_delay(hclk_ns * frac())) hresetn = 1'b0;
+    hcycles(4);
+
+    // E0 is the next edge, the fifth to see the pin low
+    ahb_early      = 1;
+    ahb_start_hcyc = hcyc + longint'(edge_number);
+    id = ahb_submit(write, write ? REG_CTX : REG_STATUS, 32'h87);
+    hcycles(1);
+    #(reset_delay(hclk_ns * frac())) hresetn = 1'b1;
+    ahb_wait(id, d, e);
+    ahb_early = 0;
+    while (fab_phase != 0) @(ev_hcycle);
+
+    if (!present_hcyc.exists(id) || present_hcyc[id] != ahb_start_hcyc) begin
+      err($sformatf("%s: address phase not driven after edge %0d", what, ahb_start_hcyc));
+    end
+    $display("first transfer after fabric reset: %s, %0d wait states, hresp %0d, data %h",
+             what, early_waits.exists(id) ? early_waits[id] : -1, e, write ? 32'h87 : d);
+    if (e) begin
+      err($sformatf("%s got ERROR", what));
+    end else if (write) begin
+      sh_ctx = 32'h87;
+      reg_expect(REG_CTX, 32'h87, $sformatf("CMD_CTX after the %s", what));
+    end else if (d !== 32'h1) begin
+      err($sformatf("%s gives %h, expected STATUS 00000001 with core_ready", what, d));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -4081,6 +4152,12 @@ module wooler_tlb_tb;
     d_read = 0;
     a_read = 0;
     err_first = 0;
+    a_early = 0;
+    d_early = 0;
+    d_waits = 0;
+    ahb_early = 0;
+    ahb_start_hcyc = 0;
+    pin_low_seen = 0;
     for (int c = 0; c < 256; c++) begin
       ahist[c].delete();
       ahist[c].push_back('{value: 32'h0, t_cmd: 0, t_done: 0});
