@@ -211,6 +211,9 @@ module wooler_tlb_tb;
   int     lat_count;
   int     bound_done;
   int     bound_left [8];
+  bit     bound_collect;
+  int     bound_wait [$];
+  int     bound_limit [$];
 
   // Probes
   int          next_probe;
@@ -522,7 +525,9 @@ module wooler_tlb_tb;
       bound_done++;
       k = bound_left[r.port] - r.k;
       bound_left[r.port]++;
-      if (r.t_pte > 0 && cyc - r.t_pte > 26 + 8 * k) begin
+      bound_wait.push_back(r.t_pte > 0 ? int'(cyc - r.t_pte) : -1);
+      bound_limit.push_back(26 + 8 * k);
+      if (!bound_collect && r.t_pte > 0 && cyc - r.t_pte > 26 + 8 * k) begin
         err($sformatf("port %0d: miss reply left %0d cycles after its PTE, bound %0d (k=%0d)",
                       r.port, cyc - r.t_pte, 26 + 8 * k, k));
       end
@@ -2295,6 +2300,11 @@ module wooler_tlb_tb;
     reply_meets_hit(cs, hits[0]);
     queue_churn(cs, 40);
     age_churn(cs, 2500);
+
+    // Replies of one port 8 cycles apart
+    alloc_write(8'h02, {1'b1, 7'h0, 24'(urand())});
+    reply_spacing(8'h02, 1, 8);
+    reply_spacing(8'h02, 4, 8);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3324,6 +3334,59 @@ module wooler_tlb_tb;
     end
   endtask
 
+  // Read misses of port 0 wait on held walks of one or more granules, which
+  // are answered together after about 150 cycles. Each reply must leave
+  // within 26 + 8k cycles of its PTE, k counting the replies of the port
+  // that left in that time, so the replies of one port leave 8 cycles apart.
+  task automatic reply_spacing(logic [7:0] c, int granules, int per_granule);
+    longint keys [$];
+    int     held [$];
+    int     over;
+    string  waits;
+    string  limits;
+    bound_collect = 1;
+    bound_wait.delete();
+    bound_limit.delete();
+    for (int g = 0; g < granules; g++) begin
+      logic [48:0] va;
+      longint      gk;
+      va = fresh_va(g % 4);
+      gk = granule_key(c, va);
+      ovr_g[gk] = random_pte(0, 1);
+      hold_g[gk] = 1;
+      keys.push_back(gk);
+      for (int i = 0; i < per_granule; i++) push_req(0, c, va | {33'h0, 12'(urand()), 4'h0}, 3'b001, -1, 1);
+    end
+    foreach (keys[g]) begin
+      int s;
+      wait_walk(keys[g], s);
+      if (s >= 0) held.push_back(s);
+    end
+    cycles(150);
+    foreach (held[i]) release_walk(held[i], 0);
+    wait_outstanding(0, 1500, "reply spacing");
+    bound_collect = 0;
+
+    // Every reply against its own bound
+    over  = 0;
+    waits = "";
+    limits = "";
+    foreach (bound_wait[i]) begin
+      if (bound_wait[i] < 0 || bound_wait[i] > bound_limit[i]) over++;
+      waits  = $sformatf("%s %0d", waits, bound_wait[i]);
+      limits = $sformatf("%s %0d", limits, bound_limit[i]);
+    end
+    $display("reply spacing: %0d replies of port 0 on %0d walks, cycles after the PTE%s; bounds%s",
+             bound_wait.size(), granules, waits, limits);
+    if (bound_wait.size() != granules * per_granule) begin
+      err($sformatf("reply spacing: %0d of %0d waiters on port 0 measured", bound_wait.size(), granules * per_granule));
+    end
+    if (over > 0) begin
+      err($sformatf("reply spacing: %0d of %0d replies of port 0 left after their bound (or had no PTE); cycles after the PTE%s; bounds%s",
+                    over, bound_wait.size(), waits, limits));
+    end
+  endtask
+
   // A PTE is decoded one to a few cycles before invalidate-all starts: with
   // the bank free, with the bank busy with another walk's replies, and for a
   // 2 MB page whose other granules sit in other banks
@@ -4116,6 +4179,7 @@ module wooler_tlb_tb;
     lat_last = 0;
     lat_count = 0;
     bound_done = 0;
+    bound_collect = 0;
     next_probe = 0;
     for (int i = 0; i < 32; i++) id_out[i] = -1;
     strict_once = 0;
