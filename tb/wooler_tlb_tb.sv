@@ -2305,6 +2305,10 @@ module wooler_tlb_tb;
     alloc_write(8'h02, {1'b1, 7'h0, 24'(urand())});
     reply_spacing(8'h02, 1, 8);
     reply_spacing(8'h02, 4, 8);
+
+    // Hits at full rate beside waiting misses
+    alloc_write(8'h01, {1'b1, 7'h0, 24'(urand())});
+    credit_hold(8'h01);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3385,6 +3389,52 @@ module wooler_tlb_tb;
       err($sformatf("reply spacing: %0d of %0d replies of port 0 left after their bound (or had no PTE); cycles after the PTE%s; bounds%s",
                     over, bound_wait.size(), waits, limits));
     end
+  endtask
+
+  // Every port streams hits, ports b and b + 4 to bank b, while held walks
+  // keep misses in the queue. A hit holds its queue credit for four cycles,
+  // so with up to 16 misses waiting the banks answer four lookups per cycle,
+  // and with k > 16 waiting, (32 - k) / 4 per cycle.
+  task automatic credit_hold(logic [7:0] c);
+    int levels [2];
+    levels = '{16, 20};
+    for (int p = 0; p < 8; p++) begin
+      stream_va[p].delete();
+      stream_ctx[p] = c;
+      stream_idx[p] = 0;
+      for (int j = 0; j < 4; j++) begin
+        logic [48:0] va;
+        va = make_va(24'h31_0000 + 24'(p * 4 + j), 7'(p * 4 + j), 2'(p % 4));
+        ovr_g[granule_key(c, va)] = random_pte(0, rnd(0, 1));
+        stream_va[p].push_back(va);
+      end
+    end
+    warm_streams("credit warm-up");
+
+    foreach (levels[i]) begin
+      longint n;
+      longint want;
+      while (outstanding() < levels[i]) begin
+        logic [48:0] va;
+        longint      gk;
+        int          s;
+        va = fresh_va(outstanding() % 4);
+        gk = granule_key(c, va);
+        ovr_g[gk] = random_pte(0, 1);
+        hold_g[gk] = 1;
+        push_req(outstanding() % 8, c, va, 3'b001);
+        wait_walk(gk, s);
+      end
+      count_window(300, 1000, n);
+      want = levels[i] <= 16 ? 4000 : 1000 * (32 - levels[i]) / 4;
+      $display("FIGURE lookups_per_kcycle_%0d_waiting %0d", levels[i], n);
+      if (n < want) begin
+        err($sformatf("credits: %0d lookups per 1000 cycles with %0d misses waiting, below %0d", n, levels[i], want));
+      end
+      wait_outstanding(levels[i], 500, "hits beside waiting misses");
+    end
+    release_all();
+    wait_outstanding(0, 1000, "waiting misses");
   endtask
 
   // A PTE is decoded one to a few cycles before invalidate-all starts: with
