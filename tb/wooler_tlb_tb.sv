@@ -2151,10 +2151,7 @@ module wooler_tlb_tb;
     drain("fabric reset run");
 
     // Master out of reset with the pin
-    for (int n = 1; n <= 3; n++) begin
-      early_transfer(n, 1);
-      early_transfer(n, 0);
-    end
+    early_transfers(cf);
   endtask
 
   // A master that shares hresetn leaves reset at the edge at which it sees
@@ -2163,13 +2160,10 @@ module wooler_tlb_tb;
   // is low for five edges and rises between edges E0 and E1, and the one
   // transfer's address phase is sampled at edge E1, E2 or E3. It may be held
   // with wait states, but it must be carried out.
-  task automatic early_transfer(int edge_number, bit write);
-    logic [31:0] d;
-    bit          e;
-    int          id;
-    string       what;
-    if (write) what = $sformatf("CMD_CTX write sampled at edge E%0d", edge_number);
-    else what = $sformatf("STATUS read sampled at edge E%0d", edge_number);
+  task automatic early_transfer(int edge_number, bit write, logic [31:0] addr, logic [31:0] data,
+                                output int id, output logic [31:0] rdata, output bit error);
+    string kind;
+    kind = write ? "write" : "read";
     while (ahb_q.size() > 0 || a_id >= 0 || d_id >= 0) @(ev_hcycle);
     @(ev_hcycle);
     #(reset_delay(hclk_ns * frac())) hresetn = 1'b0;
@@ -2178,25 +2172,65 @@ module wooler_tlb_tb;
     // E0 is the next edge, the fifth to see the pin low
     ahb_early      = 1;
     ahb_start_hcyc = hcyc + longint'(edge_number);
-    id = ahb_submit(write, write ? REG_CTX : REG_STATUS, 32'h87);
+    id = ahb_submit(write, addr, data);
     hcycles(1);
     #(reset_delay(hclk_ns * frac())) hresetn = 1'b1;
-    ahb_wait(id, d, e);
+    ahb_wait(id, rdata, error);
     ahb_early = 0;
     while (fab_phase != 0) @(ev_hcycle);
 
     if (!present_hcyc.exists(id) || present_hcyc[id] != ahb_start_hcyc) begin
-      err($sformatf("%s: address phase not driven after edge %0d", what, ahb_start_hcyc));
+      err($sformatf("transfer to %h after fabric reset: address phase not driven after edge %0d", addr, ahb_start_hcyc));
     end
-    $display("first transfer after fabric reset: %s, %0d wait states, hresp %0d, data %h",
-             what, early_waits.exists(id) ? early_waits[id] : -1, e, write ? 32'h87 : d);
+    $display("first transfer after fabric reset: %s %h sampled at edge E%0d, %0d wait states, hresp %0d, data %h",
+             kind, addr, edge_number, early_waits.exists(id) ? early_waits[id] : -1,
+             error, write ? data : rdata);
+  endtask
+
+  // Writes, reads, a refused write and a command, each the first transfer
+  // after a fabric reset
+  task automatic early_transfers(logic [7:0] c);
+    logic [31:0] d;
+    logic [48:0] va;
+    longint      gk;
+    bit          e;
+    int          id;
+    int          n_before;
+
+    // Argument write and STATUS read at each of the three edges
+    for (int n = 1; n <= 3; n++) begin
+      early_transfer(n, 1, REG_CTX, 32'h87, id, d, e);
+      if (e) begin
+        err($sformatf("CMD_CTX write sampled at edge E%0d got ERROR", n));
+      end else begin
+        sh_ctx = 32'h87;
+        reg_expect(REG_CTX, 32'h87, $sformatf("CMD_CTX after its write sampled at edge E%0d", n));
+      end
+      early_transfer(n, 0, REG_STATUS, 32'h0, id, d, e);
+      if (e) err($sformatf("STATUS read sampled at edge E%0d got ERROR", n));
+      else if (d !== 32'h1) err($sformatf("STATUS read sampled at edge E%0d gives %h, expected 00000001", n, d));
+    end
+
+    // A refused write is still refused
+    early_transfer(2, 1, REG_ID, 32'h0, id, d, e);
+    if (!e) err("write to ID sampled at edge E2 got OKAY, expected ERROR");
+    reg_expect(REG_ID, ID_VALUE, "ID after a write sampled at edge E2");
+
+    // Invalidate-all written at E2 removes a cached page
+    va = fresh_va(1);
+    gk = granule_key(c, va);
+    push_req(3, c, va, 3'b001);
+    wait_outstanding(0, 300, "page before an early invalidate");
+    n_before = gwalks.exists(gk) ? gwalks[gk].size() : 0;
+    early_transfer(2, 1, REG_CMD, CMD_INV_ALL, id, d, e);
     if (e) begin
-      err($sformatf("%s got ERROR", what));
-    end else if (write) begin
-      sh_ctx = 32'h87;
-      reg_expect(REG_CTX, 32'h87, $sformatf("CMD_CTX after the %s", what));
-    end else if (d !== 32'h1) begin
-      err($sformatf("%s gives %h, expected STATUS 00000001 with core_ready", what, d));
+      err("invalidate-all written at edge E2 got ERROR");
+    end else begin
+      record_cmd(CMD_INV_ALL, res_cyc[id]);
+      wait_idle();
+      push_req(4, c, va | 49'h0ace, 3'b001);
+      wait_outstanding(0, 300, "page after an early invalidate");
+      if (gwalks[gk].size() != n_before + 1) err("page still cached after invalidate-all written at edge E2");
     end
   endtask
 
