@@ -211,6 +211,9 @@ module wooler_tlb_tb;
   int     lat_count;
   int     bound_done;
   int     bound_left [8];
+  bit     bound_collect;
+  int     bound_wait [$];
+  int     bound_limit [$];
 
   // Probes
   int          next_probe;
@@ -275,6 +278,13 @@ module wooler_tlb_tb;
   int          d_id;
   bit          d_read;
   bit          err_first;
+  bit          a_early;
+  bit          d_early;
+  int          d_waits;
+  bit          ahb_early;
+  longint      ahb_start_hcyc;
+  bit          pin_low_seen;
+  int          early_waits [int];
   bit          res_done [int];
   bit          res_err [int];
   logic [31:0] res_data [int];
@@ -515,7 +525,9 @@ module wooler_tlb_tb;
       bound_done++;
       k = bound_left[r.port] - r.k;
       bound_left[r.port]++;
-      if (r.t_pte > 0 && cyc - r.t_pte > 26 + 8 * k) begin
+      bound_wait.push_back(r.t_pte > 0 ? int'(cyc - r.t_pte) : -1);
+      bound_limit.push_back(26 + 8 * k);
+      if (!bound_collect && r.t_pte > 0 && cyc - r.t_pte > 26 + 8 * k) begin
         err($sformatf("port %0d: miss reply left %0d cycles after its PTE, bound %0d (k=%0d)",
                       r.port, cyc - r.t_pte, 26 + 8 * k, k));
       end
@@ -943,13 +955,21 @@ module wooler_tlb_tb;
     if (fab_known && $isunknown({ahb_hreadyout, ahb_hresp})) begin
       err($sformatf("AHB control output unknown: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
     end
-    if (fph == 2 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+    if (fph == 2 && d_id < 0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
       err($sformatf("fabric reset in effect but hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+    end else if (fab_known && pin_low_seen && hresetn === 1'b0 && d_id < 0 &&
+                 (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      err($sformatf("hresetn low but hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+    end else if (fab_known && d_id < 0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      err($sformatf("no transfer in its data phase but hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
     end
+    pin_low_seen = (hresetn === 1'b0);
 
-    // Data phase
-    if (fph != 2 && d_id >= 0) begin
+    // Data phase; a transfer that the master drove while the block's fabric
+    // reset was in effect may wait until the registers are out of reset
+    if (d_id >= 0) begin
       if (ahb_hreadyout === 1'b1) begin
+        if (d_early) early_waits[d_id] = d_waits;
         res_err[d_id]  = (ahb_hresp === 1'b1);
         res_data[d_id] = ahb_hrdata;
         res_cyc[d_id]  = cyc;
@@ -962,7 +982,11 @@ module wooler_tlb_tb;
       end else if (ahb_hreadyout === 1'b0) begin
         if (ahb_hresp === 1'b1 && !err_first) err_first = 1;
         else if (err_first) err("ERROR response longer than two cycles");
-        else err("wait state on an OKAY response");
+        else if (!d_early) err("wait state on an OKAY response");
+        else begin
+          d_waits++;
+          if (d_waits == 17) err("transfer driven in fabric reset held by more than 16 wait states");
+        end
       end else begin
         err("hreadyout unknown in a data phase");
       end
@@ -992,7 +1016,7 @@ module wooler_tlb_tb;
     end
 
     // Address phase
-    if (fab_phase == 2) begin
+    if (fab_phase == 2 && !(ahb_early && hcyc >= ahb_start_hcyc)) begin
       ahb_idle();
     end else if (ahb_hreadyout === 1'b1) begin
       if (a_id >= 0) begin
@@ -1000,6 +1024,8 @@ module wooler_tlb_tb;
         junk    = urand();
         d_id    = a_id;
         d_read  = a_read;
+        d_early = a_early;
+        d_waits = 0;
         ahb_hwdata <= a_write ? a_wdata : junk;
         a_id = -1;
       end
@@ -1010,6 +1036,7 @@ module wooler_tlb_tb;
         a_write = op.write && op.sel && op.trans[1];
         a_read  = !op.write && op.sel && op.trans[1];
         a_wdata = op.wdata;
+        a_early = (fab_phase == 2);
         ahb_hsel   <= op.sel;
         ahb_htrans <= op.trans;
         ahb_hwrite <= op.write;
@@ -2122,6 +2149,89 @@ module wooler_tlb_tb;
       check_alloc_all_banks(8'h00, alloc_now(8'h00), "other allocator entry after fabric reset");
     end
     drain("fabric reset run");
+
+    // Master out of reset with the pin
+    early_transfers(cf);
+  endtask
+
+  // A master that shares hresetn leaves reset at the edge at which it sees
+  // the pin high and drives its first transfer in the next cycle, while the
+  // block's synchronizer still holds the fabric registers in reset. The pin
+  // is low for five edges and rises between edges E0 and E1, and the one
+  // transfer's address phase is sampled at edge E1, E2 or E3. It may be held
+  // with wait states, but it must be carried out.
+  task automatic early_transfer(int edge_number, bit write, logic [31:0] addr, logic [31:0] data,
+                                output int id, output logic [31:0] rdata, output bit error);
+    string kind;
+    kind = write ? "write" : "read";
+    while (ahb_q.size() > 0 || a_id >= 0 || d_id >= 0) @(ev_hcycle);
+    @(ev_hcycle);
+    #(reset_delay(hclk_ns * frac())) hresetn = 1'b0;
+    hcycles(4);
+
+    // E0 is the next edge, the fifth to see the pin low
+    ahb_early      = 1;
+    ahb_start_hcyc = hcyc + longint'(edge_number);
+    id = ahb_submit(write, addr, data);
+    hcycles(1);
+    #(reset_delay(hclk_ns * frac())) hresetn = 1'b1;
+    ahb_wait(id, rdata, error);
+    ahb_early = 0;
+    while (fab_phase != 0) @(ev_hcycle);
+
+    if (!present_hcyc.exists(id) || present_hcyc[id] != ahb_start_hcyc) begin
+      err($sformatf("transfer to %h after fabric reset: address phase not driven after edge %0d", addr, ahb_start_hcyc));
+    end
+    $display("first transfer after fabric reset: %s %h sampled at edge E%0d, %0d wait states, hresp %0d, data %h",
+             kind, addr, edge_number, early_waits.exists(id) ? early_waits[id] : -1,
+             error, write ? data : rdata);
+  endtask
+
+  // Writes, reads, a refused write and a command, each the first transfer
+  // after a fabric reset
+  task automatic early_transfers(logic [7:0] c);
+    logic [31:0] d;
+    logic [48:0] va;
+    longint      gk;
+    bit          e;
+    int          id;
+    int          n_before;
+
+    // Argument write and STATUS read at each of the three edges
+    for (int n = 1; n <= 3; n++) begin
+      early_transfer(n, 1, REG_CTX, 32'h87, id, d, e);
+      if (e) begin
+        err($sformatf("CMD_CTX write sampled at edge E%0d got ERROR", n));
+      end else begin
+        sh_ctx = 32'h87;
+        reg_expect(REG_CTX, 32'h87, $sformatf("CMD_CTX after its write sampled at edge E%0d", n));
+      end
+      early_transfer(n, 0, REG_STATUS, 32'h0, id, d, e);
+      if (e) err($sformatf("STATUS read sampled at edge E%0d got ERROR", n));
+      else if (d !== 32'h1) err($sformatf("STATUS read sampled at edge E%0d gives %h, expected 00000001", n, d));
+    end
+
+    // A refused write is still refused
+    early_transfer(2, 1, REG_ID, 32'h0, id, d, e);
+    if (!e) err("write to ID sampled at edge E2 got OKAY, expected ERROR");
+    reg_expect(REG_ID, ID_VALUE, "ID after a write sampled at edge E2");
+
+    // Invalidate-all written at E2 removes a cached page
+    va = fresh_va(1);
+    gk = granule_key(c, va);
+    push_req(3, c, va, 3'b001);
+    wait_outstanding(0, 300, "page before an early invalidate");
+    n_before = gwalks.exists(gk) ? gwalks[gk].size() : 0;
+    early_transfer(2, 1, REG_CMD, CMD_INV_ALL, id, d, e);
+    if (e) begin
+      err("invalidate-all written at edge E2 got ERROR");
+    end else begin
+      record_cmd(CMD_INV_ALL, res_cyc[id]);
+      wait_idle();
+      push_req(4, c, va | 49'h0ace, 3'b001);
+      wait_outstanding(0, 300, "page after an early invalidate");
+      if (gwalks[gk].size() != n_before + 1) err("page still cached after invalidate-all written at edge E2");
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2224,6 +2334,15 @@ module wooler_tlb_tb;
     reply_meets_hit(cs, hits[0]);
     queue_churn(cs, 40);
     age_churn(cs, 2500);
+
+    // Replies of one port 8 cycles apart
+    alloc_write(8'h02, {1'b1, 7'h0, 24'(urand())});
+    reply_spacing(8'h02, 1, 8);
+    reply_spacing(8'h02, 4, 8);
+
+    // Hits at full rate beside waiting misses
+    alloc_write(8'h01, {1'b1, 7'h0, 24'(urand())});
+    credit_hold(8'h01);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3253,6 +3372,105 @@ module wooler_tlb_tb;
     end
   endtask
 
+  // Read misses of port 0 wait on held walks of one or more granules, which
+  // are answered together after about 150 cycles. Each reply must leave
+  // within 26 + 8k cycles of its PTE, k counting the replies of the port
+  // that left in that time, so the replies of one port leave 8 cycles apart.
+  task automatic reply_spacing(logic [7:0] c, int granules, int per_granule);
+    longint keys [$];
+    int     held [$];
+    int     over;
+    string  waits;
+    string  limits;
+    bound_collect = 1;
+    bound_wait.delete();
+    bound_limit.delete();
+    for (int g = 0; g < granules; g++) begin
+      logic [48:0] va;
+      longint      gk;
+      va = fresh_va(g % 4);
+      gk = granule_key(c, va);
+      ovr_g[gk] = random_pte(0, 1);
+      hold_g[gk] = 1;
+      keys.push_back(gk);
+      for (int i = 0; i < per_granule; i++) push_req(0, c, va | {33'h0, 12'(urand()), 4'h0}, 3'b001, -1, 1);
+    end
+    foreach (keys[g]) begin
+      int s;
+      wait_walk(keys[g], s);
+      if (s >= 0) held.push_back(s);
+    end
+    cycles(150);
+    foreach (held[i]) release_walk(held[i], 0);
+    wait_outstanding(0, 1500, "reply spacing");
+    bound_collect = 0;
+
+    // Every reply against its own bound
+    over  = 0;
+    waits = "";
+    limits = "";
+    foreach (bound_wait[i]) begin
+      if (bound_wait[i] < 0 || bound_wait[i] > bound_limit[i]) over++;
+      waits  = $sformatf("%s %0d", waits, bound_wait[i]);
+      limits = $sformatf("%s %0d", limits, bound_limit[i]);
+    end
+    $display("reply spacing: %0d replies of port 0 on %0d walks, cycles after the PTE%s; bounds%s",
+             bound_wait.size(), granules, waits, limits);
+    if (bound_wait.size() != granules * per_granule) begin
+      err($sformatf("reply spacing: %0d of %0d waiters on port 0 measured", bound_wait.size(), granules * per_granule));
+    end
+    if (over > 0) begin
+      err($sformatf("reply spacing: %0d of %0d replies of port 0 left after their bound (or had no PTE); cycles after the PTE%s; bounds%s",
+                    over, bound_wait.size(), waits, limits));
+    end
+  endtask
+
+  // Every port streams hits, ports b and b + 4 to bank b, while held walks
+  // keep misses in the queue. A hit holds its queue credit for four cycles,
+  // so with up to 16 misses waiting the banks answer four lookups per cycle,
+  // and with k > 16 waiting, (32 - k) / 4 per cycle.
+  task automatic credit_hold(logic [7:0] c);
+    int levels [2];
+    levels = '{16, 20};
+    for (int p = 0; p < 8; p++) begin
+      stream_va[p].delete();
+      stream_ctx[p] = c;
+      stream_idx[p] = 0;
+      for (int j = 0; j < 4; j++) begin
+        logic [48:0] va;
+        va = make_va(24'h31_0000 + 24'(p * 4 + j), 7'(p * 4 + j), 2'(p % 4));
+        ovr_g[granule_key(c, va)] = random_pte(0, rnd(0, 1));
+        stream_va[p].push_back(va);
+      end
+    end
+    warm_streams("credit warm-up");
+
+    foreach (levels[i]) begin
+      longint n;
+      longint want;
+      while (outstanding() < levels[i]) begin
+        logic [48:0] va;
+        longint      gk;
+        int          s;
+        va = fresh_va(outstanding() % 4);
+        gk = granule_key(c, va);
+        ovr_g[gk] = random_pte(0, 1);
+        hold_g[gk] = 1;
+        push_req(outstanding() % 8, c, va, 3'b001);
+        wait_walk(gk, s);
+      end
+      count_window(300, 1000, n);
+      want = levels[i] <= 16 ? 4000 : 1000 * (32 - levels[i]) / 4;
+      $display("FIGURE lookups_per_kcycle_%0d_waiting %0d", levels[i], n);
+      if (n < want) begin
+        err($sformatf("credits: %0d lookups per 1000 cycles with %0d misses waiting, below %0d", n, levels[i], want));
+      end
+      wait_outstanding(levels[i], 500, "hits beside waiting misses");
+    end
+    release_all();
+    wait_outstanding(0, 1000, "waiting misses");
+  endtask
+
   // A PTE is decoded one to a few cycles before invalidate-all starts: with
   // the bank free, with the bank busy with another walk's replies, and for a
   // 2 MB page whose other granules sit in other banks
@@ -4045,6 +4263,7 @@ module wooler_tlb_tb;
     lat_last = 0;
     lat_count = 0;
     bound_done = 0;
+    bound_collect = 0;
     next_probe = 0;
     for (int i = 0; i < 32; i++) id_out[i] = -1;
     strict_once = 0;
@@ -4081,6 +4300,12 @@ module wooler_tlb_tb;
     d_read = 0;
     a_read = 0;
     err_first = 0;
+    a_early = 0;
+    d_early = 0;
+    d_waits = 0;
+    ahb_early = 0;
+    ahb_start_hcyc = 0;
+    pin_low_seen = 0;
     for (int c = 0; c < 256; c++) begin
       ahist[c].delete();
       ahist[c].push_back('{value: 32'h0, t_cmd: 0, t_done: 0});
