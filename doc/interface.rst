@@ -360,9 +360,10 @@ The 26 cycles are the PTE buffers (2), decode and the bank slot (3), the
 refill broadcast register (1), the allocator read and line adder (3),
 building up to eight replies of one PTE one port per cycle (8), the reply
 register (1), the reserved response slot from the registered reply valid
-to R (6), the output register (1) and one cycle of margin. Each older reply
-for the same port adds at most 8 cycles: its reserved slot, the take, and
-the load of the next reply.
+to R (6), the output register (1) and one cycle of margin. Each reply that
+leaves the same port ahead of it adds at most 8 cycles: the reservation and
+its five cycles to R, and the two cycles after the take in which the top
+ignores the registered reply valid.
 
 6. Resets
 =========
@@ -371,8 +372,8 @@ Each reset acts on its own domain only.
 
 Each reset is synchronized to its own clock by two registers, so it takes
 effect at the third rising edge of that clock after it falls and ends at the
-third after it rises. A transfer offered before then is handled as usual and
-then forgotten with everything else.
+third after it rises. A transfer offered between the fall and the third edge
+is handled as usual and then forgotten with everything else.
 
 While the core reset is in effect, and until the allocator table has been
 zeroed after it, every ``cliP_req_ready`` is low, ``wlk_pte_ready`` is low, and every
@@ -387,7 +388,12 @@ the client readies rising. A command that was busy is abandoned
 (STATUS.busy falls) within 8 ``hclk`` cycles.
 
 While the fabric reset is in effect, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
-The fabric registers return to their reset values. Lookups, walks and
+The fabric registers return to their reset values. An AHB-Lite transfer
+whose address phase is sampled at the first, second or third rising edge of
+``hclk`` after ``hresetn`` rises is held with wait states until the reset has
+ended, and is then carried out. Its data phase ends with its normal response
+at the fifth rising edge after the rise, so a master that leaves reset with
+``hresetn`` loses no transfer. Lookups, walks and
 replies go on unchanged. A command whose CMD write completed at least one
 ``hclk`` cycle before ``hresetn`` falls is carried out in full, and only its
 completion is not reported. One written later may be dropped.

@@ -145,9 +145,11 @@ outstanding walk is dropped and counted in ``drop_count``.
 -----------
 
 ``reply_valid[P]`` and ``reply_data[P]`` hold the oldest answered request of
-port P, the full response word. They stay unchanged until the top pulses
-``reply_take[P]``. The fill frees the queue entry then and may present the
-next reply from the second cycle after the pulse. The top registers
+port P, the full response word. The top pulses ``reply_take[P]`` two cycles
+before it takes the reply, and reads ``reply_data[P]`` in the cycle of the
+take. The fill frees the queue entry in the cycle after the pulse, keeps the
+reply unchanged and valid until the cycle after the take, and presents the
+port's next answered request from the second cycle after the take. The top registers
 ``reply_valid`` before its X stage, because the path from the fill to every
 bank's input register crosses the die. When the registered copy of
 ``reply_valid[P]`` is high and no slot of port P is reserved yet, the top
@@ -178,7 +180,8 @@ reset the fill zeroes all 256 entries in the same way before it raises
 
 The top keeps one credit count for the 32 queue entries. It starts at 32
 after a core reset, falls by one for each lookup issued, and rises by one for
-each ``c_valid`` with ``c_hit`` from a bank and for each ``reply_take``. A
+each ``c_valid`` with ``c_hit`` from a bank, in the cycle in which it is
+seen, and for each reply taken at R. A
 bank issues a lookup only when a credit is left for it after the banks with
 lower numbers that want one in that cycle have taken theirs. A hit is seen four cycles after its X
 stage, so lookups in flight hold at most 16 credits.

@@ -306,9 +306,10 @@ reset, falls by one for every lookup issued, and rises by one for every hit
 reported at stage C and for every reply taken by the response crossbar.
 
 A lookup holds its credit from its X cycle until its hit is seen, four
-cycles later. With four banks, lookups in flight hold at most 16 credits, so
-hits run at the full rate while up to 16 misses wait, and issue stops only
-when the pool is exhausted. No bank pipeline ever stalls.
+cycles later, and the credit can be taken again in that cycle. With four
+banks, lookups in flight hold at most 16 credits, so hits run at the full
+rate while up to 16 misses wait, and issue stops only when the pool is
+exhausted. No bank pipeline ever stalls.
 
 In one cycle the banks take their credits in bank order. Bank b issues a
 lookup when a credit is left for it after the lower-numbered banks that want
@@ -316,8 +317,11 @@ one in the same cycle have taken theirs. A rule that kept a credit for every
 lower bank, whether it wanted one or not, would hold a request to bank 2 or
 3 at the X stage with the queue nearly full until some walk returned,
 although a walk record was free (case B2 of the Design review). The compares
-of the free count against 0 to 3 are made from registers, and only the count
-of lower banks that want a credit selects among them late in the cycle.
+of the free count against 0 to 3 are made from registers. The hits seen in
+the cycle come from the banks' output registers and shift the compares early
+in the cycle (with h hits, more than j credits are free when h exceeds j or
+more than j - h were free before them), and only the count of lower banks
+that want a credit selects among the results late in the cycle.
 
 4.2 Merge rule and merge window
 -------------------------------

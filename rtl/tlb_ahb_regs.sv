@@ -54,7 +54,16 @@ module tlb_ahb_regs
 
   logic       sample;
   logic       htrans_unused;
+  logic       in_reset;
+  logic       pending;
+  logic       pending_new;
+  logic       held_write;
+  logic [2:0] held_index;
+  logic       held_fault;
+  logic       start;
+  logic       write;
   logic [2:0] index;
+  logic       fault;
   logic       read_only;
   logic       core_register;
   logic       error;
@@ -64,18 +73,38 @@ module tlb_ahb_regs
   // NONSEQ and SEQ are handled alike
   assign sample        = hsel & hready & htrans[1];
   assign htrans_unused = htrans[0];
-  assign index         = haddr[4:2];
-  assign read_only     = (index == REG_ID) | (index == REG_STATUS) | (index == REG_DROPPED);
+  assign in_reset      = !rst_n || !alive;
+
+  // Size, alignment, range and direction
+  assign read_only = (haddr[4:2] == REG_ID) | (haddr[4:2] == REG_STATUS) | (haddr[4:2] == REG_DROPPED);
+  assign fault     = (hsize != 3'd2)
+                   | (haddr[1:0] != 2'd0)
+                   | (haddr[11:5] != 7'd0)
+                   | (hwrite & read_only)
+                   | (~hwrite & (haddr[4:2] == REG_CMD));
+
+  // A transfer sampled before the fabric reset has ended is held with wait
+  // states and started from the held copy once the reset is over. The first
+  // edge after the pin rises still shows the synchronizer low, so a hold
+  // survives one such edge before a low synchronizer output cancels it.
+  always_ff @(posedge hclk) begin
+    if (in_reset && sample) begin
+      held_write <= hwrite;
+      held_index <= haddr[4:2];
+      held_fault <= fault;
+    end
+  end
+
+  assign start = in_reset ? 1'b0 : (sample | pending);
+  assign write = pending ? held_write : hwrite;
+  assign index = pending ? held_index : haddr[4:2];
+
   assign core_register = (index == REG_CMD) | (index == REG_DROPPED);
 
   // A write to CMD in the data phase now in progress already counts as busy
-  assign error = (hsize != 3'd2)
-               | (haddr[1:0] != 2'd0)
-               | (haddr[11:5] != 7'd0)
-               | (hwrite & read_only)
-               | (~hwrite & (index == REG_CMD))
+  assign error = (pending ? held_fault : fault)
                | (core_register & ~core_ready)
-               | (hwrite & (index == REG_CMD) & (busy | cmd_start));
+               | (write & (index == REG_CMD) & (busy | cmd_start));
 
   // -------------------------------------------------------------------------
   // Response
@@ -83,16 +112,20 @@ module tlb_ahb_regs
 
   // ERROR takes two cycles: hreadyout low with hresp high, then both high
   always_ff @(posedge hclk) begin
-    if (!rst_n || !alive) begin
-      hreadyout   <= 1'b1;
+    if (in_reset) begin
+      pending     <= sample | (pending & (alive | pending_new));
+      pending_new <= sample;
+      hreadyout   <= ~(sample | (pending & (alive | pending_new)));
       hresp       <= 1'b0;
       write_phase <= 1'b0;
     end else begin
-      write_phase <= sample & hwrite & ~error;
-      if (sample & error) begin
+      pending     <= 1'b0;
+      pending_new <= 1'b0;
+      write_phase <= start & write & ~error;
+      if (start & error) begin
         hreadyout <= 1'b0;
         hresp     <= 1'b1;
-      end else if (!hreadyout) begin
+      end else if (!hreadyout && hresp) begin
         hreadyout <= 1'b1;
         hresp     <= 1'b1;
       end else begin
@@ -105,7 +138,7 @@ module tlb_ahb_regs
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       data_index <= REG_ID;
-    end else if (sample) begin
+    end else if (start) begin
       data_index <= index;
     end
   end

@@ -23,29 +23,50 @@ module tlb_credit
 
   logic [COUNT_W-1:0]   credits;
   logic [COUNT_W-1:0]   released;
-  logic [COUNT_W-1:0]   release_count;
+  logic [COUNT_W-1:0]   reply_count;
   logic [COUNT_W-1:0]   base;
+  logic [2:0]           hit_count;
   logic [NUM_BANKS-1:0] above;
+  logic [NUM_BANKS-1:0] enough;
   logic [1:0]           lower [NUM_BANKS];
   logic [2:0]           issue_count;
 
-  // Credits free in this cycle, and whether more than j are free
+  // Credits free before this cycle's hits, and whether more than j are free
   assign base = credits + released;
 
   for (genvar j = 0; j < NUM_BANKS; j++) begin : g_above
     assign above[j] = base > COUNT_W'(j);
   end
 
+  // Hits seen at stage C release their credits in the same cycle. With h
+  // hits, more than j credits are free when h > j or more than j - h were
+  // free before them. Hits come from the banks' output registers, so this
+  // settles early, and only the count of lower wants selects late.
+  always_comb begin
+    hit_count = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      hit_count = hit_count + 3'(hit_release[b]);
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < NUM_BANKS; j++) begin
+      enough[j] = 1'b1;
+      if (hit_count <= 3'(j)) begin
+        enough[j] = above[j - int'(hit_count)];
+      end
+    end
+  end
+
   // A bank takes a credit when one is left after the lower banks that want
-  // one have taken theirs. The compares come from registers, so only the
-  // count of lower wants selects among them late in the cycle.
+  // one have taken theirs
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       lower[b] = '0;
       for (int k = 0; k < b; k++) begin
         lower[b] = lower[b] + 2'(want[k]);
       end
-      allow[b] = above[lower[b]];
+      allow[b] = enough[lower[b]];
     end
   end
 
@@ -56,16 +77,12 @@ module tlb_credit
     end
   end
 
-  // Hit releases are counted one cycle late, which only delays their reuse.
   // Reply releases are counted from the cycle before the take, so they land
-  // together with it.
+  // together with it
   always_comb begin
-    release_count = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      release_count = release_count + COUNT_W'(hit_release[b]);
-    end
+    reply_count = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      release_count = release_count + COUNT_W'(reply_release[p]);
+      reply_count = reply_count + COUNT_W'(reply_release[p]);
     end
   end
 
@@ -74,8 +91,8 @@ module tlb_credit
       credits  <= COUNT_W'(MQ_ENTRIES);
       released <= '0;
     end else begin
-      credits  <= base - COUNT_W'(issue_count);
-      released <= release_count;
+      credits  <= base + COUNT_W'(hit_count) - COUNT_W'(issue_count);
+      released <= reply_count;
     end
   end
 

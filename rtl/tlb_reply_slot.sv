@@ -12,7 +12,7 @@ module tlb_reply_slot
   // Replies held by the fill
   input  logic [NUM_PORTS-1:0] reply_valid,
 
-  // Ports held back at X, and replies taken at R
+  // Ports held back at X, and replies to be taken at R two cycles later
   output logic [NUM_PORTS-1:0] reserve,
   output logic [NUM_PORTS-1:0] reply_take,
 
@@ -25,15 +25,19 @@ module tlb_reply_slot
   logic [NUM_PORTS-1:0] slot_x2;
   logic [NUM_PORTS-1:0] slot_x3;
   logic [NUM_PORTS-1:0] slot_x4;
+  logic [NUM_PORTS-1:0] slot_r;
   logic [NUM_PORTS-1:0] take_q;
   logic [NUM_PORTS-1:0] pending;
 
   // The fill's reply_valid crosses the die, so it is registered here
   // before it reaches the X stage. A held reply stays valid until it is
   // taken and for one cycle after, and the registered copy lags by one
-  // more, so no new reservation is made for two cycles after a take.
-  assign reserve   = valid_q & ~pending;
-  assign take_next = slot_x4;
+  // more, so no new reservation is made for two cycles after a take. The
+  // fill learns of a take two cycles ahead, which leaves it time to build
+  // the next reply behind it.
+  assign reserve    = valid_q & ~pending;
+  assign take_next  = slot_x4;
+  assign reply_take = slot_x3;
 
   // Reserved slot reaches R five cycles later
   always_ff @(posedge clk) begin
@@ -43,7 +47,7 @@ module tlb_reply_slot
       slot_x2    <= '0;
       slot_x3    <= '0;
       slot_x4    <= '0;
-      reply_take <= '0;
+      slot_r     <= '0;
       take_q     <= '0;
       pending    <= '0;
     end else begin
@@ -52,9 +56,9 @@ module tlb_reply_slot
       slot_x2    <= slot_x1;
       slot_x3    <= slot_x2;
       slot_x4    <= slot_x3;
-      reply_take <= slot_x4;
-      take_q     <= reply_take;
-      pending    <= reserve | slot_x1 | slot_x2 | slot_x3 | slot_x4 | reply_take | take_q;
+      slot_r     <= slot_x4;
+      take_q     <= slot_r;
+      pending    <= reserve | slot_x1 | slot_x2 | slot_x3 | slot_x4 | slot_r | take_q;
     end
   end
 
