@@ -26,34 +26,39 @@ module tlb_credit
   logic [COUNT_W-1:0]   reply_count;
   logic [COUNT_W-1:0]   base;
   logic [2:0]           hit_count;
-  logic [NUM_BANKS-1:0] above;
-  logic [NUM_BANKS-1:0] enough;
+  logic [NUM_BANKS:0]   base_least;
+  logic [NUM_BANKS:0]   hit_least;
+  logic [NUM_BANKS:1]   free_least;
   logic [1:0]           lower [NUM_BANKS];
   logic [2:0]           issue_count;
 
-  // Credits free before this cycle's hits, and whether more than j are free
+  // Credits free before this cycle's hits, as compares against 0 to 4
   assign base = credits + released;
 
-  for (genvar j = 0; j < NUM_BANKS; j++) begin : g_above
-    assign above[j] = base > COUNT_W'(j);
+  for (genvar j = 0; j <= NUM_BANKS; j++) begin : g_base
+    assign base_least[j] = base >= COUNT_W'(j);
   end
 
-  // Hits seen at stage C release their credits in the same cycle. With h
-  // hits, more than j credits are free when h > j or more than j - h were
-  // free before them. Hits come from the banks' output registers, so this
-  // settles early, and only the count of lower wants selects late.
-  always_comb begin
-    hit_count = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      hit_count = hit_count + 3'(hit_release[b]);
-    end
-  end
+  // Hits seen at stage C free their credits in the same cycle. They come
+  // from the banks' output registers across the die, so they are counted
+  // as thresholds and joined with the compares ahead of the late select by
+  // the lower wants.
+  assign hit_least[0] = 1'b1;
+  assign hit_least[1] = |hit_release;
+  assign hit_least[2] = (hit_release[0] & hit_release[1]) | (hit_release[0] & hit_release[2])
+                      | (hit_release[0] & hit_release[3]) | (hit_release[1] & hit_release[2])
+                      | (hit_release[1] & hit_release[3]) | (hit_release[2] & hit_release[3]);
+  assign hit_least[3] = (hit_release[0] & hit_release[1] & hit_release[2])
+                      | (hit_release[0] & hit_release[1] & hit_release[3])
+                      | (hit_release[0] & hit_release[2] & hit_release[3])
+                      | (hit_release[1] & hit_release[2] & hit_release[3]);
+  assign hit_least[4] = &hit_release;
 
   always_comb begin
-    for (int j = 0; j < NUM_BANKS; j++) begin
-      enough[j] = 1'b1;
-      if (hit_count <= 3'(j)) begin
-        enough[j] = above[j - int'(hit_count)];
+    for (int k = 1; k <= NUM_BANKS; k++) begin
+      free_least[k] = 1'b0;
+      for (int i = 0; i <= k; i++) begin
+        free_least[k] = free_least[k] | (base_least[i] & hit_least[k-i]);
       end
     end
   end
@@ -66,14 +71,16 @@ module tlb_credit
       for (int k = 0; k < b; k++) begin
         lower[b] = lower[b] + 2'(want[k]);
       end
-      allow[b] = enough[lower[b]];
+      allow[b] = free_least[lower[b] + 3'd1];
     end
   end
 
   always_comb begin
     issue_count = '0;
+    hit_count   = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       issue_count = issue_count + 3'(want[b] & allow[b]);
+      hit_count   = hit_count + 3'(hit_release[b]);
     end
   end
 
