@@ -20,6 +20,11 @@ ECO_TOP_HOLD_MARGIN := 5
 ECO_A0_SLEW_LIMIT   := 95
 ECO_ROUNDS          := 3
 
+# The top's repairs aim 10 ps over setup, because sign-off read the X
+# stage's long paths to the far banks' request registers up to 7.5 ps worse
+# than the repair's extraction (top-46)
+ECO_TOP_SETUP_MARGIN := 10
+
 # The A1 top buffers the partitions' outputs that still miss, and takes
 # more rounds, since its long nets between partitions come back over the
 # limit after routing
@@ -115,6 +120,7 @@ repair-wooler_tlb: top-route
 	  $(call eco_orfs,$(TOP),$(TOP_BUILD)) $(TOP_CORNERS) run RUN_SCRIPT=$(ECO_SCRIPT) \
 	    RUN_LOG_NAME_STEM=repair ECO_INPUT_ODB=$(TOP_BUILD)/results/5_route.odb \
 	    ECO_SDC=$(SDC_wooler_tlb) ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) \
+	    ECO_SETUP_MARGIN=$(ECO_TOP_SETUP_MARGIN) \
 	    ECO_SLEW_LIMIT=$(ECO_A0_SLEW_LIMIT) ECO_THREADS=$(PNR_THREADS) ECO_ROUNDS=$(ECO_ROUNDS) \
 	    ECO_OUTPUT_ODB=$(TOP_BUILD)/results/5_route_repaired.odb ROUTE_CHECKS_FATAL=$(ROUTE_CHECKS_FATAL), \
 	  $(TOP_BUILD)/results/5_route_repaired.odb)
@@ -144,6 +150,7 @@ eco-a1-$(TOP): repair-$(TOP) $(foreach level,$(PARTITION_LEVELS),views-a1-$(leve
 	    RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=eco_repair \
 	    ECO_INPUT_ODB=$(TOP_BUILD)/results/5_route_repaired.odb \
 	    ECO_SDC=$(ECO_SDC_DIR)/$(TOP)_func.sdc ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) \
+	    ECO_SETUP_MARGIN=$(ECO_TOP_SETUP_MARGIN) \
 	    ECO_SLEW_LIMIT=$(ECO_A1_SLEW_LIMIT) ECO_THREADS=$(PNR_THREADS) \
 	    ECO_ROUNDS=$(ECO_TOP_ROUNDS) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_ABSTRACTS="$(ECO_ABSTRACTS)" \
 	    ECO_OUTPUT_ODB=$(ECO_BUILD)/$(TOP)/results/6_final.odb ROUTE_CHECKS_FATAL=$(ROUTE_CHECKS_FATAL) && \
