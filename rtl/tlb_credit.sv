@@ -23,49 +23,73 @@ module tlb_credit
 
   logic [COUNT_W-1:0]   credits;
   logic [COUNT_W-1:0]   released;
-  logic [COUNT_W-1:0]   release_count;
+  logic [COUNT_W-1:0]   reply_count;
   logic [COUNT_W-1:0]   base;
-  logic [NUM_BANKS-1:0] above;
+  logic [2:0]           hit_count;
+  logic [NUM_BANKS:0]   base_least;
+  logic [NUM_BANKS:0]   hit_least;
+  logic [NUM_BANKS:1]   free_least;
   logic [1:0]           lower [NUM_BANKS];
   logic [2:0]           issue_count;
 
-  // Credits free in this cycle, and whether more than j are free
+  // Credits free before this cycle's hits, as compares against 0 to 4
   assign base = credits + released;
 
-  for (genvar j = 0; j < NUM_BANKS; j++) begin : g_above
-    assign above[j] = base > COUNT_W'(j);
+  for (genvar j = 0; j <= NUM_BANKS; j++) begin : g_base
+    assign base_least[j] = base >= COUNT_W'(j);
+  end
+
+  // Hits seen at stage C free their credits in the same cycle. They come
+  // from the banks' output registers across the die, so they are counted
+  // as thresholds and joined with the compares ahead of the late select by
+  // the lower wants.
+  assign hit_least[0] = 1'b1;
+  assign hit_least[1] = |hit_release;
+  assign hit_least[2] = (hit_release[0] & hit_release[1]) | (hit_release[0] & hit_release[2])
+                      | (hit_release[0] & hit_release[3]) | (hit_release[1] & hit_release[2])
+                      | (hit_release[1] & hit_release[3]) | (hit_release[2] & hit_release[3]);
+  assign hit_least[3] = (hit_release[0] & hit_release[1] & hit_release[2])
+                      | (hit_release[0] & hit_release[1] & hit_release[3])
+                      | (hit_release[0] & hit_release[2] & hit_release[3])
+                      | (hit_release[1] & hit_release[2] & hit_release[3]);
+  assign hit_least[4] = &hit_release;
+
+  always_comb begin
+    for (int k = 1; k <= NUM_BANKS; k++) begin
+      free_least[k] = 1'b0;
+      for (int i = 0; i <= k; i++) begin
+        free_least[k] = free_least[k] | (base_least[i] & hit_least[k-i]);
+      end
+    end
   end
 
   // A bank takes a credit when one is left after the lower banks that want
-  // one have taken theirs. The compares come from registers, so only the
-  // count of lower wants selects among them late in the cycle.
+  // one have taken theirs
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       lower[b] = '0;
       for (int k = 0; k < b; k++) begin
         lower[b] = lower[b] + 2'(want[k]);
       end
-      allow[b] = above[lower[b]];
+      allow[b] = free_least[lower[b] + 3'd1];
     end
   end
 
   always_comb begin
     issue_count = '0;
+    hit_count   = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       issue_count = issue_count + 3'(want[b] & allow[b]);
+      hit_count   = hit_count + 3'(hit_release[b]);
     end
   end
 
-  // Hit releases are counted one cycle late, which only delays their reuse.
   // Reply releases are counted from the cycle before the take, so they land
-  // together with it.
+  // together with it
   always_comb begin
-    release_count = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      release_count = release_count + COUNT_W'(hit_release[b]);
-    end
+    reply_count = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      release_count = release_count + COUNT_W'(reply_release[p]);
+      reply_count = reply_count + COUNT_W'(reply_release[p]);
     end
   end
 
@@ -74,8 +98,8 @@ module tlb_credit
       credits  <= COUNT_W'(MQ_ENTRIES);
       released <= '0;
     end else begin
-      credits  <= base - COUNT_W'(issue_count);
-      released <= release_count;
+      credits  <= base + COUNT_W'(hit_count) - COUNT_W'(issue_count);
+      released <= reply_count;
     end
   end
 
