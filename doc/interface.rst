@@ -84,7 +84,8 @@ walker may return PTEs in any order, and at any time after the request.
 ------------------
 
 The slave runs on ``hclk``. It follows AHB-Lite with zero wait states for an
-OKAY response and the usual two-cycle ERROR response.
+OKAY response and the usual two-cycle ERROR response. Only a transfer that
+arrives as the fabric reset ends is held with wait states (section 6).
 
 ================== ===== ====== ============================================
 Port               Dir   Width  Description
@@ -393,7 +394,10 @@ whose address phase is sampled at the first, second or third rising edge of
 ``hclk`` after ``hresetn`` rises is held with wait states until the reset has
 ended, and is then carried out. Its data phase ends with its normal response
 at the fifth rising edge after the rise, so a master that leaves reset with
-``hresetn`` loses no transfer. Lookups, walks and
+``hresetn`` loses no transfer. A transfer sampled at or after the edge at
+which the reset takes effect while ``hresetn`` is low comes only from a
+master that does not share ``hresetn``, which AHB-Lite does not allow. The
+slave holds it for two cycles with ``ahb_hreadyout`` low and then drops it. Lookups, walks and
 replies go on unchanged. A command whose CMD write completed at least one
 ``hclk`` cycle before ``hresetn`` falls is carried out in full, and only its
 completion is not reported. One written later may be dropped.

@@ -27,8 +27,10 @@ test=random,seed=2,pool=wide     1.9 s  Random traffic over a wide page pool
 test=inval,seed=3                3.6 s  Invalidates against traffic and walks
 test=refill,seed=4               4.2 s  Refill, pseudo-LRU and large pages
 test=core_reset,seed=5           3.2 s  Core reset and allocator zeroing
-test=fabric_reset,seed=6         0.8 s  Fabric reset beside traffic
-test=stream,seed=7               4.6 s  Streams, merges and the miss queue
+test=fabric_reset,seed=6         0.8 s  Fabric reset beside traffic, and
+                                        transfers as the reset ends
+test=stream,seed=7               4.6 s  Streams, merges, the miss queue, reply
+                                        spacing and credits with held misses
 test=regs,seed=8                 0.3 s  Register map and command errors
 test=core_reset,seed=9           2.9 s  Core reset, second seed
 test=fabric_reset,seed=10        0.8 s  Fabric reset, second seed
@@ -133,3 +135,22 @@ mutant_97_check   FAIL     FAIL     62 s, PTE word after 18 cycles
 mutant_100        PASS     PASS     89 s
 mutant_100_check  FAIL     FAIL     1 s, ``alloc_done`` after a reset edge
 ================= ======== ======== ===========================================
+
+4. Known weaknesses
+===================
+
+The bench has these gaps, found by reading it and by mutants planted by
+hand in the new reply, credit and slave logic.
+
+- The older reply-bound checks of the stream run skip a reply whose PTE
+  time was never recorded. The reply-spacing checks of the same run fail
+  such a reply instead.
+- A copy of the fill that clears ``reply_valid`` one cycle early (from
+  ``read_q`` in place of ``read_late_q`` in ``tlb_fill_queue``) passes every
+  run. The top ignores its registered copy of ``reply_valid`` in the two
+  cycles after a take, so by reasoning the change reaches no output of the
+  block. No proof of that was run.
+- No run offers an AHB-Lite transfer after ``hresetn`` has fallen, which
+  only a master outside AHB-Lite's reset rule can do (Wooler-TLB interface,
+  section 6).
+- The rate of hits with more than 20 misses waiting is not measured.
