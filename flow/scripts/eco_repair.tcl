@@ -664,6 +664,10 @@ proc ::eco_buffer_for_hold {margin floor} {
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
       if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} { continue }
+
+      # Cells and nets kept at the ports take no buffer
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[$iterm getInst] isDoNotTouch] || [[$iterm getNet] isDoNotTouch]} { continue }
       lappend candidates [list [get_property $pin slack_max] [get_full_name $pin]]
     }
     foreach candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 2] {
