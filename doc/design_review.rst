@@ -6,8 +6,9 @@ The plan was worked through case by case before design work, with its
 budgets recomputed. Rows R1 to R9 come from the review of the first plan,
 rows S1 and S2 from a second pass over the pipeline and the fault bit, and
 rows B1 to B3 from faults that the layout and the testbench found in the
-built design, and rows C1 to C7 from a reading of the A0 and A1 records
-before the closing layouts. The Wooler-TLB specification carries every fix, and each fault
+built design, rows C1 to C7 from a reading of the A0 and A1 records
+before the closing layouts, and rows D1 to D3 from cases run against the
+released design. The Wooler-TLB specification carries every fix, and each fault
 is listed below with the testbench run (``+test=NAME``) or the check that
 covers it.
 
@@ -290,3 +291,38 @@ covers it.
      - Sign-off's mutant check at the top (29 of 30 caught); ``make
        mutant-proofs``, each proof with a variant that must fail and was
        seen to fail (Wooler-TLB verification, sections 2 and 3)
+   * - D1
+     - Port 0 sends eight reads to one granule, and the walker answers the
+       walk at once. The fill released a port for the select of its next
+       reply only in the cycle after the take, and the select then took
+       three cycles to the reply register, so the port's replies left 10
+       cycles apart, and the sixth of eight missed the 26 + 8k bound.
+     - High
+     - The top pulses ``reply_take`` two cycles before it takes a reply,
+       from the third stage of the reservation. The fill frees the entry
+       and selects the port's next reply in the cycle after the pulse, and
+       presents it from the second cycle after the take. The partition
+       interface changed with it.
+     - ``+test=stream``, 8 and 32 waiters on one port, each reply against
+       its bound
+   * - D2
+     - Sixteen misses wait at the walker while every port streams hits.
+       Hit releases reached the credit count one cycle late, so each
+       lookup held its credit five cycles and the four banks held 20,
+       which left 3200 lookups per 1000 cycles.
+     - Medium
+     - A hit frees its credit in the cycle in which it is seen. The hit
+       bits are joined with the registered compares of the free count as
+       thresholds, ahead of the late select by the lower wants.
+     - ``+test=stream``, 16 and 20 held misses, 4000 and 3000 lookups per
+       1000 cycles
+   * - D3
+     - A master that leaves reset with ``hresetn`` writes CMD_CTX in its
+       first transfer. The slave's registers left reset two edges later,
+       so the write got OKAY and was dropped, and a STATUS read returned
+       the ID value.
+     - High
+     - A transfer sampled before the fabric reset has ended is held with
+       wait states and carried out from a held copy of its address phase.
+     - ``+test=fabric_reset``, transfers at the first three edges after
+       ``hresetn`` rises
