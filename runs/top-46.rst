@@ -100,9 +100,13 @@ repair's extraction) and one pin at 101.1 ps (``load_slew13735/A``, the
 input buffer of ``c_req[97]``). With 3 ps of hold margin for the fill
 (``237975e``), hold read +2.4 ps and setup +6.6 ps, and the pin 100.2 ps.
 That run also stopped first where the repair put a hold buffer before a
-kept port cell; the repair now skips kept cells and nets. The A1 repair
-keeps every cell and net at the ports, so it neither moves nor resizes that
-input buffer, and the pin stands in the pending list.
+kept port cell; the repair now skips kept cells and nets. The pin of
+``c_req[97]`` is on the fill's east edge, and the A0 placement put its
+input buffer 69 um away at the west edge (``c_req[14]`` and ``c_req[59]``
+have the mirror case), so the top's driver sees the whole width of the
+fill. The A1 repair keeps every cell and net at the ports, so it can
+neither move that buffer nor shorten the wire, and the pin stands in the
+pending list.
 
 Not run on these layouts: the whole sign-off runs, which the record of the
 ``make signoff`` run at ``41c77d9`` gives.
