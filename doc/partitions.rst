@@ -147,9 +147,10 @@ outstanding walk is dropped and counted in ``drop_count``.
 ``reply_valid[P]`` and ``reply_data[P]`` hold the oldest answered request of
 port P, the full response word. The top pulses ``reply_take[P]`` two cycles
 before it takes the reply, and reads ``reply_data[P]`` in the cycle of the
-take. The fill frees the queue entry in the cycle after the pulse, keeps the
-reply unchanged and valid until the cycle after the take, and presents the
-port's next answered request from the second cycle after the take. The top registers
+take. The fill frees the queue entry in the cycle after the pulse, drops
+``reply_valid[P]`` in the cycle of the take, keeps ``reply_data[P]``
+unchanged until the cycle after the take, and presents the port's next
+answered request from the second cycle after the take. The top registers
 ``reply_valid`` before its X stage, because the path from the fill to every
 bank's input register crosses the die. When the registered copy of
 ``reply_valid[P]`` is high and no slot of port P is reserved yet, the top

@@ -432,11 +432,12 @@ must not wait on them without bound. The fill's reply valid crosses the die,
 so the top registers it before the X stage. When the registered reply valid
 of port P is high and no R slot of port P is reserved yet, the X stage issues
 nothing from port P for one cycle. Port P's R slot five cycles later is then
-free, and the top takes the reply in it. The fill keeps the taken reply valid
-for one cycle after the take and presents the next reply from the second
-cycle after it, so the top makes no new reservation in the two cycles after
-a take. The resulting bound on reply wait is given in the Wooler-TLB
-interface, section 5.
+free, and the top takes the reply in it. The top tells the fill of the take
+two cycles ahead, so the fill drops the taken reply's valid in the cycle of
+the take and presents the next reply from the second cycle after it. The top
+ignores its registered copy of the valid in the two cycles after a take and
+makes no new reservation in them. The resulting bound on reply wait is given
+in the Wooler-TLB interface, section 5.
 
 4.6 Bank-cycle priority
 -----------------------

@@ -15,11 +15,6 @@ ECO_MK      := $(abspath eco/eco.mk)
 # is repaired to A1's transition limit already, so that the A1 repair of
 # its nets between partitions needs sizing alone.
 ECO_A1_HOLD_MARGIN  := 1
-
-# Sign-off read the fill's A1 hold 2.1 ps under the repair's reading
-# (alloc_index[1] to u_alloc.ram_index[1], -0.85 ps against +1.2 ps), so
-# the fill keeps 3 ps in hand
-ECO_A1_HOLD_MARGIN_tlb_fill := 3
 ECO_A1_SLEW_LIMIT   := 95
 ECO_TOP_HOLD_MARGIN := 5
 ECO_A0_SLEW_LIMIT   := 95
@@ -79,7 +74,7 @@ eco-a1-$(1): final-$(1)
 	$$(call pnr_stage,$(ECO_BUILD)/$(1)/stamps/eco,$$(ECO_INPUTS_$(1)), \
 	  $$(call eco_orfs,$(1),$(ECO_BUILD)/$(1)) $(STAGE_CORNERS) run RUN_SCRIPT=$(ECO_SCRIPT) \
 	    RUN_LOG_NAME_STEM=eco_repair ECO_INPUT_ODB=$(PNR_BUILD)/$(1)/results/6_final.odb \
-	    ECO_SDC=$(ECO_SDC_DIR)/$(1)_func.sdc ECO_HOLD_MARGIN=$(or $(ECO_A1_HOLD_MARGIN_$(1)),$(ECO_A1_HOLD_MARGIN)) \
+	    ECO_SDC=$(ECO_SDC_DIR)/$(1)_func.sdc ECO_HOLD_MARGIN=$(ECO_A1_HOLD_MARGIN) \
 	    ECO_SLEW_LIMIT=$(ECO_A1_SLEW_LIMIT) ECO_THREADS=$(PNR_THREADS) ECO_ROUNDS=$(ECO_ROUNDS) \
 	    ECO_KEEP_PORTS=1 ECO_REPEATER=$(ECO_REPEATER) ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) \
 	    ECO_OUTPUT_ODB=$(ECO_BUILD)/$(1)/results/6_final.odb \

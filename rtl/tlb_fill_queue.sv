@@ -64,23 +64,16 @@ module tlb_fill_queue
   logic [MQ_ENTRIES-1:0][WID_W-1:0]    entry_walk_id;
   logic [MQ_ENTRIES-1:0][NUM_PORTS-1:0] entry_port_hot;
   logic [NUM_PORTS-1:0]                 take_q;
-  logic [NUM_PORTS-1:0]                 read_q;
-  logic [NUM_PORTS-1:0]                 read_late_q;
 
   // The top pulses reply_take two cycles before it reads the reply. The
   // pulse is registered at the pin, and in the cycle after it the entry is
-  // freed and its port released for the next select, which reaches the
-  // reply register one cycle after the read. The reply stays valid until
-  // then.
+  // freed, reply_valid falls and the port is released for the next select,
+  // which reaches the reply register one cycle after the read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      take_q      <= '0;
-      read_q      <= '0;
-      read_late_q <= '0;
+      take_q <= '0;
     end else begin
-      take_q      <= reply_take;
-      read_q      <= take_q;
-      read_late_q <= read_q;
+      take_q <= reply_take;
     end
   end
 
@@ -348,7 +341,7 @@ module tlb_fill_queue
     if (!rst_n) begin
       reply_valid <= '0;
     end else begin
-      reply_valid <= (reply_valid & ~read_late_q) | ({NUM_PORTS{build_valid}} & build_port);
+      reply_valid <= (reply_valid & ~take_q) | ({NUM_PORTS{build_valid}} & build_port);
     end
   end
 

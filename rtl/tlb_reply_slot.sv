@@ -30,11 +30,11 @@ module tlb_reply_slot
   logic [NUM_PORTS-1:0] pending;
 
   // The fill's reply_valid crosses the die, so it is registered here
-  // before it reaches the X stage. A held reply stays valid until it is
-  // taken and for one cycle after, and the registered copy lags by one
-  // more, so no new reservation is made for two cycles after a take. The
-  // fill learns of a take two cycles ahead, which leaves it time to build
-  // the next reply behind it.
+  // before it reaches the X stage. The fill learns of a take two cycles
+  // ahead, which leaves it time to build the next reply behind it, and may
+  // show that reply from the second cycle after the take. The registered
+  // copy lags by one cycle, so no new reservation is made for two cycles
+  // after a take.
   assign reserve    = valid_q & ~pending;
   assign take_next  = slot_x4;
   assign reply_take = slot_x3;

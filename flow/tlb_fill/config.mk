@@ -73,11 +73,9 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_post.tcl
 # with free tracks, and the detailed router clears them (fill-10). With the
 # refill pins' stronger drivers, 40 edges stayed, scattered and mostly
 # vertical, each over by one track (fill-12), and 125 with half of the
-# height kept free on M6 (fill-13). The fill of the reply-pacing change
-# left 288, each over the margins by one or two tracks and with free
-# tracks, and the detailed router cleared them (fill-16). The route check
-# after detailed routing admits no marker.
-export GRT_OVERFLOW_LIMIT     = 300
+# height kept free on M6 (fill-13). The route check after detailed routing
+# admits no marker.
+export GRT_OVERFLOW_LIMIT     = 200
 
 # ------------------------------------------------------------------ Finish --
 export GDS_ALLOW_EMPTY        = fake.*
