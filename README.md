@@ -10,6 +10,19 @@ and a top level. Two copies sit on each GPU.
 
 ![Top level: four banks around the fill spine](doc/img/wooler_tlb.png)
 
+## State of this commit
+
+The RTL differs from release 1.0 by three mends (Design review, rows D1
+to D3): the top tells the fill of a reply's take two cycles ahead, so that
+a port's miss replies leave 8 cycles apart; a hit frees its miss-queue
+credit in the cycle in which it is seen; and the AHB-Lite slave holds a
+transfer that arrives as the fabric reset ends, instead of answering OKAY
+and dropping it. The bank and fill logic is that of release 1.0, so both
+partitions lay out to bank-6 and fill-14 again, and the top is laid out
+anew ([runs/top-46.rst](runs/top-46.rst)). **This commit is not signed
+off**: the power goals below stand in [signoff/pending](signoff/pending),
+and no whole sign-off run of its top has ended yet.
+
 ## Release 1.0
 
 Release 1.0 is the design at commit `48455d7`, as one `make signoff` run
