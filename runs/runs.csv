@@ -90,3 +90,11 @@ top-45,wooler_tlb,signoff,58.5,0.0,4.0,0,0,4259.6,48455d7
 eco-a1-bank-3,tlb_bank,signoff,8.4,0.0,3.9,,0,2252.1,48455d7
 eco-a1-fill-5,tlb_fill,signoff,4.9,0.0,1.0,,0,7035.2,48455d7
 eco-a1-top-8,wooler_tlb,signoff,58.5,0.0,3.1,,0,4259.7,48455d7
+fill-16,tlb_fill,signoff,5.3,0.0,4.6,288,0,6905.6,9c06030
+top-46,wooler_tlb,signoff,-7.9,-13.2,2.1,3,0,4207.8,9c06030
+top-47,wooler_tlb,final,-1.3,-1.3,,23,0,,91d01ef
+top-48,wooler_tlb,signoff,14.3,0.0,1.6,23,0,,5528424
+eco-a1-fill-6,tlb_fill,signoff,6.3,0.0,-0.9,,0,,5528424
+eco-a1-top-9,wooler_tlb,signoff,13.9,0.0,1.3,,0,,5528424
+eco-a1-fill-7,tlb_fill,signoff,6.6,0.0,2.4,,0,,237975e
+fill-16,tlb_fill,signoff,5.3,0.0,4.6,288,0,6905.6,41c77d9

@@ -108,5 +108,30 @@ fill. The A1 repair keeps every cell and net at the ports, so it can
 neither move that buffer nor shorten the wire, and the pin stands in the
 pending list.
 
-Not run on these layouts: the whole sign-off runs, which the record of the
-``make signoff`` run at ``41c77d9`` gives.
+6. make signoff at 41c77d9, and fill-14 again
+=============================================
+
+A ``make signoff`` run of ``41c77d9`` in a clean clone rebuilt these
+layouts. Its partition runs ended as below; the two top runs were stopped
+unfinished once the fill had to change, since the top is laid out on the
+fill's views.
+
+================ ============== ==============================================
+Configuration    Verdict        Misses
+================ ============== ==============================================
+tlb_bank         SIGNOFF OPEN   power (pending)
+tlb_fill         SIGNOFF FAIL   power (pending), die 13,480.7 um2 (goal 13,470)
+tlb_bank_a1      SIGNOFF OPEN   power (pending)
+tlb_fill_a1      SIGNOFF FAIL   power (pending), die as above, the pin at
+                                100.2 ps (pending)
+================ ============== ==============================================
+
+The 16 take registers of ``50cb078`` cost the fill 7.8 um2 of cells
+(5,578.5 against 5,570.7 um2 by the floorplan's count), and the floorplan,
+which sizes the core at 54 % of that area to the nearest site column, took
+two more columns: 74.520 um wide against 74.412. The registers only held
+``reply_valid`` high in the cycle after the take, which the top ignores.
+From ``35ca65e`` the fill keeps its release logic, and the pulse that the
+top sends two cycles ahead frees the entry and releases the port in time.
+Its routed DEF is then fill-14's, byte for byte, and the global-route gate
+and the A1 hold margin of fill-16 went back with it.
