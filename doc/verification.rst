@@ -41,21 +41,31 @@ test=inval,seed=11               3.7 s  Invalidates, second seed
 ==========
 
 Sign-off's mutants check at the top draws 30 mutants over all modules and 20
-in control logic. The bench catches 29 of the 30 and 18 of the 20, against
-bars of 26 and 14. Mutant 103 (the allocator-write decode of the sequencer)
-is set aside by sign-off's own rule, without a proof.
+in control logic. In the run at ``65405dd`` the bench catches 29 of the 30
+and 17 of the 20, against bars of 26 and 14. Sign-off replaced two drawn
+mutants that it found equivalent by its own rule (7 and 99).
 
-The three survivors are given in the table below. Each is proved to change
-no output of the block, so no bench run can catch it.
+The four survivors are given in the table below. Three are proved to change
+no output of the block, so no bench run can catch them. The draw numbers
+follow the RTL, and the same three mutations were numbered 6, 97 and 100
+before the reply, credit and slave mends.
 
 ====== ============================ ===================================== =============
 Number Place                        Change                                Status
 ====== ============================ ===================================== =============
 6      rtl/tlb_fill_alloc.sv:141    Zeroing writes base bit 14 as 1       Equivalent
-97     rtl/tlb_skid_buffer.sv:37    ``spare_load`` is ``head_valid``,     Equivalent
+98     rtl/tlb_skid_buffer.sv:37    ``spare_load`` is ``head_valid``,     Equivalent
                                     without ``accept``
-100    rtl/tlb_fill_alloc.sv:65     ``alloc_done`` has no reset           Equivalent
+101    rtl/tlb_fill_alloc.sv:65     ``alloc_done`` has no reset           Equivalent
+105    rtl/tlb_inval_seq.sv:116     ``alloc_req`` is set on an allocator  Open, no
+                                    command in any state, not only idle   proof or test
 ====== ============================ ===================================== =============
+
+Mutant 105 is believed to be equivalent, because the command port's
+``start`` is a single pulse of a captured command, and the crossing's
+handshake holds the next command back until the sequencer has reported the
+last one done, so ``start`` never comes outside the idle state. That
+reasoning was not proved, and no proof job exists for it.
 
 2.1 Mutant 6
 ------------
@@ -68,7 +78,7 @@ of the walk stage (``tlb_fill_walks``), and both give a line of zero when
 the entry's enable is low. The base registers themselves do differ after a
 lookup of a zeroed entry, which the check variant of the proof shows.
 
-2.2 Mutant 97
+2.2 Mutant 98
 -------------
 
 The mutant loads the spare entry of the PTE skid buffer in every cycle with
@@ -83,7 +93,7 @@ in a cycle without a pop. In its check variant a take may come in any cycle,
 and the mutant passes the fill a different PTE word after about 18 core
 cycles.
 
-2.3 Mutant 100
+2.3 Mutant 101
 --------------
 
 Without its reset, ``alloc_done`` takes ``taking & ~zeroing`` at a reset
@@ -111,11 +121,11 @@ Mutant   Scope                                      Constraints
 ======== ========================================== =================================
 6        ``tlb_fill_alloc``, each copy RAM cut to   Lookups and refills read only
          its pins                                   after core ready
-97       ``tlb_walker_link``, ``tlb_fill_pte``,     None (each PTE may be answered
+98       ``tlb_walker_link``, ``tlb_fill_pte``,     None (each PTE may be answered
          ``tlb_fill_alloc`` and the reset           or stray in any cycle)
          synchronizer, with the PTE slot equations
          of ``tlb_fill_walks``
-100      ``tlb_fill_alloc`` and ``tlb_inval_seq``   None, the reset included
+101      ``tlb_fill_alloc`` and ``tlb_inval_seq``   None, the reset included
 ======== ========================================== =================================
 
 For mutant 6 a RAM pair is replaced by its pins. Its enables and addresses
@@ -123,7 +133,11 @@ must agree, its written words must be equal or zero against 0x4000, and its
 read words are free under the same relation, which is what a RAM pair returns
 when its writes keep the relation.
 
-The results below were measured on this machine.
+The proof jobs keep the earlier numbers in their names (``mutant_97`` for
+mutant 98, ``mutant_100`` for mutant 101). The modules in their scope did not
+change with the reply, credit and slave mends, and the results below were
+measured on this machine before them. ``make mutant-proofs`` was not run
+again at ``65405dd``.
 
 ================= ======== ======== ===========================================
 Job               Expected Result   Time

@@ -2,6 +2,12 @@
 eco-tlb_bank: A1 hold and transition repair of the bank
 =========================================================
 
+The ``make signoff`` run at ``65405dd`` (record signoff-65405dd) rebuilt
+the same A1 database (the same DEF) from the same A0 bank, and its whole
+run passed every check that it passed here. It ended SIGNOFF OPEN only on
+the power goal that the locked limits have carried since (record
+signoff-65405dd, section 4).
+
 The A1 repair ran on the routed A0 bank of bank-6 (signed off whole) in the
 ``make signoff`` run of release 1.0, at commit ``48455d7`` in a clean clone,
 four threads (record release-1.0). The A0 bank that this run built is bank-6

@@ -2,6 +2,12 @@
 eco-tlb_fill: A1 hold and transition repair of the fill
 =========================================================
 
+The ``make signoff`` run at ``65405dd`` (record signoff-65405dd) rebuilt
+the same A1 database (the same DEF) from the same A0 fill, and its whole
+run passed every check that it passed here. It ended SIGNOFF OPEN only on
+the power goal that the locked limits have carried since (record
+signoff-65405dd, section 4).
+
 The A1 repair starts from the routed A0 fill of fill-14 (signed off whole)
 and reads ``constraints/eco/tlb_fill_func.sdc`` (hold uncertainty 10 ps,
 data transition 100 ps, clock transition 80 ps). Three attempts, each on

@@ -10,53 +10,49 @@ and a top level. Two copies sit on each GPU.
 
 ![Top level: four banks around the fill spine](doc/img/wooler_tlb.png)
 
-## State of this commit
+## Sign-off state
 
-The RTL differs from release 1.0 by three mends (Design review, rows D1
-to D3): the top tells the fill of a reply's take two cycles ahead, so that
-a port's miss replies leave 8 cycles apart; a hit frees its miss-queue
-credit in the cycle in which it is seen; and the AHB-Lite slave holds a
-transfer that arrives as the fabric reset ends, instead of answering OKAY
-and dropping it. The bank and fill logic is that of release 1.0, so both
-partitions lay out to bank-6 and fill-14 again, and the top is laid out
-anew ([runs/top-46.rst](runs/top-46.rst)). **This commit is not signed
-off**: the power goals below stand in [signoff/pending](signoff/pending),
-and no whole sign-off run of its top has ended yet.
-
-## Release 1.0
-
-Release 1.0 is the design at commit `48455d7`, as one `make signoff` run
-built and signed it off in a clean clone with an empty build folder, in
-57 minutes ([runs/release-1.0.rst](runs/release-1.0.rst)). The hand-off
-views of both steppings are the ones that run built (`make handoff`, under
-`build/handoff/a0` and `build/handoff/a1`). Later commits change records
-and documents only.
+Commit `65405dd` was built and judged by one `make signoff` run in a clean
+clone with an empty build folder, from 06:48 to 09:40 UTC on 2026-12-23
+([runs/signoff-65405dd.rst](runs/signoff-65405dd.rst)). Later commits
+change records and documents only. The bank and the fill are bank-6 and
+fill-14 again, and their A1 databases are those of release 1.0 (the same
+DEF); the top was laid out anew for the three RTL mends below.
 
 | Stepping | Level | Verdict | Misses |
 |---|---|---|---|
-| A0 | tlb_bank | SIGNOFF PASS | none |
-| A0 | tlb_fill | SIGNOFF PASS | none |
-| A0 | wooler_tlb | SIGNOFF PASS | none |
-| A1 | tlb_bank | SIGNOFF PASS | none |
-| A1 | tlb_fill | SIGNOFF PASS | none |
-| A1 | wooler_tlb | SIGNOFF PASS | none |
+| A0 | tlb_bank | SIGNOFF OPEN | power (pending) |
+| A0 | tlb_fill | SIGNOFF OPEN | power (pending) |
+| A0 | wooler_tlb | SIGNOFF OPEN | power (pending); levels, since its partitions are open |
+| A1 | tlb_bank | SIGNOFF OPEN | power (pending) |
+| A1 | tlb_fill | SIGNOFF OPEN | power (pending) |
+| A1 | wooler_tlb | SIGNOFF OPEN | power (pending); levels, since its partitions are open |
 
-Under the limits of that run both steppings were signed off at every
-level. The locked limits now also carry a power goal at each level
-(tlb_bank 32.0 mW, tlb_fill 18.5 mW, wooler_tlb 150.0 mW), which release
-1.0 misses at 45.6, 20.0 and 216.8 mW because no SRAM clock is gated.
-Each goal stands as a row of [signoff/pending](signoff/pending) for both
-steppings, and **the design is not signed off while those rows stand**:
-a run under the present limits ends SIGNOFF OPEN at every level. An earlier `make signoff` at
-`035c1f2` left the A1 fill and the A1 top open (setup -2.9 ps on one fill
-input path, four fill pins over 100 ps up to 116.0 ps); the
-threshold-voltage swaps that the A1 partitions take after their repair
-since `4381acf` closed both ([runs/eco-tlb_fill.rst](runs/eco-tlb_fill.rst)).
+**The design is not signed off.** Every level misses the power goal of
+the locked limits (tlb_bank 32.0 mW, tlb_fill 18.5 mW, wooler_tlb
+150.0 mW), because no SRAM clock is gated: the bank's macros alone draw
+43.4 of its 45.6 mW under the workload. Each goal stands as a row of
+[signoff/pending](signoff/pending) for both steppings, and the tops' levels check is open because their partitions are.
+
+Three faults of release 1.0 are mended in the RTL (Design review, rows
+D1 to D3). The top tells the fill of a reply's take two cycles ahead, so
+that a port's miss replies leave 8 cycles apart, within the interface's
+26 + 8k bound (they left 10 apart). A hit frees its miss-queue credit in
+the cycle in which it is seen, so hits run at 4000 lookups per 1000
+cycles with 16 misses waiting (3200 before). The AHB-Lite slave holds a
+transfer that arrives as the fabric reset ends and carries it out, where
+it answered OKAY and dropped it. The bench's stream and fabric_reset runs
+test each case, and each test failed on the old RTL.
+
+Release 1.0, the design at `48455d7` ([runs/release-1.0.rst](runs/release-1.0.rst)),
+was signed off at every level of both steppings under the limits of its
+day, which had no power goal.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-the release run at `48455d7` (sign-off's reports, and the own checks in
+the release run at `48455d7`, or of the run at `65405dd` where the row
+says so (record signoff-65405dd) (sign-off's reports, and the own checks in
 [runs/own_checks.rst](runs/own_checks.rst)). The layouts are bank-6,
 fill-14 and top-45 ([runs/bank-5.rst](runs/bank-5.rst),
 [runs/fill-11.rst](runs/fill-11.rst), [runs/top-43.rst](runs/top-43.rst)),
@@ -70,12 +66,14 @@ in [runs/signoff.csv](runs/signoff.csv), and the commits of every run in
 | Target | Limit | Measured, bank / fill / top | Run |
 |---|---|---|---|
 | Lookups per 1000 core cycles | at least 4000 | 4000 | bench `+test=workload`, sign-off of each level |
+| Lookups per 1000 cycles, 16 misses waiting | at least 4000 | 4000 | bench `+test=stream`, `65405dd` |
+| Power under the workload | 32.0 / 18.5 / 150.0 mW | 45.6 / 20.1 / 216.9 mW (missed, pending) | `65405dd` |
 | Hit latency, request to response | at most 8 cycles | 8 | bench `+test=workload`, sign-off of each level |
 | Bench runs passing, RTL and gate level | 12 of 12 | 12 of 12 at every level | sign-off of each level |
 | Line and branch coverage | 90% | 100% / 100% / 99.5% and 98.8% | sign-off of each level |
-| Mutants caught | 85% of 30 | 97% / 90% / 97% | sign-off of each level; the three top survivors are proved to change no output (`make mutant-proofs`) |
-| Setup WNS, func, slow corner | at least 0 | +11.4 / +2.3 / +58.5 ps | release, A0 |
-| Hold WNS, fast corner, 5 ps uncertainty | at least 0 | +4.7 / +3.4 / +3.7 ps | release, A0 |
+| Mutants caught | 85% of 30 | 97% / 87% / 97% | `65405dd`; three of the four top survivors are proved to change no output (`make mutant-proofs`), the fourth is open (Verification, section 2) |
+| Setup WNS, func, slow corner | at least 0 | +11.4 / +2.3 / +34.8 ps | `65405dd`, A0 |
+| Hold WNS, fast corner, 5 ps uncertainty | at least 0 | +4.7 / +3.4 / +5.4 ps | `65405dd`, A0 |
 | Data transition, slow corner | 150 ps | 108.3 / 137.4 / 96.1 ps | release, A0; the top's A0 layout timed under the A1 constraints |
 | Clock-net transition, slow corner, every clock pin | 80 ps | at most 75.6 ps at every level | release, `make own` (`clock_transition`) |
 | Clock transition at TT, register clock pins | 60 ps | 38.5 / 50.4 / 36.4 ps | release, A0 |
@@ -89,9 +87,9 @@ in [runs/signoff.csv](runs/signoff.csv), and the commits of every run in
 | Channels between partitions | at most 12 um | 11.88 um | top floorplan |
 | Top aspect ratio | 1.6:1 within 3% | 1.59:1 (364.986 x 229.230 um) | top floorplan, `make own` |
 | Flat timing of the hierarchy, both modes, A0 | at least 0 | slow setup +27.4 ps, fast hold +7.8 ps | release, `make own` |
-| A1 setup WNS, slow corner | at least 0 | +8.4 / +4.9 / +58.5 ps | release, A1 |
-| A1 hold WNS, fast corner, 10 ps uncertainty | at least 0 | +3.9 / +1.0 / +3.1 ps | release, A1 |
-| A1 data transition, slow corner | 100 ps | 92.7 / 97.0 / 96.1 ps | release, A1 |
+| A1 setup WNS, slow corner | at least 0 | +8.4 / +4.9 / +35.1 ps | `65405dd`, A1 |
+| A1 hold WNS, fast corner, 10 ps uncertainty | at least 0 | +3.9 / +1.0 / +2.8 ps | `65405dd`, A1 |
+| A1 data transition, slow corner | 100 ps | 92.7 / 97.0 / 94.6 ps | `65405dd`, A1 |
 | A1 instances added / moved | at most 3% / 5% | 0 / 0%, 0.23 / 0.26%, 0.003 / 0% | release, A1 |
 | A1 frozen tree, macros, pins, grid; equivalence to RTL | unchanged, equal | passed at every level | release, A1 |
 | A1 flat timing of the hierarchy, 10 ps hold uncertainty | at least 0 | slow setup +6.0 ps, fast hold +3.9 ps | release, `make own` |
@@ -108,8 +106,8 @@ scripted repair of the routed fill and top; the A1 repair of every level,
 which holds the partitions' edge margins, takes threshold-voltage swaps
 in the partitions and routes the top around any new partition shape; the
 hand-off views of both steppings at every level; `make signoff` from a
-clean checkout (release 1.0). Both steppings sign off whole at every
-level, and the own checks pass at every level and stepping.
+clean checkout; the three mends of rows D1 to D3 of the Design review, with
+their tests. The own checks pass at every level and stepping.
 
 RTL freeze: the RTL of every level was frozen at commit `a584c20`. One
 change followed, with its report as the reason: the fill drives its
@@ -118,11 +116,18 @@ the A0 top timed under A1's 100 ps left nine refill nets of up to 219 um
 across the fill at up to 141.5 ps, where no buffer can stand
 ([runs/top-43.rst](runs/top-43.rst)). It passed the bench, coverage,
 mutants and equivalence at the fill and the top in their whole sign-off
-runs.
+runs. The three mends of `50cb078` to `35ca65e` followed release 1.0, each
+with a case that failed on the released RTL as the reason; they change the
+top's reply slot, credit count and AHB-Lite slave, and leave the bank's
+and the fill's logic as it was. Two settings that their first fill layout
+took, and that the final layout no longer needs, stay in
+[eco/archive/fill-16.mk](eco/archive/fill-16.mk), outside the build and
+CI: the fill's global-route gate of 300 and its A1 hold margin of 3 ps,
+which ran at `237975e` (record top-46).
 
 Open: the power goal of every level and stepping stands in
-[signoff/pending](signoff/pending), so the design is not signed off. What
-the release also leaves unchecked or open for integration:
+[signoff/pending](signoff/pending), so the design is not signed off.
+What else is left unchecked or open for integration:
 - The macros have a typical timing view only, used at every corner, so
   every arc into or out of an SRAM at the slow and fast corners is an
   estimate (sign-off notes it on each level).
