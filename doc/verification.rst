@@ -45,8 +45,8 @@ in control logic. In the run at ``65405dd`` the bench catches 29 of the 30
 and 17 of the 20, against bars of 26 and 14. Sign-off replaced two drawn
 mutants that it found equivalent by its own rule (7 and 99).
 
-The four survivors are given in the table below. Three are proved to change
-no output of the block, so no bench run can catch them. The draw numbers
+The four survivors are given in the table below. Each is proved to change
+no output of the block, so no bench run can catch it. The draw numbers
 follow the RTL, and the same three mutations were numbered 6, 97 and 100
 before the reply, credit and slave mends.
 
@@ -57,15 +57,10 @@ Number Place                        Change                                Status
 98     rtl/tlb_skid_buffer.sv:37    ``spare_load`` is ``head_valid``,     Equivalent
                                     without ``accept``
 101    rtl/tlb_fill_alloc.sv:65     ``alloc_done`` has no reset           Equivalent
-105    rtl/tlb_inval_seq.sv:116     ``alloc_req`` is set on an allocator  Open, no
-                                    command in any state, not only idle   proof or test
+105    rtl/tlb_inval_seq.sv:116     ``alloc_req`` is set on an allocator  Equivalent
+                                    command in any state but the
+                                    allocator state, not only idle
 ====== ============================ ===================================== =============
-
-Mutant 105 is believed to be equivalent, because the command port's
-``start`` is a single pulse of a captured command, and the crossing's
-handshake holds the next command back until the sequencer has reported the
-last one done, so ``start`` never comes outside the idle state. That
-reasoning was not proved, and no proof job exists for it.
 
 2.1 Mutant 6
 ------------
@@ -104,6 +99,19 @@ In those cycles the sequencer is in reset or idle, where it ignores
 ``alloc_done``, and a take needs ``ready``, which stays low until zeroing has
 ended 256 cycles later. ``alloc_done`` goes nowhere else.
 
+2.4 Mutant 105
+--------------
+
+The mutant holds the idle state's match at 1 in the logic of ``alloc_req``
+alone; the allocator state's own branch keeps its priority. It differs only
+when ``start`` comes with the allocator opcode outside the idle state.
+``start`` is the registered ``capture`` of ``tlb_cmd_core``, which needs
+its own idle state, and that state is left on a capture and entered again
+only in or after the cycle in which the sequencer reports ``done`` and
+returns to idle itself. Both share the core reset. So ``start`` never comes
+outside the sequencer's idle state. In the check variant ``start`` is a free
+input, and the mutant then raises ``alloc_req`` in another state.
+
 3. Proofs
 =========
 
@@ -126,6 +134,10 @@ Mutant   Scope                                      Constraints
          synchronizer, with the PTE slot equations
          of ``tlb_fill_walks``
 101      ``tlb_fill_alloc`` and ``tlb_inval_seq``   None, the reset included
+105      ``tlb_cmd_core`` and ``tlb_inval_seq``     None (request, held word, both
+         (one capture stage, fed by the unchanged   resets, takes, ``poison_busy``
+         copy's ``done``, which the properties      and ``alloc_done`` free in every
+         hold equal to the mutant's)                cycle)
 ======== ========================================== =================================
 
 For mutant 6 a RAM pair is replaced by its pins. Its enables and addresses
@@ -134,20 +146,21 @@ read words are free under the same relation, which is what a RAM pair returns
 when its writes keep the relation.
 
 The proof jobs keep the earlier numbers in their names (``mutant_97`` for
-mutant 98, ``mutant_100`` for mutant 101). The modules in their scope did not
-change with the reply, credit and slave mends, and the results below were
-measured on this machine before them. ``make mutant-proofs`` was not run
-again at ``65405dd``.
+mutant 98, ``mutant_100`` for mutant 101). The results below come from
+``make mutant-proofs`` on this machine with the RTL of ``2a5ebc2``, which
+the commit that adds the mutant 105 jobs leaves unchanged.
 
 ================= ======== ======== ===========================================
 Job               Expected Result   Time
 ================= ======== ======== ===========================================
-mutant_6          PASS     PASS     209 s
-mutant_6_check    FAIL     FAIL     332 s, base bit 14 after zeroing
-mutant_97         PASS     PASS     552 s
-mutant_97_check   FAIL     FAIL     62 s, PTE word after 18 cycles
-mutant_100        PASS     PASS     89 s
+mutant_6          PASS     PASS     250 s
+mutant_6_check    FAIL     FAIL     207 s, base bit 14 after zeroing
+mutant_97         PASS     PASS     567 s
+mutant_97_check   FAIL     FAIL     42 s, PTE word after 18 cycles
+mutant_100        PASS     PASS     60 s
 mutant_100_check  FAIL     FAIL     1 s, ``alloc_done`` after a reset edge
+mutant_105        PASS     PASS     5 s
+mutant_105_check  FAIL     FAIL     1 s, ``alloc_req`` at step 9
 ================= ======== ======== ===========================================
 
 4. Known weaknesses

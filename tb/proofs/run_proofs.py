@@ -42,6 +42,19 @@ ALLOC_DONE_RESET = [("rtl/tlb_fill_alloc.sv", "tlb_fill_alloc", [
      "  // =========================================================================\n  // Copy addresses"),
 ])]
 
+# Mutant 105: the state match of the idle state's allocator branch stuck at 1
+# in the logic of alloc_req. The allocator state's own branch keeps its
+# priority, so in every other state a start with the allocator opcode sets
+# alloc_req.
+ALLOC_REQ_ANY_STATE = [("rtl/tlb_inval_seq.sv", "tlb_inval_seq", [
+    ("      inv_accept <= 1'b0;\n      case (state)\n",
+     "      inv_accept <= 1'b0;\n"
+     "      if (start && opcode == OP_ALLOC && state != SEQ_ALLOC) begin\n"
+     "        alloc_req <= 1'b1;\n"
+     "      end\n"
+     "      case (state)\n"),
+])]
+
 MUTANT_6 = {"harness": "mutant_6_pair.sv",
             "files": [path for path in COMMON if not path.startswith("sim/macros/")],
             "edits": ALLOC_ZERO_DATA,
@@ -54,6 +67,10 @@ MUTANT_97 = {"harness": "mutant_97_proof.sv",
 MUTANT_100 = {"harness": "mutant_100_proof.sv", "files": COMMON + ["rtl/tlb_inval_seq.sv"],
               "edits": ALLOC_DONE_RESET}
 
+MUTANT_105 = {"harness": "mutant_105_proof.sv",
+              "files": COMMON + ["rtl/tlb_sync.sv", "rtl/tlb_cmd_core.sv", "rtl/tlb_inval_seq.sv"],
+              "edits": ALLOC_REQ_ANY_STATE}
+
 # Each proof has a check variant, which must fail
 JOBS = [
     ("mutant_6", MUTANT_6, [], "abc pdr", "PASS"),
@@ -62,6 +79,8 @@ JOBS = [
     ("mutant_97_check", MUTANT_97, ["ANY_TAKE"], "abc bmc3", "FAIL"),
     ("mutant_100", MUTANT_100, [], "abc pdr", "PASS"),
     ("mutant_100_check", MUTANT_100, ["SEE_DONE"], "abc bmc3", "FAIL"),
+    ("mutant_105", MUTANT_105, [], "abc pdr", "PASS"),
+    ("mutant_105_check", MUTANT_105, ["FREE_START"], "abc bmc3", "FAIL"),
 ]
 
 # ---------------------------------------------------------------------------

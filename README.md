@@ -71,7 +71,7 @@ in [runs/signoff.csv](runs/signoff.csv), and the commits of every run in
 | Hit latency, request to response | at most 8 cycles | 8 | bench `+test=workload`, sign-off of each level |
 | Bench runs passing, RTL and gate level | 12 of 12 | 12 of 12 at every level | sign-off of each level |
 | Line and branch coverage | 90% | 100% / 100% / 99.5% and 98.8% | sign-off of each level |
-| Mutants caught | 85% of 30 | 97% / 87% / 97% | `65405dd`; three of the four top survivors are proved to change no output (`make mutant-proofs`), the fourth is open (Verification, section 2) |
+| Mutants caught | 85% of 30 | 97% / 87% / 97% | `65405dd`; the four top survivors are proved to change no output (`make mutant-proofs`, Verification, section 3) |
 | Setup WNS, func, slow corner | at least 0 | +11.4 / +2.3 / +34.8 ps | `65405dd`, A0 |
 | Hold WNS, fast corner, 5 ps uncertainty | at least 0 | +4.7 / +3.4 / +5.4 ps | `65405dd`, A0 |
 | Data transition, slow corner | 150 ps | 108.3 / 137.4 / 96.1 ps | release, A0; the top's A0 layout timed under the A1 constraints |
@@ -163,8 +163,8 @@ views-a1-LEVEL` (the A1 ECO of each level and its views, under
 (for A0 and A1 at every level: GDS, abstract, netlist, constraints of
 each mode, and Liberty and SPEF of each corner, under
 `build/handoff/STEPPING/LEVEL`), `make model` (the Murphi models, outside
-CI), `make mutant-proofs` (the proofs that three mutants change no
-output, outside CI), `make own` (the project's own
+CI), `make mutant-proofs` (the proofs that the four surviving mutants
+change no output, outside CI), `make own` (the project's own
 sign-off scripts) and `make signoff` (every level of both steppings from
 synthesis to GDS, the ECOs, the hand-off views, a recorded whole sign-off
 run of all six configurations side by side where they do not wait on each
