@@ -239,6 +239,7 @@ module tlb_bank
   for (genvar half = 0; half < 2; half++) begin : tag_half
     tlb_rf_128x64 u_rf (
       .clk        (clk),
+      .scan_en    (scan_en),
       .read_en    (tag_lookup & (way_valid[2*half] | way_valid[2*half+1])),
       .read_addr  (x_set),
       .read_data  (tag_read[half]),
@@ -253,6 +254,7 @@ module tlb_bank
   for (genvar way = 0; way < NUM_WAYS; way++) begin : data_way
     tlb_ram_128x64 u_ram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .chip_en    ((x_lookup & way_valid[way]) | (x_refill & fill_way[way])),
       .write_en   (x_refill),
       .addr       (x_set),
@@ -268,6 +270,7 @@ module tlb_bank
 
   tlb_rf_128x64 u_offset (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read_en    (x_lookup & (|way_valid)),
     .read_addr  (x_set),
     .read_data  (ofs_read),

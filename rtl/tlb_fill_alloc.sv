@@ -175,6 +175,7 @@ module tlb_fill_alloc
 
     tlb_ram_256x32 u_copy (
       .clk       (clk),
+      .scan_en   (scan_en),
       .chip_en   (ram_enable[b]),
       .write_en  (ram_write),
       .addr      (ram_addr[b]),
