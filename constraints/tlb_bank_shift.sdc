@@ -41,6 +41,18 @@ set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
 
+# Each macro clock pin sits behind its own clock gate and a buffer, which
+# join the tree where the registers' leaf buffers do (cts_post.tcl), so the
+# pins are clocked later than the registers. While the clocks are ideal,
+# the pins take that difference as latency: the pins' mean arrival less the
+# registers' at the slow corner after the tree, 60 ps in the bank (bank-7,
+# 31 to 79 ps over its ten pins) and in the fill (fill-17, 48 to 82 ps over
+# its four).
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set macro_cells [get_cells -hierarchical -filter "ref_name =~ fake*" *]
+  set_clock_latency 60 [get_pins -of_objects $macro_cells -filter "direction == input && name =~ *clk"]
+}
+
 # ---------------------------------------------------------------------------
 # Port budgets, as shares of the period outside the bank
 # ---------------------------------------------------------------------------
