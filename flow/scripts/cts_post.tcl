@@ -45,30 +45,32 @@ foreach inst [$block getInsts] {
 }
 if {![dict size $sources]} { error "cts: no leaf buffers on the free-running tree" }
 
-# A macro clock pin loads as much as 40 register pins, so each macro gets a
-# buffer of its own. It stands beside the macro's clock pins, outside the
-# halo, and joins the tree net that passes closest. Beside the nearest
-# register-only leaf instead, the buffers drove up to 88 um of wire into
-# the pins (104 to 114 ps at the slow corner), and at the pins but all on
-# that leaf's input net, they read 96 ps at their own inputs.
+# A macro clock pin loads as much as 40 register pins, which an ICGx1 drives
+# with about 184 ps of delay and 357 ps of transition at the slow corner.
+# So each macro gate drives a buffer of its own, which stands beside the
+# macro's clock pin, outside the halo, with the gate next to it. The gate
+# joins the tree net that passes closest, where the registers' leaf buffers
+# join it. Beside the nearest register-only leaf instead, a macro buffer
+# drove up to 88 um of wire into the pins (104 to 114 ps at the slow
+# corner), and at the pins but all on that leaf's input net, the buffers
+# read 96 ps at their own inputs.
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-set macros {}
 foreach entry $::macro_clock_pins {
-  lassign $entry name pin
-  dict lappend macros $name $pin
-}
-dict for {name pins} $macros {
-  set inst [$block findInst $name]
-  set box  [[$inst findITerm [lindex $pins 0]] getBBox]
-  set px   [expr {([$box xMin] + [$box xMax]) / 2}]
-  set py   [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign $entry gate_name name pin
+  set gate  [$block findInst $gate_name]
+  set inst  [$block findInst $name]
+  set iterm [$inst findITerm $pin]
+  set box   [$iterm getBBox]
+  set px    [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py    [expr {([$box yMin] + [$box yMax]) / 2}]
 
-  # Out of the macro and its halo, across the edge nearest to its clock pin
+  # Out of the macro and its halo, across the edge nearest to the pin
   set outline [$inst getBBox]
   set halo    $dbu
   if {[$inst getHalo] ne "NULL"} { set halo [expr {$dbu + [[$inst getHalo] xMin]}] }
+  set width [expr {[$buffer_master getWidth] + [[$gate getMaster] getWidth]}]
   set edges [list \
-    [list [expr {$px - [$outline xMin]}] [expr {[$outline xMin] - $halo - [$buffer_master getWidth]}] $py] \
+    [list [expr {$px - [$outline xMin]}] [expr {[$outline xMin] - $halo - $width}] $py] \
     [list [expr {[$outline xMax] - $px}] [expr {[$outline xMax] + $halo}] $py] \
     [list [expr {$py - [$outline yMin]}] $px [expr {[$outline yMin] - $halo - [$buffer_master getHeight]}]] \
     [list [expr {[$outline yMax] - $py}] $px [expr {[$outline yMax] + $halo}]]]
@@ -86,16 +88,25 @@ dict for {name pins} $macros {
       }
     }
   }
-  set stem   [string map {/ _ . _ [ _ ] _ \\ {}} $name]
+
+  # The buffer goes between the gate and the pin
+  set stem   [string map {/ _ . _ [ _ ] _ \\ {}} $name]_$pin
+  set gated  [$iterm getNet]
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$stem]
   set net    [odb::dbNet_create $block clknet_macro_$stem]
   $net setSigType CLOCK
+  $gated setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $net
+  $iterm connect $net
 
-  # A repeater halfway carries the clock over a reach longer than 40 um,
-  # where one buffer's input read 96 ps at the slow corner
+  # A repeater halfway carries the clock over a reach longer than 20 um.
+  # At 40 um one buffer's input read 96 ps at the slow corner, and two
+  # gates 28 to 30 um from a leaf net read 82.6 ps at their clock pins
+  # against the limit of 80.
   set feed [$block findNet $best]
-  if {$best_distance > 40 * $dbu} {
+  if {$best_distance > 20 * $dbu} {
     lassign $best_place sx sy
     set repeater [odb::dbInst_create $block $buffer_master clkbuf_macro_feed_$stem]
     set feed_net [odb::dbNet_create $block clknet_macro_feed_$stem]
@@ -106,12 +117,25 @@ dict for {name pins} $macros {
     $repeater setPlacementStatus PLACED
     set feed $feed_net
   }
-  [$buffer findITerm A] connect $feed
-  foreach pin $pins { [$inst findITerm $pin] connect $net }
-  $buffer setLocation $x $y
+  [$gate findITerm CLK] connect $feed
+
+  # The buffer at the pin's edge, the gate beside it, away from the macro
+  set gate_width [[$gate getMaster] getWidth]
+  if {$x < [$outline xMin]} {
+    $gate setLocation $x $y
+    $buffer setLocation [expr {$x + $gate_width}] $y
+  } elseif {$x >= [$outline xMax]} {
+    $buffer setLocation $x $y
+    $gate setLocation [expr {$x + [$buffer_master getWidth]}] $y
+  } else {
+    $buffer setLocation $x $y
+    set row [$buffer_master getHeight]
+    $gate setLocation $x [expr {$y < [$outline yMin] ? $y - $row : $y + $row}]
+  }
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked by %s at its clock pin, from %s, %.1f um away" \
-    $name [$buffer getName] $best [expr {$best_distance / double($dbu)}]]
+  $gate setPlacementStatus PLACED
+  puts [format "cts: %s/%s clocked by %s behind %s, from %s, %.1f um away" \
+    $name $pin [$buffer getName] $gate_name $best [expr {$best_distance / double($dbu)}]]
 }
 detailed_placement
 
@@ -166,6 +190,11 @@ foreach bterm [$block getBTerms] {
 set ::clock_tree_built 1
 source $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
+
+# The macro clock pins' latency, which the SDC sets while the clocks are
+# ideal, would keep them ideal from there on: the built tree replaces it
+set macro_cells [get_cells -hierarchical -filter "ref_name =~ fake*" *]
+unset_clock_latency [get_pins -of_objects $macro_cells -filter "direction == input && name =~ *clk"]
 
 # Scan enable stays free in the flow, so that the shift paths between
 # neighbouring flops get their hold repair; sign-off holds it in each mode
