@@ -153,20 +153,21 @@ VIEWS_BUILD       := $(abspath $(BUILD))/views
 # step. The fill's tree leaves an input path of its reply queue 1.4 ps short
 # of setup behind three hold buffers (fill-11), which the flow's repairs
 # before routing can't see and sizing on the routed database mends. It keeps
-# 5 ps of hold, as the top's repair does, and 3 ps of setup for the final
-# step's extraction. One round is enough: the later rounds of fill-13 traded
-# setup for hold buffers on the fill's input paths (-10.3, -10.7, -14.3 ps
-# by the repair's own extraction) and left a pin at 157.8 ps.
+# 5 ps of hold, as the top's repair does. One round is enough: the later
+# rounds of fill-13 traded setup for hold buffers on the fill's input paths
+# (-10.3, -10.7, -14.3 ps by the repair's own extraction) and left a pin at
+# 157.8 ps.
 #
-# The bank joined with its gated macro clocks (bank-7): its final step read
-# +4.5 ps of setup where sign-off read -0.8 ps on the same input path
-# (rf_ppn[13], behind two hold buffers), so the bank aims for 10 ps.
+# The bank joined with its gated macro clocks (bank-7). Its final step read
+# +4.5 ps of setup where sign-off read -0.8 ps on an input path behind two
+# hold buffers (rf_ppn[13]); the fill aimed at 3 ps and sign-off read
+# -1.3 ps on pte_valid, also behind two hold buffers (fill-19). Both aim for
+# 10 ps.
 ROUTE_REPAIR_LEVELS      := tlb_bank tlb_fill
 ROUTE_REPAIR_HOLD_MARGIN := 5
 ROUTE_REPAIR_SLEW_LIMIT  := 145
 ROUTE_REPAIR_ROUNDS      := 1
-ROUTE_REPAIR_SETUP_MARGIN := 3
-ROUTE_REPAIR_SETUP_MARGIN_tlb_bank := 10
+ROUTE_REPAIR_SETUP_MARGIN := 10
 
 define pnr_partition
 
@@ -184,7 +185,7 @@ GRT_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/cts $(FLOW_SCRIPTS)/grt_post.tcl $(FL
 # The routed repair's settings join the inputs in the same way
 ROUTE_ARGS_FILE_$(1) := $(PNR_BUILD)/$(1)/stamps/route_args.txt
 ROUTE_ARGS_$(1) := hold $(ROUTE_REPAIR_HOLD_MARGIN) slew $(ROUTE_REPAIR_SLEW_LIMIT) \
-  rounds $(ROUTE_REPAIR_ROUNDS) setup $(or $(ROUTE_REPAIR_SETUP_MARGIN_$(1)),$(ROUTE_REPAIR_SETUP_MARGIN))
+  rounds $(ROUTE_REPAIR_ROUNDS) setup $(ROUTE_REPAIR_SETUP_MARGIN)
 $$(shell printf '%s\n' '$$(ROUTE_ARGS_$(1))' | cmp -s - $$(ROUTE_ARGS_FILE_$(1)) || \
   printf '%s\n' '$$(ROUTE_ARGS_$(1))' > $$(ROUTE_ARGS_FILE_$(1)))
 
@@ -221,7 +222,7 @@ route-$(1): grt-$(1)
 	    RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=repair \
 	    ECO_INPUT_ODB=$(PNR_BUILD)/$(1)/results/5_route.odb ECO_SDC=$$(SDC_$(1)) \
 	    ECO_HOLD_MARGIN=$(ROUTE_REPAIR_HOLD_MARGIN) ECO_SLEW_LIMIT=$(ROUTE_REPAIR_SLEW_LIMIT) \
-	    ECO_THREADS=$(PNR_THREADS) ECO_ROUNDS=$(ROUTE_REPAIR_ROUNDS) ECO_SETUP_MARGIN=$(or $(ROUTE_REPAIR_SETUP_MARGIN_$(1)),$(ROUTE_REPAIR_SETUP_MARGIN)) \
+	    ECO_THREADS=$(PNR_THREADS) ECO_ROUNDS=$(ROUTE_REPAIR_ROUNDS) ECO_SETUP_MARGIN=$(ROUTE_REPAIR_SETUP_MARGIN) \
 	    ECO_OUTPUT_ODB=$(PNR_BUILD)/$(1)/results/5_route.odb ROUTE_CHECKS_FATAL=$(ROUTE_CHECKS_FATAL),true), \
 	  $(PNR_BUILD)/$(1)/results/5_route.odb)
 
