@@ -13,9 +13,13 @@ PNR_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Tree builder options of the router, per level: a skew bound (the builder
 # otherwise spends skew on timing), useful skew in the partitions, and the
-# clock slew limit at the top
-PNR_CTS_tlb_bank   := CTS_ARGS="-repair_clock_nets -max_skew 70 -useful_skew 60"
-PNR_CTS_tlb_fill   := CTS_ARGS="-repair_clock_nets -max_skew 70 -useful_skew 60 -max_slew 55 -distance_between_buffers 40"
+# clock slew limit at the top. The partitions' trees take buffers alone,
+# since each macro clock gate joins the tree net beside a register leaf
+# (flow/scripts/cts_post.tcl), which must carry the clock uninverted: on a
+# new build machine the builder rooted the fill's tree on an INVx8 and left
+# no uninverted path from the port to any leaf.
+PNR_CTS_tlb_bank   := CTS_ARGS="-repair_clock_nets -no_inverters -max_skew 70 -useful_skew 60"
+PNR_CTS_tlb_fill   := CTS_ARGS="-repair_clock_nets -no_inverters -max_skew 70 -useful_skew 60 -max_slew 55 -distance_between_buffers 40"
 
 # At the top, laypnr's CTS-0911 reserve used up a 60 ps skew limit, and
 # leaves of 64 pins missed the 60 ps clock slew: top-35 set a lower slew aim,
