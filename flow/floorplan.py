@@ -21,6 +21,7 @@ DBU = 1000
 
 # Targets
 UTILIZATION = {"tlb_bank": 0.52, "tlb_fill": 0.54}
+DIE_GOAL = {"tlb_bank": 8530.0, "tlb_fill": 13470.0}
 BANK_ASPECT = 116.0 / 83.5
 TOP_ASPECT = 1.6
 # The partitions were fitted to the top's power grid with their west edge
@@ -344,6 +345,12 @@ def main():
         # column of its target. Rounded up, the refill copies' 2 um2 of
         # cells cost the fill a whole column (top-44).
         core_w = round(round(core_area / core_h / SITE_W) * SITE_W, 4)
+
+        # A column less where the nearest one would pass the die area goal:
+        # the fill's netlist of a new build machine put 13,470.9 um2 against
+        # 13,470, at 53.98% of the core, and 54.02% with a column less.
+        if (core_w + 2 * CORE_INSET) * (core_h + 2 * CORE_INSET) > DIE_GOAL[args.level]:
+            core_w = round(core_w - SITE_W, 4)
         core = (CORE_INSET, CORE_INSET, CORE_INSET + core_w, CORE_INSET + core_h)
         die = (0.0, 0.0, round(core_w + 2 * CORE_INSET, 3), round(core_h + 2 * CORE_INSET, 3))
         if args.level == "tlb_bank":

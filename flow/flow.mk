@@ -169,6 +169,14 @@ ROUTE_REPAIR_SLEW_LIMIT  := 145
 ROUTE_REPAIR_ROUNDS      := 1
 ROUTE_REPAIR_SETUP_MARGIN := 10
 
+# The bank takes a second round. Its set index registers sample the lookup,
+# refill and invalidate ports through one gate, clocked about 22 ps after
+# the registers' mean at FF and 38 ps before it at SS, so these inputs have
+# little room either way. Rebuilt on a new machine (bank-8), one round left
+# rf_va[18] to x_set[0] at -1.9 ps of hold in sign-off; with a second round
+# sign-off read +6.8 ps of hold and +2.7 ps of setup.
+ROUTE_REPAIR_ROUNDS_tlb_bank := 2
+
 define pnr_partition
 
 # The tree builder's options join the inputs as a file, rewritten only when
@@ -185,7 +193,7 @@ GRT_INPUTS_$(1) = $(PNR_BUILD)/$(1)/stamps/cts $(FLOW_SCRIPTS)/grt_post.tcl $(FL
 # The routed repair's settings join the inputs in the same way
 ROUTE_ARGS_FILE_$(1) := $(PNR_BUILD)/$(1)/stamps/route_args.txt
 ROUTE_ARGS_$(1) := hold $(ROUTE_REPAIR_HOLD_MARGIN) slew $(ROUTE_REPAIR_SLEW_LIMIT) \
-  rounds $(ROUTE_REPAIR_ROUNDS) setup $(ROUTE_REPAIR_SETUP_MARGIN)
+  rounds $(or $(ROUTE_REPAIR_ROUNDS_$(1)),$(ROUTE_REPAIR_ROUNDS)) setup $(ROUTE_REPAIR_SETUP_MARGIN)
 $$(shell printf '%s\n' '$$(ROUTE_ARGS_$(1))' | cmp -s - $$(ROUTE_ARGS_FILE_$(1)) || \
   printf '%s\n' '$$(ROUTE_ARGS_$(1))' > $$(ROUTE_ARGS_FILE_$(1)))
 
@@ -222,7 +230,7 @@ route-$(1): grt-$(1)
 	    RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=repair \
 	    ECO_INPUT_ODB=$(PNR_BUILD)/$(1)/results/5_route.odb ECO_SDC=$$(SDC_$(1)) \
 	    ECO_HOLD_MARGIN=$(ROUTE_REPAIR_HOLD_MARGIN) ECO_SLEW_LIMIT=$(ROUTE_REPAIR_SLEW_LIMIT) \
-	    ECO_THREADS=$(PNR_THREADS) ECO_ROUNDS=$(ROUTE_REPAIR_ROUNDS) ECO_SETUP_MARGIN=$(ROUTE_REPAIR_SETUP_MARGIN) \
+	    ECO_THREADS=$(PNR_THREADS) ECO_ROUNDS=$(or $(ROUTE_REPAIR_ROUNDS_$(1)),$(ROUTE_REPAIR_ROUNDS)) ECO_SETUP_MARGIN=$(ROUTE_REPAIR_SETUP_MARGIN) \
 	    ECO_OUTPUT_ODB=$(PNR_BUILD)/$(1)/results/5_route.odb ROUTE_CHECKS_FATAL=$(ROUTE_CHECKS_FATAL),true), \
 	  $(PNR_BUILD)/$(1)/results/5_route.odb)
 

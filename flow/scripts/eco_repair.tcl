@@ -654,14 +654,22 @@ proc ::eco_resize_for_hold {margin floor} {
 # A hold buffer in front of a load pin of each path that the repair left,
 # tried at the pins with the most setup slack first and taken out again
 # where setup through it falls below the floor. It mends ends behind port
-# buffers, which the repair leaves alone.
+# buffers, which the repair leaves alone. Several paths of one end are
+# taken, each judged by the slack through its own buffer: the bank's set
+# index registers take eight VA bits through one gate, and an end judged
+# by its worst slack kept no buffer while two of its paths missed alike.
 proc ::eco_buffer_for_hold {margin floor} {
   set inserted 0
-  foreach end [::eco_hold_ends $margin] {
+  set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 \
+    -endpoint_path_count 8 -unique_paths_to_endpoint -slack_max $margin]
+  foreach end $paths {
+    set start [get_property $end startpoint]
     set endpoint [get_property $end endpoint]
-    set hold [get_property $end slack]
+    set now [find_timing_paths -path_delay min -from $start -to $endpoint]
+    if {$now eq "" || [get_property $now slack] >= $margin} { continue }
+    set hold [get_property $now slack]
     set candidates {}
-    foreach point [get_property $end points] {
+    foreach point [get_property $now points] {
       set pin [get_property $point pin]
       if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} { continue }
 
@@ -676,7 +684,7 @@ proc ::eco_buffer_for_hold {margin floor} {
       set buffer [insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins $name \
         -buffer_name hold_eco -net_name hold_eco_net]
       set output [get_pins [get_full_name $buffer]/Y]
-      if {[get_property $output slack_max] >= $floor && [get_property $endpoint slack_min] > $hold} {
+      if {[get_property $output slack_max] >= $floor && [get_property $output slack_min] > $hold} {
         incr inserted
         break
       }
