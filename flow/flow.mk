@@ -119,7 +119,7 @@ place-$(1): gpl-$(1)
 	    PLACE_ODB=3_6_place_repair_timing.odb RUN_LOG_NAME_STEM=write_views), \
 	  $(PNR_BUILD)/$(1)/results/3_6_place_repair_timing.odb)
 
-picture-$(1): place-$(1)
+picture-$(1): $(if $(filter wooler_tlb,$(1)),top-place,place-$(1))
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) LEVEL_DIR=$(PNR_BUILD)/$(1) \
 	  PICTURE_LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(FLOORPLAN_LEFS) \
 	    $$(wildcard $(PARTITION_LEFS))" \
