@@ -77,7 +77,8 @@
       "+test=regs +seed=8",
       "+test=core_reset +seed=9",
       "+test=fabric_reset +seed=10",
-      "+test=inval +seed=11"
+      "+test=inval +seed=11",
+      "+test=queue +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

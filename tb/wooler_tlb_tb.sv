@@ -4132,6 +4132,191 @@ module wooler_tlb_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Allocator writes beside PTEs, same-cycle misses and one port's order
+  // ---------------------------------------------------------------------------
+
+  // Held misses on four or eight ports are answered together, so that their
+  // PTEs arrive back to back, d cycles after the address phase of an
+  // allocator write to their own context. The sweep of d moves the burst
+  // of PTEs across the cycle in which the write takes the bank slots.
+  task automatic alloc_beside_ptes(logic [7:0] c, int trials);
+    for (int d = 0; d < trials; d++) begin
+      longint keys [$];
+      int     n;
+      int     id;
+      bit     e;
+      n = 4 + 4 * (d % 2);
+      for (int i = 0; i < n; i++) begin
+        logic [48:0] va;
+        longint      gk;
+        va = fresh_va(i % 4);
+        gk = granule_key(c, va);
+        ovr_g[gk] = random_pte(0, 1);
+        hold_g[gk] = 1;
+        keys.push_back(gk);
+        push_rand(i, c, va);
+      end
+      foreach (keys[i]) begin
+        int s;
+        wait_walk(keys[i], s);
+      end
+      reg_wr(REG_CTX, c);
+      reg_wr(REG_ALLOC, {1'b1, 7'(urand()), 24'(urand())});
+      id = ahb_submit(1, REG_CMD, CMD_ALLOC);
+      while (!present_cyc.exists(id)) @(ev_cycle);
+      fork
+        begin
+          automatic int dd = d;
+          cycles(dd);
+          release_all();
+        end
+      join_none
+      cmd_finish(id, CMD_ALLOC, e);
+      if (e) err("allocator write beside PTEs got ERROR");
+      wait_idle();
+      wait_outstanding(0, 400, "PTEs beside an allocator write");
+    end
+  endtask
+
+  // The queue is filled by 32 held misses, accepted one per cycle. They are
+  // answered from the newest down or from the oldest up, one more before
+  // each step, beside the one accepted at position keep, and in each step
+  // three or four banks miss in one cycle on walks that return at once.
+  // Every miss must be answered.
+  task automatic same_cycle_misses(logic [7:0] c, int keep, bit up);
+    logic [48:0] vas [32];
+    int          held [32];
+    int          freed;
+    int          steps;
+    int          together;
+    string       way;
+    for (int i = 0; i < 32; i++) begin
+      vas[i] = fresh_va(i % 4);
+      ovr_g[granule_key(c, vas[i])] = random_pte(0, rnd(0, 1));
+      hold_g[granule_key(c, vas[i])] = 1;
+      push_req(i % 8, c, vas[i], rand_acc());
+      cycles(1);
+    end
+    for (int i = 0; i < 32; i++) begin
+      wait_walk(granule_key(c, vas[i]), held[i]);
+      if (held[i] < 0) begin
+        release_all();
+        wait_outstanding(0, 2000, "same-cycle misses");
+        return;
+      end
+    end
+
+    release_walk(held[keep], 0);
+    freed    = 1;
+    steps    = 0;
+    together = 0;
+    for (int j = 0; j < 32; j++) begin
+      int     pos;
+      int     banks [$];
+      int     skip;
+      req_t   sent [$];
+      bit     same;
+      longint first;
+      pos = up ? j : 31 - j;
+      if (pos == keep) break;
+      release_walk(held[pos], 0);
+      freed++;
+      wait_outstanding(32 - freed, 300, "answered misses of the full queue");
+      if (freed < 3) continue;
+      cycles(2);
+
+      // Three or four banks, one port each
+      skip = (freed < 4 || (!up && steps % 2 == 0)) ? (steps / 2) % 4 : -1;
+      for (int b = 0; b < 4; b++) if (b != skip) banks.push_back(b);
+      foreach (banks[k]) begin
+        req_t        r;
+        logic [48:0] va;
+        int          p;
+        va = fresh_va(banks[k]);
+        ovr_g[granule_key(c, va)] = random_pte(0, rnd(0, 1));
+        p = banks[k] + 4 * rnd(0, 1);
+        r = new_req(p, c, va | 49'(urand() & 32'hffff), rand_acc());
+        sendq[p].push_back(r);
+        sent.push_back(r);
+      end
+      cycles(4);
+      same = 1;
+      first = -1;
+      foreach (sent[k]) begin
+        int t;
+        t = int'(sent[k].tag);
+        if (!outst[sent[k].port].exists(t)) same = 0;
+        else if (first < 0) first = outst[sent[k].port][t].t_acc;
+        else if (outst[sent[k].port][t].t_acc != first) same = 0;
+      end
+      if (same) together++;
+      wait_outstanding(32 - freed, 300, "three or four banks missing in one cycle");
+      steps++;
+    end
+    way = up ? "up" : "down";
+    $display("same-cycle misses: %0d steps %s beside position %0d, %0d with every miss accepted in one cycle",
+             steps, way, keep, together);
+    if (together == 0) err("same-cycle misses: no step had its misses accepted in one cycle");
+    release_all();
+    wait_outstanding(0, 2000, "same-cycle misses");
+  endtask
+
+  // One port fills the queue with n held misses, accepted one per cycle,
+  // and all are answered within a few cycles, in random order or newest
+  // first. The port's replies must leave oldest first, each within its bound.
+  task automatic one_port_order(logic [7:0] c);
+    for (int n = 24; n < 32; n++) begin
+      longint keys [$];
+      int     held [$];
+      for (int i = 0; i < n; i++) begin
+        req_t        r;
+        logic [48:0] va;
+        longint      gk;
+        va = fresh_va(i % 4);
+        gk = granule_key(c, va);
+        ovr_g[gk] = random_pte(0, rnd(0, 1));
+        hold_g[gk] = 1;
+        keys.push_back(gk);
+        r = new_req(0, c, va | 49'(urand() & 32'hffff), rand_acc());
+        r.ord   = 1;
+        r.bound = 1;
+        sendq[0].push_back(r);
+      end
+      foreach (keys[i]) begin
+        int s;
+        wait_walk(keys[i], s);
+        if (s >= 0) held.push_back(s);
+      end
+      cycles(8);
+      for (int i = 0; i < held.size(); i++) begin
+        if ((n / 2) % 2 == 1) release_walk(held[held.size() - 1 - i], i);
+        else release_walk(held[i], 0);
+      end
+      wait_outstanding(0, 8 * n + 300, "one port's replies");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: allocator writes beside PTEs, same-cycle misses and reply order
+  // ---------------------------------------------------------------------------
+
+  task automatic test_queue();
+    logic [7:0] cq;
+    cq = 8'h5E;
+    startup();
+    alloc_write(cq, {1'b1, 7'h0, 24'(urand())});
+    wr_pct  = 100;
+    pte_pct = 100;
+    dly_min = 1;
+    dly_max = 1;
+    alloc_beside_ptes(cq, 24);
+    dly_max = 4;
+    same_cycle_misses(cq, rnd(0, 12), 0);
+    same_cycle_misses(cq, rnd(19, 31), 1);
+    one_port_order(cq);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run: short four-state check of the control outputs
   // ---------------------------------------------------------------------------
 
@@ -4322,6 +4507,7 @@ module wooler_tlb_tb;
       "fabric_reset": test_fabric_reset();
       "stream":       test_stream();
       "regs":         test_regs();
+      "queue":        test_queue();
       "xcheck":       test_xcheck();
       default:        err($sformatf("unknown test %s", test_name));
     endcase
