@@ -77,8 +77,7 @@
       "+test=regs +seed=8",
       "+test=core_reset +seed=9",
       "+test=fabric_reset +seed=10",
-      "+test=inval +seed=11",
-      "+test=queue +seed=12"
+      "+test=inval +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2335,6 +2335,9 @@ module wooler_tlb_tb;
     queue_churn(cs, 40);
     age_churn(cs, 2500);
 
+    // Allocator writes beside PTEs, same-cycle misses and one port's order
+    queue_checks();
+
     // Replies of one port 8 cycles apart
     alloc_write(8'h02, {1'b1, 7'h0, 24'(urand())});
     reply_spacing(8'h02, 1, 8);
@@ -4296,14 +4299,13 @@ module wooler_tlb_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
-  // Run: allocator writes beside PTEs, same-cycle misses and reply order
-  // ---------------------------------------------------------------------------
-
-  task automatic test_queue();
+  // Phases of the stream run, with the walker always ready and PTEs
+  // returned promptly. The walker's settings of the run are restored after.
+  task automatic queue_checks();
     logic [7:0] cq;
+    int         saved [4];
     cq = 8'h5E;
-    startup();
+    saved = '{wr_pct, pte_pct, dly_min, dly_max};
     alloc_write(cq, {1'b1, 7'h0, 24'(urand())});
     wr_pct  = 100;
     pte_pct = 100;
@@ -4314,6 +4316,7 @@ module wooler_tlb_tb;
     same_cycle_misses(cq, rnd(0, 12), 0);
     same_cycle_misses(cq, rnd(19, 31), 1);
     one_port_order(cq);
+    {wr_pct, pte_pct, dly_min, dly_max} = {saved[0], saved[1], saved[2], saved[3]};
   endtask
 
   // ---------------------------------------------------------------------------
@@ -4507,7 +4510,6 @@ module wooler_tlb_tb;
       "fabric_reset": test_fabric_reset();
       "stream":       test_stream();
       "regs":         test_regs();
-      "queue":        test_queue();
       "xcheck":       test_xcheck();
       default:        err($sformatf("unknown test %s", test_name));
     endcase
