@@ -7,8 +7,9 @@ budgets recomputed. Rows R1 to R9 come from the review of the first plan,
 rows S1 and S2 from a second pass over the pipeline and the fault bit, and
 rows B1 to B3 from faults that the layout and the testbench found in the
 built design, rows C1 to C7 from a reading of the A0 and A1 records
-before the closing layouts, and rows D1 to D3 from cases run against the
-released design. The Wooler-TLB specification carries every fix, and each fault
+before the closing layouts, rows D1 to D3 from cases run against the
+released design, and rows P1 to P3 from the review of the change that
+gates each SRAM clock by its enable. The Wooler-TLB specification carries every fix, and each fault
 is listed below with the testbench run (``+test=NAME``) or the check that
 covers it.
 
@@ -326,3 +327,44 @@ covers it.
        wait states and carried out from a held copy of its address phase.
      - ``+test=fabric_reset``, transfers at the first three edges after
        ``hresetn`` rises
+   * - P1
+     - Gating each SRAM clock by its enable: a macro clock pin loads
+       25 fF, which an ``ICGx1`` drives with about 184 ps of delay and
+       357 ps of transition at SS, against 80 ps on clock nets and 58 ps
+       from the macro buffer. Balanced by the tree, the enable paths would
+       lose about 200 ps; absorbed by stage C, the worst read path
+       (+100.5 ps) would end near -38 ps.
+     - High
+     - Each gate drives a ``BUFx12f`` beside the macro's clock pin, with
+       the gate next to it, joining the tree where the registers' leaf
+       buffers join. The pins are then clocked 37 to 76 ps after the
+       registers' mean arrival: stage C keeps that much less time and the
+       macro inputs gain it. Hold on the macro inputs is repaired at FF.
+     - Bank and fill placement and post-tree timing, the own clock
+       transition check at SS, and sign-off's slack and electrical checks
+   * - P2
+     - The tree scripts took every macro clock pin off its net before the
+       tree and hung each macro on a new buffer fed only through buffers
+       from the clock port, so the gates would have been bypassed: the
+       register file's ``rclk`` and ``wclk`` would return to one free-running
+       buffer, equivalence would fail on the macro clock pins, and the power
+       would stay at 45.6 mW a bank.
+     - High
+     - Before the tree, the scripts take each macro's clock gate off the
+       clock net instead, and stop if a macro clock pin is driven by
+       anything but a gate that drives only that pin. After the tree, they
+       place the gate beside the pin behind its buffer and join it to the
+       tree.
+     - Equivalence at every level, and the power goals in sign-off
+   * - P3
+     - The clocks are ideal until the tree is built, so the gate and the
+       macro clock pin would be clocked at the same moment as the registers,
+       and neither the enable paths nor stage C would carry the gate's
+       delay at placement.
+     - Medium
+     - While the clocks are ideal, the constraints give the macro clock
+       pins the latency measured after the tree (60 ps, the pins' mean
+       arrival less the registers'), and the post-tree script removes it
+       once the clocks are propagated, since a latency left on a pin keeps
+       the clock ideal from there on.
+     - The bank's and the fill's post-tree timing against their placement

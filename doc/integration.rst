@@ -140,7 +140,10 @@ The block is designed for a static IR drop of 3% per rail, shared as 2% for
 its top grid and 1% inside each partition. The drop of the GPU's own grid
 comes on top of that figure and must be budgeted by the GPU. The figures for
 macro power and the grid are given in the Wooler-TLB specification, section
-9.7.
+9.7. Under the testbench's sustained workload at TT the block draws
+118.3 mW, of which its SRAMs draw 103.8 mW (section 9.8 there). Each SRAM is
+clocked only in the cycles that use it, so the power follows the lookup
+and refill rate.
 
 6. Timing at the boundary
 =========================

@@ -292,6 +292,42 @@ select at stage C is therefore qualified by the valid bits registered at
 stage B, never by the macro outputs alone. Holding the valid bits in flops
 also lets invalidate-all clear every entry in one cycle.
 
+3.3 Macro clocks
+----------------
+
+Each macro port is clocked only in the cycles that use it. The RAM wrappers
+put a clock gate (the project's wrapper on ``ICGx1_ASAP7_75t_R``, test enable
+``scan_en``) before each macro clock pin, enabled by that port's own enable:
+
+============================ ===============================================
+Clock pin                    Gate enable
+============================ ===============================================
+Data macro ``clk``           Chip enable: read of a valid way, or refill
+Tag and offset ``rclk``      Read enable (section 3.2)
+Tag and offset ``wclk``      Write enable of a refill
+Allocator copy ``clk``       Chip enable, a register of the fill
+============================ ===============================================
+
+A macro whose clock stops keeps its contents and its output, as it does when
+its enable is low, so the gates change no function. In shift mode
+``scan_en`` opens every gate.
+
+An ``ICGx1`` would drive a macro clock pin's 25 fF with about 184 ps of delay
+and 357 ps of transition at SS, against the 80 ps limit on clock nets. Each
+gate therefore drives a ``BUFx12f`` beside the macro's clock pin, with the
+gate next to it, and the gate joins the free-running tree where the
+registers' leaf buffers join it, with a repeater halfway when that net passes
+more than 20 um away. The enable paths end at the gate, which is clocked
+about one leaf buffer before the registers; the macro pins are clocked after
+them. After the tree, at SS, the bank's ten macro clock pins arrive 37 to
+76 ps after the mean of its registers and the fill's four 39 to 63 ps after
+(bank-9, fill-22). The bank's macro enables keep at least 63.2 ps of setup at
+their gates and its paths from the macro outputs 84.2 ps (the flow's
+extraction, bank-9).
+Until the tree is built the clocks are ideal, so the constraints give the
+macro clock pins 60 ps of latency, the difference measured after the tree,
+and the tree script removes it once the clocks are propagated.
+
 4. Misses and refills
 =====================
 
@@ -908,6 +944,30 @@ so the limit is shared as 2% for the top grid and 1% inside each partition.
 For IR, every 128x64 macro counts 2.0 mW and every 256x32 macro 1.2 mW, which
 gives 14.0 mW of macro power per bank, 4.8 mW in the fill and 60.8 mW for the
 block.
+
+9.8 Power under the workload
+----------------------------
+
+The power goals are 32.0 mW for a bank, 18.5 mW for the fill and 150.0 mW
+for the block, each under the testbench's workload run at the clock's
+period. A macro draws its clock pin's internal power at every edge that
+reaches it, whether its enable is high or not, so with free-running macro
+clocks the bank's seven macros drew 43.4 of its 45.6 mW. The valid bits
+(section 3.2) keep the read enables low for invalid ways, and the macro
+clock gates (section 3.3) stop the clock of every port in the cycles in
+which its enable is low, so a macro draws power only in the cycles that
+read or write it.
+
+The table gives the power that sign-off reads at TT under the workload, in
+the run at ``3a76fcf``.
+
+============ ========== ============ ==========
+Level        Total      Macros       Goal
+============ ========== ============ ==========
+tlb_bank     21.8 mW    19.8 mW      32.0 mW
+tlb_fill     16.6 mW    13.4 mW      18.5 mW
+wooler_tlb   118.3 mW   103.8 mW     150.0 mW
+============ ========== ============ ==========
 
 10. Timing budgets
 ==================

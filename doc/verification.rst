@@ -14,34 +14,48 @@ proofs are kept in ``tb/proofs``.
 1. Bench runs
 =============
 
-The runs are listed in ``design.json``, and sign-off allows them 40 s
-together. The times below were measured by sign-off's bench check at this
-revision, 28.5 s in all.
+The runs are listed in ``design.json``, and sign-off allows at most 12 runs
+and 40 s for them together. The times below were measured by
+``tb/run_bench.py`` in Verilator at ``3a76fcf``, 18.2 s in all.
 
 ================================ ====== ======================================
 Run                              Time   Main subject
 ================================ ====== ======================================
 test=workload                    0.2 s  Throughput and hit latency figures
-test=random,seed=1,pool=compact  2.0 s  Random traffic over a small page pool
-test=random,seed=2,pool=wide     1.9 s  Random traffic over a wide page pool
-test=inval,seed=3                3.6 s  Invalidates against traffic and walks
-test=refill,seed=4               4.2 s  Refill, pseudo-LRU and large pages
-test=core_reset,seed=5           3.2 s  Core reset and allocator zeroing
-test=fabric_reset,seed=6         0.8 s  Fabric reset beside traffic, and
+test=random,seed=1,pool=compact  1.4 s  Random traffic over a small page pool
+test=random,seed=2,pool=wide     1.3 s  Random traffic over a wide page pool
+test=inval,seed=3                2.4 s  Invalidates against traffic and walks
+test=refill,seed=4               2.5 s  Refill, pseudo-LRU and large pages
+test=core_reset,seed=5           1.7 s  Core reset and allocator zeroing
+test=fabric_reset,seed=6         0.5 s  Fabric reset beside traffic, and
                                         transfers as the reset ends
-test=stream,seed=7               4.6 s  Streams, merges, the miss queue, reply
-                                        spacing and credits with held misses
-test=regs,seed=8                 0.3 s  Register map and command errors
-test=core_reset,seed=9           2.9 s  Core reset, second seed
-test=fabric_reset,seed=10        0.8 s  Fabric reset, second seed
-test=inval,seed=11               3.7 s  Invalidates, second seed
+test=stream,seed=7               3.4 s  Streams, merges, the miss queue, reply
+                                        spacing, credits with held misses,
+                                        and the queue checks below
+test=regs,seed=8                 0.2 s  Register map and command errors
+test=core_reset,seed=9           1.7 s  Core reset, second seed
+test=fabric_reset,seed=10        0.6 s  Fabric reset, second seed
+test=inval,seed=11               2.2 s  Invalidates, second seed
 ================================ ====== ======================================
+
+The queue checks of the stream run drive three cases that random traffic
+seldom reaches:
+
+- PTE words returned back to back while an allocator write is taken, with
+  the burst swept over 24 cycles around the write. Every reply must come,
+  with the old or the new allocator entry.
+- Three and four banks missing in one cycle against a full miss queue that
+  is answered one entry at a time, from the newest or the oldest end, so
+  that the free entries lie apart. Every miss must be answered.
+- One port holding 24 to 31 misses whose PTEs return at once, in random
+  order or newest first. The replies must leave oldest first, each within
+  the reply bound of the Wooler-TLB interface, section 5.
 
 2. Mutants
 ==========
 
 Sign-off's mutants check at the top draws 30 mutants over all modules and 20
-in control logic. In the run at ``65405dd`` the bench catches 29 of the 30
+in control logic. In the run at ``3a76fcf`` the bench catches 29 of the 30
 and 17 of the 20, against bars of 26 and 14. Sign-off replaced two drawn
 mutants that it found equivalent by its own rule (7 and 99).
 
@@ -112,6 +126,31 @@ returns to idle itself. Both share the core reset. So ``start`` never comes
 outside the sequencer's idle state. In the check variant ``start`` is a free
 input, and the mutant then raises ``alloc_req`` in another state.
 
+2.5 Partition draws
+-------------------
+
+The sign-off of each partition draws its own 30 and 20 mutants over the
+partition's modules. In the run at ``3a76fcf`` the bank's runs catch 29 of
+30 and 20 of 20, and the fill's 29 of 30 and 19 of 20, against the same bars.
+The queue checks of the stream run catch four fill mutants that had survived
+the earlier runs: the PTE buffer's slot clear inverted
+(``tlb_fill_pte.sv:48``), the second-lowest and second-highest free entry
+picks of the miss queue (two mutants at ``tlb_fill_miss.sv:232``) and the
+age triangle's hold term inverted (``tlb_fill_queue.sv:173``).
+
+The three survivors below are neither caught nor proved, and stay open.
+
+========= ============================ ================================== ======
+Partition Place                        Change                             Status
+========= ============================ ================================== ======
+bank      rtl/tlb_bank.sv:246          Tag half 1's write enable is set   Open
+                                       on every refill, whatever its way
+fill      rtl/tlb_fill_walks.sv:415    Walk record 19 takes bank 2's key  Open
+                                       when that miss joins a walk
+fill      rtl/tlb_fill_walks.sv:264    ``rf_lp_valid`` ignores            Open
+                                       ``inv_accept`` (control draw)
+========= ============================ ================================== ======
+
 3. Proofs
 =========
 
@@ -181,3 +220,5 @@ hand in the new reply, credit and slave logic.
   only a master outside AHB-Lite's reset rule can do (Wooler-TLB interface,
   section 6).
 - The rate of hits with more than 20 misses waiting is not measured.
+- The three survivors of the partitions' draws (section 2.5) have neither
+  a test that catches them nor a proof that they change no output.

@@ -2,6 +2,16 @@
 eco-tlb_bank: A1 hold and transition repair of the bank
 =========================================================
 
+The ``make signoff`` run at ``3a76fcf`` (record signoff-3a76fcf) repaired
+bank-9, the bank with gated macro clocks built on the new build machine, by
+the same scripts. The repair resized 8 cells and moved 1, and the swap step
+changed nothing. Its whole run passed 29 checks: SIGNOFF PASS, with setup
++8.0 ps (``inv_valid`` to ``x_req[31]``), hold +1.8 ps (``rf_valid`` to
+``x_set[0]``), the worst data pin at 93.1 ps, no cell added and 0.006 % of
+cells moved. The repair's own extraction read hold -6.2 ps at two ends,
+with the port budgets' reference pin that the flow takes (record bank-7,
+section 3). The text below is the record of release 1.0's A1 bank.
+
 The ``make signoff`` run at ``65405dd`` (record signoff-65405dd) rebuilt
 the same A1 database (the same DEF) from the same A0 bank, and its whole
 run passed every check that it passed here. It ended SIGNOFF OPEN only on

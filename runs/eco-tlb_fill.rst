@@ -2,6 +2,15 @@
 eco-tlb_fill: A1 hold and transition repair of the fill
 =========================================================
 
+The ``make signoff`` run at ``3a76fcf`` (record signoff-3a76fcf) repaired
+fill-22, the fill with gated macro clocks built on the new build machine,
+by the same scripts. Three rounds took the 84 data pins over the repair's
+aim to none, adding 43 cells (0.09 %) and moving 40, and the swaps changed
+9 cells (1 to LVT, 8 to SLVT). Its whole run passed 29 checks: SIGNOFF
+PASS, with setup +4.9 ps (``alloc_req`` to ``u_walks.slot_take[0]``), hold
++3.2 ps, the worst data pin at 92.0 ps, and 0.091 % of cells added and
+0.084 % moved. The text below is the record of release 1.0's A1 fill.
+
 The ``make signoff`` run at ``65405dd`` (record signoff-65405dd) rebuilt
 the same A1 database (the same DEF) from the same A0 fill, and its whole
 run passed every check that it passed here. It ended SIGNOFF OPEN only on

@@ -2,6 +2,15 @@
 eco-wooler_tlb: A1 hold and transition repair of the top
 =========================================================
 
+The ``make signoff`` run at ``3a76fcf`` (record signoff-3a76fcf) repaired
+top-52, the top on the gated partitions bank-9 and fill-22, by the same
+scripts, timing the partitions by their A1 views of the same run. The
+repair resized one cell and rerouted two nets. Its whole run passed 30
+checks: SIGNOFF PASS, with setup +31.7 ps (``u_reply_slot.pending[1]`` to
+``g_stage[1].lk_req_q[9]``), hold +2.4 ps (``wlk_pte_data[27]`` to the
+walker link's spare PTE register), the worst data pin at 93.9 ps, and no
+cell added or moved. The text below is the record of release 1.0's A1 top.
+
 The A1 repair of the top ran on the repaired A0 top of top-45 in the
 ``make signoff`` run of release 1.0, at commit ``48455d7`` in a clean clone,
 four threads (record release-1.0). It reads

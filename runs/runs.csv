@@ -98,3 +98,22 @@ eco-a1-fill-6,tlb_fill,signoff,6.3,0.0,-0.9,,0,,5528424
 eco-a1-top-9,wooler_tlb,signoff,13.9,0.0,1.3,,0,,5528424
 eco-a1-fill-7,tlb_fill,signoff,6.6,0.0,2.4,,0,,237975e
 fill-16,tlb_fill,signoff,5.3,0.0,4.6,288,0,6905.6,41c77d9
+bank-6,tlb_bank,signoff,11.4,0.0,4.7,,,,65405dd
+fill-14,tlb_fill,signoff,2.3,0.0,3.4,,,,65405dd
+top-49,wooler_tlb,signoff,34.8,0.0,5.4,,,,65405dd
+eco-a1-bank-3,tlb_bank,signoff,8.4,0.0,3.9,,,,65405dd
+eco-a1-fill-5,tlb_fill,signoff,4.9,0.0,1.0,,,,65405dd
+eco-a1-top-10,wooler_tlb,signoff,35.1,0.0,2.8,,,,65405dd
+bank-7,tlb_bank,signoff,1.5,0.0,5.2,,,,5523ec1
+fill-18,tlb_fill,grt,,,,,,,db50087
+fill-19,tlb_fill,signoff,-1.3,,,,,,db50087
+fill-20,tlb_fill,signoff,1.7,0.0,4.1,,,,5523ec1
+top-50,wooler_tlb,signoff,12.0,0.0,0.8,,,,5523ec1
+bank-8,tlb_bank,signoff,3.2,0.0,-1.9,,0,2269.7,1e2556e
+fill-21,tlb_fill,signoff,5.4,0.0,6.7,,0,6793.1,1e2556e
+bank-9,tlb_bank,signoff,2.7,0.0,6.8,,0,2269.7,3a76fcf
+fill-22,tlb_fill,signoff,5.2,0.0,8.0,,0,6875.5,3a76fcf
+top-52,wooler_tlb,signoff,33.6,0.0,5.4,,0,4276.5,3a76fcf
+eco-a1-bank-4,tlb_bank,signoff,8.0,0.0,1.8,,0,2269.8,3a76fcf
+eco-a1-fill-8,tlb_fill,signoff,4.9,0.0,3.2,,0,6882.1,3a76fcf
+eco-a1-top-11,wooler_tlb,signoff,31.7,0.0,2.4,,0,4276.5,3a76fcf
