@@ -186,17 +186,17 @@ when its writes keep the relation.
 
 The proof jobs keep the earlier numbers in their names (``mutant_97`` for
 mutant 98, ``mutant_100`` for mutant 101). The results below come from
-``make mutant-proofs`` on this machine with the RTL of ``2a5ebc2``, which
-the commit that adds the mutant 105 jobs leaves unchanged.
+``make mutant-proofs`` on the build machine with the RTL of ``3a76fcf``, whose
+RAM wrappers gate the macro clocks.
 
 ================= ======== ======== ===========================================
 Job               Expected Result   Time
 ================= ======== ======== ===========================================
-mutant_6          PASS     PASS     250 s
-mutant_6_check    FAIL     FAIL     207 s, base bit 14 after zeroing
-mutant_97         PASS     PASS     567 s
-mutant_97_check   FAIL     FAIL     42 s, PTE word after 18 cycles
-mutant_100        PASS     PASS     60 s
+mutant_6          PASS     PASS     118 s
+mutant_6_check    FAIL     FAIL     247 s, base bit 14 after zeroing
+mutant_97         PASS     PASS     406 s
+mutant_97_check   FAIL     FAIL     32 s, PTE word after 18 cycles
+mutant_100        PASS     PASS     230 s
 mutant_100_check  FAIL     FAIL     1 s, ``alloc_done`` after a reset edge
 mutant_105        PASS     PASS     5 s
 mutant_105_check  FAIL     FAIL     1 s, ``alloc_req`` at step 9
