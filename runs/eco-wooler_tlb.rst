@@ -97,7 +97,7 @@ Figure                           before (A0)         after (A1)
 ================================ =================== ===================
 setup, sign-off SS               +58.5 ps            +58.5 ps
 hold, sign-off FF                +4.0 ps (5 ps)      +3.1 ps (10 ps)
-worst data pin, SS               58.6 ps             96.1 ps
+data pin of least slack, SS      58.6 ps (*)         96.1 ps
 clock transition TT, registers   36.4 ps             36.4 ps
 port skew, SS, clk               14.1 ps             14.1 ps
 static IR drop, VDD              1.50 %              1.50 %
@@ -108,6 +108,9 @@ instances swapped in Vt          --                  0 (0.00 %)
 hold cells, share of cell area   4.52 %              4.52 %
 SLVT cells, top's own            0.0 %               0.0 %
 ================================ =================== ===================
+
+(*) a pin held to a partition model's tighter limit; timed under the
+A1 constraints, the A0 top's worst pin had 96.1 ps (section 1).
 
 The own flat timing of the A1 hierarchy (runs/own_checks.rst) passes at
 both corners in both modes with 10 ps of hold uncertainty: slow setup

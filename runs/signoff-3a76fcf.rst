@@ -116,7 +116,7 @@ items of each run's report)::
     setup SS, ps      +2.7     +5.2     +33.6    +8.0     +4.9     +31.7
     hold FF, ps       +6.8     +8.0     +5.4     +1.8     +3.2     +2.4
     hold uncert., ps  5        5        5        10       10       10
-    worst data, ps    123.5    123.5    60.9     93.1     92.0     93.9
+    worst data, ps    123.5    123.5    93.9 *   93.1     92.0     93.9
     data limit, ps    150      150      150      100      100      100
     clock TT, ps      39.5     49.7     36.9     39.5     49.7     36.9
     port skew, ps     17.5     25.4     13.9     17.6     27.6     13.9
@@ -126,6 +126,19 @@ items of each run's report)::
     mutants, %        97       97       97       97       97       97
     bench runs, s     21.3     20.8     23.8     22.7     21.6     25.5
     added / moved, %  --       --       --       0/0.006  0.09/0.08 0/0
+
+    * the A0 top timed under the A1 constraints (make transition-a0)
+
+Sign-off's electrical check names the pin of least slack. Every pin of the
+A1 configurations and of the A0 partitions is held to the same limit, so
+that pin has the largest transition there. The A0 top's run names
+``u_fill/c_req[120]`` at 60.9 ps against the 109.2 ps that the fill's model
+gives it, while top pins under the 150 ps limit have more. ``make
+transition-a0`` times each A0 layout of this build again under its A1
+constraints, which hold every pin to 100 ps at most: the top's worst pin
+is then ``load_slew18119/A`` at 93.9 ps against 100 ps, the bank's
+``rebuffer885/Y`` at 123.5 ps and the fill's ``rebuffer15788/A`` at
+123.5 ps, the pins that the A0 runs name.
 
 The bank's and the fill's mutant draws each leave one survivor in 30 and
 the fill's control draw one in 20 (Verification, section 2.5). Power is

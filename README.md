@@ -71,7 +71,7 @@ in [runs/signoff.csv](runs/signoff.csv), and the commits of every run in
 | Mutants caught | 85% of 30 | 97% / 97% / 97% | the top's four survivors are proved to change no output (`make mutant-proofs`); the bank's and the fill's survivors are open (Verification, section 2.5) |
 | Setup WNS, func, slow corner | at least 0 | +2.7 / +5.2 / +33.6 ps | A0 |
 | Hold WNS, fast corner, 5 ps uncertainty | at least 0 | +6.8 / +8.0 / +5.4 ps | A0 |
-| Data transition, slow corner | 150 ps | 123.5 / 123.5 / 60.9 ps | A0 |
+| Data transition, slow corner | 150 ps | 123.5 / 123.5 / 93.9 ps | A0, each layout timed again under its A1 constraints (`make transition-a0`); the A0 sign-off names the top's pin of least slack, `u_fill/c_req[120]` at 60.9 ps against the fill model's 109.2 ps |
 | Clock-net transition, slow corner, every clock pin | 80 ps | at most 76.7 ps at every level | `make own` (`clock_transition`) |
 | Clock transition at TT, register clock pins | 60 ps | 39.5 / 49.7 / 36.9 ps | A0 and A1 |
 | Port-register skew | 47.2 ps | 17.5 / 25.4 / 13.9 ps | A0 |
@@ -172,7 +172,9 @@ each mode, and Liberty and SPEF of each corner, under
 `build/handoff/STEPPING/LEVEL`), `make model` (the Murphi models, outside
 CI), `make mutant-proofs` (the proofs that the four surviving mutants
 change no output, outside CI), `make own` (the project's own
-sign-off scripts) and `make signoff` (every level of both steppings from
+sign-off scripts), `make transition-a0` (each A0 layout's electrical check
+under its A1 constraints, which names the pin of largest transition, after
+`make signoff`) and `make signoff` (every level of both steppings from
 synthesis to GDS, the ECOs, the hand-off views, a recorded whole sign-off
 run of all six configurations side by side where they do not wait on each
 other, and the own checks; 85 minutes on 15 cores at `3a76fcf`, outside CI). `build/`
