@@ -212,8 +212,8 @@ used only when all four ways are valid, by which time every way has been
 refilled. A large-page refill replaces an entry that holds the same page,
 else the lowest-numbered invalid entry, else the entry that a round-robin
 pointer names. The pointer starts at entry 0 after a core reset and
-advances by one, modulo the 16 entries, for every large-page refill that
-replaces the entry that the pointer names. A 2 MB page is
+advances by one, modulo the 16 entries, for every large-page refill into a
+full array that holds no entry of the same page. A 2 MB page is
 written into the large-page array of all four banks at once, and replaces an
 entry that holds the same 2 MB page. Each 64 KB granule of a 2 MB page that
 misses walks once, so one 2 MB page can be walked several times. A PTE with
@@ -388,12 +388,13 @@ the fabric registers keep their values. STATUS.core_ready falls within 4
 the client readies rising. A command that was busy is abandoned
 (STATUS.busy falls) within 8 ``hclk`` cycles.
 
-While the fabric reset is in effect, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
-The fabric registers return to their reset values. An AHB-Lite transfer
+While the fabric reset is in effect, ``ahb_hresp`` is 0, and ``ahb_hreadyout``
+is 1 except while a transfer is held as below. The fabric registers return to their reset values. An AHB-Lite transfer
 whose address phase is sampled at the first, second or third rising edge of
 ``hclk`` after ``hresetn`` rises is held with wait states until the reset has
 ended, and is then carried out. Its data phase ends with its normal response
-at the fifth rising edge after the rise, so a master that leaves reset with
+at the fifth rising edge after the rise, or at the sixth for an ERROR, whose
+response takes AHB-Lite's two cycles, so a master that leaves reset with
 ``hresetn`` loses no transfer. A transfer sampled at or after the edge at
 which the reset takes effect while ``hresetn`` is low comes only from a
 master that does not share ``hresetn``, which AHB-Lite does not allow. The

@@ -212,9 +212,12 @@ hand in the new reply, credit and slave logic.
   time was never recorded. The reply-spacing checks of the same run fail
   such a reply instead.
 - A copy of the fill that clears ``reply_valid`` one cycle early (from
-  ``read_q`` in place of ``read_late_q`` in ``tlb_fill_queue``) passes every
-  run. The top ignores its registered copy of ``reply_valid`` in the two
-  cycles after a take, so by reasoning the change reaches no output of the
+  ``reply_take`` in place of its registered copy ``take_q`` in
+  ``tlb_fill_queue``) passes all 12 runs in Verilator on the RTL of
+  ``357c405``. The top reads ``reply_valid`` only through its registered
+  copy in ``tlb_reply_slot``, which makes no new reservation for a port in
+  the seven cycles after the port's last one, and the change moves the fall
+  only within those cycles, so by reasoning it reaches no output of the
   block. No proof of that was run.
 - No run offers an AHB-Lite transfer after ``hresetn`` has fallen, which
   only a master outside AHB-Lite's reset rule can do (Wooler-TLB interface,
