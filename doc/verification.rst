@@ -138,27 +138,34 @@ the earlier runs: the PTE buffer's slot clear inverted
 picks of the miss queue (two mutants at ``tlb_fill_miss.sv:232``) and the
 age triangle's hold term inverted (``tlb_fill_queue.sv:173``).
 
-The three survivors below are neither caught nor proved, and stay open.
+Of the three survivors below (draw numbers of the run at ``3a76fcf``), two
+are proved to change no output of their partition (section 3). The third is
+neither caught nor proved, and stays open.
 
-========= ============================ ================================== ======
-Partition Place                        Change                             Status
-========= ============================ ================================== ======
-bank      rtl/tlb_bank.sv:246          Tag half 1's write enable is set   Open
-                                       on every refill, whatever its way
-fill      rtl/tlb_fill_walks.sv:415    Walk record 19 takes bank 2's key  Open
-                                       when that miss joins a walk
-fill      rtl/tlb_fill_walks.sv:264    ``rf_lp_valid`` ignores            Open
-                                       ``inv_accept`` (control draw)
-========= ============================ ================================== ======
+========= ====== ============================ ============================== ==========
+Partition Number Place                        Change                         Status
+========= ====== ============================ ============================== ==========
+bank      22     rtl/tlb_bank.sv:246          Tag half 1's write enable is   Equivalent
+                                              set on every refill, whatever
+                                              its way
+fill      24     rtl/tlb_fill_walks.sv:415    Walk record 19 takes bank 2's  Equivalent
+                                              key when that miss joins a
+                                              walk
+fill      95     rtl/tlb_fill_walks.sv:264    ``rf_lp_valid`` ignores        Open
+                                              ``inv_accept`` (control draw)
+========= ====== ============================ ============================== ==========
 
 3. Proofs
 =========
 
-``make mutant-proofs`` writes a mutated copy of the RTL for each survivor and
-proves it against the unchanged RTL with SymbiYosys and ABC's PDR. Both copies
-take the same inputs from a common reset, and registers without a reset
-start at zero in both for mutant 6. Each proof has a check variant, which
-must fail and shows that the property can see the mutant.
+``make mutant-proofs`` writes a mutated copy of the RTL for each survivor of
+the top's draws and proves it against the unchanged RTL with SymbiYosys and
+ABC's PDR. Both copies take the same inputs from a common reset, and
+registers without a reset start at zero in both for mutant 6. For the two
+partition survivors the harness restates the few RTL lines that the mutant
+changes or that tie it to its effect, and the job stops if those lines are
+no longer in the RTL. Each proof has a check variant, which must fail and
+shows that the property can see the mutant.
 
 The proofs cover the parts of the block below. Their inputs are free but
 for the constraints given.
@@ -177,7 +184,35 @@ Mutant   Scope                                      Constraints
          (one capture stage, fed by the unchanged   resets, takes, ``poison_busy``
          copy's ``done``, which the properties      and ``alloc_done`` free in every
          hold equal to the mutant's)                cycle)
+22 bank  Tag half 1's ``tlb_rf_128x64`` with its    None; the copies start from equal
+         macro model, with the enable, mask and     words, whatever they are
+         read equations of ``tlb_bank``
+24 fill  ``tlb_fill_walks``; then ``tlb_fill_miss`` None, the reset included; the
+                                                    second proof assumes the first's
+                                                    four results
 ======== ========================================== =================================
+
+Mutant 22 of the bank's draw writes tag half 1 on a refill to way 0 or 1
+with an all-zero mask. The proof runs two copies of the half's register
+file, wrapper and macro model, fed by the bank's enable, mask and read
+equations, and watches one word at a free address that stays fixed: the
+word must be equal in both copies in every cycle, and so must the read
+word after a read of it. Since the address is free, that covers every word
+and every read. The words stay arrays, and the Yices solver proves the
+property by induction at depth 3. The check variant gives the mutant's
+extra writes a full mask.
+
+Mutant 24 of the fill's draw adds bank 2's key to record 19's new key
+whenever that miss joins walk 19. The record takes the key only in a
+cycle that allocates walk 19, so the mutant acts only if one miss joins a
+walk that another allocates in the same cycle. Two proofs rule that out.
+The first, on ``tlb_fill_walks`` with every input free, shows that the
+table never shows an open walk free, and that it shows no walk free that
+in the cycle before was allocated, open, or not free and landed on by a
+miss, unless the reset acted at the edge between. The second, on
+``tlb_fill_miss`` with every other input free, assumes those four and
+shows that no walk that a miss joins is allocated by another miss in the
+same cycle. Its check variant drops the assumptions.
 
 For mutant 6 a RAM pair is replaced by its pins. Its enables and addresses
 must agree, its written words must be equal or zero against 0x4000, and its
@@ -185,22 +220,29 @@ read words are free under the same relation, which is what a RAM pair returns
 when its writes keep the relation.
 
 The proof jobs keep the earlier numbers in their names (``mutant_97`` for
-mutant 98, ``mutant_100`` for mutant 101). The results below come from
-``make mutant-proofs`` on the build machine with the RTL of ``3a76fcf``, whose
-RAM wrappers gate the macro clocks.
+mutant 98, ``mutant_100`` for mutant 101). The results below come from one
+``make mutant-proofs`` run on the build machine (23:14 to 23:32 UTC on
+23 December 2026), on the RTL of ``3a76fcf``, whose RAM wrappers gate the
+macro clocks, and which later commits leave unchanged.
 
-================= ======== ======== ===========================================
-Job               Expected Result   Time
-================= ======== ======== ===========================================
-mutant_6          PASS     PASS     118 s
-mutant_6_check    FAIL     FAIL     247 s, base bit 14 after zeroing
-mutant_97         PASS     PASS     406 s
-mutant_97_check   FAIL     FAIL     32 s, PTE word after 18 cycles
-mutant_100        PASS     PASS     230 s
-mutant_100_check  FAIL     FAIL     1 s, ``alloc_done`` after a reset edge
-mutant_105        PASS     PASS     5 s
-mutant_105_check  FAIL     FAIL     1 s, ``alloc_req`` at step 9
-================= ======== ======== ===========================================
+===================== ======== ======== =======================================
+Job                   Expected Result   Time
+===================== ======== ======== =======================================
+mutant_6              PASS     PASS     178 s
+mutant_6_check        FAIL     FAIL     171 s, base bit 14 after zeroing
+mutant_97             PASS     PASS     513 s
+mutant_97_check       FAIL     FAIL     31 s, PTE word after 18 cycles
+mutant_100            PASS     PASS     136 s
+mutant_100_check      FAIL     FAIL     1 s, ``alloc_done`` after a reset edge
+mutant_105            PASS     PASS     2 s
+mutant_105_check      FAIL     FAIL     1 s, ``alloc_req`` at step 9
+mutant_22             PASS     PASS     1 s
+mutant_22_check       FAIL     FAIL     1 s, watched word at step 1
+mutant_24_walks       PASS     PASS     2 s
+mutant_24_walks_check FAIL     FAIL     3 s, a closed walk at step 1
+mutant_24_miss        PASS     PASS     31 s
+mutant_24_miss_check  FAIL     FAIL     3 s, a joined walk allocated at step 3
+===================== ======== ======== =======================================
 
 4. Known weaknesses
 ===================
@@ -223,5 +265,8 @@ hand in the new reply, credit and slave logic.
   only a master outside AHB-Lite's reset rule can do (Wooler-TLB interface,
   section 6).
 - The rate of hits with more than 20 misses waiting is not measured.
-- The three survivors of the partitions' draws (section 2.5) have neither
-  a test that catches them nor a proof that they change no output.
+- The survivor of the fill's control draw (section 2.5) has neither a test
+  that catches it nor a proof. It acts only when an invalidate is accepted
+  in the cycle in which a large-page refill leaves the walk table, and the
+  bench has no run that places the invalidate's start in that cycle: the
+  interface gives no figure that fixes the start from the ports.

@@ -68,7 +68,7 @@ in [runs/signoff.csv](runs/signoff.csv), and the commits of every run in
 | Hit latency, request to response | at most 8 cycles | 8 | bench `+test=workload`, sign-off of each level |
 | Bench runs passing, RTL and gate level | 12 of 12 | 12 of 12 at every level | sign-off of each level |
 | Line and branch coverage | 90% | 100% / 100% / 99.6% and 98.8% | sign-off of each level |
-| Mutants caught | 85% of 30 | 97% / 97% / 97% | the top's four survivors are proved to change no output (`make mutant-proofs`); the bank's and the fill's survivors are open (Verification, section 2.5) |
+| Mutants caught | 85% of 30 | 97% / 97% / 97% | the top's four survivors, the bank's survivor and one of the fill's two are proved to change no output (`make mutant-proofs`); the fill's control-draw survivor is open (Verification, section 2.5) |
 | Setup WNS, func, slow corner | at least 0 | +2.7 / +5.2 / +33.6 ps | A0 |
 | Hold WNS, fast corner, 5 ps uncertainty | at least 0 | +6.8 / +8.0 / +5.4 ps | A0 |
 | Data transition, slow corner | 150 ps | 123.5 / 123.5 / 93.9 ps | A0, each layout timed again under its A1 constraints (`make transition-a0`); the A0 sign-off names the top's pin of least slack, `u_fill/c_req[120]` at 60.9 ps against the fill model's 109.2 ps |
@@ -137,9 +137,12 @@ Open, or left unchecked, for integration:
   yet include, and the hand-off target checks that each view is present,
   not that a parent timed on the views matches the flat timing
   ([doc/integration.rst](doc/integration.rst), section 7.4).
-- Three mutants of the partitions' draws survive without a test or a
-  proof: one in the bank's tag write enable and two in the fill's walk
-  records (Verification, section 2.5). They are within the bars.
+- One mutant of the fill's control draw survives without a test or a
+  proof: `rf_lp_valid` ignoring `inv_accept`, which acts only when an
+  invalidate starts in the cycle that a large-page refill leaves the walk
+  table (Verification, sections 2.5 and 4). The fill is within the bars.
+  The bank's survivor and the fill's other one are proved to change no
+  output.
 - The flow's own reports and the routed repairs take the port budgets'
   reference pin over both corners at once, where sign-off takes it at
   each corner alone, so their port paths read a few ps apart (record
@@ -170,8 +173,8 @@ views-a1-LEVEL` (the A1 ECO of each level and its views, under
 (for A0 and A1 at every level: GDS, abstract, netlist, constraints of
 each mode, and Liberty and SPEF of each corner, under
 `build/handoff/STEPPING/LEVEL`), `make model` (the Murphi models, outside
-CI), `make mutant-proofs` (the proofs that the four surviving mutants
-change no output, outside CI), `make own` (the project's own
+CI), `make mutant-proofs` (the proofs that six surviving mutants change
+no output, outside CI), `make own` (the project's own
 sign-off scripts), `make transition-a0` (each A0 layout's electrical check
 under its A1 constraints, which names the pin of largest transition, after
 `make signoff`) and `make signoff` (every level of both steppings from
@@ -183,7 +186,7 @@ is a working folder and is never committed.
 The project needs the `signoff` command, which signs off every level,
 Verilator, OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, KLayout,
 Python 3 with pytest, rumur for the protocol models, and SymbiYosys with
-Yosys for the mutant proofs. The synthesis,
+Yosys and the Yices 2 solver for the mutant proofs. The synthesis,
 place-and-route, simulation and equivalence tools, their versions and the
 step that each one runs are listed in [tools/README.rst](tools/README.rst).
 
