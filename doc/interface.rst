@@ -301,8 +301,9 @@ poisoned. A poisoned walk's PTE still answers every request that waits on it,
 and is never written into a bank. The invalidate is complete when every
 named entry is gone, every poisoned walk has returned and been answered, and
 every lookup that was in the pipeline has left it. From then on, a request
-accepted on a client port is answered from a walk that was sent after the
-invalidate started, or from an entry that such a walk wrote.
+accepted on a client port for an address that the invalidate names is
+answered from a walk that was sent after the invalidate started, or from an
+entry that such a walk wrote.
 
 An allocator write changes the four allocator copies at one clock edge. Every
 response uses the allocator entry either wholly from before or wholly from
